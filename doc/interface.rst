@@ -103,16 +103,16 @@ read-only registers are ignored without an error.
 3.1 Always-on registers
 -----------------------
 
-==========  ============  ====  ==============================================
-Address     Name          Type  Fields
-==========  ============  ====  ==============================================
-``12'h000`` AON_ID        RO    ``32'h4C54_0001``
-``12'h001`` AON_STATUS    RO    0 ``pwr_done``, 1 ``iso`` (synchronized
-                                ``pwr_iso_en``), 2 ``trn_reset`` (switched
-                                reset asserted), 3 ``ff_valid``, 4
-                                ``fb_valid``, 5 ``stream_sent``, 11:8
-                                ``rx_rate``, 15:12 ``tx_rate``
-==========  ============  ====  ==============================================
+============  ===============  ====  ============================================
+Address       Name             Type  Fields
+============  ===============  ====  ============================================
+``12'h000``   AON_ID           RO    ``32'h4C54_0001``
+``12'h001``   AON_STATUS       RO    0 ``pwr_done``, 1 ``iso`` (synchronized
+                                     ``pwr_iso_en``), 2 ``trn_reset`` (switched
+                                     reset asserted), 3 ``ff_valid``, 4
+                                     ``fb_valid``, 5 ``stream_sent``, 11:8
+                                     ``rx_rate``, 15:12 ``tx_rate``
+============  ===============  ====  ============================================
 
 ``rx_rate`` is our selected receive rate and ``tx_rate`` the transmit rate
 received from the partner. Both are kept on VDD and cleared only by
@@ -121,24 +121,24 @@ received from the partner. Both are kept on VDD and cleared only by
 3.2 Trainer registers
 ---------------------
 
-==========  ===============  ====  ===========================================
-Address     Name             Type  Fields
-==========  ===============  ====  ===========================================
-``12'h100`` CTRL             W     0 ``start``, 1 ``bist_start`` (each acts
-                                   when written as 1; reads as 0)
-``12'h101`` STATUS           RO    0 ``busy``, 1 ``done``, 2 ``fail``, 3
-                                   ``bist_busy``, 4 ``bist_done``, 5
-                                   ``bist_fail``, 6 ``stream_error``, 11:8
-                                   ``phase``
-``12'h102`` CYCLES           RO    length of the last completed pass
-``12'h103`` PIVOT_LATENCY    RO    longest pivot recursion of the last pass,
-                                   in cycles
-``12'h104`` SNR_SIGNAL       RO    ``sig >> 3`` (bits 34:3 of ``sig``)
-``12'h105`` SNR_NOISE        RO    ``Ed >> 3``
-``12'h106`` BIST_RESULT      RO    bit m set where memory m failed (0..15
-                                   banks, 16..19 captures, 20 vector store)
-``12'h107`` SCRATCH          RW    32-bit scratch register
-==========  ===============  ====  ===========================================
+============  ===============  ====  ============================================
+Address       Name             Type  Fields
+============  ===============  ====  ============================================
+``12'h100``   CTRL             W     0 ``start``, 1 ``bist_start`` (each acts
+                                     when written as 1; reads as 0)
+``12'h101``   STATUS           RO    0 ``busy``, 1 ``done``, 2 ``fail``, 3
+                                     ``bist_busy``, 4 ``bist_done``, 5
+                                     ``bist_fail``, 6 ``stream_error``, 11:8
+                                     ``phase``
+``12'h102``   CYCLES           RO    length of the last completed pass
+``12'h103``   PIVOT_LATENCY    RO    longest pivot recursion of the last pass, in
+                                     cycles
+``12'h104``   SNR_SIGNAL       RO    ``sig >> 3`` (bits 34:3 of ``sig``)
+``12'h105``   SNR_NOISE        RO    ``Ed >> 3``
+``12'h106``   BIST_RESULT      RO    bit m set where memory m failed (0..15
+                                     banks, 16..19 captures, 20 vector store)
+``12'h107``   SCRATCH          RW    32-bit scratch register
+============  ===============  ====  ============================================
 
 ``phase`` counts the phases of the Link Trainer Specification, section 5.3,
 from 1 (CAPTURE) to 15 (STREAM), and is 0 when idle.

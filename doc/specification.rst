@@ -593,27 +593,25 @@ sequence state.
 The units and their domains are listed below. Module names are the unit
 names.
 
-===================  ========  ============================================
-Unit                 Domain    Function
-===================  ========  ============================================
-``lane``             switched  section 4.1, L instances
-``crossbar``         switched  lane-to-bank network, two register stages
-                               each way, no arbitration
-``pivot``            switched  section 4.2 and the broadcast bus
-``capture``          switched  capture writes and the correlation stream
-``pilot_generator``  switched  our pilot and the 49-symbol lag window
-``snr_estimator``    switched  section 2.6 and ``sigma2``
-``sequencer``        switched  outgoing byte stream
-``byte_receiver``    switched  incoming byte stream
-``train_control``    switched  phases and the command schedule
-``trainer_registers`` switched registers behind the bridge
-``memory_bist``      switched  March C- through the SRAMs' BIST ports
-``register_port``    always-on request/acknowledge port, bridge
-``tap_store``        always-on 1,536 tap flops
-``power_control``    always-on synchronizers, clock gate, ``pwr_done``,
-                               rates
-``isolation_clamp``  always-on AND clamp (OR for active-low signals)
-===================  ========  ============================================
+=====================  =========  ==========================================
+Unit                   Domain     Function
+=====================  =========  ==========================================
+``lane``               switched   section 4.1, L instances
+``crossbar``           switched   lane-to-bank network, no arbitration
+``pivot``              switched   section 4.2 and the broadcast bus
+``capture``            switched   capture writes and the correlation stream
+``pilot_generator``    switched   our pilot and the 49-symbol lag window
+``snr_estimator``      switched   section 2.6 and sigma2
+``sequencer``          switched   outgoing byte stream
+``byte_receiver``      switched   incoming byte stream
+``train_control``      switched   phases and the command schedule
+``trainer_registers``  switched   registers behind the bridge
+``memory_bist``        switched   March C- through the BIST ports
+``register_port``      always-on  request/acknowledge port and bridge
+``tap_store``          always-on  1,536 tap flops
+``power_control``      always-on  synchronizers, clock gate, pwr_done, rates
+``isolation_clamp``    always-on  AND clamp, OR for active-low signals
+=====================  =========  ==========================================
 
 SRAMs, clock gates, synchronizers and clamps are instantiated only through
 their wrappers (``sram_256x32``, ``clock_gate``, ``synchronizer``,

@@ -1,0 +1,97 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings on the link trainer plan
+.. ---------------------------------------------------------------------------
+
+===============================
+Link Trainer Design Review
+===============================
+
+1. Scope
+========
+
+The plan was read by reviewers who had no part in it, with only the
+requirements and the plan in hand. Each finding below was shown with a
+concrete failing case. The plan and the Link Trainer Specification were
+corrected for each, and no requirement was eased.
+
+2. Findings
+===========
+
+The findings of the first review are listed below with the test or run that
+covers each. Runs named ``+test=...`` are runs of the top-level testbench.
+
+====  ========  ========================================  ======================================  ==================================
+No.   Severity  Failing case                              Fix                                     Covered by
+====  ========  ========================================  ======================================  ==================================
+R1    high      Column 5 at 12 lanes: row 21 reads bank   Row j is copied into the vector store   Schedule model's one-access-per-
+                5 while row 5 must be broadcast from      while group 0 reads it; later groups    memory check over a whole pass;
+                bank 5. With no arbitration a lane takes  broadcast from the copy.                crossbar assertion; taps equal to
+                the wrong word.                                                                   the model's in ``+test=workload``
+R2    high      Two PHYs started within 800 cycles put    The byte receiver writes each tap       ``+test=partner_sweep``: partner
+                the partner's tap writes into our use of  straight to the south tap store.        stream in every phase of our pass
+                the single-port vector store.
+R3    medium    Substitution serializes on one bank and   Blocked forward substitution, one-row   Schedule model's phase lengths
+                had no budget for the feed-forward        back substitution, both budgeted.       against the measured pass length
+                solve.
+R4    medium    Channel autocorrelation needs a           ``hq`` is copied into a spare area of   Schedule model's memory check;
+                different operand in every lane from one  each lane's bank.                       taps equal to the model's
+                vector store.
+R5    medium    The 48-lag correlation took 4,096 cycles  The capture stream and 48 pilot lags    Pass length for LANES 6 to 14 from
+                at one addition per lane per cycle.       go over the broadcast bus, two samples  the model; ``bench_train_cycles``
+                                                          a lane a cycle.
+R6    high      A register access in flight at isolation  Pending flag and sequence bit; a        ``+test=isolation``
+                or trainer reset hung or completed        pending access ends with ``reg_err``.
+                falsely.
+R7    high      ``rst_trn_n`` falling 50 ps before an     ``rst_trn_n`` synchronized for          ``+test=tap_reset``
+                edge during tap writes tore a stored      assertion; stage 2 blocks tap writes
+                tap.                                      before stage 3 resets the trainer.
+R8    high      ``pwr_done`` rose before the partner's    ``pwr_done`` waits for the partner's    ``+test=power`` with a late
+                feedback taps arrived.                    good stream and falls on start and      partner stream
+                                                          reset.
+R9    medium    ``rst_core_n`` alone mid-pass left a      The switched reset is ``rst_trn_n``     ``+test=resets``
+                partial tap set marked done.              AND ``rst_core_n``, both synchronized.
+R10   medium    A zero or negative pivot had no defined   Noise floor at 1/1,024 of ``r(0)``;     ``+test=failures`` (all-zero
+                result.                                   pivot floor ``D0 >> 12`` with a sticky  samples, noiseless steep channel)
+                                                          failure.
+R11   medium    The asynchronous ``pwr_iso_en`` drove     Two-flop synchronizer on free-running   ``+test=iso_phase``
+                the clock gate directly and could cut a   ``clk_core`` ahead of the gate.
+                pulse.
+R12   high      Rows of ten SRAMs did not fit the         Bank rows of eight on the long edges,   First placement run and the
+                outline at 63%.                           the other five SRAMs in a front-end     floorplan check on the placed
+                                                          column.                                 design
+R13   high      The IR window was far from "all lanes     Power window on the equalizer           Sign-off power and IR runs on that
+                and banks busy".                          factorization, with the duty printed.   window (open, section 3)
+R14   medium    Every SRAM input fails hold at the slow   Masks tied high, inputs registered at   First placed run's hold report at
+                corner by about 1 ns.                     the wrapper, delay cells budgeted.      both corners
+R15   high      Three TopMetal1 pads stacked in one       Each rail's pad offset in x and y.      Routing and LVS checks of the
+                column shorted the rails.                                                         first routed run
+====  ========  ========================================  ======================================  ==================================
+
+The cases of a second review of the plan are listed below.
+
+====  ========  ========================================  ======================================  ==================================
+No.   Severity  Failing case                              Fix                                     Covered by
+====  ========  ========================================  ======================================  ==================================
+S1    high      The partner's stream arrives while we     ``pwr_done`` also waits until our own   ``+test=partner_sweep`` (partner
+                are still solving; ``pwr_done`` rose      stream's check byte is sent.            stream before, during and after
+                with our last tap, before our stream was                                          ours)
+                sent.
+S2    high      Our pilot stopped or changed phase after  The pilot runs with unbroken phase      ``+test=workload`` checks the
+                our own capture while the partner was     from start until the partner's stream   pilot until the partner stream is
+                still capturing it.                       is stored; the correlation reference    stored
+                                                          has its own state.
+S3    high      An answer forced to zero by the clamps    The port waits three ``clk_reg``        ``+test=isolation`` and the
+                matched the expected sequence bit and     cycles after an answer and ends the     register port's unit test
+                completed a read with false data.         access with ``reg_err`` if isolation
+                                                          or the switched reset was seen.
+S4    medium    One always-on rate index could not hold   Two always-on registers, ``rx_rate``    ``+test=workload`` with unequal
+                both directions' rates.                   and ``tx_rate``, both readable.         rates
+====  ========  ========================================  ======================================  ==================================
+
+3. Open findings
+================
+
+R13 is open. The factorization schedule runs its tasks one after another,
+so the lanes' duty in the power window is below 100% (the model gives the
+figure). The sign-off IR check at the window's power therefore does not
+show the drop with all lanes and banks busy.
