@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# run.py : eqcheck of a link_trainer netlist against the RTL
+# ---------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+STDCELL_LIB = KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib"
+SRAM_LIB = KIT / "sg13g2_sram" / "lib" / "RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+UNKNOWN = {"x", "undriven", "full_case", "parallel_case"}
+
+
+def sources(list_file):
+    words = []
+    for line in list_file.read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith(("#", "//")):
+            continue
+        if line.startswith("+incdir+"):
+            words += ["-I", str(ROOT / line[len("+incdir+"):].rstrip("+"))]
+        else:
+            words.append(str(ROOT / line))
+    return words
+
+
+def without_scan_outputs(text):
+    """The stitched netlist with scan_out turned from a port into a wire."""
+    header = re.search(r"module\s+link_trainer\s*\((.*?)\);", text, re.S)
+    ports = [port.strip() for port in header.group(1).split(",") if port.strip() != "scan_out"]
+    text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
+    text, count = re.subn(r"\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;", r"wire \1scan_out;", text)
+    if count != 1:
+        sys.exit("run.py: the netlist declares no scan_out output")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Prove a link_trainer netlist equal to the RTL.")
+    parser.add_argument("netlist", type=Path)
+    parser.add_argument("--stages", type=Path, help="stages folder of the synthesis run")
+    parser.add_argument("--scan", action="store_true", help="the netlist has its scan chains stitched")
+    parser.add_argument("--work", type=Path, default=ROOT / "build" / "eqcheck")
+    parser.add_argument("--files", type=Path, default=ROOT / "rtl" / "files.f")
+    arguments = parser.parse_args()
+
+    # eqcheck refuses paths through symbolic links and inputs in its own folder.
+    work = arguments.work.resolve()
+    shutil.rmtree(work, ignore_errors=True)
+    (work / "in").mkdir(parents=True)
+    (work / "out").mkdir()
+
+    reference = ["gatesyn", "ref", "--top", "link_trainer", "--lib", str(STDCELL_LIB), "--lib", str(SRAM_LIB),
+                 "-o", str(work / "in" / "reference.v"), "--findings", str(work / "in" / "reference.findings")]
+    if arguments.scan:
+        reference += ["--remove-port", "scan_out"]
+    subprocess.run(reference + sources(arguments.files), check=True)
+
+    text = arguments.netlist.read_text()
+    (work / "in" / "link_trainer.v").write_text(without_scan_outputs(text) if arguments.scan else text)
+    if arguments.stages:
+        shutil.copytree(arguments.stages, work / "in" / "stages")
+
+    # Where the RTL leaves a value open, an x of the reference lets any value pass.
+    kinds = {line.split()[0] for line in (work / "in" / "reference.findings").read_text().splitlines() if line.split()}
+    template = (Path(__file__).parent / "link_trainer.yaml.in").read_text()
+    job = (template.replace("@STDCELL_LIB@", str(STDCELL_LIB)).replace("@SRAM_LIB@", str(SRAM_LIB))
+           .replace("@GOLDEN_X@", "dont_care" if kinds & UNKNOWN else "free"))
+    if not arguments.stages:
+        job = job.replace("hints: ['in/stages']\n", "")
+    (work / "job.yaml").write_text(job)
+
+    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
+    sys.exit(result.returncode)
+
+
+if __name__ == "__main__":
+    main()
