@@ -1,0 +1,12 @@
+# ---------------------------------------------------------------------------
+# tools.mk : commands of synthesis and of the place-and-route tool
+# ---------------------------------------------------------------------------
+
+# Synthesis runs from the repository root and writes build/synth.
+SYNTH_TOOL  = gatesyn
+SYNTHESIS   = $(SYNTH_TOOL) tools/synth.tcl
+
+# The place-and-route tool takes OpenROAD's command line and scripts.
+PNR_TOOL    = laypnr
+PNR         = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
+PNR_VERSION = $(shell $(PNR_TOOL) --version 2>/dev/null | head -1)
