@@ -1,0 +1,131 @@
+# ---------------------------------------------------------------------------
+# Makefile : link_trainer from RTL through layout
+# ---------------------------------------------------------------------------
+
+include tools/tools.mk
+
+THREADS  ?= 8
+BUILD    := build
+FLOW_DIR := $(BUILD)/flow
+SYNTH_V  := $(BUILD)/synth/link_trainer.v
+NETLIST  ?= $(SYNTH_V)
+SDC      ?= constraints/trainer_on.sdc
+PYTHON   ?= python3
+PICTURE  ?= openroad -exit -no_splash -threads $(THREADS)
+
+STAGE_ENV = BUILD_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) SDC=$(abspath $(SDC))
+
+STAGES := floorplan pdn place cts route finish
+
+.PHONY: all synth $(STAGES) check-floorplan check-floorplan-selftest clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: finish
+
+# ---------------------------------------------------------------------------
+# Input digests
+# ---------------------------------------------------------------------------
+
+# A stage is redone when the content of one of its inputs changes, not its
+# date. Each digest file is rewritten only when the sums differ.
+RTL_FILES   = $(shell sed -e 's/[#].*//' -e '/^+incdir/d' rtl/files.f 2>/dev/null)
+SYNTH_IN    = tools/synth.tcl rtl/files.f $(RTL_FILES) $(wildcard constraints/*.sdc)
+FLOOR_IN    = flow/settings.tcl flow/floorplan.tcl $(NETLIST)
+PDN_IN      = flow/settings.tcl flow/pdn.tcl $(FLOW_DIR)/floorplan.odb
+PLACE_IN    = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl \
+              $(FLOW_DIR)/pdn.odb $(SDC) $(wildcard constraints/common.sdc)
+CTS_IN      = flow/settings.tcl flow/cts.tcl $(FLOW_DIR)/place.odb $(SDC)
+ROUTE_IN    = flow/settings.tcl flow/route.tcl $(FLOW_DIR)/cts.odb $(SDC)
+FINISH_IN   = flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(FLOW_DIR)/route.odb
+
+$(BUILD)/synth/inputs.digest: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(SYNTHESIS) $(SYNTH_TOOL) LANES=$(LANES)"; sha256sum $(SYNTH_IN); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(FLOW_DIR)/%.digest: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(PNR_VERSION) $(NETLIST) $(SDC)"; sha256sum $(INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+INPUTS_floorplan = $(FLOOR_IN)
+INPUTS_pdn       = $(PDN_IN)
+INPUTS_place     = $(PLACE_IN)
+INPUTS_cts       = $(CTS_IN)
+INPUTS_route     = $(ROUTE_IN)
+INPUTS_finish    = $(FINISH_IN)
+
+$(FLOW_DIR)/floorplan.digest: $(NETLIST)
+$(FLOW_DIR)/pdn.digest:       $(FLOW_DIR)/floorplan.odb
+$(FLOW_DIR)/place.digest:     $(FLOW_DIR)/pdn.odb
+$(FLOW_DIR)/cts.digest:       $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/route.digest:     $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/finish.digest:    $(FLOW_DIR)/route.odb
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+synth: $(SYNTH_V)
+
+$(SYNTH_V): $(BUILD)/synth/inputs.digest
+	@mkdir -p $(@D)
+	$(SYNTHESIS) 2> $(BUILD)/synth/link_trainer.log
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+
+# Each stage starts from the checkpoint of the one before it and leaves its
+# own .odb, .def and netlist under build/flow.
+define run_stage
+	@echo "$(1): started $$(date +%T)"
+	@start=$$(date +%s); \
+	$(STAGE_ENV) $(PNR) -log $(FLOW_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }; \
+	echo "$(1): done in $$(( $$(date +%s) - start )) s, log $(FLOW_DIR)/$(1).log"
+endef
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn:       $(FLOW_DIR)/pdn.odb
+place:     $(FLOW_DIR)/place.odb
+cts:       $(FLOW_DIR)/cts.odb
+route:     $(FLOW_DIR)/route.odb
+finish:    $(FLOW_DIR)/final.def
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.digest
+	$(call run_stage,floorplan)
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.digest
+	$(call run_stage,pdn)
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.digest
+	$(call run_stage,place)
+	$(STAGE_ENV) QT_QPA_PLATFORM=offscreen STAGE=place $(PICTURE) -log $(FLOW_DIR)/place_picture.log \
+	    flow/picture.tcl > /dev/null 2>&1
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.digest
+	$(call run_stage,cts)
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.digest
+	$(call run_stage,route)
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/finish.digest
+	$(call run_stage,finish)
+	$(PYTHON_EXE) flow/merge_gds.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+
+# ---------------------------------------------------------------------------
+# Floorplan check
+# ---------------------------------------------------------------------------
+
+check-floorplan: $(FLOW_DIR)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	    --def $(FLOW_DIR)/place.def --chains $(FLOW_DIR)/scan_chains.txt
+
+# The check must reject a doctored placement: every rule that the case
+# breaks has to be named in the report.
+check-floorplan-selftest:
+	$(PYTHON) scripts/check_floorplan.py --selftest tests/cases/check_floorplan
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

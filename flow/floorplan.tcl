@@ -1,0 +1,238 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl : outline, domains, macros, pins and scan flops
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+proc die_x {x} { return [expr {$x + $::core_margin}] }
+proc die_y {y} { return [expr {$y + $::core_margin}] }
+
+proc die_box {box} {
+    lassign $box x0 y0 x1 y1
+    return [list [die_x $x0] [die_y $y0] [die_x $x1] [die_y $y1]]
+}
+
+proc snap {value pitch} {
+    return [expr {round($value / $pitch) * $pitch}]
+}
+
+proc snap_down {value pitch} {
+    return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_libraries $slow_libs
+read_verilog $::env(NETLIST)
+link_design $design
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------------
+# Outline and switched domain
+# ---------------------------------------------------------------------------
+
+create_voltage_domain TRN -area [die_box $switched_box]
+initialize_floorplan -die_area $die_box -core_area $core_box -site $site \
+    -gap $domain_gap
+
+foreach layer $track_layers {
+    make_tracks $layer -x_offset 0 -x_pitch $track_x_pitch \
+        -y_offset 0 -y_pitch $track_y_pitch
+}
+make_tracks TopMetal1
+
+# ---------------------------------------------------------------------------
+# Scan flops
+# ---------------------------------------------------------------------------
+
+# Each flop is rebuilt as its scan twin under the same name. The scan data
+# input stays open until the chains are stitched after global placement.
+set scan_twins {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable [$block findNet scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $scan_twins $master]} {
+        continue
+    }
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend connections [[$iterm getMTerm] getName] $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
+    foreach {pin net} $connections {
+        [$twin findITerm $pin] connect $net
+    }
+    [$twin findITerm SCE] connect $scan_enable
+    incr swapped
+}
+puts "scan: $swapped flops replaced by their scan twins"
+
+# ---------------------------------------------------------------------------
+# Domain members
+# ---------------------------------------------------------------------------
+
+# Cells outside u_trainer belong to the always-on top, as in the UPF. The
+# always-on group has no region of its own; it marks the netlist's cells so
+# that later stages can tell the cells that they add.
+set switched_group  [$block findGroup TRN]
+set always_on_group [odb::dbGroup_create $block AON]
+foreach inst [$block getInsts] {
+    if {[string match "u_trainer.*" [$inst getName]]} {
+        $switched_group addInst $inst
+    } else {
+        $always_on_group addInst $inst
+    }
+}
+puts "domains: [llength [$switched_group getInsts]] cells switched, [llength [$always_on_group getInsts]] always-on"
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+set sram_width  [expr {[[$db findMaster $sram_master] getWidth] / double($dbu)}]
+set sram_height [expr {[[$db findMaster $sram_master] getHeight] / double($dbu)}]
+
+# Bank rows fill x 710 to 4,270 with equal gaps. North banks are upright with
+# their pins facing down, south banks mirrored so that their pins face up.
+set bank_gap [expr {($bank_row_x1 - $bank_row_x0 - 8 * $sram_width) / 7.0}]
+set north_y  [expr {$north_bank_top - $sram_height}]
+set south_y  $south_bank_low
+
+# Front-end column, north to south: capture0 over capture1 with their pins
+# facing across a channel, vector_store in the middle, capture2 over
+# capture3 facing likewise.
+set capture_y [dict create \
+    0 [list $north_y R0] \
+    1 [list [expr {$north_y - $channel - $sram_height}] MX] \
+    2 [list [expr {$south_y + $sram_height + $channel}] R0] \
+    3 [list $south_y MX]]
+set vector_y [expr {($north_y - $channel - $sram_height + $south_y + 2 * $sram_height + $channel) / 2.0 - $sram_height / 2.0}]
+
+set macro_places {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set name [$inst getName]
+    if {[regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank]} {
+        set column [expr {$bank % 8}]
+        set x [expr {$bank_row_x0 + $column * ($sram_width + $bank_gap)}]
+        if {$bank < 8} {
+            set place [list $x $north_y R0]
+        } else {
+            set place [list $x $south_y MX]
+        }
+    } elseif {[regexp {g_capture\\?\[(\d+)\\?\]} $name -> capture]} {
+        lassign [dict get $capture_y $capture] y orient
+        set place [list $front_x $y $orient]
+    } elseif {[string match "*u_vector_store*" $name]} {
+        set place [list $front_x $vector_y R0]
+    } else {
+        error "floorplan: no place for macro $name"
+    }
+    lassign $place x y orient
+    set x [snap_down [die_x $x] 0.48]
+    set y [snap [die_y $y] 0.005]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    lappend macro_places $name $x $y $orient
+}
+if {[llength $macro_places] != 4 * 21} {
+    error "floorplan: found [expr {[llength $macro_places] / 4}] SRAMs, expected 21"
+}
+
+# ---------------------------------------------------------------------------
+# Keep-outs
+# ---------------------------------------------------------------------------
+
+# Rows stop a halo short of every SRAM. The channels between banks are
+# narrower than the least row piece, so they take no cells, which keeps
+# global routing from choking at their mouths.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+proc bus_bits {name width} {
+    set bits {}
+    for {set i 0} {$i < $width} {incr i} {
+        lappend bits "$name\[$i\]"
+    }
+    return $bits
+}
+
+proc place_row {pins layer edge from to} {
+    set count [llength $pins]
+    if {$count == 0} {
+        return
+    }
+    set step [expr {$count > 1 ? ($to - $from) / double($count - 1) : 0}]
+    set index 0
+    foreach pin $pins {
+        set along [expr {$from + $index * $step}]
+        switch $edge {
+            north { set location [list [snap $along 0.48] $::die_height] }
+            south { set location [list [snap $along 0.48] 0] }
+            west  { set location [list 0 [snap $along 0.42]] }
+        }
+        place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+# North: samples and bytes above the front-end column, taps in tap order
+# across the bank row, the core clock at the centre.
+set north_inputs [concat [bus_bits rx_smp_data 24] rx_smp_valid rx_smp_first \
+                      [bus_bits rx_byte_data 8] rx_byte_valid]
+set centre [expr {$die_width / 2.0}]
+place_row $north_inputs $pin_layer_ns north [die_x 540] [die_x 690]
+place_pin -pin_name clk_core -layer $pin_layer_ns -location [list [snap $centre 0.48] $die_height] \
+    -force_to_die_boundary
+
+proc place_taps {bus layer edge from to centre} {
+    set bits [bus_bits $bus 768]
+    set west [lrange $bits 0 383]
+    set east [lrange $bits 384 end]
+    place_row $west $layer $edge $from [expr {$centre - 10}]
+    place_row $east $layer $edge [expr {$centre + 10}] $to
+}
+place_taps ff_tap $pin_layer_ns north [die_x 720] [die_x 4260] $centre
+
+# South: pilot and bytes below the front-end column, feedback taps in order.
+set south_outputs [concat [bus_bits tx_pilot_data 2] tx_pilot_valid \
+                       [bus_bits tx_byte_data 8] tx_byte_valid]
+place_row $south_outputs $pin_layer_ns south [die_x 560] [die_x 670]
+place_taps fb_tap $pin_layer_ns south [die_x 720] [die_x 4260] $centre
+
+# West, north to south: register port, power control, resets, clocks, scan.
+set west_pins [concat reg_req reg_we [bus_bits reg_addr 12] [bus_bits reg_wdata 32] \
+                   reg_ack reg_err [bus_bits reg_rdata 32] \
+                   pwr_iso_en pwr_done rst_core_n rst_reg_n rst_trn_n clk_reg \
+                   scan_en test_mode [bus_bits scan_in 16] [bus_bits scan_out 16]]
+place_row [lreverse $west_pins] $pin_layer_we west [die_y 60] [die_y 995]
+
+# ---------------------------------------------------------------------------
+# Checkpoint
+# ---------------------------------------------------------------------------
+
+save_stage floorplan

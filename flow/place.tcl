@@ -1,0 +1,64 @@
+# ---------------------------------------------------------------------------
+# place.tcl : scan stitching, global and detailed placement, repair
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage pdn
+set_dont_use $dont_use_cells
+set_wire_values
+read_sdc $::env(SDC)
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+# A quick placement gives the flops their places, then the chains are
+# stitched by location and placed again with the rest.
+global_placement -density $place_density -skip_io
+source [file join [file dirname [info script]] scan_stitch.tcl]
+assign_new_cells
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density -skip_initial_place
+assign_new_cells
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
+assign_new_cells
+
+# ---------------------------------------------------------------------------
+# Detailed placement
+# ---------------------------------------------------------------------------
+
+detailed_placement
+connect_supplies
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    > [stage_file place_setup rpt]
+report_checks -path_delay min -group_path_count 20 > [stage_file place_hold rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > [stage_file place_design_rules rpt]
+set summary [open [stage_file place_timing rpt] w]
+puts $summary "wns_ns [format %.3f [sta::worst_slack -max]]"
+puts $summary "tns_ns [format %.3f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+close $summary
+
+save_stage place

@@ -1,0 +1,262 @@
+# ---------------------------------------------------------------------------
+# settings.tcl : libraries, outline and settings of every layout stage
+# ---------------------------------------------------------------------------
+
+set design     link_trainer
+set build_dir  $::env(BUILD_DIR)
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+
+set kit          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_master  RM_IHPSG13_1P_256x32_c2_bm_bist
+
+set tech_lef  $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef  $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_lef  $kit/sg13g2_sram/lef/$sram_master.lef
+set sram_gds  $kit/sg13g2_sram/gds/$sram_master.gds
+set cell_gds  $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+set slow_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+
+# Probe and hold cells carry metal on every layer, and the decap cells break
+# Metal1 spacing after routing.
+set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_decap_* sg13g2_antennanp}
+set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set tie_high_cell  sg13g2_tiehi
+set tie_low_cell   sg13g2_tielo
+
+# ---------------------------------------------------------------------------
+# Outline, in microns from the die's south-west corner
+# ---------------------------------------------------------------------------
+
+set site         CoreSite
+set die_width    4300.0
+set die_height   1075.0
+set core_margin  10.0
+
+set die_box   [list 0 0 $die_width $die_height]
+set core_box  [list $core_margin $core_margin \
+                   [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+# Domains, in core coordinates
+set switched_box   {90 44 4270 1011}
+set south_band_box {0 0 4280 34}
+set north_band_box {0 1021 4280 1055}
+set west_box       {0 34 80 1021}
+set domain_gap     10.0
+
+# Macro places: instance pattern, x, y of the lower-left corner, orientation
+set bank_row_x0    710.0
+set bank_row_x1    4270.0
+set north_bank_top 1006.0
+set south_bank_low 49.0
+set front_x        95.0
+set channel        60.0
+
+set macro_halo     10.0
+set row_min_width  20.0
+
+# ---------------------------------------------------------------------------
+# Layers and tracks
+# ---------------------------------------------------------------------------
+
+set signal_layers   Metal2-TopMetal1
+set clock_layers    Metal2-Metal5
+set pin_layer_ns    Metal2
+set pin_layer_we    Metal3
+set track_layers    {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_x_pitch   0.48
+set track_y_pitch   0.42
+
+# Global-route derating: Metal2 is crowded by cell pins, Metal5 and
+# TopMetal1 by the grid.
+set layer_adjustments {
+    Metal2    0.50
+    Metal3    0.30
+    Metal4    0.20
+    Metal5    0.30
+    TopMetal1 0.30
+}
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set rail_width          0.44
+set strap_width         2.0
+set metal4_pitch        60.0
+set band_metal5_pitch   15.12
+set region_metal5_pitch 30.24
+set top_strap_width     10.0
+set straps_per_site     8
+set pad_size            {10.0 20.0}
+set pad_x_offset        40.0
+set pad_y_offset        60.0
+
+# ---------------------------------------------------------------------------
+# Placement and repair
+# ---------------------------------------------------------------------------
+
+set place_density        0.70
+set max_wire_length      800
+set scan_chains          16
+set scan_chain_limit     1000
+set scan_column_width    40.0
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+set cts_buffers          {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_root_buffer      sg13g2_buf_16
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  100
+set hold_margin          0.1
+
+# ---------------------------------------------------------------------------
+# Shared steps
+# ---------------------------------------------------------------------------
+
+proc stage_file {stage suffix} {
+    return $::build_dir/$stage.$suffix
+}
+
+proc read_libraries {libs} {
+    foreach lib $libs {
+        read_liberty $lib
+    }
+}
+
+proc open_stage {stage} {
+    read_libraries $::slow_libs
+    read_db [stage_file $stage odb]
+}
+
+proc save_stage {stage} {
+    write_db [stage_file $stage odb]
+    write_def [stage_file $stage def]
+    write_verilog [stage_file $stage v]
+}
+
+proc set_wire_values {} {
+    set_wire_rc -signal -layer Metal3
+    set_wire_rc -clock -layer Metal5
+}
+
+# Every cell of the switched group takes VDD_TRN, every other cell VDD.
+# Rules by region left region cells on the first rule's net without a
+# warning, so the pins are joined here one by one.
+proc connect_supplies {} {
+    set block   [ord::get_db_block]
+    set vdd     [$block findNet VDD]
+    set vdd_trn [$block findNet VDD_TRN]
+    set vss     [$block findNet VSS]
+    set counts  [dict create VDD 0 VDD_TRN 0]
+    foreach inst [$block getInsts] {
+        set group [$inst getGroup]
+        if {$group ne "NULL" && [$group getName] eq "TRN"} {
+            set power $vdd_trn
+        } else {
+            set power $vdd
+        }
+        foreach iterm [$inst getITerms] {
+            switch [[$iterm getMTerm] getSigType] {
+                POWER  { $iterm connect $power }
+                GROUND { $iterm connect $vss }
+            }
+        }
+        dict incr counts [$power getName]
+    }
+    puts "supplies: [dict get $counts VDD] cells on VDD, [dict get $counts VDD_TRN] on VDD_TRN"
+}
+
+# Cells added by repair, scan and the clock tree join no group. One joins
+# the switched domain when its driver or every one of its loads is there,
+# and the always-on top otherwise.
+proc assign_new_cells {} {
+    set block    [ord::get_db_block]
+    set switched [$block findGroup TRN]
+    set always   [$block findGroup AON]
+    set pending {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] eq "NULL" && ![$inst isBlock]} {
+            lappend pending $inst
+        }
+    }
+    set joined 0
+    set changed 1
+    while {$changed && [llength $pending]} {
+        set changed 0
+        set waiting {}
+        foreach inst $pending {
+            set verdict [new_cell_domain $inst]
+            if {$verdict eq "TRN"} {
+                $switched addInst $inst
+                incr joined
+                set changed 1
+            } elseif {$verdict eq "AON"} {
+                $always addInst $inst
+                set changed 1
+            } else {
+                lappend waiting $inst
+            }
+        }
+        set pending $waiting
+    }
+    foreach inst $pending {
+        $always addInst $inst
+    }
+    puts "domains: $joined new cells joined the switched domain"
+}
+
+proc new_cell_domain {inst} {
+    set loads 0
+    set switched_loads 0
+    set unknown 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer eq $inst} {
+                continue
+            }
+            set group [$peer getGroup]
+            set name  [expr {$group eq "NULL" ? "" : [$group getName]}]
+            if {[$iterm isInputSignal] && [$other isOutputSignal]} {
+                if {$name eq "TRN"} {
+                    return TRN
+                } elseif {$name eq ""} {
+                    incr unknown
+                }
+            } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
+                incr loads
+                if {$name eq "TRN"} {
+                    incr switched_loads
+                } elseif {$name eq ""} {
+                    incr unknown
+                }
+            }
+        }
+        if {[$iterm isOutputSignal] && [llength [$net getBTerms]] > 0} {
+            incr loads
+        }
+    }
+    if {$loads > 0 && $switched_loads == $loads} {
+        return TRN
+    }
+    if {$unknown > 0} {
+        return ""
+    }
+    return AON
+}
