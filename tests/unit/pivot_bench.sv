@@ -1,0 +1,261 @@
+// ---------------------------------------------------------------------------
+// pivot_bench.sv : pivot roots, floor, loaded diagonal and broadcast
+// ---------------------------------------------------------------------------
+
+module pivot_bench;
+
+    localparam logic [2:0] ZERO = 3'd0;
+    localparam logic [2:0] ROW  = 3'd1;
+    localparam logic [2:0] VS   = 3'd2;
+    localparam logic [2:0] CAP  = 3'd3;
+    localparam logic [2:0] GRAM = 3'd4;
+    localparam logic [2:0] RHO  = 3'd5;
+    localparam logic [2:0] A0   = 3'd6;
+
+    logic        clk = 1'b0;
+    logic        rst_n = 1'b0;
+    logic        clear = 1'b0;
+    logic        take = 1'b0;
+    logic        column0 = 1'b0;
+    logic [23:0] diag = '0;
+    logic [23:0] sigma2 = '0;
+    logic        r0_take = 1'b0;
+    logic [2:0]  sel = ZERO;
+    logic [23:0] row_data = '0;
+    logic [23:0] vs_rdata = '0;
+    logic [25:0] cap_samples = '0;
+    logic [48:0] cap_window = '0;
+    logic [23:0] gram_value = '0;
+    logic [23:0] bcast_value;
+    logic [25:0] bcast_samples;
+    logic [48:0] bcast_window;
+    logic        fail;
+    logic [23:0] rho_out;
+
+    pivot u_pivot (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .clear         (clear),
+        .take          (take),
+        .column0       (column0),
+        .diag          (diag),
+        .sigma2        (sigma2),
+        .r0_take       (r0_take),
+        .sel           (sel),
+        .row_data      (row_data),
+        .vs_rdata      (vs_rdata),
+        .cap_samples   (cap_samples),
+        .cap_window    (cap_window),
+        .gram_value    (gram_value),
+        .bcast_value   (bcast_value),
+        .bcast_samples (bcast_samples),
+        .bcast_window  (bcast_window),
+        .fail          (fail),
+        .rho_out       (rho_out)
+    );
+
+    always #5 clk = ~clk;
+
+    integer errors = 0;
+
+    task automatic check(input string what, input logic [63:0] seen, input logic [63:0] wanted);
+        if (seen !== wanted) begin
+            errors++;
+            if (errors <= 20) begin
+                $display("%t %s: %h, expected %h", $time, what, seen, wanted);
+            end
+        end
+    endtask
+
+    task automatic next_cycle();
+        @(posedge clk);
+        #1;
+    endtask
+
+    // =======================================================================
+    // Reciprocal roots
+    // =======================================================================
+
+    typedef struct packed {
+        logic        valid;
+        logic [23:0] rho;
+        logic        fail_seen;
+    } expectation_t;
+
+    expectation_t pipe [0:15];
+    integer       checked = 0;
+
+    task automatic advance(input logic valid, input logic [23:0] rho, input logic fail_seen);
+        for (int stage = 15; stage >= 1; stage--) begin
+            pipe[stage] = pipe[stage - 1];
+        end
+        pipe[0] = '{valid: valid, rho: rho, fail_seen: fail_seen};
+        if (pipe[13].valid) begin
+            check("rho_out", 64'(rho_out), 64'(pipe[13].rho));
+            check("fail", 64'(fail), 64'(pipe[13].fail_seen));
+            checked++;
+        end
+        if (pipe[14].valid) begin
+            check("bcast_value RHO", 64'(bcast_value), 64'(pipe[14].rho));
+        end
+    endtask
+
+    task automatic roots(input string path);
+        integer      handle;
+        integer      count;
+        integer      fields;
+        logic        group_first;
+        logic        group_last;
+        logic [23:0] diagonal;
+        logic [23:0] rho;
+        logic        fail_seen;
+        logic        fail_group;
+        handle = $fopen(path, "r");
+        if (handle == 0) begin
+            $fatal(1, "cannot open %s", path);
+        end
+        fields = $fscanf(handle, "%d\n", count);
+        for (int stage = 0; stage < 16; stage++) begin
+            pipe[stage] = '0;
+        end
+        sel = RHO;
+        for (integer index = 0; index < count; index++) begin
+            fields = $fscanf(handle, "%h %h %h %h %h %h\n",
+                             group_first, group_last, diagonal, rho, fail_seen, fail_group);
+            if (fields != 6) begin
+                $fatal(1, "bad vector line %0d", index);
+            end
+            if (group_first) begin
+                clear = 1'b1;
+                advance(1'b0, '0, 1'b0);
+                next_cycle();
+                clear = 1'b0;
+                check("fail after clear", 64'(fail), 64'(0));
+            end
+            take = 1'b1;
+            column0 = group_first;
+            diag = diagonal;
+            advance(1'b1, rho, fail_seen);
+            next_cycle();
+            take = 1'b0;
+            column0 = 1'b0;
+            diag = 24'($urandom());
+            if (group_last) begin
+                repeat (16) begin
+                    advance(1'b0, '0, 1'b0);
+                    next_cycle();
+                end
+                check("fail of group", 64'(fail), 64'(fail_group));
+            end
+        end
+        $display("pivot: %0d roots checked", checked);
+    endtask
+
+    // =======================================================================
+    // Broadcast sources
+    // =======================================================================
+
+    task automatic sources(input integer cycles);
+        logic [23:0] wanted;
+        logic [23:0] vs_before;
+        logic [25:0] samples_before;
+        logic [48:0] window_before;
+        vs_before = vs_rdata;
+        for (integer cycle = 0; cycle < cycles; cycle++) begin
+            sel = 3'($urandom_range(0, 7));
+            row_data = 24'($urandom());
+            gram_value = 24'($urandom());
+            cap_samples = 26'($urandom());
+            cap_window = {17'($urandom()), 32'($urandom())};
+            case (sel)
+                ROW:     wanted = row_data;
+                VS:      wanted = vs_before;
+                GRAM:    wanted = gram_value;
+                RHO:     wanted = rho_out;
+                default: wanted = '0;
+            endcase
+            if (sel == A0) begin
+                sel = ZERO;
+            end
+            vs_before = vs_rdata;
+            samples_before = cap_samples;
+            window_before = cap_window;
+            next_cycle();
+            vs_rdata = 24'($urandom());
+            check("bcast_value", 64'(bcast_value), 64'(wanted));
+            check("bcast_samples", 64'(bcast_samples), 64'(samples_before));
+            check("bcast_window", 64'(bcast_window), 64'(window_before));
+        end
+        $display("pivot: %0d broadcast cycles checked", cycles);
+    endtask
+
+    // =======================================================================
+    // Loaded diagonal
+    // =======================================================================
+
+    function automatic logic [23:0] loaded(input logic [23:0] r0, input logic [23:0] noise);
+        longint value;
+        longint floor2;
+        floor2 = longint'($signed(r0)) >>> 10;
+        value = longint'($signed(r0)) + ((longint'(noise) > floor2) ? longint'(noise) : floor2);
+        if (value > 8388607) begin
+            value = 8388607;
+        end
+        if (value < -8388608) begin
+            value = -8388608;
+        end
+        return value[23:0];
+    endfunction
+
+    task automatic loads(input integer count);
+        logic [23:0] r0;
+        logic [23:0] edges [8] = '{24'h7FFFFF, 24'h800000, 24'h000000, 24'hFFFFFF,
+                                   24'h400000, 24'h000400, 24'h3FFFFF, 24'hC00000};
+        for (integer index = 0; index < count; index++) begin
+            r0 = (index < 64) ? edges[index % 8] : 24'($urandom());
+            sigma2 = (index < 64) ? edges[index / 8] & 24'h7FFFFF : (24'($urandom()) & 24'h7FFFFF) >> $urandom_range(0, 23);
+            sel = ROW;
+            row_data = r0;
+            next_cycle();
+            check("r(0) on the bus", 64'(bcast_value), 64'(r0));
+            sel = ZERO;
+            r0_take = 1'b1;
+            next_cycle();
+            r0_take = 1'b0;
+            next_cycle();
+            sel = A0;
+            next_cycle();
+            sel = ZERO;
+            check("bcast_value A0", 64'(bcast_value), 64'(loaded(r0, sigma2)));
+        end
+        $display("pivot: %0d loaded diagonals checked", count);
+    endtask
+
+    // =======================================================================
+    // Sequence
+    // =======================================================================
+
+    string path;
+
+    initial begin
+        if (!$value$plusargs("vectors=%s", path)) begin
+            $fatal(1, "no +vectors file");
+        end
+        repeat (3) @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+        next_cycle();
+
+        roots(path);
+        sources(5000);
+        loads(2000);
+
+        $display("pivot: %0d errors", errors);
+        if (errors != 0) begin
+            $fatal(1, "pivot FAILED");
+        end
+        $display("pivot PASSED");
+        $finish;
+    end
+
+endmodule
