@@ -53,67 +53,109 @@ def decision_snr(h, noise_sigma, ff_taps, fb_taps):
     return 10 * np.log10(combined[DELAY] ** 2 / distortion)
 
 
+# Reciprocal square root sweep ---------------------------------------------------
+
+def reciprocal_sqrt_all():
+    d = np.arange(1, 1 << 23, dtype=np.int64)
+    exponent = np.frexp(d.astype(float))[1] - 1
+    k = np.where(d >= 1 << 22, -1, np.maximum(0, (21 - exponent) // 2))
+    q = np.where(k < 0, d >> 2, d << np.maximum(k, 0) * 2)
+    table = np.array([fixed.seed(i) if i >= 64 else 0 for i in range(256)], dtype=np.int64)
+    y0 = table[q >> 14]
+    v = 3 * (1 << 32) - ((q * (y0 * y0)) >> 22)
+    y1 = (y0 * v) >> 32
+    rho = np.where(k < 0, y1 >> 1, y1 << np.maximum(k, 0))
+    return d, np.minimum(rho, fixed.WORD_MAX)
+
+
+def reciprocal_sqrt_error():
+    d, rho = reciprocal_sqrt_all()
+    exact = np.minimum((1 << 28) / np.sqrt(d.astype(float)), fixed.WORD_MAX)
+    error = rho - exact
+    relative = error / exact
+    worst = int(np.argmax(np.abs(error)))
+    return {"max_lsb": float(np.max(np.abs(error))), "at": int(d[worst]),
+            "max_relative": float(np.max(np.abs(relative))),
+            "above": int(np.sum(error > 0.5)),
+            "max_lsb_upper": float(np.max(np.abs(error[d >= 1 << 20])))}
+
+
 # Channel set -------------------------------------------------------------------
 
-CHANNEL_SET = [
-    ("mild", 0), ("pof", 0), ("steep", 0), ("long_tail", 0), ("reflection", 0), ("random", 11),
-]
+CHANNEL_SET = ["mild", "moderate", "pof", "steep", "long_tail", "reflection", "random"]
 SNR_SET = [15, 25, 35]
+RANGE = 2.0 * SCALE
 
 
-def compare(kind, seed, snr_db):
-    h = channels.response(kind, seed)
-    period1, period2, clipped = channels.received(h, snr_db, seed=100 + seed + snr_db)
+def channel(kind, snr_db):
+    if kind == "moderate":
+        h = channels.gamma_shape(2, 0.6, 0.3)
+    else:
+        h = channels.response(kind, 11 if kind == "random" else 0)
+    h = h / np.sum(np.abs(h))
+    headroom = 4.0 * np.linalg.norm(h) / 10 ** (snr_db / 20)
+    return 2000.0 * h / (1.0 + headroom)
+
+
+def compare(kind, snr_db):
+    h = channel(kind, snr_db)
+    period1, period2, clipped = channels.received(h, snr_db, seed=100 + snr_db)
     exact = fixed.train(period1, period2)
     floating = equalizer(period1, period2)
     row = {"channel": kind, "snr": snr_db, "clipped": clipped, "fail": exact["fail"],
-           "condition": floating["condition"], "rx_rate": exact["rx_rate"]}
+           "condition": floating["condition"], "rx_rate": exact["rx_rate"],
+           "w_range": np.max(np.abs(floating["w"])) / SCALE}
     if exact["fail"]:
         return row
-    hq_error = np.max(np.abs(np.array(exact["hq"]) - floating["hq"]))
     ff_float = floating["w"] / 256.0
     fb_float = floating["fb"] / 256.0
     ff_error = np.array(exact["ff_taps"]) - ff_float
     fb_error = np.array(exact["fb_taps"]) - fb_float
     noise_sigma = np.sqrt(np.sum(h ** 2) / 10 ** (snr_db / 10))
-    snr_fixed = decision_snr(h, noise_sigma, exact["ff_taps"], exact["fb_taps"])
-    snr_float = decision_snr(h, noise_sigma, np.rint(ff_float), np.rint(fb_float))
-    row.update(hq_error=hq_error,
+    row.update(hq_error=np.max(np.abs(np.array(exact["hq"]) - floating["hq"])),
                ff_max=np.max(np.abs(ff_error)),
-               ff_rms=np.linalg.norm(ff_error) / np.linalg.norm(ff_float),
+               ff_relative=np.linalg.norm(ff_error) / np.linalg.norm(ff_float),
                fb_max=np.max(np.abs(fb_error)),
-               snr_fixed=snr_fixed, snr_float=snr_float,
-               min_pivot=min(exact["rho"]) if False else None,
-               rho_saturated=sum(1 for v in exact["rho"] if v == fixed.WORD_MAX))
+               saturated=sum(1 for v in exact["w"] if abs(v) >= fixed.WORD_MAX),
+               snr_fixed=decision_snr(h, noise_sigma, exact["ff_taps"], exact["fb_taps"]),
+               snr_float=decision_snr(h, noise_sigma, np.rint(ff_float), np.rint(fb_float)))
     return row
 
 
 def table():
-    lines = []
-    header = (f"{'channel':<11} {'SNR':>4} {'cond(A)':>9} {'rate':>4} {'hq max':>7} "
-              f"{'ff max':>7} {'ff rel':>8} {'fb max':>7} {'rho sat':>7} "
-              f"{'SNR fix':>8} {'SNR flt':>8} {'clip':>5}")
-    lines.append(header)
-    for kind, seed in CHANNEL_SET:
+    lines = [f"{'channel':<11} {'SNR':>4} {'cond(A)':>8} {'max|w|':>7} {'rate':>4} "
+             f"{'hq err':>7} {'ff err':>8} {'ff rel':>8} {'fb err':>7} {'w sat':>5} "
+             f"{'dfe fix':>8} {'dfe flt':>8}"]
+    for kind in CHANNEL_SET:
         for snr_db in SNR_SET:
-            row = compare(kind, seed, snr_db)
+            row = compare(kind, snr_db)
+            if row["clipped"]:
+                raise RuntimeError(f"{kind} at {snr_db} dB clips {row['clipped']} samples")
             if row["fail"]:
-                lines.append(f"{kind:<11} {snr_db:>4} {row['condition']:>9.0f} fail")
+                lines.append(f"{kind:<11} {snr_db:>4} {row['condition']:>8.0f} fail")
                 continue
             lines.append(
-                f"{kind:<11} {snr_db:>4} {row['condition']:>9.0f} {row['rx_rate']:>4} "
-                f"{row['hq_error']:>7.1f} {row['ff_max']:>7.1f} {row['ff_rms']:>8.2e} "
-                f"{row['fb_max']:>7.1f} {row['rho_saturated']:>7} "
-                f"{row['snr_fixed']:>8.2f} {row['snr_float']:>8.2f} {row['clipped']:>5}")
+                f"{kind:<11} {snr_db:>4} {row['condition']:>8.0f} {row['w_range']:>7.2f} "
+                f"{row['rx_rate']:>4} {row['hq_error']:>7.1f} {row['ff_max']:>8.1f} "
+                f"{row['ff_relative']:>8.1e} {row['fb_max']:>7.1f} {row['saturated']:>5} "
+                f"{row['snr_fixed']:>8.2f} {row['snr_float']:>8.2f}")
     return lines
 
 
 def main():
     parser = argparse.ArgumentParser(description="fixed-point taps against float64")
     parser.add_argument("--table", action="store_true", help="print the error table")
-    parser.parse_args()
-    for line in table():
-        print(line)
+    parser.add_argument("--rsqrt", action="store_true", help="sweep the reciprocal square root")
+    arguments = parser.parse_args()
+    if arguments.rsqrt:
+        error = reciprocal_sqrt_error()
+        print(f"max error {error['max_lsb']:.1f} LSB at d = {error['at']}, "
+              f"max relative {error['max_relative']:.2e}, "
+              f"max error for d >= 2^20 {error['max_lsb_upper']:.1f} LSB, "
+              f"results above the exact value {error['above']}")
+    if arguments.table or not arguments.rsqrt:
+        for line in table():
+            print(line)
 
 
 if __name__ == "__main__":

@@ -65,15 +65,24 @@ class Schedule:
         self.fault = fault
         self.cycles = defaultdict(Cycle)
         self.phases = []
+        self.slack = {}
         self.recursion = []
         self.start = 0
+        self.span = None
         self.build()
 
     # Command helpers
 
+    def used(self, cycle):
+        if self.span is None:
+            self.span = [cycle, cycle]
+        else:
+            self.span = [min(self.span[0], cycle), max(self.span[1], cycle)]
+        return self.cycles[cycle]
+
     def op(self, cycle, lane, name, first=False, last=False, read=None, lag=None,
            produces=None, expects=None):
-        slot = self.cycles[cycle]
+        slot = self.used(cycle)
         if lane in slot.ops:
             raise ScheduleError(f"cycle {cycle}: two operations for lane {lane}")
         slot.ops[lane] = (name, first, last, read, lag, produces, expects)
@@ -82,13 +91,13 @@ class Schedule:
             slot.access.append((memory, address, "read", tag, ("lane", lane)))
 
     def write(self, cycle, memory, address, tag, source):
-        self.cycles[cycle].access.append((memory, address, "write", tag, source))
+        self.used(cycle).access.append((memory, address, "write", tag, source))
 
     def read(self, cycle, memory, address, tag, requester):
-        self.cycles[cycle].access.append((memory, address, "read", tag, requester))
+        self.used(cycle).access.append((memory, address, "read", tag, requester))
 
     def broadcast(self, cycle, source):
-        slot = self.cycles[cycle]
+        slot = self.used(cycle)
         if slot.broadcast is not None:
             raise ScheduleError(f"cycle {cycle}: two broadcast sources")
         slot.broadcast = source
@@ -98,11 +107,17 @@ class Schedule:
             self.read(cycle, source[1], source[2], source[3], "broadcast")
 
     def event(self, cycle, *event):
-        self.cycles[cycle].events.append(event)
+        self.used(cycle).events.append(event)
 
     def phase(self, name, length):
+        first, last = self.span
+        if first < self.start or last >= self.start + length:
+            raise ScheduleError(f"{name}: commands in cycles {first} to {last} outside "
+                                f"{self.start} to {self.start + length - 1}")
+        self.slack.setdefault(name, self.start + length - 1 - last)
         self.phases.append((name, self.start, length))
         self.start += length
+        self.span = None
 
     def groups(self, first_row):
         rows = list(range(first_row, TAPS))
@@ -159,7 +174,6 @@ class Schedule:
                 if index < TAPS:
                     self.write(t0 + WORDS * q + 522 + lane, VECTOR, VA + index, ("c", index),
                                ("lane", lane))
-        self.event(t0 + WORDS, "snr_finish")
         self.phase("CORRELATE", WORDS * self.rounds + 11 + self.lanes)
 
     def fill(self, name, matrix, offset):
@@ -346,17 +360,11 @@ class Schedule:
                 used[memory] = access[2:]
 
     def check_phases(self):
-        for index, (name, start, length) in enumerate(self.phases):
-            end = start + length
-            for cycle in range(start, end):
-                if cycle in self.cycles:
-                    slot = self.cycles[cycle]
-                    for event in slot.events:
-                        if event[0] in ("ff_tap", "byte") and name not in ("TAPS", "STREAM"):
-                            raise ScheduleError(f"cycle {cycle}: {event[0]} outside its phase")
-        last = max(self.cycles)
-        if last >= self.length:
-            raise ScheduleError(f"command in cycle {last} after the pass ends")
+        for (name, start, length), following in zip(self.phases, self.phases[1:]):
+            if following[1] != start + length:
+                raise ScheduleError(f"{following[0]} does not follow {name}")
+        if max(self.cycles) >= self.length:
+            raise ScheduleError(f"command in cycle {max(self.cycles)} after the pass ends")
 
     @property
     def length(self):

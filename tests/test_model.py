@@ -1,0 +1,200 @@
+# ---------------------------------------------------------------------------
+# test_model.py : checks of the trainer model, schedule and cases
+# ---------------------------------------------------------------------------
+
+import math
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model import channels, make_cases, reference, schedule  # noqa: E402
+from model import link_trainer_model as fixed  # noqa: E402
+
+
+@pytest.fixture(scope="module")
+def nominal():
+    period1, period2, clipped = make_cases.samples(make_cases.CASE_LIST["nominal"])
+    assert clipped == 0
+    return period1, period2, fixed.train(period1, period2)
+
+
+# Pilot ---------------------------------------------------------------------
+
+def test_lfsr_period_and_balance():
+    assert fixed.lfsr_period() == 1023
+    states, final = fixed.pilot_states()
+    assert len(set(states)) == 1023
+    assert final == 0x001
+    bits = fixed.pilot_bits()
+    assert len(bits) == 1024
+    assert sum(bits) == 512
+    assert bits[1023] == 0
+
+
+def test_gram_values_fit_a_word():
+    values = fixed.gram_values()
+    assert values[0] == 1 << 22
+    assert all(abs(v) <= fixed.WORD_MAX for v in values)
+
+
+# Reciprocal square root ---------------------------------------------------------
+
+def test_reciprocal_sqrt_sweep_matches_scalar_model():
+    d, rho = reference.reciprocal_sqrt_all()
+    picks = np.r_[np.random.default_rng(1).integers(0, len(d), 2000),
+                  [0, 1022, 1023, (1 << 20) - 2, (1 << 20) - 1, (1 << 22) - 2, (1 << 22) - 1,
+                   len(d) - 1]]
+    for index in picks:
+        assert fixed.reciprocal_sqrt(int(d[index])) == int(rho[index])
+
+
+def test_reciprocal_sqrt_accuracy():
+    error = reference.reciprocal_sqrt_error()
+    print(f"\nreciprocal square root: max {error['max_lsb']:.1f} LSB at d = {error['at']}, "
+          f"relative {error['max_relative']:.2e}")
+    assert error["max_relative"] < 3.1e-5
+    assert error["above"] == 0
+
+
+def test_pivot_floor_and_fail():
+    pivot = fixed.PivotUnit()
+    pivot.take(1 << 22, True)
+    assert pivot.floor == 1024 and not pivot.fail
+    assert pivot.take(1025, False) == fixed.reciprocal_sqrt(1025)
+    assert pivot.take(-5, False) == fixed.reciprocal_sqrt(1024)
+    assert pivot.fail
+    zero = fixed.PivotUnit()
+    assert zero.take(0, True) == fixed.WORD_MAX and zero.fail
+
+
+# Arithmetic ----------------------------------------------------------------
+
+def test_rounding_and_saturation():
+    assert fixed.rnd22((3 << 22) + (1 << 21)) == 4
+    assert fixed.rnd22(-(1 << 21)) == 0
+    assert fixed.rnd22(-(1 << 21) - 1) == -1
+    assert fixed.rnd17(1 << 47) == fixed.WORD_MIN
+    assert fixed.round_shift((1 << 47) - 1, 22) == fixed.WORD_MAX
+    assert fixed.round_shift(-(1 << 40), 0) == fixed.WORD_MIN
+    assert fixed.wrap48(1 << 47) == -(1 << 47)
+    assert fixed.tap16((1 << 23) - 1) == (1 << 15) - 1
+    assert fixed.tap16(-129) == -1 and fixed.tap16(-128) == 0
+
+
+def test_cholesky_solve_against_float():
+    gram = fixed.gram_values()
+    matrix = fixed.toeplitz(gram[0], gram)
+    lower, rho = fixed.factor(matrix, fixed.PivotUnit())
+    rng = np.random.default_rng(5)
+    rhs = [int(v) for v in rng.integers(-(1 << 22), 1 << 22, fixed.TAPS)]
+    x = fixed.backward(lower, rho, fixed.forward(lower, rho, rhs))
+    exact = float(1 << 22) * np.linalg.solve(np.array(matrix, dtype=float), np.array(rhs, dtype=float))
+    error = np.max(np.abs(np.array(x) - exact))
+    print(f"\nGram solve: max error {error:.1f} LSB of {np.max(np.abs(exact)):.0f}")
+    assert error < 8e-5 * np.max(np.abs(exact))
+
+
+def test_equalizer_solve_against_float(nominal):
+    period1, period2, model = nominal
+    floating = reference.equalizer(period1, period2)
+    assert not model["fail"]
+    ff_error = np.max(np.abs(np.array(model["ff_taps"]) - floating["w"] / 256.0))
+    fb_error = np.max(np.abs(np.array(model["fb_taps"]) - floating["fb"] / 256.0))
+    print(f"\nnominal taps: feed-forward {ff_error:.2f} LSB, feedback {fb_error:.2f} LSB")
+    assert ff_error < 2.0 and fb_error < 2.0
+
+
+def test_snr_rate_rules():
+    assert fixed.snr_estimate([0] * 4, [0] * 4)["rate"] == 0
+    assert fixed.snr_estimate([4] * 4, [0] * 4)["rate"] == 15
+    result = fixed.snr_estimate([64] * 4, [2] * 4)
+    assert result["rate"] == fixed.msb(result["signal"]) - fixed.msb(16)
+    assert fixed.snr_estimate([1] * 4, [2] * 4)["rate"] == 0
+
+
+# Byte stream ---------------------------------------------------------------
+
+def receive(data):
+    receiver = fixed.ByteReceiver()
+    for byte in data:
+        receiver.receive(byte)
+    return receiver
+
+
+def test_byte_receiver_rules():
+    taps = list(range(-24, 24))
+    stream = fixed.stream_bytes(taps, 6)
+    good = receive([0x00, 0x13] + stream)
+    assert good.good == 1 and good.errors == 0 and good.rate_writes == [6]
+    assert [tap for _, tap in good.tap_writes] == taps
+
+    corrupt = list(stream)
+    corrupt[40] ^= 0x10
+    bad = receive(corrupt)
+    assert bad.errors == 1 and bad.good == 0 and not bad.fb_valid
+    assert len(bad.tap_writes) == fixed.TAPS
+
+    high_rate = fixed.stream_bytes(taps, 6)
+    high_rate[97] |= 0x20
+    high_rate[98] ^= 0x20
+    assert receive(high_rate).errors == 1
+
+    assert receive(stream + stream).good == 2
+
+
+# Schedule ------------------------------------------------------------------
+
+@pytest.mark.parametrize("lanes", range(6, 15))
+def test_schedule_ports_and_order(lanes, nominal):
+    period1, period2, model = nominal
+    plan = schedule.Schedule(lanes, schedule.WORST_WAIT)
+    plan.check_ports()
+    plan.check_phases()
+    assert set(plan.recursion) == {22}
+    assert max(plan.recursion) <= schedule.PIVOT_LIMIT
+    rounds = math.ceil(fixed.TAPS / lanes)
+    assert plan.phase_span("CORRELATE")[2] == 512 * rounds + 11 + lanes
+    assert plan.phase_span("AUTOCORR")[2] == (58 + lanes) * rounds
+    executed = schedule.execute(plan, period1, period2)
+    for key in ("w", "fb", "hq", "ff_taps", "stream", "rx_rate"):
+        assert executed[key] == model[key]
+
+
+def test_pass_length_at_twelve_lanes():
+    plan = schedule.figures(12)
+    assert plan.length <= schedule.PASS_LIMIT
+
+
+@pytest.mark.parametrize("fault", ["no_row_copy", "early_scale"])
+def test_schedule_checker_rejects_a_bad_schedule(fault, nominal):
+    period1, period2, _ = nominal
+    plan = schedule.Schedule(12, 0, fault=fault)
+    with pytest.raises(schedule.ScheduleError):
+        plan.check_ports()
+        schedule.execute(plan, period1, period2)
+
+
+def test_all_zero_fails_in_equalizer():
+    zero = [0] * fixed.PERIOD
+    model = fixed.train(zero, zero)
+    assert model["fail"] and model["failed_in"] == "equalizer"
+    executed = schedule.execute(schedule.Schedule(12, 0), zero, zero)
+    assert executed["fail"]
+
+
+# Cases ---------------------------------------------------------------------
+
+def test_cases_regenerate_identically():
+    output, _ = make_cases.render(12)
+    committed = {path.parent.name for path in make_cases.CASES.glob("*/*.hex")}
+    assert committed == set(output)
+    for name, files in output.items():
+        directory = make_cases.CASES / name
+        assert {path.name for path in directory.glob("*.hex")} == set(files)
+        for file, text in files.items():
+            assert (directory / file).read_text() == text, f"{name}/{file} differs"
