@@ -28,7 +28,7 @@ all: finish
 
 # A stage is redone when the content of one of its inputs changes, not its
 # date. Each digest file is rewritten only when the sums differ.
-RTL_FILES   = $(shell sed -e 's/[#].*//' -e '/^+incdir/d' rtl/files.f 2>/dev/null)
+RTL_FILES   = $(shell sed -e 's@//.*@@' -e 's/[#].*//' -e '/^+incdir/d' rtl/files.f 2>/dev/null)
 SYNTH_IN    = tools/synth.tcl rtl/files.f $(RTL_FILES) $(wildcard constraints/*.sdc)
 FLOOR_IN    = flow/settings.tcl flow/floorplan.tcl $(NETLIST)
 PDN_IN      = flow/settings.tcl flow/pdn.tcl $(FLOW_DIR)/floorplan.odb

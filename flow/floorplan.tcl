@@ -170,6 +170,28 @@ if {[llength $macro_places] != 4 * 21} {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # ---------------------------------------------------------------------------
+# Switched clock gate
+# ---------------------------------------------------------------------------
+
+# The always-on gate that drives the switched tree stands in the north band
+# under the clk_core pin, so that its tree spreads from the middle of the
+# strip rather than from the west column.
+set gate ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_cell && [string match $switched_clock_gate [$inst getName]]} {
+        set gate $inst
+    }
+}
+if {$gate eq ""} {
+    error "floorplan: no switched clock gate $switched_clock_gate"
+}
+set gate_x [snap_down [expr {$die_width / 2.0 - [[$gate getMaster] getWidth] / (2.0 * $dbu)}] 0.48]
+set gate_y [expr {[[$block getCoreArea] yMax] / double($dbu) - 2 * [[$gate getMaster] getHeight] / double($dbu)}]
+$gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
+$gate setOrient R0
+$gate setPlacementStatus FIRM
+
+# ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
 

@@ -38,6 +38,7 @@ assign_new_cells
 # Detailed placement
 # ---------------------------------------------------------------------------
 
+place_in_domains
 detailed_placement
 connect_supplies
 check_placement -verbose

@@ -52,6 +52,32 @@ proc clock_source {iterm} {
     return ""
 }
 
+# Data input of the always-on clamp that drives a port, when that input is
+# tied: the two-input cell of u_clamp_scan left by synthesis.
+proc tied_clamp_input {net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match "*u_clamp_scan*" [$driver getName]]} {
+        return ""
+    }
+    set tied {}
+    foreach iterm [$driver getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in [list $::tie_low_cell $::tie_high_cell]} {
+                lappend tied $iterm
+            }
+        }
+    }
+    return [expr {[llength $tied] == 1 ? [lindex $tied 0] : ""}]
+}
+
 # ---------------------------------------------------------------------------
 # Chain members
 # ---------------------------------------------------------------------------
@@ -160,9 +186,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         incr position
     }
 
-    # The port's old driver, a tie in the RTL, goes.
+    # A switched chain leaves through the RTL's clamp when synthesis kept it:
+    # its data input, still tied, takes the chain. Otherwise the port's old
+    # driver, a tie, goes and a clamp held low by isolation is added.
     set out_term [$block findBTerm "scan_out\[$chain\]"]
     set out_net  [$out_term getNet]
+    set kept_clamp [expr {$chain >= 3 && $out_net ne "NULL" ? [tied_clamp_input $out_net] : ""}]
+    if {$kept_clamp ne ""} {
+        $kept_clamp connect $previous
+        puts "scan: chain $chain leaves through [[$kept_clamp getInst] getName]"
+        puts "scan: chain $chain has [llength $flops] flops"
+        continue
+    }
     if {$out_net ne "NULL"} {
         foreach iterm [$out_net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -178,8 +213,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             odb::dbNet_destroy $out_net
         }
     }
-
-    # A switched chain leaves through an always-on clamp held low by isolation.
     if {$chain >= 3} {
         set clamp [odb::dbInst_create $block $clamp_master "scan_out_clamp_$chain"]
         [$block findGroup AON] addInst $clamp

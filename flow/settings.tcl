@@ -31,6 +31,7 @@ set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_decap_* sg13g2_antennanp
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set tie_high_cell  sg13g2_tiehi
 set tie_low_cell   sg13g2_tielo
+set antenna_cell   sg13g2_antennanp
 
 # ---------------------------------------------------------------------------
 # Outline, in microns from the die's south-west corner
@@ -75,14 +76,14 @@ set track_layers    {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_x_pitch   0.48
 set track_y_pitch   0.42
 
-# Global-route derating: Metal2 is crowded by cell pins, Metal5 and
-# TopMetal1 by the grid.
+# Global-route derating: Metal2 is crowded by cell pins, which slows the
+# detailed router, and Metal5 and TopMetal1 carry the grid.
 set layer_adjustments {
-    Metal2    0.50
-    Metal3    0.30
-    Metal4    0.20
-    Metal5    0.30
-    TopMetal1 0.30
+    Metal2    0.65
+    Metal3    0.50
+    Metal4    0.15
+    Metal5    0.15
+    TopMetal1 0.15
 }
 
 # ---------------------------------------------------------------------------
@@ -118,8 +119,9 @@ set cts_buffers          {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_root_buffer      sg13g2_buf_16
 set cts_cluster_size     8
 set cts_cluster_diameter 60
-set cts_buffer_distance  100
 set hold_margin          0.1
+set clock_gate_cell      sg13g2_slgcp_1
+set switched_clock_gate  "*u_trainer_clock_gate*"
 
 # ---------------------------------------------------------------------------
 # Shared steps
@@ -140,6 +142,19 @@ proc open_stage {stage} {
     read_db [stage_file $stage odb]
 }
 
+# From the clock tree on, setup is repaired at the slow corner and hold at
+# both.
+proc open_stage_corners {stage} {
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+    read_db [stage_file $stage odb]
+}
+
 proc save_stage {stage} {
     write_db [stage_file $stage odb]
     write_def [stage_file $stage def]
@@ -151,7 +166,8 @@ proc set_wire_values {} {
     set_wire_rc -clock -layer Metal5
 }
 
-# Every cell of the switched group takes VDD_TRN, every other cell VDD.
+# Every cell of the switched group takes VDD_TRN, every other cell VDD, and
+# fillers, which join no group, go by where they stand.
 # Rules by region left region cells on the first rule's net without a
 # warning, so the pins are joined here one by one.
 proc connect_supplies {} {
@@ -160,13 +176,17 @@ proc connect_supplies {} {
     set vdd_trn [$block findNet VDD_TRN]
     set vss     [$block findNet VSS]
     set counts  [dict create VDD 0 VDD_TRN 0]
+    set region [lindex [[$block findRegion TRN] getBoundaries] 0]
     foreach inst [$block getInsts] {
         set group [$inst getGroup]
-        if {$group ne "NULL" && [$group getName] eq "TRN"} {
-            set power $vdd_trn
+        if {$group ne "NULL"} {
+            set switched [expr {[$group getName] eq "TRN"}]
         } else {
-            set power $vdd
+            set box [$inst getBBox]
+            set switched [expr {[$box xMin] >= [$region xMin] && [$box xMax] <= [$region xMax]
+                                && [$box yMin] >= [$region yMin] && [$box yMax] <= [$region yMax]}]
         }
+        set power [expr {$switched ? $vdd_trn : $vdd}]
         foreach iterm [$inst getITerms] {
             switch [[$iterm getMTerm] getSigType] {
                 POWER  { $iterm connect $power }
@@ -259,4 +279,47 @@ proc new_cell_domain {inst} {
         return ""
     }
     return AON
+}
+
+# Before each legalization, switched cells that lie outside the region are
+# pulled into it, and always-on cells that the tree or repair dropped inside
+# it are moved to the nearest always-on rows, since VDD reaches the region
+# only on its top straps.
+proc place_in_domains {} {
+    set block  [ord::get_db_block]
+    set region [lindex [[$block findRegion TRN] getBoundaries] 0]
+    set gap    [expr {round($::domain_gap * [$block getDbUnitsPerMicron])}]
+    set x0 [$region xMin]
+    set y0 [$region yMin]
+    set x1 [$region xMax]
+    set y1 [$region yMax]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set group [$inst getGroup]
+        if {$group eq "NULL" || [$inst isFixed] || [$inst isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set width  [expr {[$box xMax] - [$box xMin]}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        set x [$box xMin]
+        set y [$box yMin]
+        if {[$group getName] eq "TRN"} {
+            set new_x [expr {min(max($x, $x0), $x1 - $width)}]
+            set new_y [expr {min(max($y, $y0), $y1 - $height)}]
+        } elseif {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+            set choices [list \
+                [list [expr {$y + $height - $y0 + $gap}] $x [expr {$y0 - $gap - $height}]] \
+                [list [expr {$y1 - $y + $gap}] $x [expr {$y1 + $gap}]] \
+                [list [expr {$x + $width - $x0 + $gap}] [expr {$x0 - $gap - $width}] $y]]
+            lassign [lindex [lsort -integer -index 0 $choices] 0] distance new_x new_y
+        } else {
+            continue
+        }
+        if {$new_x != $x || $new_y != $y} {
+            $inst setLocation $new_x $new_y
+            incr moved
+        }
+    }
+    puts "domains: $moved cells moved into their domain's rows"
 }
