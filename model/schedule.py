@@ -585,7 +585,8 @@ def figures(lanes, capture_wait=WORST_WAIT):
 
 def table(capture_wait=WORST_WAIT):
     lines = [f"{'LANES':>5} {'pass':>7} {'post-capture':>12} {'factor':>7} {'solve':>7} "
-             f"{'window':>13} {'lane duty':>9} {'bank duty':>9} {'pivot':>5} {'meets':>6}"]
+             f"{'window':>13} {'lane duty':>9} {'bank duty':>9} {'busy run':>8} {'pivot':>5} "
+             f"{'meets':>6}"]
     for lanes in range(6, 15):
         schedule = figures(lanes, capture_wait)
         window = schedule.window()
@@ -595,7 +596,7 @@ def table(capture_wait=WORST_WAIT):
         lines.append(f"{lanes:>5} {schedule.length:>7} {schedule.post_capture():>12} {factor:>7} "
                      f"{solve:>7} {window['start']:>6}-{window['end']:<6} "
                      f"{window['lane_duty']:>9.3f} {window['bank_duty']:>9.3f} "
-                     f"{max(schedule.recursion):>5} {meets:>6}")
+                     f"{window['full_run']:>8} {max(schedule.recursion):>5} {meets:>6}")
     return lines
 
 

@@ -1,0 +1,189 @@
+.. ---------------------------------------------------------------------------
+.. model.rst : reference model of the link trainer
+.. ---------------------------------------------------------------------------
+
+===============================
+Link Trainer Reference Model
+===============================
+
+1. Design
+=========
+
+The reference model in ``model/`` computes a training pass bit-exactly from
+the Link Trainer Specification, sections 2 to 5, and sets the figures that
+the testbench checks the RTL against. It is written in Python 3.11 with the
+standard library and numpy, and it has four parts.
+
+========================  ===================================================
+Module                    Content
+========================  ===================================================
+``link_trainer_model``    pilot, correlation, SNR and rate, pivot unit,
+                          factorization, substitutions, equalizer, taps,
+                          byte stream and byte receiver, in integers
+``schedule``              every command of a pass, cycle by cycle, for a
+                          given ``LANES`` and capture wait, and an executor
+                          that runs the commands on data
+``reference``             the same channel estimate and equalizer in
+                          float64, and the error tables
+``make_cases``            the testbench cases in ``tests/cases``
+========================  ===================================================
+
+The schedule is checked in two ways. Every cycle is searched for a second
+access to one memory (16 banks, 4 capture memories and the vector store).
+The executor then runs the pass with the datapath latencies of section 5.2,
+and every memory word, lane result and pivot output carries the name of the
+value in it. A read that finds another value than the one the algorithm
+needs at that point stops the run, so the order of every read after its
+last write is checked, and the taps and stream of the executed pass must
+equal those of the model.
+
+2. Readings
+===========
+
+Where the specification leaves a point open, the model takes the reading
+below. The cases depend on these readings.
+
+================================  ===========================================
+Point                             Reading in the model
+================================  ===========================================
+Rounding add of ``rnd_sh``        done at full width on the signed 48-bit
+                                  accumulator, then saturated
+``last`` on SCALE                 always set, so SCALE loads the result
+                                  register
+``first`` in FEEDBACK             at i = 0 in every lane (a NOP with
+                                  ``first`` clears the accumulator)
+Row step of forward substitution  runs in lane s, which holds the row's
+                                  lockstep sum
+Reads in AUTOCORR and FEEDBACK    issued only with MADD, none with NOP
+Capture writes                    issued the cycle after the pair is on the
+                                  port
+Failed pass                       ends with the last cycle of the failing
+                                  FACTOR
+Power window                      the whole second FACTOR, both ends
+                                  inclusive, counted at issue
+================================  ===========================================
+
+3. Pass length
+==============
+
+The pass length for every ``LANES`` is listed below with the worst capture
+wait of 512 cycles (the flagged pair on the port in cycle 513). The figures
+come from ``python3 -m model.schedule --table``. The post-capture length
+counts from the first cycle of CORRELATE to the check byte. The window is
+the second FACTOR in cycles after the start of CORRELATE. The busy run is
+the longest stretch in it in which every lane issues MSUB.
+
+=====  ======  ============  ======  ======  =============  =====  =====  ====  =====
+LANES  Pass    Post-capture  FACTOR  Solves  Window         Lane   Bank   Busy  Meets
+                                                            duty   duty   run   24,000
+=====  ======  ============  ======  ======  =============  =====  =====  ====  =====
+6      29,264  27,726        7,908   3,048   16098..24005   0.438  0.164  42    no
+7      26,825  25,287        7,028   3,048   14596..21623   0.422  0.185  41    no
+8      24,810  23,272        6,356   3,048   13312..19667   0.409  0.204  40    no
+9      23,853  22,315        5,856   3,078   12819..18674   0.394  0.222  39    yes
+10     22,344  20,806        5,442   3,068   11796..17237   0.382  0.239  38    yes
+11     21,731  20,193        5,112   3,096   11480..16591   0.369  0.254  37    yes
+12     20,470  18,932        4,812   3,096   10584..15395   0.360  0.270  36    yes
+13     20,067  18,529        4,600   3,108   10377..14976   0.347  0.282  35    yes
+14     19,716  18,178        4,402   3,132   10196..14597   0.337  0.295  34    yes
+=====  ======  ============  ======  ======  =============  =====  =====  ====  =====
+
+The phases at ``LANES = 12`` are listed below, from
+``python3 -m model.schedule --lanes 12 --wait 512``.
+
+===========  ======  ======
+Phase        Start   Length
+===========  ======  ======
+CAPTURE      0       1,538
+CORRELATE    1,538   2,071
+GRAM         3,609   131
+FACTOR       3,740   4,812
+SOLVE_FWD    8,552   1,152
+SOLVE_BACK   9,704   1,944
+COPY_H       11,648  59
+AUTOCORR     11,707  280
+FORM_A       11,987  135
+FACTOR       12,122  4,812
+SOLVE_FWD    16,934  1,152
+SOLVE_BACK   18,086  1,944
+FEEDBACK     20,030  280
+TAPS         20,310  55
+STREAM       20,365  105
+===========  ======  ======
+
+No memory is accessed twice in one cycle at any ``LANES`` from 6 to 14, and
+every pivot recursion takes 22 cycles.
+
+4. Accuracy
+===========
+
+The reciprocal square root was compared with 2^28 / sqrt(d) for every
+input from 1 to 2^23 - 1 (``python3 -m model.reference --rsqrt``). The
+one Newton step always lands below the exact value, by at most 3.0e-5 of
+it. That is 214 LSB at d = 1,040, where ``rho`` is near its top, and at
+most 6.9 LSB for d of 2^20 and above. The error scales every column of the
+factor by the same small amount, so a solve with the Gram matrix is low
+by about 4e-5 (178 LSB of 4.2 x 2^20 in ``tests/test_model.py``).
+
+The taps were compared with float64 on seven channels at three SNRs
+(``python3 -m model.reference --table``). Each channel is scaled so that
+its peak plus four noise deviations stays at 2,000, and no sample clips.
+Errors are in tap LSB (2^-14). The decision SNR is that of the
+equalizer built from the taps, with the feedback taps cancelling the
+post-cursors.
+
+==========  ===  =======  ======  ========  ========  ========  =====  =========  =========
+Channel     SNR  cond(A)  max|w|  ff error  ff rel.   fb error  w sat  SNR fixed  SNR float
+==========  ===  =======  ======  ========  ========  ========  =====  =========  =========
+mild        15   5        2.29    4,751     1.3e-1    588.5     1      13.39      13.67
+mild        25   5        1.84    0.7       6.7e-5    0.6       0      23.68      23.68
+mild        35   5        1.67    0.8       4.5e-5    0.5       0      33.65      33.65
+moderate    15   7        2.36    5,916     1.5e-1    979.4     1      12.52      13.19
+moderate    25   6        1.93    0.7       5.8e-5    0.5       0      23.18      23.18
+moderate    35   6        1.76    1.4       5.9e-5    0.5       0      33.14      33.14
+pof         15   147      4.82    46,158    5.7e-1    1,397.7   2      2.66       3.47
+pof         25   828      9.81    163,579   9.5e-1    3,300.0   3      -2.40      9.12
+pof         35   1,076    11.17   181,391   9.4e-1    3,126.6   3      -0.97      17.84
+steep       15   406      2.41    16,072    1.9e-1    338.3     3      -3.11      -2.73
+steep       25   4,322    9.42    123,995   9.6e-1    2,641.0   11     -6.16      -0.16
+steep       35   13,484   21.45   318,734   1.0       3,466.8   15     -9.12      2.22
+long_tail   15   28       5.19    52,273    6.0e-1    1,129.0   2      3.12       11.67
+long_tail   25   27       4.91    47,652    5.8e-1    1,201.3   1      4.35       21.42
+long_tail   35   27       4.72    44,581    5.6e-1    1,180.6   1      4.92       29.32
+reflection  15   61       3.60    26,201    4.5e-1    1,200.4   2      6.55       9.25
+reflection  25   77       3.52    24,978    4.6e-1    1,401.4   2      9.67       17.66
+reflection  35   81       3.37    22,367    4.3e-1    1,313.1   2      10.73      22.31
+random      15   4        2.18    2,902     8.3e-2    286.5     1      14.34      14.47
+random      25   5        1.76    1.0       7.1e-5    0.5       0      23.87      23.87
+random      35   5        1.60    1.1       8.4e-5    0.5       0      30.54      30.54
+==========  ===  =======  ======  ========  ========  ========  =====  =========  =========
+
+Where the float feed-forward taps stay inside the Q2.22 range (max|w|
+below 2), the fixed-point taps are within 1.4 LSB of float and the decision
+SNR is unchanged. Where they do not, the feed-forward taps saturate and the
+fixed-point equalizer no longer follows the float one. The range of ``w``
+therefore limits the channels that the trainer can equalize, and not its
+rounding.
+
+5. Checks
+=========
+
+``python3 -m pytest tests/test_model.py`` runs the checks below in about
+15 seconds.
+
+=======================================  =====================================
+Check                                    Pass condition
+=======================================  =====================================
+Pilot                                    period 1,023, 512 bits of each value
+Reciprocal square root                   relative error below 3.1e-5, never
+                                         above the exact value
+Gram and equalizer solves                within 8e-5 of float, nominal taps
+                                         within 2 LSB
+Byte receiver                            good, corrupt and bad-rate streams
+Schedule, ``LANES`` 6 to 14              one access per memory per cycle,
+                                         every read finds its value, executed
+                                         taps equal the model
+Schedule checker                         fails on a row broadcast from its own
+                                         bank and on an early SCALE
+Cases                                    regenerate identically
+=======================================  =====================================
