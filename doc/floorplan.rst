@@ -1,0 +1,210 @@
+.. ---------------------------------------------------------------------------
+.. floorplan.rst : outline, regions, macros, pins, grid and scan
+.. ---------------------------------------------------------------------------
+
+=========
+Floorplan
+=========
+
+The link trainer is a 4:1 strip between the receive DSP on its north side
+and the transmit DSP on its south side. The switched domain fills the middle
+of the strip. Two always-on bands along the long edges hold the tap store
+next to its pins, and an always-on column at the west holds the register
+port and power control. Sixteen matrix banks sit in two rows along the long
+edges, and the other five SRAMs stand in a column at the west end of the
+switched region. Coordinates are in micrometres from the core's south-west
+corner unless the die is named.
+
+1. Outline
+==========
+
+The die is 4,300 x 1,075 um with the core 10 um inside it. The size follows
+from the cell and SRAM area at the planned utilization.
+
+===============================  ===========  ====================================
+Quantity                         Value        Source
+===============================  ===========  ====================================
+Standard cells                   1.80 mm2     unit estimates of the specification
+SRAM, one macro                  0.0495 mm2   416.64 x 118.78 um
+SRAM, 21 macros                  1.04 mm2
+Cells and SRAMs                  2.84 mm2
+Utilization at RTL freeze        63 %
+Core area                        4.51 mm2     2.84 / 0.63
+Core, 4:1                        4,280 x      4.515 mm2
+                                 1,055 um
+===============================  ===========  ====================================
+
+The rows are 3.78 um high on a 0.48 um site and start on whole rows from the
+die's origin, so the core's south-west corner lies at (10.08, 11.34) um on
+the die and the core holds 278 rows.
+
+2. Regions
+==========
+
+Each region and what it holds is listed below. The 10 um gaps between the
+switched region and the always-on areas hold no rows, so the rails of the
+two supplies never meet.
+
+=======================  =============================  ======================================
+Region                   Place (core)                   Contents
+=======================  =============================  ======================================
+South always-on band     y 0 to 34                      feedback half of the tap store,
+                                                        clamps of the south outputs
+North always-on band     y 1,021 to 1,055               feed-forward half of the tap store,
+                                                        switched clock gate under clk_core
+West always-on column    x 0 to 80, y 34 to 1,021       register port, power control,
+                                                        synchronizers, scan clamps
+Switched region TRN      x 90 to 4,270, y 44 to 1,011   every cell of u_trainer, all SRAMs
+=======================  =============================  ======================================
+
+The switched region is a voltage domain with a fence. Every cell of
+``u_trainer`` is a member, and every other cell of the netlist belongs to the
+always-on top. A cell that the flow adds joins the switched domain when its
+driver or every one of its loads is there, and the always-on top otherwise.
+Always-on cells that the clock tree or repair drop into the region are moved
+to the nearest always-on rows before each legalization, because VDD crosses
+the region only on its top straps.
+
+Each band carries 768 scan flops of 16.8 um and their 4.8 um write
+multiplexers, about 16,600 um of row. Nine rows of 4,280 um (34 um) leave
+a little over half of each band free for the write bus, the clock tree and
+the 768 pin wires above the flops. After snapping to whole rows each band
+holds eight full rows and part of a ninth.
+
+The always-on clock gate that drives the switched tree is placed in the
+north band under the clk_core pin, at the middle of the strip. A gate at
+the west end would put a 4 mm trunk in front of every switched flop.
+
+3. Macros
+=========
+
+The SRAMs are found by their master and placed by their instance names, as
+listed below. Every macro's pins lie on one long edge, which faces the logic.
+In R0 the pins face down, in MX up.
+
+=============================  ==================================  =======  ================
+Instances                      Place (core, lower-left)            Orient   Pins face
+=============================  ==================================  =======  ================
+g_bank[0] to g_bank[7]         x 710 to 4,270, top edge at 1,006   R0       lane row
+g_bank[8] to g_bank[15]        same x, bottom edge at 49           MX       lane row
+g_capture[0]                   x 95, top edge at 1,006             R0       capture1
+g_capture[1]                   60 um channel below capture0        MX       capture0
+u_vector_store                 midway between capture1 and 2       R0       front-end logic
+g_capture[2]                   60 um channel above capture3        R0       capture3
+g_capture[3]                   x 95, bottom edge at 49             MX       capture2
+=============================  ==================================  =======  ================
+
+Eight banks of 416.64 um fill the 3,560 um of each bank row with seven gaps
+of 32.4 um. Rows stop 10 um short of every macro, and row pieces under
+20 um are removed, so the gaps between banks hold no cells and the routes at
+their mouths stay free. Macro positions lie on the 0.48 um site grid in x
+and on the 5 nm manufacturing grid in y.
+
+4. Pins
+=======
+
+The signal pins are placed by interface and side, as listed below. North
+and south pins are on Metal2, west pins on Metal3. Tap bit 16t+b carries
+bit b of tap t.
+
+=======  ====================================  =====================================
+Edge     Ports                                 Place (die)
+=======  ====================================  =====================================
+North    rx_smp_*, rx_byte_*                   x 550 to 700, over the front-end column
+North    clk_core                              x 2,150, the centre
+North    ff_tap[0] to ff_tap[767]              x 730 to 4,270 in tap order, 20 um
+                                               left free around clk_core
+South    tx_pilot_*, tx_byte_*                 x 570 to 680
+South    fb_tap[0] to fb_tap[767]              as ff_tap
+West     reg_*, pwr_*, rst_*, clk_reg,         y 1,005 down to 70 in this order
+         scan_en, test_mode, scan_in,
+         scan_out
+=======  ====================================  =====================================
+
+5. Power grid
+=============
+
+The only supply pins are 15 TopMetal1 pads of 10 x 20 um at the five tap
+sites of the chip's TopMetal2 grid, x_k = (2k+1)/10 of the die width. Their
+centres on the die are listed below, with y_c = 537.5 um.
+
+=========  ======================  ============================
+Rail       Pad centre              Straps through the pad
+=========  ======================  ============================
+VDD        (x_k - 40, y_c - 60)    TopMetal1, full core height
+VDD_TRN    (x_k, y_c)              TopMetal1, switched region
+VSS        (x_k + 40, y_c + 60)    TopMetal1, full core height
+=========  ======================  ============================
+
+The grid layers are listed below. Nothing is drawn above TopMetal1.
+
+==========  =======  =========  ===============================================
+Layer       Width    Pitch      Use
+==========  =======  =========  ===============================================
+Metal1      0.44     3.78       rails along the rows, each domain its own
+Metal4      2.0      60         straps in both domains, cut at the SRAMs
+Metal5      2.0      30.24      VDD_TRN and VSS over the switched region,
+                                crossing the SRAMs' upright Metal4 supply pins
+Metal5      2.0      15.12      VDD and VSS in the bands and west column
+TopMetal1   10.0     107.5      VDD_TRN and VSS, one eighth of the site spacing
+TopMetal1   10.0     860        VDD, one strap per site
+==========  =======  =========  ===============================================
+
+At 107.5 um every VDD_TRN and VSS strap keeps at least 17 um from a VDD
+pad, and the VDD straps keep 30 um from the other two rails' pads. VDD
+reaches the bands and the west column only on its own straps, which cross
+the switched region without vias. The VSS straps run the full core height,
+so the grounds of the two domains are joined in metal. The lower grids are
+built per domain, and the TopMetal1 straps with their vias afterwards,
+since a core grid is kept out of a region. Each supply net must pass
+check_power_grid at the end of the grid stage and again at the finish.
+
+6. Scan chains
+==============
+
+Every flop is replaced by its scan twin after the floorplan, and the chains
+are stitched by location after a first global placement. The chains are
+listed below.
+
+=======  ============================  ========  =========  ===============
+Chain    Flops                         Clock     Supply     Length
+=======  ============================  ========  =========  ===============
+0        always-on, north half         clk_core  VDD        about 790
+1        always-on, south half         clk_core  VDD        about 790
+2        register port                 clk_reg   VDD        as synthesized
+3 to 15  switched domain, by x slice   clk_core  VDD_TRN    at most 1,000
+=======  ============================  ========  =========  ===============
+
+The always-on clk_core flops other than the tap store join chain 0 or 1 by
+their height on the die. The switched flops are cut along x into 13 slices
+of equal count, and each chain snakes through 40 um columns of its slice.
+A chain never ends on a synchronizer's first stage. The switched chains
+leave through an always-on clamp that isolation holds low, the RTL's own
+where synthesis kept it. scan_en reaches every scan-enable pin through the
+buffer tree that design repair builds. The flow writes the chains, in
+order, to ``build/flow/scan_chains.txt`` for the scan simulation.
+
+7. Flow
+=======
+
+Each stage is a script under ``flow/`` that starts from the checkpoint of
+the one before and writes its own, as listed below. ``make`` redoes a stage
+when the content of one of its inputs changes. The tools that run each
+stage are named in ``tools/README.rst``.
+
+==========  =====================  =======================================
+Target      Script                 Checkpoint (build/flow)
+==========  =====================  =======================================
+floorplan   floorplan.tcl          floorplan.odb, .def, .v
+pdn         pdn.tcl                pdn.odb, .def, .v
+place       place.tcl              place.odb, .def, .v, place.png,
+                                   scan_chains.txt, timing reports
+cts         cts.tcl                cts.odb, .def, .v
+route       route.tcl              route.odb, .def, .v
+finish      finish.tcl             final.odb, .def, .v, .sdc, final.gds
+==========  =====================  =======================================
+
+``make check-floorplan`` holds the placed DEF and ``flow/settings.tcl`` to
+the outline, regions, keep-outs, pins, macros, routing layers, supply pads
+and scan chains of this document, and ``make check-floorplan-selftest``
+shows that it rejects a doctored placement.
