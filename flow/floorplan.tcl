@@ -104,6 +104,18 @@ foreach inst [$block getInsts] {
 }
 puts "domains: [llength [$switched_group getInsts]] cells switched, [llength [$always_on_group getInsts]] always-on"
 
+# A netlist whose cells lost their path cannot be split into domains, so
+# more than a few cells outside both halves stop the flow.
+set loose 0
+foreach inst [$always_on_group getInsts] {
+    if {![string match "u_always_on.*" [$inst getName]]} {
+        incr loose
+    }
+}
+if {$loose > $max_top_cells} {
+    error "floorplan: $loose cells lie outside u_trainer and u_always_on; synthesis must keep the domain path in every cell name"
+}
+
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------

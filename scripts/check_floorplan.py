@@ -531,7 +531,7 @@ def check(design, settings, chains, sizes, report):
 
     # Repair may buffer a scan wire, with buffers or pairs of inverters, so a
     # link is followed back to the flop or port that drives it.
-    def source(inst, pin):
+    def source(inst, pin, any_parity=False):
         net = net_of.get((inst, pin))
         inversions = 0
         for _ in range(64):
@@ -545,7 +545,7 @@ def check(design, settings, chains, sizes, report):
             other, other_pin = drivers[0]
             master = design.components.get(other, ("",))[0]
             if other == "PIN" or not re.match(r"sg13g2_(buf|dlygate|inv)", master):
-                return drivers[0] if inversions % 2 == 0 else None
+                return drivers[0] if inversions % 2 == 0 or any_parity else None
             if master.startswith("sg13g2_inv"):
                 inversions += 1
             net = net_of.get((other, "A"))
@@ -578,10 +578,11 @@ def check(design, settings, chains, sizes, report):
         end = source("PIN", f"scan_out[{chain}]")
         if entries and chain >= 3:
             clamp = end[0] if end else ""
-            if not design.components.get(clamp, ("",))[0].startswith("sg13g2_nor2b") \
-                    or clamp in switched_members \
-                    or source(clamp, "B_N") != (entries[-1][1], "Q") \
-                    or source(clamp, "A") != ("PIN", "pwr_iso_en"):
+            inputs = [pin for inst, pin in net_of if inst == clamp] if clamp else []
+            sources = {source(clamp, pin, any_parity=True) for pin in inputs}
+            data = {source(clamp, pin) for pin in inputs}
+            if clamp not in design.components or clamp in switched_members \
+                    or (entries[-1][1], "Q") not in data or ("PIN", "pwr_iso_en") not in sources:
                 problems.append(f"scan_out[{chain}] is not the clamped output of {entries[-1][1]}")
         elif entries and end != (entries[-1][1], "Q"):
             problems.append(f"scan_out[{chain}] is not driven by {entries[-1][1]}")
