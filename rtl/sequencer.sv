@@ -29,7 +29,8 @@ module sequencer (
   localparam logic [6:0] CHECK_LOAD   = 7'd103;
   localparam logic [6:0] STREAM_END   = 7'd104;
 
-  // the bits below the rounding point drop out
+  // Only the top of the positive range can overflow after rounding, and the
+  // bits below the rounding point drop out.
   function automatic logic [15:0] tap16(input logic [23:0] value);
     // verilator lint_off UNUSEDSIGNAL
     logic [24:0] rounded;
@@ -37,8 +38,6 @@ module sequencer (
     rounded = {value[23], value} + 25'd128;
     if (rounded[24:23] == 2'b01) begin
       return 16'h7FFF;
-    end else if (rounded[24:23] == 2'b10) begin
-      return 16'h8000;
     end else begin
       return rounded[23:8];
     end
