@@ -10,7 +10,6 @@ DELAY = 46
 HEADER = 0xA5
 STREAM_BYTES = 99
 
-ACC_BITS = 48
 WORD_MAX = (1 << 23) - 1
 WORD_MIN = -(1 << 23)
 
@@ -74,8 +73,10 @@ def pilot_states():
 
 
 def pilot_bits():
-    states, _ = pilot_states()
-    return [state & 1 for state in states] + [0]
+    states, final = pilot_states()
+    bits = [state & 1 for state in states] + [0]
+    assert final == 0x001 and len(set(states)) == PERIOD - 1 and sum(bits) == PERIOD // 2
+    return bits
 
 
 def pilot_symbols():

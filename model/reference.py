@@ -84,7 +84,6 @@ def reciprocal_sqrt_error():
 
 CHANNEL_SET = ["mild", "moderate", "pof", "steep", "long_tail", "reflection", "random"]
 SNR_SET = [15, 25, 35]
-RANGE = 2.0 * SCALE
 
 
 def channel(kind, snr_db):

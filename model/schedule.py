@@ -360,6 +360,8 @@ class Schedule:
                 used[memory] = access[2:]
 
     def check_phases(self):
+        if [name for name, _, _ in self.phases] != PHASES:
+            raise ScheduleError("phases out of order")
         for (name, start, length), following in zip(self.phases, self.phases[1:]):
             if following[1] != start + length:
                 raise ScheduleError(f"{following[0]} does not follow {name}")

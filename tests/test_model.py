@@ -12,7 +12,7 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model import channels, make_cases, reference, schedule  # noqa: E402
+from model import make_cases, reference, schedule  # noqa: E402
 from model import link_trainer_model as fixed  # noqa: E402
 
 
