@@ -31,7 +31,7 @@ assign_new_cells
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -case_ports
 assign_new_cells
 
 # ---------------------------------------------------------------------------

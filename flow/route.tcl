@@ -11,6 +11,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The scan enable is left free here, unlike in the trainer_on mode, so that
+# the short shift paths get their hold repair too.
+unset_case_analysis [get_ports scan_en]
+
 # ---------------------------------------------------------------------------
 # Global routing
 # ---------------------------------------------------------------------------
