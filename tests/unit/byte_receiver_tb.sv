@@ -1,0 +1,178 @@
+// ---------------------------------------------------------------------------
+// byte_receiver_tb.sv : incoming streams, tap writes and check results
+// ---------------------------------------------------------------------------
+
+module byte_receiver_tb;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [7:0]  rx_byte_data = '0;
+  logic        rx_byte_valid = 1'b0;
+  logic        tap_we;
+  logic [5:0]  tap_index;
+  logic [15:0] tap_data;
+  logic        rate_we;
+  logic [3:0]  rate;
+  logic        good;
+  logic        error;
+
+  byte_receiver dut (.*);
+
+  always #5 clk = ~clk;
+
+  int errors = 0;
+  int cycle = 0;
+
+  task automatic next_cycle();
+    @(negedge clk);
+    cycle++;
+  endtask
+
+  task automatic check(bit condition, string message);
+    if (!condition) begin
+      errors++;
+      $error("cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // =========================================================================
+  // Expected writes
+  // =========================================================================
+
+  // An event is due two cycles after the byte that causes it is on the port.
+  typedef struct {
+    int          due;
+    bit          is_tap;
+    bit          is_good;
+    logic [5:0]  index;
+    logic [15:0] data;
+    logic [3:0]  rate;
+  } event_t;
+
+  event_t expected [$];
+  int     taps_written = 0;
+  int     good_count = 0;
+  int     error_count = 0;
+
+  always @(negedge clk) begin
+    event_t next;
+    bit     tap_due;
+    bit     end_due;
+    tap_due = 1'b0;
+    end_due = 1'b0;
+    if (expected.size() > 0 && expected[0].due == cycle) begin
+      next = expected.pop_front();
+      tap_due = next.is_tap;
+      end_due = !next.is_tap;
+    end
+    check(tap_we == tap_due, $sformatf("tap_we is %b", tap_we));
+    check(good == (end_due && next.is_good), $sformatf("good is %b", good));
+    check(error == (end_due && !next.is_good), $sformatf("error is %b", error));
+    check(rate_we == (end_due && next.is_good), $sformatf("rate_we is %b", rate_we));
+    if (tap_due) begin
+      check(tap_index == next.index && tap_data == next.data,
+            $sformatf("tap %0d = %h, expected tap %0d = %h", tap_index, tap_data, next.index, next.data));
+      taps_written++;
+    end
+    if (end_due && next.is_good) begin
+      check(rate == next.rate, $sformatf("rate %0d, expected %0d", rate, next.rate));
+      good_count++;
+    end
+    if (end_due && !next.is_good) error_count++;
+  end
+
+  // =========================================================================
+  // Port driver
+  // =========================================================================
+
+  // Reference receiver: the same rules applied to the bytes sent.
+  bit         receiving = 1'b0;
+  int         position = 0;
+  logic [7:0] running_check;
+  logic [7:0] low_byte;
+  logic [7:0] rate_byte;
+
+  task automatic send_byte(logic [7:0] value, int gap_percent);
+    while ($urandom_range(0, 99) < gap_percent) begin
+      rx_byte_valid = 1'b0;
+      rx_byte_data = 8'($urandom());
+      next_cycle();
+    end
+    rx_byte_valid = 1'b1;
+    rx_byte_data = value;
+    if (!receiving) begin
+      receiving = (value == 8'hA5);
+      position = 0;
+      running_check = 8'hA5;
+    end else begin
+      if (position < 96 && position % 2 == 0) low_byte = value;
+      if (position < 96 && position % 2 == 1) begin
+        expected.push_back('{due: cycle + 2, is_tap: 1'b1, is_good: 1'b0,
+                             index: 6'(position / 2), data: {value, low_byte}, rate: '0});
+      end
+      if (position == 96) rate_byte = value;
+      if (position == 97) begin
+        expected.push_back('{due: cycle + 2, is_tap: 1'b0,
+                             is_good: (value == running_check) && (rate_byte[7:4] == 4'h0),
+                             index: '0, data: '0, rate: rate_byte[3:0]});
+        receiving = 1'b0;
+      end
+      running_check ^= value;
+      position++;
+    end
+    next_cycle();
+    rx_byte_valid = 1'b0;
+  endtask
+
+  // fault 0: none, 1: check byte, 2: rate high nibble, 3: tap byte after the check
+  task automatic send_stream(int fault, int gap_percent, int junk);
+    logic [7:0] stream_bytes [99];
+    logic [7:0] stream_check;
+    for (int j = 0; j < junk; j++) begin
+      send_byte(8'($urandom_range(0, 255)) == 8'hA5 ? 8'h5A : 8'($urandom()), gap_percent);
+    end
+    stream_bytes[0] = 8'hA5;
+    for (int b = 1; b < 97; b++) begin
+      stream_bytes[b] = ($urandom_range(0, 9) == 0) ? 8'hA5 : 8'($urandom());
+    end
+    stream_bytes[97] = {(fault == 2) ? 4'h3 : 4'h0, 4'($urandom())};
+    stream_check = '0;
+    for (int b = 0; b < 98; b++) stream_check ^= stream_bytes[b];
+    stream_bytes[98] = (fault == 1) ? ~stream_check : stream_check;
+    if (fault == 3) stream_bytes[10] ^= 8'h01;
+    for (int b = 0; b < 99; b++) begin
+      send_byte(stream_bytes[b], gap_percent);
+    end
+  endtask
+
+  // =========================================================================
+  // Stimulus
+  // =========================================================================
+
+  initial begin
+    repeat (2) next_cycle();
+    rst_n = 1'b1;
+    next_cycle();
+
+    send_stream(0, 0, 0);
+    send_stream(0, 0, 0);
+    send_stream(1, 0, 5);
+    send_stream(2, 20, 3);
+    send_stream(3, 0, 0);
+    for (int trial = 0; trial < 30; trial++) begin
+      send_stream($urandom_range(0, 3), $urandom_range(0, 50), $urandom_range(0, 4));
+    end
+    send_stream(0, 10, 2);
+    repeat (4) next_cycle();
+
+    check(expected.size() == 0, "writes missing at the end");
+    check(good_count + error_count == 36, $sformatf("%0d streams ended", good_count + error_count));
+    if (errors == 0) begin
+      $display("PASS byte_receiver %0d taps, %0d good, %0d bad", taps_written, good_count, error_count);
+    end else begin
+      $fatal(1, "FAIL byte_receiver with %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
