@@ -58,8 +58,13 @@ Switched region TRN      x 90 to 4,270, y 44 to 1,011   every cell of u_trainer,
 =======================  =============================  ======================================
 
 The switched region is a voltage domain with a fence. Every cell of
-``u_trainer`` is a member, and every other cell of the netlist belongs to the
-always-on top. A cell that the flow adds joins the switched domain when its
+``u_trainer`` is a member, and every other named cell of the netlist belongs
+to the always-on top. Flat synthesis names its logic gates afresh, without
+their path. Such a gate is always-on when it leads, through other unnamed
+gates, into an always-on cell or an output port, and switched otherwise, so
+that no switched cell drives the always-on domain. A gate that reads the
+isolation enable is taken as a clamp, and the logic behind it stays
+switched. A cell that the flow adds joins the switched domain when its
 driver or every one of its loads is there, and the always-on top otherwise.
 Always-on cells that the clock tree or repair drop into the region are moved
 to the nearest always-on rows before each legalization, because VDD crosses

@@ -90,31 +90,113 @@ puts "scan: $swapped flops replaced by their scan twins"
 # Domain members
 # ---------------------------------------------------------------------------
 
-# Cells outside u_trainer belong to the always-on top, as in the UPF. The
-# always-on group has no region of its own; it marks the netlist's cells so
-# that later stages can tell the cells that they add.
+# Registers, macros and the wrappers' cells keep their path, but flat
+# synthesis names its logic gates afresh. Such a gate is always-on when it
+# leads, through other unnamed gates, into an always-on cell or an output
+# port, and switched otherwise, so that no switched cell ever drives the
+# always-on domain. A gate that reads the isolation enable is a clamp: it
+# is always-on, and the logic behind it stays switched.
+proc domain_path {name} {
+    return [expr {[string match "u_trainer.*" $name] ? "TRN"
+                  : [string match "u_always_on.*" $name] ? "AON" : ""}]
+}
+
+set isolation_nets [dict create]
+set pending [list [[$block findBTerm pwr_iso_en] getNet]]
+while {[llength $pending]} {
+    set next {}
+    foreach net $pending {
+        dict set isolation_nets $net 1
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} $master]} {
+                set output [[$iterm getInst] getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL" && ![dict exists $isolation_nets [$output getNet]]} {
+                    lappend next [$output getNet]
+                }
+            }
+        }
+    }
+    set pending $next
+}
+
+proc reads_isolation {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $::isolation_nets [$iterm getNet]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set always_on_seeds {}
+foreach inst [$block getInsts] {
+    if {[domain_path [$inst getName]] eq "AON"} {
+        lappend always_on_seeds $inst
+    }
+}
+foreach term [$block getBTerms] {
+    if {[$term getIoType] eq "OUTPUT" && [$term getNet] ne "NULL"} {
+        lappend always_on_seeds [$term getNet]
+    }
+}
+
+set loose_always_on [dict create]
+set pending $always_on_seeds
+while {[llength $pending]} {
+    set next {}
+    foreach item $pending {
+        if {[string match "*dbNet*" $item]} {
+            set nets [list $item]
+        } else {
+            set nets {}
+            foreach iterm [$item getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set driver [$iterm getInst]
+                set name [$driver getName]
+                if {[domain_path $name] eq "" && ![dict exists $loose_always_on $name]} {
+                    dict set loose_always_on $name 1
+                    if {![reads_isolation $driver]} {
+                        lappend next $driver
+                    }
+                }
+            }
+        }
+    }
+    set pending $next
+}
+
 set switched_group  [$block findGroup TRN]
 set always_on_group [odb::dbGroup_create $block AON]
+set loose_switched 0
 foreach inst [$block getInsts] {
-    if {[string match "u_trainer.*" [$inst getName]]} {
+    set name   [$inst getName]
+    set domain [domain_path $name]
+    if {$domain eq ""} {
+        if {[dict exists $loose_always_on $name]} {
+            set domain AON
+        } else {
+            set domain TRN
+            incr loose_switched
+        }
+    }
+    if {$domain eq "TRN"} {
         $switched_group addInst $inst
     } else {
         $always_on_group addInst $inst
     }
 }
 puts "domains: [llength [$switched_group getInsts]] cells switched, [llength [$always_on_group getInsts]] always-on"
-
-# A netlist whose cells lost their path cannot be split into domains, so
-# more than a few cells outside both halves stop the flow.
-set loose 0
-foreach inst [$always_on_group getInsts] {
-    if {![string match "u_always_on.*" [$inst getName]]} {
-        incr loose
-    }
-}
-if {$loose > $max_top_cells} {
-    error "floorplan: $loose cells lie outside u_trainer and u_always_on; synthesis must keep the domain path in every cell name"
-}
+puts "domains: of the unnamed gates $loose_switched are switched, [dict size $loose_always_on] always-on"
 
 # ---------------------------------------------------------------------------
 # Macros

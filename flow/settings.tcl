@@ -52,7 +52,6 @@ set south_band_box {0 0 4280 34}
 set north_band_box {0 1021 4280 1055}
 set west_box       {0 34 80 1021}
 set domain_gap     10.0
-set max_top_cells  200
 
 # Macro places: instance pattern, x, y of the lower-left corner, orientation
 set bank_row_x0    710.0
