@@ -1,0 +1,398 @@
+// ---------------------------------------------------------------------------
+// trainer_tb.sv : switched domain against a model case
+// ---------------------------------------------------------------------------
+
+module trainer_tb #(
+  parameter int LANES = 12
+);
+
+  // =========================================================================
+  // Case files
+  // =========================================================================
+
+  string       case_path;
+  int          wait_cycles;
+  int          partner_at;
+  logic [23:0] samples [0:1023];
+  logic [7:0]  partner_stream [0:98];
+  logic [15:0] partner_taps [0:47];
+  logic [15:0] ff_expected [0:47];
+  logic [7:0]  stream_expected [0:98];
+  logic [31:0] expected [0:9];
+  logic        failing;
+
+  // =========================================================================
+  // Trainer
+  // =========================================================================
+
+  logic        clk;
+  logic        rst_n;
+  logic [23:0] rx_smp_data;
+  logic        rx_smp_valid;
+  logic        rx_smp_first;
+  logic [7:0]  rx_byte_data;
+  logic        rx_byte_valid;
+  logic [1:0]  tx_pilot_data;
+  logic        tx_pilot_valid;
+  logic [7:0]  tx_byte_data;
+  logic        tx_byte_valid;
+  logic        bridge_req;
+  logic        bridge_we;
+  logic [7:0]  bridge_addr;
+  logic [31:0] bridge_wdata;
+  logic        bridge_ack;
+  logic [31:0] bridge_rdata;
+  logic        fb_valid;
+  logic        ff_we;
+  logic [5:0]  ff_index;
+  logic [15:0] ff_data;
+  logic        fb_we;
+  logic [5:0]  fb_index;
+  logic [15:0] fb_data;
+  logic        rx_rate_we;
+  logic [3:0]  rx_rate;
+  logic        tx_rate_we;
+  logic [3:0]  tx_rate;
+  logic        pass_start;
+  logic        ff_done;
+  logic        fb_good;
+  logic        stream_sent;
+  logic [12:0] scan_out;
+
+  trainer #(.LANES(LANES)) u_trainer (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .rx_smp_data    (rx_smp_data),
+    .rx_smp_valid   (rx_smp_valid),
+    .rx_smp_first   (rx_smp_first),
+    .rx_byte_data   (rx_byte_data),
+    .rx_byte_valid  (rx_byte_valid),
+    .tx_pilot_data  (tx_pilot_data),
+    .tx_pilot_valid (tx_pilot_valid),
+    .tx_byte_data   (tx_byte_data),
+    .tx_byte_valid  (tx_byte_valid),
+    .bridge_req     (bridge_req),
+    .bridge_we      (bridge_we),
+    .bridge_addr    (bridge_addr),
+    .bridge_wdata   (bridge_wdata),
+    .bridge_ack     (bridge_ack),
+    .bridge_rdata   (bridge_rdata),
+    .fb_valid       (fb_valid),
+    .ff_we          (ff_we),
+    .ff_index       (ff_index),
+    .ff_data        (ff_data),
+    .fb_we          (fb_we),
+    .fb_index       (fb_index),
+    .fb_data        (fb_data),
+    .rx_rate_we     (rx_rate_we),
+    .rx_rate        (rx_rate),
+    .tx_rate_we     (tx_rate_we),
+    .tx_rate        (tx_rate),
+    .pass_start     (pass_start),
+    .ff_done        (ff_done),
+    .fb_good        (fb_good),
+    .stream_sent    (stream_sent),
+    .scan_out       (scan_out)
+  );
+
+  initial begin
+    clk = 1'b0;
+    forever #3.225ns clk = ~clk;
+  end
+
+  // =========================================================================
+  // Cycle count, from the start at the train control (cycle 0)
+  // =========================================================================
+
+  int cycle;
+  int errors;
+  int last_pair_cycle;
+  int correlate_start;
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      cycle <= 1;
+    end else begin
+      cycle <= cycle + 1;
+    end
+  end
+
+  // =========================================================================
+  // Sample port: valid pairs every cycle, the flagged one in cycle 1 + wait
+  // =========================================================================
+
+  int pair;
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      pair <= -wait_cycles;
+    end else if ((pair < 1024) && (cycle >= 0)) begin
+      pair <= pair + 1;
+    end
+  end
+
+  always_comb begin
+    rx_smp_valid = (cycle >= 1) && (pair < 1024);
+    rx_smp_first = (cycle >= 1) && (pair == 0);
+    rx_smp_data = ((pair >= 0) && (pair < 1024)) ? samples[pair] : 24'hA5A5A5;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_smp_valid && (pair == 1023)) begin
+      last_pair_cycle <= cycle;
+    end
+  end
+
+  // =========================================================================
+  // Partner stream, one byte a cycle from a chosen cycle
+  // =========================================================================
+
+  int partner_byte;
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      partner_byte <= -1;
+    end else if ((cycle == partner_at) && (partner_byte < 0)) begin
+      partner_byte <= 0;
+    end else if ((partner_byte >= 0) && (partner_byte < 99)) begin
+      partner_byte <= partner_byte + 1;
+    end
+  end
+
+  assign rx_byte_valid = (partner_byte >= 0) && (partner_byte < 99);
+  assign rx_byte_data = rx_byte_valid ? partner_stream[partner_byte] : 8'h00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fb_valid <= 1'b0;
+    end else if (fb_good) begin
+      fb_valid <= 1'b1;
+    end
+  end
+
+  // =========================================================================
+  // Checks of the outputs
+  // =========================================================================
+
+  int          taps_written;
+  int          fb_taps_written;
+  int          stream_bytes;
+  int          rate_writes;
+  int          check_byte_cycle;
+  int          factor_first;
+  int          factor_last;
+  int          ff_done_cycle;
+  logic [47:0] tap_seen;
+  int          end_cycle;
+  logic        busy_before;
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      taps_written <= 0;
+      stream_bytes <= 0;
+      rate_writes <= 0;
+      tap_seen <= '0;
+      check_byte_cycle <= -1;
+      factor_first <= -1;
+      factor_last <= -1;
+      ff_done_cycle <= -1;
+      end_cycle <= -1;
+      busy_before <= 1'b0;
+    end else begin
+      if (ff_we) begin
+        taps_written <= taps_written + 1;
+        tap_seen[ff_index] <= 1'b1;
+        if (failing || (ff_data != ff_expected[ff_index]) || tap_seen[ff_index]) begin
+          $error("tap %0d written as %h, expected %h", ff_index, ff_data, ff_expected[ff_index]);
+          errors <= errors + 1;
+        end
+      end
+      if (tx_byte_valid) begin
+        stream_bytes <= stream_bytes + 1;
+        if (failing || (stream_bytes > 98) || (tx_byte_data != stream_expected[stream_bytes])) begin
+          $error("stream byte %0d is %h, expected %h", stream_bytes, tx_byte_data, stream_expected[stream_bytes]);
+          errors <= errors + 1;
+        end
+        if (stream_bytes == 98) begin
+          check_byte_cycle <= cycle;
+        end
+      end
+      if (rx_rate_we) begin
+        rate_writes <= rate_writes + 1;
+        if (failing || (rx_rate != expected[3][3:0])) begin
+          $error("rx_rate written as %0d, expected %0d", rx_rate, expected[3]);
+          errors <= errors + 1;
+        end
+      end
+      if (ff_done) begin
+        ff_done_cycle <= cycle;
+      end
+      if (busy_before && !u_trainer.busy) begin
+        end_cycle <= cycle - 1;
+      end
+      busy_before <= u_trainer.busy;
+      if (u_trainer.phase == 4'd10) begin
+        if (factor_first < 0) begin
+          factor_first <= cycle;
+        end
+        factor_last <= cycle;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fb_taps_written <= 0;
+    end else begin
+      if (fb_we) begin
+        fb_taps_written <= fb_taps_written + 1;
+        if (fb_data != partner_taps[fb_index]) begin
+          $error("partner tap %0d stored as %h, expected %h", fb_index, fb_data, partner_taps[fb_index]);
+          errors <= errors + 1;
+        end
+      end
+      if (tx_rate_we && (tx_rate != expected[8][3:0])) begin
+        $error("tx_rate written as %0d, expected %0d", tx_rate, expected[8]);
+        errors <= errors + 1;
+      end
+    end
+  end
+
+  // =========================================================================
+  // Register access through the bridge
+  // =========================================================================
+
+  task automatic access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                        output logic [31:0] answer);
+    @(negedge clk);
+    bridge_req = 1'b1;
+    bridge_we = write;
+    bridge_addr = address;
+    bridge_wdata = data;
+    @(negedge clk);
+    bridge_req = 1'b0;
+    while (!bridge_ack) begin
+      @(negedge clk);
+    end
+    answer = bridge_rdata;
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] value, input string name);
+    logic [31:0] answer;
+    access(1'b0, address, 32'd0, answer);
+    if (answer != value) begin
+      $error("%s reads %0d, expected %0d", name, answer, value);
+      errors = errors + 1;
+    end
+  endtask
+
+  // =========================================================================
+  // Sequence
+  // =========================================================================
+
+  initial begin
+    logic [31:0] answer;
+    int          pass_length;
+    int          post_capture;
+
+    if (!$value$plusargs("case=%s", case_path)) begin
+      $fatal(1, "no +case=PATH given");
+    end
+    if (!$value$plusargs("wait=%d", wait_cycles)) wait_cycles = 0;
+    if (!$value$plusargs("partner=%d", partner_at)) partner_at = 5000;
+    $readmemh({case_path, "/samples.hex"}, samples);
+    $readmemh({case_path, "/partner_stream.hex"}, partner_stream);
+    $readmemh({case_path, "/partner_taps.hex"}, partner_taps);
+    $readmemh({case_path, "/expected.hex"}, expected);
+    failing = expected[4][0];
+    if (!failing) begin
+      $readmemh({case_path, "/ff_taps.hex"}, ff_expected);
+      $readmemh({case_path, "/stream.hex"}, stream_expected);
+    end
+    if (expected[9] != 32'(LANES)) begin
+      $fatal(1, "case made for LANES %0d, bench has %0d", expected[9], LANES);
+    end
+
+    errors = 0;
+    cycle = -1000;
+    bridge_req = 1'b0;
+    bridge_we = 1'b0;
+    bridge_addr = '0;
+    bridge_wdata = '0;
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+
+    // Scratch write and read back
+    access(1'b1, 8'h07, 32'h1234_5678, answer);
+    expect_register(8'h07, 32'h1234_5678, "SCRATCH");
+
+    // Start, then wait for the end of the pass
+    access(1'b1, 8'h00, 32'd1, answer);
+    fork
+      begin
+        wait (u_trainer.busy === 1'b1);
+        wait (u_trainer.busy === 1'b0);
+      end
+      begin
+        repeat (30000) @(posedge clk);
+        $fatal(1, "pass did not end");
+      end
+    join_any
+    disable fork;
+    repeat (200) @(posedge clk);
+
+    correlate_start = last_pair_cycle + 2;
+    pass_length = 1026 + wait_cycles + int'(expected[0]);
+    post_capture = end_cycle - correlate_start + 1;
+    if (!failing && (check_byte_cycle != end_cycle)) begin
+      $error("check byte in cycle %0d, pass ends in cycle %0d", check_byte_cycle, end_cycle);
+      errors = errors + 1;
+    end
+    $display("FIGURE post_capture %0d (model %0d)", post_capture, expected[0]);
+    $display("FIGURE factor_window %0d to %0d (model %0d to %0d)", factor_first - correlate_start,
+             factor_last - correlate_start, expected[1], expected[2]);
+
+    // Status registers
+    expect_register(8'h01, {20'd0, 4'd0, 1'b0, 1'b0, 3'd0, failing, 1'b1, 1'b0}, "STATUS");
+    expect_register(8'h02, 32'(pass_length), "CYCLES");
+    expect_register(8'h03, expected[7], "PIVOT_LATENCY");
+    access(1'b0, 8'h02, 32'd0, answer);
+    $display("FIGURE pass_cycles %0d", answer);
+    access(1'b0, 8'h03, 32'd0, answer);
+    $display("FIGURE pivot_latency %0d", answer);
+
+    // Counts
+    if (post_capture != int'(expected[0])) begin
+      $error("post-capture length %0d, model %0d", post_capture, expected[0]);
+      errors = errors + 1;
+    end
+    if (!failing) begin
+      if ((factor_first - correlate_start != int'(expected[1])) || (factor_last - correlate_start != int'(expected[2]))) begin
+        $error("equalizer factorization window differs from the model");
+        errors = errors + 1;
+      end
+      if ((taps_written != 48) || (stream_bytes != 99) || (rate_writes != 1) || (ff_done_cycle < 0)) begin
+        $error("%0d taps, %0d bytes, %0d rate writes", taps_written, stream_bytes, rate_writes);
+        errors = errors + 1;
+      end
+    end else if ((taps_written != 0) || (stream_bytes != 0) || (rate_writes != 0) || (ff_done_cycle >= 0)) begin
+      $error("failed pass wrote %0d taps, %0d bytes, %0d rates", taps_written, stream_bytes, rate_writes);
+      errors = errors + 1;
+    end
+    if ((fb_taps_written != 48) || (fb_valid !== 1'b1)) begin
+      $error("partner stream: %0d taps stored, fb_valid %b", fb_taps_written, fb_valid);
+      errors = errors + 1;
+    end
+
+    if (errors == 0) begin
+      $display("PASS %s", case_path);
+    end else begin
+      $fatal(1, "FAIL %s: %0d errors", case_path, errors);
+    end
+    $finish;
+  end
+
+endmodule
