@@ -111,7 +111,8 @@ Address       Name             Type  Fields
                                      ``pwr_iso_en``), 2 ``trn_reset`` (switched
                                      reset asserted), 3 ``ff_valid``, 4
                                      ``fb_valid``, 5 ``stream_sent``, 11:8
-                                     ``rx_rate``, 15:12 ``tx_rate``
+                                     ``rx_rate``, 15:12 ``tx_rate``, 19:16
+                                     ``ff_shift``
 ============  ===============  ====  ============================================
 
 ``rx_rate`` is our selected receive rate and ``tx_rate`` the transmit rate
@@ -130,7 +131,7 @@ Address       Name             Type  Fields
                                      ``bist_busy``, 4 ``bist_done``, 5
                                      ``bist_fail``, 6 ``stream_error``, 11:8
                                      ``phase``
-``12'h102``   CYCLES           RO    length of the last completed pass
+``12'h102``   CYCLES           RO    length of the last pass that ended
 ``12'h103``   PIVOT_LATENCY    RO    longest pivot recursion of the last pass, in
                                      cycles
 ``12'h104``   SNR_SIGNAL       RO    ``sig >> 3`` (bits 34:3 of ``sig``)

@@ -108,11 +108,20 @@ The correlation with the pilot is
 The channel is modelled as ``x[n] = sum over m of h[m] p[n-m]`` plus
 noise. With the Gram matrix ``G[i][j] = R(|i-j|)``, least squares gives
 ``G h = c / 2``. In the block's scaled units (section 3) the Gram matrix
-becomes ``Gq[i][j] = R(|i-j|) * 2^12``, the right-hand side is ``c``
-itself, and ``hq`` is the channel in units of 2^-11 sample LSB.
+becomes ``Gq[i][j] = R(|i-j|) * 2^12`` and the right-hand side is ``c``
+itself. The right-hand side is then normalized by a power of two,
+
+::
+
+    cn[k] = sat24( c[k] << e )
+
+with the shift ``e`` of section 2.6, which brings the channel energy into
+the range 1/8 to 1/2 whatever the received amplitude. ``hq`` is the channel
+in units of 2^-(11+e) sample LSB, so every later value is independent of
+the signal level.
 
 ``Gq`` is factored as ``Gq = L L^T`` (section 4.3), and ``hq`` follows by
-forward substitution ``L y = c`` and back substitution ``L^T hq = y``.
+forward substitution ``L y = cn`` and back substitution ``L^T hq = y``.
 
 2.5 Equalizer
 -------------
@@ -123,7 +132,7 @@ matrix ``A``, which is symmetric Toeplitz.
 ::
 
     r(d)     = rnd22( sum for m = 0 .. 47-d of hq[m] * hq[m+d] )   d = 0 .. 47
-    sigma2   = sat24( (Ed + 2^10) >> 11 )
+    sigma2   = sat24( ((Ed << 2e) + 2^10) >> 11 )
     floor2   = r(0) >> 10
     a0       = sat24( r(0) + max(sigma2, floor2) )
     A[i][j]  = a0 if i = j, else r(|i-j|)
@@ -158,7 +167,17 @@ The SNR estimator squares the sum and difference of the two periods.
 The rate index is 0 if ``sig`` is 0, 15 if ``Ed`` is 0 and ``sig`` is not,
 and otherwise ``clamp(msb(sig) - msb(Ed), 0, 15)``, where ``msb(v)`` is the
 index of the highest set bit. Each step of the index is about 3 dB of SNR.
-This is the receive rate (``rx_rate``), which our receiver uses and which
+The normalization shift is
+
+::
+
+    e = 0                                    if sig = 0
+    e = clamp( (32 - msb(sig)) >> 1, 0, 10 )  otherwise
+
+because ``r(0)`` is close to ``sig / 2^34`` for a pilot with a sharp
+autocorrelation.
+
+The rate index is the receive rate (``rx_rate``), which our receiver uses and which
 the partner's transmitter is told in our byte stream. The partner's stream
 brings our transmit rate (``tx_rate``). Both are kept in always-on
 registers.
@@ -166,7 +185,10 @@ registers.
 2.7 Taps
 --------
 
-Taps leave the block as 16-bit signed values with 14 fractional bits.
+Taps leave the block as 16-bit signed values with 14 fractional bits. The
+feed-forward taps are those of the normalized channel. The receive DSP
+multiplies them by ``2^e`` or lets its gain control take up the factor, and
+``e`` is kept beside the rates as ``ff_shift``.
 
 ::
 
@@ -226,7 +248,9 @@ The lane's rounding of its accumulator ``acc`` with shift ``sh`` is
     rnd_sh(acc) = sat24( (acc + 2^(sh-1)) >> sh ),  sh = 17 or 22
     rnd0(acc)   = sat24(acc)
 
-``sat24`` clamps to -2^23 .. 2^23-1 and ``sat16`` to -2^15 .. 2^15-1.
+The rounding constant is added at full width to the signed 48-bit value,
+with no wrap, before the shift. ``sat24`` clamps to -2^23 .. 2^23-1 and
+``sat16`` to -2^15 .. 2^15-1.
 Because the accumulator wraps and is rounded only once, the order in which
 terms of a sum enter it does not change the result.
 
@@ -251,7 +275,7 @@ MSUB        acc - a * b                                  22
 MADD        acc + a * b                                  22
 ADDA        acc + (a << 22)                              22
 ADDB        acc + (b << 22)                              22
-SCALE       res * b (``first`` implied)                  17
+SCALE       res * b (``first`` and ``last`` implied)     17
 CORR        acc + sgn0 * s0 + sgn1 * s1                  0
 ==========  ===========================================  =========
 
@@ -268,7 +292,8 @@ from cycle ``k+5`` until the next ``last``.
 
 The pivot unit computes the reciprocal square root ``rho`` of each
 diagonal. At column 0 of a factorization it takes the first diagonal as
-``D0`` and sets the floor ``f = D0 >> 12``. For each diagonal ``u``:
+``D0`` and sets the floor ``f = max(D0 >> 12, 1024)``. The lower bound of
+1,024 keeps ``rho`` below 64, the top of its format. For each diagonal ``u``:
 
 ::
 
@@ -359,7 +384,8 @@ Write performed, at the clock edge ending cycle              c + 2
 
 A broadcast selected in cycle ``c`` comes from a vector-store read issued
 in ``c``, lane 0's memory read issued in ``c``, the capture stream word
-read in ``c``, the Gram table, or the pivot unit's output. A diagonal taken
+read in ``c``, the same read shifted left by ``e`` with saturation (used
+for ``cn``), the Gram table, or the pivot unit's output. A diagonal taken
 by the pivot unit from lane 0's result register in cycle ``k`` gives
 ``rho`` at every lane in cycle ``k + 14``: two cycles to the pivot unit,
 ten for the computation and two for the broadcast.
@@ -416,18 +442,19 @@ SOLVE_BACK   Right-hand side VB, result ``w`` in VA.
 FEEDBACK     Round q at offset (58 + L) q. For i = 0 .. 47 at offset i the
              broadcast is VA + i. Lane l (k = qL + l) reads bank l word
              128 + 47 + k - i and runs MADD while i >= k, NOP otherwise,
-             ``last`` at i = 47. Lane l writes VB + k at offset 58 + l.
+             ``first`` at i = 0, ``last`` at i = 47. Lane l writes VB + k at offset 58 + l.
              Length (58 + L) R.
-TAPS         Offset 0 writes ``rx_rate``. For t = 0 .. 47 at offset t a
+TAPS         Offset 0 writes ``rx_rate`` and ``ff_shift``. For t = 0 .. 47 at offset t a
              vector-store read of VA + t; ``tap16`` of it is written to
              feed-forward tap t at offset t + 6. Length 55.
-STREAM       Offsets 0 .. 47: no command. The sequencer reads VB + t at
-             offset 2t + 2 and sends byte b at offset 6 + b. Length 105,
+STREAM       The train control issues no command. The sequencer reads
+             VB + t at offset 2t + 2 and sends byte b at offset 6 + b. Length 105,
              ending in the cycle of the check byte.
 ===========  ================================================================
 
-The first solve pair uses right-hand side VA (``c``), writes ``y`` to VB
-and ``hq`` to VH. A failed pivot is examined at the end of each
+In AUTOCORR and FEEDBACK a lane reads its bank only with MADD. The first
+solve pair uses right-hand side VA (``c``) shifted by ``e`` on the
+broadcast, writes ``y`` to VB and ``hq`` to VH. A failed pivot is examined at the end of each
 factorization, and the pass then ends with ``STATUS.fail`` set: no taps,
 no rate, no stream, and ``pwr_done`` stays low.
 
@@ -475,7 +502,7 @@ is 22 cycles.
 -------------------------
 
 Forward substitution runs in blocks of L rows, ``i = b + s`` with
-``s = 0 .. Lb-1``. Offsets 0 .. b-1 are a lockstep part in which lane s
+``s = 0 .. Lb-1``, row ``b + s`` in lane s. Offsets 0 .. b-1 are a lockstep part in which lane s
 reads ``L[b+s][t]`` and runs MSUB with ``y[t]`` (vector-store read of the
 result vector at t) broadcast, ``first`` at t = 0. Row ``b+s`` then runs
 alone as a step of length s + 17: for u = 0 .. s-1, MSUB with
@@ -500,8 +527,11 @@ measured pass against the model. The CAPTURE phase takes 1,024 cycles plus
 the wait for the first flagged pair, at most 512 cycles with a continuous
 sample stream.
 
+A failed pass ends in the last cycle of the failing FACTOR, and its length
+is counted to that cycle.
+
 The power window for IR drop is the equalizer factorization (the second
-FACTOR phase). The testbench prints ``FIGURE factor_start_ns`` and
+FACTOR phase), both ends included, counted at issue. The testbench prints ``FIGURE factor_start_ns`` and
 ``FIGURE factor_end_ns`` at its ends, with the lanes' and banks' duty in it
 from the model.
 
