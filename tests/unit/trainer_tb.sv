@@ -12,6 +12,7 @@ module trainer_tb #(
 
   string       case_path;
   int          wait_cycles;
+  int          restart_at;
   int          partner_at;
   logic [23:0] samples [0:1023];
   logic [7:0]  partner_stream [0:98];
@@ -151,7 +152,7 @@ module trainer_tb #(
   int partner_byte;
 
   always_ff @(posedge clk) begin
-    if (pass_start) begin
+    if (!rst_n) begin
       partner_byte <= -1;
     end else if ((cycle == partner_at) && (partner_byte < 0)) begin
       partner_byte <= 0;
@@ -208,7 +209,8 @@ module trainer_tb #(
           errors <= errors + 1;
         end
       end
-      if (tx_byte_valid) begin
+      // A stream cut by a restart finishes before the new STREAM phase
+      if (tx_byte_valid && (u_trainer.phase == 4'd15)) begin
         stream_bytes <= stream_bytes + 1;
         if (failing || (stream_bytes > 98) || (tx_byte_data != stream_expected[stream_bytes])) begin
           $error("stream byte %0d is %h, expected %h", stream_bytes, tx_byte_data, stream_expected[stream_bytes]);
@@ -241,10 +243,24 @@ module trainer_tb #(
     end
   end
 
+  int   pass_ends;
+  int   sent_pulses;
+  logic done_before;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fb_taps_written <= 0;
+      pass_ends <= 0;
+      sent_pulses <= 0;
+      done_before <= 1'b0;
     end else begin
+      done_before <= u_trainer.done;
+      if (u_trainer.done && !done_before) begin
+        pass_ends <= pass_ends + 1;
+      end
+      if (stream_sent) begin
+        sent_pulses <= sent_pulses + 1;
+      end
       if (fb_we) begin
         fb_taps_written <= fb_taps_written + 1;
         if (fb_data != partner_taps[fb_index]) begin
@@ -301,6 +317,7 @@ module trainer_tb #(
     end
     if (!$value$plusargs("wait=%d", wait_cycles)) wait_cycles = 0;
     if (!$value$plusargs("partner=%d", partner_at)) partner_at = 5000;
+    if (!$value$plusargs("restart=%d", restart_at)) restart_at = 0;
     $readmemh({case_path, "/samples.hex"}, samples);
     $readmemh({case_path, "/partner_stream.hex"}, partner_stream);
     $readmemh({case_path, "/partner_taps.hex"}, partner_taps);
@@ -331,6 +348,20 @@ module trainer_tb #(
 
     // Start, then wait for the end of the pass
     access(1'b1, 8'h00, 32'd1, answer);
+
+    // A second start reaches the train control in cycle restart_at of the first pass
+    if (restart_at > 0) begin
+      while (cycle != restart_at - 1) begin
+        @(negedge clk);
+      end
+      bridge_req = 1'b1;
+      bridge_we = 1'b1;
+      bridge_addr = 8'h00;
+      bridge_wdata = 32'd1;
+      @(negedge clk);
+      bridge_req = 1'b0;
+      $display("restart in cycle %0d of the first pass", cycle);
+    end
     fork
       begin
         wait (u_trainer.busy === 1'b1);
@@ -380,6 +411,15 @@ module trainer_tb #(
       end
     end else if ((taps_written != 0) || (stream_bytes != 0) || (rate_writes != 0) || (ff_done_cycle >= 0)) begin
       $error("failed pass wrote %0d taps, %0d bytes, %0d rates", taps_written, stream_bytes, rate_writes);
+      errors = errors + 1;
+    end
+    // A start in the last cycle of a pass wins over its end
+    if ((restart_at > pass_length - 1) != (pass_ends == 2)) begin
+      $error("%0d pass ends seen", pass_ends);
+      errors = errors + 1;
+    end
+    if (sent_pulses != (failing ? 0 : pass_ends)) begin
+      $error("%0d stream_sent pulses for %0d pass ends", sent_pulses, pass_ends);
       errors = errors + 1;
     end
     if ((fb_taps_written != 48) || (fb_valid !== 1'b1)) begin
