@@ -76,11 +76,11 @@ module pilot_generator (
     return table_value;
   endfunction
 
-  localparam logic [PERIOD-1:0]  PILOT       = pilot_period();
-  localparam logic [1:0]         FIRST_PAIR  = {PILOT[1], PILOT[0]};
-  localparam logic [9:0]         SECOND_STATE = lfsr_next(lfsr_next(10'h001));
-  localparam logic [SPAN-1:0]    WINDOW_ZERO = first_window(PILOT);
-  localparam logic [63:0][23:0]  GRAM        = gram_table(PILOT);
+  localparam logic [PERIOD-1:0] PILOT        = pilot_period();
+  localparam logic [1:0]        FIRST_PAIR   = {PILOT[1], PILOT[0]};
+  localparam logic [9:0]        SECOND_STATE = lfsr_next(lfsr_next(10'h001));
+  localparam logic [SPAN-1:0]   WINDOW_ZERO  = first_window(PILOT);
+  localparam logic [63:0][23:0] GRAM         = gram_table(PILOT);
 
   // =========================================================================
   // Transmit pilot
