@@ -1031,7 +1031,18 @@ module train_control #(
   logic [15:0] tap_value;
 
   assign copy_now = copy_line[5];
-  assign store_data = issue_plan.vs_from_lane ? lane_result[issue_plan.vs_lane] : bcast_value;
+  logic [23:0] lane_pick;
+
+  always_comb begin
+    lane_pick = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (issue_plan.vs_lane == 4'(l)) begin
+        lane_pick = lane_result[l];
+      end
+    end
+  end
+
+  assign store_data = issue_plan.vs_from_lane ? lane_pick : bcast_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
