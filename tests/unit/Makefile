@@ -8,9 +8,13 @@ RTL       := $(ROOT)/rtl
 PYTHON    ?= python3
 VERILATOR := verilator --binary --timing --assert -Wno-fatal
 SEED      ?= 1
+MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM      := +define+FUNCTIONAL pdk_models.vlt $(RTL)/sram_256x32.sv \
+             $(MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+             $(MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: all lane pivot
-all: lane pivot
+.PHONY: all lane pivot sram crossbar crossbar_conflict
+all: lane pivot sram crossbar crossbar_conflict
 
 $(BUILD):
 	mkdir -p $@
@@ -34,3 +38,32 @@ pivot: | $(BUILD)
 	$(VERILATOR) --top-module pivot_bench -Mdir $(BUILD)/pivot_obj -o pivot_sim \
 	    $(RTL)/pivot.sv pivot_bench.sv > $(BUILD)/pivot_build.log
 	$(BUILD)/pivot_obj/pivot_sim +vectors=$(BUILD)/pivot.txt
+
+# ===========================================================================
+# SRAM wrapper
+# ===========================================================================
+
+sram: | $(BUILD)
+	$(VERILATOR) --top-module sram_bench -Mdir $(BUILD)/sram_obj -o sram_sim \
+	    $(SRAM) sram_bench.sv > $(BUILD)/sram_build.log
+	$(BUILD)/sram_obj/sram_sim
+
+# ===========================================================================
+# Crossbar
+# ===========================================================================
+
+CROSSBAR_LANES := 6 12 14
+
+crossbar: | $(BUILD)
+	for lanes in $(CROSSBAR_LANES); do \
+	    $(VERILATOR) -GLANES=$$lanes --top-module crossbar_bench \
+	        -Mdir $(BUILD)/crossbar_$${lanes}_obj -o crossbar_sim \
+	        $(RTL)/crossbar.sv $(SRAM) crossbar_bench.sv > $(BUILD)/crossbar_build.log || exit 1; \
+	    $(BUILD)/crossbar_$${lanes}_obj/crossbar_sim || exit 1; \
+	done
+
+# Two lanes on one bank must stop the simulation at the assertion.
+crossbar_conflict: crossbar
+	! $(BUILD)/crossbar_12_obj/crossbar_sim +conflict > $(BUILD)/crossbar_conflict.log 2>&1
+	grep -c "Assertion failed.*two lanes request bank 5" $(BUILD)/crossbar_conflict.log
+	@echo "crossbar conflict assertion fired"

@@ -6,6 +6,11 @@
 import argparse
 import collections
 import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
+from model import link_trainer_model as model  # noqa: E402
 
 NOP, MSUB, MADD, ADDA, ADDB, SCALE, CORR = range(7)
 
@@ -66,7 +71,10 @@ def run(vectors):
             accumulator += sign0 * sum0 + sign1 * sum1
         accumulator = wrap(accumulator, 48)
         if last or op == SCALE:
-            pending.append((cycle + 5, round_shift(accumulator, shift_of(op))))
+            rounded = round_shift(accumulator, shift_of(op))
+            if rounded != model.round_shift(accumulator, shift_of(op)):
+                sys.exit(f"reference and model disagree on rounding {accumulator}")
+            pending.append((cycle + 5, rounded))
     return expected
 
 

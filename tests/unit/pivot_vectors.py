@@ -6,6 +6,11 @@
 import argparse
 import math
 import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
+from model import link_trainer_model as model  # noqa: E402
 
 PIPELINE = 13
 
@@ -113,6 +118,14 @@ def main():
 
     generator = random.Random(arguments.seed)
     everything = sweep() + groups(generator, arguments.groups)
+    # Cross-check against the trainer model
+    for group in everything:
+        unit = model.PivotUnit()
+        for column0, diagonal, rho, _, _ in group:
+            if unit.take(diagonal, column0) != rho:
+                sys.exit(f"reference and model disagree on diagonal {diagonal}")
+        if unit.fail != any(take[3] for take in group):
+            sys.exit("reference and model disagree on the fail flag")
     worst = 0.0
     with open(arguments.output, "w") as handle:
         handle.write(f"{sum(len(group) for group in everything)}\n")
