@@ -110,6 +110,7 @@ module train_control #(
   localparam logic [2:0] SOURCE_GRAM           = 3'd4;
   localparam logic [2:0] SOURCE_RHO            = 3'd5;
   localparam logic [2:0] SOURCE_A0             = 3'd6;
+  localparam logic [2:0] SOURCE_VS_SHIFTED     = 3'd7;
 
   localparam logic [7:0] WORD_ROW              = 8'd0;
   localparam logic [7:0] WORD_PIV              = 8'd48;
@@ -537,6 +538,7 @@ module train_control #(
                 if (equalizer) begin
                   plan_next.vs_addr = WORD_VH + 8'd46 - {2'd0, row};
                 end else begin
+                  plan_next.sel = SOURCE_VS_SHIFTED;
                   plan_next.vs_addr = WORD_VA + {2'd0, row};
                 end
               end

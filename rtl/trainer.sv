@@ -40,6 +40,7 @@ module trainer #(
   output logic [15:0] fb_data,
   output logic        rx_rate_we,
   output logic [3:0]  rx_rate,
+  output logic [3:0]  ff_shift,
   output logic        tx_rate_we,
   output logic [3:0]  tx_rate,
   output logic        pass_start,
@@ -53,6 +54,9 @@ module trainer #(
 
   // The flow stitches the scan chains
   assign scan_out = '0;
+
+  // The always-on side takes the shift with the receive rate
+  assign ff_shift = norm_shift;
 
   // =========================================================================
   // Nets
@@ -126,6 +130,7 @@ module trainer #(
   logic                   snr_finish;
   logic                   snr_ready;
   logic [23:0]            sigma2;
+  logic [3:0]             norm_shift;
   // The registers show bits 34:3 of both energies
   /* verilator lint_off UNUSEDSIGNAL */
   logic [34:0]            snr_signal;
@@ -286,6 +291,7 @@ module trainer #(
     .column0       (pivot_column0),
     .diag          (lane_result[0]),
     .sigma2        (sigma2),
+    .norm_shift    (norm_shift),
     .r0_take       (pivot_r0_take),
     .sel           (bcast_sel),
     .row_data      (row_data),
@@ -349,6 +355,7 @@ module trainer #(
     .finish       (snr_finish),
     .rx_rate      (rx_rate),
     .sigma2       (sigma2),
+    .norm_shift   (norm_shift),
     .snr_signal   (snr_signal),
     .snr_noise    (snr_noise),
     .ready        (snr_ready)

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.abspath(os.path.join(os.path.dirname(__file__), "..",
 from model import schedule as model  # noqa: E402
 
 OPS = {"NOP": 0, "MSUB": 1, "MADD": 2, "ADDA": 3, "ADDB": 4, "SCALE": 5, "CORR": 6}
-SOURCES = {"row": 1, "vector": 2, "capture": 3, "gram": 4, "rho": 5, "a0": 6}
+SOURCES = {"row": 1, "vector": 2, "capture": 3, "gram": 4, "rho": 5, "a0": 6, "shifted": 7}
 
 
 def expected(lanes, wait, fail_factor):
