@@ -12,6 +12,8 @@ STREAM_BYTES = 99
 
 WORD_MAX = (1 << 23) - 1
 WORD_MIN = -(1 << 23)
+FLOOR_MIN = 1024
+SHIFT_MAX = 10
 
 
 # Number formats -----------------------------------------------------------
@@ -133,7 +135,7 @@ class PivotUnit:
 
     def take(self, diagonal, column0, label=None):
         if column0:
-            self.floor = diagonal >> 12
+            self.floor = max(diagonal >> 12, FLOOR_MIN)
         failed = diagonal <= self.floor
         if failed:
             self.fail = True
@@ -213,9 +215,20 @@ def snr_estimate(sums, differences):
         rate = 15
     else:
         rate = max(0, min(15, msb(signal) - msb(energy_difference)))
-    sigma2 = sat24((energy_difference + (1 << 10)) >> 11)
+    shift = normalization_shift(signal)
+    sigma2 = sat24(((energy_difference << 2 * shift) + (1 << 10)) >> 11)
     return {"energy_sum": energy_sum, "energy_difference": energy_difference,
-            "signal": signal, "rate": rate, "sigma2": sigma2}
+            "signal": signal, "rate": rate, "shift": shift, "sigma2": sigma2}
+
+
+def normalization_shift(signal):
+    if signal == 0:
+        return 0
+    return max(0, min(SHIFT_MAX, (32 - msb(signal)) >> 1))
+
+
+def normalize(c, shift):
+    return [sat24(v << shift) for v in c]
 
 
 # Equalizer -----------------------------------------------------------------
@@ -313,11 +326,14 @@ def train(period1, period2):
     snr = snr_estimate(sums, differences)
     result.update(snr)
     result["rx_rate"] = snr["rate"]
+    result["ff_shift"] = snr["shift"]
 
     c = correlate(sums)
+    cn = normalize(c, snr["shift"])
     gram = gram_values()
     gram_lower, gram_rho = factor(toeplitz(gram[0], gram), pivot, "gram")
     result["c"] = c
+    result["cn"] = cn
     result["gram_rho"] = gram_rho
     result["fail_gram"] = pivot.fail
     if pivot.fail:
@@ -325,7 +341,7 @@ def train(period1, period2):
         result["failed_in"] = "gram"
         return result
 
-    y = forward(gram_lower, gram_rho, c)
+    y = forward(gram_lower, gram_rho, cn)
     hq = backward(gram_lower, gram_rho, y)
     r = channel_autocorrelation(hq)
     a0 = loaded_diagonal(r[0], snr["sigma2"])

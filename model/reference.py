@@ -21,28 +21,29 @@ def equalizer(period1, period2):
     x2 = np.array(period2, dtype=float)
     sums = x1 + x2
     differences = x1 - x2
+    shift = fixed.snr_estimate([int(v) for v in sums], [int(v) for v in differences])["shift"]
     symbols = np.array(fixed.pilot_symbols(), dtype=float)
     c = np.array([np.dot(sums, np.roll(symbols, k)) for k in range(TAPS)])
     gram = np.array([[fixed.autocorrelation(abs(i - j)) * 4096.0 for j in range(TAPS)]
                      for i in range(TAPS)])
-    hq = SCALE * np.linalg.solve(gram, c)
+    hq = SCALE * np.linalg.solve(gram, c * 2.0 ** shift)
 
     r = np.array([np.dot(hq[:TAPS - d], hq[d:]) for d in range(TAPS)]) / SCALE
-    sigma2 = np.sum(differences ** 2) / 2048.0
+    sigma2 = np.sum(differences ** 2) * 4.0 ** shift / 2048.0
     a0 = r[0] + max(sigma2, r[0] / 1024.0)
     matrix = np.array([[a0 if i == j else r[abs(i - j)] for j in range(TAPS)] for i in range(TAPS)])
     g = np.zeros(TAPS)
     g[:DELAY + 1] = hq[DELAY::-1]
     w = SCALE * np.linalg.solve(matrix, g)
     fb = np.array([np.dot(w[k:], hq[TAPS - 1 + k - np.arange(k, TAPS)]) for k in range(TAPS)]) / SCALE
-    return {"hq": hq, "w": w, "fb": fb, "sigma2": sigma2, "a0": a0,
+    return {"hq": hq, "w": w, "fb": fb, "sigma2": sigma2, "a0": a0, "shift": shift,
             "condition": np.linalg.cond(matrix)}
 
 
 # Decision-point SNR ------------------------------------------------------------
 
-def decision_snr(h, noise_sigma, ff_taps, fb_taps):
-    ff = np.array(ff_taps, dtype=float) / 16384.0
+def decision_snr(h, noise_sigma, ff_taps, fb_taps, shift=0):
+    ff = np.array(ff_taps, dtype=float) * 2.0 ** shift / 16384.0
     fb = np.array(fb_taps, dtype=float) / 16384.0
     combined = np.convolve(ff, np.asarray(h) / 2048.0)
     residual = combined.copy()
@@ -103,7 +104,7 @@ def compare(kind, snr_db):
     floating = equalizer(period1, period2)
     row = {"channel": kind, "snr": snr_db, "clipped": clipped, "fail": exact["fail"],
            "condition": floating["condition"], "rx_rate": exact["rx_rate"],
-           "w_range": np.max(np.abs(floating["w"])) / SCALE}
+           "shift": exact["ff_shift"], "w_range": np.max(np.abs(floating["w"])) / SCALE}
     if exact["fail"]:
         return row
     ff_float = floating["w"] / 256.0
@@ -111,19 +112,22 @@ def compare(kind, snr_db):
     ff_error = np.array(exact["ff_taps"]) - ff_float
     fb_error = np.array(exact["fb_taps"]) - fb_float
     noise_sigma = np.sqrt(np.sum(h ** 2) / 10 ** (snr_db / 10))
-    row.update(hq_error=np.max(np.abs(np.array(exact["hq"]) - floating["hq"])),
+    shift = exact["ff_shift"]
+    row.update(energy=exact["r"][0] / SCALE,
+               hq_error=np.max(np.abs(np.array(exact["hq"]) - floating["hq"])),
                ff_max=np.max(np.abs(ff_error)),
                ff_relative=np.linalg.norm(ff_error) / np.linalg.norm(ff_float),
                fb_max=np.max(np.abs(fb_error)),
                saturated=sum(1 for v in exact["w"] if abs(v) >= fixed.WORD_MAX),
-               snr_fixed=decision_snr(h, noise_sigma, exact["ff_taps"], exact["fb_taps"]),
-               snr_float=decision_snr(h, noise_sigma, np.rint(ff_float), np.rint(fb_float)))
+               snr_fixed=decision_snr(h, noise_sigma, exact["ff_taps"], exact["fb_taps"], shift),
+               snr_float=decision_snr(h, noise_sigma, np.rint(ff_float), np.rint(fb_float),
+                                      shift))
     return row
 
 
 def table():
-    lines = [f"{'channel':<11} {'SNR':>4} {'cond(A)':>8} {'max|w|':>7} {'rate':>4} "
-             f"{'hq err':>7} {'ff err':>8} {'ff rel':>8} {'fb err':>7} {'w sat':>5} "
+    lines = [f"{'channel':<11} {'SNR':>4} {'e':>2} {'r(0)':>5} {'cond(A)':>8} {'max|w|':>7} "
+             f"{'rate':>4} {'hq err':>7} {'ff err':>8} {'ff rel':>8} {'fb err':>7} {'w sat':>5} "
              f"{'dfe fix':>8} {'dfe flt':>8}"]
     for kind in CHANNEL_SET:
         for snr_db in SNR_SET:
@@ -134,8 +138,8 @@ def table():
                 lines.append(f"{kind:<11} {snr_db:>4} {row['condition']:>8.0f} fail")
                 continue
             lines.append(
-                f"{kind:<11} {snr_db:>4} {row['condition']:>8.0f} {row['w_range']:>7.2f} "
-                f"{row['rx_rate']:>4} {row['hq_error']:>7.1f} {row['ff_max']:>8.1f} "
+                f"{kind:<11} {snr_db:>4} {row['shift']:>2} {row['energy']:>5.3f} "
+                f"{row['condition']:>8.0f} {row['w_range']:>7.2f} {row['rx_rate']:>4} {row['hq_error']:>7.1f} {row['ff_max']:>8.1f} "
                 f"{row['ff_relative']:>8.1e} {row['fb_max']:>7.1f} {row['saturated']:>5} "
                 f"{row['snr_fixed']:>8.2f} {row['snr_float']:>8.2f}")
     return lines

@@ -101,7 +101,7 @@ class Schedule:
         if slot.broadcast is not None:
             raise ScheduleError(f"cycle {cycle}: two broadcast sources")
         slot.broadcast = source
-        if source[0] == "vector":
+        if source[0] in ("vector", "shifted"):
             self.read(cycle, VECTOR, source[1], source[2], "broadcast")
         elif source[0] == "bank":
             self.read(cycle, source[1], source[2], source[3], "broadcast")
@@ -133,7 +133,8 @@ class Schedule:
         self.correlate()
         self.fill("GRAM", "gram", 0)
         self.factor("gram")
-        self.solve_forward("gram", lambda i: ("vector", VA + i, ("c", i)), VB, "y")
+        source = "vector" if self.fault == "unshifted" else "shifted"
+        self.solve_forward("gram", lambda i: (source, VA + i, ("c", i)), VB, "y")
         self.solve_back("gram", VB, "y", VH, "hq")
         self.copy_h()
         self.vector_rounds("AUTOCORR")
@@ -446,7 +447,17 @@ def execute(schedule, period1, period2):
     words = [(x[2 * n] & 0xFFF) | ((x[2 * n + 1] & 0xFFF) << 12)
              for x in (period1, period2) for n in range(WORDS)]
     factor_ends = {start + length - 1 for name, start, length in schedule.phases if name == "FACTOR"}
+    registers = {}
     result = {"fail": False}
+
+    def estimate():
+        nonlocal snr
+        if snr is None:
+            if len(stream_sums) != fixed.PERIOD:
+                raise ScheduleError(f"SNR estimate used after {len(stream_sums)} of "
+                                    f"{fixed.PERIOD} sums")
+            snr = fixed.snr_estimate(stream_sums, stream_differences)
+        return snr
 
     def memory_read(cycle, memory, address, tag):
         stored = memories[memory].get(address)
@@ -481,6 +492,8 @@ def execute(schedule, period1, period2):
             kind = source[0]
             if kind in ("vector", "bank"):
                 value = values["broadcast"]
+            elif kind == "shifted":
+                value = fixed.sat24(values["broadcast"] << estimate()["shift"])
             elif kind == "row":
                 value = values[("lane", 0)]
             elif kind == "capture":
@@ -522,6 +535,7 @@ def execute(schedule, period1, period2):
                     acc += b << 22
                 elif name == "SCALE":
                     acc = lane.result(cycle, expects) * b
+                    last = True
                 elif name == "CORR":
                     sums, _, n = b
                     acc += sums[0] * symbols[(2 * n - lag) % fixed.PERIOD]
@@ -544,9 +558,10 @@ def execute(schedule, period1, period2):
                 rho = pivot.take(diagonal, event[1], event[2])
                 rho_ready.append((cycle + 13, event[2], rho))
             elif kind == "r0_take":
-                if snr is None:
-                    snr = fixed.snr_estimate(stream_sums, stream_differences)
-                a0_ready = (cycle + 2, fixed.loaded_diagonal(sources[cycle], snr["sigma2"]))
+                a0_ready = (cycle + 2, fixed.loaded_diagonal(sources[cycle], estimate()["sigma2"]))
+            elif kind == "rate":
+                registers["rx_rate"] = estimate()["rate"]
+                registers["ff_shift"] = estimate()["shift"]
             elif kind == "ff_tap" and event[1] not in unit_reads["taps"]:
                 raise ScheduleError(f"cycle {cycle}: tap {event[1]} written before its read")
 
@@ -568,13 +583,14 @@ def execute(schedule, period1, period2):
             result.update(fail=True, end=cycle, failed_columns=pivot.failed_columns)
             return result
 
-    result["rx_rate"] = snr["rate"]
+    result.update(registers)
     result["sigma2"] = snr["sigma2"]
     result["w"] = [unit_reads["taps"][t] for t in range(TAPS)]
     result["fb"] = [unit_reads["sequencer"][t] for t in range(TAPS)]
     result["hq"] = [memories[VECTOR][VH + t][1] for t in range(TAPS)]
     result["ff_taps"] = [fixed.tap16(v) for v in result["w"]]
-    result["stream"] = fixed.stream_bytes([fixed.tap16(v) for v in result["fb"]], snr["rate"])
+    result["stream"] = fixed.stream_bytes([fixed.tap16(v) for v in result["fb"]],
+                                          registers["rx_rate"])
     return result
 
 
