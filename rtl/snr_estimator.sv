@@ -12,6 +12,7 @@ module snr_estimator (
   input  logic        finish,
   output logic [3:0]  rx_rate,
   output logic [23:0] sigma2,
+  output logic [3:0]  norm_shift,
   output logic [34:0] snr_signal,
   output logic [34:0] snr_noise,
   output logic        ready
@@ -102,9 +103,11 @@ module snr_estimator (
   // =========================================================================
 
   // finish waits two cycles for the last word to reach the sums
-  logic [3:0]  finish_delay;
+  logic [5:0]  finish_delay;
   logic [35:0] excess;
-  logic [35:0] noise_rounded;
+  logic [55:0] noise_scaled;
+  logic [55:0] noise_rounded;
+  logic [5:0]  shift_half;
   logic [5:0]  signal_msb;
   logic [5:0]  noise_msb;
   logic        signal_zero;
@@ -112,7 +115,8 @@ module snr_estimator (
   logic [6:0]  msb_difference;
 
   assign excess         = {1'b0, sum_energy} - {1'b0, difference_energy};
-  assign noise_rounded  = ({1'b0, difference_energy} + 36'd1024) >> 11;
+  assign noise_rounded  = (noise_scaled + 56'd1024) >> 11;
+  assign shift_half     = (6'd32 - signal_msb) >> 1;
   assign msb_difference = {1'b0, signal_msb} - {1'b0, noise_msb};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -121,7 +125,7 @@ module snr_estimator (
     end else if (clear) begin
       finish_delay <= '0;
     end else begin
-      finish_delay <= {finish_delay[2:0], finish};
+      finish_delay <= {finish_delay[4:0], finish};
     end
   end
 
@@ -130,11 +134,9 @@ module snr_estimator (
     if (!rst_n) begin
       snr_signal <= '0;
       snr_noise  <= '0;
-      sigma2     <= '0;
     end else if (finish_delay[1]) begin
       snr_signal <= excess[35] ? '0 : excess[34:0];
       snr_noise  <= difference_energy;
-      sigma2     <= (noise_rounded > 36'(SIGMA2_MAX)) ? SIGMA2_MAX : noise_rounded[23:0];
     end
   end
 
@@ -153,15 +155,19 @@ module snr_estimator (
     end
   end
 
-  // rate index
+  // rate index and normalization shift
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_rate <= '0;
-      ready   <= 1'b0;
-    end else if (clear) begin
-      ready   <= 1'b0;
+      rx_rate    <= '0;
+      norm_shift <= '0;
     end else if (finish_delay[3]) begin
-      ready   <= 1'b1;
+      if (signal_zero || signal_msb > 6'd32) begin
+        norm_shift <= 4'd0;
+      end else if (shift_half > 6'd10) begin
+        norm_shift <= 4'd10;
+      end else begin
+        norm_shift <= shift_half[3:0];
+      end
       if (signal_zero) begin
         rx_rate <= 4'd0;
       end else if (noise_zero) begin
@@ -173,6 +179,27 @@ module snr_estimator (
       end else begin
         rx_rate <= msb_difference[3:0];
       end
+    end
+  end
+
+  // noise variance in normalized units
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      noise_scaled <= '0;
+    end else if (finish_delay[4]) begin
+      noise_scaled <= {21'd0, snr_noise} << {norm_shift, 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sigma2 <= '0;
+      ready  <= 1'b0;
+    end else if (clear) begin
+      ready  <= 1'b0;
+    end else if (finish_delay[5]) begin
+      sigma2 <= (noise_rounded > 56'(SIGMA2_MAX)) ? SIGMA2_MAX : noise_rounded[23:0];
+      ready  <= 1'b1;
     end
   end
 

@@ -13,6 +13,7 @@ module snr_estimator_tb;
   logic        finish = 1'b0;
   logic [3:0]  rx_rate;
   logic [23:0] sigma2;
+  logic [3:0]  norm_shift;
   logic [34:0] snr_signal;
   logic [34:0] snr_noise;
   logic        ready;
@@ -60,6 +61,7 @@ module snr_estimator_tb;
     longint noise_energy;
     longint excess;
     longint expected_sigma2;
+    int     expected_shift;
     int     expected_rate;
     int     wait_cycles;
     int     words;
@@ -115,7 +117,13 @@ module snr_estimator_tb;
     finish = 1'b0;
 
     excess = (signal_energy > noise_energy) ? signal_energy - noise_energy : 0;
-    expected_sigma2 = (noise_energy + 1024) >>> 11;
+    if (excess == 0 || highest_bit(excess) > 32) begin
+      expected_shift = 0;
+    end else begin
+      expected_shift = (32 - highest_bit(excess)) / 2;
+      if (expected_shift > 10) expected_shift = 10;
+    end
+    expected_sigma2 = ((noise_energy <<< (2 * expected_shift)) + 1024) >>> 11;
     if (expected_sigma2 > 64'h7F_FFFF) expected_sigma2 = 64'h7F_FFFF;
     if (excess == 0) begin
       expected_rate = 0;
@@ -136,6 +144,7 @@ module snr_estimator_tb;
     check(longint'(snr_signal) == excess, $sformatf("%s: signal %0d, expected %0d", name, snr_signal, excess));
     check(longint'(snr_noise) == noise_energy, $sformatf("%s: noise %0d, expected %0d", name, snr_noise, noise_energy));
     check(longint'(sigma2) == expected_sigma2, $sformatf("%s: sigma2 %0d, expected %0d", name, sigma2, expected_sigma2));
+    check(int'(norm_shift) == expected_shift, $sformatf("%s: shift %0d, expected %0d", name, norm_shift, expected_shift));
     check(int'(rx_rate) == expected_rate, $sformatf("%s: rate %0d, expected %0d", name, rx_rate, expected_rate));
     $display("%-10s Es-Ed %12d  Ed %12d  sigma2 %8d  rate %2d", name, snr_signal, snr_noise, sigma2, rx_rate);
     repeat (3) next_cycle();
