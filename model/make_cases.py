@@ -31,6 +31,7 @@ CASE_LIST = {
     "random_a":        {"channel": lambda: channels.response("random", 21), "snr": 22, "seed": 5},
     "random_b":        {"channel": lambda: channels.response("random", 22), "snr": 28, "seed": 6},
     "random_c":        {"channel": lambda: channels.response("random", 23), "snr": 32, "seed": 7},
+    "weak_signal":     {"channel": lambda: nominal_channel() / 8, "snr": 25, "seed": 8},
 }
 
 
@@ -67,7 +68,7 @@ def build(name, case, lanes):
     if executed["fail"] != model["fail"]:
         raise RuntimeError(f"{name}: schedule and model disagree on the pivot failure")
     if not model["fail"]:
-        for key in ("w", "fb", "hq", "ff_taps", "stream", "rx_rate"):
+        for key in ("w", "fb", "hq", "ff_taps", "stream", "rx_rate", "ff_shift"):
             if executed[key] != model[key]:
                 raise RuntimeError(f"{name}: schedule and model disagree on {key}")
 
@@ -96,6 +97,7 @@ def build(name, case, lanes):
         max(plan.recursion),
         tx_rate,
         lanes,
+        model["ff_shift"],
     ]
 
     files = {
@@ -108,6 +110,8 @@ def build(name, case, lanes):
         files["ff_taps.hex"] = [f"{t & 0xFFFF:04x}" for t in model["ff_taps"]]
         files["stream.hex"] = [f"{b:02x}" for b in model["stream"]]
     summary = {"clipped": clipped, "fail": model["fail"], "rx_rate": model["rx_rate"],
+               "ff_shift": model["ff_shift"],
+               "energy": model["r"][0] / (1 << 22) if "r" in model else 0.0,
                "tx_rate": tx_rate, "post_capture": expected[0],
                "ff_saturated": sum(1 for v in model.get("w", []) if abs(v) >= fixed.WORD_MAX),
                "failed_columns": model.get("failed_columns", [])}
@@ -140,6 +144,7 @@ def main():
             (directory / file).write_text(text)
         summary = summaries[name]
         print(f"{name:<16} fail {int(summary['fail'])}  rx_rate {summary['rx_rate']:>2}  "
+              f"ff_shift {summary['ff_shift']:>2}  r(0) {summary['energy']:.3f}  "
               f"tx_rate {summary['tx_rate']:>2}  post-capture {summary['post_capture']}  "
               f"clipped {summary['clipped']}  saturated w {summary['ff_saturated']}")
 

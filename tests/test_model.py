@@ -12,7 +12,7 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model import make_cases, reference, schedule  # noqa: E402
+from model import channels, make_cases, reference, schedule  # noqa: E402
 from model import link_trainer_model as fixed  # noqa: E402
 
 
@@ -68,8 +68,18 @@ def test_pivot_floor_and_fail():
     assert pivot.take(1025, False) == fixed.reciprocal_sqrt(1025)
     assert pivot.take(-5, False) == fixed.reciprocal_sqrt(1024)
     assert pivot.fail
+
+    large = fixed.PivotUnit()
+    large.take(fixed.WORD_MAX, True)
+    assert large.floor == fixed.WORD_MAX >> 12
+
+    small = fixed.PivotUnit()
+    small.take(1 << 19, True)
+    assert small.floor == 1024
+
     zero = fixed.PivotUnit()
-    assert zero.take(0, True) == fixed.WORD_MAX and zero.fail
+    assert zero.take(0, True) == fixed.reciprocal_sqrt(1024) < fixed.WORD_MAX
+    assert zero.fail
 
 
 # Arithmetic ----------------------------------------------------------------
@@ -117,6 +127,43 @@ def test_snr_rate_rules():
     assert fixed.snr_estimate([1] * 4, [2] * 4)["rate"] == 0
 
 
+def test_normalization_shift_rules():
+    assert fixed.normalization_shift(0) == 0
+    assert fixed.normalization_shift(1) == 10
+    assert fixed.normalization_shift((1 << 12) - 1) == 10
+    assert fixed.normalization_shift(1 << 12) == 10
+    assert fixed.normalization_shift(1 << 13) == 9
+    assert fixed.normalization_shift(1 << 20) == 6
+    assert fixed.normalization_shift((1 << 22) - 1) == 5
+    assert fixed.normalization_shift(1 << 31) == 0
+    assert fixed.normalization_shift((1 << 35) - 1) == 0
+    result = fixed.snr_estimate([64] * 4, [2] * 4)
+    assert result["shift"] == 9
+    assert result["sigma2"] == ((16 << 18) + (1 << 10)) >> 11
+    assert fixed.normalize([1 << 20, -(1 << 20), 5], 4) == [fixed.WORD_MAX, fixed.WORD_MIN, 80]
+
+
+@pytest.fixture(scope="module")
+def channel_set():
+    rows = {}
+    for kind in reference.CHANNEL_SET:
+        for snr_db in reference.SNR_SET:
+            h = reference.channel(kind, snr_db)
+            period1, period2, _ = channels.received(h, snr_db, seed=100 + snr_db)
+            rows[kind, snr_db] = fixed.train(period1, period2)
+    for name in ("nominal", "weak_signal"):
+        period1, period2, _ = make_cases.samples(make_cases.CASE_LIST[name])
+        rows[name, None] = fixed.train(period1, period2)
+    return rows
+
+
+def test_shift_brings_channel_energy_into_range(channel_set):
+    for key, model in channel_set.items():
+        energy = model["r"][0] / float(1 << 22)
+        assert 0.125 <= energy < 0.5, f"{key}: r(0) = {energy:.3f} with e = {model['ff_shift']}"
+    assert channel_set["weak_signal", None]["ff_shift"] == channel_set["nominal", None]["ff_shift"] + 3
+
+
 # Byte stream ---------------------------------------------------------------
 
 def receive(data):
@@ -161,7 +208,7 @@ def test_schedule_ports_and_order(lanes, nominal):
     assert plan.phase_span("CORRELATE")[2] == 512 * rounds + 11 + lanes
     assert plan.phase_span("AUTOCORR")[2] == (58 + lanes) * rounds
     executed = schedule.execute(plan, period1, period2)
-    for key in ("w", "fb", "hq", "ff_taps", "stream", "rx_rate"):
+    for key in ("w", "fb", "hq", "ff_taps", "stream", "rx_rate", "ff_shift"):
         assert executed[key] == model[key]
 
 
@@ -177,6 +224,15 @@ def test_schedule_checker_rejects_a_bad_schedule(fault, nominal):
     with pytest.raises(schedule.ScheduleError):
         plan.check_ports()
         schedule.execute(plan, period1, period2)
+
+
+def test_executor_rejects_an_unshifted_solve():
+    period1, period2, _ = make_cases.samples(make_cases.CASE_LIST["weak_signal"])
+    model = fixed.train(period1, period2)
+    assert model["ff_shift"] == 3
+    executed = schedule.execute(schedule.Schedule(12, 0, fault="unshifted"), period1, period2)
+    assert executed["hq"] != model["hq"]
+    assert executed["ff_taps"] != model["ff_taps"]
 
 
 def test_all_zero_fails_in_equalizer():
