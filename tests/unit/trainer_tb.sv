@@ -19,7 +19,7 @@ module trainer_tb #(
   logic [15:0] partner_taps [0:47];
   logic [15:0] ff_expected [0:47];
   logic [7:0]  stream_expected [0:98];
-  logic [31:0] expected [0:9];
+  logic [31:0] expected [0:10];
   logic        failing;
 
   // =========================================================================
@@ -52,6 +52,7 @@ module trainer_tb #(
   logic [15:0] fb_data;
   logic        rx_rate_we;
   logic [3:0]  rx_rate;
+  logic [3:0]  ff_shift;
   logic        tx_rate_we;
   logic [3:0]  tx_rate;
   logic        pass_start;
@@ -88,6 +89,7 @@ module trainer_tb #(
     .fb_data        (fb_data),
     .rx_rate_we     (rx_rate_we),
     .rx_rate        (rx_rate),
+    .ff_shift       (ff_shift),
     .tx_rate_we     (tx_rate_we),
     .tx_rate        (tx_rate),
     .pass_start     (pass_start),
@@ -222,8 +224,9 @@ module trainer_tb #(
       end
       if (rx_rate_we) begin
         rate_writes <= rate_writes + 1;
-        if (failing || (rx_rate != expected[3][3:0])) begin
-          $error("rx_rate written as %0d, expected %0d", rx_rate, expected[3]);
+        if (failing || (rx_rate != expected[3][3:0]) || (ff_shift != expected[10][3:0])) begin
+          $error("rx_rate and ff_shift written as %0d and %0d, expected %0d and %0d", rx_rate, ff_shift,
+                 expected[3], expected[10]);
           errors <= errors + 1;
         end
       end
@@ -349,7 +352,11 @@ module trainer_tb #(
     // Start, then wait for the end of the pass
     access(1'b1, 8'h00, 32'd1, answer);
 
-    // A second start reaches the train control in cycle restart_at of the first pass
+    // A second start reaches the train control in cycle restart_at of the
+    // first pass, counted back from its last cycle when negative
+    if (restart_at < 0) begin
+      restart_at = 1026 + wait_cycles + int'(expected[0]) + restart_at;
+    end
     if (restart_at > 0) begin
       while (cycle != restart_at - 1) begin
         @(negedge clk);
