@@ -57,6 +57,7 @@ module always_on #(
   input  logic [15:0]         trainer_fb_data,
   input  logic                trainer_rx_rate_we,
   input  logic [3:0]          trainer_rx_rate,
+  input  logic [3:0]          trainer_ff_shift,
   input  logic                trainer_tx_rate_we,
   input  logic [3:0]          trainer_tx_rate,
   input  logic                trainer_pass_start,
@@ -80,6 +81,7 @@ module always_on #(
   logic [15:0] fb_data;
   logic        rx_rate_we;
   logic [3:0]  rx_rate_in;
+  logic [3:0]  ff_shift_in;
   logic        tx_rate_we;
   logic [3:0]  tx_rate_in;
   logic        pass_start;
@@ -117,10 +119,10 @@ module always_on #(
     .data_out ({fb_we, fb_index, fb_data})
   );
 
-  isolation_clamp #(.WIDTH(10)) u_clamp_rate (
+  isolation_clamp #(.WIDTH(14)) u_clamp_rate (
     .iso      (pwr_iso_en),
-    .data_in  ({trainer_rx_rate_we, trainer_rx_rate, trainer_tx_rate_we, trainer_tx_rate}),
-    .data_out ({rx_rate_we, rx_rate_in, tx_rate_we, tx_rate_in})
+    .data_in  ({trainer_rx_rate_we, trainer_rx_rate, trainer_ff_shift, trainer_tx_rate_we, trainer_tx_rate}),
+    .data_out ({rx_rate_we, rx_rate_in, ff_shift_in, tx_rate_we, tx_rate_in})
   );
 
   isolation_clamp #(.WIDTH(4)) u_clamp_event (
@@ -151,6 +153,7 @@ module always_on #(
   logic       fb_valid;
   logic       stream_sent;
   logic [3:0] rx_rate;
+  logic [3:0] ff_shift;
   logic [3:0] tx_rate;
 
   power_control u_power_control (
@@ -171,6 +174,7 @@ module always_on #(
     .sent           (sent),
     .rx_rate_we     (rx_rate_we),
     .rx_rate_in     (rx_rate_in),
+    .ff_shift_in    (ff_shift_in),
     .tx_rate_we     (tx_rate_we),
     .tx_rate_in     (tx_rate_in),
     .pwr_done       (pwr_done),
@@ -178,6 +182,7 @@ module always_on #(
     .fb_valid       (fb_valid),
     .stream_sent    (stream_sent),
     .rx_rate        (rx_rate),
+    .ff_shift       (ff_shift),
     .tx_rate        (tx_rate)
   );
 
@@ -225,6 +230,7 @@ module always_on #(
     .stream_sent    (stream_sent),
     .rx_rate        (rx_rate),
     .tx_rate        (tx_rate),
+    .ff_shift       (ff_shift),
     .bridge_req     (trainer_bridge_req),
     .bridge_we      (trainer_bridge_we),
     .bridge_addr    (trainer_bridge_addr),

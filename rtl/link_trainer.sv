@@ -74,6 +74,7 @@ module link_trainer #(
   logic [15:0] fb_data;
   logic        rx_rate_we;
   logic [3:0]  rx_rate;
+  logic [3:0]  ff_shift;
   logic        tx_rate_we;
   logic [3:0]  tx_rate;
   logic        pass_start;
@@ -130,6 +131,7 @@ module link_trainer #(
     .trainer_fb_data        (fb_data),
     .trainer_rx_rate_we     (rx_rate_we),
     .trainer_rx_rate        (rx_rate),
+    .trainer_ff_shift       (ff_shift),
     .trainer_tx_rate_we     (tx_rate_we),
     .trainer_tx_rate        (tx_rate),
     .trainer_pass_start     (pass_start),
@@ -171,6 +173,7 @@ module link_trainer #(
     .fb_data        (fb_data),
     .rx_rate_we     (rx_rate_we),
     .rx_rate        (rx_rate),
+    .ff_shift       (ff_shift),
     .tx_rate_we     (tx_rate_we),
     .tx_rate        (tx_rate),
     .pass_start     (pass_start),

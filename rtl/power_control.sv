@@ -24,6 +24,7 @@ module power_control (
   input  logic       sent,
   input  logic       rx_rate_we,
   input  logic [3:0] rx_rate_in,
+  input  logic [3:0] ff_shift_in,
   input  logic       tx_rate_we,
   input  logic [3:0] tx_rate_in,
 
@@ -33,6 +34,7 @@ module power_control (
   output logic       fb_valid,
   output logic       stream_sent,
   output logic [3:0] rx_rate,
+  output logic [3:0] ff_shift,
   output logic [3:0] tx_rate
 );
 
@@ -137,16 +139,18 @@ module power_control (
   end
 
   // =========================================================================
-  // Rate registers
+  // Rate and shift registers
   // =========================================================================
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      rx_rate <= 4'd0;
-      tx_rate <= 4'd0;
+      rx_rate  <= 4'd0;
+      ff_shift <= 4'd0;
+      tx_rate  <= 4'd0;
     end else begin
       if (write_enable && rx_rate_we) begin
-        rx_rate <= rx_rate_in;
+        rx_rate  <= rx_rate_in;
+        ff_shift <= ff_shift_in;
       end
       if (write_enable && tx_rate_we) begin
         tx_rate <= tx_rate_in;

@@ -26,6 +26,7 @@ module register_port (
   input  logic        stream_sent,
   input  logic [3:0]  rx_rate,
   input  logic [3:0]  tx_rate,
+  input  logic [3:0]  ff_shift,
 
   // Core clock side, trainer registers
   output logic        bridge_req,
@@ -108,13 +109,13 @@ module register_port (
   // Always-on status copy
   // =========================================================================
 
-  logic [11:0] status_hold_q;
-  logic [11:0] status_q;
+  logic [15:0] status_hold_q;
+  logic [15:0] status_q;
   logic        status_seen_q;
 
   always_ff @(posedge clk_reg or negedge reg_reset_n) begin
     if (!reg_reset_n) begin
-      status_q      <= 12'd0;
+      status_q      <= 16'd0;
       status_seen_q <= 1'b0;
     end else if (status_toggle_seen != status_seen_q) begin
       status_q      <= status_hold_q;
@@ -128,7 +129,7 @@ module register_port (
     always_on_data = 32'd0;
     case (reg_addr[7:0])
       8'h00: always_on_data = IDENTITY;
-      8'h01: always_on_data = {16'd0, status_q[11:4], 2'b00, status_q[3:1], ~switched_seen, isolation_seen, status_q[0]};
+      8'h01: always_on_data = {12'd0, status_q[15:4], 2'b00, status_q[3:1], ~switched_seen, isolation_seen, status_q[0]};
       default: always_on_data = 32'd0;
     endcase
   end
@@ -394,10 +395,10 @@ module register_port (
 
   always_ff @(posedge clk_core or negedge bridge_reset_n) begin
     if (!bridge_reset_n) begin
-      status_hold_q   <= 12'd0;
+      status_hold_q   <= 16'd0;
       status_toggle_q <= 1'b0;
     end else if (status_toggle_q == status_ack_seen) begin
-      status_hold_q   <= {tx_rate, rx_rate, stream_sent, fb_valid, ff_valid, pwr_done};
+      status_hold_q   <= {ff_shift, tx_rate, rx_rate, stream_sent, fb_valid, ff_valid, pwr_done};
       status_toggle_q <= ~status_toggle_q;
     end
   end

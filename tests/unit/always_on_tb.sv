@@ -85,6 +85,7 @@ module always_on_tb;
   logic [3:0]  model_rx_rate;
   logic        model_tx_rate_we;
   logic [3:0]  model_tx_rate;
+  logic [3:0]  model_ff_shift;
   logic        model_pass_start;
   logic        model_ff_done;
   logic        model_fb_good;
@@ -103,7 +104,7 @@ module always_on_tb;
 
   logic [127:0] trainer_out;
 
-  assign trainer_out = powered({model_ack, model_rdata,
+  assign trainer_out = powered({model_ff_shift, model_ack, model_rdata,
                                 model_ff_we, model_ff_index, model_ff_data,
                                 model_fb_we, model_ff_index, model_ff_data,
                                 model_rx_rate_we, model_rx_rate, model_tx_rate_we, model_tx_rate,
@@ -154,6 +155,7 @@ module always_on_tb;
     .trainer_fb_data        (trainer_out[49:34]),
     .trainer_rx_rate_we     (trainer_out[33]),
     .trainer_rx_rate        (trainer_out[32:29]),
+    .trainer_ff_shift       (trainer_out[116:113]),
     .trainer_tx_rate_we     (trainer_out[28]),
     .trainer_tx_rate        (trainer_out[27:24]),
     .trainer_pass_start     (trainer_out[23]),
@@ -264,6 +266,7 @@ module always_on_tb;
 
   logic [3:0] event_request = 4'd0;
   logic       tap_writes    = 1'b0;
+  logic       rate_request  = 1'b0;
 
   always_ff @(posedge trainer_clk or negedge trainer_rst_n) begin
     if (!trainer_rst_n) begin
@@ -279,8 +282,8 @@ module always_on_tb;
       model_ff_data     <= 16'd0;
     end else begin
       {model_pass_start, model_ff_done, model_fb_good, model_stream_sent} <= event_request;
-      model_rx_rate_we <= 1'b0;
-      model_tx_rate_we <= 1'b0;
+      model_rx_rate_we <= rate_request;
+      model_tx_rate_we <= rate_request;
       model_ff_we      <= tap_writes;
       model_fb_we      <= tap_writes;
       model_ff_index   <= 6'($urandom_range(0, 47));
@@ -288,8 +291,9 @@ module always_on_tb;
     end
   end
 
-  assign model_rx_rate = 4'd0;
-  assign model_tx_rate = 4'd0;
+  assign model_rx_rate  = 4'd5;
+  assign model_tx_rate  = 4'd3;
+  assign model_ff_shift = 4'hA;
 
   // Every value that the trainer wrote to each tap
   logic [15:0] tap_values [48][$];
@@ -630,6 +634,14 @@ module always_on_tb;
     trainer_event(4'b1000);
     idle(12);
     checked_access(1'b0, 12'h001, 32'd0, 0, 32'h0000_0000);
+    @(posedge trainer_clk);
+    #1ns;
+    rate_request = 1'b1;
+    @(posedge trainer_clk);
+    #1ns;
+    rate_request = 1'b0;
+    idle(12);
+    checked_access(1'b0, 12'h001, 32'd0, 0, 32'h000A_3500);
     $display("status and pwr_done done, %0d errors", errors);
 
     // Each reset and isolation alone in random traffic
