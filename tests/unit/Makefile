@@ -13,8 +13,8 @@ SRAM      := +define+FUNCTIONAL pdk_models.vlt $(RTL)/sram_256x32.sv \
              $(MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
              $(MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: all lane pivot sram crossbar crossbar_conflict
-all: lane pivot sram crossbar crossbar_conflict
+.PHONY: all lane pivot sram crossbar crossbar_conflict memory_bist
+all: lane pivot sram crossbar crossbar_conflict memory_bist
 
 $(BUILD):
 	mkdir -p $@
@@ -67,3 +67,12 @@ crossbar_conflict: crossbar
 	! $(BUILD)/crossbar_12_obj/crossbar_sim +conflict > $(BUILD)/crossbar_conflict.log 2>&1
 	grep -c "Assertion failed.*two lanes request bank 5" $(BUILD)/crossbar_conflict.log
 	@echo "crossbar conflict assertion fired"
+
+# ===========================================================================
+# Memory BIST
+# ===========================================================================
+
+memory_bist: | $(BUILD)
+	$(VERILATOR) --top-module memory_bist_bench -Mdir $(BUILD)/memory_bist_obj -o memory_bist_sim \
+	    $(RTL)/memory_bist.sv $(SRAM) memory_bist_bench.sv > $(BUILD)/memory_bist_build.log
+	$(BUILD)/memory_bist_obj/memory_bist_sim

@@ -1,0 +1,143 @@
+// ---------------------------------------------------------------------------
+// memory_bist_bench.sv : March C- on 21 wrapped SRAMs, good and faulty
+// ---------------------------------------------------------------------------
+
+module memory_bist_bench;
+
+    localparam int MEMORIES = 21;
+
+    logic                      clk = 1'b0;
+    logic                      rst_n = 1'b0;
+    logic                      start = 1'b0;
+    logic                      busy;
+    logic                      done;
+    logic                      fail;
+    logic [MEMORIES-1:0]       result;
+    logic                      bist_en;
+    logic                      bist_req;
+    logic                      bist_we;
+    logic [7:0]                bist_addr;
+    logic [31:0]               bist_wdata;
+    logic [MEMORIES-1:0][31:0] mem_rdata;
+
+    memory_bist u_memory_bist (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .start      (start),
+        .busy       (busy),
+        .done       (done),
+        .fail       (fail),
+        .result     (result),
+        .bist_en    (bist_en),
+        .bist_req   (bist_req),
+        .bist_we    (bist_we),
+        .bist_addr  (bist_addr),
+        .bist_wdata (bist_wdata),
+        .mem_rdata  (mem_rdata)
+    );
+
+    for (genvar memory = 0; memory < MEMORIES; memory++) begin : g_memory
+        sram_256x32 u_sram (
+            .clk        (clk),
+            .rst_n      (rst_n),
+            .scan_en    (1'b0),
+            .req        (1'b0),
+            .we         (1'b0),
+            .addr       (8'd0),
+            .wdata      (32'd0),
+            .rdata      (mem_rdata[memory]),
+            .bist_en    (bist_en),
+            .bist_req   (bist_req),
+            .bist_we    (bist_we),
+            .bist_addr  (bist_addr),
+            .bist_wdata (bist_wdata)
+        );
+    end
+
+    always #5 clk = ~clk;
+
+    integer errors = 0;
+    integer checks = 0;
+
+    // reads compared by the BIST, counted up to its done
+    always @(posedge clk) begin
+        if (start && !busy) begin
+            checks <= 0;
+        end else if (u_memory_bist.check_valid[3]) begin
+            checks <= checks + 1;
+        end
+    end
+
+    task automatic expect_equal(input string what, input logic [31:0] seen, input logic [31:0] wanted);
+        if (seen !== wanted) begin
+            errors++;
+            $display("%s: %h, expected %h", what, seen, wanted);
+        end
+    endtask
+
+    // Start, pulse start again mid-run, and count the cycles to done.
+    task automatic run(output integer cycles);
+        @(posedge clk);
+        #1;
+        start = 1'b1;
+        @(posedge clk);
+        #1;
+        start = 1'b0;
+        cycles = 1;
+        expect_equal("busy after start", 32'(busy), 32'(1));
+        expect_equal("done after start", 32'(done), 32'(0));
+        while (!done) begin
+            if (cycles == 1000) begin
+                start = 1'b1;
+            end else begin
+                start = 1'b0;
+            end
+            expect_equal("busy while running", 32'(busy), 32'(1));
+            @(posedge clk);
+            #1;
+            cycles++;
+            if (cycles > 20000) begin
+                $fatal(1, "BIST never finished");
+            end
+        end
+        expect_equal("busy at done", 32'(busy), 32'(0));
+    endtask
+
+    integer cycles;
+
+    initial begin
+        repeat (3) @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+
+        // good memories
+        run(cycles);
+        $display("memory_bist: good run of %0d cycles, result %h", cycles, result);
+        expect_equal("cycles", 32'(cycles), 32'(2 * (256 + 4 * 512 + 256) + 5));
+        expect_equal("reads checked", 32'(checks), 32'(2 * 5 * 256));
+        expect_equal("result", 32'(result), 32'(0));
+        expect_equal("fail", 32'(fail), 32'(0));
+
+        // a stuck read-data bit and an address line stuck low
+        force g_memory[7].u_sram.rdata[5] = 1'b0;
+        force g_memory[12].u_sram.bist_address[3] = 1'b0;
+        run(cycles);
+        $display("memory_bist: faulty run of %0d cycles, result %h", cycles, result);
+        expect_equal("result", 32'(result), 32'((1 << 7) | (1 << 12)));
+        expect_equal("fail", 32'(fail), 32'(1));
+        release g_memory[7].u_sram.rdata[5];
+        release g_memory[12].u_sram.bist_address[3];
+
+        // clean again
+        run(cycles);
+        expect_equal("result after release", 32'(result), 32'(0));
+
+        $display("memory_bist: %0d errors", errors);
+        if (errors != 0) begin
+            $fatal(1, "memory_bist FAILED");
+        end
+        $display("memory_bist PASSED");
+        $finish;
+    end
+
+endmodule
