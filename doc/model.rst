@@ -31,9 +31,8 @@ Module                    Content
 The schedule is checked in two ways. Every cycle is searched for a second
 access to one memory (16 banks, 4 capture memories and the vector store).
 The executor then runs the pass with the datapath latencies of the
-specification, section 5.2,
-and every memory word, lane result and pivot output carries the name of the
-value in it. A read that finds another value than the one the algorithm
+specification, section 5.2, and every memory word, lane result and pivot
+output carries the name of the value in it. A read that finds another value than the one the algorithm
 needs at that point stops the run, so the order of every read after its
 last write is checked, and the taps and stream of the executed pass must
 equal those of the model.
