@@ -98,8 +98,18 @@ module always_on_tb;
     noise <= {$urandom, $urandom, $urandom, $urandom};
   end
 
+  // In a four-state simulator +unknown makes that noise unknown.
+  bit unknown_outputs;
+
+  initial begin
+    unknown_outputs = $test$plusargs("unknown");
+  end
+
   function automatic logic [127:0] powered(input logic [127:0] value);
-    return pwr_iso_en ? noise : value;
+    if (!pwr_iso_en) begin
+      return value;
+    end
+    return unknown_outputs ? 128'bx : noise;
   endfunction
 
   logic [127:0] trainer_out;
@@ -511,12 +521,23 @@ module always_on_tb;
     end
   end
 
+  // Once out of reset, no control output is ever unknown
+  bit started = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (started && $isunknown({reg_ack, reg_err, reg_rdata, pwr_done, fb_valid, trainer_clk, trainer_rst_n,
+                               bridge_req, bridge_we, bridge_addr, bridge_wdata,
+                               tx_pilot_data, tx_pilot_valid, tx_byte_data, tx_byte_valid, scan_out})) begin
+      fail("unknown control output");
+    end
+  end
+
   // Clamped outputs stay low while isolated
   always @(negedge clk_core) begin
-    if (pwr_iso_en && ({tx_pilot_data, tx_pilot_valid, tx_byte_data, tx_byte_valid} != '0 || scan_out != '0
-                       || {u_dut.bridge_ack, u_dut.bridge_rdata, u_dut.ff_we, u_dut.fb_we} != '0
-                       || {u_dut.rx_rate_we, u_dut.tx_rate_we, u_dut.pass_start, u_dut.ff_done} != '0
-                       || {u_dut.fb_good, u_dut.sent} != '0)) begin
+    if (pwr_iso_en && ({tx_pilot_data, tx_pilot_valid, tx_byte_data, tx_byte_valid} !== '0 || scan_out !== '0
+                       || {u_dut.bridge_ack, u_dut.bridge_rdata, u_dut.ff_we, u_dut.fb_we} !== '0
+                       || {u_dut.rx_rate_we, u_dut.tx_rate_we, u_dut.pass_start, u_dut.ff_done} !== '0
+                       || {u_dut.fb_good, u_dut.sent} !== '0)) begin
       fail("a clamped output moved while isolated");
     end
   end
@@ -587,6 +608,7 @@ module always_on_tb;
     #40ns;
     pwr_iso_en = 1'b0;
     idle(10);
+    started = 1'b1;
 
     // Ordinary accesses
     checked_access(1'b0, 12'h000, 32'd0, 0, 32'h4C54_0001);
