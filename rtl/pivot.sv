@@ -10,6 +10,7 @@ module pivot (
     input  logic        column0,
     input  logic [23:0] diag,
     input  logic [23:0] sigma2,
+    input  logic [3:0]  norm_shift,
     input  logic        r0_take,
     input  logic [2:0]  sel,
     input  logic [23:0] row_data,
@@ -35,6 +36,7 @@ module pivot (
     localparam logic [2:0] GRAM = 3'd4;
     localparam logic [2:0] RHO  = 3'd5;
     localparam logic [2:0] A0   = 3'd6;
+    localparam logic [2:0] VSN  = 3'd7;
 
     // =======================================================================
     // Seed table
@@ -101,14 +103,19 @@ module pivot (
     // Floor and clamp, cycle k+3
     // =======================================================================
 
+    // The floor never goes below 1,024, which keeps rho inside Q7.17.
+    localparam logic signed [23:0] FLOOR_MINIMUM = 24'sd1024;
+
     logic signed [23:0] diagonal;
+    logic signed [23:0] first_floor;
     logic signed [23:0] floor_value;
     logic signed [23:0] floor_now;
     logic               below_floor;
     logic signed [23:0] floored;
 
     assign diagonal = diag_here;
-    assign floor_now = column0_here ? (diagonal >>> 12) : floor_value;
+    assign first_floor = ((diagonal >>> 12) > FLOOR_MINIMUM) ? (diagonal >>> 12) : FLOOR_MINIMUM;
+    assign floor_now = column0_here ? first_floor : floor_value;
     assign below_floor = (diagonal <= floor_now);
     assign floored = below_floor ? floor_now : diagonal;
 
@@ -413,6 +420,24 @@ module pivot (
     logic [23:0] vs_value;
     logic [23:0] value_next;
 
+    // Normalized right-hand side
+    logic signed [33:0] vs_wide;
+    logic signed [33:0] vs_shifted;
+    logic [23:0]        vs_normalized;
+
+    assign vs_wide = 34'($signed(vs_value));
+    assign vs_shifted = vs_wide <<< norm_shift;
+
+    always_comb begin
+        if (vs_shifted > 34'sd8388607) begin
+            vs_normalized = 24'h7F_FFFF;
+        end else if (vs_shifted < -34'sd8388608) begin
+            vs_normalized = 24'h80_0000;
+        end else begin
+            vs_normalized = vs_shifted[23:0];
+        end
+    end
+
     always_comb begin
         case (sel)
             ZERO:    value_next = '0;
@@ -421,6 +446,7 @@ module pivot (
             GRAM:    value_next = gram_value;
             RHO:     value_next = rho_out;
             A0:      value_next = a0;
+            VSN:     value_next = vs_normalized;
             CAP:     value_next = '0;
             default: value_next = '0;
         endcase

@@ -11,6 +11,7 @@ module pivot_bench;
     localparam logic [2:0] GRAM = 3'd4;
     localparam logic [2:0] RHO  = 3'd5;
     localparam logic [2:0] A0   = 3'd6;
+    localparam logic [2:0] VSN  = 3'd7;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
@@ -19,6 +20,7 @@ module pivot_bench;
     logic        column0 = 1'b0;
     logic [23:0] diag = '0;
     logic [23:0] sigma2 = '0;
+    logic [3:0]  norm_shift = '0;
     logic        r0_take = 1'b0;
     logic [2:0]  sel = ZERO;
     logic [23:0] row_data = '0;
@@ -40,6 +42,7 @@ module pivot_bench;
         .column0       (column0),
         .diag          (diag),
         .sigma2        (sigma2),
+        .norm_shift    (norm_shift),
         .r0_take       (r0_take),
         .sel           (sel),
         .row_data      (row_data),
@@ -155,6 +158,18 @@ module pivot_bench;
     // Broadcast sources
     // =======================================================================
 
+    function automatic logic [23:0] normalized(input logic [23:0] value, input logic [3:0] shift);
+        longint wide;
+        wide = longint'($signed(value)) <<< shift;
+        if (wide > 8388607) begin
+            wide = 8388607;
+        end
+        if (wide < -8388608) begin
+            wide = -8388608;
+        end
+        return wide[23:0];
+    endfunction
+
     task automatic sources(input integer cycles);
         logic [23:0] wanted;
         logic [23:0] vs_before;
@@ -163,6 +178,7 @@ module pivot_bench;
         vs_before = vs_rdata;
         for (integer cycle = 0; cycle < cycles; cycle++) begin
             sel = 3'($urandom_range(0, 7));
+            norm_shift = 4'($urandom_range(0, 10));
             row_data = 24'($urandom());
             gram_value = 24'($urandom());
             cap_samples = 26'($urandom());
@@ -172,6 +188,7 @@ module pivot_bench;
                 VS:      wanted = vs_before;
                 GRAM:    wanted = gram_value;
                 RHO:     wanted = rho_out;
+                VSN:     wanted = normalized(vs_before, norm_shift);
                 default: wanted = '0;
             endcase
             if (sel == A0) begin
@@ -181,7 +198,10 @@ module pivot_bench;
             samples_before = cap_samples;
             window_before = cap_window;
             next_cycle();
-            vs_rdata = 24'($urandom());
+            vs_rdata = 24'($urandom()) >>> $urandom_range(0, 23);
+            if ($urandom_range(0, 1) == 1) begin
+                vs_rdata = ~vs_rdata;
+            end
             check("bcast_value", 64'(bcast_value), 64'(wanted));
             check("bcast_samples", 64'(bcast_samples), 64'(samples_before));
             check("bcast_window", 64'(bcast_window), 64'(window_before));

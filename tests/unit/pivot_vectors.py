@@ -13,6 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 from model import link_trainer_model as model  # noqa: E402
 
 PIPELINE = 13
+FLOOR_MINIMUM = 1024
 
 
 def wrap(value, bits):
@@ -75,7 +76,7 @@ def groups(generator, count):
         for index in range(size):
             diagonal = diagonal_near(generator, floor, index == 0)
             if index == 0:
-                floor = diagonal >> 12
+                floor = max(diagonal >> 12, FLOOR_MINIMUM)
             rho, fail = reciprocal_root(diagonal, floor)
             takes.append([index == 0, diagonal, rho, fail])
         result.append(annotate(takes))
@@ -93,8 +94,8 @@ def annotate(takes):
 
 
 def sweep():
-    """Every normalized index and exponent once, with a zero floor."""
-    takes = [[True, 1 << 22, *reciprocal_root(1 << 22, 1 << 10)]]
+    """Every normalized index and exponent once, with the lowest floor."""
+    takes = [[True, 1 << 22, *reciprocal_root(1 << 22, FLOOR_MINIMUM)]]
     for exponent in range(-1, 11):
         for index in range(64, 256):
             base = index << 14
@@ -105,7 +106,7 @@ def sweep():
                 else:
                     diagonal = normalized >> (2 * exponent)
                 if 0 < diagonal < 1 << 23:
-                    takes.append([False, diagonal, *reciprocal_root(diagonal, 1 << 10)])
+                    takes.append([False, diagonal, *reciprocal_root(diagonal, FLOOR_MINIMUM)])
     return [annotate(takes)]
 
 
