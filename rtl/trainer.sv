@@ -55,9 +55,6 @@ module trainer #(
   // The flow stitches the scan chains
   assign scan_out = '0;
 
-  // The always-on side takes the shift with the receive rate
-  assign ff_shift = norm_shift;
-
   // =========================================================================
   // Nets
   // =========================================================================
@@ -139,6 +136,9 @@ module trainer #(
   logic                   sequencer_go;
   logic                   sequencer_sent;
   logic                   stream_error;
+
+  // The always-on side takes the shift with the receive rate
+  assign ff_shift = norm_shift;
 
   // Status and memory test
   logic                   start;

@@ -113,7 +113,7 @@ module trainer_tb #(
   int last_pair_cycle;
   int correlate_start;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (pass_start) begin
       cycle <= 1;
     end else begin
@@ -127,7 +127,7 @@ module trainer_tb #(
 
   int pair;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (pass_start) begin
       pair <= -wait_cycles;
     end else if ((pair < 1024) && (cycle >= 0)) begin
@@ -141,7 +141,7 @@ module trainer_tb #(
     rx_smp_data = ((pair >= 0) && (pair < 1024)) ? samples[pair] : 24'hA5A5A5;
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rx_smp_valid && (pair == 1023)) begin
       last_pair_cycle <= cycle;
     end
@@ -153,7 +153,7 @@ module trainer_tb #(
 
   int partner_byte;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       partner_byte <= -1;
     end else if ((cycle == partner_at) && (partner_byte < 0)) begin
@@ -166,7 +166,7 @@ module trainer_tb #(
   assign rx_byte_valid = (partner_byte >= 0) && (partner_byte < 99);
   assign rx_byte_data = rx_byte_valid ? partner_stream[partner_byte] : 8'h00;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       fb_valid <= 1'b0;
     end else if (fb_good) begin
@@ -190,7 +190,7 @@ module trainer_tb #(
   int          end_cycle;
   logic        busy_before;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (pass_start) begin
       taps_written <= 0;
       stream_bytes <= 0;
@@ -250,7 +250,7 @@ module trainer_tb #(
   int   sent_pulses;
   logic done_before;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       fb_taps_written <= 0;
       pass_ends <= 0;
@@ -349,6 +349,23 @@ module trainer_tb #(
     access(1'b1, 8'h07, 32'h1234_5678, answer);
     expect_register(8'h07, 32'h1234_5678, "SCRATCH");
 
+    // March test of all memories, with a start during it that must be ignored
+    access(1'b1, 8'h00, 32'd2, answer);
+    repeat (20) @(negedge clk);
+    access(1'b1, 8'h00, 32'd1, answer);
+    repeat (4) @(negedge clk);
+    if (u_trainer.busy !== 1'b0) begin
+      $error("start accepted while the memory test runs");
+      errors = errors + 1;
+    end
+    answer = 32'd0;
+    while (answer[4] !== 1'b1) begin
+      repeat (100) @(negedge clk);
+      access(1'b0, 8'h01, 32'd0, answer);
+    end
+    expect_register(8'h01, 32'h0000_0010, "STATUS after the memory test");
+    expect_register(8'h06, 32'd0, "BIST_RESULT");
+
     // Start, then wait for the end of the pass
     access(1'b1, 8'h00, 32'd1, answer);
 
@@ -368,6 +385,15 @@ module trainer_tb #(
       @(negedge clk);
       bridge_req = 1'b0;
       $display("restart in cycle %0d of the first pass", cycle);
+    end
+
+    // A memory test request during the pass is ignored
+    repeat (10) @(negedge clk);
+    access(1'b1, 8'h00, 32'd2, answer);
+    repeat (4) @(negedge clk);
+    if (u_trainer.bist_busy !== 1'b0) begin
+      $error("memory test accepted during a pass");
+      errors = errors + 1;
     end
     fork
       begin
@@ -394,7 +420,7 @@ module trainer_tb #(
              factor_last - correlate_start, expected[1], expected[2]);
 
     // Status registers
-    expect_register(8'h01, {20'd0, 4'd0, 1'b0, 1'b0, 3'd0, failing, 1'b1, 1'b0}, "STATUS");
+    expect_register(8'h01, {20'd0, 4'd0, 1'b0, 1'b0, 3'b010, failing, 1'b1, 1'b0}, "STATUS");
     expect_register(8'h02, 32'(pass_length), "CYCLES");
     expect_register(8'h03, expected[7], "PIVOT_LATENCY");
     access(1'b0, 8'h02, 32'd0, answer);
