@@ -561,10 +561,10 @@ covers every synchronizer and handshake that it clears.
 ===============  ===============  ============================================
 Reset            Minimum length   Clears
 ===============  ===============  ============================================
-``rst_core_n``   8 clk_core       Always-on clk_core logic (``pwr_done``,
-                                  ``ff_valid``, ``fb_valid``, rates, the
-                                  bridge's core half) and the switched domain.
-                                  The tap store keeps its taps.
+``rst_core_n``   8 clk_core       Always-on clk_core logic (tap store,
+                                  ``pwr_done``, ``ff_valid``, ``fb_valid``,
+                                  rates, the bridge's core half) and the
+                                  switched domain.
 ``rst_reg_n``    4 clk_reg        Register port and both halves of the bridge
                                   handshake. The bridge's address and data
                                   holding registers have no reset.

@@ -194,6 +194,7 @@ module always_on #(
 
   tap_store #(.TAPS(TAPS)) u_tap_store (
     .clk          (clk_core),
+    .rst_n        (core_reset_n),
     .write_enable (write_enable),
     .ff_we        (ff_we),
     .ff_index     (ff_index),

@@ -327,7 +327,10 @@ module always_on_tb;
 
   always @(negedge clk_core) begin
     for (int tap = 0; tap < 48; tap++) begin
-      if (ff_tap[16*tap +: 16] !== ff_tap_before[16*tap +: 16]) begin
+      // a core reset clears every tap
+      if (!rst_core_n) begin
+        if (ff_tap[16*tap +: 16] !== 16'h0000) fail($sformatf("tap %0d not cleared by the core reset", tap));
+      end else if (ff_tap[16*tap +: 16] !== ff_tap_before[16*tap +: 16]) begin
         if (!write_enable_before) begin
           fail($sformatf("tap %0d written while blocked", tap));
         end
