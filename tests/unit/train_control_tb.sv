@@ -113,6 +113,38 @@ module train_control_tb #(
     end
   end
 
+  // Collisions on purpose, to see the port checks fail: a sequencer read
+  // beside the Nth vector store command, or every lane on one bank in the
+  // Nth cycle with more than one lane request
+  int   vs_collide_at;
+  int   bank_collide_at;
+  int   vs_commands;
+  int   bank_cycles;
+  logic vs_collide;
+
+  initial begin
+    if (!$value$plusargs("vs_collide=%d", vs_collide_at)) vs_collide_at = -1;
+    if (!$value$plusargs("bank_collide=%d", bank_collide_at)) bank_collide_at = -1;
+    vs_commands = 0;
+    bank_cycles = 0;
+  end
+
+  assign vs_collide = u_train_control.issue_plan.vs_req && (vs_commands == vs_collide_at);
+
+  always @(negedge clk) begin
+    if (u_train_control.issue_plan.vs_req) begin
+      vs_commands = vs_commands + 1;
+    end
+    if ($countones(u_train_control.lane_req) > 1) begin
+      if (bank_cycles == bank_collide_at) begin
+        force u_train_control.lane_bank = {LANES{4'd3}};
+      end
+      bank_cycles = bank_cycles + 1;
+    end else begin
+      release u_train_control.lane_bank;
+    end
+  end
+
   // Sequencer reads VB + t at offset 2t + 2
   int go_cycle;
 
@@ -127,7 +159,7 @@ module train_control_tb #(
   always_comb begin
     int offset;
     offset = int'(cycle) - go_cycle;
-    sequencer_vs_req = (offset >= 2) && (offset <= 96) && (offset % 2 == 0);
+    sequencer_vs_req = ((offset >= 2) && (offset <= 96) && (offset % 2 == 0)) || vs_collide;
     sequencer_vs_addr = 8'(144 + (offset - 2) / 2);
     sequencer_sent = (offset == 104);
   end

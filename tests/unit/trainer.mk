@@ -23,7 +23,7 @@ TRAINER   := $(BUILD)/trainer_$(LANES)
 # ===========================================================================
 
 # A capture wait of 37 cycles, then a pivot failing in the first and in the
-# second factorization.
+# second factorization. The last two runs collide on purpose and must fail.
 schedule:
 	mkdir -p $(SCHEDULE)
 	$(VERILATE) -GLANES=$(LANES) --top-module train_control_tb -Mdir $(SCHEDULE) \
@@ -34,6 +34,10 @@ schedule:
 	$(PYTHON) train_control_trace.py $(SCHEDULE)/train_control.trace --lanes $(LANES) --wait 5 --fail-factor 0
 	cd $(SCHEDULE) && ./Vtrain_control_tb +wait=5 +fail=95 > run.log
 	$(PYTHON) train_control_trace.py $(SCHEDULE)/train_control.trace --lanes $(LANES) --wait 5 --fail-factor 1
+	cd $(SCHEDULE) && ! ./Vtrain_control_tb +vs_collide=500 > vs_collide.log 2>&1
+	grep -q "two vector store commands" $(SCHEDULE)/vs_collide.log
+	cd $(SCHEDULE) && ! ./Vtrain_control_tb +bank_collide=500 > bank_collide.log 2>&1
+	grep -q "address bank" $(SCHEDULE)/bank_collide.log
 
 # ===========================================================================
 # Trainer on the model cases
