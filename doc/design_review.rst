@@ -88,10 +88,40 @@ S4    medium    One always-on rate index could not hold   Two always-on register
                 both directions' rates.                   and ``tx_rate``, both readable.         rates
 ====  ========  ========================================  ======================================  ==================================
 
-3. Open findings
+3. Findings after the plan
+==========================
+
+The findings below came from the reference model after the plan was fixed.
+
+====  ========  ========================================  ======================================  ==================================
+No.   Severity  Failing case                              Fix                                     Covered by
+====  ========  ========================================  ======================================  ==================================
+D1    high      A weak received signal (the nominal       The right-hand side of the channel      Model case weak_signal and the
+                channel at 1/8 amplitude) needs feed-     solve is shifted by e from the signal   model's range test
+                forward taps above 2, which Q2.22 and     energy, so every later value is
+                Q2.14 cannot hold; three taps saturate.   independent of the level.
+D2    medium    A normalized equalizer pivot between 128  The pivot floor is max(D0 >> 12,        Model's pivot sweep over all 2^23
+                and 1,024 gave rho above 64, which Q7.17  1024).                                  inputs; pivot unit test
+                clamped without a failure flag.
+D3    high      POF-like, steep and long-tail channels    Open. A scaled target reported through  Model error table (python3 -m
+                at 25 and 35 dB need feed-forward taps    ff_shift, or a wider tap format, is     model.reference --table)
+                of 2.4 to 10.7 even after normalization.  needed before RTL freeze.
+                The taps saturate, and on the POF
+                channel at 25 dB the decision SNR falls
+                to -2.4 dB against 9.1 dB in float.
+D4    medium    The equalizer matrix is the linear        Open. The partial autocorrelation of    Model error table
+                equalizer's, so it also fights post-      the channel forms the MMSE-DFE matrix
+                cursor ISI that the feedback taps         with the same lane operations.
+                cancel. In float the MMSE-DFE matrix
+                gives 16.1 dB against 9.1 dB on the POF
+                channel at 25 dB.
+====  ========  ========================================  ======================================  ==================================
+
+4. Open findings
 ================
 
 R13 is open. The factorization schedule runs its tasks one after another,
-so the lanes' duty in the power window is below 100% (the model gives the
-figure). The sign-off IR check at the window's power therefore does not
-show the drop with all lanes and banks busy.
+so the lanes' duty in the power window is 0.36 and the banks' 0.27 at 12
+lanes (schedule model). The sign-off IR check at the window's power
+therefore does not show the drop with all lanes and banks busy. D3 and D4
+are open as stated above.
