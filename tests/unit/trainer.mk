@@ -54,7 +54,7 @@ trainer:
 	    $(addprefix $(RTL)/,$(addsuffix .sv,$(UNITS))) trainer_tb.sv > $(TRAINER)/build.log
 	wait=0; partner=100; for name in $(CASES); do \
 	    $(TRAINER)/Vtrainer_tb +case=$(CASE_DIR)/$$name +wait=$$wait +partner=$$partner || exit 1; \
-	    wait=$$((wait + 83)); partner=$$((partner + 2900)); \
+	    wait=$$((wait + 83)); partner=$$(((partner + 2900) % 18000)); \
 	done
 	for restart in 1500 12000 19900 -1; do \
 	    $(TRAINER)/Vtrainer_tb +case=$(CASE_DIR)/nominal +restart=$$restart || exit 1; \
