@@ -143,11 +143,13 @@ module memory_bist #(
     // =======================================================================
 
     // A read chosen in cycle t is in the bundle in t+1 and in every
-    // wrapper's read register in t+4.
+    // wrapper's read register in t+4. The expected word is registered a
+    // cycle ahead, so the compare starts from a flop next to its fanout tree.
     logic [RETURN_DELAY-1:0] check_valid;
-    logic [RETURN_DELAY-1:0] check_board;
-    logic [RETURN_DELAY-1:0] check_odd;
-    logic [RETURN_DELAY-1:0] check_value;
+    logic [RETURN_DELAY-2:0] check_board;
+    logic [RETURN_DELAY-2:0] check_odd;
+    logic [RETURN_DELAY-2:0] check_value;
+    logic [31:0]             expected;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -155,17 +157,15 @@ module memory_bist #(
             check_board <= '0;
             check_odd <= '0;
             check_value <= '0;
+            expected <= '0;
         end else begin
             check_valid <= {check_valid[RETURN_DELAY-2:0], running && read_op};
-            check_board <= {check_board[RETURN_DELAY-2:0], checkerboard};
-            check_odd <= {check_odd[RETURN_DELAY-2:0], address[0]};
-            check_value <= {check_value[RETURN_DELAY-2:0], read_value};
+            check_board <= {check_board[RETURN_DELAY-3:0], checkerboard};
+            check_odd <= {check_odd[RETURN_DELAY-3:0], address[0]};
+            check_value <= {check_value[RETURN_DELAY-3:0], read_value};
+            expected <= pattern(check_board[RETURN_DELAY-2], check_odd[RETURN_DELAY-2], check_value[RETURN_DELAY-2]);
         end
     end
-
-    logic [31:0] expected;
-
-    assign expected = pattern(check_board[RETURN_DELAY-1], check_odd[RETURN_DELAY-1], check_value[RETURN_DELAY-1]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
