@@ -300,10 +300,10 @@ module train_control #(
     task_done = 1'b0;
 
     case (state)
-
-      // ---------------------------------------------------------------------
       PHASE_CAPTURE: begin
         next_offset = offset;
+
+        // The schedule joins CORRELATE at its lead, beside the stream counter
         if (entering) begin
           next_state = PHASE_CORRELATE;
           next_offset = LEAD;
@@ -312,7 +312,6 @@ module train_control #(
         end
       end
 
-      // ---------------------------------------------------------------------
       PHASE_CORRELATE: begin
         // Results of the previous round
         if ((offset[12:9] != 4'd0) && (word >= 9'd10) && (result_slot < {5'd0, count})) begin
@@ -335,7 +334,6 @@ module train_control #(
         end
       end
 
-      // ---------------------------------------------------------------------
       PHASE_GRAM, PHASE_FORM_A: begin
         // Loaded diagonal for the pivot unit
         if ((state == PHASE_FORM_A) && (offset == 13'd0)) begin
@@ -402,7 +400,6 @@ module train_control #(
         end
       end
 
-      // ---------------------------------------------------------------------
       PHASE_FACTOR_GRAM, PHASE_FACTOR_A: begin
         request_next.mem_rowbase = rowbase;
         request_next.mem_count = count;
@@ -490,7 +487,6 @@ module train_control #(
         end
       end
 
-      // ---------------------------------------------------------------------
       PHASE_FORWARD_GRAM, PHASE_FORWARD_A: begin
         if (leading) begin
           // Lockstep part of a block
@@ -579,7 +575,6 @@ module train_control #(
         end
       end
 
-      // ---------------------------------------------------------------------
       PHASE_BACK_GRAM, PHASE_BACK_A: begin
         plan_next.command.single = 1'b1;
         plan_next.command.select = 4'd0;
@@ -632,7 +627,6 @@ module train_control #(
         end
       end
 
-      // ---------------------------------------------------------------------
       PHASE_COPY_H: begin
         if (offset <= 13'd47) begin
           plan_next.sel = SOURCE_VS;
@@ -656,7 +650,6 @@ module train_control #(
         end
       end
 
-      // ---------------------------------------------------------------------
       PHASE_AUTOCORR, PHASE_FEEDBACK: begin
         if (offset <= 13'd47) begin
           plan_next.sel = SOURCE_VS;
@@ -695,7 +688,6 @@ module train_control #(
         end
       end
 
-      // ---------------------------------------------------------------------
       PHASE_TAPS: begin
         plan_next.rate_write = (offset == 13'd0);
         if (offset <= 13'd47) begin
@@ -711,7 +703,6 @@ module train_control #(
         end
       end
 
-      // ---------------------------------------------------------------------
       PHASE_STREAM: begin
         plan_next.go = (offset == 13'd0);
         if (offset == 13'd104) begin
