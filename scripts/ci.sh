@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# ci.sh : continuous-integration steps and their tally
+# ---------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOG_DIR=build/ci
+mkdir -p "$LOG_DIR"
+PENDING=signoff/pending
+passed=0
+failed=0
+missed=0
+failures=()
+
+# A step whose key stands in signoff/pending is a listed miss: it is run and
+# reported, and only an unlisted failure fails the run.
+listed() {
+    [ -f "$PENDING" ] && grep -qE "^$1[[:space:]]" "$PENDING"
+}
+
+step() {
+    local key=$1
+    shift
+    local start=$(date +%s)
+    echo "== $key: $*"
+    if "$@" > "$LOG_DIR/$key.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   passed in $(( $(date +%s) - start )) s"
+    elif listed "$key"; then
+        missed=$((missed + 1))
+        echo "   failed, listed in $PENDING; last lines of $LOG_DIR/$key.log:"
+        tail -5 "$LOG_DIR/$key.log" | sed 's/^/   | /'
+    else
+        failed=$((failed + 1))
+        failures+=("$key")
+        echo "   FAILED in $(( $(date +%s) - start )) s; last lines of $LOG_DIR/$key.log:"
+        tail -20 "$LOG_DIR/$key.log" | sed 's/^/   | /'
+    fi
+}
+
+# Sign-off verdicts: PASS, OPEN and PARTIAL leave exit 0, FAIL and ERROR not.
+signoff_step() {
+    local out=$1
+    shift
+    signoff run signoff/link_trainer.toml "$@" --out "$out"
+}
+
+# ===========================================================================
+# Function
+# ===========================================================================
+
+step model          python3 -m pytest -q tests/test_model.py
+step unit_datapath  make -C tests/unit all
+step unit_front_end make -C tests/unit -f front_end.mk
+step unit_always_on make -C tests/unit -f always_on.mk
+step unit_trainer   make -C tests/unit -f trainer.mk schedule trainer
+step signoff_function signoff_step build/signoff_ci_function --only lock,design,bench
+
+# ===========================================================================
+# Layout at full size
+# ===========================================================================
+
+step synthesis        make synth
+step layout           make ${CI_LAYOUT_TARGET:-place}
+step check_floorplan  make check-floorplan
+step check_floorplan_selftest make check-floorplan-selftest
+step signoff_early    signoff_step build/signoff_ci_early --early build/flow/place.def
+
+# ===========================================================================
+# Tally
+# ===========================================================================
+
+echo
+echo "listed misses: $missed"
+[ ${#failures[@]} -gt 0 ] && echo "unlisted failures: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
