@@ -45,7 +45,8 @@ schedule:
 
 # Each case runs with a capture wait and the partner's stream at a different
 # point of the pass, and nominal is restarted in CORRELATE, in the equalizer
-# factorization, in STREAM and in its last cycle.
+# factorization, in STREAM and in its last cycle. Three more runs reset the
+# trainer in a pass and start again, with holes in the sample stream.
 trainer:
 	mkdir -p $(TRAINER)
 	$(VERILATE) -GLANES=$(LANES) +define+FUNCTIONAL --top-module trainer_tb -Mdir $(TRAINER) \
@@ -58,4 +59,7 @@ trainer:
 	done
 	for restart in 1500 12000 19900 -1; do \
 	    $(TRAINER)/Vtrainer_tb +case=$(CASE_DIR)/nominal +restart=$$restart || exit 1; \
+	done
+	for reset in 700 9000 19900; do \
+	    $(TRAINER)/Vtrainer_tb +case=$(CASE_DIR)/nominal +reset=$$reset +partner=$$((reset - 600)) +gap=7 || exit 1; \
 	done

@@ -13,6 +13,7 @@ module trainer_tb #(
   string       case_path;
   int          wait_cycles;
   int          restart_at;
+  int          reset_at;
   int          partner_at;
   logic [23:0] samples [0:1023];
   logic [7:0]  partner_stream [0:98];
@@ -122,22 +123,27 @@ module trainer_tb #(
   end
 
   // =========================================================================
-  // Sample port: valid pairs every cycle, the flagged one in cycle 1 + wait
+  // Sample port: the flagged pair in cycle 1 + wait, a hole every gap
+  // cycles after it, and a second flag that must be ignored
   // =========================================================================
 
-  int pair;
+  int   pair;
+  int   gap;
+  logic hole;
+
+  assign hole = (gap > 0) && (pair > 0) && ((cycle % gap) == 0);
 
   always @(posedge clk) begin
     if (pass_start) begin
       pair <= -wait_cycles;
-    end else if ((pair < 1024) && (cycle >= 0)) begin
+    end else if ((pair < 1024) && (cycle >= 0) && !hole) begin
       pair <= pair + 1;
     end
   end
 
   always_comb begin
-    rx_smp_valid = (cycle >= 1) && (pair < 1024);
-    rx_smp_first = (cycle >= 1) && (pair == 0);
+    rx_smp_valid = (cycle >= 1) && (pair < 1024) && !hole;
+    rx_smp_first = (cycle >= 1) && ((pair == 0) || (pair == 300));
     rx_smp_data = ((pair >= 0) && (pair < 1024)) ? samples[pair] : 24'hA5A5A5;
   end
 
@@ -148,15 +154,13 @@ module trainer_tb #(
   end
 
   // =========================================================================
-  // Partner stream, one byte a cycle from a chosen cycle
+  // Partner stream, once, one byte a cycle from a chosen cycle
   // =========================================================================
 
   int partner_byte;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      partner_byte <= -1;
-    end else if ((cycle == partner_at) && (partner_byte < 0)) begin
+    if ((cycle == partner_at) && (partner_byte < 0)) begin
       partner_byte <= 0;
     end else if ((partner_byte >= 0) && (partner_byte < 99)) begin
       partner_byte <= partner_byte + 1;
@@ -166,11 +170,19 @@ module trainer_tb #(
   assign rx_byte_valid = (partner_byte >= 0) && (partner_byte < 99);
   assign rx_byte_data = rx_byte_valid ? partner_stream[partner_byte] : 8'h00;
 
+  int fb_taps_written;
+
+  // Always-on state, kept through a switched reset
   always @(posedge clk) begin
-    if (!rst_n) begin
-      fb_valid <= 1'b0;
-    end else if (fb_good) begin
+    if (fb_good) begin
       fb_valid <= 1'b1;
+    end
+    if (fb_we) begin
+      fb_taps_written <= fb_taps_written + 1;
+      if (fb_data != partner_taps[fb_index]) begin
+        $error("partner tap %0d stored as %h, expected %h", fb_index, fb_data, partner_taps[fb_index]);
+        errors <= errors + 1;
+      end
     end
   end
 
@@ -179,7 +191,6 @@ module trainer_tb #(
   // =========================================================================
 
   int          taps_written;
-  int          fb_taps_written;
   int          stream_bytes;
   int          rate_writes;
   int          check_byte_cycle;
@@ -252,7 +263,6 @@ module trainer_tb #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      fb_taps_written <= 0;
       pass_ends <= 0;
       sent_pulses <= 0;
       done_before <= 1'b0;
@@ -263,13 +273,6 @@ module trainer_tb #(
       end
       if (stream_sent) begin
         sent_pulses <= sent_pulses + 1;
-      end
-      if (fb_we) begin
-        fb_taps_written <= fb_taps_written + 1;
-        if (fb_data != partner_taps[fb_index]) begin
-          $error("partner tap %0d stored as %h, expected %h", fb_index, fb_data, partner_taps[fb_index]);
-          errors <= errors + 1;
-        end
       end
       if (tx_rate_we && (tx_rate != expected[8][3:0])) begin
         $error("tx_rate written as %0d, expected %0d", tx_rate, expected[8]);
@@ -321,6 +324,8 @@ module trainer_tb #(
     if (!$value$plusargs("wait=%d", wait_cycles)) wait_cycles = 0;
     if (!$value$plusargs("partner=%d", partner_at)) partner_at = 5000;
     if (!$value$plusargs("restart=%d", restart_at)) restart_at = 0;
+    if (!$value$plusargs("reset=%d", reset_at)) reset_at = 0;
+    if (!$value$plusargs("gap=%d", gap)) gap = 0;
     $readmemh({case_path, "/samples.hex"}, samples);
     $readmemh({case_path, "/partner_stream.hex"}, partner_stream);
     $readmemh({case_path, "/partner_taps.hex"}, partner_taps);
@@ -336,6 +341,9 @@ module trainer_tb #(
 
     errors = 0;
     cycle = -1000;
+    fb_valid = 1'b0;
+    fb_taps_written = 0;
+    partner_byte = -1;
     bridge_req = 1'b0;
     bridge_we = 1'b0;
     bridge_addr = '0;
@@ -368,6 +376,23 @@ module trainer_tb #(
 
     // Start, then wait for the end of the pass
     access(1'b1, 8'h00, 32'd1, answer);
+
+    // A switched reset in cycle reset_at of the first pass, then a new start
+    if (reset_at > 0) begin
+      while (cycle != reset_at) begin
+        @(negedge clk);
+      end
+      rst_n = 1'b0;
+      repeat (8) @(negedge clk);
+      rst_n = 1'b1;
+      repeat (2) @(negedge clk);
+      if ((u_trainer.busy !== 1'b0) || (u_trainer.done !== 1'b0)) begin
+        $error("reset left the pass running");
+        errors = errors + 1;
+      end
+      $display("reset in cycle %0d of the first pass", reset_at);
+      access(1'b1, 8'h00, 32'd1, answer);
+    end
 
     // A second start reaches the train control in cycle restart_at of the
     // first pass, counted back from its last cycle when negative
@@ -409,7 +434,7 @@ module trainer_tb #(
     repeat (200) @(posedge clk);
 
     correlate_start = last_pair_cycle + 2;
-    pass_length = 1026 + wait_cycles + int'(expected[0]);
+    pass_length = correlate_start + int'(expected[0]);
     post_capture = end_cycle - correlate_start + 1;
     if (!failing && (check_byte_cycle != end_cycle)) begin
       $error("check byte in cycle %0d, pass ends in cycle %0d", check_byte_cycle, end_cycle);
@@ -420,7 +445,8 @@ module trainer_tb #(
              factor_last - correlate_start, expected[1], expected[2]);
 
     // Status registers
-    expect_register(8'h01, {20'd0, 4'd0, 1'b0, 1'b0, 3'b010, failing, 1'b1, 1'b0}, "STATUS");
+    // The switched reset also clears the memory test's done flag
+    expect_register(8'h01, {20'd0, 4'd0, 1'b0, 1'b0, 1'b0, reset_at == 0, 1'b0, failing, 1'b1, 1'b0}, "STATUS");
     expect_register(8'h02, 32'(pass_length), "CYCLES");
     expect_register(8'h03, expected[7], "PIVOT_LATENCY");
     access(1'b0, 8'h02, 32'd0, answer);
