@@ -43,13 +43,13 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
 # Asynchronous inputs
 # ===========================================================================
 
-set core_reset_sync    [get_cells "$power_control.u_core_reset_sync.*_q*"]
-set trainer_reset_sync [get_cells "$power_control.u_trainer_reset_sync_a.meta_q*"]
-set port_reset_sync    [get_cells "$register_port.u_reset_sync.*_q*"]
+set core_reset_sync    [get_cells $power_control.u_core_reset_sync.*_q*]
+set trainer_reset_sync [get_cells $power_control.u_trainer_reset_sync_a.meta_q*]
+set port_reset_sync    [get_cells [list $register_port.u_reset_sync.*_q* $register_port.u_core_reset_sync.*_q*]]
 
-# Each reset port reaches only its synchronizer. A bound of one core period
-# lands an assertion in every stage within one cycle, and an asynchronous
-# edge has no hold relation to the clock.
+# Outside test mode each reset port reaches only its synchronizers. A bound
+# of one core period lands an assertion in every stage within one cycle, and
+# an asynchronous edge has no hold relation to the clock.
 set_max_delay 6.45 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_sync
 set_false_path -hold                     -from [get_ports rst_core_n] -to $core_reset_sync
 set_max_delay 6.45 -ignore_clock_latency -from [get_ports rst_trn_n]  -to $trainer_reset_sync
@@ -67,10 +67,23 @@ set_false_path -hold                     -to [get_ports pwr_done]
 # Register bridge
 # ===========================================================================
 
-set reg_to_core_sync [get_cells "$register_port.u_request_sync.meta_q*"]
-set core_to_reg_sync [get_cells "$register_port.u_answer_sync.meta_q* $register_port.u_isolation_sync.meta_q*"]
-set request_hold     [get_cells "$register_port.address_hold_q* $register_port.write_data_hold_q* $register_port.write_hold_q*"]
-set answer_hold      [get_cells "$register_port.read_data_hold_q*"]
+set reg_to_core_sync [get_cells [list \
+    $register_port.u_request_sync.meta_q* \
+    $register_port.u_status_ack_sync.meta_q*]]
+set core_to_reg_sync [get_cells [list \
+    $register_port.u_isolation_sync.meta_q* \
+    $register_port.u_switched_reset_sync.meta_q* \
+    $register_port.u_core_ready_sync.meta_q* \
+    $register_port.u_answer_sync.meta_q* \
+    $register_port.u_status_sync.meta_q*]]
+set request_hold     [get_cells [list \
+    $register_port.address_hold_q* \
+    $register_port.write_data_hold_q* \
+    $register_port.write_hold_q*]]
+set answer_hold      [get_cells [list \
+    $register_port.read_data_hold_q* \
+    $register_port.answer_error_hold_q* \
+    $register_port.status_hold_q*]]
 
 # The two clocks meet only at synchronizer first stages and at holding
 # registers that stay stable for two or more cycles of the reading clock
@@ -91,4 +104,4 @@ set_false_path -hold                     -from $answer_hold           -to [get_c
 
 # The enable must settle an uncertainty ahead of the gate's latch, because a
 # runt pulse would reach every flop of the switched domain.
-set_clock_gating_check -setup 0.20 -hold 0.05 [get_cells "$power_control.u_trainer_clock_gate.u_cell"]
+set_clock_gating_check -setup 0.20 -hold 0.05 [get_cells $power_control.u_trainer_clock_gate.u_cell]

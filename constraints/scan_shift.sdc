@@ -45,3 +45,13 @@ set_input_delay  {*}$reg  -max 16.0 [get_ports {reg_req reg_we reg_addr* reg_wda
 set_input_delay  {*}$reg  -min  0.0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set_output_delay {*}$reg  -max 16.0 [get_ports {reg_ack reg_err reg_rdata*}]
 set_output_delay {*}$reg  -min  0.0 [get_ports {reg_ack reg_err reg_rdata*}]
+
+# ===========================================================================
+# Reset ports
+# ===========================================================================
+
+# test_mode hands each reset port straight to its flops. The tester holds the
+# resets still while it shifts, so they need a bound of the ports' 40% share
+# but no hold relation to the shift clocks.
+set_max_delay 16.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n rst_trn_n}]
+set_false_path -hold                     -from [get_ports {rst_core_n rst_reg_n rst_trn_n}]
