@@ -83,6 +83,10 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff $root/constraints/trainer_on.sdc
 
+# Synthesis builds for a late derate 5% above sign-off's, which leaves room
+# for what placement and routing lose.
+set_timing_derate -late 1.10 -cell_delay
+
 # An always-enabled clock gate would otherwise be removed.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
