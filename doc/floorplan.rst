@@ -99,6 +99,12 @@ g_capture[2]                   60 um channel above capture3        R0       capt
 g_capture[3]                   x 95, bottom edge at 49             MX       capture2
 =============================  ==================================  =======  ================
 
+Each wrapper's 32 read registers are fixed in the two rows next to the halo
+on the pin side, each under the output pin that it samples, because the
+read data leaves the macro 5.13 ns into the 6.45 ns period. Left to the
+placer, a bank's register moved up to 1 mm toward the crossbar and its path
+missed by 0.29 ns.
+
 Eight banks of 416.64 um fill the 3,560 um of each bank row with seven gaps
 of 32.4 um. Rows stop 10 um short of every macro, and row pieces under
 20 um are removed, so the gaps between banks hold no cells and the routes at

@@ -264,6 +264,110 @@ if {[llength $macro_places] != 4 * 21} {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # ---------------------------------------------------------------------------
+# Read registers
+# ---------------------------------------------------------------------------
+
+# The read data leaves an SRAM 5.13 ns into the 6.45 ns period, so each
+# wrapper's read register is fixed in the rows at its macro's pin edge,
+# under the pin that it samples. The placer would else pull it toward the
+# crossbar and leave the wire on the read path.
+proc read_register {iterm depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $depth == 0} {
+        return ""
+    }
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+            if {[[$load getMTerm] getName] eq "D"} {
+                return $inst
+            }
+            continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && ![$inst isBlock]} {
+            set found [read_register $output [expr {$depth - 1}]]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+
+set rows_by_y [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows_by_y [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+set pinned 0
+foreach {name x y orient} $macro_places {
+    set macro [$block findInst $name]
+    set box   [$macro getBBox]
+    set pins_low [expr {$orient eq "R0"}]
+    set halo_dbu [expr {round($macro_halo * $dbu)}]
+
+    # The two rows nearest the pin edge, outside the halo
+    set candidates {}
+    set row_piece [dict create]
+    dict for {row_y pieces} $rows_by_y {
+        foreach piece $pieces {
+            lassign $piece row_x0 row_x1
+            if {$row_x0 > [$box xMin] || $row_x1 < [$box xMax]} {
+                continue
+            }
+            if {$pins_low && $row_y + $row_height <= [$box yMin] - $halo_dbu} {
+                lappend candidates [list [expr {[$box yMin] - $row_y}] $row_y]
+                dict set row_piece $row_y $piece
+            } elseif {!$pins_low && $row_y >= [$box yMax] + $halo_dbu} {
+                lappend candidates [list [expr {$row_y - [$box yMax]}] $row_y]
+                dict set row_piece $row_y $piece
+            }
+        }
+    }
+    set rows [lmap entry [lrange [lsort -integer -index 0 $candidates] 0 1] {lindex $entry 1}]
+    if {[llength $rows] < 2} {
+        error "floorplan: no rows at the pin edge of $name"
+    }
+
+    set registers {}
+    foreach iterm [$macro getITerms] {
+        if {![string match "A_DOUT*" [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set register [read_register $iterm 3]
+        if {$register ne "" && ![$register isFixed]} {
+            lappend registers [list $register [expr {[[$iterm getBBox] xCenter]}]]
+        }
+    }
+
+    # Alternate rows by pin order, each row filled west to east.
+    set cursor [dict create]
+    set index 0
+    foreach entry [lsort -integer -index 1 $registers] {
+        lassign $entry register pin_x
+        set row_y [lindex $rows [expr {$index % [llength $rows]}]]
+        set width [[$register getMaster] getWidth]
+        set left  [expr {max($pin_x - $width / 2, [$box xMin], [dict exists $cursor $row_y] ? [dict get $cursor $row_y] : 0)}]
+        lassign [dict get $row_piece $row_y] row_x0 row_x1 row_orient
+        set left [expr {$row_x0 + int(ceil(($left - $row_x0) / double($site_width))) * $site_width}]
+        $register setOrient $row_orient
+        $register setLocation $left $row_y
+        $register setPlacementStatus FIRM
+        dict set cursor $row_y [expr {$left + $width}]
+        incr index
+        incr pinned
+    }
+}
+puts "floorplan: $pinned read registers fixed at their SRAM pins"
+
+# ---------------------------------------------------------------------------
 # Switched clock gate
 # ---------------------------------------------------------------------------
 

@@ -77,10 +77,13 @@ set track_x_pitch   0.48
 set track_y_pitch   0.42
 
 # Global-route derating: Metal2 is crowded by cell pins, which slows the
-# detailed router, and Metal5 and TopMetal1 carry the grid.
+# detailed router, and Metal5 and TopMetal1 carry the grid. At 0.65 and
+# 0.50 on Metal2 and Metal3 the crossbar at the middle of the strip
+# overflowed the derated capacity, while detailed routing closed in
+# minutes, so these two keep less in reserve.
 set layer_adjustments {
-    Metal2    0.65
-    Metal3    0.50
+    Metal2    0.40
+    Metal3    0.30
     Metal4    0.15
     Metal5    0.15
     TopMetal1 0.15
@@ -105,7 +108,7 @@ set pad_y_offset        60.0
 # Placement and repair
 # ---------------------------------------------------------------------------
 
-set place_density        0.70
+set place_density        0.60
 set max_wire_length      800
 set scan_chains          16
 set scan_chain_limit     1000
