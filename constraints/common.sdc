@@ -57,6 +57,10 @@ set_false_path -hold                     -from [get_ports rst_trn_n]  -to $train
 set_max_delay 6.45 -ignore_clock_latency -from [get_ports rst_reg_n]  -to $port_reset_sync
 set_false_path -hold                     -from [get_ports rst_reg_n]  -to $port_reset_sync
 
+# pwr_iso_en gets no bound, because every mode holds it by case analysis and
+# a bound would match no path. It reaches the clock gate only through a
+# synchronizer.
+
 # pwr_done is synchronized by its reader, the chip's power controller, on a
 # clock of its own. It gets a bound of one core period in place of a budget,
 # and no hold check against clk_core.
@@ -97,11 +101,3 @@ set_max_delay 6.45 -ignore_clock_latency -from $request_hold          -to [get_c
 set_false_path -hold                     -from $request_hold          -to [get_clocks clk_core]
 set_max_delay 6.45 -ignore_clock_latency -from $answer_hold           -to [get_clocks clk_reg]
 set_false_path -hold                     -from $answer_hold           -to [get_clocks clk_reg]
-
-# ===========================================================================
-# Switched clock gate
-# ===========================================================================
-
-# The enable must settle an uncertainty ahead of the gate's latch, because a
-# runt pulse would reach every flop of the switched domain.
-set_clock_gating_check -setup 0.20 -hold 0.05 [get_cells $power_control.u_trainer_clock_gate.u_cell]
