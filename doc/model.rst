@@ -101,27 +101,27 @@ LANES  Pass    Post-capture  FACTOR  Solves  Window         Lane   Bank   Busy  
 14     19,716  18,178        4,402   3,132   10196..14597   0.337  0.295  34    yes
 =====  ======  ============  ======  ======  =============  =====  =====  ====  =====
 
-The phases at ``LANES = 12`` are listed below, from
-``python3 -m model.schedule --lanes 12 --wait 512``.
+The phases at ``LANES = 14``, the value chosen at the first synthesis, are
+listed below, from ``python3 -m model.schedule --lanes 14 --wait 512``.
 
 ===========  ======  ======
 Phase        Start   Length
 ===========  ======  ======
 CAPTURE      0       1,538
-CORRELATE    1,538   2,071
-GRAM         3,609   131
-FACTOR       3,740   4,812
-SOLVE_FWD    8,552   1,152
-SOLVE_BACK   9,704   1,944
-COPY_H       11,648  59
-AUTOCORR     11,707  280
-FORM_A       11,987  135
-FACTOR       12,122  4,812
-SOLVE_FWD    16,934  1,152
-SOLVE_BACK   18,086  1,944
-FEEDBACK     20,030  280
-TAPS         20,310  55
-STREAM       20,365  105
+CORRELATE    1,538   2,073
+GRAM         3,611   119
+FACTOR       3,730   4,402
+SOLVE_FWD    8,132   1,188
+SOLVE_BACK   9,320   1,944
+COPY_H       11,264  59
+AUTOCORR     11,323  288
+FORM_A       11,611  123
+FACTOR       11,734  4,402
+SOLVE_FWD    16,136  1,188
+SOLVE_BACK   17,324  1,944
+FEEDBACK     19,268  288
+TAPS         19,556  55
+STREAM       19,611  105
 ===========  ======  ======
 
 No memory is accessed twice in one cycle at any ``LANES`` from 6 to 14, and

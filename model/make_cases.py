@@ -130,7 +130,7 @@ def render(lanes):
 
 def main():
     parser = argparse.ArgumentParser(description="write tests/cases")
-    parser.add_argument("--lanes", type=int, default=12)
+    parser.add_argument("--lanes", type=int, default=14)
     parser.add_argument("--output", type=Path, default=CASES)
     arguments = parser.parse_args()
     output, summaries = render(arguments.lanes)

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module crossbar #(
-    parameter int LANES = 12
+    parameter int LANES = 14
 ) (
     input  logic                    clk,
     input  logic                    rst_n,

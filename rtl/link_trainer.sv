@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module link_trainer #(
-  parameter int LANES = 12
+  parameter int LANES = 14
 ) (
   // Clocks, resets and power
   input  logic         clk_core,

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module train_control #(
-  parameter int LANES = 12
+  parameter int LANES = 14
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -246,7 +246,7 @@ def test_all_zero_fails_in_equalizer():
 # Cases ---------------------------------------------------------------------
 
 def test_cases_regenerate_identically():
-    output, _ = make_cases.render(12)
+    output, _ = make_cases.render(14)
     committed = {path.parent.name for path in make_cases.CASES.glob("*/*.hex")}
     assert committed == set(output)
     for name, files in output.items():
