@@ -29,3 +29,21 @@ sdc  = ["constraints/trainer_off.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc  = ["constraints/scan_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ---------------------------------------------------------------------------
+
+# Scan ports: the tester gets 40% of the shift clock's period at each end.
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# In scan shift every functional port is timed on the 40 ns shift clocks
+# with the same share.
+[[timing.port]]
+name       = "*"
+modes      = ["scan_shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
