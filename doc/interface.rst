@@ -142,7 +142,7 @@ Address       Name             Type  Fields
 ============  ===============  ====  ============================================
 
 ``phase`` counts the phases of the Link Trainer Specification, section 5.3,
-from 1 (CAPTURE) to 15 (STREAM), and is 0 when idle.
+from 1 (CAPTURE) to 14 (STREAM), and is 0 when idle.
 
 4. Ordering
 ===========

@@ -126,31 +126,37 @@ forward substitution ``L y = cn`` and back substitution ``L^T hq = y``.
 2.5 Equalizer
 -------------
 
-The channel autocorrelation and the noise variance form the equalizer
-matrix ``A``, which is symmetric Toeplitz.
+The equalizer is a finite-length MMSE decision-feedback equalizer with
+decision delay ``D = 46``. Symbols more than ``D`` samples old are
+cancelled by the feedback taps, so the equalizer matrix ``A`` holds only
+the channel energy that reaches the decision up to the cursor. Its entries
+are partial autocorrelations of the channel, loaded with the noise
+variance.
 
 ::
 
-    r(d)     = rnd22( sum for m = 0 .. 47-d of hq[m] * hq[m+d] )   d = 0 .. 47
     sigma2   = sat24( ((Ed << 2e) + 2^10) >> 11 )
-    floor2   = r(0) >> 10
-    a0       = sat24( r(0) + max(sigma2, floor2) )
-    A[i][j]  = a0 if i = j, else r(|i-j|)
+    s2f      = max(sigma2, 2^9)
+    A[i][j]  = rnd22( (s2f << 22 if i = j) + sum for m = 0 .. 46-max(i,j) of hq[m] * hq[m+|i-j|] )
 
-The noise term is floored at 1/1,024 of the channel energy, so ``A`` is
-never singular for a non-zero channel. The feed-forward taps ``w`` solve
-``A w = g`` for the decision delay ``D = 46``, with ``g[i] = hq[46-i]`` for
-i = 0 to 46 and ``g[47] = 0``. ``A`` is factored as ``A = M M^T``, and
-``w`` follows by forward substitution ``M z = g`` and back substitution
-``M^T w = z``.
+A sum whose upper limit is below zero is empty. The noise term is floored
+at 2^9 LSB, at least 1/4,096 of the normalized channel energy, so ``A`` is
+never singular.
 
-The feedback taps are the post-cursor samples of the combined response.
+The feed-forward taps solve ``A w = g`` with ``g[i] = hq[46-i]`` for
+i = 0 to 46 and ``g[47] = 0``. The block solves for ``w8 = w / 8``, which
+keeps taps up to 16 in range: ``A`` is factored as ``A = M M^T``, and
+``w8`` follows by forward substitution ``M z = g / 8`` and back
+substitution ``M^T w8 = z``.
+
+The feedback taps are the post-cursor samples of the combined response,
+in the same scale.
 
 ::
 
-    fb[k] = rnd22( sum for i = k .. 47 of w[i] * hq[47+k-i] )      k = 0 .. 47
+    fb8[k] = rnd22( sum for i = k .. 47 of w8[i] * hq[47+k-i] )      k = 0 .. 47
 
-``w`` is kept as our feed-forward taps. ``fb`` is sent to the partner,
+``w8`` is kept as our feed-forward taps. ``fb8`` is sent to the partner,
 whose Tomlinson-Harashima precoder uses it.
 
 2.6 SNR and rate index
@@ -185,8 +191,9 @@ registers.
 2.7 Taps
 --------
 
-Taps leave the block as 16-bit signed values with 14 fractional bits. The
-feed-forward taps are those of the normalized channel. The receive DSP
+Taps leave the block as 16-bit signed values with 11 fractional bits
+(Q5.11), taken from the one-eighth scale values ``w8`` and ``fb8`` with
+the same bits. The feed-forward taps are those of the normalized channel. The receive DSP
 multiplies them by ``2^e`` or lets its gain control take up the factor, and
 ``e`` is kept beside the rates as ``ff_shift``.
 
@@ -195,7 +202,7 @@ multiplies them by ``2^e`` or lets its gain control take up the factor, and
     tap16(v) = sat16( (v + 2^7) >> 8 )
 
 Tap ``t`` occupies bits ``16t+15 .. 16t`` of ``ff_tap`` (our feed-forward
-taps ``tap16(w[t])``) and of ``fb_tap`` (the feedback taps that the partner
+taps ``tap16(w8[t])``) and of ``fb_tap`` (the feedback taps that the partner
 sent us).
 
 2.8 Byte stream
@@ -208,7 +215,7 @@ order below.
 Byte       Content
 =========  ================================================================
 0          Header ``8'hA5``
-1 .. 96    ``tap16(fb[t])``, low byte then high byte, t = 0 .. 47
+1 .. 96    ``tap16(fb8[t])``, low byte then high byte, t = 0 .. 47
 97         ``{4'h0, rx_rate}``
 98         Check byte, XOR of bytes 0 to 97
 =========  ================================================================
@@ -236,7 +243,7 @@ Sum, difference       13 signed  ``s[n]``, ``e[n]``
 Q2.22                 24 signed  matrix entries, vectors, ``hq``, ``w``
 Q7.17                 24 signed  reciprocal square root ``rho``
 Accumulator           48 signed  lane accumulator, wraps on overflow
-Tap                   16 signed  Q2.14
+Tap                   16 signed  Q5.11
 ====================  =========  ========================================
 
 A memory word holds a 24-bit value sign-extended to 32 bits.
@@ -275,6 +282,7 @@ MSUB        acc - a * b                                  22
 MADD        acc + a * b                                  22
 ADDA        acc + (a << 22)                              22
 ADDB        acc + (b << 22)                              22
+ADDBQ       acc + (b << 19)                              22
 SCALE       res * b (``first`` and ``last`` implied)     17
 CORR        acc + sgn0 * s0 + sgn1 * s1                  0
 ==========  ===========================================  =========
@@ -310,9 +318,8 @@ diagonal. At column 0 of a factorization it takes the first diagonal as
     rho   = min( (k < 0) ? y1 >> 1 : y1 << k, 2^23 - 1 )
 
 ``isqrt`` is the integer square root rounded down. The seed table is
-computed at elaboration from this formula. The unit also forms the loaded
-diagonal ``a0`` of section 2.5 from ``r(0)`` and ``sigma2``, and drives the
-broadcast bus. A failed pivot ends the pass (section 5.3).
+computed at elaboration from this formula. The unit also holds the
+floored noise term ``s2f`` of section 2.5 and drives the broadcast bus. A failed pivot ends the pass (section 5.3).
 
 4.3 Factorization
 -----------------
@@ -355,8 +362,8 @@ Memory              Words             Contents
 ``capture3``        0 .. 255          period 2, pairs 256 .. 511
 ``vector_store``    0 .. 47  (ROW)    copy of row j during a factorization
 ``vector_store``    48 .. 95 (PIV)    ``rho[j]`` of the current factorization
-``vector_store``    96 .. 143 (VA)    ``c``, later ``w``
-``vector_store``    144 .. 191 (VB)   ``y``, then ``r``, then ``z``, then ``fb``
+``vector_store``    96 .. 143 (VA)    ``c``, later ``w8``
+``vector_store``    144 .. 191 (VB)   ``y``, then ``z``, then ``fb8``
 ``vector_store``    192 .. 239 (VH)   ``hq``
 ==================  ================  =====================================
 
@@ -427,18 +434,20 @@ SOLVE_BACK   Section 5.5.
 COPY_H       For m = 0 .. 47, one issue at offset m: vector-store read of
              VH + m, ADDB (``first``, ``last``) in every lane, lane l writes
              bank l word 128 + m at offset m + 11. Length 59.
-AUTOCORR     Round q at offset (58 + L) q. For m = 0 .. 47 at offset m the
-             broadcast is VH + m. Lane l (d = qL + l) reads bank l word
-             128 + m + d and runs MADD while m + d <= 47, NOP otherwise,
-             ``first`` at m = 0, ``last`` at m = 47. Lane l writes VB + d at
-             offset 58 + l. Length (58 + L) R.
-FORM_A       Offset 0 reads VB + 0 for the pivot unit, which holds ``a0``
-             from offset 8. From offset 4 the diagonals are filled as in
-             GRAM, with broadcast ``a0`` for d = 0 and a vector-store read
-             of VB + d otherwise. Length 4 + NG + 11.
+FORM_A       Round q at offset 106 q. Offset 0 broadcasts ``s2f``;
+             lane l (d = qL + l) runs ADDB for d = 0 and NOP otherwise,
+             both with ``first`` and ``last``. Step u = 0 .. 46 at offset
+             2 + 2u broadcasts VH + u; lane l reads bank l word
+             128 + u - d and runs MADD while u >= d, NOP otherwise, each
+             with ``last``. Eleven cycles after the offset-0 operation and
+             after step u, for u >= d - 1, lane l writes row 46 - u + d,
+             column 46 - u (the offset-0 operation counts as u = -1).
+             Reads fall on even offsets and writes on odd ones. Length
+             106 R.
 FACTOR       Section 5.4, on ``A``.
-SOLVE_FWD    Right-hand side ``g`` (reversed ``hq``), result in VB.
-SOLVE_BACK   Right-hand side VB, result ``w`` in VA.
+SOLVE_FWD    Right-hand side ``g`` (reversed ``hq``) added by ADDBQ,
+             result in VB.
+SOLVE_BACK   Right-hand side VB, result ``w8`` in VA.
 FEEDBACK     Round q at offset (58 + L) q. For i = 0 .. 47 at offset i the
              broadcast is VA + i. Lane l (k = qL + l) reads bank l word
              128 + 47 + k - i and runs MADD while i >= k, NOP otherwise,
@@ -452,7 +461,7 @@ STREAM       The train control issues no command. The sequencer reads
              ending in the cycle of the check byte.
 ===========  ================================================================
 
-In AUTOCORR and FEEDBACK a lane reads its bank only with MADD. The first
+In FORM_A and FEEDBACK a lane reads its bank only with MADD. The first
 solve pair uses right-hand side VA (``c``) shifted by ``e`` on the
 broadcast, writes ``y`` to VB and ``hq`` to VH. A failed pivot is examined at the end of each
 factorization, and the pass then ends with ``STATUS.fail`` set: no taps,
