@@ -141,7 +141,9 @@ Address       Name             Type  Fields
 ``12'h107``   SCRATCH          RW    32-bit scratch register
 ============  ===============  ====  ============================================
 
-``phase`` counts the phases of the Link Trainer Specification, section 5.3,
+``done`` is set at the end of every pass, failed or not, together with
+``fail`` for a failed one, and a start clears both. ``phase`` counts the
+phases of the Link Trainer Specification, section 5.3,
 from 1 (CAPTURE) to 14 (STREAM), and is 0 when idle.
 
 4. Ordering
@@ -155,6 +157,9 @@ Case                                           Outcome
 =============================================  =================================
 Start while a pass runs                        The pass restarts from cycle 0.
                                                Taps already stored stay.
+Start while our stream is sent                 The stream in progress completes
+                                               with its old data and does not
+                                               count as sent for the new pass.
 Start and the end of a pass in one cycle       The start wins, a new pass runs.
 Start while BIST runs                          Ignored.
 ``bist_start`` while a pass runs               Ignored.
