@@ -27,6 +27,7 @@ module lane (
     localparam logic [2:0] ADDB  = 3'd4;
     localparam logic [2:0] SCALE = 3'd5;
     localparam logic [2:0] CORR  = 3'd6;
+    localparam logic [2:0] ADDBQ = 3'd7;
 
     // =======================================================================
     // Operand stage, cycle k+1
@@ -107,6 +108,7 @@ module lane (
         case (operand_op)
             ADDA:    side_next = multiplicand;
             ADDB:    side_next = multiplier;
+            ADDBQ:   side_next = multiplier;
             CORR:    side_next = 24'(correlation);
             default: side_next = '0;
         endcase
@@ -154,6 +156,7 @@ module lane (
             SCALE:   addend_next = product;
             ADDA:    addend_next = $signed({{2{side[23]}}, side, 22'b0});
             ADDB:    addend_next = $signed({{2{side[23]}}, side, 22'b0});
+            ADDBQ:   addend_next = $signed({{5{side[23]}}, side, 19'b0});
             CORR:    addend_next = 48'(side);
             default: addend_next = '0;
         endcase

@@ -12,7 +12,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 from model import link_trainer_model as model  # noqa: E402
 
-NOP, MSUB, MADD, ADDA, ADDB, SCALE, CORR = range(7)
+NOP, MSUB, MADD, ADDA, ADDB, SCALE, CORR, ADDBQ = range(8)
 
 
 def wrap(value, bits):
@@ -61,6 +61,8 @@ def run(vectors):
             accumulator += a << 22
         elif op == ADDB:
             accumulator += b << 22
+        elif op == ADDBQ:
+            accumulator += b << 19
         elif op == SCALE:
             accumulator = result * b
         elif op == CORR:
@@ -105,7 +107,7 @@ def stimulus(generator, cycles):
             if correlate:
                 op = CORR if generator.random() < 0.9 else NOP
             else:
-                op = generator.choice([NOP, MSUB, MADD, MADD, MSUB, ADDA, ADDB, SCALE])
+                op = generator.choice([NOP, MSUB, MADD, MADD, MSUB, ADDA, ADDB, ADDBQ, SCALE])
             first = int(index == 0 or generator.random() < 0.02)
             last = int(index == length - 1 or generator.random() < 0.05)
             samples = ((sample_sum(generator) & 0x1FFF) << 13) | (sample_sum(generator) & 0x1FFF)
