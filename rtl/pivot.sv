@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// pivot.sv : reciprocal square root, loaded diagonal and broadcast bus
+// pivot.sv : reciprocal square root, noise floor and broadcast bus
 // ---------------------------------------------------------------------------
 
 module pivot (
@@ -11,7 +11,6 @@ module pivot (
     input  logic [23:0] diag,
     input  logic [23:0] sigma2,
     input  logic [3:0]  norm_shift,
-    input  logic        r0_take,
     input  logic [2:0]  sel,
     input  logic [23:0] row_data,
     input  logic [23:0] vs_rdata,
@@ -35,7 +34,7 @@ module pivot (
     localparam logic [2:0] CAP  = 3'd3;
     localparam logic [2:0] GRAM = 3'd4;
     localparam logic [2:0] RHO  = 3'd5;
-    localparam logic [2:0] A0   = 3'd6;
+    localparam logic [2:0] S2F  = 3'd6;
     localparam logic [2:0] VSN  = 3'd7;
 
     // =======================================================================
@@ -382,34 +381,20 @@ module pivot (
     end
 
     // =======================================================================
-    // Loaded diagonal
+    // Floored noise term
     // =======================================================================
 
-    logic signed [23:0] r0;
-    logic signed [23:0] r0_floor;
-    logic signed [23:0] loading;
-    logic signed [24:0] loaded;
-    logic [23:0]        a0;
+    localparam logic signed [23:0] NOISE_MINIMUM = 24'sd512;
 
-    assign r0_floor = r0 >>> 10;
-    assign loading = ($signed(sigma2) > r0_floor) ? $signed(sigma2) : r0_floor;
-    assign loaded = 25'(r0) + 25'(loading);
+    logic [23:0] s2f;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            r0 <= '0;
-            a0 <= '0;
+            s2f <= NOISE_MINIMUM;
+        end else if ($signed(sigma2) > NOISE_MINIMUM) begin
+            s2f <= sigma2;
         end else begin
-            if (r0_take) begin
-                r0 <= bcast_value;
-            end
-            if (loaded > 25'sd8388607) begin
-                a0 <= 24'h7F_FFFF;
-            end else if (loaded < -25'sd8388608) begin
-                a0 <= 24'h80_0000;
-            end else begin
-                a0 <= loaded[23:0];
-            end
+            s2f <= NOISE_MINIMUM;
         end
     end
 
@@ -445,7 +430,7 @@ module pivot (
             VS:      value_next = vs_value;
             GRAM:    value_next = gram_value;
             RHO:     value_next = rho_out;
-            A0:      value_next = a0;
+            S2F:     value_next = s2f;
             VSN:     value_next = vs_normalized;
             CAP:     value_next = '0;
             default: value_next = '0;

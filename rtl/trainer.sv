@@ -292,7 +292,6 @@ module trainer #(
     .diag          (lane_result[0]),
     .sigma2        (sigma2),
     .norm_shift    (norm_shift),
-    .r0_take       (pivot_r0_take),
     .sel           (bcast_sel),
     .row_data      (row_data),
     .vs_rdata      (vs_rdata[23:0]),

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// pivot_bench.sv : pivot roots, floor, loaded diagonal and broadcast
+// pivot_bench.sv : pivot roots, floors and broadcast
 // ---------------------------------------------------------------------------
 
 module pivot_bench;
@@ -10,7 +10,7 @@ module pivot_bench;
     localparam logic [2:0] CAP  = 3'd3;
     localparam logic [2:0] GRAM = 3'd4;
     localparam logic [2:0] RHO  = 3'd5;
-    localparam logic [2:0] A0   = 3'd6;
+    localparam logic [2:0] S2F  = 3'd6;
     localparam logic [2:0] VSN  = 3'd7;
 
     logic        clk = 1'b0;
@@ -21,7 +21,6 @@ module pivot_bench;
     logic [23:0] diag = '0;
     logic [23:0] sigma2 = '0;
     logic [3:0]  norm_shift = '0;
-    logic        r0_take = 1'b0;
     logic [2:0]  sel = ZERO;
     logic [23:0] row_data = '0;
     logic [23:0] vs_rdata = '0;
@@ -43,7 +42,6 @@ module pivot_bench;
         .diag          (diag),
         .sigma2        (sigma2),
         .norm_shift    (norm_shift),
-        .r0_take       (r0_take),
         .sel           (sel),
         .row_data      (row_data),
         .vs_rdata      (vs_rdata),
@@ -188,12 +186,10 @@ module pivot_bench;
                 VS:      wanted = vs_before;
                 GRAM:    wanted = gram_value;
                 RHO:     wanted = rho_out;
+                S2F:     wanted = noise_floor(sigma2);
                 VSN:     wanted = normalized(vs_before, norm_shift);
                 default: wanted = '0;
             endcase
-            if (sel == A0) begin
-                sel = ZERO;
-            end
             vs_before = vs_rdata;
             samples_before = cap_samples;
             window_before = cap_window;
@@ -210,45 +206,26 @@ module pivot_bench;
     endtask
 
     // =======================================================================
-    // Loaded diagonal
+    // Floored noise term
     // =======================================================================
 
-    function automatic logic [23:0] loaded(input logic [23:0] r0, input logic [23:0] noise);
-        longint value;
-        longint floor2;
-        floor2 = longint'($signed(r0)) >>> 10;
-        value = longint'($signed(r0)) + ((longint'(noise) > floor2) ? longint'(noise) : floor2);
-        if (value > 8388607) begin
-            value = 8388607;
-        end
-        if (value < -8388608) begin
-            value = -8388608;
-        end
-        return value[23:0];
+    function automatic logic [23:0] noise_floor(input logic [23:0] noise);
+        return ($signed(noise) > 24'sd512) ? noise : 24'd512;
     endfunction
 
-    task automatic loads(input integer count);
-        logic [23:0] r0;
-        logic [23:0] edges [8] = '{24'h7FFFFF, 24'h800000, 24'h000000, 24'hFFFFFF,
-                                   24'h400000, 24'h000400, 24'h3FFFFF, 24'hC00000};
+    task automatic floors(input integer count);
+        logic [23:0] edges [8] = '{24'h000000, 24'h000001, 24'h0001FF, 24'h000200,
+                                   24'h000201, 24'h7FFFFF, 24'h400000, 24'h000400};
         for (integer index = 0; index < count; index++) begin
-            r0 = (index < 64) ? edges[index % 8] : 24'($urandom());
-            sigma2 = (index < 64) ? edges[index / 8] & 24'h7FFFFF : (24'($urandom()) & 24'h7FFFFF) >> $urandom_range(0, 23);
-            sel = ROW;
-            row_data = r0;
+            sigma2 = (index < 8) ? edges[index] : (24'($urandom()) & 24'h7FFFFF) >> $urandom_range(0, 23);
+            sel = S2F;
             next_cycle();
-            check("r(0) on the bus", 64'(bcast_value), 64'(r0));
+            next_cycle();
+            check("bcast_value S2F", 64'(bcast_value), 64'(noise_floor(sigma2)));
             sel = ZERO;
-            r0_take = 1'b1;
             next_cycle();
-            r0_take = 1'b0;
-            next_cycle();
-            sel = A0;
-            next_cycle();
-            sel = ZERO;
-            check("bcast_value A0", 64'(bcast_value), 64'(loaded(r0, sigma2)));
         end
-        $display("pivot: %0d loaded diagonals checked", count);
+        $display("pivot: %0d noise floors checked", count);
     endtask
 
     // =======================================================================
@@ -267,8 +244,11 @@ module pivot_bench;
         next_cycle();
 
         roots(path);
-        sources(5000);
-        loads(2000);
+        sources(2500);
+        sigma2 = 24'h000150;
+        next_cycle();
+        sources(2500);
+        floors(2000);
 
         $display("pivot: %0d errors", errors);
         if (errors != 0) begin
