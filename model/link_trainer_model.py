@@ -13,6 +13,8 @@ STREAM_BYTES = 99
 WORD_MAX = (1 << 23) - 1
 WORD_MIN = -(1 << 23)
 FLOOR_MIN = 1024
+NOISE_FLOOR = 1 << 9
+TARGET_SHIFT = 19
 SHIFT_MAX = 10
 
 
@@ -165,11 +167,11 @@ def factor(matrix, pivot, name="A"):
     return lower, rho
 
 
-def forward(lower, rho, rhs):
+def forward(lower, rho, rhs, rhs_shift=22):
     size = len(lower)
     y = [0] * size
     for i in range(size):
-        acc = (rhs[i] << 22) if rhs[i] is not None else 0
+        acc = (rhs[i] << rhs_shift) if rhs[i] is not None else 0
         for t in range(i):
             acc -= lower[i][t] * y[t]
         y[i] = rnd17(rnd22(acc) * rho[i])
@@ -233,12 +235,23 @@ def normalize(c, shift):
 
 # Equalizer -----------------------------------------------------------------
 
-def channel_autocorrelation(hq):
-    return [rnd22(sum(hq[m] * hq[m + d] for m in range(TAPS - d))) for d in range(TAPS)]
+def floored_noise(sigma2):
+    return max(sigma2, NOISE_FLOOR)
 
 
-def loaded_diagonal(r0, sigma2):
-    return sat24(r0 + max(sigma2, r0 >> 10))
+def equalizer_matrix(hq, s2f):
+    # Each diagonal is one running sum, and every step's rounded partial sum is
+    # an entry, in the order FORM_A writes them.
+    matrix = [[0] * TAPS for _ in range(TAPS)]
+    for d in range(TAPS):
+        acc = s2f << 22 if d == 0 else 0
+        for u in range(-1, DELAY + 1):
+            if u >= d:
+                acc = wrap48(acc + hq[u - d] * hq[u])
+            if u >= d - 1:
+                row, column = DELAY - u + d, DELAY - u
+                matrix[row][column] = matrix[column][row] = rnd22(acc)
+    return matrix
 
 
 def toeplitz(diagonal, values):
@@ -343,11 +356,12 @@ def train(period1, period2):
 
     y = forward(gram_lower, gram_rho, cn)
     hq = backward(gram_lower, gram_rho, y)
-    r = channel_autocorrelation(hq)
-    a0 = loaded_diagonal(r[0], snr["sigma2"])
-    result.update(y=y, hq=hq, r=r, a0=a0)
+    s2f = floored_noise(snr["sigma2"])
+    matrix = equalizer_matrix(hq, s2f)
+    result.update(y=y, hq=hq, s2f=s2f, matrix=matrix,
+                  energy=sum(v * v for v in hq) / float(1 << 44))
 
-    lower, rho = factor(toeplitz(a0, r), pivot, "equalizer")
+    lower, rho = factor(matrix, pivot, "equalizer")
     result["rho"] = rho
     result["lower"] = lower
     result["failed_columns"] = pivot.failed_columns
@@ -356,11 +370,11 @@ def train(period1, period2):
         result["failed_in"] = "equalizer"
         return result
 
-    z = forward(lower, rho, target_vector(hq))
-    w = backward(lower, rho, z)
-    fb = feedback_taps(w, hq)
-    result.update(z=z, w=w, fb=fb, fail=False)
-    result["ff_taps"] = [tap16(v) for v in w]
-    result["fb_taps"] = [tap16(v) for v in fb]
+    z = forward(lower, rho, target_vector(hq), TARGET_SHIFT)
+    w8 = backward(lower, rho, z)
+    fb8 = feedback_taps(w8, hq)
+    result.update(z=z, w8=w8, fb8=fb8, fail=False)
+    result["ff_taps"] = [tap16(v) for v in w8]
+    result["fb_taps"] = [tap16(v) for v in fb8]
     result["stream"] = stream_bytes(result["fb_taps"], result["rx_rate"])
     return result

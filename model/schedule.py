@@ -18,12 +18,13 @@ ROW, PIV, VA, VB, VH = 0, 48, 96, 144, 192
 COPY = 128
 VECTOR = "vector_store"
 
-ACTIVE_OPS = {"MSUB", "MADD", "ADDA", "ADDB", "SCALE", "CORR"}
+ACTIVE_OPS = {"MSUB", "MADD", "ADDA", "ADDB", "ADDBQ", "SCALE", "CORR"}
 SHIFT = {"SCALE": 17, "CORR": 0}
 
+FORM_ROUND = 106
+
 PHASES = ["CAPTURE", "CORRELATE", "GRAM", "FACTOR", "SOLVE_FWD", "SOLVE_BACK", "COPY_H",
-          "AUTOCORR", "FORM_A", "FACTOR", "SOLVE_FWD", "SOLVE_BACK", "FEEDBACK", "TAPS",
-          "STREAM"]
+          "FORM_A", "FACTOR", "SOLVE_FWD", "SOLVE_BACK", "FEEDBACK", "TAPS", "STREAM"]
 
 
 class ScheduleError(Exception):
@@ -131,18 +132,18 @@ class Schedule:
     def build(self):
         self.capture()
         self.correlate()
-        self.fill("GRAM", "gram", 0)
+        self.gram()
         self.factor("gram")
         source = "vector" if self.fault == "unshifted" else "shifted"
-        self.solve_forward("gram", lambda i: (source, VA + i, ("c", i)), VB, "y")
+        self.solve_forward("gram", lambda i: (source, VA + i, ("c", i)), VB, "y", "ADDB")
         self.solve_back("gram", VB, "y", VH, "hq")
         self.copy_h()
-        self.vector_rounds("AUTOCORR")
         self.form_a()
         self.factor("equalizer")
-        self.solve_forward("equalizer", self.target, VB, "z")
-        self.solve_back("equalizer", VB, "z", VA, "w")
-        self.vector_rounds("FEEDBACK")
+        target = "ADDB" if self.fault == "full_target" else "ADDBQ"
+        self.solve_forward("equalizer", self.target, VB, "z", target)
+        self.solve_back("equalizer", VB, "z", VA, "w8")
+        self.feedback()
         self.taps()
         self.stream()
 
@@ -177,23 +178,17 @@ class Schedule:
                                ("lane", lane))
         self.phase("CORRELATE", WORDS * self.rounds + 11 + self.lanes)
 
-    def fill(self, name, matrix, offset):
-        t0 = self.start
-        issue = t0 + offset
+    def gram(self):
+        issue = self.start
         for d in range(TAPS):
             for group in self.groups(d):
-                if matrix == "gram":
-                    self.broadcast(issue, ("gram", d))
-                elif d == 0:
-                    self.broadcast(issue, ("a0",))
-                else:
-                    self.broadcast(issue, ("vector", VB + d, ("r", d)))
+                self.broadcast(issue, ("gram", d))
                 for lane, row in enumerate(group):
-                    tag = ("A", matrix, row, row - d)
+                    tag = ("A", "gram", row, row - d)
                     self.op(issue, lane, "ADDB", True, True, produces=tag)
                     self.write(issue + 11, bank(row), base(row) + row - d, tag, ("lane", lane))
                 issue += 1
-        self.phase(name, offset + self.group_count() + 11)
+        self.phase("GRAM", self.group_count() + 11)
 
     def factor(self, matrix):
         t0 = self.start
@@ -240,19 +235,19 @@ class Schedule:
             return None
         return ("vector", VH + fixed.DELAY - i, ("hq", fixed.DELAY - i))
 
-    def row_step(self, cycle, lane, matrix, row, first, rhs, result, tag):
+    def row_step(self, cycle, lane, matrix, row, first, rhs, result, tag, add="ADDB"):
         partial = ("sum", tag, row)
         if rhs is None:
             self.op(cycle, lane, "NOP", first, True, produces=partial)
         else:
             self.broadcast(cycle, rhs)
-            self.op(cycle, lane, "ADDB", first, True, produces=partial)
+            self.op(cycle, lane, add, first, True, produces=partial)
         self.broadcast(cycle + 5, ("vector", PIV + row, ("rho", matrix, row)))
         self.op(cycle + 5, lane, "SCALE", True, True, produces=(tag, row), expects=partial)
         self.write(cycle + 16, VECTOR, result + row, (tag, row), ("lane", lane))
         return cycle + 17
 
-    def solve_forward(self, matrix, rhs, result, tag):
+    def solve_forward(self, matrix, rhs, result, tag, add):
         t0 = self.start
         cycle = t0
         for b in range(0, TAPS, self.lanes):
@@ -270,7 +265,7 @@ class Schedule:
                     self.op(cycle + u, s, "MSUB", b == 0 and u == 0, False,
                             (bank(row), base(row) + b + u, ("L", matrix, row, b + u)))
                 cycle = self.row_step(cycle + s, s, matrix, row, b == 0 and s == 0, rhs(row),
-                                      result, tag)
+                                      result, tag, add)
         self.phase("SOLVE_FWD", cycle - t0)
 
     def solve_back(self, matrix, rhs, rhs_tag, result, tag):
@@ -294,48 +289,61 @@ class Schedule:
                 self.write(t0 + m + 11, f"bank{lane}", COPY + m, ("hcopy", m), ("lane", lane))
         self.phase("COPY_H", 59)
 
-    def vector_rounds(self, name):
+    def form_a(self):
+        t0 = self.start
+        delay = 10 if self.fault == "early_write" else 11
+        for q in range(self.rounds):
+            start = t0 + FORM_ROUND * q
+            self.broadcast(start, ("s2f",))
+            for step in range(fixed.DELAY + 1):
+                self.broadcast(start + 2 + 2 * step, ("vector", VH + step, ("hq", step)))
+            for lane in range(self.lanes):
+                d = q * self.lanes + lane
+                if d >= TAPS:
+                    continue
+                for step in range(-1, fixed.DELAY + 1):
+                    issue = start if step < 0 else start + 2 + 2 * step
+                    row, column = fixed.DELAY - step + d, fixed.DELAY - step
+                    written = step >= d - 1
+                    tag = ("A", "equalizer", row, column) if written else ("partial", d, step)
+                    if step < 0:
+                        self.op(issue, lane, "ADDB" if d == 0 else "NOP", True, True, produces=tag)
+                    elif step >= d:
+                        self.op(issue, lane, "MADD", False, True,
+                                (f"bank{lane}", COPY + step - d, ("hcopy", step - d)), produces=tag)
+                    else:
+                        self.op(issue, lane, "NOP", False, True, produces=tag)
+                    if written:
+                        self.write(issue + delay, bank(row), base(row) + column, tag, ("lane", lane))
+        self.phase("FORM_A", FORM_ROUND * self.rounds)
+
+    def feedback(self):
         t0 = self.start
         length = 58 + self.lanes
         for q in range(self.rounds):
             start = t0 + length * q
             for step in range(TAPS):
-                if name == "AUTOCORR":
-                    self.broadcast(start + step, ("vector", VH + step, ("hq", step)))
-                else:
-                    self.broadcast(start + step, ("vector", VA + step, ("w", step)))
+                self.broadcast(start + step, ("vector", VA + step, ("w8", step)))
                 for lane in range(self.lanes):
-                    index = q * self.lanes + lane
-                    if index >= TAPS:
+                    k = q * self.lanes + lane
+                    if k >= TAPS:
                         continue
-                    if name == "AUTOCORR":
-                        element = step + index
-                        active = element <= TAPS - 1
-                    else:
-                        element = TAPS - 1 + index - step
-                        active = step >= index
+                    element = TAPS - 1 + k - step
+                    active = step >= k
                     read = (f"bank{lane}", COPY + element, ("hcopy", element)) if active else None
-                    tag = ("r", index) if name == "AUTOCORR" else ("fb", index)
                     self.op(start + step, lane, "MADD" if active else "NOP",
-                            step == 0, step == TAPS - 1, read, produces=tag)
+                            step == 0, step == TAPS - 1, read, produces=("fb8", k))
             for lane in range(self.lanes):
-                index = q * self.lanes + lane
-                if index < TAPS:
-                    tag = ("r", index) if name == "AUTOCORR" else ("fb", index)
-                    self.write(start + 58 + lane, VECTOR, VB + index, tag, ("lane", lane))
-        self.phase(name, length * self.rounds)
-
-    def form_a(self):
-        t0 = self.start
-        self.broadcast(t0, ("vector", VB, ("r", 0)))
-        self.event(t0 + 6, "r0_take")
-        self.fill("FORM_A", "equalizer", 4)
+                k = q * self.lanes + lane
+                if k < TAPS:
+                    self.write(start + 58 + lane, VECTOR, VB + k, ("fb8", k), ("lane", lane))
+        self.phase("FEEDBACK", length * self.rounds)
 
     def taps(self):
         t0 = self.start
         self.event(t0, "rate")
         for t in range(TAPS):
-            self.read(t0 + t, VECTOR, VA + t, ("w", t), "taps")
+            self.read(t0 + t, VECTOR, VA + t, ("w8", t), "taps")
             self.event(t0 + t + 6, "ff_tap", t, t0 + t)
         self.phase("TAPS", 55)
 
@@ -343,7 +351,7 @@ class Schedule:
         t0 = self.start
         self.event(t0, "go")
         for t in range(TAPS):
-            self.read(t0 + 2 * t + 2, VECTOR, VB + t, ("fb", t), "sequencer")
+            self.read(t0 + 2 * t + 2, VECTOR, VB + t, ("fb8", t), "sequencer")
         for b in range(fixed.STREAM_BYTES):
             self.event(t0 + 6 + b, "byte", b)
         self.phase("STREAM", 105)
@@ -438,7 +446,6 @@ def execute(schedule, period1, period2):
     sources = {}
     pivot = fixed.PivotUnit()
     rho_ready = []
-    a0_ready = None
     snr = None
     symbols = fixed.pilot_symbols()
     gram = fixed.gram_values()
@@ -510,10 +517,10 @@ def execute(schedule, period1, period2):
                 if not ready or ready[-1][1] != source[1]:
                     raise ScheduleError(f"cycle {cycle}: rho of {source[1]} not at the source")
                 value = ready[-1][2]
+            elif kind == "s2f":
+                value = fixed.floored_noise(estimate()["sigma2"])
             else:
-                if a0_ready is None or a0_ready[0] > cycle:
-                    raise ScheduleError(f"cycle {cycle}: a0 not at the source")
-                value = a0_ready[1]
+                raise ScheduleError(f"cycle {cycle}: unknown broadcast source {kind}")
             sources[cycle + 1] = value
 
         # lane operations reach the lanes six cycles after issue
@@ -533,6 +540,8 @@ def execute(schedule, period1, period2):
                     acc += a << 22
                 elif name == "ADDB":
                     acc += b << 22
+                elif name == "ADDBQ":
+                    acc += b << fixed.TARGET_SHIFT
                 elif name == "SCALE":
                     acc = lane.result(cycle, expects) * b
                     last = True
@@ -557,8 +566,6 @@ def execute(schedule, period1, period2):
                 diagonal = lanes[0].result(cycle, ("u", matrix, column, column))
                 rho = pivot.take(diagonal, event[1], event[2])
                 rho_ready.append((cycle + 13, event[2], rho))
-            elif kind == "r0_take":
-                a0_ready = (cycle + 2, fixed.loaded_diagonal(sources[cycle], estimate()["sigma2"]))
             elif kind == "rate":
                 registers["rx_rate"] = estimate()["rate"]
                 registers["ff_shift"] = estimate()["shift"]
@@ -585,11 +592,11 @@ def execute(schedule, period1, period2):
 
     result.update(registers)
     result["sigma2"] = snr["sigma2"]
-    result["w"] = [unit_reads["taps"][t] for t in range(TAPS)]
-    result["fb"] = [unit_reads["sequencer"][t] for t in range(TAPS)]
+    result["w8"] = [unit_reads["taps"][t] for t in range(TAPS)]
+    result["fb8"] = [unit_reads["sequencer"][t] for t in range(TAPS)]
     result["hq"] = [memories[VECTOR][VH + t][1] for t in range(TAPS)]
-    result["ff_taps"] = [fixed.tap16(v) for v in result["w"]]
-    result["stream"] = fixed.stream_bytes([fixed.tap16(v) for v in result["fb"]],
+    result["ff_taps"] = [fixed.tap16(v) for v in result["w8"]]
+    result["stream"] = fixed.stream_bytes([fixed.tap16(v) for v in result["fb8"]],
                                           registers["rx_rate"])
     return result
 
@@ -630,7 +637,7 @@ def phase_lines(lanes, capture_wait):
 def main():
     parser = argparse.ArgumentParser(description="training pass schedule")
     parser.add_argument("--table", action="store_true", help="pass length for LANES 6 to 14")
-    parser.add_argument("--lanes", type=int, default=12)
+    parser.add_argument("--lanes", type=int, default=14)
     parser.add_argument("--wait", type=int, default=WORST_WAIT, help="capture wait in cycles")
     arguments = parser.parse_args()
     lines = table(arguments.wait) if arguments.table else phase_lines(arguments.lanes, arguments.wait)
