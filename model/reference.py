@@ -12,6 +12,8 @@ from model import link_trainer_model as fixed
 TAPS = fixed.TAPS
 DELAY = fixed.DELAY
 SCALE = float(1 << 22)
+TAP_ONE = 2048.0
+TAP_LSB = 256.0
 
 
 # Float equalizer -------------------------------------------------------------
@@ -28,23 +30,28 @@ def equalizer(period1, period2):
                      for i in range(TAPS)])
     hq = SCALE * np.linalg.solve(gram, c * 2.0 ** shift)
 
-    r = np.array([np.dot(hq[:TAPS - d], hq[d:]) for d in range(TAPS)]) / SCALE
     sigma2 = np.sum(differences ** 2) * 4.0 ** shift / 2048.0
-    a0 = r[0] + max(sigma2, r[0] / 1024.0)
-    matrix = np.array([[a0 if i == j else r[abs(i - j)] for j in range(TAPS)] for i in range(TAPS)])
+    s2f = max(sigma2, float(fixed.NOISE_FLOOR))
+    matrix = np.zeros((TAPS, TAPS))
+    for i in range(TAPS):
+        for j in range(TAPS):
+            top = DELAY - max(i, j)
+            d = abs(i - j)
+            matrix[i, j] = np.dot(hq[:top + 1], hq[d:d + top + 1]) / SCALE if top >= 0 else 0.0
+    matrix += s2f * np.eye(TAPS)
     g = np.zeros(TAPS)
     g[:DELAY + 1] = hq[DELAY::-1]
-    w = SCALE * np.linalg.solve(matrix, g)
-    fb = np.array([np.dot(w[k:], hq[TAPS - 1 + k - np.arange(k, TAPS)]) for k in range(TAPS)]) / SCALE
-    return {"hq": hq, "w": w, "fb": fb, "sigma2": sigma2, "a0": a0, "shift": shift,
+    w8 = SCALE * np.linalg.solve(matrix, g / 8.0)
+    fb8 = np.array([np.dot(w8[k:], hq[TAPS - 1 + k - np.arange(k, TAPS)]) for k in range(TAPS)]) / SCALE
+    return {"hq": hq, "w8": w8, "fb8": fb8, "sigma2": sigma2, "s2f": s2f, "shift": shift,
             "condition": np.linalg.cond(matrix)}
 
 
 # Decision-point SNR ------------------------------------------------------------
 
 def decision_snr(h, noise_sigma, ff_taps, fb_taps, shift=0):
-    ff = np.array(ff_taps, dtype=float) * 2.0 ** shift / 16384.0
-    fb = np.array(fb_taps, dtype=float) / 16384.0
+    ff = np.array(ff_taps, dtype=float) * 2.0 ** shift / TAP_ONE
+    fb = np.array(fb_taps, dtype=float) / TAP_ONE
     combined = np.convolve(ff, np.asarray(h) / 2048.0)
     residual = combined.copy()
     residual[DELAY] = 0.0
@@ -102,45 +109,51 @@ def compare(kind, snr_db):
     period1, period2, clipped = channels.received(h, snr_db, seed=100 + snr_db)
     exact = fixed.train(period1, period2)
     floating = equalizer(period1, period2)
-    row = {"channel": kind, "snr": snr_db, "clipped": clipped, "fail": exact["fail"],
-           "condition": floating["condition"], "rx_rate": exact["rx_rate"],
-           "shift": exact["ff_shift"], "w_range": np.max(np.abs(floating["w"])) / SCALE}
-    if exact["fail"]:
-        return row
-    ff_float = floating["w"] / 256.0
-    fb_float = floating["fb"] / 256.0
-    ff_error = np.array(exact["ff_taps"]) - ff_float
-    fb_error = np.array(exact["fb_taps"]) - fb_float
     noise_sigma = np.sqrt(np.sum(h ** 2) / 10 ** (snr_db / 10))
     shift = exact["ff_shift"]
-    row.update(energy=exact["r"][0] / SCALE,
+    ff_float = floating["w8"] / TAP_LSB
+    fb_float = floating["fb8"] / TAP_LSB
+    row = {"channel": kind, "snr": snr_db, "clipped": clipped, "fail": exact["fail"],
+           "condition": floating["condition"], "rx_rate": exact["rx_rate"], "shift": shift,
+           "s2f": exact.get("s2f", 0), "w_range": 8 * np.max(np.abs(floating["w8"])) / SCALE,
+           "float_saturated": int(np.sum(np.abs(ff_float) >= 1 << 15)),
+           "snr_float": decision_snr(h, noise_sigma, ff_float, fb_float, shift)}
+    if exact["fail"]:
+        row["failed_columns"] = [column for _, column in exact["failed_columns"]]
+        return row
+    ff_error = np.array(exact["ff_taps"]) - ff_float
+    fb_error = np.array(exact["fb_taps"]) - fb_float
+    row.update(energy=exact["energy"],
                hq_error=np.max(np.abs(np.array(exact["hq"]) - floating["hq"])),
                ff_max=np.max(np.abs(ff_error)),
                ff_relative=np.linalg.norm(ff_error) / np.linalg.norm(ff_float),
                fb_max=np.max(np.abs(fb_error)),
-               saturated=sum(1 for v in exact["w"] if abs(v) >= fixed.WORD_MAX),
-               snr_fixed=decision_snr(h, noise_sigma, exact["ff_taps"], exact["fb_taps"], shift),
-               snr_float=decision_snr(h, noise_sigma, np.rint(ff_float), np.rint(fb_float),
-                                      shift))
+               saturated=sum(1 for v in exact["w8"] if abs(v) >= fixed.WORD_MAX),
+               snr_fixed=decision_snr(h, noise_sigma, exact["ff_taps"], exact["fb_taps"], shift))
     return row
 
 
 def table():
-    lines = [f"{'channel':<11} {'SNR':>4} {'e':>2} {'r(0)':>5} {'cond(A)':>8} {'max|w|':>7} "
-             f"{'rate':>4} {'hq err':>7} {'ff err':>8} {'ff rel':>8} {'fb err':>7} {'w sat':>5} "
-             f"{'dfe fix':>8} {'dfe flt':>8}"]
+    lines = [f"{'channel':<11} {'SNR':>4} {'e':>2} {'r(0)':>5} {'s2f':>6} {'cond(A)':>8} "
+             f"{'max|w|':>7} {'rate':>4} {'hq err':>7} {'ff err':>8} {'ff rel':>8} {'fb err':>7} "
+             f"{'w sat':>5} {'dfe fix':>8} {'dfe flt':>8}"]
     for kind in CHANNEL_SET:
         for snr_db in SNR_SET:
             row = compare(kind, snr_db)
             if row["clipped"]:
                 raise RuntimeError(f"{kind} at {snr_db} dB clips {row['clipped']} samples")
             if row["fail"]:
-                lines.append(f"{kind:<11} {snr_db:>4} {row['condition']:>8.0f} fail")
+                columns = ",".join(str(column) for column in row["failed_columns"])
+                lines.append(f"{kind:<11} {snr_db:>4} {row['shift']:>2} {'':>5} {row['s2f']:>6} "
+                             f"{row['condition']:>8.0f} {row['w_range']:>7.2f} {row['rx_rate']:>4} "
+                             f"fail at columns {columns:<25} {row['float_saturated']:>5} "
+                             f"{'':>8} {row['snr_float']:>8.2f}")
                 continue
             lines.append(
-                f"{kind:<11} {snr_db:>4} {row['shift']:>2} {row['energy']:>5.3f} "
-                f"{row['condition']:>8.0f} {row['w_range']:>7.2f} {row['rx_rate']:>4} {row['hq_error']:>7.1f} {row['ff_max']:>8.1f} "
-                f"{row['ff_relative']:>8.1e} {row['fb_max']:>7.1f} {row['saturated']:>5} "
+                f"{kind:<11} {snr_db:>4} {row['shift']:>2} {row['energy']:>5.3f} {row['s2f']:>6} "
+                f"{row['condition']:>8.0f} {row['w_range']:>7.2f} {row['rx_rate']:>4} "
+                f"{row['hq_error']:>7.1f} {row['ff_max']:>8.1f} {row['ff_relative']:>8.1e} "
+                f"{row['fb_max']:>7.1f} {row['saturated']:>5} "
                 f"{row['snr_fixed']:>8.2f} {row['snr_float']:>8.2f}")
     return lines
 
