@@ -35,6 +35,9 @@ CASE_LIST = {
 }
 
 
+PARTNER_SNR = 25
+
+
 # Inputs ---------------------------------------------------------------------
 
 def samples(case):
@@ -45,11 +48,15 @@ def samples(case):
                              identical=case.get("identical", False))
 
 
-def partner_taps(seed):
-    rng = np.random.default_rng(1000 + seed)
-    decay = np.exp(-np.arange(fixed.TAPS) / 6.0)
-    taps = rng.normal(0.0, 4000.0, fixed.TAPS) * decay
-    return [fixed.sat16(int(round(v))) for v in taps]
+def partner_taps(case):
+    # The partner trains on its own capture of a fiber like ours, at 25 dB, so its
+    # feedback taps have the size and decay of real ones.
+    shape = case["channel"] or nominal_channel
+    period1, period2, _ = channels.received(shape(), PARTNER_SNR, seed=1000 + case["seed"])
+    partner = fixed.train(period1, period2)
+    if partner["fail"]:
+        raise RuntimeError("partner pass fails")
+    return partner["fb_taps"]
 
 
 def pair_words(period):
@@ -68,12 +75,12 @@ def build(name, case, lanes):
     if executed["fail"] != model["fail"]:
         raise RuntimeError(f"{name}: schedule and model disagree on the pivot failure")
     if not model["fail"]:
-        for key in ("w", "fb", "hq", "ff_taps", "stream", "rx_rate", "ff_shift"):
+        for key in ("w8", "fb8", "hq", "ff_taps", "stream", "rx_rate", "ff_shift"):
             if executed[key] != model[key]:
                 raise RuntimeError(f"{name}: schedule and model disagree on {key}")
 
     tx_rate = (model["rx_rate"] + case.get("rate_offset", 0)) % 16
-    taps = partner_taps(case["seed"])
+    taps = partner_taps(case)
     partner = fixed.stream_bytes(taps, tx_rate)
     receiver = fixed.ByteReceiver()
     for byte in partner:
@@ -111,10 +118,10 @@ def build(name, case, lanes):
         files["stream.hex"] = [f"{b:02x}" for b in model["stream"]]
     summary = {"clipped": clipped, "fail": model["fail"], "rx_rate": model["rx_rate"],
                "ff_shift": model["ff_shift"],
-               "energy": model["r"][0] / (1 << 22) if "r" in model else 0.0,
+               "energy": model.get("energy", 0.0), "s2f": model.get("s2f", 0),
                "tx_rate": tx_rate, "post_capture": expected[0],
-               "ff_saturated": sum(1 for v in model.get("w", []) if abs(v) >= fixed.WORD_MAX),
-               "failed_columns": model.get("failed_columns", [])}
+               "ff_saturated": sum(1 for v in model.get("w8", []) if abs(v) >= fixed.WORD_MAX),
+               "failed_columns": [column for _, column in model.get("failed_columns", [])]}
     return files, summary
 
 
@@ -143,8 +150,11 @@ def main():
         for file, text in files.items():
             (directory / file).write_text(text)
         summary = summaries[name]
+        columns = summary["failed_columns"]
+        failed = f"{columns[0]}..{columns[-1]}" if columns else "none"
         print(f"{name:<16} fail {int(summary['fail'])}  rx_rate {summary['rx_rate']:>2}  "
               f"ff_shift {summary['ff_shift']:>2}  r(0) {summary['energy']:.3f}  "
+              f"s2f {summary['s2f']:>5}  failed columns {failed:<7}  "
               f"tx_rate {summary['tx_rate']:>2}  post-capture {summary['post_capture']}  "
               f"clipped {summary['clipped']}  saturated w {summary['ff_saturated']}")
 
