@@ -113,10 +113,45 @@ def test_equalizer_solve_against_float(nominal):
     period1, period2, model = nominal
     floating = reference.equalizer(period1, period2)
     assert not model["fail"]
-    ff_error = np.max(np.abs(np.array(model["ff_taps"]) - floating["w"] / 256.0))
-    fb_error = np.max(np.abs(np.array(model["fb_taps"]) - floating["fb"] / 256.0))
+    ff_error = np.max(np.abs(np.array(model["ff_taps"]) - floating["w8"] / reference.TAP_LSB))
+    fb_error = np.max(np.abs(np.array(model["fb_taps"]) - floating["fb8"] / reference.TAP_LSB))
     print(f"\nnominal taps: feed-forward {ff_error:.2f} LSB, feedback {fb_error:.2f} LSB")
     assert ff_error < 2.0 and fb_error < 2.0
+
+
+def test_equalizer_matrix_is_the_partial_autocorrelation(nominal):
+    _, _, model = nominal
+    hq = np.array(model["hq"], dtype=float)
+    s2f = model["s2f"]
+    assert s2f == max(model["sigma2"], 1 << 9)
+    for i in range(fixed.TAPS):
+        for j in range(fixed.TAPS):
+            top = fixed.DELAY - max(i, j)
+            d = abs(i - j)
+            exact = (np.dot(hq[:top + 1], hq[d:d + top + 1]) if top >= 0 else 0.0) / (1 << 22)
+            exact += s2f if i == j else 0
+            assert abs(model["matrix"][i][j] - exact) <= 0.5 + 1e-9, (i, j)
+    assert model["matrix"][47] == [0] * 47 + [s2f]
+    assert model["w8"][47] == 0
+
+
+def test_noise_floor():
+    hq = [0] * fixed.TAPS
+    hq[1] = 1 << 20
+    assert fixed.floored_noise(3) == 512 and fixed.floored_noise(5000) == 5000
+    matrix = fixed.equalizer_matrix(hq, 512)
+    assert matrix[0][0] == 512 + (1 << 18) and matrix[46][46] == 512 and matrix[47][47] == 512
+    assert matrix[1][0] == 0 and matrix[45][45] == 512 + (1 << 18)
+
+
+def test_target_enters_at_one_eighth():
+    gram = fixed.gram_values()
+    matrix = fixed.toeplitz(gram[0], gram)
+    lower, rho = fixed.factor(matrix, fixed.PivotUnit())
+    rhs = [(k * 7919) % (1 << 22) - (1 << 21) for k in range(fixed.TAPS)]
+    eighth = fixed.backward(lower, rho, fixed.forward(lower, rho, rhs, fixed.TARGET_SHIFT))
+    full = fixed.backward(lower, rho, fixed.forward(lower, rho, rhs))
+    assert max(abs(8 * a - b) for a, b in zip(eighth, full)) <= 16
 
 
 def test_snr_rate_rules():
@@ -159,7 +194,7 @@ def channel_set():
 
 def test_shift_brings_channel_energy_into_range(channel_set):
     for key, model in channel_set.items():
-        energy = model["r"][0] / float(1 << 22)
+        energy = model["energy"]
         assert 0.125 <= energy < 0.5, f"{key}: r(0) = {energy:.3f} with e = {model['ff_shift']}"
     assert channel_set["weak_signal", None]["ff_shift"] == channel_set["nominal", None]["ff_shift"] + 3
 
@@ -206,31 +241,53 @@ def test_schedule_ports_and_order(lanes, nominal):
     assert max(plan.recursion) <= schedule.PIVOT_LIMIT
     rounds = math.ceil(fixed.TAPS / lanes)
     assert plan.phase_span("CORRELATE")[2] == 512 * rounds + 11 + lanes
-    assert plan.phase_span("AUTOCORR")[2] == (58 + lanes) * rounds
+    assert plan.phase_span("FORM_A")[2] == 106 * rounds
+    assert plan.phase_span("FEEDBACK")[2] == (58 + lanes) * rounds
     executed = schedule.execute(plan, period1, period2)
-    for key in ("w", "fb", "hq", "ff_taps", "stream", "rx_rate", "ff_shift"):
+    for key in ("w8", "fb8", "hq", "ff_taps", "stream", "rx_rate", "ff_shift"):
         assert executed[key] == model[key]
 
 
-def test_pass_length_at_twelve_lanes():
-    plan = schedule.figures(12)
+@pytest.mark.parametrize("lanes", [6, 14])
+def test_form_a_reads_on_even_and_writes_on_odd_offsets(lanes):
+    plan = schedule.Schedule(lanes, 0)
+    name, start, length = plan.phase_span("FORM_A")
+    writes = 0
+    for cycle in range(start, start + length):
+        slot = plan.cycles.get(cycle)
+        for memory, address, kind, tag, who in slot.access if slot else []:
+            if memory.startswith("bank"):
+                assert (kind == "write") == ((cycle - start) % 106 % 2 == 1)
+                writes += kind == "write"
+    assert writes == fixed.TAPS * (fixed.TAPS + 1) // 2
+
+
+def test_pass_length_at_fourteen_lanes():
+    plan = schedule.figures(14)
+    assert len(plan.phases) == 14
     assert plan.length <= schedule.PASS_LIMIT
 
 
-@pytest.mark.parametrize("fault", ["no_row_copy", "early_scale"])
+@pytest.mark.parametrize("fault", ["no_row_copy", "early_scale", "early_write"])
 def test_schedule_checker_rejects_a_bad_schedule(fault, nominal):
     period1, period2, _ = nominal
-    plan = schedule.Schedule(12, 0, fault=fault)
+    plan = schedule.Schedule(14, 0, fault=fault)
     with pytest.raises(schedule.ScheduleError):
         plan.check_ports()
         schedule.execute(plan, period1, period2)
+
+
+def test_executor_finds_a_full_scale_target(nominal):
+    period1, period2, model = nominal
+    executed = schedule.execute(schedule.Schedule(14, 0, fault="full_target"), period1, period2)
+    assert executed["ff_taps"] != model["ff_taps"]
 
 
 def test_executor_rejects_an_unshifted_solve():
     period1, period2, _ = make_cases.samples(make_cases.CASE_LIST["weak_signal"])
     model = fixed.train(period1, period2)
     assert model["ff_shift"] == 3
-    executed = schedule.execute(schedule.Schedule(12, 0, fault="unshifted"), period1, period2)
+    executed = schedule.execute(schedule.Schedule(14, 0, fault="unshifted"), period1, period2)
     assert executed["hq"] != model["hq"]
     assert executed["ff_taps"] != model["ff_taps"]
 
@@ -239,7 +296,7 @@ def test_all_zero_fails_in_equalizer():
     zero = [0] * fixed.PERIOD
     model = fixed.train(zero, zero)
     assert model["fail"] and model["failed_in"] == "equalizer"
-    executed = schedule.execute(schedule.Schedule(12, 0), zero, zero)
+    executed = schedule.execute(schedule.Schedule(14, 0), zero, zero)
     assert executed["fail"]
 
 
