@@ -48,18 +48,36 @@ with saturation, ``sigma2`` is scaled by 4^e, and ``e`` is written to
 ``ff_shift`` with ``rx_rate`` at offset 0 of TAPS. The float reference
 takes the same ``e``, so its taps are those of the same normalized channel.
 
-Over the channel set of section 5 the shift puts ``r(0)`` between 0.126
-and 0.436. These channels are scaled to full range, so ``e`` is 0 or 1. A
-signal at one eighth of the nominal amplitude gets ``e = 3`` and reaches
-``r(0)`` = 0.314, against 0.313 for the nominal channel. Without the shift
-its ``r(0)`` would be 0.0049 and three feed-forward taps would saturate.
+The channel energy (the sum of ``hq[m]^2`` over all 48 taps, in Q2.22) lies
+between 0.126 and 0.466 over the channel set of section 5 and the cases.
+These channels are scaled to full range, so ``e`` is 0 or 1. A signal at one
+eighth of the nominal amplitude gets ``e = 3`` and an energy of 0.314,
+against 0.313 for the nominal channel.
 
-The pivot floor is ``max(D0 >> 12, 1024)``. ``D0`` is 2^22 for the Gram
-matrix and below 2^21 for a normalized equalizer matrix, so the floor is
-1,024 in both. Every pivot input is therefore at least 1,024, and ``rho``
-stays at or below 8,388,416, under the top of Q7.17.
+3. Equalizer
+============
 
-3. Readings
+The model forms ``A`` as FORM_A does. Each diagonal ``d`` is one running
+sum that starts with ``s2f << 22`` for ``d = 0`` and adds
+``hq[u-d] * hq[u]`` at step ``u``, and the rounded sum after every step is
+the entry in row ``46 - u + d``, column ``46 - u``. The forward substitution
+of the equalizer adds ``g[i] << 19``, so ``z`` and ``w8`` carry one eighth
+of the taps and the right-hand side is never rounded.
+
+Row 47 of ``A`` holds only ``s2f`` on its diagonal, because its sums are
+empty. The pivot of column 47 is therefore exactly ``s2f``, and
+``w8[47]`` is always 0. The pivot floor is ``max(D0 >> 12, 1024)`` and
+``D0`` stays below 2^22, so the floor is 1,024 while ``s2f`` may be as low
+as 512. Every pass with ``sigma2`` of 1,024 or less fails at column 47,
+and usually at one to three columns before it. In the channel set this is
+every channel at 35 dB (``sigma2`` from 512 to 576), and it takes the
+``steep_noiseless`` and ``random_c`` cases with it. With the floor of
+``s2f`` raised to 2^11 in the model, every point of the set passes, the
+decision SNR of the fixed-point taps stays within 0.03 dB of float, and no
+tap saturates. The float SNR at 35 dB then drops by up to 2.1 dB (pof) for
+the heavier loading.
+
+4. Readings
 ===========
 
 Where the specification leaves a point open, the model takes the reading
@@ -74,35 +92,52 @@ Capture writes                    issued the cycle after the pair is on the
                                   cases, but never written to ``ff_shift``
 ``e`` at the broadcast            the estimator's value is held from the end
                                   of CORRELATE round 0 to the end of the pass
+``s2f`` at the broadcast          ``max(sigma2, 512)``, held by the pivot
+                                  unit from the end of CORRELATE round 0
+Noise floor below pivot floor     both floors as specified, so a pass with
+                                  ``sigma2`` of 1,024 or less fails
+                                  (section 3)
+Equalizer forward substitution    the formula of section 4.3 with
+                                  ``g[i] << 19`` in place of ``rhs[i] << 22``
+Q2.22 vectors                     ``w8`` is the stored value, ``w`` is never
+                                  formed
+FORM_A write cycle                exactly 11 cycles after the issue, while
+                                  the result register holds that step
+Unused lanes in FORM_A            no operation and no flags, like the
+                                  unused lanes of FEEDBACK
+Partner taps of a case            Q5.11 feedback taps of a model pass on the
+                                  same channel at 25 dB
 ================================  ===========================================
 
-4. Pass length
+5. Pass length
 ==============
 
 The pass length for every ``LANES`` is listed below with the worst capture
 wait of 512 cycles (the flagged pair on the port in cycle 513). The figures
 come from ``python3 -m model.schedule --table``. The post-capture length
 counts from the first cycle of CORRELATE to the check byte. The window is
-the second FACTOR in cycles after the start of CORRELATE. The busy run is
-the longest stretch in it in which every lane issues MSUB.
+the second FACTOR in cycles after the start of CORRELATE, and the duties in
+it are counted at issue. The busy run is the longest stretch in it in which
+every lane issues MSUB.
 
 =====  ======  ============  ======  ======  =============  =====  =====  ====  =====
 LANES  Pass    Post-capture  FACTOR  Solves  Window         Lane   Bank   Busy  Meets
                                                             duty   duty   run   24,000
 =====  ======  ============  ======  ======  =============  =====  =====  ====  =====
-6      29,264  27,726        7,908   3,048   16098..24005   0.438  0.164  42    no
-7      26,825  25,287        7,028   3,048   14596..21623   0.422  0.185  41    no
-8      24,810  23,272        6,356   3,048   13312..19667   0.409  0.204  40    no
-9      23,853  22,315        5,856   3,078   12819..18674   0.394  0.222  39    yes
-10     22,344  20,806        5,442   3,068   11796..17237   0.382  0.239  38    yes
-11     21,731  20,193        5,112   3,096   11480..16591   0.369  0.254  37    yes
-12     20,470  18,932        4,812   3,096   10584..15395   0.360  0.270  36    yes
-13     20,067  18,529        4,600   3,108   10377..14976   0.347  0.282  35    yes
-14     19,716  18,178        4,402   3,132   10196..14597   0.337  0.295  34    yes
+6      29,369  27,831        7,908   3,048   16203..24110   0.438  0.164  42    no
+7      26,908  25,370        7,028   3,048   14679..21706   0.422  0.185  41    no
+8      24,867  23,329        6,356   3,048   13369..19724   0.409  0.204  40    no
+9      23,919  22,381        5,856   3,078   12885..18740   0.394  0.222  39    yes
+10     22,379  20,841        5,442   3,068   11831..17272   0.382  0.239  38    yes
+11     21,771  20,233        5,112   3,096   11520..16631   0.369  0.254  37    yes
+12     20,479  18,941        4,812   3,096   10593..15404   0.360  0.270  36    yes
+13     20,078  18,540        4,600   3,108   10388..14987   0.347  0.282  35    yes
+14     19,729  18,191        4,402   3,132   10209..14610   0.337  0.295  34    yes
 =====  ======  ============  ======  ======  =============  =====  =====  ====  =====
 
-The phases at ``LANES = 14``, the value chosen at the first synthesis, are
-listed below, from ``python3 -m model.schedule --lanes 14 --wait 512``.
+FORM_A takes ``106 R`` cycles, 424 at ``LANES = 14``. The phases at
+``LANES = 14``, the value chosen at the first synthesis, are listed below,
+from ``python3 -m model.schedule --lanes 14 --wait 512``.
 
 ===========  ======  ======
 Phase        Start   Length
@@ -114,20 +149,22 @@ FACTOR       3,730   4,402
 SOLVE_FWD    8,132   1,188
 SOLVE_BACK   9,320   1,944
 COPY_H       11,264  59
-AUTOCORR     11,323  288
-FORM_A       11,611  123
-FACTOR       11,734  4,402
-SOLVE_FWD    16,136  1,188
-SOLVE_BACK   17,324  1,944
-FEEDBACK     19,268  288
-TAPS         19,556  55
-STREAM       19,611  105
+FORM_A       11,323  424
+FACTOR       11,747  4,402
+SOLVE_FWD    16,149  1,188
+SOLVE_BACK   17,337  1,944
+FEEDBACK     19,281  288
+TAPS         19,569  55
+STREAM       19,624  105
 ===========  ======  ======
 
-No memory is accessed twice in one cycle at any ``LANES`` from 6 to 14, and
-every pivot recursion takes 22 cycles.
+No memory is accessed twice in one cycle at any ``LANES`` from 6 to 14,
+every read finds the value that it needs, and every pivot recursion takes
+22 cycles. In FORM_A each lane reads only its own bank, on even offsets,
+and the writes of one step go to consecutive rows, so to distinct banks, on
+odd offsets.
 
-5. Accuracy
+6. Accuracy
 ===========
 
 The reciprocal square root was compared with 2^28 / sqrt(d) for every
@@ -138,61 +175,58 @@ most 6.9 LSB for d of 2^20 and above. The error scales every column of the
 factor by the same small amount, so a solve with the Gram matrix is low
 by about 4e-5 (178 LSB of 4.2 x 2^20 in ``tests/test_model.py``).
 
-The taps were compared with float64 on seven channels at three SNRs
-(``python3 -m model.reference --table``). Each channel is scaled so that
-its peak plus four noise deviations stays at 2,000, and no sample clips.
-The float equalizer uses the same shift ``e`` as the model, and max|w| is
-the largest float feed-forward tap of the normalized channel. Errors are in
-tap LSB (2^-14). The decision SNR is that of the equalizer built from the
-taps, with the feed-forward taps multiplied by 2^e and the feedback taps
-cancelling the post-cursors. The results are listed below.
+The taps were compared with a float64 MMSE-DFE of delay 46 on seven
+channels at three SNRs (``python3 -m model.reference --table``). Each
+channel is scaled so that its peak plus four noise deviations stays at
+2,000, and no sample clips. The float equalizer forms the same matrix of
+partial autocorrelations from its own channel estimate, with the same
+shift ``e`` and the noise term floored at 512. max|w| is the largest float
+feed-forward tap (16 is the top of Q5.11). Errors are in tap LSB (2^-11).
+The decision SNR is that of the equalizer built from the taps, with the
+feed-forward taps multiplied by 2^e and the feedback taps cancelling every
+post-cursor. The float column uses the unrounded float64 taps. The results
+are listed below.
 
-==========  ===  =  =====  =======  ======  ========  ========  ========  =====  =========  =========
-Channel     SNR  e  r(0)   cond(A)  max|w|  ff error  ff rel.   fb error  w sat  SNR fixed  SNR float
-==========  ===  =  =====  =======  ======  ========  ========  ========  =====  =========  =========
-mild        15   0  0.213  5        2.29    4,751     1.3e-1    588.5     1      13.39      13.67
-mild        25   0  0.355  5        1.84    0.7       6.7e-5    0.6       0      23.68      23.68
-mild        35   0  0.436  5        1.67    0.8       4.5e-5    0.5       0      33.65      33.65
-moderate    15   0  0.199  7        2.36    5,916     1.5e-1    979.4     1      12.52      13.19
-moderate    25   0  0.326  6        1.93    0.7       5.8e-5    0.5       0      23.18      23.18
-moderate    35   0  0.396  6        1.76    1.4       5.9e-5    0.5       0      33.14      33.14
-pof         15   1  0.386  147      2.41    7,893     2.0e-1    729.4     1      3.05       3.47
-pof         25   0  0.135  828      9.81    163,579   9.5e-1    3,300.0   3      -2.40      9.12
-pof         35   0  0.152  1,076    11.17   181,391   9.4e-1    3,126.6   3      -0.97      17.84
-steep       15   1  0.191  406      1.21    2.7       1.3e-4    0.5       0      -2.73      -2.73
-steep       25   1  0.240  4,322    4.71    78,381    9.5e-1    2,762.0   8      -5.31      -0.16
-steep       35   1  0.261  13,484   10.73   142,984   9.9e-1    2,318.8   8      -4.45      2.22
-long_tail   15   1  0.207  28       2.60    9,753     2.2e-1    492.0     1      10.53      11.67
-long_tail   25   1  0.261  27       2.45    7,442     1.8e-1    375.3     1      17.56      21.42
-long_tail   35   1  0.285  27       2.36    5,907     1.5e-1    312.6     1      21.78      29.32
-reflection  15   1  0.365  61       1.80    0.6       5.5e-5    0.5       0      9.25       9.25
-reflection  25   0  0.126  77       3.52    24,977    4.6e-1    1,401.4   2      9.67       17.66
-reflection  35   0  0.142  81       3.37    22,367    4.3e-1    1,313.1   2      10.73      22.31
-random      15   0  0.199  4        2.18    2,901     8.3e-2    286.5     1      14.34      14.47
-random      25   0  0.323  5        1.76    1.0       7.1e-5    0.5       0      23.87      23.87
-random      35   0  0.391  5        1.60    1.1       8.4e-5    0.5       0      30.54      30.54
-==========  ===  =  =====  =======  ======  ========  ========  ========  =====  =========  =========
+==========  ===  =  ======  ======  =======  ======  ========  ========  ========  =====  =========  =========
+Channel     SNR  e  Energy  s2f     cond(A)  max|w|  ff error  ff rel.   fb error  w sat  SNR fixed  SNR float
+==========  ===  =  ======  ======  =======  ======  ========  ========  ========  =====  =========  =========
+mild        15   0  0.213   28,829  63       2.23    0.6       4.4e-4    0.5       0      14.27      14.27
+mild        25   0  0.355   4,527   648      1.79    0.5       2.2e-4    0.5       0      24.26      24.26
+mild        35   0          576     6,274    1.62    fail                                 fail       34.25
+moderate    15   0  0.199   26,968  69       2.38    0.5       4.0e-4    0.5       0      14.02      14.02
+moderate    25   0  0.326   4,153   714      1.93    0.4       1.9e-4    0.7       0      24.00      24.00
+moderate    35   0          524     6,925    1.76    fail                                 fail       33.99
+pof         15   1  0.386   52,474  180      2.49    0.6       3.7e-4    0.5       0      7.81       7.81
+pof         25   0  0.135   1,711   1,901    6.06    3.5       4.4e-4    0.5       0      16.01      16.01
+pof         35   0          512     7,254    6.02    fail                                 fail       25.47
+steep       15   1  0.191   26,032  396      2.80    0.9       3.0e-4    0.5       0      2.27       2.27
+steep       25   1  0.240   3,059   4,206    6.89    7.3       8.8e-4    0.9       0      6.84       6.84
+steep       35   1          512     27,461   12.03   fail                                 fail       12.00
+long_tail   15   1  0.207   28,095  312      2.68    0.5       3.8e-4    0.5       0      12.68      12.68
+long_tail   25   1  0.261   3,336   3,299    2.52    1.8       3.9e-4    0.8       0      22.65      22.66
+long_tail   35   1          512     23,596   2.42    fail                                 fail       32.65
+reflection  15   1  0.365   49,520  153      2.21    0.5       4.1e-4    0.5       0      11.55      11.55
+reflection  25   0  0.126   1,599   1,615    4.22    3.4       4.5e-4    0.7       0      21.31      21.31
+reflection  35   0          512     5,744    4.01    fail                                 fail       31.27
+random      15   0  0.199   26,745  45       2.23    0.5       4.4e-4    0.5       0      14.65      14.65
+random      25   0  0.323   4,108   475      1.80    0.4       3.1e-4    0.5       0      24.64      24.64
+random      35   0          518     4,561    1.64    fail                                 fail       34.63
+==========  ===  =  ======  ======  =======  ======  ========  ========  ========  =====  =========  =========
 
-Where the float feed-forward taps stay inside the Q2.22 range (max|w|
-below 2), the fixed-point taps are within 2.7 LSB of float and the decision
-SNR equals the float one to 0.01 dB. This includes steep and reflection at
-15 dB, which reach the range with ``e = 1``. Where max|w| is 2 or more,
-the taps saturate and the fixed-point equalizer no longer follows the float
-one. That is the case for every SNR of pof and long_tail, for steep and
-reflection at 25 and 35 dB, and for mild, moderate and random at 15 dB.
+Wherever the pass completes, the fixed-point taps are within 7.3 LSB of
+float, and the decision SNR equals the float one to 0.01 dB. The largest
+float tap is 12.03 (steep at 35 dB), so no tap saturates at 16 in any
+point of the set. The tap
+error is largest where ``A`` is worst conditioned (steep at 25 dB), and
+it is there a relative error of 8.8e-4. At 35 dB the pass fails at columns 46
+and 47 (44 to 47 for steep, 45 to 47 for pof, 47 alone for random). These
+are the failures of section 3 and not of the tap range.
 
-Because ``w`` scales as 2^-e, a larger shift shrinks the taps. With ``e``
-chosen for ``r(0)`` in [1/4, 1) (``(33 - msb(sig)) >> 1``) reflection,
-mild, moderate, random and long_tail at 15 dB no longer saturate, but pof
-at every SNR, steep at 25 and 35 dB and long_tail at 25 and 35 dB still
-need taps of 2.36 to 10.73. For those channels it is the Q2.14 tap format,
-and not the signal level or the rounding, that limits the equalizer.
-
-6. Checks
+7. Checks
 =========
 
 ``python3 -m pytest tests/test_model.py`` runs the checks below in about
-15 seconds.
+17 seconds.
 
 =======================================  =====================================
 Check                                    Pass condition
@@ -202,18 +236,26 @@ Reciprocal square root                   relative error below 3.1e-5, never
                                          above the exact value
 Gram and equalizer solves                within 8e-5 of float, nominal taps
                                          within 2 LSB
+Equalizer matrix                         each entry within 0.5 LSB of its
+                                         float partial sum, row 47 holds only
+                                         ``s2f``, ``w8[47]`` is 0
+Noise floor and target                   ``s2f`` at the floor, the one-eighth
+                                         target gives ``w / 8`` to 16 LSB
 Normalization shift                      ``e`` and ``sigma2`` at the edges of
                                          the rule, saturation of ``cn``
-Channel energy                           ``r(0)`` in [1/8, 1/2) over the
-                                         channel set, the nominal and the
-                                         weak-signal case
+Channel energy                           in [1/8, 1/2) over the channel set,
+                                         the nominal and the weak-signal case
 Byte receiver                            good, corrupt and bad-rate streams
 Schedule, ``LANES`` 6 to 14              one access per memory per cycle,
                                          every read finds its value, executed
-                                         taps equal the model
+                                         taps equal the model, 14 phases
+FORM_A port pattern                      bank reads on even and writes on odd
+                                         offsets, 1,176 writes
 Schedule checker                         fails on a row broadcast from its own
-                                         bank and on an early SCALE, and the
-                                         executed taps differ from the model
-                                         when the solve is not shifted
+                                         bank, an early SCALE and an early
+                                         FORM_A write, and the executed taps
+                                         differ from the model when the solve
+                                         is not shifted or the target is not
+                                         taken at one eighth
 Cases                                    regenerate identically
 =======================================  =====================================
