@@ -20,9 +20,10 @@ def main(def_path, gds_path):
     technology.load(os.path.join(kit, "libs.tech", "klayout", "tech", "sg13g2.lyt"))
     options = technology.load_layout_options
     config = options.lefdef_config
+    views = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     config.lef_files = [
-        os.path.join(cells, "lef", "sg13g2_tech.lef"),
-        os.path.join(cells, "lef", "sg13g2_stdcell.lef"),
+        os.path.join(views, "sg13g2_tech.lef"),
+        os.path.join(views, "sg13g2_stdcell.lef"),
         os.path.join(srams, "lef", SRAM + ".lef"),
     ]
     config.map_file = os.path.join(kit, "libs.tech", "klayout", "tech", "sg13g2.map")

@@ -12,8 +12,12 @@ set build_dir  $::env(BUILD_DIR)
 set kit          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_master  RM_IHPSG13_1P_256x32_c2_bm_bist
 
-set tech_lef  $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef  $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The technology and cell LEF are the open flow's copies of the kit's, the
+# views that sign-off reads. The kit's own technology LEF names its TopVia1
+# rule otherwise, and a DEF written with it does not load there.
+set views     $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef  $views/sg13g2_tech.lef
+set cell_lef  $views/sg13g2_stdcell.lef
 set sram_lef  $kit/sg13g2_sram/lef/$sram_master.lef
 set sram_gds  $kit/sg13g2_sram/gds/$sram_master.gds
 set cell_gds  $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
