@@ -39,7 +39,6 @@ module train_control #(
   output logic                   pivot_clear,
   output logic                   pivot_take,
   output logic                   pivot_column0,
-  output logic                   pivot_r0_take,
   input  logic                   pivot_fail,
 
   // Vector store port
@@ -87,14 +86,13 @@ module train_control #(
   localparam logic [3:0] PHASE_FORWARD_GRAM    = 4'd5;
   localparam logic [3:0] PHASE_BACK_GRAM       = 4'd6;
   localparam logic [3:0] PHASE_COPY_H          = 4'd7;
-  localparam logic [3:0] PHASE_AUTOCORR        = 4'd8;
-  localparam logic [3:0] PHASE_FORM_A          = 4'd9;
-  localparam logic [3:0] PHASE_FACTOR_A        = 4'd10;
-  localparam logic [3:0] PHASE_FORWARD_A       = 4'd11;
-  localparam logic [3:0] PHASE_BACK_A          = 4'd12;
-  localparam logic [3:0] PHASE_FEEDBACK        = 4'd13;
-  localparam logic [3:0] PHASE_TAPS            = 4'd14;
-  localparam logic [3:0] PHASE_STREAM          = 4'd15;
+  localparam logic [3:0] PHASE_FORM_A          = 4'd8;
+  localparam logic [3:0] PHASE_FACTOR_A        = 4'd9;
+  localparam logic [3:0] PHASE_FORWARD_A       = 4'd10;
+  localparam logic [3:0] PHASE_BACK_A          = 4'd11;
+  localparam logic [3:0] PHASE_FEEDBACK        = 4'd12;
+  localparam logic [3:0] PHASE_TAPS            = 4'd13;
+  localparam logic [3:0] PHASE_STREAM          = 4'd14;
 
   localparam logic [2:0] OP_NOP                = 3'd0;
   localparam logic [2:0] OP_MSUB               = 3'd1;
@@ -103,13 +101,14 @@ module train_control #(
   localparam logic [2:0] OP_ADDB               = 3'd4;
   localparam logic [2:0] OP_SCALE              = 3'd5;
   localparam logic [2:0] OP_CORR               = 3'd6;
+  localparam logic [2:0] OP_ADDBQ              = 3'd7;
 
   localparam logic [2:0] SOURCE_ROW            = 3'd1;
   localparam logic [2:0] SOURCE_VS             = 3'd2;
   localparam logic [2:0] SOURCE_CAPTURE        = 3'd3;
   localparam logic [2:0] SOURCE_GRAM           = 3'd4;
   localparam logic [2:0] SOURCE_RHO            = 3'd5;
-  localparam logic [2:0] SOURCE_A0             = 3'd6;
+  localparam logic [2:0] SOURCE_S2F            = 3'd6;
   localparam logic [2:0] SOURCE_VS_SHIFTED     = 3'd7;
 
   localparam logic [7:0] WORD_ROW              = 8'd0;
@@ -123,6 +122,7 @@ module train_control #(
   localparam logic [5:0]  LANE_STRIDE          = 6'(LANES);
   localparam logic [12:0] CORRELATE_LAST       = 13'(512 * ROUNDS + 10 + LANES);
   localparam logic [12:0] ROUND_LAST           = 13'(57 + LANES);
+  localparam logic [12:0] FORM_LAST            = 13'd105;
 
   // The schedule below runs this many cycles ahead of the issue cycle, so
   // that each lane's request leaves from registers of its own.
@@ -133,6 +133,17 @@ module train_control #(
       lanes_for = LANE_COUNT;
     end else begin
       lanes_for = rows_left[3:0];
+    end
+  endfunction
+
+  // Lanes of a round whose index lies below the span
+  function automatic logic [3:0] lanes_below(input logic [6:0] span, input logic [3:0] limit);
+    if (span[6]) begin
+      lanes_below = 4'd0;
+    end else if (span > {3'd0, limit}) begin
+      lanes_below = limit;
+    end else begin
+      lanes_below = span[3:0];
     end
   endfunction
 
@@ -166,6 +177,7 @@ module train_control #(
     logic       mem_we;
     logic       mem_vector;
     logic       mem_use_row;
+    logic       mem_descend;
     logic [5:0] mem_rowbase;
     logic [7:0] mem_col;
     logic [3:0] mem_count;
@@ -184,7 +196,6 @@ module train_control #(
     logic [7:0] copy_addr;
     logic       take;
     logic       column0;
-    logic       r0_take;
     logic       tap;
     logic [5:0] tap_index;
     logic       rate_write;
@@ -246,8 +257,10 @@ module train_control #(
   logic [8:0]  result_slot;
   logic [7:0]  result_lane;
   logic [5:0]  element;
-  logic [6:0]  span;
   logic [3:0]  reach;
+  logic [5:0]  half;
+  logic [3:0]  form_reach;
+  logic [3:0]  form_writers;
   logic        equalizer;
   logic        task_done;
 
@@ -258,22 +271,14 @@ module train_control #(
   assign word = offset[8:0];
   assign equalizer = (state == PHASE_FORWARD_A) || (state == PHASE_BACK_A);
 
-  // Vector rounds: lanes below reach still have a product to add
-  always_comb begin
-    if (state == PHASE_AUTOCORR) begin
-      element = offset[5:0];
-    end else begin
-      element = 6'd47 - offset[5:0];
-    end
-    span = {1'b0, rows} - {1'b0, element};
-    if (span[6] || (span == 7'd0)) begin
-      reach = 4'd0;
-    end else if (span > {3'd0, count}) begin
-      reach = count;
-    end else begin
-      reach = span[3:0];
-    end
-  end
+  // Feedback rounds: lanes below reach still have a product to add
+  assign element = 6'd47 - offset[5:0];
+  assign reach = lanes_below({1'b0, rows} - {1'b0, element}, count);
+
+  // Matrix rounds: step u reads at offset 2u + 2, its write follows at 2u + 13
+  assign half = offset[6:1];
+  assign form_reach = lanes_below({1'b0, half} - {1'b0, rowbase}, count);
+  assign form_writers = lanes_below({1'b0, half} - {1'b0, rowbase} - 7'd4, count);
 
   assign result_slot = word - 9'd10;
   assign result_lane = offset[7:0] - 8'd58;
@@ -334,15 +339,7 @@ module train_control #(
         end
       end
 
-      PHASE_GRAM, PHASE_FORM_A: begin
-        // Loaded diagonal for the pivot unit
-        if ((state == PHASE_FORM_A) && (offset == 13'd0)) begin
-          plan_next.sel = SOURCE_VS;
-          plan_next.vs_req = 1'b1;
-          plan_next.vs_addr = WORD_VB;
-          plan_next.r0_take = 1'b1;
-        end
-
+      PHASE_GRAM: begin
         // Diagonal issues
         if (issuing) begin
           plan_next.command.op = OP_ADDB;
@@ -351,15 +348,7 @@ module train_control #(
           plan_next.command.enable_count = count;
           plan_next.command.active_count = count;
           plan_next.gram_index = column;
-          if (state == PHASE_GRAM) begin
-            plan_next.sel = SOURCE_GRAM;
-          end else if (column == 6'd0) begin
-            plan_next.sel = SOURCE_A0;
-          end else begin
-            plan_next.sel = SOURCE_VS;
-            plan_next.vs_req = 1'b1;
-            plan_next.vs_addr = WORD_VB + {2'd0, column};
-          end
+          plan_next.sel = SOURCE_GRAM;
           if (rows > LANE_STRIDE) begin
             next_rowbase = rowbase + LANE_STRIDE;
             next_rows = rows - LANE_STRIDE;
@@ -392,11 +381,57 @@ module train_control #(
           end
         end
 
-        if ((state == PHASE_FORM_A) && (offset == 13'd3)) begin
-          next_issuing = 1'b1;
-        end
-        if (offset == ((state == PHASE_GRAM) ? 13'd10 : 13'd14)) begin
+        if (offset == 13'd10) begin
           next_writing = 1'b1;
+        end
+      end
+
+      PHASE_FORM_A: begin
+        plan_next.command.enable_count = count;
+
+        // Noise term on the diagonal, lane 0 of round 0
+        if (offset == 13'd0) begin
+          plan_next.sel = SOURCE_S2F;
+          plan_next.command.op = OP_ADDB;
+          plan_next.command.first = 1'b1;
+          plan_next.command.last = 1'b1;
+          plan_next.command.active_count = (rowbase == 6'd0) ? 4'd1 : 4'd0;
+        end
+
+        // Step u = half - 1: hq[u] times the copy of hq[u - d]
+        if (!offset[0] && (half >= 6'd1) && (half <= 6'd47)) begin
+          plan_next.sel = SOURCE_VS;
+          plan_next.vs_req = 1'b1;
+          plan_next.vs_addr = WORD_VH + {2'd0, half} - 8'd1;
+          plan_next.command.op = OP_MADD;
+          plan_next.command.last = 1'b1;
+          plan_next.command.active_count = form_reach;
+          request_next.mem_req = 1'b1;
+          request_next.mem_vector = 1'b1;
+          request_next.mem_use_row = 1'b1;
+          request_next.mem_descend = 1'b1;
+          request_next.mem_rowbase = rowbase;
+          request_next.mem_col = {2'd0, half} - 8'd1;
+          request_next.mem_count = form_reach;
+        end
+
+        // Writes of step half - 6
+        if (offset[0] && (half >= 6'd5)) begin
+          request_next.mem_req = 1'b1;
+          request_next.mem_we = 1'b1;
+          request_next.mem_rowbase = rowbase + 6'd52 - half;
+          request_next.mem_col = 8'd52 - {2'd0, half};
+          request_next.mem_count = form_writers;
+        end
+
+        if (offset == FORM_LAST) begin
+          next_offset = 13'd0;
+          if (rows > LANE_STRIDE) begin
+            next_rowbase = rowbase + LANE_STRIDE;
+            next_rows = rows - LANE_STRIDE;
+          end else begin
+            advance = 1'b1;
+          end
         end
       end
 
@@ -528,12 +563,13 @@ module train_control #(
               plan_next.command.first = (rowbase == 6'd0) && (step == 4'd0);
               plan_next.command.last = 1'b1;
               if (!(equalizer && (row == 6'd47))) begin
-                plan_next.command.op = OP_ADDB;
                 plan_next.sel = SOURCE_VS;
                 plan_next.vs_req = 1'b1;
                 if (equalizer) begin
+                  plan_next.command.op = OP_ADDBQ;
                   plan_next.vs_addr = WORD_VH + 8'd46 - {2'd0, row};
                 end else begin
+                  plan_next.command.op = OP_ADDB;
                   plan_next.sel = SOURCE_VS_SHIFTED;
                   plan_next.vs_addr = WORD_VA + {2'd0, row};
                 end
@@ -650,11 +686,11 @@ module train_control #(
         end
       end
 
-      PHASE_AUTOCORR, PHASE_FEEDBACK: begin
+      PHASE_FEEDBACK: begin
         if (offset <= 13'd47) begin
           plan_next.sel = SOURCE_VS;
           plan_next.vs_req = 1'b1;
-          plan_next.vs_addr = ((state == PHASE_AUTOCORR) ? WORD_VH : WORD_VA) + offset[7:0];
+          plan_next.vs_addr = WORD_VA + offset[7:0];
           request_next.mem_req = 1'b1;
           request_next.mem_vector = 1'b1;
           request_next.mem_use_row = 1'b1;
@@ -706,8 +742,9 @@ module train_control #(
       PHASE_STREAM: begin
         plan_next.go = (offset == 13'd0);
         if (offset == 13'd104) begin
+          next_state = PHASE_IDLE;
+          next_offset = 13'd0;
           plan_next.finish = 1'b1;
-          advance = 1'b1;
         end
       end
 
@@ -890,17 +927,30 @@ module train_control #(
   logic [LANES-1:0]      fan_req;
   logic [LANES-1:0]      fan_we;
   logic [LANES-1:0]      fan_vector;
-  logic [LANES-1:0]      fan_use_row;
+  logic [LANES-1:0][7:0] fan_term;
   logic [LANES-1:0][7:0] fan_col;
 
   for (genvar l = 0; l < LANES; l++) begin : g_request
     logic       chosen;
-    logic [7:0] origin;
+    logic [5:0] lane_row;
     logic [7:0] row_term;
+    logic [7:0] origin;
 
     assign chosen = plan.command.single ? (plan.command.select == 4'(l)) : (4'(l) < request.mem_count);
+    assign lane_row = request.mem_rowbase + 6'(l);
+
+    // Row term of the address: plus the row, minus it, or none
+    always_comb begin
+      if (!request.mem_use_row) begin
+        row_term = 8'd0;
+      end else if (request.mem_descend) begin
+        row_term = 8'd0 - {2'd0, lane_row};
+      end else begin
+        row_term = {2'd0, lane_row};
+      end
+    end
+
     assign origin = fan_vector[l] ? WORD_COPY : row_base(fan_row[l][5:4]);
-    assign row_term = fan_use_row[l] ? {2'd0, fan_row[l]} : 8'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -908,23 +958,23 @@ module train_control #(
         fan_req[l] <= 1'b0;
         fan_we[l] <= 1'b0;
         fan_vector[l] <= 1'b0;
-        fan_use_row[l] <= 1'b0;
+        fan_term[l] <= '0;
         fan_col[l] <= '0;
         lane_req[l] <= 1'b0;
         lane_we[l] <= 1'b0;
         lane_bank[l] <= '0;
         lane_addr[l] <= '0;
       end else begin
-        fan_row[l] <= request.mem_rowbase + 6'(l);
+        fan_row[l] <= lane_row;
         fan_req[l] <= request.mem_req && chosen;
         fan_we[l] <= request.mem_we;
         fan_vector[l] <= request.mem_vector;
-        fan_use_row[l] <= request.mem_use_row;
+        fan_term[l] <= row_term;
         fan_col[l] <= request.mem_col;
         lane_req[l] <= fan_req[l];
         lane_we[l] <= fan_req[l] && fan_we[l];
         lane_bank[l] <= fan_vector[l] ? 4'(l) : fan_row[l][3:0];
-        lane_addr[l] <= origin + row_term + fan_col[l];
+        lane_addr[l] <= origin + fan_term[l] + fan_col[l];
       end
     end
   end
@@ -940,7 +990,6 @@ module train_control #(
   logic [3:0][5:0] gram_line;
   logic [5:0]      copy_line;
   logic [5:0][7:0] copy_addr_line;
-  logic [5:0]      r0_line;
   logic [5:0]      tap_line;
   logic [5:0][5:0] tap_index_line;
   logic [9:0]      diagonal_line;
@@ -954,7 +1003,6 @@ module train_control #(
       gram_line <= '0;
       copy_line <= '0;
       copy_addr_line <= '0;
-      r0_line <= '0;
       tap_line <= '0;
       tap_index_line <= '0;
       diagonal_line <= '0;
@@ -966,7 +1014,6 @@ module train_control #(
       gram_line <= {gram_line[2:0], issue_plan.gram_index};
       copy_line <= {copy_line[4:0], issue_plan.copy};
       copy_addr_line <= {copy_addr_line[4:0], issue_plan.copy_addr};
-      r0_line <= {r0_line[4:0], issue_plan.r0_take};
       tap_line <= {tap_line[4:0], issue_plan.tap};
       tap_index_line <= {tap_index_line[4:0], issue_plan.tap_index};
       diagonal_line <= {diagonal_line[8:0], issue_plan.diagonal};
@@ -982,7 +1029,6 @@ module train_control #(
   assign gram_index = gram_line[3];
   assign pivot_take = issue_plan.take;
   assign pivot_column0 = issue_plan.column0;
-  assign pivot_r0_take = r0_line[5];
   assign rate_we = issue_plan.rate_write;
   assign sequencer_go = issue_plan.go;
   assign ff_done = issue_plan.taps_stored;
@@ -1184,7 +1230,7 @@ module train_control #(
     else $error("two vector store commands in one cycle");
 
   assert property (@(posedge clk)
-      !(issue_plan.rate_write || pivot_r0_take) || snr_ready)
+      !(issue_plan.rate_write || (issue_plan.sel == SOURCE_S2F)) || snr_ready)
     else $error("SNR estimate not ready when used");
 
   assert property (@(posedge clk)

@@ -85,7 +85,6 @@ module trainer #(
   logic                   pivot_clear;
   logic                   pivot_take;
   logic                   pivot_column0;
-  logic                   pivot_r0_take;
   logic                   pivot_fail;
   // rho reaches the vector store through the broadcast bus instead
   /* verilator lint_off UNUSEDSIGNAL */
@@ -191,7 +190,6 @@ module trainer #(
     .pivot_clear       (pivot_clear),
     .pivot_take        (pivot_take),
     .pivot_column0     (pivot_column0),
-    .pivot_r0_take     (pivot_r0_take),
     .pivot_fail        (pivot_fail),
     .vs_req            (vs_req),
     .vs_we             (vs_we),

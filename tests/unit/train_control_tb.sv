@@ -37,7 +37,6 @@ module train_control_tb #(
   logic                   pivot_clear;
   logic                   pivot_take;
   logic                   pivot_column0;
-  logic                   pivot_r0_take;
   logic                   pivot_fail;
   logic                   vs_req;
   logic                   vs_we;
@@ -178,7 +177,6 @@ module train_control_tb #(
       if (vs_req) $fwrite(trace, "VS %0d %0d %0d %0d\n", cycle, vs_we, vs_addr, vs_wdata);
       if (bcast_sel != 3'd0) $fwrite(trace, "SEL %0d %0d %0d\n", cycle, bcast_sel, gram_index);
       if (pivot_take) $fwrite(trace, "TAKE %0d %0d\n", cycle, pivot_column0);
-      if (pivot_r0_take) $fwrite(trace, "R0 %0d\n", cycle);
       if (pivot_clear) $fwrite(trace, "CLEAR %0d\n", cycle);
       if (rate_we) $fwrite(trace, "RATE %0d\n", cycle);
       if (ff_we) $fwrite(trace, "TAP %0d %0d %0d\n", cycle, ff_index, ff_data);

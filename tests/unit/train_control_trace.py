@@ -12,8 +12,8 @@ sys.path.insert(0, os.path.abspath(os.path.join(os.path.dirname(__file__), "..",
 
 from model import schedule as model  # noqa: E402
 
-OPS = {"NOP": 0, "MSUB": 1, "MADD": 2, "ADDA": 3, "ADDB": 4, "SCALE": 5, "CORR": 6}
-SOURCES = {"row": 1, "vector": 2, "capture": 3, "gram": 4, "rho": 5, "a0": 6, "shifted": 7}
+OPS = {"NOP": 0, "MSUB": 1, "MADD": 2, "ADDA": 3, "ADDB": 4, "SCALE": 5, "CORR": 6, "ADDBQ": 7}
+SOURCES = {"row": 1, "vector": 2, "capture": 3, "gram": 4, "rho": 5, "s2f": 6, "shifted": 7}
 
 
 def expected(lanes, wait, fail_factor):
@@ -52,8 +52,6 @@ def expected(lanes, wait, fail_factor):
             kind = event[0]
             if kind == "take":
                 found["take"].add((cycle, int(event[1])))
-            elif kind == "r0_take":
-                found["r0"].add(cycle)
             elif kind == "rate":
                 found["rate"].add(cycle)
             elif kind == "ff_tap":
@@ -62,6 +60,11 @@ def expected(lanes, wait, fail_factor):
                 found["go"].add(cycle)
             elif kind == "snr":
                 found["snr"].add(cycle)
+    # STATUS.phase counts the phases from 1, from the cycle after the start
+    for code, (name, start, length) in enumerate(plan.phases, 1):
+        for cycle in range(max(start, 1), min(start + length, end)):
+            found["phase"].add((cycle, code))
+    found["phase"].add((end, 0))
     return found, end, plan
 
 
@@ -87,12 +90,12 @@ def measured(path):
                 found["selraw"].add((value[0] - 5, value[1]))
             elif kind == "PHASE":
                 gram[value[0]] = value[3]
+                if value[0] >= 1:
+                    found["phase"].add((value[0], value[1]))
             elif kind == "STREAM":
                 found["stream"].add((value[0], value[1]))
             elif kind == "TAKE":
                 found["take"].add((value[0], value[1]))
-            elif kind == "R0":
-                found["r0"].add(value[0])
             elif kind == "RATE":
                 found["rate"].add(value[0])
             elif kind == "TAP":
