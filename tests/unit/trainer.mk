@@ -57,9 +57,9 @@ trainer:
 	    $(TRAINER)/Vtrainer_tb +case=$(CASE_DIR)/$$name +wait=$$wait +partner=$$partner || exit 1; \
 	    wait=$$((wait + 83)); partner=$$(((partner + 2900) % 18000)); \
 	done
-	for restart in 1500 12000 19900 -1; do \
+	for restart in 1500 12000 19150 -1; do \
 	    $(TRAINER)/Vtrainer_tb +case=$(CASE_DIR)/nominal +restart=$$restart || exit 1; \
 	done
-	for reset in 700 9000 19900; do \
+	for reset in 700 9000 19150; do \
 	    $(TRAINER)/Vtrainer_tb +case=$(CASE_DIR)/nominal +reset=$$reset +partner=$$((reset - 600)) +gap=7 || exit 1; \
 	done

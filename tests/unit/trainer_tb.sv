@@ -10,6 +10,9 @@ module trainer_tb #(
   // Case files
   // =========================================================================
 
+  localparam logic [3:0] PHASE_FACTOR_A = 4'd9;
+  localparam logic [3:0] PHASE_STREAM   = 4'd14;
+
   string       case_path;
   int          wait_cycles;
   int          restart_at;
@@ -223,7 +226,7 @@ module trainer_tb #(
         end
       end
       // A stream cut by a restart finishes before the new STREAM phase
-      if (tx_byte_valid && (u_trainer.phase == 4'd15)) begin
+      if (tx_byte_valid && (u_trainer.phase == PHASE_STREAM)) begin
         stream_bytes <= stream_bytes + 1;
         if (failing || (stream_bytes > 98) || (tx_byte_data != stream_expected[stream_bytes])) begin
           $error("stream byte %0d is %h, expected %h", stream_bytes, tx_byte_data, stream_expected[stream_bytes]);
@@ -248,7 +251,7 @@ module trainer_tb #(
         end_cycle <= cycle - 1;
       end
       busy_before <= u_trainer.busy;
-      if (u_trainer.phase == 4'd10) begin
+      if (u_trainer.phase == PHASE_FACTOR_A) begin
         if (factor_first < 0) begin
           factor_first <= cycle;
         end
@@ -432,6 +435,12 @@ module trainer_tb #(
     join_any
     disable fork;
     repeat (200) @(posedge clk);
+
+    // A failed pass can end before the partner's stream has arrived
+    while (partner_byte != 99) begin
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
 
     correlate_start = last_pair_cycle + 2;
     pass_length = correlate_start + int'(expected[0]);
