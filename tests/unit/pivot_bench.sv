@@ -101,8 +101,7 @@ module pivot_bench;
         end
     endtask
 
-    task automatic roots(input string path);
-        integer      handle;
+    task automatic roots(input integer handle);
         integer      count;
         integer      fields;
         logic        group_first;
@@ -111,10 +110,6 @@ module pivot_bench;
         logic [23:0] rho;
         logic        fail_seen;
         logic        fail_group;
-        handle = $fopen(path, "r");
-        if (handle == 0) begin
-            $fatal(1, "cannot open %s", path);
-        end
         fields = $fscanf(handle, "%d\n", count);
         for (int stage = 0; stage < 16; stage++) begin
             pipe[stage] = '0;
@@ -213,15 +208,23 @@ module pivot_bench;
         return ($signed(noise) > 24'sd512) ? noise : 24'd512;
     endfunction
 
-    task automatic floors(input integer count);
-        logic [23:0] edges [8] = '{24'h000000, 24'h000001, 24'h0001FF, 24'h000200,
-                                   24'h000201, 24'h7FFFFF, 24'h400000, 24'h000400};
+    task automatic floors(input integer handle);
+        integer      count;
+        integer      fields;
+        logic [23:0] floored;
+        fields = $fscanf(handle, "%d\n", count);
+        if (fields != 1) begin
+            $fatal(1, "no noise terms in the vectors");
+        end
         for (integer index = 0; index < count; index++) begin
-            sigma2 = (index < 8) ? edges[index] : (24'($urandom()) & 24'h7FFFFF) >> $urandom_range(0, 23);
+            fields = $fscanf(handle, "%h %h\n", sigma2, floored);
+            if (fields != 2) begin
+                $fatal(1, "bad noise line %0d", index);
+            end
             sel = S2F;
             next_cycle();
             next_cycle();
-            check("bcast_value S2F", 64'(bcast_value), 64'(noise_floor(sigma2)));
+            check("bcast_value S2F", 64'(bcast_value), 64'(floored));
             sel = ZERO;
             next_cycle();
         end
@@ -232,7 +235,8 @@ module pivot_bench;
     // Sequence
     // =======================================================================
 
-    string path;
+    string  path;
+    integer handle;
 
     initial begin
         if (!$value$plusargs("vectors=%s", path)) begin
@@ -243,12 +247,16 @@ module pivot_bench;
         rst_n = 1'b1;
         next_cycle();
 
-        roots(path);
+        handle = $fopen(path, "r");
+        if (handle == 0) begin
+            $fatal(1, "cannot open %s", path);
+        end
+        roots(handle);
         sources(2500);
         sigma2 = 24'h000150;
         next_cycle();
         sources(2500);
-        floors(2000);
+        floors(handle);
 
         $display("pivot: %0d errors", errors);
         if (errors != 0) begin

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# pivot_vectors.py : pivot diagonals and expected reciprocal roots
+# pivot_vectors.py : pivot diagonals, noise terms and expected outputs
 # ---------------------------------------------------------------------------
 
 import argparse
@@ -14,6 +14,7 @@ from model import link_trainer_model as model  # noqa: E402
 
 PIPELINE = 13
 FLOOR_MINIMUM = 1024
+NOISE_MINIMUM = 512
 
 
 def wrap(value, bits):
@@ -110,9 +111,18 @@ def sweep():
     return [annotate(takes)]
 
 
+def noise_terms(generator, count):
+    """Noise estimates around the floor and across the 23-bit range."""
+    terms = [0, 1, NOISE_MINIMUM - 1, NOISE_MINIMUM, NOISE_MINIMUM + 1, (1 << 23) - 1, 1 << 22]
+    while len(terms) < count:
+        terms.append(generator.randrange(1 << 23) >> generator.randrange(24))
+    return [(term, max(term, NOISE_MINIMUM)) for term in terms]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--groups", type=int, default=2000)
+    parser.add_argument("--noise", type=int, default=2000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
@@ -127,6 +137,10 @@ def main():
                 sys.exit(f"reference and model disagree on diagonal {diagonal}")
         if unit.fail != any(take[3] for take in group):
             sys.exit("reference and model disagree on the fail flag")
+    noise = noise_terms(generator, arguments.noise)
+    for term, floored in noise:
+        if model.floored_noise(term) != floored:
+            sys.exit(f"reference and model disagree on the noise term {term}")
     worst = 0.0
     with open(arguments.output, "w") as handle:
         handle.write(f"{sum(len(group) for group in everything)}\n")
@@ -138,6 +152,9 @@ def main():
                 if not fail and diagonal >= 1 << 10 and rho < (1 << 23) - 1:
                     exact = (1 << 28) / math.sqrt(diagonal)
                     worst = max(worst, abs(rho - exact) / exact)
+        handle.write(f"{len(noise)}\n")
+        for term, floored in noise:
+            handle.write(f"{term:06x} {floored:06x}\n")
     print(f"largest relative error of rho above 2^10: {worst:.3e}")
 
 
