@@ -180,9 +180,9 @@ listed below.
 =======  ============================  ========  =========  ===============
 Chain    Flops                         Clock     Supply     Length
 =======  ============================  ========  =========  ===============
-0        always-on, north half         clk_core  VDD        about 790
-1        always-on, south half         clk_core  VDD        about 790
-2        register port                 clk_reg   VDD        as synthesized
+0        always-on, north half         clk_core  VDD        about 850
+1        always-on, south half         clk_core  VDD        about 820
+2        register port                 clk_reg   VDD        about 110
 3 to 15  switched domain, by x slice   clk_core  VDD_TRN    at most 1,000
 =======  ============================  ========  =========  ===============
 
