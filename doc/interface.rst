@@ -172,7 +172,12 @@ Partner stream in any phase of our pass        Taps are stored as they arrive.
                                                memory or bus with the pass.
 Partner stream during isolation                Lost. The clamps hold every tap
                                                store write enable low.
-Two partner streams                            The later good stream wins.
+Two partner streams                            The later good stream wins. Its
+                                               header clears ``fb_valid``.
+A partner stream while ``pwr_iso_en`` rises    The tap being written may take a
+                                               mix of old and new bits, and
+                                               ``fb_valid`` stays clear.
+``rst_core_n`` after an acknowledged access    The access is not repeated.
 Trainer access during isolation or reset       ``reg_err`` (section 2.2).
 ``rst_trn_n`` during tap writes                Each tap holds its old or its new
                                                value, never a mix.

@@ -116,7 +116,8 @@ itself. The right-hand side is then normalized by a power of two,
     cn[k] = sat24( c[k] << e )
 
 with the shift ``e`` of section 2.6, which brings the channel energy into
-the range 1/8 to 1/2 whatever the received amplitude. ``hq`` is the channel
+the range 1/8 to 1/2 for any signal energy below 2^33. A stronger signal
+gets ``e = 0`` and an energy of up to 1, which every format still holds. ``hq`` is the channel
 in units of 2^-(11+e) sample LSB, so every later value is independent of
 the signal level.
 
@@ -136,12 +137,14 @@ variance.
 ::
 
     sigma2   = sat24( ((Ed << 2e) + 2^10) >> 11 )
-    s2f      = max(sigma2, 2^9)
+    s2f      = max(sigma2, 2^11)
     A[i][j]  = rnd22( (s2f << 22 if i = j) + sum for m = 0 .. 46-max(i,j) of hq[m] * hq[m+|i-j|] )
 
-A sum whose upper limit is below zero is empty. The noise term is floored
-at 2^9 LSB, at least 1/4,096 of the normalized channel energy, so ``A`` is
-never singular.
+A sum whose upper limit is below zero is empty, so row 47 of ``A`` holds
+only ``s2f`` on its diagonal and ``w8[47]`` is always zero. The noise term
+is floored at 2^11 LSB, twice the pivot floor of section 4.2, so no pivot
+of ``A`` reaches that floor. For a channel energy of 1/8 the floor limits
+the loading to about 24 dB below the signal.
 
 The feed-forward taps solve ``A w = g`` with ``g[i] = hq[46-i]`` for
 i = 0 to 46 and ``g[47] = 0``. The block solves for ``w8 = w / 8``, which
@@ -225,10 +228,12 @@ discards every byte other than ``8'hA5``. After a header it counts 96 tap
 bytes, writes each tap into the south half of the tap store when its high
 byte arrives, then takes the rate byte and the check byte. A stream whose
 check byte matches and whose rate byte has a zero high nibble is good: its
-rate is written to ``tx_rate`` and ``fb_valid`` is set. Any other stream
-sets ``STATUS.stream_error`` and leaves ``fb_valid`` clear. The receiver
-then returns to idle. Taps of a bad stream stay in the tap store, so the
-transmit DSP must use ``fb_tap`` only while ``fb_valid`` is set.
+rate is written to ``tx_rate`` and ``fb_valid`` is set. Every header
+clears ``fb_valid`` first, so it is never set over taps of two streams.
+Any stream that is not good sets ``STATUS.stream_error`` and leaves
+``fb_valid`` clear. The receiver then returns to idle. Taps of a bad stream
+stay in the tap store, so the transmit DSP must use ``fb_tap`` only while
+``fb_valid`` is set.
 
 3. Number formats
 =================
@@ -240,7 +245,7 @@ Name                  Bits       Meaning
 ====================  =========  ========================================
 Sample                12 signed  receive DSP sample, integer
 Sum, difference       13 signed  ``s[n]``, ``e[n]``
-Q2.22                 24 signed  matrix entries, vectors, ``hq``, ``w``
+Q2.22                 24 signed  matrix entries, vectors, ``hq``, ``w8``
 Q7.17                 24 signed  reciprocal square root ``rho``
 Accumulator           48 signed  lane accumulator, wraps on overflow
 Tap                   16 signed  Q5.11
@@ -333,11 +338,13 @@ accumulation inside one lane. For column ``j`` and each row ``i >= j``:
     rho[j]  = pivot(u[j])
     L[i][j] = rnd17( u[i] * rho[j] )        including i = j
 
-Substitution uses the stored ``rho``.
+Substitution uses the stored ``rho``. The right-hand side is added with
+``k = 22`` (ADDB), except in the equalizer's forward substitution, which
+adds ``g`` with ``k = 19`` (ADDBQ).
 
 ::
 
-    forward  y[i] = rnd17( rnd22( (rhs[i] << 22) - sum for t < i of L[i][t] * y[t] ) * rho[i] )
+    forward  y[i] = rnd17( rnd22( (rhs[i] << k) - sum for t < i of L[i][t] * y[t] ) * rho[i] )
     back     x[i] = rnd17( rnd22( (y[i] << 22) - sum for k > i of L[k][i] * x[k] ) * rho[i] )
 
 5. Training pass
@@ -532,7 +539,9 @@ and the write at ADDB + 16. Its length is (47 - i) + 17.
 
 The cycle counts follow from sections 5.3 to 5.5. The reference model
 prints them for every LANES from 6 to 14, and the testbench checks the
-measured pass against the model. The CAPTURE phase takes 1,024 cycles plus
+measured pass against the model. The pass meets 24,000 cycles for LANES
+from 9 to 14. The block is built with 14 lanes, the value that the first
+full synthesis gave nearest the planned size. The CAPTURE phase takes 1,024 cycles plus
 the wait for the first flagged pair, at most 512 cycles with a continuous
 sample stream.
 
@@ -587,8 +596,11 @@ store, the rate registers and ``pwr_done``. Its third stage, ANDed with the
 synchronized ``rst_core_n``, resets the switched domain. A trainer reset
 therefore never tears a stored tap. ``rst_core_n`` asserts asynchronously
 and releases after two ``clk_core`` edges. ``rst_reg_n`` asserts
-asynchronously in both halves of the bridge, and the register port
-accepts no request until two ``clk_reg`` cycles after its release.
+asynchronously in both halves of the bridge and releases in each half
+through a synchronizer on its own clock. The register port accepts no
+request until two ``clk_reg`` cycles after its release. When the core half
+leaves a reset of either kind, it takes the request bit that it then sees
+as already served, so no access is repeated.
 
 6.3 Modes
 ---------
@@ -613,8 +625,13 @@ stored (``ff_valid``), the partner's stream has been stored with a good
 check byte (``fb_valid``), and our own stream's check byte has been sent
 (``stream_sent``). ``pwr_done`` falls on every start command and while the
 switched reset is asserted, and after a restore it stays low until the
-next pass completes. ``ff_valid`` and ``fb_valid`` are cleared only by a
-start command and by ``rst_core_n``.
+next pass completes. ``ff_valid`` and ``fb_valid`` are cleared by a start
+command and by ``rst_core_n``, and ``fb_valid`` also by the header of every
+partner stream.
+
+Each end sends its stream once per pass. A start therefore needs a new
+stream from the partner, and a retrain restarts both ends. A stream lost on
+the link leaves ``pwr_done`` low, and the chip recovers by a retrain.
 
 The power-down order is ``pwr_done`` high, ``pwr_iso_en`` high, then
 VDD_TRN off with ``rst_trn_n`` low. Power-up restores VDD_TRN with
