@@ -103,25 +103,63 @@ D1    high      A weak received signal (the nominal       The right-hand side of
 D2    medium    A normalized equalizer pivot between 128  The pivot floor is max(D0 >> 12,        Model's pivot sweep over all 2^23
                 and 1,024 gave rho above 64, which Q7.17  1024).                                  inputs; pivot unit test
                 clamped without a failure flag.
-D3    high      POF-like, steep and long-tail channels    Open. A scaled target reported through  Model error table (python3 -m
-                at 25 and 35 dB need feed-forward taps    ff_shift, or a wider tap format, is     model.reference --table)
-                of 2.4 to 10.7 even after normalization.  needed before RTL freeze.
-                The taps saturate, and on the POF
-                channel at 25 dB the decision SNR falls
+D3    high      POF-like, steep and long-tail channels    The feed-forward solve runs at one      Model error table (python3 -m
+                at 25 and 35 dB need feed-forward taps    eighth (ADDBQ) and taps are Q5.11, so   model.reference --table)
+                of 2.4 to 10.7 even after normalization.  taps up to 16 are held.
+                The taps saturated, and on the POF
+                channel at 25 dB the decision SNR fell
                 to -2.4 dB against 9.1 dB in float.
-D4    medium    The equalizer matrix is the linear        Open. The partial autocorrelation of    Model error table
-                equalizer's, so it also fights post-      the channel forms the MMSE-DFE matrix
-                cursor ISI that the feedback taps         with the same lane operations.
+D4    medium    The equalizer matrix was the linear       The MMSE-DFE matrix of partial          Model error table; trainer and
+                equalizer's, so it also fought post-      autocorrelations is formed in FORM_A.   top-level benches bit-exact with
+                cursor ISI that the feedback taps                                                 the model
                 cancel. In float the MMSE-DFE matrix
-                gives 16.1 dB against 9.1 dB on the POF
+                gives 16.0 dB against 9.1 dB on the POF
                 channel at 25 dB.
+====  ========  ========================================  ======================================  ==================================
+
+The findings below came from a review of the changed plan (normalization,
+MMSE-DFE matrix, one-eighth tap scale), made in the same way as the first.
+
+====  ========  ========================================  ======================================  ==================================
+No.   Severity  Failing case                              Fix                                     Covered by
+====  ========  ========================================  ======================================  ==================================
+V1    high      Row 47 of the MMSE-DFE matrix holds only  s2f floored at 2^11, twice the pivot    Model cases steep_noiseless and
+                s2f, so its pivot equals s2f. With s2f    floor.                                  random_c pass; model error table
+                floored at 2^9 and the pivot floor at                                             at 35 dB
+                1,024, a noiseless channel, or h = [300,
+                500, 300, 100] at 14 LSB of noise, ended
+                the pass failed.
+V2    medium    A good stream A sets fb_valid; a stream   Every partner header clears fb_valid.   byte_receiver and always-on unit
+                B with a bad check byte then overwrites                                           benches; +test=partner_sweep
+                the taps and fb_valid stays set over a
+                mix.
+V3    medium    Our pass restarted after the partner's    None in the block: a start needs a new  Stated in the specification;
+                stream arrived clears fb_valid, and the   partner stream, and a retrain restarts  +test=power checks pwr_done stays
+                partner sends its stream only once, so    both ends (specification section 6.4).  low
+                pwr_done never rises. A corrupted stream  Keeping fb_valid across a start would
+                does the same.                            let pwr_done rise on stale taps (R8).
+V4    medium    A CTRL start write is acknowledged, then  On leaving reset the core half takes    always-on unit bench (rst_core_n
+                rst_core_n alone pulses; a toggle bridge  the request bit it sees as served.      after an acknowledged write)
+                expecting 0 sees 1 and repeats the
+                write.
+V5    low       rx_rate changes on clk_core while         Already handled: the status reaches     always-on unit bench
+                AON_STATUS is read on clk_reg and could   clk_reg through a handshake register.
+                read torn.
+V6    low       For msb(sig) of 33 or 34 the shift        Text corrected; every format still      Model range test
+                clamps to 0 and the energy reaches 0.77   holds an energy of 1.
+                to 1, outside the stated range.
+V7    low       The 24,000-cycle pass holds only for      Stated; LANES is 14.                    Model pass-length table
+                LANES of 9 or more (24,867 cycles at 8).
+V8    low       The release of rst_reg_n in the core      Release through a synchronizer on each  Crossings check of the sign-off
+                half had no clk_core synchronizer.        clock, stated.                          run
 ====  ========  ========================================  ======================================  ==================================
 
 4. Open findings
 ================
 
 R13 is open. The factorization schedule runs its tasks one after another,
-so the lanes' duty in the power window is 0.36 and the banks' 0.27 at 12
+so the lanes' duty in the power window is 0.34 and the banks' 0.30 at 14
 lanes (schedule model). The sign-off IR check at the window's power
-therefore does not show the drop with all lanes and banks busy. D3 and D4
-are open as stated above.
+therefore does not show the drop with all lanes and banks busy. The
+project's own IR check scales the measured drop to all-busy power, and a
+schedule with overlapped tasks is the fix that remains.
