@@ -67,15 +67,12 @@ of the taps and the right-hand side is never rounded.
 Row 47 of ``A`` holds only ``s2f`` on its diagonal, because its sums are
 empty. The pivot of column 47 is therefore exactly ``s2f``, and
 ``w8[47]`` is always 0. The pivot floor is ``max(D0 >> 12, 1024)`` and
-``D0`` stays below 2^22, so the floor is 1,024 while ``s2f`` may be as low
-as 512. Every pass with ``sigma2`` of 1,024 or less fails at column 47,
-and usually at one to three columns before it. In the channel set this is
-every channel at 35 dB (``sigma2`` from 512 to 576), and it takes the
-``steep_noiseless`` and ``random_c`` cases with it. With the floor of
-``s2f`` raised to 2^11 in the model, every point of the set passes, the
-decision SNR of the fixed-point taps stays within 0.03 dB of float, and no
-tap saturates. The float SNR at 35 dB then drops by up to 2.1 dB (pof) for
-the heavier loading.
+``D0`` stays below 2^23, so the floor is at most 2,047. ``s2f`` is at
+least 2^11, and every pivot of ``A`` is at least ``s2f`` because the rest
+of ``A`` is a sum of outer products. No pivot of ``A`` therefore reaches
+the floor, and every point of the channel set and every case passes, the
+all-zero capture included. The heavier loading costs decision SNR where
+``sigma2`` is below 2^11, at most 2.1 dB in float at 35 dB (pof).
 
 4. Readings
 ===========
@@ -92,11 +89,8 @@ Capture writes                    issued the cycle after the pair is on the
                                   cases, but never written to ``ff_shift``
 ``e`` at the broadcast            the estimator's value is held from the end
                                   of CORRELATE round 0 to the end of the pass
-``s2f`` at the broadcast          ``max(sigma2, 512)``, held by the pivot
+``s2f`` at the broadcast          ``max(sigma2, 2048)``, held by the pivot
                                   unit from the end of CORRELATE round 0
-Noise floor below pivot floor     both floors as specified, so a pass with
-                                  ``sigma2`` of 1,024 or less fails
-                                  (section 3)
 Equalizer forward substitution    the formula of section 4.3 with
                                   ``g[i] << 19`` in place of ``rhs[i] << 22``
 Q2.22 vectors                     ``w8`` is the stored value, ``w`` is never
@@ -180,7 +174,7 @@ channels at three SNRs (``python3 -m model.reference --table``). Each
 channel is scaled so that its peak plus four noise deviations stays at
 2,000, and no sample clips. The float equalizer forms the same matrix of
 partial autocorrelations from its own channel estimate, with the same
-shift ``e`` and the noise term floored at 512. max|w| is the largest float
+shift ``e`` and the noise term floored at 2^11. max|w| is the largest float
 feed-forward tap (16 is the top of Q5.11). Errors are in tap LSB (2^-11).
 The decision SNR is that of the equalizer built from the taps, with the
 feed-forward taps multiplied by 2^e and the feedback taps cancelling every
@@ -192,41 +186,38 @@ Channel     SNR  e  Energy  s2f     cond(A)  max|w|  ff error  ff rel.   fb erro
 ==========  ===  =  ======  ======  =======  ======  ========  ========  ========  =====  =========  =========
 mild        15   0  0.213   28,829  63       2.23    0.6       4.4e-4    0.5       0      14.27      14.27
 mild        25   0  0.355   4,527   648      1.79    0.5       2.2e-4    0.5       0      24.26      24.26
-mild        35   0          576     6,274    1.62    fail                                 fail       34.25
+mild        35   0  0.436   2,048   1,767    1.62    3.1       9.7e-4    1.7       0      34.24      34.25
 moderate    15   0  0.199   26,968  69       2.38    0.5       4.0e-4    0.5       0      14.02      14.02
 moderate    25   0  0.326   4,153   714      1.93    0.4       1.9e-4    0.7       0      24.00      24.00
-moderate    35   0          524     6,925    1.76    fail                                 fail       33.99
+moderate    35   0  0.396   2,048   1,774    1.76    0.4       1.3e-4    0.5       0      33.96      33.98
 pof         15   1  0.386   52,474  180      2.49    0.6       3.7e-4    0.5       0      7.81       7.81
-pof         25   0  0.135   1,711   1,901    6.06    3.5       4.4e-4    0.5       0      16.01      16.01
-pof         35   0          512     7,254    6.02    fail                                 fail       25.47
+pof         25   0  0.135   2,048   1,589    5.98    1.2       2.6e-4    0.5       0      15.99      15.99
+pof         35   0  0.152   2,048   1,814    5.68    3.4       5.0e-4    0.5       0      23.40      23.39
 steep       15   1  0.191   26,032  396      2.80    0.9       3.0e-4    0.5       0      2.27       2.27
 steep       25   1  0.240   3,059   4,206    6.89    7.3       8.8e-4    0.9       0      6.84       6.84
-steep       35   1          512     27,461   12.03   fail                                 fail       12.00
+steep       35   1  0.261   2,048   6,866    8.12    7.3       9.7e-4    1.2       0      10.35      10.35
 long_tail   15   1  0.207   28,095  312      2.68    0.5       3.8e-4    0.5       0      12.68      12.68
 long_tail   25   1  0.261   3,336   3,299    2.52    1.8       3.9e-4    0.8       0      22.65      22.66
-long_tail   35   1          512     23,596   2.42    fail                                 fail       32.65
+long_tail   35   1  0.285   2,048   5,900    2.41    0.4       1.4e-4    0.5       0      32.64      32.64
 reflection  15   1  0.365   49,520  153      2.21    0.5       4.1e-4    0.5       0      11.55      11.55
-reflection  25   0  0.126   1,599   1,615    4.22    3.4       4.5e-4    0.7       0      21.31      21.31
-reflection  35   0          512     5,744    4.01    fail                                 fail       31.27
+reflection  25   0  0.126   2,048   1,261    4.20    2.7       3.9e-4    1.1       0      21.31      21.31
+reflection  35   0  0.142   2,048   1,437    3.96    0.6       2.3e-4    0.6       0      30.99      30.99
 random      15   0  0.199   26,745  45       2.23    0.5       4.4e-4    0.5       0      14.65      14.65
 random      25   0  0.323   4,108   475      1.80    0.4       3.1e-4    0.5       0      24.64      24.64
-random      35   0          518     4,561    1.64    fail                                 fail       34.63
+random      35   0  0.391   2,048   1,155    1.64    0.4       3.1e-4    0.5       0      34.60      34.63
 ==========  ===  =  ======  ======  =======  ======  ========  ========  ========  =====  =========  =========
 
-Wherever the pass completes, the fixed-point taps are within 7.3 LSB of
-float, and the decision SNR equals the float one to 0.01 dB. The largest
-float tap is 12.03 (steep at 35 dB), so no tap saturates at 16 in any
-point of the set. The tap
-error is largest where ``A`` is worst conditioned (steep at 25 dB), and
-it is there a relative error of 8.8e-4. At 35 dB the pass fails at columns 46
-and 47 (44 to 47 for steep, 45 to 47 for pof, 47 alone for random). These
-are the failures of section 3 and not of the tap range.
+The pass completes at every point. The fixed-point taps are within 7.3 LSB
+of float, and the decision SNR equals the float one to 0.03 dB. The largest
+float tap is 8.12 (steep at 35 dB), so no tap saturates at 16 in any point
+of the set. The tap error is largest where ``A`` is worst conditioned
+(steep at 25 and 35 dB), and it is there a relative error of 9.7e-4.
 
 7. Checks
 =========
 
 ``python3 -m pytest tests/test_model.py`` runs the checks below in about
-17 seconds.
+15 seconds.
 
 =======================================  =====================================
 Check                                    Pass condition
@@ -241,6 +232,9 @@ Equalizer matrix                         each entry within 0.5 LSB of its
                                          ``s2f``, ``w8[47]`` is 0
 Noise floor and target                   ``s2f`` at the floor, the one-eighth
                                          target gives ``w / 8`` to 16 LSB
+Passes                                   every point of the channel set and
+                                         the all-zero capture pass, the latter
+                                         with zero taps
 Normalization shift                      ``e`` and ``sigma2`` at the edges of
                                          the rule, saturation of ``cn``
 Channel energy                           in [1/8, 1/2) over the channel set,

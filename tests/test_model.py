@@ -123,7 +123,7 @@ def test_equalizer_matrix_is_the_partial_autocorrelation(nominal):
     _, _, model = nominal
     hq = np.array(model["hq"], dtype=float)
     s2f = model["s2f"]
-    assert s2f == max(model["sigma2"], 1 << 9)
+    assert s2f == max(model["sigma2"], 1 << 11)
     for i in range(fixed.TAPS):
         for j in range(fixed.TAPS):
             top = fixed.DELAY - max(i, j)
@@ -138,10 +138,11 @@ def test_equalizer_matrix_is_the_partial_autocorrelation(nominal):
 def test_noise_floor():
     hq = [0] * fixed.TAPS
     hq[1] = 1 << 20
-    assert fixed.floored_noise(3) == 512 and fixed.floored_noise(5000) == 5000
-    matrix = fixed.equalizer_matrix(hq, 512)
-    assert matrix[0][0] == 512 + (1 << 18) and matrix[46][46] == 512 and matrix[47][47] == 512
-    assert matrix[1][0] == 0 and matrix[45][45] == 512 + (1 << 18)
+    assert fixed.floored_noise(3) == 2048 and fixed.floored_noise(2047) == 2048
+    assert fixed.floored_noise(5000) == 5000
+    matrix = fixed.equalizer_matrix(hq, 2048)
+    assert matrix[0][0] == 2048 + (1 << 18) and matrix[46][46] == 2048 and matrix[47][47] == 2048
+    assert matrix[1][0] == 0 and matrix[45][45] == 2048 + (1 << 18)
 
 
 def test_target_enters_at_one_eighth():
@@ -197,6 +198,12 @@ def test_shift_brings_channel_energy_into_range(channel_set):
         energy = model["energy"]
         assert 0.125 <= energy < 0.5, f"{key}: r(0) = {energy:.3f} with e = {model['ff_shift']}"
     assert channel_set["weak_signal", None]["ff_shift"] == channel_set["nominal", None]["ff_shift"] + 3
+
+
+def test_every_channel_passes_above_the_noise_floor(channel_set):
+    for key, model in channel_set.items():
+        assert not model["fail"], f"{key}: failed at columns {model['failed_columns']}"
+        assert model["s2f"] >= fixed.NOISE_FLOOR
 
 
 # Byte stream ---------------------------------------------------------------
@@ -292,12 +299,13 @@ def test_executor_rejects_an_unshifted_solve():
     assert executed["ff_taps"] != model["ff_taps"]
 
 
-def test_all_zero_fails_in_equalizer():
+def test_all_zero_trains_to_zero_taps():
     zero = [0] * fixed.PERIOD
     model = fixed.train(zero, zero)
-    assert model["fail"] and model["failed_in"] == "equalizer"
+    assert not model["fail"] and model["s2f"] == fixed.NOISE_FLOOR
+    assert model["ff_taps"] == [0] * fixed.TAPS and model["fb_taps"] == [0] * fixed.TAPS
     executed = schedule.execute(schedule.Schedule(14, 0), zero, zero)
-    assert executed["fail"]
+    assert not executed["fail"] and executed["ff_taps"] == model["ff_taps"]
 
 
 # Cases ---------------------------------------------------------------------
