@@ -384,7 +384,7 @@ module pivot (
     // Floored noise term
     // =======================================================================
 
-    localparam logic signed [23:0] NOISE_MINIMUM = 24'sd512;
+    localparam logic signed [23:0] NOISE_MINIMUM = 24'sd2048;
 
     logic [23:0] s2f;
 

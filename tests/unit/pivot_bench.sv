@@ -204,8 +204,10 @@ module pivot_bench;
     // Floored noise term
     // =======================================================================
 
+    localparam logic signed [23:0] NOISE_MINIMUM = 24'sd2048;
+
     function automatic logic [23:0] noise_floor(input logic [23:0] noise);
-        return ($signed(noise) > 24'sd512) ? noise : 24'd512;
+        return ($signed(noise) > NOISE_MINIMUM) ? noise : NOISE_MINIMUM;
     endfunction
 
     task automatic floors(input integer handle);
@@ -254,6 +256,9 @@ module pivot_bench;
         roots(handle);
         sources(2500);
         sigma2 = 24'h000150;
+        next_cycle();
+        sources(2500);
+        sigma2 = 24'h001150;
         next_cycle();
         sources(2500);
         floors(handle);

@@ -14,7 +14,7 @@ from model import link_trainer_model as model  # noqa: E402
 
 PIPELINE = 13
 FLOOR_MINIMUM = 1024
-NOISE_MINIMUM = 512
+NOISE_MINIMUM = 2048
 
 
 def wrap(value, bits):
