@@ -4,12 +4,22 @@
 
 FLOW_DIR       ?= build/flow
 PYTHON         ?= python3
+CHECK_DIR      ?= build/checks
+CHECK_THREADS  ?= 2
+CHECK_JOBS     ?= 3
 
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 CHECK_LEF    = --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --lef $(SRAM_LEF)
+CHECK_MODES  = --mode trainer_on=constraints/trainer_on.sdc \
+               --mode trainer_off=constraints/trainer_off.sdc \
+               --mode scan_shift=constraints/scan_shift.sdc
 
-CHECKS = check-domains
+# The extraction rules hold one corner. Slow and fast take their
+# resistance and capacitance this share above and below it.
+RC_SPREAD = 0.10
+
+CHECKS = check-domains check-clocks
 
 .PHONY: checks checks-selftest $(CHECKS) $(addsuffix -selftest,$(CHECKS))
 
@@ -26,3 +36,26 @@ check-domains: $(FLOW_DIR)/final.def
 
 check-domains-selftest:
 	$(PYTHON) scripts/check_domains.py --selftest tests/cases/check_domains $(CHECK_LEF)
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+PARASITICS = $(CHECK_DIR)/parasitics
+
+$(PARASITICS)/slow.spef $(PARASITICS)/fast.spef &: $(FLOW_DIR)/final.def scripts/clock_parasitics.tcl
+	@mkdir -p $(PARASITICS)
+	BUILD_DIR=$(abspath $(PARASITICS)) DEF=$(abspath $(FLOW_DIR)/final.def) SPEF_DIR=$(abspath $(PARASITICS)) \
+	    RC_SPREAD=$(RC_SPREAD) openroad -exit -no_splash -threads $(CHECK_THREADS) \
+	    -log $(PARASITICS)/extract.log scripts/clock_parasitics.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(PARASITICS)/extract.log; rm -f $(PARASITICS)/*.spef; exit 1; }
+
+check-clocks: $(PARASITICS)/slow.spef $(PARASITICS)/fast.spef
+	$(PYTHON) scripts/check_clocks.py --def $(FLOW_DIR)/final.def --spef-dir $(PARASITICS) \
+	    --out $(CHECK_DIR)/clocks --threads $(CHECK_THREADS) --jobs $(CHECK_JOBS) $(CHECK_MODES)
+
+# One case drops a corner from the results, the other limits the clock-path
+# slew below what the tree gives.
+check-clocks-selftest: $(PARASITICS)/slow.spef $(PARASITICS)/fast.spef
+	$(PYTHON) scripts/check_clocks.py --selftest tests/cases/check_clocks --def $(FLOW_DIR)/final.def \
+	    --spef-dir $(PARASITICS) --out $(CHECK_DIR)/clocks_selftest --threads $(CHECK_THREADS) --jobs 2
