@@ -4,6 +4,7 @@
 
 FLOW_DIR       ?= build/flow
 PYTHON         ?= python3
+PYTHON_EXE     ?= python3
 CHECK_DIR      ?= build/checks
 CHECK_THREADS  ?= 2
 CHECK_JOBS     ?= 3
@@ -19,7 +20,7 @@ CHECK_MODES  = --mode trainer_on=constraints/trainer_on.sdc \
 # resistance and capacitance this share above and below it.
 RC_SPREAD = 0.10
 
-CHECKS = check-domains check-clocks
+CHECKS = check-domains check-clocks check-topmetal2
 
 .PHONY: checks checks-selftest $(CHECKS) $(addsuffix -selftest,$(CHECKS))
 
@@ -59,3 +60,14 @@ check-clocks: $(PARASITICS)/slow.spef $(PARASITICS)/fast.spef
 check-clocks-selftest: $(PARASITICS)/slow.spef $(PARASITICS)/fast.spef
 	$(PYTHON) scripts/check_clocks.py --selftest tests/cases/check_clocks --def $(FLOW_DIR)/final.def \
 	    --spef-dir $(PARASITICS) --out $(CHECK_DIR)/clocks_selftest --threads $(CHECK_THREADS) --jobs 2
+
+# ---------------------------------------------------------------------------
+# TopMetal2
+# ---------------------------------------------------------------------------
+
+check-topmetal2: $(FLOW_DIR)/final.def
+	$(PYTHON_EXE) scripts/check_topmetal2.py --gds $(FLOW_DIR)/final.gds --def $(FLOW_DIR)/final.def $(CHECK_LEF)
+
+check-topmetal2-selftest:
+	$(PYTHON_EXE) scripts/check_topmetal2.py --selftest tests/cases/check_topmetal2 \
+	    --work $(CHECK_DIR)/topmetal2_selftest $(CHECK_LEF)
