@@ -8,6 +8,7 @@ PYTHON_EXE     ?= python3
 CHECK_DIR      ?= build/checks
 CHECK_THREADS  ?= 2
 CHECK_JOBS     ?= 3
+SIGNOFF_REPORT ?= build/signoff/link_trainer/report.json
 
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
@@ -20,7 +21,7 @@ CHECK_MODES  = --mode trainer_on=constraints/trainer_on.sdc \
 # resistance and capacitance this share above and below it.
 RC_SPREAD = 0.10
 
-CHECKS = check-domains check-clocks check-topmetal2
+CHECKS = check-domains check-clocks check-topmetal2 check-ir-allbusy
 
 .PHONY: checks checks-selftest $(CHECKS) $(addsuffix -selftest,$(CHECKS))
 
@@ -71,3 +72,16 @@ check-topmetal2: $(FLOW_DIR)/final.def
 check-topmetal2-selftest:
 	$(PYTHON_EXE) scripts/check_topmetal2.py --selftest tests/cases/check_topmetal2 \
 	    --work $(CHECK_DIR)/topmetal2_selftest $(CHECK_LEF)
+
+# ---------------------------------------------------------------------------
+# Static drop with all lanes and banks busy
+# ---------------------------------------------------------------------------
+
+# Reads the report of a whole sign-off run and fails until one exists
+check-ir-allbusy:
+	$(PYTHON) scripts/check_ir_allbusy.py --report $(SIGNOFF_REPORT) \
+	    --expected tests/cases/nominal/expected.hex $(CHECK_LEF)
+
+check-ir-allbusy-selftest:
+	$(PYTHON) scripts/check_ir_allbusy.py --selftest tests/cases/check_ir_allbusy \
+	    --expected tests/cases/nominal/expected.hex $(CHECK_LEF)
