@@ -129,3 +129,59 @@ check-floorplan-selftest:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+VIEW_DIR := $(BUILD)/views
+CORNERS  := slow typ fast
+
+.PHONY: views
+views: $(foreach corner,$(CORNERS),$(VIEW_DIR)/link_trainer.$(corner).lib) \
+       $(VIEW_DIR)/link_trainer.gds $(VIEW_DIR)/pin_order.txt \
+       $(VIEW_DIR)/link_trainer.upf $(VIEW_DIR)/sdc.done
+
+$(VIEW_DIR)/link_trainer.%.lib: $(FLOW_DIR)/final.def
+	@mkdir -p $(@D)
+	$(STAGE_ENV) CORNER=$* VIEW_DIR=$(abspath $(VIEW_DIR)) \
+	    $(PNR) -log $(VIEW_DIR)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+
+$(VIEW_DIR)/link_trainer.gds: $(FLOW_DIR)/final.def
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.gds $@
+
+$(VIEW_DIR)/pin_order.txt: $(FLOW_DIR)/final.def
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py $(FLOW_DIR)/final.def > $@
+
+$(VIEW_DIR)/link_trainer.upf: upf/link_trainer.upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/sdc.done: $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	cp constraints/*.sdc $(VIEW_DIR)/
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Project checks, CI and sign-off
+# ---------------------------------------------------------------------------
+
+-include signoff/checks.mk
+-include layout/checks.mk
+
+.PHONY: ci signoff model-test
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+ci:
+	bash scripts/ci.sh
+
+# The whole sign-off from a clean tree: every stage, the hand-off views,
+# the sign-off command and the project's own checks.
+SIGNOFF_OUT ?= build/signoff/link_trainer
+signoff: finish views
+	signoff run signoff/link_trainer.toml --out $(SIGNOFF_OUT)
+	bash scripts/signoff_checks.sh

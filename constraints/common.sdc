@@ -12,7 +12,11 @@ set register_port u_always_on.u_register_port
 set_clock_uncertainty -setup 0.20 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Hand-off timing views leave the neighbour's driver out, because the
+# integrator's timing adds it again.
+if {![info exists ::abstract_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load         0.020                         [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay
