@@ -239,7 +239,8 @@ Normalization shift                      ``e`` and ``sigma2`` at the edges of
                                          the rule, saturation of ``cn``
 Channel energy                           in [1/8, 1/2) over the channel set,
                                          the nominal and the weak-signal case
-Byte receiver                            good, corrupt and bad-rate streams
+Byte receiver                            good, corrupt and bad-rate streams,
+                                         a header clears ``fb_valid``
 Schedule, ``LANES`` 6 to 14              one access per memory per cycle,
                                          every read finds its value, executed
                                          taps equal the model, 14 phases

@@ -297,6 +297,7 @@ class ByteReceiver:
         if self.state == self.IDLE:
             if byte == HEADER:
                 self.state = self.TAPS
+                self.fb_valid = False
                 self.count = 0
                 self.check = byte
             return
@@ -319,7 +320,6 @@ class ByteReceiver:
                 self.fb_valid = True
             else:
                 self.errors += 1
-                self.fb_valid = False
             self.state = self.IDLE
 
 

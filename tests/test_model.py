@@ -235,6 +235,12 @@ def test_byte_receiver_rules():
 
     assert receive(stream + stream).good == 2
 
+    # A header clears fb_valid, so a bad stream after a good one leaves it clear
+    assert receive(stream).fb_valid
+    assert not receive(stream + corrupt).fb_valid
+    assert not receive(stream + stream[:30]).fb_valid
+    assert receive(corrupt + stream).fb_valid
+
 
 # Schedule ------------------------------------------------------------------
 
