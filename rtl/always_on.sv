@@ -62,6 +62,7 @@ module always_on #(
   input  logic [3:0]          trainer_tx_rate,
   input  logic                trainer_pass_start,
   input  logic                trainer_ff_done,
+  input  logic                trainer_fb_header,
   input  logic                trainer_fb_good,
   input  logic                trainer_stream_sent,
   input  logic [12:0]         trainer_scan_out
@@ -86,6 +87,7 @@ module always_on #(
   logic [3:0]  tx_rate_in;
   logic        pass_start;
   logic        ff_done;
+  logic        fb_header;
   logic        fb_good;
   logic        sent;
 
@@ -125,10 +127,10 @@ module always_on #(
     .data_out ({rx_rate_we, rx_rate_in, ff_shift_in, tx_rate_we, tx_rate_in})
   );
 
-  isolation_clamp #(.WIDTH(4)) u_clamp_event (
+  isolation_clamp #(.WIDTH(5)) u_clamp_event (
     .iso      (pwr_iso_en),
-    .data_in  ({trainer_pass_start, trainer_ff_done, trainer_fb_good, trainer_stream_sent}),
-    .data_out ({pass_start, ff_done, fb_good, sent})
+    .data_in  ({trainer_pass_start, trainer_ff_done, trainer_fb_header, trainer_fb_good, trainer_stream_sent}),
+    .data_out ({pass_start, ff_done, fb_header, fb_good, sent})
   );
 
   // Chains 3 to 15 leave the switched domain. Chains 0 to 2 are stitched
@@ -170,6 +172,7 @@ module always_on #(
     .write_enable   (write_enable),
     .pass_start     (pass_start),
     .ff_done        (ff_done),
+    .fb_header      (fb_header),
     .fb_good        (fb_good),
     .sent           (sent),
     .rx_rate_we     (rx_rate_we),

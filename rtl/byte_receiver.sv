@@ -12,6 +12,7 @@ module byte_receiver (
   output logic [15:0] tap_data,
   output logic        rate_we,
   output logic [3:0]  rate,
+  output logic        header,
   output logic        good,
   output logic        error
 );
@@ -80,7 +81,7 @@ module byte_receiver (
   end
 
   // =========================================================================
-  // Tap and rate writes
+  // Tap, rate and stream events
   // =========================================================================
 
   // each tap is written when its high byte arrives
@@ -102,10 +103,12 @@ module byte_receiver (
     if (!rst_n) begin
       rate_we <= 1'b0;
       rate    <= '0;
+      header  <= 1'b0;
       good    <= 1'b0;
       error   <= 1'b0;
     end else begin
       rate_we <= 1'b0;
+      header  <= byte_valid & ~receiving & (byte_data == HEADER);
       good    <= 1'b0;
       error   <= 1'b0;
       if (byte_valid && receiving && count == CHECK_BYTE) begin

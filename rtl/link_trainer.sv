@@ -79,6 +79,7 @@ module link_trainer #(
   logic [3:0]  tx_rate;
   logic        pass_start;
   logic        ff_done;
+  logic        fb_header;
   logic        fb_good;
   logic        stream_sent;
   logic [12:0] trainer_scan_out;
@@ -136,6 +137,7 @@ module link_trainer #(
     .trainer_tx_rate        (tx_rate),
     .trainer_pass_start     (pass_start),
     .trainer_ff_done        (ff_done),
+    .trainer_fb_header      (fb_header),
     .trainer_fb_good        (fb_good),
     .trainer_stream_sent    (stream_sent),
     .trainer_scan_out       (trainer_scan_out)
@@ -178,6 +180,7 @@ module link_trainer #(
     .tx_rate        (tx_rate),
     .pass_start     (pass_start),
     .ff_done        (ff_done),
+    .fb_header      (fb_header),
     .fb_good        (fb_good),
     .stream_sent    (stream_sent),
     .scan_out       (trainer_scan_out)

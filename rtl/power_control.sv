@@ -20,6 +20,7 @@ module power_control (
   // Trainer events, after the clamps
   input  logic       pass_start,
   input  logic       ff_done,
+  input  logic       fb_header,
   input  logic       fb_good,
   input  logic       sent,
   input  logic       rx_rate_we,
@@ -115,9 +116,10 @@ module power_control (
 
   assign start_write = write_enable & pass_start;
 
-  // A start wins over an event of the same cycle
+  // A start wins over an event of the same cycle. A partner header clears
+  // fb_valid, so it never stands over the taps of two streams.
   assign ff_next   = ~start_write & (ff_valid | (write_enable & ff_done));
-  assign fb_next   = ~start_write & (fb_valid | (write_enable & fb_good));
+  assign fb_next   = ~start_write & ((fb_valid & ~(write_enable & fb_header)) | (write_enable & fb_good));
   assign sent_next = ~start_write & (stream_sent | (write_enable & sent));
 
   // pwr_done rises on the event that completes the set, never on a flag left

@@ -45,6 +45,7 @@ module trainer #(
   output logic [3:0]  tx_rate,
   output logic        pass_start,
   output logic        ff_done,
+  output logic        fb_header,
   output logic        fb_good,
   output logic        stream_sent,
   output logic [12:0] scan_out
@@ -381,6 +382,7 @@ module trainer #(
     .tap_data      (fb_data),
     .rate_we       (tx_rate_we),
     .rate          (tx_rate),
+    .header        (fb_header),
     .good          (fb_good),
     .error         (stream_error)
   );

@@ -88,6 +88,7 @@ module always_on_tb;
   logic [3:0]  model_ff_shift;
   logic        model_pass_start;
   logic        model_ff_done;
+  logic        model_fb_header;
   logic        model_fb_good;
   logic        model_stream_sent;
 
@@ -114,7 +115,7 @@ module always_on_tb;
 
   logic [127:0] trainer_out;
 
-  assign trainer_out = powered({model_ff_shift, model_ack, model_rdata,
+  assign trainer_out = powered({model_fb_header, model_ff_shift, model_ack, model_rdata,
                                 model_ff_we, model_ff_index, model_ff_data,
                                 model_fb_we, model_ff_index, model_ff_data,
                                 model_rx_rate_we, model_rx_rate, model_tx_rate_we, model_tx_rate,
@@ -170,6 +171,7 @@ module always_on_tb;
     .trainer_tx_rate        (trainer_out[27:24]),
     .trainer_pass_start     (trainer_out[23]),
     .trainer_ff_done        (trainer_out[22]),
+    .trainer_fb_header      (trainer_out[117]),
     .trainer_fb_good        (trainer_out[21]),
     .trainer_stream_sent    (trainer_out[20]),
     .trainer_scan_out       (trainer_out[12:0] ^ trainer_out[125:113])
@@ -274,14 +276,16 @@ module always_on_tb;
   // Trainer events
   // =========================================================================
 
-  logic [3:0] event_request = 4'd0;
-  logic       tap_writes    = 1'b0;
-  logic       rate_request  = 1'b0;
+  logic [3:0] event_request  = 4'd0;
+  logic       header_request = 1'b0;
+  logic       tap_writes     = 1'b0;
+  logic       rate_request   = 1'b0;
 
   always_ff @(posedge trainer_clk or negedge trainer_rst_n) begin
     if (!trainer_rst_n) begin
       model_pass_start  <= 1'b0;
       model_ff_done     <= 1'b0;
+      model_fb_header   <= 1'b0;
       model_fb_good     <= 1'b0;
       model_stream_sent <= 1'b0;
       model_rx_rate_we  <= 1'b0;
@@ -292,6 +296,7 @@ module always_on_tb;
       model_ff_data     <= 16'd0;
     end else begin
       {model_pass_start, model_ff_done, model_fb_good, model_stream_sent} <= event_request;
+      model_fb_header  <= header_request;
       model_rx_rate_we <= rate_request;
       model_tx_rate_we <= rate_request;
       model_ff_we      <= tap_writes;
@@ -349,6 +354,15 @@ module always_on_tb;
     @(posedge trainer_clk);
     #1ns;
     event_request = 4'd0;
+  endtask
+
+  task automatic partner_header();
+    @(posedge trainer_clk);
+    #1ns;
+    header_request = 1'b1;
+    @(posedge trainer_clk);
+    #1ns;
+    header_request = 1'b0;
   endtask
 
   // =========================================================================
@@ -540,7 +554,7 @@ module always_on_tb;
     if (pwr_iso_en && ({tx_pilot_data, tx_pilot_valid, tx_byte_data, tx_byte_valid} !== '0 || scan_out !== '0
                        || {u_dut.bridge_ack, u_dut.bridge_rdata, u_dut.ff_we, u_dut.fb_we} !== '0
                        || {u_dut.rx_rate_we, u_dut.tx_rate_we, u_dut.pass_start, u_dut.ff_done} !== '0
-                       || {u_dut.fb_good, u_dut.sent} !== '0)) begin
+                       || {u_dut.fb_header, u_dut.fb_good, u_dut.sent} !== '0)) begin
       fail("a clamped output moved while isolated");
     end
   end
@@ -668,6 +682,35 @@ module always_on_tb;
     idle(12);
     checked_access(1'b0, 12'h001, 32'd0, 0, 32'h000A_3500);
     $display("status and pwr_done done, %0d errors", errors);
+
+    // Partner headers and fb_valid
+    trainer_event(4'b0010);
+    idle(2);
+    if (!fb_valid) fail("fb_valid missing after a good stream");
+    partner_header();
+    idle(2);
+    if (fb_valid) fail("fb_valid kept over a partner header");
+    idle(20);
+    checked_access(1'b0, 12'h001, 32'd0, 0, 32'h000A_3500);
+    trainer_event(4'b0010);
+    idle(2);
+    pwr_iso_en = 1'b1;
+    idle(8);
+    pwr_iso_en = 1'b0;
+    idle(8);
+    if (!fb_valid) fail("fb_valid cleared while isolated");
+    trainer_event(4'b0010);
+    trainer_event(4'b0100);
+    trainer_event(4'b0001);
+    idle(2);
+    if (!pwr_done) fail("pwr_done missing after the three events");
+    partner_header();
+    idle(2);
+    if (fb_valid || !pwr_done) fail($sformatf("after a header fb_valid %b, pwr_done %b", fb_valid, pwr_done));
+    trainer_event(4'b1000);
+    idle(12);
+    checked_access(1'b0, 12'h001, 32'd0, 0, 32'h000A_3500);
+    $display("partner headers done, %0d errors", errors);
 
     // Each reset and isolation alone in random traffic
     traffic_on = 1'b1;

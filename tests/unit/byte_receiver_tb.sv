@@ -13,6 +13,7 @@ module byte_receiver_tb;
   logic [15:0] tap_data;
   logic        rate_we;
   logic [3:0]  rate;
+  logic        header;
   logic        good;
   logic        error;
 
@@ -43,6 +44,7 @@ module byte_receiver_tb;
   typedef struct {
     int          due;
     bit          is_tap;
+    bit          is_header;
     bit          is_good;
     logic [5:0]  index;
     logic [15:0] data;
@@ -53,19 +55,27 @@ module byte_receiver_tb;
   int     taps_written = 0;
   int     good_count = 0;
   int     error_count = 0;
+  int     header_count = 0;
+
+  // fb_valid as the always-on side keeps it
+  bit     fb_valid = 1'b0;
 
   always @(negedge clk) begin
     event_t next;
     bit     tap_due;
+    bit     header_due;
     bit     end_due;
     tap_due = 1'b0;
+    header_due = 1'b0;
     end_due = 1'b0;
     if (expected.size() > 0 && expected[0].due == cycle) begin
       next = expected.pop_front();
       tap_due = next.is_tap;
-      end_due = !next.is_tap;
+      header_due = next.is_header;
+      end_due = !next.is_tap && !next.is_header;
     end
     check(tap_we == tap_due, $sformatf("tap_we is %b", tap_we));
+    check(header == header_due, $sformatf("header is %b", header));
     check(good == (end_due && next.is_good), $sformatf("good is %b", good));
     check(error == (end_due && !next.is_good), $sformatf("error is %b", error));
     check(rate_we == (end_due && next.is_good), $sformatf("rate_we is %b", rate_we));
@@ -79,6 +89,11 @@ module byte_receiver_tb;
       good_count++;
     end
     if (end_due && !next.is_good) error_count++;
+    if (header) begin
+      fb_valid = 1'b0;
+      header_count++;
+    end
+    if (good) fb_valid = 1'b1;
   end
 
   // =========================================================================
@@ -104,15 +119,19 @@ module byte_receiver_tb;
       receiving = (value == 8'hA5);
       position = 0;
       running_check = 8'hA5;
+      if (receiving) begin
+        expected.push_back('{due: cycle + 2, is_tap: 1'b0, is_header: 1'b1, is_good: 1'b0,
+                             index: '0, data: '0, rate: '0});
+      end
     end else begin
       if (position < 96 && position % 2 == 0) low_byte = value;
       if (position < 96 && position % 2 == 1) begin
-        expected.push_back('{due: cycle + 2, is_tap: 1'b1, is_good: 1'b0,
+        expected.push_back('{due: cycle + 2, is_tap: 1'b1, is_header: 1'b0, is_good: 1'b0,
                              index: 6'(position / 2), data: {value, low_byte}, rate: '0});
       end
       if (position == 96) rate_byte = value;
       if (position == 97) begin
-        expected.push_back('{due: cycle + 2, is_tap: 1'b0,
+        expected.push_back('{due: cycle + 2, is_tap: 1'b0, is_header: 1'b0,
                              is_good: (value == running_check) && (rate_byte[7:4] == 4'h0),
                              index: '0, data: '0, rate: rate_byte[3:0]});
         receiving = 1'b0;
@@ -156,7 +175,11 @@ module byte_receiver_tb;
 
     send_stream(0, 0, 0);
     send_stream(0, 0, 0);
+    repeat (4) next_cycle();
+    check(fb_valid, "fb_valid clear after a good stream");
     send_stream(1, 0, 5);
+    repeat (4) next_cycle();
+    check(!fb_valid, "fb_valid set after a good stream and a bad one");
     send_stream(2, 20, 3);
     send_stream(3, 0, 0);
     for (int trial = 0; trial < 30; trial++) begin
@@ -167,6 +190,7 @@ module byte_receiver_tb;
 
     check(expected.size() == 0, "writes missing at the end");
     check(good_count + error_count == 36, $sformatf("%0d streams ended", good_count + error_count));
+    check(header_count == 36, $sformatf("%0d headers", header_count));
     if (errors == 0) begin
       $display("PASS byte_receiver %0d taps, %0d good, %0d bad", taps_written, good_count, error_count);
     end else begin
