@@ -365,6 +365,15 @@ module always_on_tb;
     header_request = 1'b0;
   endtask
 
+  // Core-side bridge requests, to find an access that is repeated
+  int bridge_requests = 0;
+
+  always @(posedge clk_core) begin
+    if (bridge_req === 1'b1) begin
+      bridge_requests++;
+    end
+  end
+
   // =========================================================================
   // Requester
   // =========================================================================
@@ -711,6 +720,32 @@ module always_on_tb;
     idle(12);
     checked_access(1'b0, 12'h001, 32'd0, 0, 32'h000A_3500);
     $display("partner headers done, %0d errors", errors);
+
+    // An acknowledged trainer access is never repeated after the core half
+    // leaves a core or a port reset, whatever cycle the reset starts in
+    for (int which = 0; which < 2; which++) begin
+      for (int delay = 0; delay < 24; delay++) begin
+        int requests_before;
+        checked_access(1'b1, 12'h100, 32'h0000_0040 + delay, 0, 32'd0);
+        requests_before = bridge_requests;
+        #(delay * 1.7ns);
+        if (which == 0) begin
+          pulse_core_reset();
+        end else begin
+          pulse_port_reset();
+        end
+        idle(20);
+        if (bridge_requests != requests_before) begin
+          fail($sformatf("CTRL write repeated after the %s reset, delay %0d",
+                         which == 0 ? "core" : "port", delay));
+        end
+      end
+    end
+    idle(10);
+    checked_access(1'b1, 12'h107, 32'h600D_0001, 0, 32'd0);
+    reg_cycle();
+    checked_access(1'b0, 12'h107, 32'd0, 0, 32'h600D_0001);
+    $display("no repeated access after a reset, %0d errors", errors);
 
     // Each reset and isolation alone in random traffic
     traffic_on = 1'b1;
