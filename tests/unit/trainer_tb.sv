@@ -61,6 +61,7 @@ module trainer_tb #(
   logic [3:0]  tx_rate;
   logic        pass_start;
   logic        ff_done;
+  logic        fb_header;
   logic        fb_good;
   logic        stream_sent;
   logic [12:0] scan_out;
@@ -98,6 +99,7 @@ module trainer_tb #(
     .tx_rate        (tx_rate),
     .pass_start     (pass_start),
     .ff_done        (ff_done),
+    .fb_header      (fb_header),
     .fb_good        (fb_good),
     .stream_sent    (stream_sent),
     .scan_out       (scan_out)
@@ -157,10 +159,12 @@ module trainer_tb #(
   end
 
   // =========================================================================
-  // Partner stream, once, one byte a cycle from a chosen cycle
+  // Partner stream, one byte a cycle from a chosen cycle
   // =========================================================================
 
+  // A second stream after the pass carries a bad check byte
   int partner_byte;
+  bit partner_corrupt;
 
   always @(posedge clk) begin
     if ((cycle == partner_at) && (partner_byte < 0)) begin
@@ -171,12 +175,17 @@ module trainer_tb #(
   end
 
   assign rx_byte_valid = (partner_byte >= 0) && (partner_byte < 99);
-  assign rx_byte_data = rx_byte_valid ? partner_stream[partner_byte] : 8'h00;
+  assign rx_byte_data = rx_byte_valid ? partner_stream[partner_byte] ^ {7'd0, partner_corrupt && (partner_byte == 98)} : 8'h00;
 
   int fb_taps_written;
+  int partner_headers;
 
   // Always-on state, kept through a switched reset
   always @(posedge clk) begin
+    if (fb_header) begin
+      fb_valid <= 1'b0;
+      partner_headers <= partner_headers + 1;
+    end
     if (fb_good) begin
       fb_valid <= 1'b1;
     end
@@ -346,7 +355,9 @@ module trainer_tb #(
     cycle = -1000;
     fb_valid = 1'b0;
     fb_taps_written = 0;
+    partner_headers = 0;
     partner_byte = -1;
+    partner_corrupt = 1'b0;
     bridge_req = 1'b0;
     bridge_we = 1'b0;
     bridge_addr = '0;
@@ -490,8 +501,22 @@ module trainer_tb #(
       $error("%0d stream_sent pulses for %0d pass ends", sent_pulses, pass_ends);
       errors = errors + 1;
     end
-    if ((fb_taps_written != 48) || (fb_valid !== 1'b1)) begin
-      $error("partner stream: %0d taps stored, fb_valid %b", fb_taps_written, fb_valid);
+    if ((fb_taps_written != 48) || (fb_valid !== 1'b1) || (partner_headers != 1)) begin
+      $error("partner stream: %0d taps stored, fb_valid %b, %0d headers", fb_taps_written, fb_valid, partner_headers);
+      errors = errors + 1;
+    end
+
+    // A bad stream after the good one leaves fb_valid clear
+    partner_corrupt = 1'b1;
+    @(negedge clk);
+    partner_byte = 0;
+    while (partner_byte != 99) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+    access(1'b0, 8'h01, 32'd0, answer);
+    if ((fb_valid !== 1'b0) || (partner_headers != 2) || (answer[6] !== 1'b1)) begin
+      $error("bad second stream: fb_valid %b, %0d headers, stream_error %b", fb_valid, partner_headers, answer[6]);
       errors = errors + 1;
     end
 
