@@ -105,7 +105,7 @@ def measure(mode, sdc, corner, arguments, limits, folder):
 # ---------------------------------------------------------------------------
 
 def read_result(path):
-    entry = {"domains": {}, "ports": [], "slews": {}, "over": [], "errors": [], "done": False}
+    entry = {"domains": {}, "ports": [], "slews": {}, "over": [], "errors": [], "done": False, "annotation": None}
     if not os.path.isfile(path):
         entry["errors"].append("no result")
         return entry
@@ -124,6 +124,8 @@ def read_result(path):
                                             words[6] if len(words) > 6 else "")
             elif words[0] == "OVER":
                 entry["over"].append(line.strip())
+            elif words[0] == "ANNOTATION" and len(words) == 3:
+                entry["annotation"] = (int(words[1]), int(words[2]))
             elif words[0] == "DONE":
                 entry["done"] = True
             elif words[0] == "ERROR" or line.startswith("[ERROR") or line.startswith("Error"):
@@ -146,6 +148,9 @@ def judge(modes, folder, limits):
             problems += [f"{where}: {error}" for error in entry["errors"][:3]]
             if not entry["done"]:
                 problems.append(f"{where}: result incomplete")
+            if entry["annotation"] != (0, 0):
+                problems.append(f"{where}: the parasitics do not fit the layout (unannotated and partly annotated "
+                                f"drivers: {entry['annotation']})")
             for group in DOMAINS:
                 figures = entry["domains"].get(group)
                 if figures is None:

@@ -14,6 +14,28 @@ foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
 read_def $::env(DEF)
 read_spef $::env(SPEF)
 
+# Parasitics of another layout leave nets partly annotated. Drivers with no
+# load have no wire and are the only ones allowed to go without.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set missing 0
+set partial -1
+set listing ""
+foreach line [split $annotation \n] {
+    if {[regexp {Found (\d+) unannotated} $line -> count]} {
+        set listing unannotated
+    } elseif {[regexp {Found (\d+) partially unannotated} $line -> count]} {
+        set partial $count
+        set listing partial
+    } elseif {$listing eq "unannotated" && [string trim $line] ne ""} {
+        set pin [get_pins -quiet [string trim $line]]
+        set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+        if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            incr missing
+        }
+    }
+}
+puts "ANNOTATION $missing $partial"
+
 # The tree's arrivals do not depend on the port delays, so the constraints
 # are read as before the tree, which spares the mean-arrival searches.
 set ::clock_tree_built 0
