@@ -1,0 +1,237 @@
+.. ---------------------------------------------------------------------------
+.. signoff_checks.rst : project checks of the final layout
+.. ---------------------------------------------------------------------------
+
+==========================
+Layout Sign-off Checks
+==========================
+
+1. Design
+=========
+
+The link trainer is signed off by the installed sign-off command, which
+covers timing, the power grid, static drop, DRC and LVS. Four checks of the
+project cover the targets of the requirements that the command does not
+measure. They read the final layout (``build/flow/final.def`` and
+``final.gds``), the constraints of the three modes and, for the drop with
+all lanes and banks busy, the report of a whole sign-off run. Each is a
+target of ``layout/checks.mk`` and has a self-test that must see it fail on
+a doctored input.
+
+The checks are listed below with what each reads and the bar that it holds.
+
+==================  ========================================  ==============================================
+Target              Reads                                     Bar
+==================  ========================================  ==============================================
+check-domains       final DEF, cell and SRAM LEF              every cell on its own domain's supply and in
+                                                              its own region, no unclamped always-on input
+check-clocks        final DEF, parasitics extracted from it,  every mode and corner measured, clock-path
+                    the three mode constraints                slew within any ``set_max_transition
+                                                              -clock_path``
+check-topmetal2     final GDS and DEF                         no TopMetal2 shape, else TM2.bR met
+check-ir-allbusy    sign-off report, its power per instance,  static drop at all-busy power at most 1.6%
+                    final DEF, the reference model's duty     on VDD, VDD_TRN and VSS
+==================  ========================================  ==============================================
+
+``make checks`` runs all four and ``make checks-selftest`` their
+self-tests. A check that cannot read an input, finds a section missing or
+runs out of time fails.
+
+2. Power domains
+================
+
+``check-domains`` stands for exit criterion 3, no always-on cell on VDD_TRN
+and no switched cell on VDD. The sign-off LVS ties the layout to the GDS,
+so the check reads the supply connections of the DEF. The switched region
+is x 90 to 4,270 um and y 44 to 1,011 um in core coordinates (Floorplan,
+section 2), and the DEF's region TRN must agree with it.
+
+Each cell's domain is derived from the netlist, never from the layout's
+own groups, by the rules below.
+
+=========================  ==============================================================
+Cell                       Domain
+=========================  ==============================================================
+SRAM                       switched
+Named ``u_trainer.*``      switched
+Named ``u_always_on.*``    always-on
+Clamp                      always-on. A clamp is a cell that reads ``pwr_iso_en`` or its
+                           buffer tree.
+Synthesized gate           always-on when it leads, through other unnamed cells, into an
+                           always-on cell or an output port, and switched otherwise. The
+                           walk stops at a clamp's data input.
+Cell added by the flow     switched when its driver or every one of its loads is
+                           switched, always-on otherwise
+Filler, antenna diode,     the region that it stands in
+unloaded cell
+=========================  ==============================================================
+
+The rules that the check holds are listed below.
+
+=======================  ====================================================================
+Rule                     Fails when
+=======================  ====================================================================
+input                    a master has no LEF, a cell is not placed, a supply net is missing,
+                         or region TRN differs from the floorplan
+unconnected supply pins  a power or ground pin is on no net
+power pins               a power pin (``VDD``, ``VDD!``, ``VDDARRAY!``) is not on VDD_TRN
+                         for a switched cell or on VDD for an always-on cell
+ground pins              a ground pin is not on VSS
+regions                  a switched cell is not wholly inside the switched region, or an
+                         always-on cell overlaps it or leaves the core
+isolation                an always-on cell other than a clamp has an input driven by a
+                         switched cell
+=======================  ====================================================================
+
+The report gives the cell counts of each domain by kind, and how many cells
+of the layout's own groups agree with the derived domain.
+
+3. Clock trees
+==============
+
+``check-clocks`` reports the skew and insertion delay of the clock trees on
+the final layout in each mode (``trainer_on``, ``trainer_off``,
+``scan_shift``) at the slow and fast corners. Parasitics are extracted by
+OpenROAD from the DEF with the platform's extraction rules and via
+resistances. The rules hold one corner, so the slow corner takes resistance
+and capacitance 10% above it and the fast corner 10% below. The Liberty
+files of each corner are those that the flow reads.
+
+The constraints are read as they are before the tree is built, with every
+clock propagated. The port delays then refer to the clock and not to the
+mean arrival, which changes no clock arrival and spares the search for
+the mean. Each clock is traced from its port through every cell that
+carries it. The sink groups are listed below.
+
+======================  ===============================================================
+Group                   Sinks
+======================  ===============================================================
+clk_core, always-on     register clock pins of clk_core not behind the switched gate
+trainer_clk, switched   register clock pins behind ``u_trainer_clock_gate``
+SRAM clock pins         clock pins of the 21 SRAMs
+clk_reg                 register clock pins of clk_reg
+======================  ===============================================================
+
+The registers of each interface of the Link Trainer Interface, section 1,
+are the first registers after its inputs and the last ones before its
+outputs, split by clock. The interfaces are ``rx_smp``, ``rx_byte``,
+``ff_tap``, ``tx_pilot``, ``tx_byte``, ``fb_tap``, the register port's
+inputs and outputs, ``pwr_done``, ``scan_in`` and ``scan_out``. Each table
+row gives the late arrivals at the clock pins (minimum, mean, maximum) and
+their spread as the skew. These rows are figures, not limits, because the
+sign-off command holds the port registers' skew.
+
+When any mode's constraints set ``set_max_transition -clock_path``, the
+slew at every pin of that clock's tree (buffers, gates, muxes and clock
+pins) is measured in every mode at both corners, and the check fails where
+one is over the least such limit. The present constraints set none, and
+the report says so. The check also fails when a mode or corner gives no
+result, a domain group has no sink, or an interface section is missing.
+It fails as well when the parasitics do not fit the layout, that is when
+a driver with a load has no parasitics or a net has only some of them.
+
+4. TopMetal2
+============
+
+The block ends at TopMetal1 (Floorplan, section 5), so it should hold no
+TopMetal2 shape, and the kit's rule TM2.bR is then met trivially.
+``check-topmetal2`` counts the shapes of GDS layer 134 (every datatype) and
+the DEF's TopMetal2 wires, pins and vias. A DEF with TopMetal2 and a GDS
+without it fails.
+
+Where TopMetal2 shapes exist, TM2.bR is measured on the merged drawing,
+pin and fill shapes. Lines wider than 5 um are found by sizing down and up
+by half that width. Every pair of edges closer than 5 um whose projection
+onto each other exceeds 50 um is a violation when one edge lies on such a
+wide line.
+
+5. Static drop with all lanes and banks busy
+============================================
+
+The limit is 2% at 1.25 times the power of the factorization with all
+lanes and banks busy, which is 1.6% at that power. The sign-off IR check
+runs at the power of the equalizer factorization window, in which the
+schedule keeps the lanes busy only part of the time (Link Trainer Design
+Review, finding R13). ``check-ir-allbusy`` therefore scales the measured
+drop to the all-busy power.
+
+The duties come from the reference model's nominal case (words 5 and 6 of
+``tests/cases/nominal/expected.hex``, lane and bank duty times 1,000,
+0.337 and 0.295 at 14 lanes). Word 9 must equal the number of lanes in the
+layout, and a duty that the workload printed in the report must agree with
+the case. Every cell of the power report is given a unit. A register or an
+SRAM is in a lane or a bank by its name, and an unnamed cell joins the unit
+that most of its loads are in, else that of its drivers. Cells that drive a
+clock net are kept apart and not scaled.
+
+For each supply net the all-busy power is
+
+::
+
+    P_busy = P + sum over lane and bank cells on the net of (internal + switching) * (1 / duty - 1)
+
+and the scaled drop is the measured drop times ``P_busy / P``. The power
+of a net is that of the cells on it, every cell on VSS. Static drop scales
+with current, so the scaled drop must be at most 1.6% on VDD, VDD_TRN and
+VSS. Lanes and banks are on VDD_TRN only, so the VDD drop is not scaled.
+Scaling every lane and bank cell's dynamic power overstates the flops'
+clock pin power, which does not depend on the duty, so the estimate errs
+high.
+
+The check fails when the report, its power per instance, the layout of
+the run or a figure (``power_mw``, the drop of each net) is missing, when
+the DEF has changed since the run, and when the instances do not add up to
+``power_mw`` within 1%. Until a whole sign-off run exists it fails on its
+input.
+
+6. Self-tests
+=============
+
+Each self-test runs its check on the cases below and passes only when the
+check fails for the stated reasons.
+
+===========================  ==============================================  ===============================
+Target                       Case                                            Must fail on
+===========================  ==============================================  ===============================
+check-domains-selftest       ``tests/cases/check_domains``, ten cells        unconnected supply pins, power
+                                                                             pins, ground pins, regions,
+                                                                             isolation
+check-clocks-selftest        results with the fast corner missing, and       the missing corner, and clock
+                             ``trainer_on`` with a 0.05 ns clock-path slew   tree pins over the limit
+                             limit on clk_core, on the final layout
+check-topmetal2-selftest     four pairs of TopMetal2 lines, of which one     exactly one TM2.bR violation,
+                             pair breaks TM2.bR, and a DEF with TopMetal2    and TopMetal2 missing from the
+                                                                             GDS
+check-ir-allbusy-selftest    a crafted report whose VDD_TRN drop of 1.2%     drop/VDD_TRN, and the missing
+                             grows to 2.28% at all-busy power, and a         report
+                             missing report
+===========================  ==============================================  ===============================
+
+7. Results
+==========
+
+The results on the final layout of the present flow (a layout with 274,223
+cells, fillers included) are listed below. The drop with all lanes and
+banks busy has not been measured, because no whole sign-off run exists yet.
+
+==================  =======  ========  =====================================================
+Check               Result   Time      Figures
+==================  =======  ========  =====================================================
+check-domains       fail     13 s      18 cells that the rules make switched stand on VDD in
+                                       the always-on areas (buffers of always-on nets that
+                                       feed only switched cells, four hold buffers between
+                                       switched ``tx_byte_data`` registers and always-on
+                                       gates, a tie cell and its buffers), and 72 always-on
+                                       inputs are driven by switched cells without a clamp
+check-clocks        pass     2.5 min   slow corner skew: always-on 0.28 ns (2.39 to
+                                       2.67 ns), switched 0.36 ns (2.72 to 3.07 ns), SRAM
+                                       0.17 ns, clk_reg 0.01 ns. Fast corner 0.19, 0.16,
+                                       0.10 and 0.01 ns. No clock-path slew limit is set.
+check-topmetal2     pass     9 s       no TopMetal2 shape in the GDS or the DEF
+check-ir-allbusy    fail     0 s       no whole sign-off run
+==================  =======  ========  =====================================================
+
+The checks do not cover the current density of the supply nets, the drop
+of a later hierarchy level that shares the limit, or any corner beyond
+slow and fast. The clock figures rest on extracted parasitics scaled by a
+fixed share and not on the sign-off command's own corners.
