@@ -47,3 +47,60 @@ name       = "*"
 modes      = ["scan_shift"]
 input_pct  = [0, 40]
 output_pct = [0, 40]
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_always_on.u_power_control.u_core_reset_sync.meta_q", "u_always_on.u_power_control.u_core_reset_sync.sync_q"]
+reason = "outside pin: asynchronous assertion, release after two clk_core edges"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_always_on.u_register_port.u_core_reset_sync.meta_q", "u_always_on.u_register_port.u_core_reset_sync.sync_q", "u_always_on.u_register_port.u_reset_sync.meta_q", "u_always_on.u_register_port.u_reset_sync.sync_q"]
+reason = "outside pin: asserts both bridge halves at once, each released on its own clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_trn_n"]
+to     = ["u_always_on.u_power_control.u_trainer_reset_sync_a.meta_q"]
+reason = "outside pin: synchronized for assertion and release on free-running clk_core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_always_on.u_power_control.switched_reset_q", "u_always_on.u_power_control.u_isolation_sync.sync_q"]
+reason = "switched reset and isolation state, synchronized into clk_reg for the register port's error rules"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_always_on.u_register_port.answer_q", "u_always_on.u_register_port.core_ready_q", "u_always_on.u_register_port.request_q", "u_always_on.u_register_port.status_seen_q", "u_always_on.u_register_port.status_toggle_q"]
+reason = "bridge handshake toggles, one bit each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_always_on.u_register_port.address_hold_q", "u_always_on.u_register_port.write_data_hold_q", "u_always_on.u_register_port.write_hold_q"]
+reason = "request held in clk_reg from the request toggle until the answer; the core half samples it after the toggle's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_always_on.u_register_port.read_data_hold_q", "u_always_on.u_register_port.answer_error_hold_q"]
+reason = "answer held in clk_core; the port samples it after the answer toggle's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_always_on.u_register_port.status_hold_q"]
+reason = "always-on status held in clk_core; the port loads it after the status toggle's synchronizer"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains by location; the RTL ties scan_out low"
