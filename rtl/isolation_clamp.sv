@@ -11,11 +11,36 @@ module isolation_clamp #(
   output logic [WIDTH-1:0] data_out
 );
 
-  // AND clamp to 0, OR clamp to 1 for active-low signals
+  // The clamps are kit cells so that synthesis cannot merge them into the
+  // always-on logic behind them, which would leave that logic reading a
+  // switched net directly.
   if (CLAMP_VALUE) begin : g_or
-    assign data_out = data_in | {WIDTH{iso}};
+
+    for (genvar index = 0; index < WIDTH; index++) begin : g_bit
+      sg13g2_or2_1 u_cell (
+        .A (data_in[index]),
+        .B (iso),
+        .X (data_out[index])
+      );
+    end
+
   end else begin : g_and
-    assign data_out = data_in & {WIDTH{~iso}};
+
+    logic iso_n;
+
+    sg13g2_inv_1 u_iso_inverter (
+      .A (iso),
+      .Y (iso_n)
+    );
+
+    for (genvar index = 0; index < WIDTH; index++) begin : g_bit
+      sg13g2_and2_1 u_cell (
+        .A (data_in[index]),
+        .B (iso_n),
+        .X (data_out[index])
+      );
+    end
+
   end
 
 endmodule

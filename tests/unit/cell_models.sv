@@ -21,3 +21,27 @@ module sg13g2_slgcp_1 (
   assign GCLK = CLK & open_q;
 
 endmodule
+
+// Clamp cells
+module sg13g2_and2_1 (
+  input  logic A,
+  input  logic B,
+  output logic X
+);
+  assign X = A & B;
+endmodule
+
+module sg13g2_or2_1 (
+  input  logic A,
+  input  logic B,
+  output logic X
+);
+  assign X = A | B;
+endmodule
+
+module sg13g2_inv_1 (
+  input  logic A,
+  output logic Y
+);
+  assign Y = ~A;
+endmodule
