@@ -90,6 +90,12 @@ set_timing_derate -late 1.10 -cell_delay
 # An always-enabled clock gate would otherwise be removed.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# The isolation clamps are instantiated cells; kept, they stay between the
+# switched outputs and every always-on reader.
+foreach clamp_cell {sg13g2_and2_1 sg13g2_or2_1 sg13g2_inv_1} {
+    set_dont_touch [get_cells -quiet -hierarchical -filter "ref_name == $clamp_cell"]
+}
+
 # ===========================================================================
 # Synthesis
 # ===========================================================================
