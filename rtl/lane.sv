@@ -30,55 +30,54 @@ module lane (
     localparam logic [2:0] ADDBQ = 3'd7;
 
     // =======================================================================
-    // Operand stage, cycle k+1
+    // Input registers, cycle k+1
     // =======================================================================
 
-    // Pilot reference signs
-    logic [6:0] lag_next;
-    logic       sign0_select;
-    logic       sign1_select;
-
-    assign lag_next = {1'b0, lag} + 7'd1;
-    assign sign0_select = (lag_next <= 7'd48) ? window[lag_next[5:0]] : 1'b0;
-    assign sign1_select = (lag <= 6'd48) ? window[lag] : 1'b0;
-
+    // The broadcast and crossbar wires cross the whole array, so every input
+    // goes straight into a register and all decoding waits a cycle.
     logic [2:0]         operand_op;
     logic               operand_first;
     logic               operand_last;
-    logic signed [23:0] multiplicand;
+    logic [5:0]         operand_lag;
+    logic signed [23:0] operand_a;
+    logic signed [23:0] operand_result;
     logic signed [23:0] multiplier;
-    logic signed [12:0] sum0;
-    logic signed [12:0] sum1;
-    logic               sign0;
-    logic               sign1;
+    logic [25:0]        operand_samples;
+    logic [48:0]        operand_window;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_op <= NOP;
             operand_first <= 1'b0;
             operand_last <= 1'b0;
-            multiplicand <= '0;
+            operand_lag <= '0;
+            operand_a <= '0;
+            operand_result <= '0;
             multiplier <= '0;
-            sum0 <= '0;
-            sum1 <= '0;
-            sign0 <= 1'b0;
-            sign1 <= 1'b0;
+            operand_samples <= '0;
+            operand_window <= '0;
         end else begin
             operand_op <= op;
             operand_first <= first;
             operand_last <= last;
-            multiplicand <= (op == SCALE) ? result : a;
+            operand_lag <= lag;
+            operand_a <= a;
+            operand_result <= result;
             multiplier <= b;
-            sum0 <= samples[12:0];
-            sum1 <= samples[25:13];
-            sign0 <= sign0_select;
-            sign1 <= sign1_select;
+            operand_samples <= samples;
+            operand_window <= window;
         end
     end
 
     // =======================================================================
-    // Partial products, cycle k+2
+    // Partial products and correlation, cycle k+2
     // =======================================================================
+
+    logic signed [23:0] multiplicand;
+
+    // SCALE takes the result register as it stood in cycle k, because a
+    // rounding in k+1 may already overwrite it.
+    assign multiplicand = (operand_op == SCALE) ? operand_result : operand_a;
 
     // The multiplier is split on b into a signed upper and an unsigned lower
     // half, so each stage holds one 24 x 12 array.
@@ -92,11 +91,24 @@ module lane (
     assign product_low_next = multiplicand * multiplier_low;
     assign product_high_next = multiplicand * multiplier_high;
 
+    // Pilot reference signs
+    logic [6:0] lag_next;
+    logic       sign0;
+    logic       sign1;
+
+    assign lag_next = {1'b0, operand_lag} + 7'd1;
+    assign sign0 = (lag_next <= 7'd48) ? operand_window[lag_next[5:0]] : 1'b0;
+    assign sign1 = (operand_lag <= 6'd48) ? operand_window[operand_lag] : 1'b0;
+
     // Correlation term
+    logic signed [12:0] sum0;
+    logic signed [12:0] sum1;
     logic signed [13:0] term0;
     logic signed [13:0] term1;
     logic signed [14:0] correlation;
 
+    assign sum0 = operand_samples[12:0];
+    assign sum1 = operand_samples[25:13];
     assign term0 = sign0 ? -14'(sum0) : 14'(sum0);
     assign term1 = sign1 ? -14'(sum1) : 14'(sum1);
     assign correlation = 15'(term0) + 15'(term1);
@@ -106,7 +118,7 @@ module lane (
 
     always_comb begin
         case (operand_op)
-            ADDA:    side_next = multiplicand;
+            ADDA:    side_next = operand_a;
             ADDB:    side_next = multiplier;
             ADDBQ:   side_next = multiplier;
             CORR:    side_next = 24'(correlation);
