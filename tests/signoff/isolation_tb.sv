@@ -25,6 +25,7 @@ module isolation_tb;
   localparam logic [11:0] CTRL        = 12'h100;
   localparam logic [11:0] STATUS      = 12'h101;
   localparam logic [11:0] BIST_RESULT = 12'h106;
+  localparam logic [11:0] SCRATCH     = 12'h107;
   localparam logic [31:0] ID_VALUE    = 32'h4C54_0001;
 
   // words of expected.hex
@@ -430,6 +431,11 @@ module isolation_tb;
     wait_core(32);
     reg_read(AON_ID, data);
     if (data !== ID_VALUE) fail($sformatf("AON_ID reads %h", data));
+
+    // The bridge's holding registers have no reset and load on a write.
+    reg_write(SCRATCH, 32'h5A5A_0001);
+    reg_read(SCRATCH, data);
+    if (data !== 32'h5A5A_0001) fail($sformatf("SCRATCH reads %h", data));
 
     // The self-test stops after the isolated phase.
     if ($test$plusargs("isolation_only")) begin
