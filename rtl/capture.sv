@@ -129,7 +129,7 @@ module capture (
   end
 
   // writes and stream reads never overlap in the schedule
-  assert property (@(posedge clk) !(accept && stream));
+  assert property (@(posedge clk) disable iff (!rst_n) !(accept && stream));
 
   // =========================================================================
   // Correlation stream

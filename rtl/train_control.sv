@@ -1219,21 +1219,21 @@ module train_control #(
   // One command per memory and cycle
   for (genvar first_lane = 0; first_lane < LANES; first_lane++) begin : g_bank_check
     for (genvar other_lane = first_lane + 1; other_lane < LANES; other_lane++) begin : g_pair
-      assert property (@(posedge clk)
+      assert property (@(posedge clk) disable iff (!rst_n)
           !(lane_req[first_lane] && lane_req[other_lane] && (lane_bank[first_lane] == lane_bank[other_lane])))
         else $error("lanes %0d and %0d address bank %0d in one cycle", first_lane, other_lane, lane_bank[first_lane]);
     end
   end
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
       $countones({issue_plan.vs_req, copy_now, sequencer_vs_req}) <= 1)
     else $error("two vector store commands in one cycle");
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
       !(issue_plan.rate_write || (issue_plan.sel == SOURCE_S2F)) || snr_ready)
     else $error("SNR estimate not ready when used");
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
       !sequencer_sent || (phase != PHASE_STREAM) || issue_plan.finish)
     else $error("check byte outside the last cycle of the pass");
 `endif
