@@ -58,14 +58,29 @@ step unit_trainer   make -C tests/unit -f trainer.mk schedule trainer
 step signoff_function signoff_step build/signoff_ci_function --only lock,design,bench
 
 # ===========================================================================
-# Layout at full size
+# Layout at full size, through detailed routing
 # ===========================================================================
 
 step synthesis        make synth
-step layout           make ${CI_LAYOUT_TARGET:-place}
-step check_floorplan  make check-floorplan
-step check_floorplan_selftest make check-floorplan-selftest
+step layout           make ${CI_LAYOUT_TARGET:-finish}
+step flow_drc         python3 scripts/check_flow.py --item drc
+step flow_setup       python3 scripts/check_flow.py --item setup
+step flow_hold        python3 scripts/check_flow.py --item hold
 step signoff_early    signoff_step build/signoff_ci_early --early build/flow/place.def
+step equivalence      python3 tools/eqcheck/run.py build/flow/final.v --scan --stages build/synth/stages
+
+# ===========================================================================
+# Floorplan, scan and domain checks of the project
+# ===========================================================================
+
+step check_floorplan          make check-floorplan
+step check_floorplan_selftest make check-floorplan-selftest
+step check_scan               make check-scan
+step check_scan_selftest      make check-scan-selftest
+step check_reset_x            make check-reset-x
+step check_reset_x_selftest   make check-reset-x-selftest
+step check_domains            make check-domains
+step check_domains_selftest   make check-domains-selftest
 
 # ===========================================================================
 # Tally
