@@ -10,3 +10,6 @@ SYNTHESIS   = $(SYNTH_TOOL) tools/synth.tcl
 PNR_TOOL    = laypnr
 PNR         = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 PNR_VERSION = $(shell $(PNR_TOOL) --version 2>/dev/null | head -1)
+
+# Equivalence of the final netlist with the RTL, scan held off.
+EQUIVALENCE = python3 tools/eqcheck/run.py $(FLOW_DIR)/final.v --scan --stages $(BUILD)/synth/stages
