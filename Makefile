@@ -185,3 +185,7 @@ SIGNOFF_OUT ?= build/signoff/link_trainer
 signoff: finish views
 	signoff run signoff/link_trainer.toml --out $(SIGNOFF_OUT)
 	bash scripts/signoff_checks.sh
+
+.PHONY: equivalence
+equivalence: $(FLOW_DIR)/final.def
+	$(EQUIVALENCE)

@@ -67,7 +67,7 @@ step flow_drc         python3 scripts/check_flow.py --item drc
 step flow_setup       python3 scripts/check_flow.py --item setup
 step flow_hold        python3 scripts/check_flow.py --item hold
 step signoff_early    signoff_step build/signoff_ci_early --early build/flow/place.def
-step equivalence      python3 tools/eqcheck/run.py build/flow/final.v --scan --stages build/synth/stages
+step equivalence      make equivalence
 
 # ===========================================================================
 # Floorplan, scan and domain checks of the project
