@@ -16,6 +16,7 @@ rtl/sequencer.sv
 rtl/byte_receiver.sv
 rtl/train_control.sv
 rtl/trainer_registers.sv
+rtl/bist_repeater.sv
 rtl/memory_bist.sv
 rtl/trainer.sv
 rtl/register_port.sv

@@ -17,7 +17,9 @@ module memory_bist #(
     output logic                         bist_we,
     output logic [7:0]                   bist_addr,
     output logic [31:0]                  bist_wdata,
-    input  logic [MEMORIES-1:0][31:0]    mem_rdata
+    output logic                         bist_check,
+    output logic [31:0]                  bist_expected,
+    input  logic [MEMORIES-1:0]          mem_fail
 );
 
     // =======================================================================
@@ -28,7 +30,7 @@ module memory_bist #(
     // write its inverse, 3 and 4 from the top address down. Element 5 reads
     // 0 everywhere. A 1 is the inverse of the background.
     localparam logic [2:0] LAST_ELEMENT = 3'd5;
-    localparam int         RETURN_DELAY = 4;
+    localparam int         RETURN_DELAY = 7;
 
     logic       running;
     logic       checkerboard;
@@ -142,14 +144,16 @@ module memory_bist #(
     // Read check
     // =======================================================================
 
-    // A read chosen in cycle t is in the bundle in t+1 and in every
-    // wrapper's read register in t+4. The expected word is registered a
-    // cycle ahead, so the compare starts from a flop next to its fanout tree.
-    logic [RETURN_DELAY-1:0] check_valid;
-    logic [RETURN_DELAY-2:0] check_board;
-    logic [RETURN_DELAY-2:0] check_odd;
-    logic [RETURN_DELAY-2:0] check_value;
-    logic [31:0]             expected;
+    // A read chosen in cycle t is in this bundle in t+1, in the repeaters'
+    // copy in t+2 and in every wrapper's read register in t+5. Its expected
+    // word leaves here in t+4, so it reaches the wrappers with the data. The
+    // wrappers' fail bits come back through the repeaters in t+7.
+    localparam int CHECK_DELAY = 3;
+
+    logic [CHECK_DELAY-1:0] check_valid;
+    logic [CHECK_DELAY-1:0] check_board;
+    logic [CHECK_DELAY-1:0] check_odd;
+    logic [CHECK_DELAY-1:0] check_value;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -157,13 +161,15 @@ module memory_bist #(
             check_board <= '0;
             check_odd <= '0;
             check_value <= '0;
-            expected <= '0;
+            bist_check <= 1'b0;
+            bist_expected <= '0;
         end else begin
-            check_valid <= {check_valid[RETURN_DELAY-2:0], running && read_op};
-            check_board <= {check_board[RETURN_DELAY-3:0], checkerboard};
-            check_odd <= {check_odd[RETURN_DELAY-3:0], address[0]};
-            check_value <= {check_value[RETURN_DELAY-3:0], read_value};
-            expected <= pattern(check_board[RETURN_DELAY-2], check_odd[RETURN_DELAY-2], check_value[RETURN_DELAY-2]);
+            check_valid <= {check_valid[CHECK_DELAY-2:0], running && read_op};
+            check_board <= {check_board[CHECK_DELAY-2:0], checkerboard};
+            check_odd <= {check_odd[CHECK_DELAY-2:0], address[0]};
+            check_value <= {check_value[CHECK_DELAY-2:0], read_value};
+            bist_check <= check_valid[CHECK_DELAY-1];
+            bist_expected <= pattern(check_board[CHECK_DELAY-1], check_odd[CHECK_DELAY-1], check_value[CHECK_DELAY-1]);
         end
     end
 
@@ -172,12 +178,8 @@ module memory_bist #(
             result <= '0;
         end else if (start && !busy) begin
             result <= '0;
-        end else if (check_valid[RETURN_DELAY-1]) begin
-            for (int memory = 0; memory < MEMORIES; memory++) begin
-                if (mem_rdata[memory] != expected) begin
-                    result[memory] <= 1'b1;
-                end
-            end
+        end else begin
+            result <= result | mem_fail;
         end
     end
 

@@ -15,7 +15,10 @@ module sram_256x32 (
     input  logic        bist_req,
     input  logic        bist_we,
     input  logic [7:0]  bist_addr,
-    input  logic [31:0] bist_wdata
+    input  logic [31:0] bist_wdata,
+    input  logic        bist_check,
+    input  logic [31:0] bist_expected,
+    output logic        bist_fail
 );
 
     // =======================================================================
@@ -110,6 +113,20 @@ module sram_256x32 (
             if (read_pending) begin
                 rdata <= macro_data;
             end
+        end
+    end
+
+    // =======================================================================
+    // BIST compare
+    // =======================================================================
+
+    // The expected word arrives in the cycle in which the read register holds
+    // the BIST read, so only one fail bit per memory goes back.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_fail <= 1'b0;
+        end else begin
+            bist_fail <= bist_check && (rdata != bist_expected);
         end
     end
 

@@ -97,7 +97,10 @@ module trainer #(
   logic                   vs_we;
   logic [7:0]             vs_addr;
   logic [31:0]            vs_wdata;
+  // The readers take the 24-bit value, the BIST compares in the wrapper
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]            vs_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                   sequencer_vs_req;
   logic [7:0]             sequencer_vs_addr;
 
@@ -158,7 +161,19 @@ module trainer #(
   logic                   bist_we;
   logic [7:0]             bist_addr;
   logic [31:0]            bist_wdata;
-  logic [MEMORIES-1:0][31:0] mem_rdata;
+  logic                   bist_check;
+  logic [31:0]            bist_expected;
+  logic [MEMORIES-1:0]    mem_fail;
+
+  // BIST bundle copies: north bank row, south bank row, front-end column
+  logic [2:0]             copy_en;
+  logic [2:0]             copy_req;
+  logic [2:0]             copy_we;
+  logic [2:0][7:0]        copy_addr;
+  logic [2:0][31:0]       copy_wdata;
+  logic [2:0]             copy_check;
+  logic [2:0][31:0]       copy_expected;
+  logic [MEMORIES-1:0]    memory_fail;
 
   // =========================================================================
   // Control
@@ -392,77 +407,149 @@ module trainer #(
   // =========================================================================
 
   memory_bist u_memory_bist (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (bist_start),
-    .busy       (bist_busy),
-    .done       (bist_done),
-    .fail       (bist_fail),
-    .result     (bist_result),
-    .bist_en    (bist_en),
-    .bist_req   (bist_req),
-    .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .mem_rdata  (mem_rdata)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (bist_start),
+    .busy          (bist_busy),
+    .done          (bist_done),
+    .fail          (bist_fail),
+    .result        (bist_result),
+    .bist_en       (bist_en),
+    .bist_req      (bist_req),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_check    (bist_check),
+    .bist_expected (bist_expected),
+    .mem_fail      (mem_fail)
   );
 
-  for (genvar b = 0; b < 16; b++) begin : g_bank
-    sram_256x32 u_bank (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .req        (bank_req[b]),
-      .we         (bank_we[b]),
-      .addr       (bank_addr[b]),
-      .wdata      (bank_wdata[b]),
-      .rdata      (bank_rdata[b]),
-      .bist_en    (bist_en),
-      .bist_req   (bist_req),
-      .bist_we    (bist_we),
-      .bist_addr  (bist_addr),
-      .bist_wdata (bist_wdata)
-    );
+  // One repeater per memory group, placed beside it
+  bist_repeater #(.MEMORIES(8)) u_bist_north (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .bist_en       (bist_en),
+    .bist_req      (bist_req),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_check    (bist_check),
+    .bist_expected (bist_expected),
+    .returned_fail (mem_fail[7:0]),
+    .copy_en       (copy_en[0]),
+    .copy_req      (copy_req[0]),
+    .copy_we       (copy_we[0]),
+    .copy_addr     (copy_addr[0]),
+    .copy_wdata    (copy_wdata[0]),
+    .copy_check    (copy_check[0]),
+    .copy_expected (copy_expected[0]),
+    .memory_fail   (memory_fail[7:0])
+  );
 
-    assign mem_rdata[b] = bank_rdata[b];
+  bist_repeater #(.MEMORIES(8)) u_bist_south (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .bist_en       (bist_en),
+    .bist_req      (bist_req),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_check    (bist_check),
+    .bist_expected (bist_expected),
+    .returned_fail (mem_fail[15:8]),
+    .copy_en       (copy_en[1]),
+    .copy_req      (copy_req[1]),
+    .copy_we       (copy_we[1]),
+    .copy_addr     (copy_addr[1]),
+    .copy_wdata    (copy_wdata[1]),
+    .copy_check    (copy_check[1]),
+    .copy_expected (copy_expected[1]),
+    .memory_fail   (memory_fail[15:8])
+  );
+
+  bist_repeater #(.MEMORIES(5)) u_bist_west (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .bist_en       (bist_en),
+    .bist_req      (bist_req),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_check    (bist_check),
+    .bist_expected (bist_expected),
+    .returned_fail (mem_fail[20:16]),
+    .copy_en       (copy_en[2]),
+    .copy_req      (copy_req[2]),
+    .copy_we       (copy_we[2]),
+    .copy_addr     (copy_addr[2]),
+    .copy_wdata    (copy_wdata[2]),
+    .copy_check    (copy_check[2]),
+    .copy_expected (copy_expected[2]),
+    .memory_fail   (memory_fail[20:16])
+  );
+
+  // Banks 0 to 7 form the north row and 8 to 15 the south row
+  for (genvar b = 0; b < 16; b++) begin : g_bank
+    localparam int ROW = b / 8;
+
+    sram_256x32 u_bank (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .req           (bank_req[b]),
+      .we            (bank_we[b]),
+      .addr          (bank_addr[b]),
+      .wdata         (bank_wdata[b]),
+      .rdata         (bank_rdata[b]),
+      .bist_en       (copy_en[ROW]),
+      .bist_req      (copy_req[ROW]),
+      .bist_we       (copy_we[ROW]),
+      .bist_addr     (copy_addr[ROW]),
+      .bist_wdata    (copy_wdata[ROW]),
+      .bist_check    (copy_check[ROW]),
+      .bist_expected (copy_expected[ROW]),
+      .bist_fail     (memory_fail[b])
+    );
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_capture
     sram_256x32 u_capture_ram (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .req        (capture_req[c]),
-      .we         (capture_we[c]),
-      .addr       (capture_addr[c]),
-      .wdata      (capture_wdata[c]),
-      .rdata      (capture_rdata[c]),
-      .bist_en    (bist_en),
-      .bist_req   (bist_req),
-      .bist_we    (bist_we),
-      .bist_addr  (bist_addr),
-      .bist_wdata (bist_wdata)
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .req           (capture_req[c]),
+      .we            (capture_we[c]),
+      .addr          (capture_addr[c]),
+      .wdata         (capture_wdata[c]),
+      .rdata         (capture_rdata[c]),
+      .bist_en       (copy_en[2]),
+      .bist_req      (copy_req[2]),
+      .bist_we       (copy_we[2]),
+      .bist_addr     (copy_addr[2]),
+      .bist_wdata    (copy_wdata[2]),
+      .bist_check    (copy_check[2]),
+      .bist_expected (copy_expected[2]),
+      .bist_fail     (memory_fail[16 + c])
     );
-
-    assign mem_rdata[16 + c] = capture_rdata[c];
   end
 
   sram_256x32 u_vector_store (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .req        (vs_req),
-    .we         (vs_we),
-    .addr       (vs_addr),
-    .wdata      (vs_wdata),
-    .rdata      (vs_rdata),
-    .bist_en    (bist_en),
-    .bist_req   (bist_req),
-    .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .req           (vs_req),
+    .we            (vs_we),
+    .addr          (vs_addr),
+    .wdata         (vs_wdata),
+    .rdata         (vs_rdata),
+    .bist_en       (copy_en[2]),
+    .bist_req      (copy_req[2]),
+    .bist_we       (copy_we[2]),
+    .bist_addr     (copy_addr[2]),
+    .bist_wdata    (copy_wdata[2]),
+    .bist_check    (copy_check[2]),
+    .bist_expected (copy_expected[2]),
+    .bist_fail     (memory_fail[20])
   );
-
-  assign mem_rdata[20] = vs_rdata;
 
 endmodule

@@ -74,5 +74,5 @@ crossbar_conflict: crossbar
 
 memory_bist: | $(BUILD)
 	$(VERILATOR) --top-module memory_bist_bench -Mdir $(BUILD)/memory_bist_obj -o memory_bist_sim \
-	    $(RTL)/memory_bist.sv $(SRAM) memory_bist_bench.sv > $(BUILD)/memory_bist_build.log
+	    $(RTL)/memory_bist.sv $(RTL)/bist_repeater.sv $(SRAM) memory_bist_bench.sv > $(BUILD)/memory_bist_build.log
 	$(BUILD)/memory_bist_obj/memory_bist_sim

@@ -44,19 +44,22 @@ module crossbar_bench #(
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
         sram_256x32 u_bank (
-            .clk        (clk),
-            .rst_n      (rst_n),
-            .scan_en    (1'b0),
-            .req        (bank_req[bank]),
-            .we         (bank_we[bank]),
-            .addr       (bank_addr[bank]),
-            .wdata      (bank_wdata[bank]),
-            .rdata      (bank_rdata[bank]),
-            .bist_en    (1'b0),
-            .bist_req   (1'b0),
-            .bist_we    (1'b0),
-            .bist_addr  (8'd0),
-            .bist_wdata (32'd0)
+            .clk           (clk),
+            .rst_n         (rst_n),
+            .scan_en       (1'b0),
+            .req           (bank_req[bank]),
+            .we            (bank_we[bank]),
+            .addr          (bank_addr[bank]),
+            .wdata         (bank_wdata[bank]),
+            .rdata         (bank_rdata[bank]),
+            .bist_en       (1'b0),
+            .bist_req      (1'b0),
+            .bist_we       (1'b0),
+            .bist_addr     (8'd0),
+            .bist_wdata    (32'd0),
+            .bist_check    (1'b0),
+            .bist_expected (32'd0),
+            .bist_fail     ()
         );
     end
 

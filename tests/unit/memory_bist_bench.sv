@@ -18,39 +18,91 @@ module memory_bist_bench;
     logic                      bist_we;
     logic [7:0]                bist_addr;
     logic [31:0]               bist_wdata;
-    logic [MEMORIES-1:0][31:0] mem_rdata;
+    logic                      bist_check;
+    logic [31:0]               bist_expected;
+    logic [MEMORIES-1:0]       mem_fail;
+    logic [MEMORIES-1:0]       memory_fail;
 
     memory_bist u_memory_bist (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .start      (start),
-        .busy       (busy),
-        .done       (done),
-        .fail       (fail),
-        .result     (result),
-        .bist_en    (bist_en),
-        .bist_req   (bist_req),
-        .bist_we    (bist_we),
-        .bist_addr  (bist_addr),
-        .bist_wdata (bist_wdata),
-        .mem_rdata  (mem_rdata)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .start         (start),
+        .busy          (busy),
+        .done          (done),
+        .fail          (fail),
+        .result        (result),
+        .bist_en       (bist_en),
+        .bist_req      (bist_req),
+        .bist_we       (bist_we),
+        .bist_addr     (bist_addr),
+        .bist_wdata    (bist_wdata),
+        .bist_check    (bist_check),
+        .bist_expected (bist_expected),
+        .mem_fail      (mem_fail)
     );
 
+    // Repeaters as in the trainer: memories 0-7, 8-15 and 16-20
+    localparam int GROUPS = 3;
+
+    logic [GROUPS-1:0]       copy_en;
+    logic [GROUPS-1:0]       copy_req;
+    logic [GROUPS-1:0]       copy_we;
+    logic [GROUPS-1:0][7:0]  copy_addr;
+    logic [GROUPS-1:0][31:0] copy_wdata;
+    logic [GROUPS-1:0]       copy_check;
+    logic [GROUPS-1:0][31:0] copy_expected;
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        localparam int LOW = 8 * group;
+        localparam int COUNT = (group == GROUPS - 1) ? MEMORIES - LOW : 8;
+
+        bist_repeater #(.MEMORIES(COUNT)) u_repeater (
+            .clk           (clk),
+            .rst_n         (rst_n),
+            .bist_en       (bist_en),
+            .bist_req      (bist_req),
+            .bist_we       (bist_we),
+            .bist_addr     (bist_addr),
+            .bist_wdata    (bist_wdata),
+            .bist_check    (bist_check),
+            .bist_expected (bist_expected),
+            .returned_fail (mem_fail[LOW +: COUNT]),
+            .copy_en       (copy_en[group]),
+            .copy_req      (copy_req[group]),
+            .copy_we       (copy_we[group]),
+            .copy_addr     (copy_addr[group]),
+            .copy_wdata    (copy_wdata[group]),
+            .copy_check    (copy_check[group]),
+            .copy_expected (copy_expected[group]),
+            .memory_fail   (memory_fail[LOW +: COUNT])
+        );
+    end
+
     for (genvar memory = 0; memory < MEMORIES; memory++) begin : g_memory
+        localparam int GROUP = memory / 8;
+
+        // read data is checked inside the wrapper
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [31:0] rdata;
+        /* verilator lint_on UNUSEDSIGNAL */
+
         sram_256x32 u_sram (
-            .clk        (clk),
-            .rst_n      (rst_n),
-            .scan_en    (1'b0),
-            .req        (1'b0),
-            .we         (1'b0),
-            .addr       (8'd0),
-            .wdata      (32'd0),
-            .rdata      (mem_rdata[memory]),
-            .bist_en    (bist_en),
-            .bist_req   (bist_req),
-            .bist_we    (bist_we),
-            .bist_addr  (bist_addr),
-            .bist_wdata (bist_wdata)
+            .clk           (clk),
+            .rst_n         (rst_n),
+            .scan_en       (1'b0),
+            .req           (1'b0),
+            .we            (1'b0),
+            .addr          (8'd0),
+            .wdata         (32'd0),
+            .rdata         (rdata),
+            .bist_en       (copy_en[GROUP]),
+            .bist_req      (copy_req[GROUP]),
+            .bist_we       (copy_we[GROUP]),
+            .bist_addr     (copy_addr[GROUP]),
+            .bist_wdata    (copy_wdata[GROUP]),
+            .bist_check    (copy_check[GROUP]),
+            .bist_expected (copy_expected[GROUP]),
+            .bist_fail     (memory_fail[memory])
         );
     end
 
@@ -63,7 +115,7 @@ module memory_bist_bench;
     always @(posedge clk) begin
         if (start && !busy) begin
             checks <= 0;
-        end else if (u_memory_bist.check_valid[3]) begin
+        end else if (bist_check) begin
             checks <= checks + 1;
         end
     end
@@ -113,7 +165,7 @@ module memory_bist_bench;
         // good memories
         run(cycles);
         $display("memory_bist: good run of %0d cycles, result %h", cycles, result);
-        expect_equal("cycles", 32'(cycles), 32'(2 * (256 + 4 * 512 + 256) + 5));
+        expect_equal("cycles", 32'(cycles), 32'(2 * (256 + 4 * 512 + 256) + 8));
         expect_equal("reads checked", 32'(checks), 32'(2 * 5 * 256));
         expect_equal("result", 32'(result), 32'(0));
         expect_equal("fail", 32'(fail), 32'(0));

@@ -17,21 +17,27 @@ module sram_bench;
     logic        bist_we = 1'b0;
     logic [7:0]  bist_addr = '0;
     logic [31:0] bist_wdata = '0;
+    logic        bist_check = 1'b0;
+    logic [31:0] bist_expected = '0;
+    logic        bist_fail;
 
     sram_256x32 u_sram (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .req        (req),
-        .we         (we),
-        .addr       (addr),
-        .wdata      (wdata),
-        .rdata      (rdata),
-        .bist_en    (bist_en),
-        .bist_req   (bist_req),
-        .bist_we    (bist_we),
-        .bist_addr  (bist_addr),
-        .bist_wdata (bist_wdata)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .req           (req),
+        .we            (we),
+        .addr          (addr),
+        .wdata         (wdata),
+        .rdata         (rdata),
+        .bist_en       (bist_en),
+        .bist_req      (bist_req),
+        .bist_we       (bist_we),
+        .bist_addr     (bist_addr),
+        .bist_wdata    (bist_wdata),
+        .bist_check    (bist_check),
+        .bist_expected (bist_expected),
+        .bist_fail     (bist_fail)
     );
 
     always #5 clk = ~clk;
@@ -46,6 +52,8 @@ module sram_bench;
     logic [31:0] pending_data [3];
     integer      errors = 0;
     integer      reads = 0;
+    logic        fail_wanted = 1'b0;
+    integer      compares = 0;
 
     // One call per cycle, after the inputs of that cycle are set: the access
     // reaches the memory in order, and its read data shows three cycles on.
@@ -66,6 +74,19 @@ module sram_bench;
             if (errors <= 10) begin
                 $display("%t rdata %h, expected %h", $time, rdata, expected_data);
             end
+        end
+        // BIST compare against the read register, half the time a match
+        if (bist_fail !== fail_wanted) begin
+            errors++;
+            if (errors <= 10) begin
+                $display("%t bist_fail %b, expected %b", $time, bist_fail, fail_wanted);
+            end
+        end
+        bist_check = 1'($urandom());
+        bist_expected = $urandom_range(0, 1) ? rdata : rdata ^ (32'd1 << $urandom_range(0, 31));
+        fail_wanted = bist_check && (rdata != bist_expected);
+        if (fail_wanted) begin
+            compares++;
         end
         for (int stage = 2; stage >= 1; stage--) begin
             pending_valid[stage] = pending_valid[stage - 1];
@@ -182,7 +203,10 @@ module sram_bench;
         idle();
         repeat (4) step();
 
-        $display("sram_256x32: %0d reads, %0d errors", reads, errors);
+        $display("sram_256x32: %0d reads, %0d failing compares, %0d errors", reads, compares, errors);
+        if (compares < 100) begin
+            errors++;
+        end
         if (errors != 0) begin
             $fatal(1, "sram_256x32 FAILED");
         end

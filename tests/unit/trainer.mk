@@ -12,7 +12,7 @@ LANES     ?= 14
 CASE_DIR  ?= $(ROOT)/tests/cases
 CASES     := nominal steep_noiseless all_zero unequal_rates random_a random_b random_c weak_signal
 UNITS     := sram_256x32 lane crossbar pivot capture pilot_generator snr_estimator sequencer \
-             byte_receiver train_control trainer_registers memory_bist trainer
+             byte_receiver train_control trainer_registers bist_repeater memory_bist trainer
 SCHEDULE  := $(BUILD)/schedule_$(LANES)
 TRAINER   := $(BUILD)/trainer_$(LANES)
 
