@@ -108,6 +108,19 @@ module power_control (
   // Pass flags and pwr_done
   // =========================================================================
 
+  // ff_done waits one cycle, as the last tap does in the tap store's write
+  // register, and is blocked at both steps like it. ff_valid therefore never
+  // stands over a tap that a trainer reset dropped.
+  logic ff_done_q;
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      ff_done_q <= 1'b0;
+    end else begin
+      ff_done_q <= write_enable & ff_done;
+    end
+  end
+
   logic start_write;
   logic ff_next;
   logic fb_next;
@@ -118,13 +131,13 @@ module power_control (
 
   // A start wins over an event of the same cycle. A partner header clears
   // fb_valid, so it never stands over the taps of two streams.
-  assign ff_next   = ~start_write & (ff_valid | (write_enable & ff_done));
+  assign ff_next   = ~start_write & (ff_valid | (write_enable & ff_done_q));
   assign fb_next   = ~start_write & ((fb_valid & ~(write_enable & fb_header)) | (write_enable & fb_good));
   assign sent_next = ~start_write & (stream_sent | (write_enable & sent));
 
   // pwr_done rises on the event that completes the set, never on a flag left
   // over from before a switched reset.
-  assign completion = write_enable & (ff_done | fb_good | sent) & ff_next & fb_next & sent_next;
+  assign completion = write_enable & (ff_done_q | fb_good | sent) & ff_next & fb_next & sent_next;
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
