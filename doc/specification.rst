@@ -461,8 +461,9 @@ FEEDBACK     Round q at offset (58 + L) q. For i = 0 .. 47 at offset i the
              ``first`` at i = 0, ``last`` at i = 47. Lane l writes VB + k at offset 58 + l.
              Length (58 + L) R.
 TAPS         Offset 0 writes ``rx_rate`` and ``ff_shift``. For t = 0 .. 47 at offset t a
-             vector-store read of VA + t; ``tap16`` of it is written to
-             feed-forward tap t at offset t + 6. Length 55.
+             vector-store read of VA + t; ``tap16`` of it is taken from
+             the broadcast at offset t + 6 and stored in feed-forward tap t
+             at the clock edge ending offset t + 8. Length 55.
 STREAM       The train control issues no command. The sequencer reads
              VB + t at offset 2t + 2 and sends byte b at offset 6 + b. Length 105,
              ending in the cycle of the check byte.
