@@ -15,6 +15,7 @@
     "rtl/byte_receiver.sv",
     "rtl/train_control.sv",
     "rtl/trainer_registers.sv",
+    "rtl/bist_repeater.sv",
     "rtl/memory_bist.sv",
     "rtl/trainer.sv",
     "rtl/register_port.sv",
@@ -25,27 +26,66 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 6.45, "target_ns": 6.45},
-    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 6.45,
+      "target_ns": 6.45
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_reg_n", "active": "low", "sync": false},
-    {"port": "rst_trn_n", "active": "low", "sync": false}
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_trn_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "link_trainer_tb",
-    "files": ["tb/link_trainer_tb.sv"],
+    "files": [
+      "tb/link_trainer_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/link_trainer_model.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/trainer_on.sdc"]},
-  "goal": {"figure": "bench_train_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/trainer_on.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_train_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
