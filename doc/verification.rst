@@ -1,0 +1,267 @@
+.. ---------------------------------------------------------------------------
+.. verification.rst : test plan of the link trainer testbench
+.. ---------------------------------------------------------------------------
+
+==============================
+Link Trainer Verification
+==============================
+
+1. Testbench
+============
+
+The testbench ``link_trainer_tb`` drives the block through its ports only,
+as the receive DSP, the transmit DSP, the partner PHY, the register master
+and the power controller would. It is written from the Link Trainer
+Specification and the Link Trainer Interface, and it reads the expected
+results of each pass from the reference model's files in ``tests/cases``.
+The design is instantiated once, with its default ``LANES``, and nothing
+inside it is read or forced.
+
+``clk_core`` runs at the period given by ``+period_ns`` (6.45 ns) and
+``clk_reg`` at 20 ns with an offset, so the two clocks drift through every
+phase of each other. Inputs change 20% of a period after the rising edge,
+and outputs are sampled at the same time. The three resets fall together
+0.5 ns after time zero, before the first clock edge, so that a flop cleared
+only by its asynchronous reset sees the edge in two-state simulation.
+
+The components of the testbench are listed below.
+
+=====================  ========================================================
+Component              Function
+=====================  ========================================================
+Sample source          Sends the case's two periods without pause, flags the
+                       first pair of every period, and can drop valid pairs
+                       and add flags on other pairs
+Partner model          Sends byte streams (the case's, random good ones, bad
+                       ones and idle bytes other than the header) and checks
+                       our stream byte by byte against the model
+Pilot checker          Holds ``tx_pilot_data`` against the specification's
+                       LFSR from pair 0 in cycle 1 of every pass
+Register master        Request and acknowledge handshake on ``clk_reg``,
+                       with back-to-back and idle cycles between accesses
+Status poller          Reads STATUS during a pass and records each phase
+Tap checker            Lets a tap change only in the tap-write phase or
+                       under a partner stream, and then only to its old or its
+                       new value. A feed-forward tap must change exactly at
+                       the edge ending TAPS offset t + 8, and both halves
+                       must read zero after ``rst_core_n``
+Power checker          Holds ``pwr_done`` to the three conditions of the
+                       specification and to its fall on start and reset
+=====================  ========================================================
+
+Each run ends with the line ``BENCH PASS``. A mismatch prints
+``BENCH FAIL`` with its reason and the cycle, and raises an error. Every run
+has a watchdog on simulated time, and every register access one of 200
+``clk_reg`` cycles.
+
+2. Port-visible timing
+======================
+
+The testbench cannot see the start command reach the train control, so it
+takes cycle 1 of a pass from the first pilot pair after the start command
+(pair 0, symbols 0 and 1). The capture ends in cycle E, the cycle of the
+1,024th valid pair counted from the first flagged pair on the port in cycle
+1 or later, and CORRELATE starts in cycle E + 2. The check byte of our
+stream gives the end of a good pass. The checks derived from these cycles
+are listed below.
+
+=================================  ===========================================
+Figure                             Check
+=================================  ===========================================
+Post-capture length                check byte cycle - (E + 2) + 1 equals word
+                                   0 of ``expected.hex``
+CYCLES, good pass                  check byte cycle - cycle 1 + 2
+CYCLES, failed pass                (E + 2) - cycle 1 + 1 + word 0
+Tap-write phase                    from 159 cycles before the check byte
+``factor_start_ns``                start of cycle E + 2 + word 1
+``factor_end_ns``                  end of cycle E + 2 + word 2
+=================================  ===========================================
+
+The testbench computes the energies ``Es`` and ``Ed``, the rate index and
+``ff_shift`` from ``samples.hex`` itself. They must agree with
+``expected.hex`` before a case is used, and SNR_SIGNAL and SNR_NOISE are
+checked against them. The partner stream file must agree with its taps.
+
+3. Runs
+=======
+
+The runs are the plusargs entries of the design description. The
+simulator adds ``+period_ns``. The runs are listed below.
+
+=======================  ==========================================================
+Run                      Content
+=======================  ==========================================================
+``test=workload``        Reset, idle registers, a pass on ``nominal`` started
+                         through CTRL with the status poller running, the
+                         partner answering 40 cycles after our check byte. It
+                         checks taps, both streams, rates, ``ff_shift``,
+                         AON_STATUS, STATUS, CYCLES, PIVOT_LATENCY, the SNR
+                         registers and ``pwr_done``, and prints the figures of
+                         section 4. Passes on ``random_b`` and ``weak_signal``
+                         follow.
+``test=registers``       Always-on and trainer registers, back to back and with
+                         idle cycles, writes to every read-only register,
+                         SCRATCH read in the access after its write, unmapped
+                         addresses, and 300 random accesses.
+``test=resets``          From a random start state (Verilator's
+                         ``+verilator+rand+reset+2``): with an odd seed
+                         the three resets together at their minimum lengths,
+                         with an even seed each alone in turn. Then a pass, each
+                         reset alone at minimum length in mid-pass with a poll
+                         in flight and an access in the first cycle after it,
+                         a clean pass, and each reset (and all three together)
+                         asserted in every ``clk_core`` cycle of a trainer
+                         access. Run with seeds 1 and 2.
+``test=power``           Pass, ``pwr_iso_en``, switched domain off (``rst_trn_n``
+                         low), a partner stream while off, restore in the
+                         specified order, a second pass with the same taps.
+``test=bist``            March test with a start written while it runs, start and
+                         bist_start in one write, bist_start during a pass, and a
+                         second March test over memories full of pass data.
+``test=partner_sweep``   Two bad partner streams, then good streams back to back
+                         through a whole pass with byte gaps and idle bytes,
+                         sample gaps and extra flags. Then a pass whose partner
+                         answers 5,800 cycles after our check byte.
+``test=isolation``       ``pwr_iso_en`` and, separately, ``rst_trn_n`` asserted
+                         in every half ``clk_core`` cycle of a trainer read or
+                         write, then a pass, then isolation with a read in
+                         flight after ``pwr_done``.
+``test=tap_reset``       ``rst_trn_n`` at minimum length, 50 ps before an edge, in
+                         every third cycle (``+stride``, offset by the seed) from
+                         3 cycles before the tap-write phase to 3 cycles after
+                         it, on passes alternating between two channels
+                         (``nominal`` and ``random_a``), then a clean pass.
+                         ``+stride=1`` covers every cycle in 62 passes.
+``test=failures``        All-zero samples with the partner answering during the
+                         pass, the noiseless steep channel, ``random_c`` (noise
+                         below the floor), ``rst_core_n`` alone in mid-pass and a
+                         clean pass, a restart in mid-pass, a start landing in
+                         byte 50 of our stream, and ``unequal_rates`` with the
+                         partner answering early and late.
+``test=iso_phase``       Four power-up sequences, releasing ``pwr_iso_en`` on the
+                         ``clk_core`` edge and at a quarter, half and three
+                         quarters of its period, each followed by a pass
+                         against the model (``+phases`` sets the count).
+=======================  ==========================================================
+
+The run times on the reference machine are given below. Together they take
+about 32 s.
+
+=====================================================  ========
+Plusargs                                               Time
+=====================================================  ========
+``+test=workload``                                     1.6 s
+``+test=registers``                                    0.3 s
+``+test=resets +seed=1 +verilator+rand+reset+2``       2.5 s
+``+test=resets +seed=2 +verilator+rand+reset+2``       2.5 s
+``+test=power``                                        1.2 s
+``+test=bist``                                         0.8 s
+``+test=partner_sweep``                                1.4 s
+``+test=isolation``                                    1.0 s
+``+test=tap_reset +seed=1``                            12.8 s
+``+test=failures``                                     5.5 s
+``+test=iso_phase``                                    2.2 s
+=====================================================  ========
+
+4. Figures
+==========
+
+The workload prints the figures below. The duties come from the model,
+since the testbench does not look inside the block.
+
+=========================  ====================================================
+Figure                     Source
+=========================  ====================================================
+``train_cycles``           CYCLES after the pass
+``post_capture_cycles``    port-visible length from CORRELATE to the check byte
+``factor_start_ns``        absolute time, start of the equalizer factorization
+``factor_end_ns``          absolute time, end of its last cycle
+``factor_lane_duty``       word 5 of ``expected.hex`` / 1,000
+``factor_bank_duty``       word 6 / 1,000
+``pivot_latency``          word 7, which PIVOT_LATENCY must equal
+=========================  ====================================================
+
+5. Coverage of the review findings and the ordering rules
+=========================================================
+
+The design review's findings that need a testbench run are mapped below.
+
+=======  ====================================================================
+Finding  Run and check
+=======  ====================================================================
+R1       every run with a pass: taps and stream against the model
+R2       ``partner_sweep``: partner streams in every phase (phases seen by
+         the poller are printed with the partner bytes near each poll)
+R3, R5   every pass: post-capture length and CYCLES against the model
+R4       every pass: taps against the model
+R6       ``isolation``: isolation and ``rst_trn_n`` in every half cycle of an
+         access, ``reg_err`` or the right data, never a hang, and the first
+         access after each
+R7       ``tap_reset``: every tap old or new after a reset in each cycle of
+         the tap writes; ``resets``: ``rst_reg_n`` in each cycle of a
+         transfer
+R8       ``partner_sweep`` (late stream), ``power`` (restore keeps
+         ``pwr_done`` low)
+R9       ``failures`` and ``resets``: ``rst_core_n`` alone in mid-pass, then
+         a clean pass
+R10      ``failures``: all-zero samples and the noiseless steep channel
+         complete as the model says, since the noise floor keeps every
+         pivot of ``A`` above the pivot floor
+R11      ``iso_phase``: release of ``pwr_iso_en`` in four phases of
+         ``clk_core``, each followed by a pass against the model
+=======  ====================================================================
+
+The reset cases of the requirements and the ordering rules of the
+interface are mapped below.
+
+=================================================  ==============================
+Case                                               Run
+=================================================  ==============================
+Each reset alone in mid-traffic                    ``resets``
+Access in the first cycle after each reset         ``resets``, ``isolation``
+Minimum length, alone and together, random start   ``resets`` (seeds 1 and 2)
+Each cycle of a transfer between clocks            ``resets``
+Start while a pass runs                            ``failures``
+Start while our stream is sent                     ``failures``
+Start while BIST runs                              ``bist``
+``bist_start`` while a pass runs                   ``bist``
+Start and ``bist_start`` in one write              ``bist``
+Write to a read-only register                      ``registers``
+SCRATCH read in the access after its write         ``registers``
+Partner stream in any phase                        ``partner_sweep``
+Partner stream during isolation                    ``power``
+Two partner streams                                ``partner_sweep``
+Trainer access during isolation or reset           ``isolation``, ``power``
+``rst_trn_n`` during tap writes                    ``tap_reset``
+``rst_reg_n`` during a bridge transfer             ``resets``
+``pwr_done`` waits for our check byte              ``partner_sweep``
+Pilot unbroken until the partner's stream          every run with a pass
+Clamped answer ends with ``reg_err``               ``isolation``
+``rx_rate`` and ``tx_rate`` kept unequal           ``failures``
+=================================================  ==============================
+
+6. Not covered
+==============
+
+The following are not checked by this testbench.
+
+* A failed pass. With the noise floor of the specification no case can
+  make a pivot fail, so ``STATUS.fail`` and the rules of a failed pass
+  (no taps, rate or stream, its CYCLES) are checked only if a case file
+  declares a failure.
+* Two of every three cycles of the tap-write phase in the run set, which
+  ``+test=tap_reset +seed=2`` and ``+seed=3`` (or ``+stride=1``) cover.
+* A start landing in exactly the cycle in which a pass ends. The bridge
+  latency varies with the phase of the two clocks, so the cycle cannot be
+  aimed at from the ports.
+* Metastability and runt clock pulses. The runs release resets and
+  isolation in every cycle and phase, but RTL simulation resolves them
+  cleanly. The four-state run with forced switched-domain outputs is done
+  on netlists.
+* Scan shift. ``scan_en`` and ``test_mode`` stay low and ``scan_out`` is
+  not read.
+* Unassigned addresses inside the always-on and trainer ranges, whose
+  answer is not specified.
+* The clearing of ``stream_sent`` and ``stream_error`` other than by
+  ``rst_core_n``, which is not specified.
+* The lane and bank duty figures, which are taken from the model.
