@@ -797,8 +797,7 @@ module link_trainer_tb;
     end
 
     // feed-forward taps: each tap holds its old value or takes the model's
-    if (taps_clear_at >= 0) begin
-    end else if (ff_tap !== ff_hold) begin
+    if (taps_clear_at < 0 && ff_tap !== ff_hold) begin
       if (!((taps_window_start >= 0 && core_cycle >= taps_window_start) || ff_settle_at >= 0)) begin
         fail("ff_tap changed outside the tap-write phase of a pass");
         ff_hold = ff_tap;
@@ -828,8 +827,7 @@ module link_trainer_tb;
     end
 
     // feedback taps: written only by a partner stream
-    if (taps_clear_at >= 0) begin
-    end else if (fb_tap !== fb_hold) begin
+    if (taps_clear_at < 0 && fb_tap !== fb_hold) begin
       if (!fb_window) begin
         fail("fb_tap changed with no partner stream arriving");
         fb_hold = fb_tap;
@@ -1327,7 +1325,7 @@ module link_trainer_tb;
     monitors_armed = 1'b1;
   endfunction
 
-  // Resets from time zero, longer than their minimum.
+  // All three resets, longer than their minimum.
   task automatic reset_all();
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
@@ -2192,8 +2190,7 @@ module link_trainer_tb;
   // -------------------------------------------------------------------------
 
   task automatic test_failures();
-    logic [3:0] good_rate;
-    int         carried;
+    int carried;
     load_case(NOMINAL);
     load_case(ZERO);
     load_case(STEEP);
@@ -2201,7 +2198,6 @@ module link_trainer_tb;
     reset_all();
     check_idle("after reset");
     run_pass(NOMINAL, PARTNER_AFTER, 30);
-    good_rate = exp_rx_rate;
 
     // all-zero samples, the partner answering during the pass
     run_pass(ZERO, PARTNER_EARLY, 900);
