@@ -65,7 +65,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=power",
+      "+test=bist",
+      "+test=partner_sweep",
+      "+test=isolation",
+      "+test=tap_reset +seed=1",
+      "+test=failures",
+      "+test=iso_phase"
     ]
   },
   "spec": "doc/specification.rst",

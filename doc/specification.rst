@@ -619,7 +619,9 @@ scan_shift     0               1             1
 
 ``pwr_iso_en`` drives the isolation clamps directly and reaches the
 switched clock gate through a two-flop synchronizer on ``clk_core``, so
-the gate opens after the clamps release and closes after they engage.
+the gate opens after the clamps release and closes after they engage. The
+synchronizer clears to open on ``rst_core_n``, so the switched flops are
+clocked while the core reset holds them.
 
 ``pwr_done`` rises when three conditions hold: our feed-forward taps are
 stored (``ff_valid``), the partner's stream has been stored with a good

@@ -90,7 +90,9 @@ module power_control (
 
   // The raw pin drives the clamps. The gate sees it only after two flops, so
   // the clock starts after the clamps release and stops after they engage.
-  synchronizer #(.RESET_VALUE(1'b1)) u_isolation_sync (
+  // The synchronizer resets to open, so the switched flops see clock edges
+  // while the core reset holds them, whatever state they powered up in.
+  synchronizer #(.RESET_VALUE(1'b0)) u_isolation_sync (
     .clk      (clk_core),
     .rst_n    (core_reset_n),
     .data_in  (pwr_iso_en),
