@@ -201,7 +201,7 @@ order, to ``build/flow/scan_chains.txt`` for the scan simulation.
 Each stage is a script under ``flow/`` that starts from the checkpoint of
 the one before and writes its own, as listed below. ``make`` redoes a stage
 when the content of one of its inputs changes. The tools that run each
-stage are named in ``tools/README.rst``.
+stage are named in the Tools document, section 2.
 
 ==========  =====================  =======================================
 Target      Script                 Checkpoint (build/flow)
