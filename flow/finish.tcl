@@ -22,6 +22,44 @@ check_antennas
 detailed_route -check_only -output_drc [stage_file final_drc rpt]
 
 # ---------------------------------------------------------------------------
+# Timing on extracted wires
+# ---------------------------------------------------------------------------
+
+# The cuts take the resistance of sign-off's extraction, in ohms
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rcx_rules
+write_spef [stage_file final spef]
+
+# The slow corner reads the capacitance at 1.12 of nominal and the fast one
+# at 0.88, as sign-off's maximum and minimum RC.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set spef [stage_file final_$corner spef]
+    exec sed -e "1,40s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" [stage_file final spef] > $spef
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $spef}]} {
+        error "no capacitance unit to scale in $spef"
+    }
+    read_spef -corner $corner $spef
+}
+
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    > [stage_file final_setup rpt]
+report_checks -path_delay min -group_path_count 20 > [stage_file final_hold rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > [stage_file final_design_rules rpt]
+set summary [open [stage_file final_timing rpt] w]
+puts $summary "wns_ns [format %.3f [sta::worst_slack -max]]"
+puts $summary "tns_ns [format %.3f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+close $summary
+
+# ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
 

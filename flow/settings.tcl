@@ -21,6 +21,7 @@ set cell_lef  $views/sg13g2_stdcell.lef
 set sram_lef  $kit/sg13g2_sram/lef/$sram_master.lef
 set sram_gds  $kit/sg13g2_sram/gds/$sram_master.gds
 set cell_gds  $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 set slow_libs [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -109,6 +110,40 @@ set pad_x_offset        40.0
 set pad_y_offset        60.0
 
 # ---------------------------------------------------------------------------
+# Wire values
+# ---------------------------------------------------------------------------
+
+# Resistance in kohm and capacitance in pF per micron, fitted to the rcx
+# extraction of a routed layout at the slow corner (maximum RC). The LEF's
+# own values give half that capacitance, and the flow then met timing that
+# sign-off missed by 2 ns.
+set wire_values {
+    signal  0.90e-3  2.20e-4
+    clock   0.80e-3  2.10e-4
+}
+
+# Global routes run longer than the detailed ones, so the layers carry 0.87
+# of the extracted capacitance, and their resistance includes the vias that
+# the routes leave out.
+set layer_values {
+    Metal2     0.68e-3  1.33e-4
+    Metal3     0.68e-3  1.79e-4
+    Metal4     0.68e-3  1.71e-4
+    Metal5     0.68e-3  1.85e-4
+    TopMetal1  0.02e-3  1.15e-4
+}
+set via_values {
+    Via1     0.020
+    Via2     0.020
+    Via3     0.020
+    Via4     0.020
+    TopVia1  0.004
+}
+
+# The fast corner takes the minimum RC, 0.88 of nominal against 1.12
+set fast_capacitance_scale 0.786
+
+# ---------------------------------------------------------------------------
 # Placement and repair
 # ---------------------------------------------------------------------------
 
@@ -152,6 +187,7 @@ proc open_stage {stage} {
 # From the clock tree on, setup is repaired at the slow corner and hold at
 # both.
 proc open_stage_corners {stage} {
+    set ::corner_names {slow fast}
     define_corners slow fast
     foreach lib $::slow_libs {
         read_liberty -corner slow $lib
@@ -169,8 +205,22 @@ proc save_stage {stage} {
 }
 
 proc set_wire_values {} {
-    set_wire_rc -signal -layer Metal3
-    set_wire_rc -clock -layer Metal5
+    set corners [expr {[info exists ::corner_names] ? $::corner_names : {""}}]
+    foreach corner $corners {
+        set scale  [expr {$corner eq "fast" ? $::fast_capacitance_scale : 1.0}]
+        set option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+        foreach {kind resistance capacitance} $::wire_values {
+            set_wire_rc -$kind {*}$option -resistance $resistance \
+                -capacitance [expr {$capacitance * $scale}]
+        }
+        foreach {layer resistance capacitance} $::layer_values {
+            set_layer_rc -layer $layer {*}$option -resistance $resistance \
+                -capacitance [expr {$capacitance * $scale}]
+        }
+        foreach {layer resistance} $::via_values {
+            set_layer_rc -via $layer {*}$option -resistance $resistance
+        }
+    }
 }
 
 # Every cell of the switched group takes VDD_TRN, every other cell VDD, and
