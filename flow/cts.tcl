@@ -42,8 +42,8 @@ unset_case_analysis [get_ports scan_en]
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -case_ports
-repair_timing -setup
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 assign_new_cells

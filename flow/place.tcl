@@ -31,7 +31,8 @@ assign_new_cells
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length -case_ports
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin \
+    -cap_margin $cap_margin -case_ports
 assign_new_cells
 
 # ---------------------------------------------------------------------------

@@ -149,6 +149,13 @@ set fast_capacitance_scale 0.786
 
 set place_density        0.60
 set max_wire_length      800
+
+# Sign-off holds slew and load to the kit's Liberty limits at the slow,
+# typical and fast corners, while the flow times the slow one alone.
+set slew_margin          20
+set cap_margin           20
+set setup_margin         0.05
+
 set scan_chains          16
 set scan_chain_limit     1000
 set scan_column_width    40.0
