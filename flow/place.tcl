@@ -30,6 +30,15 @@ assign_new_cells
 # Repair
 # ---------------------------------------------------------------------------
 
+# Every port that switches meets a buffer before any logic. buffer_ports
+# leaves out the ports under case analysis, which take one by hand.
+buffer_ports
+foreach port $case_ports {
+    insert_buffer -net $port -buffer_cell $port_buffer_cell \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+assign_new_cells
+
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin \
     -cap_margin $cap_margin -case_ports

@@ -156,6 +156,9 @@ set slew_margin          20
 set cap_margin           20
 set setup_margin         0.05
 
+set case_ports           {scan_en test_mode pwr_iso_en}
+set port_buffer_cell     sg13g2_buf_4
+
 set scan_chains          16
 set scan_chain_limit     1000
 set scan_column_width    40.0
