@@ -39,6 +39,12 @@ foreach port $case_ports {
 }
 assign_new_cells
 
+# Setup repair after the clock tree moved the first synchronizer stage of
+# rst_trn_n onto the port's own net, past its buffer, so the port nets are
+# kept as they are.
+set ports [concat [all_inputs -no_clocks] [all_outputs]]
+set_dont_touch [get_nets [lmap port $ports {get_name $port}]]
+
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin \
     -cap_margin $cap_margin -case_ports
