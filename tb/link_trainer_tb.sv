@@ -15,9 +15,9 @@ module link_trainer_tb;
   localparam int SAMPLE_WORDS   = 1024;
   localparam int STREAM_BYTES   = 99;
   localparam int EXPECTED_WORDS = 11;
-  localparam int CASES          = 8;
+  localparam int CASES          = 9;
 
-  // cases under tests/cases
+  // cases under tests/cases, the last under tb/cases
   localparam int NOMINAL  = 0;
   localparam int SECOND   = 1;
   localparam int STEEP    = 2;
@@ -26,6 +26,7 @@ module link_trainer_tb;
   localparam int WEAK     = 5;
   localparam int RANDOM_B = 6;
   localparam int RANDOM_C = 7;
+  localparam int PIVOT_ROUND = 8;
 
   // words of expected.hex
   localparam int EXP_POST_CAPTURE = 0;
@@ -189,7 +190,7 @@ module link_trainer_tb;
 
   // cases
   string       case_name [CASES] = '{"nominal", "random_a", "steep_noiseless", "all_zero", "unequal_rates",
-                                     "weak_signal", "random_b", "random_c"};
+                                     "weak_signal", "random_b", "random_c", "pivot_round"};
   bit          case_loaded [CASES];
   logic [23:0] case_samples        [CASES][SAMPLE_WORDS];
   logic [15:0] case_ff_taps        [CASES][TAPS];
@@ -488,7 +489,7 @@ module link_trainer_tb;
   task automatic load_case(int index);
     string directory;
     bit    fits;
-    directory = {"tests/cases/", case_name[index], "/"};
+    directory = {(index == PIVOT_ROUND) ? "tb/cases/" : "tests/cases/", case_name[index], "/"};
     fits = file_fits({directory, "expected.hex"}, EXPECTED_WORDS);
     if (fits) begin
       $readmemh({directory, "expected.hex"}, file_words);
@@ -562,11 +563,19 @@ module link_trainer_tb;
 
   // Power-on reset falls before the first clock edge, so that flops cleared
   // only by an asynchronous reset see its edge in two-state simulation.
+  // The power run instead powers the switched domain up under the clamps and
+  // leaves rst_core_n high, so that the switched flops keep their start state
+  // until the trainer reset alone clears them.
   initial begin : power_on_reset
     #(0.5);
-    rst_core_n = 1'b0;
-    rst_reg_n = 1'b0;
-    rst_trn_n = 1'b0;
+    if (test_name == "power") begin
+      pwr_iso_en = 1'b1;
+      rst_reg_n = 1'b0;
+    end else begin
+      rst_core_n = 1'b0;
+      rst_reg_n = 1'b0;
+      rst_trn_n = 1'b0;
+    end
   end
 
   initial begin : core_clock
@@ -1544,6 +1553,7 @@ module link_trainer_tb;
     load_case(NOMINAL);
     load_case(RANDOM_B);
     load_case(WEAK);
+    load_case(PIVOT_ROUND);
     samples_on = 1'b1;
     sample_case = NOMINAL;
     reset_all();
@@ -1566,6 +1576,9 @@ module link_trainer_tb;
     // sustained: further channels with other normalization shifts
     run_pass(RANDOM_B, PARTNER_AFTER, 30);
     run_pass(WEAK, PARTNER_AFTER, 30);
+
+    // a pivot whose last bit of rho reaches the taps
+    run_pass(PIVOT_ROUND, PARTNER_AFTER, 30);
   endtask
 
   task automatic test_registers();
@@ -1837,6 +1850,38 @@ module link_trainer_tb;
   // power-down and restore
   // -------------------------------------------------------------------------
 
+  // Switched power-up from the start state, with isolation on since 0.5 ns.
+  // rst_trn_n first stays high for 12 cycles, so that the switched reset falls
+  // after the clock gate has closed and clears every switched flop without a
+  // clock edge. Always-on state other than the register port is left unknown.
+  task automatic power_up_switched();
+    logic [31:0] data;
+    note_register_reset();
+    wait_core(12);
+    rst_trn_n = 1'b0;
+    wait_core(TRN_RESET_CYCLES + 16);
+    rst_reg_n = 1'b1;
+    rst_trn_n = 1'b1;
+    wait_core(20);
+    #(random_fraction() * core_period);
+    pwr_iso_en = 1'b0;
+    repeat (40) begin
+      @(posedge clk_core);
+      #(core_period * 0.2);
+      if (tx_pilot_valid !== 1'b0 || tx_byte_valid !== 1'b0)
+        fail("pilot or byte stream sent after the switched power-up");
+    end
+    wait_reg(4);
+    reg_read_retry(STATUS, data);
+    if (data !== '0) fail($sformatf("STATUS reads %h after the switched power-up", data));
+    reg_expect(BIST_RESULT, '0, '1, "BIST_RESULT after the switched power-up");
+    reg_expect(CYCLES, '0, '1, "CYCLES after the switched power-up");
+    reg_expect(PIVOT_LATENCY, '0, '1, "PIVOT_LATENCY after the switched power-up");
+    reg_expect(SNR_SIGNAL, '0, '1, "SNR_SIGNAL after the switched power-up");
+    reg_expect(SNR_NOISE, '0, '1, "SNR_NOISE after the switched power-up");
+    reg_expect(SCRATCH, '0, '1, "SCRATCH after the switched power-up");
+  endtask
+
   task automatic test_power();
     logic [767:0] ff_first;
     logic [767:0] fb_first;
@@ -1846,6 +1891,7 @@ module link_trainer_tb;
     int           latency;
     load_case(NOMINAL);
     samples_on = 1'b1;
+    power_up_switched();
     reset_all();
     check_idle("after reset");
     run_pass(NOMINAL, PARTNER_AFTER, 30);
@@ -2294,7 +2340,7 @@ module link_trainer_tb;
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h0001_0003);
     void'(next_random());
     case (test_name)
-      "workload":      watchdog_ns = 0.4e6;
+      "workload":      watchdog_ns = 0.7e6;
       "registers":     watchdog_ns = 0.2e6;
       "resets":        watchdog_ns = 1.5e6;
       "power":         watchdog_ns = 0.6e6;
