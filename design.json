@@ -61,7 +61,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tb/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -69,7 +70,7 @@
       "+test=registers",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=power",
+      "+test=power +verilator+rand+reset+1",
       "+test=bist",
       "+test=partner_sweep",
       "+test=isolation",
