@@ -77,6 +77,17 @@ Tap-write phase                    from 159 cycles before the check byte
 ``factor_end_ns``                  end of cycle E + 2 + word 2
 =================================  ===========================================
 
+The case ``pivot_round`` lies under ``tb/cases`` and is written by
+``tb/make_pivot_case.py`` from the reference model
+(``python3 -m tb.make_pivot_case``). Its channel puts an equalizer pivot
+where the last bit of ``rho`` depends on bit 27 of the Newton error term,
+and that bit reaches a feed-forward tap.
+
+The power run's first part relies on the clock gate being closed from the
+start, which holds for the all-ones start. The switched reset is released
+while the clock is stopped, so a switched flop that lacks its reset keeps
+its start state into the first clock edge.
+
 The testbench computes the energies ``Es`` and ``Ed``, the rate index and
 ``ff_shift`` from ``samples.hex`` itself. They must agree with
 ``expected.hex`` before a case is used, and SNR_SIGNAL and SNR_NOISE are
@@ -97,8 +108,8 @@ Run                      Content
                          checks taps, both streams, rates, ``ff_shift``,
                          AON_STATUS, STATUS, CYCLES, PIVOT_LATENCY, the SNR
                          registers and ``pwr_done``, and prints the figures of
-                         section 4. Passes on ``random_b`` and ``weak_signal``
-                         follow.
+                         section 4. Passes on ``random_b``, ``weak_signal``
+                         and ``pivot_round`` follow.
 ``test=registers``       Always-on and trainer registers, back to back and with
                          idle cycles, writes to every read-only register,
                          SCRATCH read in the access after its write, unmapped
@@ -112,7 +123,12 @@ Run                      Content
                          a clean pass, and each reset (and all three together)
                          asserted in every ``clk_core`` cycle of a trainer
                          access. Run with seeds 1 and 2.
-``test=power``           Pass, ``pwr_iso_en``, switched domain off (``rst_trn_n``
+``test=power``           From an all-ones start (``+verilator+rand+reset+1``),
+                         the switched domain powered up under the clamps with
+                         ``rst_core_n`` never asserted, then STATUS, CYCLES,
+                         PIVOT_LATENCY, the SNR registers, BIST_RESULT and
+                         SCRATCH must read zero. Then a full reset, a pass,
+                         ``pwr_iso_en``, switched domain off (``rst_trn_n``
                          low), a partner stream while off, restore in the
                          specified order, a second pass with the same taps.
 ``test=bist``            March test with a start written while it runs, start and
@@ -145,16 +161,16 @@ Run                      Content
 =======================  ==========================================================
 
 The run times on the reference machine are given below. Together they take
-about 32 s.
+about 33 s.
 
 =====================================================  ========
 Plusargs                                               Time
 =====================================================  ========
-``+test=workload``                                     1.6 s
+``+test=workload``                                     2.3 s
 ``+test=registers``                                    0.3 s
 ``+test=resets +seed=1 +verilator+rand+reset+2``       2.5 s
 ``+test=resets +seed=2 +verilator+rand+reset+2``       2.5 s
-``+test=power``                                        1.2 s
+``+test=power +verilator+rand+reset+1``               1.2 s
 ``+test=bist``                                         0.8 s
 ``+test=partner_sweep``                                1.4 s
 ``+test=isolation``                                    1.0 s
@@ -265,3 +281,35 @@ The following are not checked by this testbench.
 * The clearing of ``stream_sent`` and ``stream_error`` other than by
   ``rst_core_n``, which is not specified.
 * The lane and bank duty figures, which are taken from the model.
+
+The mutants below change no port in any cycle, so no run can catch them.
+
+=====================================  ========================================
+Mutant                                 Reason
+=====================================  ========================================
+``fan_row`` of the train control       It feeds only ``lane_bank`` and
+never reset                            ``lane_addr``. After a reset these are
+                                       loaded once with ``lane_req`` low, and
+                                       the crossbar reads them only with
+                                       ``lane_req``.
+``lane_req`` of the train control      Its start state makes one read of bank
+never reset                            0, word 0 in the first cycle after a
+                                       switched power-up. The returned word
+                                       goes to the lanes' operand registers,
+                                       and every operation that uses it is
+                                       issued with a fresh read.
+``operand_first`` of a lane never      It only clears the accumulator, which
+reset                                  is zero after the reset, and the next
+                                       edge loads it again.
+``write`` in ``!write`` of a memory    A write also loads the wrapper's read
+wrapper's ``read_now`` stuck at 0      register two cycles later. The crossbar
+                                       takes that register only in the cycle
+                                       of its own read, which the write can
+                                       never occupy because the memory has one
+                                       port. The March test selects the BIST
+                                       path, which the mutant leaves alone.
+An AND clamp of a feed-forward tap     The write enable beside it is clamped,
+data bit stuck open                    and the tap store registers the enable
+                                       and the data on the same edge, so the
+                                       unclamped bit is never written.
+=====================================  ========================================
