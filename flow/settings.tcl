@@ -172,6 +172,11 @@ set cts_root_buffer      sg13g2_buf_16
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set hold_margin          0.1
+
+# Hold into the SRAMs lost up to 0.07 ns from the global routes to the
+# extracted wires at the fast corner, so the last repair keeps more in hand.
+set routed_hold_margin   0.15
+
 set clock_gate_cell      sg13g2_slgcp_1
 set switched_clock_gate  "*u_trainer_clock_gate*"
 
