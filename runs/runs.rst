@@ -1,0 +1,23 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst : table of layout runs and their sign-off figures
+.. ---------------------------------------------------------------------------
+
+===========
+Layout runs
+===========
+
+Each run of the layout flow that decided something is listed below, with
+its record in the file of the same number. WNS, TNS and hold are given as
+the flow's figure on extracted wires (global-route estimate for run 01)
+and sign-off's, both at the slow corner for setup and at the worst corner
+for hold. Overflow counts the global-route edges short of tracks.
+
+===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
+Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns         Overflow  DRC  Area, util.   Note
+===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
+01   2026-12-24  30f542d  finish   +0.58 / -2.06   0.0 / -710.5    +0.10 / +0.09   0         0    2.84, 63%     first full run, LEF wire values
+02   2026-12-24  eb49d73  finish   +0.24 / +0.33   0.0 / 0.0       +0.01 / +0.07   0         0    2.92, 65%     wire values fitted to extraction, margins
+03   2026-12-24  446c96e  finish   +0.33 / +0.41   0.0 / 0.0       +0.07 / +0.08   0         0    2.93, 65%     buffer at every port, one port left
+04   2026-12-24  90aa9f0  finish   +0.11 / -       0.0 / -         +0.03 / -       0         0    2.95, 66%     port nets untouched, not signed off
+05   2026-12-24  11a46be  finish   +0.08 / +0.17   0.0 / 0.0       +0.10 / +0.11   0         0    2.95, 66%     hold 0.15 ns on global routes, passes
+===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
