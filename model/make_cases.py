@@ -32,6 +32,9 @@ CASE_LIST = {
     "random_b":        {"channel": lambda: channels.response("random", 22), "snr": 28, "seed": 6},
     "random_c":        {"channel": lambda: channels.response("random", 23), "snr": 32, "seed": 7},
     "weak_signal":     {"channel": lambda: nominal_channel() / 8, "snr": 25, "seed": 8},
+    # Random channel 196 at 22 dB puts an equalizer pivot where bit 27 of the
+    # Newton error term decides the last bit of rho, and that bit reaches the taps.
+    "pivot_round":     {"channel": lambda: channels.response("random", 196), "snr": 22, "seed": 696},
 }
 
 

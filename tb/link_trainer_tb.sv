@@ -17,7 +17,7 @@ module link_trainer_tb;
   localparam int EXPECTED_WORDS = 11;
   localparam int CASES          = 9;
 
-  // cases under tests/cases, the last under tb/cases
+  // cases under tests/cases
   localparam int NOMINAL  = 0;
   localparam int SECOND   = 1;
   localparam int STEEP    = 2;
@@ -489,7 +489,7 @@ module link_trainer_tb;
   task automatic load_case(int index);
     string directory;
     bit    fits;
-    directory = {(index == PIVOT_ROUND) ? "tb/cases/" : "tests/cases/", case_name[index], "/"};
+    directory = {"tests/cases/", case_name[index], "/"};
     fits = file_fits({directory, "expected.hex"}, EXPECTED_WORDS);
     if (fits) begin
       $readmemh({directory, "expected.hex"}, file_words);
