@@ -20,4 +20,5 @@ Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns      
 03   2026-12-24  446c96e  finish   +0.33 / +0.41   0.0 / 0.0       +0.07 / +0.08   0         0    2.93, 65%     buffer at every port, one port left
 04   2026-12-24  90aa9f0  finish   +0.11 / -       0.0 / -         +0.03 / -       0         0    2.95, 66%     port nets untouched, not signed off
 05   2026-12-24  11a46be  finish   +0.08 / +0.17   0.0 / 0.0       +0.10 / +0.11   0         0    2.95, 66%     hold 0.15 ns on global routes, passes
+06   2026-12-24  179876e  finish   +0.44 / +0.49   0.0 / 0.0       +0.07 / +0.11   0         0    3.05, 68%     RTL with new register stages, passes
 ===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
