@@ -56,10 +56,13 @@ set port_reset_sync    [get_cells [list $register_port.u_reset_sync.*_q* $regist
 # an asynchronous edge has no hold relation to the clock.
 set_max_delay 6.45 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_sync
 set_false_path -hold                     -from [get_ports rst_core_n] -to $core_reset_sync
+# rst_trn_n is sampled as data by its first stage.
 set_max_delay 6.45 -ignore_clock_latency -from [get_ports rst_trn_n]  -to $trainer_reset_sync
 set_false_path -hold                     -from [get_ports rst_trn_n]  -to $trainer_reset_sync
+# rst_reg_n clears both halves of the bridge.
 set_max_delay 6.45 -ignore_clock_latency -from [get_ports rst_reg_n]  -to $port_reset_sync
 set_false_path -hold                     -from [get_ports rst_reg_n]  -to $port_reset_sync
+# End of the reset port bounds.
 
 # pwr_iso_en gets no bound, because every mode holds it by case analysis and
 # a bound would match no path. It reaches the clock gate only through a
@@ -70,6 +73,7 @@ set_false_path -hold                     -from [get_ports rst_reg_n]  -to $port_
 # and no hold check against clk_core.
 set_max_delay 6.45 -ignore_clock_latency -to [get_ports pwr_done]
 set_false_path -hold                     -to [get_ports pwr_done]
+# End of the pwr_done bound.
 
 # ===========================================================================
 # Register bridge
@@ -99,9 +103,13 @@ set answer_hold      [get_cells [list \
 # shorter of the two, and has no hold relation.
 set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk_reg]  -to $reg_to_core_sync
 set_false_path -hold                     -from [get_clocks clk_reg]  -to $reg_to_core_sync
+# Answer, status and reset toggles into clk_reg.
 set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_reg_sync
 set_false_path -hold                     -from [get_clocks clk_core] -to $core_to_reg_sync
+# Request words held in clk_reg, read by clk_core.
 set_max_delay 6.45 -ignore_clock_latency -from $request_hold          -to [get_clocks clk_core]
 set_false_path -hold                     -from $request_hold          -to [get_clocks clk_core]
+# Answer and status words held in clk_core, read by clk_reg.
 set_max_delay 6.45 -ignore_clock_latency -from $answer_hold           -to [get_clocks clk_reg]
 set_false_path -hold                     -from $answer_hold           -to [get_clocks clk_reg]
+# End of the bridge bounds.

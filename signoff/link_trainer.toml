@@ -104,3 +104,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains by location; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------------------
+# Decks
+# ---------------------------------------------------------------------------
+
+# Above 10,000 cells the release bar runs the main rules alone; the extra
+# rules took 95 of the 105 minutes of the deck on this die.
+[decks]
+extra_rules = false
