@@ -109,7 +109,7 @@ reason = "the flow swaps every flop for its scan twin and stitches the chains by
 # Decks
 # ---------------------------------------------------------------------------
 
-# Above 10,000 cells the release bar runs the main rules alone; the extra
-# rules took 95 of the 105 minutes of the deck on this die.
+# Above 10,000 cells the release bar runs the main rules alone; with the
+# extra rules the deck took 105 minutes on this die.
 [decks]
 extra_rules = false
