@@ -205,8 +205,8 @@ puts "domains: of the unnamed gates $loose_switched are switched, [dict size $lo
 set sram_width  [expr {[[$db findMaster $sram_master] getWidth] / double($dbu)}]
 set sram_height [expr {[[$db findMaster $sram_master] getHeight] / double($dbu)}]
 
-# Bank rows fill x 710 to 4,270 with equal gaps. North banks are upright with
-# their pins facing down, south banks mirrored so that their pins face up.
+# Eight banks fill each bank row with equal gaps. North banks are upright
+# with their pins facing down, south banks mirrored so that their pins face up.
 set bank_gap [expr {($bank_row_x1 - $bank_row_x0 - 8 * $sram_width) / 7.0}]
 set north_y  [expr {$north_bank_top - $sram_height}]
 set south_y  $south_bank_low
@@ -425,7 +425,7 @@ proc place_row {pins layer edge from to} {
 set north_inputs [concat [bus_bits rx_smp_data 24] rx_smp_valid rx_smp_first \
                       [bus_bits rx_byte_data 8] rx_byte_valid]
 set centre [expr {$die_width / 2.0}]
-place_row $north_inputs $pin_layer_ns north [die_x 540] [die_x 690]
+place_row $north_inputs $pin_layer_ns north [die_x [expr {$front_x1 - 160}]] [die_x [expr {$front_x1 - 10}]]
 place_pin -pin_name clk_core -layer $pin_layer_ns -location [list [snap $centre 0.48] $die_height] \
     -force_to_die_boundary
 
@@ -436,20 +436,22 @@ proc place_taps {bus layer edge from to centre} {
     place_row $west $layer $edge $from [expr {$centre - 10}]
     place_row $east $layer $edge [expr {$centre + 10}] $to
 }
-place_taps ff_tap $pin_layer_ns north [die_x 720] [die_x 4260] $centre
+set tap_x0 [die_x [expr {$bank_row_x0 + 10}]]
+set tap_x1 [die_x [expr {$bank_row_x1 - 10}]]
+place_taps ff_tap $pin_layer_ns north $tap_x0 $tap_x1 $centre
 
 # South: pilot and bytes below the front-end column, feedback taps in order.
 set south_outputs [concat [bus_bits tx_pilot_data 2] tx_pilot_valid \
                        [bus_bits tx_byte_data 8] tx_byte_valid]
-place_row $south_outputs $pin_layer_ns south [die_x 560] [die_x 670]
-place_taps fb_tap $pin_layer_ns south [die_x 720] [die_x 4260] $centre
+place_row $south_outputs $pin_layer_ns south [die_x [expr {$front_x1 - 140}]] [die_x [expr {$front_x1 - 30}]]
+place_taps fb_tap $pin_layer_ns south $tap_x0 $tap_x1 $centre
 
 # West, north to south: register port, power control, resets, clocks, scan.
 set west_pins [concat reg_req reg_we [bus_bits reg_addr 12] [bus_bits reg_wdata 32] \
                    reg_ack reg_err [bus_bits reg_rdata 32] \
                    pwr_iso_en pwr_done rst_core_n rst_reg_n rst_trn_n clk_reg \
                    scan_en test_mode [bus_bits scan_in 16] [bus_bits scan_out 16]]
-place_row [lreverse $west_pins] $pin_layer_we west [die_y 60] [die_y 995]
+place_row [lreverse $west_pins] $pin_layer_we west [die_y 60] [die_y [expr {$core_height - 60}]]
 
 # ---------------------------------------------------------------------------
 # Checkpoint

@@ -42,28 +42,42 @@ set antenna_cell   sg13g2_antennanp
 # Outline, in microns from the die's south-west corner
 # ---------------------------------------------------------------------------
 
+# The core holds 292 rows of 9,198 sites (4,415.04 x 1,103.76 um, 4:1), and
+# the die adds three rows and 21 sites around it.
 set site         CoreSite
-set die_width    4300.0
-set die_height   1075.0
+set die_width    4435.20
+set die_height   1126.44
 set core_margin  10.0
 
 set die_box   [list 0 0 $die_width $die_height]
 set core_box  [list $core_margin $core_margin \
                    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 
-# Domains, in core coordinates
-set switched_box   {90 44 4270 1011}
-set south_band_box {0 0 4280 34}
-set north_band_box {0 1021 4280 1055}
-set west_box       {0 34 80 1021}
+# Domains, in core coordinates: always-on bands along both long edges, an
+# always-on column at the west end and the switched region inside them
+set band_height    34.0
+set west_width     80.0
 set domain_gap     10.0
+set south_band_box [list 0 0 $core_width $band_height]
+set north_band_box [list 0 [expr {$core_height - $band_height}] $core_width $core_height]
+set west_box       [list 0 $band_height $west_width [expr {$core_height - $band_height}]]
+set switched_box   [list [expr {$west_width + $domain_gap}] [expr {$band_height + $domain_gap}] \
+                       [expr {$core_width - $domain_gap}] \
+                       [expr {$core_height - $band_height - $domain_gap}]]
+lassign $switched_box switched_x0 switched_y0 switched_x1 switched_y1
 
-# Macro places: instance pattern, x, y of the lower-left corner, orientation
-set bank_row_x0    710.0
-set bank_row_x1    4270.0
-set north_bank_top 1006.0
-set south_bank_low 49.0
-set front_x        95.0
+# Macro places: the front-end column at the west end of the switched
+# region, the bank rows from its east side to the region's east edge
+set macro_inset        5.0
+set front_column_width 610.0
+set front_x        [expr {$switched_x0 + $macro_inset}]
+set front_x1       [expr {$switched_x0 + $front_column_width}]
+set bank_row_x0    [expr {$front_x1 + 10.0}]
+set bank_row_x1    $switched_x1
+set north_bank_top [expr {$switched_y1 - $macro_inset}]
+set south_bank_low [expr {$switched_y0 + $macro_inset}]
 set channel        60.0
 
 set macro_halo     10.0
