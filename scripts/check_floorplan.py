@@ -13,18 +13,22 @@ import sys
 # Targets
 # ---------------------------------------------------------------------------
 
-DIE = (4300.0, 1075.0)
+DIE = (4435.20, 1126.44)
 CORE_MARGIN = 10.0
+CORE = (DIE[0] - 2 * CORE_MARGIN, DIE[1] - 2 * CORE_MARGIN)
 SNAP = 1.5
-SWITCHED = (90.0, 44.0, 4270.0, 1011.0)
-SOUTH_BAND = (0.0, 0.0, 4280.0, 34.0)
-NORTH_BAND = (0.0, 1021.0, 4280.0, 1055.0)
-WEST_COLUMN = (0.0, 34.0, 80.0, 1021.0)
-FRONT_COLUMN = (90.0, 700.0)
-BANK_ROW = (710.0, 4270.0)
-NORTH_BANK_TOP = 1006.0
-SOUTH_BANK_LOW = 49.0
-MAX_UTILIZATION = 0.70
+BAND = 34.0
+WEST = 80.0
+GAP = 10.0
+SWITCHED = (WEST + GAP, BAND + GAP, CORE[0] - GAP, CORE[1] - BAND - GAP)
+SOUTH_BAND = (0.0, 0.0, CORE[0], BAND)
+NORTH_BAND = (0.0, CORE[1] - BAND, CORE[0], CORE[1])
+WEST_COLUMN = (0.0, BAND, WEST, CORE[1] - BAND)
+FRONT_COLUMN = (SWITCHED[0], SWITCHED[0] + 610.0)
+BANK_ROW = (FRONT_COLUMN[1] + 10.0, SWITCHED[2])
+NORTH_BANK_TOP = SWITCHED[3] - 5.0
+SOUTH_BANK_LOW = SWITCHED[1] + 5.0
+MAX_UTILIZATION = 0.63
 SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 SRAM_COUNT = 21
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
@@ -90,7 +94,7 @@ def read_lef_sizes(paths):
         with open(path) as handle:
             for line in handle:
                 words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
+                if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
                     macro = words[1]
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
@@ -274,7 +278,8 @@ def check(design, settings, chains, sizes, report):
     problems = []
     if abs(design.die[2] - DIE[0]) > 1e-3 or abs(design.die[3] - DIE[1]) > 1e-3:
         problems.append(f"die {design.die[2]} x {design.die[3]}")
-    for key, target in (("die_width", DIE[0]), ("die_height", DIE[1]), ("core_margin", CORE_MARGIN)):
+    for key, target in (("die_width", DIE[0]), ("die_height", DIE[1]), ("core_margin", CORE_MARGIN),
+                        ("band_height", BAND), ("west_width", WEST), ("domain_gap", GAP)):
         if key not in settings or abs(float(settings[key]) - target) > 1e-6:
             problems.append(f"settings {key} = {settings.get(key)}, target {target}")
     if not design.rows:
@@ -286,16 +291,19 @@ def check(design, settings, chains, sizes, report):
             problems.append(f"rows start at ({left}, {low})")
     report.rule("outline", problems, f"die {DIE[0]:g} x {DIE[1]:g} um, core {CORE_MARGIN:g} um inside")
 
-    # Utilization
+    # Utilization, over the rows' bounding box
     problems = []
-    core_width = DIE[0] - 2 * CORE_MARGIN
-    core_height = DIE[1] - 2 * CORE_MARGIN
+    core_width = core_height = 0.0
+    if design.rows:
+        row_height = sizes["CoreSite"][1]
+        core_width = max(row[2] for row in design.rows) - min(row[0] for row in design.rows)
+        core_height = max(row[1] for row in design.rows) + row_height - min(row[1] for row in design.rows)
     unknown = sorted({master for master, *_ in design.components.values() if master not in sizes})
     if unknown:
         problems.append("no LEF size for " + ", ".join(unknown[:5]))
     area = sum(sizes[master][0] * sizes[master][1] for master, *_ in design.components.values()
                if master in sizes and not master.startswith("sg13g2_fill"))
-    utilization = area / (core_width * core_height)
+    utilization = area / (core_width * core_height) if design.rows else 1.0
     if utilization > MAX_UTILIZATION:
         problems.append(f"utilization {utilization:.1%} over {MAX_UTILIZATION:.0%}")
     report.rule("utilization", problems, f"{utilization:.1%} of the core, cells and SRAMs")
@@ -309,8 +317,6 @@ def check(design, settings, chains, sizes, report):
         problems.append("no region TRN")
     elif any(abs(a - b) > 1e-3 for a, b in zip(region, switched)):
         problems.append(f"region TRN {region}, target {switched}")
-    if settings.get("switched_box", "").split() != [f"{value:g}" for value in SWITCHED]:
-        problems.append(f"settings switched_box = {settings.get('switched_box')}")
     halo = float(settings.get("macro_halo", 0))
     if halo < 5.0:
         problems.append(f"macro halo {halo} under 5 um")

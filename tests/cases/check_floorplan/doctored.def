@@ -3,11 +3,11 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN link_trainer ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 4300000 1075000 ) ;
-ROW ROW_0 CoreSite 10080 11340 N DO 8916 BY 1 STEP 480 0 ;
-ROW ROW_12_TRN CoreSite 100320 56700 N DO 8708 BY 1 STEP 480 0 ;
+DIEAREA ( 0 0 ) ( 4435200 1126440 ) ;
+ROW ROW_0 CoreSite 10080 11340 N DO 9198 BY 1 STEP 480 0 ;
+ROW ROW_2_TRN CoreSite 100320 18900 N DO 8990 BY 1 STEP 480 0 ;
 REGIONS 1 ;
-    - TRN ( 100000 54000 ) ( 4280000 1021000 ) ;
+    - TRN ( 100000 54000 ) ( 4415200 1072440 ) ;
 END REGIONS
 COMPONENTS 5 ;
     - u_trainer.g_bank\[0\].u_bank.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 720000 897220 ) FS ;
@@ -28,11 +28,11 @@ PINS 3 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
         + LAYER TopMetal2 ( -5000 -10000 ) ( 5000 10000 )
-        + FIXED ( 390000 477500 ) N ;
+        + FIXED ( 403520 503220 ) N ;
 END PINS
 SPECIALNETS 1 ;
     - VDD ( PIN VDD ) ( u_trainer.u_pivot.state_q_reg\[0\] VDD ) + USE POWER
-      + ROUTED TopMetal2 10000 + SHAPE STRIPE ( 10000 477500 ) ( 4290000 477500 ) ;
+      + ROUTED TopMetal2 10000 + SHAPE STRIPE ( 10000 503220 ) ( 4425200 503220 ) ;
 END SPECIALNETS
 NETS 2 ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_always_on.u_power_control.u_iso_sync.meta_q_reg SCD ) + USE SIGNAL ;
