@@ -36,7 +36,8 @@ PLACE_IN    = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/picture
               $(FLOW_DIR)/pdn.odb $(SDC) $(wildcard constraints/common.sdc)
 CTS_IN      = flow/settings.tcl flow/cts.tcl $(FLOW_DIR)/place.odb $(SDC)
 ROUTE_IN    = flow/settings.tcl flow/route.tcl $(FLOW_DIR)/cts.odb $(SDC)
-FINISH_IN   = flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(FLOW_DIR)/route.odb
+FINISH_IN   = flow/settings.tcl flow/finish.tcl flow/merge_gds.py flow/picture.tcl \
+              $(FLOW_DIR)/route.odb
 
 $(BUILD)/synth/inputs.digest: FORCE
 	@mkdir -p $(@D)
@@ -113,6 +114,8 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.digest
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/finish.digest
 	$(call run_stage,finish)
 	$(PYTHON_EXE) flow/merge_gds.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	$(STAGE_ENV) QT_QPA_PLATFORM=offscreen STAGE=final $(PICTURE) -log $(FLOW_DIR)/final_picture.log \
+	    flow/picture.tcl > /dev/null 2>&1
 
 # ---------------------------------------------------------------------------
 # Floorplan check
