@@ -18,44 +18,58 @@ corner unless the die is named.
 1. Outline
 ==========
 
-The die is 4,300 x 1,075 um with the core 10 um inside it. The size follows
-from the cell and SRAM area at the planned utilization.
+The die is 4,435.20 x 1,126.44 um (4.996 mm2) with the core 10 um inside it.
+The size follows from the placed area of run 06, the last layout before
+the RTL freeze, at the specification's utilization. That run, in a die of
+4,300 x 1,075 um sized from the unit estimates, placed at 68 %. The
+derivation is given below, with areas as sign-off counts them (cells and
+SRAMs, without fill).
 
-===============================  ===========  ====================================
-Quantity                         Value        Source
-===============================  ===========  ====================================
-Standard cells                   1.80 mm2     unit estimates of the specification
-SRAM, one macro                  0.0495 mm2   416.64 x 118.78 um
-SRAM, 21 macros                  1.04 mm2
-Cells and SRAMs                  2.84 mm2
-Utilization at RTL freeze        63 %
-Core area                        4.51 mm2     2.84 / 0.63
-Core, 4:1                        4,280 x      4.515 mm2
-                                 1,055 um
-===============================  ===========  ====================================
+===============================  ===============  ================================
+Quantity                         Value            Source
+===============================  ===============  ================================
+Standard cells                   2.016 mm2        run 06, 127,626 cells
+SRAM, one macro                  0.0495 mm2       416.64 x 118.78 um
+SRAM, 21 macros                  1.039 mm2
+Cells and SRAMs                  3.055 mm2
+Utilization at RTL freeze        63 %             specification
+Core area needed                 4.849 mm2        3.055 / 0.63
+Core height, 4:1                 1,101.0 um       square root of 4.849 / 4
+Rows                             292              next whole row, 1,103.76 um
+Core width                       4,415.04 um      4 x height, 9,198 sites
+Core area                        4.873 mm2        62.7 % utilization
+Die                              4,435.20 x       core and 21 sites, 3 rows
+                                 1,126.44 um      on each side
+===============================  ===============  ================================
 
 The rows are 3.78 um high on a 0.48 um site and start on whole rows from the
 die's origin, so the core's south-west corner lies at (10.08, 11.34) um on
-the die and the core holds 278 rows.
+the die. The die is a whole number of sites wide and of rows high, so the
+rows leave the same margin on opposite sides and every edge lies on the
+5 nm manufacturing grid. In run 07, the first layout in this outline,
+sign-off measured 62.8 % utilization (2.019 mm2 of cells and 1.039 mm2 of
+SRAM over 4.873 mm2).
 
 2. Regions
 ==========
 
-Each region and what it holds is listed below. The 10 um gaps between the
-switched region and the always-on areas hold no rows, so the rails of the
-two supplies never meet.
+Each region and what it holds is listed below, for a core of W x H =
+4,415.2 x 1,106.44 um measured from 10 um inside the die. The places follow
+from the outline: the bands are 34 um high, the west column is 80 um wide,
+and 10 um gaps separate them from the switched region. The gaps hold no
+rows, so the rails of the two supplies never meet.
 
-=======================  =============================  ======================================
-Region                   Place (core)                   Contents
-=======================  =============================  ======================================
-South always-on band     y 0 to 34                      feedback half of the tap store,
-                                                        clamps of the south outputs
-North always-on band     y 1,021 to 1,055               feed-forward half of the tap store,
-                                                        switched clock gate under clk_core
-West always-on column    x 0 to 80, y 34 to 1,021       register port, power control,
-                                                        synchronizers, scan clamps
-Switched region TRN      x 90 to 4,270, y 44 to 1,011   every cell of u_trainer, all SRAMs
-=======================  =============================  ======================================
+=======================  ==================================  ======================================
+Region                   Place (core)                        Contents
+=======================  ==================================  ======================================
+South always-on band     y 0 to 34                           feedback half of the tap store,
+                                                             clamps of the south outputs
+North always-on band     y 1,072.44 to 1,106.44              feed-forward half of the tap store,
+                                                             switched clock gate under clk_core
+West always-on column    x 0 to 80, y 34 to 1,072.44         register port, power control,
+                                                             synchronizers, scan clamps
+Switched region TRN      x 90 to 4,405.2, y 44 to 1,062.44   every cell of u_trainer, all SRAMs
+=======================  ==================================  ======================================
 
 The switched region is a voltage domain with a fence. Every cell of
 ``u_trainer`` is a member, and every other named cell of the netlist belongs
@@ -71,7 +85,7 @@ to the nearest always-on rows before each legalization, because VDD crosses
 the region only on its top straps.
 
 Each band carries 768 scan flops of 16.8 um and their 4.8 um write
-multiplexers, about 16,600 um of row. Nine rows of 4,280 um (34 um) leave
+multiplexers, about 16,600 um of row. Nine rows of 4,415 um (34 um) leave
 a little over half of each band free for the write bus, the clock tree and
 the 768 pin wires above the flops. After snapping to whole rows each band
 holds eight full rows and part of a ninth.
@@ -90,9 +104,9 @@ In R0 the pins face down, in MX up.
 =============================  ==================================  =======  ================
 Instances                      Place (core, lower-left)            Orient   Pins face
 =============================  ==================================  =======  ================
-g_bank[0] to g_bank[7]         x 710 to 4,270, top edge at 1,006   R0       lane row
+g_bank[0] to g_bank[7]         x 710 to 4,405, top at 1,057.44     R0       lane row
 g_bank[8] to g_bank[15]        same x, bottom edge at 49           MX       lane row
-g_capture[0]                   x 95, top edge at 1,006             R0       capture1
+g_capture[0]                   x 95, top edge at 1,057.44          R0       capture1
 g_capture[1]                   60 um channel below capture0        MX       capture0
 u_vector_store                 midway between capture1 and 2       R0       front-end logic
 g_capture[2]                   60 um channel above capture3        R0       capture3
@@ -105,8 +119,10 @@ read data leaves the macro 5.13 ns into the 6.45 ns period. Left to the
 placer, a bank's register moved up to 1 mm toward the crossbar and its path
 missed by 0.29 ns.
 
-Eight banks of 416.64 um fill the 3,560 um of each bank row with seven gaps
-of 32.4 um. Rows stop 10 um short of every macro, and row pieces under
+The SRAMs stand 5 um inside the switched region. The front-end column is
+610 um wide, and the bank rows run from 10 um east of it to the region's
+east edge. Eight banks of 416.64 um fill the 3,695.2 um of each bank row
+with seven gaps of 51.7 um. Rows stop 10 um short of every macro, and row pieces under
 20 um are removed, so the gaps between banks hold no cells and the routes at
 their mouths stay free. Macro positions lie on the 0.48 um site grid in x
 and on the 5 nm manufacturing grid in y.
@@ -122,12 +138,12 @@ bit b of tap t.
 Edge     Ports                                 Place (die)
 =======  ====================================  =====================================
 North    rx_smp_*, rx_byte_*                   x 550 to 700, over the front-end column
-North    clk_core                              x 2,150, the centre
-North    ff_tap[0] to ff_tap[767]              x 730 to 4,270 in tap order, 20 um
+North    clk_core                              x 2,217.6, the centre
+North    ff_tap[0] to ff_tap[767]              x 730 to 4,405.2 in tap order, 20 um
                                                left free around clk_core
 South    tx_pilot_*, tx_byte_*                 x 570 to 680
 South    fb_tap[0] to fb_tap[767]              as ff_tap
-West     reg_*, pwr_*, rst_*, clk_reg,         y 1,005 down to 70 in this order
+West     reg_*, pwr_*, rst_*, clk_reg,         y 1,056.44 down to 70 in this order
          scan_en, test_mode, scan_in,
          scan_out
 =======  ====================================  =====================================
@@ -137,7 +153,8 @@ West     reg_*, pwr_*, rst_*, clk_reg,         y 1,005 down to 70 in this order
 
 The only supply pins are 15 TopMetal1 pads of 10 x 20 um at the five tap
 sites of the chip's TopMetal2 grid, x_k = (2k+1)/10 of the die width. Their
-centres on the die are listed below, with y_c = 537.5 um.
+centres on the die are listed below, with y_c = 563.22 um, half the die's
+height.
 
 =========  ======================  ============================
 Rail       Pad centre              Straps through the pad
@@ -157,11 +174,11 @@ Metal4      2.0      60         straps in both domains, cut at the SRAMs
 Metal5      2.0      30.24      VDD_TRN and VSS over the switched region,
                                 crossing the SRAMs' upright Metal4 supply pins
 Metal5      2.0      15.12      VDD and VSS in the bands and west column
-TopMetal1   10.0     107.5      VDD_TRN and VSS, one eighth of the site spacing
-TopMetal1   10.0     860        VDD, one strap per site
+TopMetal1   10.0     110.88     VDD_TRN and VSS, one eighth of the site spacing
+TopMetal1   10.0     887.04     VDD, one strap per site
 ==========  =======  =========  ===============================================
 
-At 107.5 um every VDD_TRN and VSS strap keeps at least 17 um from a VDD
+At 110.88 um every VDD_TRN and VSS strap keeps at least 20 um from a VDD
 pad, and the VDD straps keep 30 um from the other two rails' pads. VDD
 reaches the bands and the west column only on its own straps, which cross
 the switched region without vias. The VSS straps run the full core height,
@@ -212,7 +229,8 @@ place       place.tcl              place.odb, .def, .v, place.png,
                                    scan_chains.txt, timing reports
 cts         cts.tcl                cts.odb, .def, .v
 route       route.tcl              route.odb, .def, .v
-finish      finish.tcl             final.odb, .def, .v, .sdc, final.gds
+finish      finish.tcl             final.odb, .def, .v, .sdc, final.gds,
+                                   final.png
 ==========  =====================  =======================================
 
 ``make check-floorplan`` holds the placed DEF and ``flow/settings.tcl`` to
