@@ -38,6 +38,14 @@ add_pdn_stripe -grid always_on -layer Metal5 -width $strap_width -pitch $band_me
 add_pdn_connect -grid always_on -layers {Metal1 Metal4}
 add_pdn_connect -grid always_on -layers {Metal4 Metal5}
 
+# The west column is fed only from the bands, about 400 um west of the
+# nearest VDD pad. On its one Metal4 VDD strap the drop up the column
+# reached 14 mV, so a TopMetal1 pair runs its full height.
+add_pdn_stripe -grid always_on -layer TopMetal1 -width $top_strap_width \
+    -spacing $west_top_spacing -pitch $west_top_pitch -offset $west_top_offset \
+    -number_of_straps 1
+add_pdn_connect -grid always_on -layers {Metal5 TopMetal1}
+
 define_pdn_grid -name switched -voltage_domains TRN
 add_pdn_stripe -grid switched -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid switched -layer Metal4 -width $strap_width -pitch $metal4_pitch -offset 20.0

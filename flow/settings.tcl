@@ -118,6 +118,9 @@ set metal4_pitch        60.0
 set band_metal5_pitch   15.12
 set region_metal5_pitch 30.24
 set top_strap_width     10.0
+set west_top_offset     20.0
+set west_top_spacing    20.0
+set west_top_pitch      80.0
 set straps_per_site     8
 set pad_size            {10.0 20.0}
 set pad_x_offset        40.0
