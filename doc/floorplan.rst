@@ -176,6 +176,8 @@ Metal5      2.0      30.24      VDD_TRN and VSS over the switched region,
 Metal5      2.0      15.12      VDD and VSS in the bands and west column
 TopMetal1   10.0     110.88     VDD_TRN and VSS, one eighth of the site spacing
 TopMetal1   10.0     887.04     VDD, one strap per site
+TopMetal1   10.0     one pair   VSS and VDD up the west column, centres at core
+                                x 20 and 50, full core height
 ==========  =======  =========  ===============================================
 
 At 110.88 um every VDD_TRN and VSS strap keeps at least 20 um from a VDD
@@ -186,6 +188,13 @@ so the grounds of the two domains are joined in metal. The lower grids are
 built per domain, and the TopMetal1 straps with their vias afterwards,
 since a core grid is kept out of a region. Each supply net must pass
 check_power_grid at the end of the grid stage and again at the finish.
+
+The west column draws its VDD current from the bands, because the nearest
+VDD pad lies about 400 um east of it across the switched region. The
+column's Metal4 pitch leaves it a single VDD strap of 2 um, on which the
+drop grew by 14 mV from the bands to the middle of the column. The
+TopMetal1 pair carries that current at a twentieth of the resistance, and
+the column's Metal5 straps of both rails reach it through TopVia1.
 
 6. Scan chains
 ==============
