@@ -22,4 +22,5 @@ Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns      
 05   2026-12-24  11a46be  finish   +0.08 / +0.17   0.0 / 0.0       +0.10 / +0.11   0         0    2.95, 66%     hold 0.15 ns on global routes, passes
 06   2026-12-24  179876e  finish   +0.44 / +0.49   0.0 / 0.0       +0.07 / +0.11   0         0    3.05, 68%     RTL with new register stages, passes
 07   2026-12-24  af1ee7e  finish   +0.01 / +0.06   0.0 / 0.0       +0.06 / +0.06   0         0    3.06, 63%     outline refitted to 63%, passes
+08   2026-12-24  f648274  finish   +0.31 / +0.51   0.0 / 0.0       +0.02 / +0.06   0         0    3.06, 63%     west column TopMetal1 pair, IR 0.60% VDD
 ===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
