@@ -33,8 +33,11 @@ checks-selftest: $(addsuffix -selftest,$(CHECKS))
 # Power domains
 # ---------------------------------------------------------------------------
 
+# The switched region and core margin as the flow's settings give them
+SWITCHED_REGION = $(shell echo 'source flow/settings.tcl; puts "$$core_margin $$switched_box"' | BUILD_DIR=$(FLOW_DIR) tclsh)
+
 check-domains: $(FLOW_DIR)/final.def
-	$(PYTHON) scripts/check_domains.py --def $(FLOW_DIR)/final.def $(CHECK_LEF)
+	$(PYTHON) scripts/check_domains.py --def $(FLOW_DIR)/final.def --switched $(SWITCHED_REGION) $(CHECK_LEF)
 
 check-domains-selftest:
 	$(PYTHON) scripts/check_domains.py --selftest tests/cases/check_domains $(CHECK_LEF)

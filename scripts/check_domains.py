@@ -18,9 +18,10 @@ import layout_views  # noqa: E402
 # Targets
 # ---------------------------------------------------------------------------
 
-CORE_MARGIN = 10.0
-SWITCHED_CORE = (90.0, 44.0, 4270.0, 1011.0)
-SWITCHED = tuple(value + CORE_MARGIN for value in SWITCHED_CORE)
+# The switched region comes from the flow's settings in core coordinates,
+# together with the core's offset on the die.
+SWITCHED = None
+CORE_MARGIN = None
 SUPPLY = {"TRN": "VDD_TRN", "AON": "VDD"}
 GROUND = "VSS"
 ISOLATION_PORT = "pwr_iso_en"
@@ -98,7 +99,7 @@ class Netlist:
                 continue
             found.add(net)
             for instance, _ in self.loads.get(net, []):
-                if instance == "PIN" or named_domain(instance, self.master_of(instance)):
+                if instance == "PIN" or named_domain(instance, self.master_of(instance)) == "TRN":
                     continue
                 if len(self.input_nets.get(instance, [])) == 1:
                     pending.extend(self.output_nets.get(instance, []))
@@ -156,7 +157,8 @@ def classify(netlist):
             kind[instance] = "added"
 
     clamps = {instance for instance, pins in netlist.input_nets.items()
-              if kind.get(instance) in ("logic", "added") and any(net in isolation for _, net in pins)}
+              if (kind.get(instance) in ("logic", "added") or domain.get(instance) == "AON")
+              and any(net in isolation for _, net in pins)}
     for instance in clamps:
         domain[instance] = "AON"
 
@@ -352,8 +354,11 @@ def run(def_path, lef_paths):
 def selftest(folder, lef_paths):
     with open(os.path.join(folder, "expected.txt")) as handle:
         expected = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+    with open(os.path.join(folder, "switched.txt")) as handle:
+        region = handle.read().split()
     output = subprocess.run(
         [sys.executable, os.path.abspath(__file__), "--def", os.path.join(folder, "doctored.def"),
+         "--switched", *region,
          *[argument for path in lef_paths for argument in ("--lef", path)]],
         capture_output=True, text=True, timeout=300)
     print(output.stdout, end="")
@@ -372,13 +377,18 @@ def main():
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--selftest")
+    parser.add_argument("--switched", nargs=5, type=float, metavar=("MARGIN", "X0", "Y0", "X1", "Y1"),
+                        help="core margin and the switched region in core coordinates")
     arguments = parser.parse_args()
     if not arguments.lef:
         parser.error("--lef is needed")
     if arguments.selftest:
         return selftest(arguments.selftest, arguments.lef)
-    if not arguments.def_path:
-        parser.error("--def is needed")
+    if not arguments.def_path or not arguments.switched:
+        parser.error("--def and --switched are needed")
+    global SWITCHED, CORE_MARGIN
+    CORE_MARGIN, *box = arguments.switched
+    SWITCHED = tuple(value + CORE_MARGIN for value in box)
     missing = [path for path in [arguments.def_path, *arguments.lef] if not os.path.isfile(path)]
     if missing:
         print("FAIL input: missing " + ", ".join(missing))
