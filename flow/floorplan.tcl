@@ -149,9 +149,15 @@ while {[llength $pending]} {
         if {[string match "*dbNet*" $item]} {
             set nets [list $item]
         } else {
+            # A named clamp is a seed too, but only its enable is followed:
+            # the logic behind its data input stays switched.
+            set clamp [reads_isolation $item]
             set nets {}
             foreach iterm [$item getITerms] {
                 if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    if {$clamp && ![dict exists $::isolation_nets [$iterm getNet]]} {
+                        continue
+                    }
                     lappend nets [$iterm getNet]
                 }
             }

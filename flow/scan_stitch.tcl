@@ -203,7 +203,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
                 $iterm disconnect
-                if {[[$driver getMaster] getName] in [list $tie_low_cell $tie_high_cell]} {
+                # The tie, or a buffer that synthesis put behind a shared
+                # tie, drives nothing else once the port is taken.
+                set master [[$driver getMaster] getName]
+                if {$master in [list $tie_low_cell $tie_high_cell] || [regexp {^sg13g2_(buf|inv)_} $master]} {
                     odb::dbInst_destroy $driver
                 }
             }

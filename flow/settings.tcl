@@ -287,49 +287,69 @@ proc connect_supplies {} {
     puts "supplies: [dict get $counts VDD] cells on VDD, [dict get $counts VDD_TRN] on VDD_TRN"
 }
 
-# Cells added by repair, scan and the clock tree join no group. One joins
-# the switched domain when its driver or every one of its loads is there,
-# and the always-on top otherwise.
-proc assign_new_cells {} {
-    set block    [ord::get_db_block]
-    set switched [$block findGroup TRN]
-    set always   [$block findGroup AON]
-    set pending {}
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] eq "NULL" && ![$inst isBlock]} {
-            lappend pending $inst
+# Cells added by repair, scan and the clock tree join no group, and repair
+# moves loads between the buffers that it added before. At each call every
+# added cell is judged again: it is switched when its driver is, or when
+# every one of its loads is, and always-on otherwise. Cells on the isolation
+# enable's buffer tree stay always-on. Tie cells follow the same rule, since
+# scan stitching takes loads from them. Other netlist cells keep the group
+# that the floorplan gave them.
+proc domain_of_name {name} {
+    return [expr {[string match "u_trainer.*" $name] ? "TRN"
+                  : [string match "u_always_on.*" $name] ? "AON" : ""}]
+}
+
+proc group_name {inst} {
+    set group [$inst getGroup]
+    return [expr {$group eq "NULL" ? "" : [$group getName]}]
+}
+
+proc signal_inputs {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$iterm isInputSignal]} {
+            lappend nets $net
         }
     }
-    set joined 0
-    set changed 1
-    while {$changed && [llength $pending]} {
-        set changed 0
-        set waiting {}
-        foreach inst $pending {
-            set verdict [new_cell_domain $inst]
-            if {$verdict eq "TRN"} {
-                $switched addInst $inst
-                incr joined
-                set changed 1
-            } elseif {$verdict eq "AON"} {
-                $always addInst $inst
-                set changed 1
-            } else {
-                lappend waiting $inst
+    return $nets
+}
+
+proc isolation_tree {block} {
+    set cells [dict create]
+    set seen [dict create]
+    set port [$block findBTerm pwr_iso_en]
+    set pending [expr {$port eq "NULL" ? {} : [list [$port getNet]]}]
+    while {[llength $pending]} {
+        set next {}
+        foreach net $pending {
+            if {[dict exists $seen $net]} {
+                continue
+            }
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || [domain_of_name [$inst getName]] eq "TRN"} {
+                    continue
+                }
+                dict set cells $inst 1
+                if {[llength [signal_inputs $inst]] == 1} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend next [$out getNet]
+                        }
+                    }
+                }
             }
         }
-        set pending $waiting
+        set pending $next
     }
-    foreach inst $pending {
-        $always addInst $inst
-    }
-    puts "domains: $joined new cells joined the switched domain"
+    return $cells
 }
 
 proc new_cell_domain {inst} {
     set loads 0
     set switched_loads 0
-    set unknown 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} {
@@ -340,20 +360,14 @@ proc new_cell_domain {inst} {
             if {$peer eq $inst} {
                 continue
             }
-            set group [$peer getGroup]
-            set name  [expr {$group eq "NULL" ? "" : [$group getName]}]
             if {[$iterm isInputSignal] && [$other isOutputSignal]} {
-                if {$name eq "TRN"} {
+                if {[group_name $peer] eq "TRN"} {
                     return TRN
-                } elseif {$name eq ""} {
-                    incr unknown
                 }
             } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
                 incr loads
-                if {$name eq "TRN"} {
+                if {[group_name $peer] eq "TRN"} {
                     incr switched_loads
-                } elseif {$name eq ""} {
-                    incr unknown
                 }
             }
         }
@@ -361,13 +375,63 @@ proc new_cell_domain {inst} {
             incr loads
         }
     }
-    if {$loads > 0 && $switched_loads == $loads} {
-        return TRN
-    }
-    if {$unknown > 0} {
+    if {$loads == 0} {
         return ""
     }
-    return AON
+    return [expr {$switched_loads == $loads ? "TRN" : "AON"}]
+}
+
+proc assign_new_cells {} {
+    set block    [ord::get_db_block]
+    set groups   [dict create TRN [$block findGroup TRN] AON [$block findGroup AON]]
+    set clamps   [isolation_tree $block]
+    set added {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set tie [expr {[[$inst getMaster] getName] in [list $::tie_low_cell $::tie_high_cell]}]
+        if {[$inst isBlock] || [domain_of_name $name] ne "" || ([regexp {^_[0-9]+_$} $name] && !$tie)} {
+            continue
+        }
+        if {[dict exists $clamps $inst]} {
+            if {[group_name $inst] ne "AON"} {
+                set_group $inst [dict get $groups AON]
+            }
+            continue
+        }
+        lappend added $inst
+    }
+    set rounds 0
+    set changed 1
+    while {$changed && $rounds < 100} {
+        set changed 0
+        incr rounds
+        foreach inst $added {
+            set verdict [new_cell_domain $inst]
+            set current [group_name $inst]
+            if {$verdict eq "" && $current eq ""} {
+                set verdict AON
+            }
+            if {$verdict ne "" && $verdict ne $current} {
+                set_group $inst [dict get $groups $verdict]
+                set changed 1
+            }
+        }
+    }
+    set joined 0
+    foreach inst $added {
+        if {[group_name $inst] eq "TRN"} {
+            incr joined
+        }
+    }
+    puts "domains: of [llength $added] added cells $joined are switched, settled in $rounds rounds"
+}
+
+proc set_group {inst group} {
+    set old [$inst getGroup]
+    if {$old ne "NULL"} {
+        $old removeInst $inst
+    }
+    $group addInst $inst
 }
 
 # Before each legalization, switched cells that lie outside the region are
