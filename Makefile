@@ -184,9 +184,10 @@ ci:
 
 # The whole sign-off from a clean tree: every stage, the hand-off views,
 # the sign-off command and the project's own checks.
-SIGNOFF_OUT ?= build/signoff/link_trainer
+SIGNOFF_OUT  ?= build/signoff/link_trainer
+SIGNOFF_ARGS ?=
 signoff: finish views
-	signoff run signoff/link_trainer.toml --out $(SIGNOFF_OUT)
+	signoff run signoff/link_trainer.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	bash scripts/signoff_checks.sh
 
 .PHONY: equivalence
