@@ -313,3 +313,12 @@ data bit stuck open                    and the tap store registers the enable
                                        and the data on the same edge, so the
                                        unclamped bit is never written.
 =====================================  ========================================
+
+The sign-off bench observes only the ports, so it cannot hold checks on
+internal cells. A trial bench with two checks bound to the mapped netlist
+was run on the mutant netlists of the sign-off command: every clamp cell's
+output low while ``pwr_iso_en`` is high, and no SRAM enabled in the first
+40 cycles after a switched power-up. In the power run it caught the open
+clamp and ``lane_req`` never reset, and the other three survived. Those two
+mutants therefore leave internal state wrong that no port shows, and the
+score stays at 25 of 30 against the bar of 26, listed as an open item.
