@@ -689,3 +689,12 @@ every clock gate open and lets the reset pins drive the flops directly.
 The March C- test runs on all 21 SRAMs at once through their BIST ports
 with a solid and an inverted checkerboard background, started from
 ``CTRL.bist_start``. Its result is ``BIST_RESULT``.
+
+9. RTL freeze
+=============
+
+The RTL is frozen at commit 3f4442e, the last change to ``rtl/``. The die
+outline of the Floorplan document, section 1, was sized from the cell area
+placed with this RTL. After the freeze, an RTL change needs a reason from a
+sign-off report, a design review finding or a failing test, and the reason
+is given in the commit that makes it.

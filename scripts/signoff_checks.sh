@@ -26,7 +26,8 @@ for target in \
     check-domains check-domains-selftest \
     check-clocks check-clocks-selftest \
     check-topmetal2 check-topmetal2-selftest \
-    check-ir-allbusy check-ir-allbusy-selftest
+    check-ir-allbusy check-ir-allbusy-selftest \
+    equivalence
 do
     start=$(date +%s)
     echo "== $target"
