@@ -33,8 +33,10 @@ assign_new_cells
 place_in_domains
 detailed_placement
 connect_supplies
-global_route -start_incremental
-global_route -end_incremental
+
+# Repair adds about 1,700 hold buffers here, and an incremental route keeps
+# the old routes' overflow, so the whole design is routed again.
+global_route -congestion_report_file [stage_file route_congestion rpt] -verbose
 
 repair_antennas $antenna_cell -ratio_margin 30
 assign_new_cells
