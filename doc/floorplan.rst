@@ -48,7 +48,8 @@ the die. The die is a whole number of sites wide and of rows high, so the
 rows leave the same margin on opposite sides and every edge lies on the
 5 nm manufacturing grid. In run 07, the first layout in this outline,
 sign-off measured 62.8 % utilization (2.019 mm2 of cells and 1.039 mm2 of
-SRAM over 4.873 mm2).
+SRAM over 4.873 mm2). With the RTL frozen, run 10 measured 63.0 %
+(2.033 mm2 of cells), so this outline stands as the one for 63 %.
 
 2. Regions
 ==========
