@@ -162,9 +162,9 @@ so the lanes' duty in the power window is 0.34 and the banks' 0.30 at 14
 lanes (schedule model). The sign-off IR check at the window's power
 therefore does not show the drop with all lanes and banks busy. The
 project's own IR check scales each rail's measured drop by the ratio of
-all-busy to window power. On the sign-off report of run 08 (182.8 mW in the
-window, 368.2 mW with every lane and bank busy) it gives 1.23 % on VDD_TRN
-and 1.31 % on VSS against the bar of 1.6 %, and VDD is unchanged at
-0.60 %. The scaling is linear in power and assumes the same current map,
+all-busy to window power. On the sign-off report of run 10 (181.2 mW in the
+window, 366.8 mW with every lane and bank busy) it gives 1.24 % on VDD_TRN
+and 1.33 % on VSS against the bar of 1.6 %, and VDD is unchanged at
+0.63 %. The scaling is linear in power and assumes the same current map,
 so it is an estimate and not an analysis with all-busy activity. A
 schedule with overlapped tasks is the fix that remains.

@@ -210,25 +210,22 @@ check-ir-allbusy-selftest    a crafted report whose VDD_TRN drop of 1.2%     dro
 7. Results
 ==========
 
-The results on the final layout of the present flow (a layout with 274,223
-cells, fillers included) are listed below. The drop with all lanes and
-banks busy has not been measured, because no whole sign-off run exists yet.
+The results of the whole ``make signoff`` run on layout run 10 (297,139
+cells, fillers included) are listed below.
 
 ==================  =======  ========  =====================================================
 Check               Result   Time      Figures
 ==================  =======  ========  =====================================================
-check-domains       fail     13 s      18 cells that the rules make switched stand on VDD in
-                                       the always-on areas (buffers of always-on nets that
-                                       feed only switched cells, four hold buffers between
-                                       switched ``tx_byte_data`` registers and always-on
-                                       gates, a tie cell and its buffers), and 72 always-on
-                                       inputs are driven by switched cells without a clamp
-check-clocks        pass     2.5 min   slow corner skew: always-on 0.28 ns (2.39 to
-                                       2.67 ns), switched 0.36 ns (2.72 to 3.07 ns), SRAM
-                                       0.17 ns, clk_reg 0.01 ns. Fast corner 0.19, 0.16,
-                                       0.10 and 0.01 ns. No clock-path slew limit is set.
-check-topmetal2     pass     9 s       no TopMetal2 shape in the GDS or the DEF
-check-ir-allbusy    fail     0 s       no whole sign-off run
+check-domains       pass     18 s      128,784 grouped cells agree with the rules, 155
+                                       clamps read the isolation enable
+check-clocks        pass     3.7 min   slow corner skew: always-on 0.35 ns (2.57 to
+                                       2.92 ns), switched 0.24 ns (2.76 to 3.00 ns), SRAM
+                                       0.34 ns, clk_reg 0.004 ns. Fast corner 0.18, 0.12,
+                                       0.16 and 0.005 ns. No clock-path slew limit is set.
+check-topmetal2     pass     14 s      no TopMetal2 shape in the GDS or the DEF
+check-ir-allbusy    pass     17 s      181.2 mW in the window, 366.8 mW all busy. VDD
+                                       0.63 %, VDD_TRN 0.58 % scaled to 1.24 %, VSS
+                                       0.66 % scaled to 1.33 %
 ==================  =======  ========  =====================================================
 
 The checks do not cover the current density of the supply nets, the drop
