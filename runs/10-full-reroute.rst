@@ -78,5 +78,9 @@ Router DRC                          0                    0
 ==============
 
 The 23 tracks over the derated capacity were left as they are, since no
-edge lacks real tracks and detailed routing closes. The hand-off Liberty,
+edge lacks real tracks and detailed routing closes. They lie one track
+over on single edges around the crossbar and the vector store (x 2,600 to
+2,990 um, y 350 to 555 um). A routability-driven global placement was
+tried up to global route and not taken: it left 95 tracks over on 91
+edges, 11 % more wire, and +0.02 ns of setup slack in the flow. The hand-off Liberty,
 LEF and SPEF views were written but not read back into a timing run.
