@@ -21,6 +21,24 @@ foreach net_name {VDD VDD_TRN VSS} {
 check_antennas
 detailed_route -check_only -output_drc [stage_file final_drc rpt]
 
+# Signal nets with two pins or more and no wire
+set unrouted [open [stage_file final_unrouted rpt] w]
+set signal_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    incr signal_nets
+    if {[$net getWire] eq "NULL"} {
+        puts $unrouted "unrouted [$net getName]"
+    }
+}
+puts $unrouted "routed_nets_checked $signal_nets"
+close $unrouted
+
 # ---------------------------------------------------------------------------
 # Timing on extracted wires
 # ---------------------------------------------------------------------------

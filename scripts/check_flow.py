@@ -18,14 +18,30 @@ def read_figures(path):
     return figures
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--item", choices=["setup", "hold", "drc"], required=True)
-    parser.add_argument("--flow", default="build/flow")
-    arguments = parser.parse_args()
-    flow = Path(arguments.flow)
+ITEMS = ["setup", "hold", "drc", "routed"]
 
-    if arguments.item == "drc":
+
+def check(item, flow):
+    if item == "routed":
+        report = flow / "final_unrouted.rpt"
+        if not report.exists():
+            raise SystemExit(f"check_flow: {report} is missing")
+        unrouted, checked = [], None
+        for line in report.read_text().splitlines():
+            fields = line.split()
+            if len(fields) == 2 and fields[0] == "unrouted":
+                unrouted.append(fields[1])
+            elif len(fields) == 2 and fields[0] == "routed_nets_checked" and fields[1].isdigit():
+                checked = int(fields[1])
+            else:
+                raise SystemExit(f"check_flow: unparsed line in {report}: {line!r}")
+        if not checked:
+            raise SystemExit(f"check_flow: {report} gives no count of nets checked")
+        print(f"signal nets without wires: {len(unrouted)} of {checked}" +
+              (f" ({', '.join(unrouted[:10])})" if unrouted else ""))
+        return 1 if unrouted else 0
+
+    if item == "drc":
         report = flow / "final_drc.rpt"
         if not report.exists():
             raise SystemExit(f"check_flow: {report} is missing")
@@ -37,11 +53,42 @@ def main():
     if not report.exists():
         raise SystemExit(f"check_flow: {report} is missing")
     figures = read_figures(report)
-    key = "wns_ns" if arguments.item == "setup" else "hold_wns_ns"
+    key = "wns_ns" if item == "setup" else "hold_wns_ns"
     if key not in figures:
         raise SystemExit(f"check_flow: {report} has no {key}")
     print(f"{key} {figures[key]:.3f}")
     return 1 if figures[key] < 0 else 0
+
+
+def selftest(folder):
+    """Every item must fail on the doctored flow folder, and on an empty one."""
+    missed = []
+    for item in ITEMS:
+        if check(item, folder) != 1:
+            missed.append(item)
+        try:
+            check(item, folder / "empty")
+            missed.append(f"{item} (empty folder)")
+        except SystemExit as error:
+            print(f"{item}: an empty folder stops the check: {error}")
+    if missed:
+        print(f"selftest: FAIL, the doctored case passed on {', '.join(missed)}")
+        return 1
+    print(f"selftest: PASS, the doctored case was rejected on {len(ITEMS)} items")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--item", choices=ITEMS)
+    parser.add_argument("--flow", default="build/flow")
+    parser.add_argument("--selftest", type=Path)
+    arguments = parser.parse_args()
+    if arguments.selftest:
+        return selftest(arguments.selftest)
+    if not arguments.item:
+        parser.error("--item or --selftest is needed")
+    return check(arguments.item, Path(arguments.flow))
 
 
 if __name__ == "__main__":

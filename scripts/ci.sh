@@ -66,6 +66,8 @@ step layout           make ${CI_LAYOUT_TARGET:-finish}
 step flow_drc         python3 scripts/check_flow.py --item drc
 step flow_setup       python3 scripts/check_flow.py --item setup
 step flow_hold        python3 scripts/check_flow.py --item hold
+step flow_routed      python3 scripts/check_flow.py --item routed
+step flow_selftest    python3 scripts/check_flow.py --selftest tests/cases/check_flow
 step signoff_early    signoff_step build/signoff_ci_early --early build/flow/place.def
 step equivalence      make equivalence
 
