@@ -197,6 +197,13 @@ Figure                     Source
 ``pivot_latency``          word 7, which PIVOT_LATENCY must equal
 =========================  ====================================================
 
+In the whole sign-off run on layout run 10 the workload gave 19,472
+training cycles, 18,191 after capture and a pivot latency of 22. The eleven
+runs together covered 98.7 % of the RTL's lines (1,671 of 1,693) and
+97.2 % of its branches (584 of 601), and all of them passed again on the
+synthesized and on the routed netlist from random and all-ones starts (22
+of 22 gate-level items).
+
 5. Coverage of the review findings and the ordering rules
 =========================================================
 
