@@ -74,11 +74,11 @@ VDD / VDD_TRN / VSS drop            0.62 / 0.58 /        0.63 / 0.58 /
 Router DRC                          0                    0
 ==================================  ===================  ====================
 
-A stricter copy of the kit's antenna deck, made at run time with the
-diode credit taken away from nets that only a higher metal joins to a
-diode, was run by KLayout on the GDS of this run. It reported no
-violation in any of its 31 rule categories in 37 min. The copy is not part of the
-project's checks and was not seen to fail on a bad input.
+A stricter copy of the kit's antenna deck, made at run time with the diode
+credit taken away from nets that only a higher metal joins to a diode, was
+run by KLayout on the GDS of this run. It reported no violation in any of
+its 31 rule categories in 37 min. The copy is not part of the project's
+checks and was not seen to fail on a bad input.
 
 4. Not checked
 ==============
