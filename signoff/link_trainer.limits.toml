@@ -83,3 +83,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_train_cycles"
 max    = 24000
+
+# outline at RTL freeze: 4,435.20 x 1,126.44 um, the 4:1 die that gives 63% utilization with the cell area placed at freeze
+
+[[goal]]
+figure = "die_area_um2"
+max    = 4996000
