@@ -137,36 +137,66 @@ clean-flow:
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-VIEW_DIR := $(BUILD)/views
-CORNERS  := slow typ fast
+VIEW_DIR  := $(BUILD)/views
+CORNERS   := slow typ fast
+MODES     := trainer_on trainer_off scan_shift
+VIEW      := $(VIEW_DIR)/link_trainer
+VIEW_ENV   = $(STAGE_ENV) VIEW_DIR=$(abspath $(VIEW_DIR))
+CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
 .PHONY: views
-views: $(foreach corner,$(CORNERS),$(VIEW_DIR)/link_trainer.$(corner).lib) \
-       $(VIEW_DIR)/link_trainer.gds $(VIEW_DIR)/pin_order.txt \
-       $(VIEW_DIR)/link_trainer.upf $(VIEW_DIR)/sdc.done
+views: $(foreach corner,$(CORNERS),$(VIEW).$(corner).lib $(VIEW).$(corner).spef) \
+       $(foreach mode,$(MODES),$(VIEW).$(mode).sdc) \
+       $(VIEW).lef $(VIEW).v $(VIEW).pg.v $(VIEW).gds $(VIEW).upf \
+       $(VIEW_DIR)/antenna.txt $(VIEW_DIR)/pin_order.txt
 
-$(VIEW_DIR)/link_trainer.%.lib: $(FLOW_DIR)/final.def
+# Parasitics: one extraction at nominal, with the capacitance scaled to
+# sign-off's maximum and minimum RC
+SPEF_SCALE_slow = 1.12
+SPEF_SCALE_typ  = 1
+SPEF_SCALE_fast = 0.88
+
+$(VIEW).%.spef: $(FLOW_DIR)/final.def
 	@mkdir -p $(@D)
-	$(STAGE_ENV) CORNER=$* VIEW_DIR=$(abspath $(VIEW_DIR)) \
-	    $(PNR) -log $(VIEW_DIR)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
+	sed -e '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $(FLOW_DIR)/final.spef > $@
+	grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@
+
+# Timing model of each corner; the slow session also writes the abstract
+# and both netlists.
+$(VIEW).%.model.lib: $(VIEW).%.spef flow/views.tcl
+	$(VIEW_ENV) CORNER=$* $(PNR) -log $(VIEW_DIR)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
 
-$(VIEW_DIR)/link_trainer.gds: $(FLOW_DIR)/final.def
+$(VIEW).lef $(VIEW).v $(VIEW).pg.v: $(VIEW).slow.model.lib ;
+
+.SECONDARY: $(foreach corner,$(CORNERS),$(VIEW).$(corner).model.lib)
+
+$(VIEW).%.sdc: $(foreach corner,$(CORNERS),$(VIEW).$(corner).spef) flow/views.tcl constraints/%.sdc constraints/common.sdc
+	$(VIEW_ENV) MODE=$* $(PNR) -log $(VIEW_DIR)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+
+# Supplies of the ports, traced through the routed netlist, and the
+# antenna areas of each pin
+$(VIEW_DIR)/port_domains.txt $(VIEW_DIR)/antenna.txt &: $(VIEW).pg.v $(VIEW).lef scripts/hand_off_views.py
+	$(PYTHON) scripts/hand_off_views.py domains --netlist $(VIEW).pg.v --def $(FLOW_DIR)/final.def \
+	    --lef $(CELL_LEFS) --abstract $(VIEW).lef \
+	    --out $(VIEW_DIR)/port_domains.txt --antenna $(VIEW_DIR)/antenna.txt
+
+$(VIEW).%.lib: $(VIEW).%.model.lib $(VIEW_DIR)/port_domains.txt scripts/hand_off_views.py
+	$(PYTHON) scripts/hand_off_views.py liberty --model $< --domains $(VIEW_DIR)/port_domains.txt --out $@
+
+$(VIEW).gds: $(FLOW_DIR)/final.def
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/final.gds $@
 
-$(VIEW_DIR)/pin_order.txt: $(FLOW_DIR)/final.def
+$(VIEW_DIR)/pin_order.txt: $(FLOW_DIR)/final.def scripts/pin_order.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py $(FLOW_DIR)/final.def > $@
 
-$(VIEW_DIR)/link_trainer.upf: upf/link_trainer.upf
+$(VIEW).upf: upf/link_trainer_macro.upf
 	@mkdir -p $(@D)
 	cp $< $@
-
-$(VIEW_DIR)/sdc.done: $(wildcard constraints/*.sdc)
-	@mkdir -p $(@D)
-	cp constraints/*.sdc $(VIEW_DIR)/
-	touch $@
 
 # ---------------------------------------------------------------------------
 # Project checks, CI and sign-off

@@ -21,21 +21,32 @@ def main(path):
         sys.exit("pin_order: no PINS section in " + path)
     pins = []
     for entry in section.group(1).split(";\n"):
+        if not entry.strip():
+            continue
         name = re.search(r"-\s+(\S+)", entry)
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
-        if not name or not place or "+ USE POWER" in entry or "+ USE GROUND" in entry:
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        if "+ USE POWER" in entry or "+ USE GROUND" in entry:
             continue
+        if not name or not place or not layer:
+            sys.exit("pin_order: unparsed pin in " + path + ": " + entry.strip()[:80])
         x, y = map(int, place.groups())
+        left, bottom, right, top = map(int, layer.groups()[1:])
+        center_x = x + (left + right) / 2
+        center_y = y + (bottom + top) / 2
         distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
         edge = min(distances, key=distances.get)
-        pins.append((edge, x if edge in ("north", "south") else y, name.group(1)))
+        position = center_x if edge in ("north", "south") else center_y
+        pins.append((edge, position, name.group(1), layer.group(1), center_x / scale, center_y / scale))
     if not pins:
         sys.exit("pin_order: no signal pin placed in " + path)
+    print("# Pin centres in um from the block's south-west corner")
     for edge in ("north", "south", "west", "east"):
         ordered = sorted(p for p in pins if p[0] == edge)
-        print(f"# {edge} edge, {len(ordered)} pins, west to east or south to north")
-        for _, position, name in ordered:
-            print(f"{edge:<6} {position / scale:10.3f} {name}")
+        direction = "west to east" if edge in ("north", "south") else "south to north"
+        print(f"# {edge} edge, {len(ordered)} pins, {direction}")
+        for _, _, name, layer, x, y in ordered:
+            print(f"{edge:<6} {name:<20} {layer:<9} {x:10.3f} {y:10.3f}")
 
 
 if __name__ == "__main__":
