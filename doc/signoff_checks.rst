@@ -12,11 +12,12 @@ Layout Sign-off Checks
 The link trainer is signed off by the installed sign-off command, which
 covers timing, the power grid, static drop, DRC and LVS. Four checks of the
 project cover the targets of the requirements that the command does not
-measure. They read the final layout (``build/flow/final.def`` and
-``final.gds``), the constraints of the three modes and, for the drop with
-all lanes and banks busy, the report of a whole sign-off run. Each is a
-target of ``layout/checks.mk`` and has a self-test that must see it fail on
-a doctored input.
+measure, and a fifth reads the hand-off views back. They read the final
+layout (``build/flow/final.def`` and ``final.gds``), the constraints of the
+three modes and, for the drop with all lanes and banks busy and for the
+views, the output of a whole sign-off run. Each is a target of
+``layout/checks.mk`` and has a self-test that must see it fail on a
+doctored input.
 
 The checks are listed below with what each reads and the bar that it holds.
 
@@ -31,9 +32,12 @@ check-clocks        final DEF, parasitics extracted from it,  every mode and cor
 check-topmetal2     final GDS and DEF                         no TopMetal2 shape, else TM2.bR met
 check-ir-allbusy    sign-off report, its power per instance,  static drop at all-busy power at most 1.6%
                     final DEF, the reference model's duty     on VDD, VDD_TRN and VSS
+check-views         ``build/views``, final DEF, sign-off      every view present and read with no warning,
+                    report and timing of the same run         pins and labels as in the DEF, port-group
+                                                              slack as at sign-off (section 6)
 ==================  ========================================  ==============================================
 
-``make checks`` runs all four and ``make checks-selftest`` their
+``make checks`` runs all five and ``make checks-selftest`` their
 self-tests. A check that cannot read an input, finds a section missing or
 runs out of time fails.
 
@@ -184,7 +188,64 @@ the DEF has changed since the run, and when the instances do not add up to
 ``power_mw`` within 1%. Until a whole sign-off run exists it fails on its
 input.
 
-6. Self-tests
+6. Hand-off views
+=================
+
+``check-views`` loads the views that ``make views`` writes into
+``build/views`` as the chip would. Each part below fails on its own, and
+every warning of the tool sessions counts as a failure.
+
+================  =====================================================================
+Part              Holds
+================  =====================================================================
+files             all 20 views present and not empty
+lef/pins          every pin of the LEF equals the DEF's in name, direction, layer and
+                  rectangle, and the outline equals the die
+lef/supplies      five TopMetal1 pads for each of VDD, VDD_TRN (USE POWER) and VSS
+                  (USE GROUND), obstructions on Metal1 to TopMetal1
+lef/antenna       gate and diffusion areas of ``antenna.txt`` equal the LEF's, every
+                  input has a gate and every output a driver
+gds/labels        one top cell ``link_trainer``, a label on each LEF pin shape (all
+                  15 pads), no other label, and the SRAM layout merged in
+netlists          both netlists hold the LEF's ports, the supplies only in
+                  ``link_trainer.pg.v``, and the same instances
+liberty           VDD, VDD_TRN and VSS as pg_pins at each corner, every port with a
+                  timing arc and with the power pin traced in the netlist
+upf               every name resolves in ``link_trainer.pg.v``, and every port is
+                  related once to the supply traced in the netlist
+sdc/MODE          read on ``link_trainer.v`` with one corner's SPEF, fully annotated,
+                  with the slack of the project's own SDC and of sign-off
+timing/CORNER     the worst slack of each port group in a chip top built from the
+                  LEF and Liberty, against sign-off's (``trainer_on``)
+================  =====================================================================
+
+The chip top instantiates the block and constrains its ports with the
+port budgets of the Link Trainer Interface, section 1, and 40% of the
+clock period for the scan ports (chain 2 on ``clk_reg``). The budgets count
+from the mean clock arrival at the registers, which the views give for
+each corner in ``link_trainer.CORNER.latency``, measured from the block's
+clock pins. The timing model carries no derate, while sign-off times its
+reference register with 5% of on-chip variation, so the chip top places
+each budget that late where it launches and that early where it captures.
+The inputs get a ``sg13g2_buf_4`` and the outputs 20 fF, and the clock
+pins no driver, as when the views were written.
+
+The bounds of each comparison are listed below.
+
+====================================  ============  ==========================================
+Comparison                            Bound         Reason
+====================================  ============  ==========================================
+chip top against sign-off, port       -100 ps to    no clock reconvergence credit between the
+group slack                           +50 ps        budget's reference register and the
+                                                    register behind the port, no derate inside
+                                                    the model's check arcs
+hand-off SDC against the project's    10 ps         one reference register for every corner,
+SDC, worst setup and hold                           the project's nearest at each corner
+hand-off SDC against sign-off, worst  30 ps         the flow's extraction against sign-off's
+setup and hold
+====================================  ============  ==========================================
+
+7. Self-tests
 =============
 
 Each self-test runs its check on the cases below and passes only when the
@@ -205,9 +266,15 @@ check-topmetal2-selftest     four pairs of TopMetal2 lines, of which one     exa
 check-ir-allbusy-selftest    a crafted report whose VDD_TRN drop of 1.2%     drop/VDD_TRN, and the missing
                              grows to 2.28% at all-busy power, and a         report
                              missing report
+check-views-selftest         a copy of the views with ``rx_smp_data[0]``     files, lef/pins, gds/labels,
+                             moved 4.32 um in the LEF, 1 ns more setup on    timing/slow, sdc/trainer_on,
+                             ``rx_smp_valid`` in the slow Liberty, a false   upf
+                             path to a missing pin in the ``trainer_on``
+                             SDC, a UPF port named through ``u_trainer``
+                             and no fast SPEF
 ===========================  ==============================================  ===============================
 
-7. Results
+8. Results
 ==========
 
 The results of the whole ``make signoff`` run on layout run 10 (297,139
@@ -228,7 +295,43 @@ check-ir-allbusy    pass     17 s      181.2 mW in the window, 366.8 mW all busy
                                        0.66 % scaled to 1.33 %
 ==================  =======  ========  =====================================================
 
+``check-views`` was added after that run. On the views of run 10, built by
+``make views`` in 535 s at 4 threads, it passed in 131 s against the
+sign-off output of run 10, and its self-test failed the doctored views as
+it must in 45 s. The port groups read in the chip top are compared with
+sign-off below (slack in ns, chip top first).
+
+==========  ===================  ===================  ===================
+Group       slow, setup / hold   typ, setup / hold    fast, setup / hold
+==========  ===================  ===================  ===================
+north_in    1.551 / 0.506        2.288 / 0.260        2.697 / 0.136
+            (1.507 / 0.506)      (2.260 / 0.261)      (2.681 / 0.139)
+reg_in      8.620 / 0.480        9.892 / 0.273        10.589 / 0.157
+            (8.648 / 0.468)      (9.902 / 0.266)      (10.596 / 0.153)
+scan_in     1.147 / 0.404        2.078 / 0.210        2.596 / 0.114
+            (1.190 / 0.366)      (2.146 / 0.192)      (2.630 / 0.104)
+ff_tap      1.887 / 0.737        2.591 / 0.459        2.979 / 0.301
+            (1.931 / 0.815)      (2.620 / 0.511)      (2.998 / 0.340)
+fb_tap      1.817 / 0.924        2.533 / 0.570        2.913 / 0.378
+            (1.875 / 0.986)      (2.571 / 0.610)      (2.937 / 0.407)
+tx          1.862 / 1.009        2.444 / 0.593        2.768 / 0.360
+            (1.930 / 1.076)      (2.488 / 0.636)      (2.799 / 0.390)
+reg_out     11.052 / 0.499       11.345 / 0.286       11.511 / 0.168
+            (11.031 / 0.485)     (11.334 / 0.278)     (11.504 / 0.163)
+scan_out    1.055 / 0.879        2.087 / 0.493        2.652 / 0.292
+            (1.096 / 0.856)      (2.111 / 0.481)      (2.668 / 0.285)
+==========  ===================  ===================  ===================
+
+The hand-off SDC gave setup and hold of 0.499 and 0.352 ns in
+``trainer_on`` at slow (0.503 and 0.333 at sign-off), 2.146 and 0.192 ns in
+``trainer_off`` at typical (2.146 and 0.181) and 5.737 and 0.107 ns in
+``scan_shift`` at fast (5.740 and 0.104). The project's own SDC gave the
+same figures on the same views, but for 0.111 ns of hold in
+``scan_shift``.
+
 The checks do not cover the current density of the supply nets, the drop
 of a later hierarchy level that shares the limit, or any corner beyond
-slow and fast. The clock figures rest on extracted parasitics scaled by a
+slow and fast. The UPF of the views is read by the check alone, since no
+installed tool reads its power model, and the views get no DRC or LVS of
+their own. The clock figures rest on extracted parasitics scaled by a
 fixed share and not on the sign-off command's own corners.

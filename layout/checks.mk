@@ -21,13 +21,37 @@ CHECK_MODES  = --mode trainer_on=constraints/trainer_on.sdc \
 # resistance and capacitance this share above and below it.
 RC_SPREAD = 0.10
 
-CHECKS = check-domains check-clocks check-topmetal2 check-ir-allbusy
+CHECKS = check-domains check-clocks check-topmetal2 check-ir-allbusy check-views
 
 .PHONY: checks checks-selftest $(CHECKS) $(addsuffix -selftest,$(CHECKS))
 
 checks: $(CHECKS)
 
 checks-selftest: $(addsuffix -selftest,$(CHECKS))
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# The views are loaded into a chip top at each corner and compared with the
+# slack of the sign-off run that wrote the report.
+VIEW_DIR       ?= build/views
+VIEW_REFERENCE ?= $(dir $(SIGNOFF_REPORT))
+VIEW_CORNERS    = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_LIBS       = $(foreach corner,$(VIEW_CORNERS), \
+                    $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(corner).lib \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$(subst m40C,m55C,$(corner)).lib)
+READ_VIEWS      = $(PYTHON) scripts/read_views.py --views $(VIEW_DIR) --def $(FLOW_DIR)/final.def \
+                  --reference $(VIEW_REFERENCE) --pnr "$(PNR)" \
+                  --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef \
+                  --cell-lefs $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF) --libs $(VIEW_LIBS)
+
+check-views: views
+	$(READ_VIEWS) --work $(CHECK_DIR)/views
+
+# One fault in each kind of view, each of which must be reported
+check-views-selftest: views
+	$(READ_VIEWS) --work $(CHECK_DIR)/views_selftest --selftest --corners slow --modes trainer_on
 
 # ---------------------------------------------------------------------------
 # Power domains
