@@ -1,0 +1,429 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst : hand-off of the link trainer macro to the chip
+.. ---------------------------------------------------------------------------
+
+==============================
+Link Trainer Integration Notes
+==============================
+
+The link trainer is handed to the chip as one flat hard macro,
+``link_trainer``, in IHP SG13G2. It sits in a 4:1 strip between the receive
+DSP on its north edge and the transmit DSP on its south edge, runs at
+155 MHz and holds 21 SRAMs. Its trainer logic and all SRAMs are on VDD_TRN,
+which the chip's power controller switches off after link-up, and the taps,
+rates and register port stay on VDD. The block draws on Metal1 to
+TopMetal1 and takes its supplies from the chip's TopMetal2 grid through
+15 TopMetal1 pads.
+
+The final layout is run 10. Every figure below comes from its final DEF or
+from the whole sign-off run on it (commit a620a15), as each table says. The
+design is not signed off, because that run ended open on the mutant score
+alone (record of run 10, section 3).
+
+1. Outline and pins
+===================
+
+The die is 4,435.20 x 1,126.44 um (4,995,987 um2) with its origin at the
+south-west corner, and the core lies 10.08 um inside it in x and 11.34 um
+in y (Floorplan, section 1). Nothing is drawn above TopMetal1.
+
+The signal pins of run 10's final DEF are summarized below by edge. North
+and south pins are 0.2 x 0.72 um on Metal2, west pins 0.72 x 0.2 um on
+Metal3, each at the die edge. The east edge has no pin.
+
+=======  =====  =========  ================================  =========================
+Edge     Pins   Layer      Ports                             Place (die, um)
+=======  =====  =========  ================================  =========================
+North    804    Metal2     ``rx_smp_*``, ``rx_byte_*``       x 550.08 to 699.84
+                           ``clk_core``                      x 2,217.60
+                           ``ff_tap[0]`` to ``ff_tap[767]``  x 730.08 to 4,405.44
+South    780    Metal2     ``tx_pilot_*``, ``tx_byte_*``     x 570.24 to 680.16
+                           ``fb_tap[0]`` to ``fb_tap[767]``  x 730.08 to 4,405.44
+West     120    Metal3     ``reg_*``, ``pwr_*``, ``rst_*``,  y 1,056.30 down to 70.14
+                           ``clk_reg``, ``scan_en``,
+                           ``test_mode``, ``scan_in``,
+                           ``scan_out``
+East     0
+=======  =====  =========  ================================  =========================
+
+The place of every pin is given in ``pin_order.txt``, which ``make views``
+writes from the final DEF. It lists each edge from west to east or from
+south to north. The ports, their directions and their budgets are those of
+the Link Trainer Interface, section 1, where every input is driven by a
+``sg13g2_buf_4`` and every output drives 20 fF.
+
+2. Supply pads and drop points
+==============================
+
+The only supply pins are 15 pads of 10 x 20 um on TopMetal1, five for each
+of VDD, VDD_TRN and VSS. They stand at the five sites where the chip's
+TopMetal2 grid drops onto the block, x_k = (2k+1)/10 of the die width for
+k = 0 to 4. At each site the VDD_TRN pad is centred on x_k at half the die
+height, VDD is offset by 40 um west and 60 um south, and VSS by 40 um east
+and 60 um north (Floorplan, section 5). The pad centres of run 10's final
+DEF are listed below in die coordinates.
+
+=========  ========  ========  ========  ========  ========  ========
+Rail       y (um)    k = 0     k = 1     k = 2     k = 3     k = 4
+=========  ========  ========  ========  ========  ========  ========
+VDD        503.22    403.52    1,290.56  2,177.60  3,064.64  3,951.68
+VDD_TRN    563.22    443.52    1,330.56  2,217.60  3,104.64  3,991.68
+VSS        623.22    483.52    1,370.56  2,257.60  3,144.64  4,031.68
+=========  ========  ========  ========  ========  ========  ========
+
+The chip's five TopMetal2 drop points of each rail must land on that
+rail's five pads, through TopVia2 placed inside the pad. Under the kit's
+TopVia2 rules TV2.a to TV2.c (SG13G2 Layout Rules, section 5.24) a pad
+holds an array of at most 5 x 10 vias. TopVia2 should land on the pads
+only. TopMetal1 straps of all three rails cross the block from south to
+north (Floorplan, section 5), so a via elsewhere can meet another rail's
+strap and short the rails, and the figures of section 3 assume that the
+current enters at the pads.
+
+3. Supply current and drop
+==========================
+
+3.1 Sign-off window
+-------------------
+
+The sign-off of run 10 solved the static drop of each rail at the power of
+the equalizer factorization window, 181.2 mW at the typical corner
+(1.20 V, 25 C) with activity from the workload run. The supplies were held
+ideal at the 15 pads, so the figures are the block's own drop from its
+pads. The power of the cells on each rail, its current at 1.2 V and the
+worst drop are listed below.
+
+=========  ==========  ============  ================  ======================================
+Rail       Power (mW)  Current (mA)  Worst drop        Place of the worst drop (die, um)
+=========  ==========  ============  ================  ======================================
+VDD        17.65       14.71         7.50 mV, 0.63 %   (78.3, 711.1), register port flop
+VDD_TRN    163.53      136.28        6.96 mV, 0.58 %   (2,758.1, 339.7), crossbar flop
+VSS        181.18      150.98        7.88 mV, 0.66 %   (2,771.4, 207.5), clock tree buffer
+=========  ==========  ============  ================  ======================================
+
+The current that enters each pad is given below. It is the sum of the
+branch currents that leave the pad in the grid solution of the same
+sign-off run (its current file for each rail), and the pads of each rail
+add up to the current above.
+
+====  ============  =========  =============  =========
+k     x_k (um)      VDD (mA)   VDD_TRN (mA)   VSS (mA)
+====  ============  =========  =============  =========
+0     443.52        3.21       22.06          26.77
+1     1,330.56      3.22       28.28          31.64
+2     2,217.60      3.08       29.25          32.27
+3     3,104.64      2.72       28.84          31.16
+4     3,991.68      2.47       27.87          29.14
+====  ============  =========  =============  =========
+
+3.2 All lanes and banks busy
+----------------------------
+
+The factorization schedule keeps the lanes busy about a third of the time
+in the window, so the window is not the all-busy case that the
+specification's limit names (Link Trainer Design Review, section 4). The
+figures with all lanes and banks busy are an estimate that
+``check-ir-allbusy`` scales from the window's power per instance of the
+sign-off of run 10 (Layout Sign-off Checks, section 5). Each cell below
+names the project check that gives it. The total is 366.8 mW, and VDD
+carries no lane or bank, so its figures equal the window's.
+
+=========  ===============================  ===============================  ===============================
+Rail       Power (mW)                       Current at 1.2 V (mA)            Drop (%)
+=========  ===============================  ===============================  ===============================
+VDD        17.65, estimate,                 14.71, estimate,                 0.63, estimate,
+           ``check-ir-allbusy``             ``check-ir-allbusy``             ``check-ir-allbusy``
+VDD_TRN    349.13, estimate,                290.94, estimate,                1.24, estimate,
+           ``check-ir-allbusy``             ``check-ir-allbusy``             ``check-ir-allbusy``
+VSS        366.78, estimate,                305.65, estimate,                1.33, estimate,
+           ``check-ir-allbusy``             ``check-ir-allbusy``             ``check-ir-allbusy``
+=========  ===============================  ===============================  ===============================
+
+3.3 Share of the drop
+---------------------
+
+The specification allows a static drop of 2 % at 1.25 times the all-busy
+power, which the block holds as 1.6 % at the all-busy power. The chip
+grid's drop from its supply down to the pads, TopVia2 included, adds to
+the block's drop from the pads. Scaled linearly to 1.25 times the all-busy
+power, the block's estimated share and what it leaves to the chip grid at
+1.2 V are listed below.
+
+=========  =====================  ======================  ==========================
+Rail       Current (mA),          Block drop, estimate    Left to the chip grid,
+           estimate                                       estimate
+=========  =====================  ======================  ==========================
+VDD        18.4                   0.78 %, 9.4 mV          1.22 %, 14.6 mV
+VDD_TRN    363.7                  1.55 %, 18.6 mV         0.45 %, 5.4 mV
+VSS        382.1                  1.66 %, 19.9 mV         0.34 %, 4.1 mV
+=========  =====================  ======================  ==========================
+
+These three columns follow from the estimate of section 3.2 and change
+with it.
+
+4. TopMetal2 over the block
+===========================
+
+The block draws no shape on TopMetal2. ``check-topmetal2`` found none in
+the GDS or the DEF of run 10, and the routing check of its sign-off found
+no net above TopMetal1. The whole area of the block is therefore open to
+the chip's TopMetal2, and the block asks no TopMetal2 keep-out of its own.
+
+The chip's TopMetal2 lines over the block must keep the kit's spacing among
+themselves. TM2.b asks 2.0 um. TM2.bR (SG13G2 Layout Rules, section 5.25)
+asks 5.0 um between two lines where one is wider than 5.0 um and they run
+side by side for more than 50 um, and this rule holds for supply lines too.
+The pads of one site are 40 um apart in x, centre to centre. Two parallel
+drop lines centred on neighbouring pads that run together for more than
+50 um may therefore be at most 70 um wide together (35 um each at equal
+widths), so that 5 um remain between them.
+
+5. Clocks and resets
+====================
+
+5.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. The switched domain runs on
+``trainer_clk``, the output of an always-on clock gate in the north band
+under ``clk_core`` (Link Trainer Specification, section 6.1). Port budgets
+count from the mean clock arrival at the registers (Link Trainer
+Interface, section 1), which is the insertion delay of the block's tree.
+The arrivals and the spread at the port registers from the sign-off of
+run 10 are listed below (slow, typical and fast corner).
+
+============  ===========  ==========  ===========  ======================  =======================
+Clock         Port         Function    Scan shift   Mean arrival (ns)       Port register skew (ns)
+============  ===========  ==========  ===========  ======================  =======================
+``clk_core``  north        6.45 ns     40 ns        2.703, 1.692, 1.122     0.274, 0.167, 0.106
+``clk_reg``   west         20 ns       40 ns        0.464, 0.289, 0.193     0.002, 0.002, 0.003
+============  ===========  ==========  ===========  ======================  =======================
+
+5.2 Resets
+----------
+
+Each reset is active low and asynchronous at its pin, and is released
+inside the block through a synchronizer on its own clock. Its minimum
+length covers every synchronizer and handshake that it clears (Link
+Trainer Specification, section 6.2). The lengths are listed below.
+
+===============  ===============  ============================================
+Reset            Minimum length   Clears
+===============  ===============  ============================================
+``rst_core_n``   8 ``clk_core``   always-on ``clk_core`` logic and the
+                 cycles           switched domain
+``rst_reg_n``    4 ``clk_reg``    register port and both halves of the
+                 cycles           bridge handshake
+``rst_trn_n``    8 ``clk_core``   the switched domain only
+                 cycles
+===============  ===============  ============================================
+
+The clock that a reset's length is counted in must run while the reset is
+asserted and released, since its synchronizers run on that clock. The
+register port accepts no request until two ``clk_reg`` cycles after
+``rst_reg_n`` is released. In ``test_mode`` the reset pins drive the flops
+directly.
+
+6. Power sequence
+=================
+
+The chip's power controller must follow the order below (Link Trainer
+Specification, section 6.4). ``pwr_done`` is bounded inside the block to
+one ``clk_core`` period and must be synchronized by the controller on its
+own clock.
+
+====  =================================================================
+Step  Action
+====  =================================================================
+1     Wait for ``pwr_done`` high. Our taps are stored, the partner's
+      stream has been stored with a good check byte and our own stream
+      has been sent.
+2     Raise ``pwr_iso_en``. The clamps engage at once, and the switched
+      clock gate closes after a two-flop synchronizer on ``clk_core``.
+3     Pull ``rst_trn_n`` low and switch VDD_TRN off.
+4     To restore, switch VDD_TRN on with ``rst_trn_n`` low and
+      ``pwr_iso_en`` high.
+5     Hold ``rst_trn_n`` low for its minimum length with VDD_TRN up, then
+      release it.
+6     Lower ``pwr_iso_en``.
+====  =================================================================
+
+The state of the outputs while isolation is on is listed below.
+
+==================================  ==========================================
+Output                              While ``pwr_iso_en`` is high
+==================================  ==========================================
+``ff_tap``, ``fb_tap``              hold the stored taps (always-on flops)
+``tx_pilot_*``, ``tx_byte_*``       low (AND clamps)
+``scan_out[15:3]``                  low (AND clamps)
+``reg_*`` answers                   always-on registers answer, trainer
+                                    registers end with ``reg_err``
+``pwr_done``                        unchanged, and low while ``rst_trn_n``
+                                    is asserted
+==================================  ==========================================
+
+``pwr_done`` falls while the switched reset is asserted and stays low after
+a restore until the next pass completes. A partner stream that arrives
+during isolation is lost (Link Trainer Interface, section 4).
+``AON_STATUS`` shows the synchronized isolation and switched reset, and
+the controller can read it on the register port in any power state.
+
+7. Scan and memory test
+=======================
+
+7.1 Scan chains
+---------------
+
+Scan chains stay within one power domain and one clock. Chain n enters at
+``scan_in[n]`` and leaves at ``scan_out[n]``. The chains of run 10, as its
+place stage stitched them, are listed below.
+
+===========  ============  =========  ====================================
+Chains       Clock         Supply     Flops
+===========  ============  =========  ====================================
+0            ``clk_core``  VDD        873, north tap store and always-on
+                                      ``clk_core`` flops
+1            ``clk_core``  VDD        840, south tap store and always-on
+                                      ``clk_core`` flops
+2            ``clk_reg``   VDD        109, register port
+3 to 14      ``clk_core``  VDD_TRN    997 each, switched domain by x slice
+15           ``clk_core``  VDD_TRN    987, switched domain
+===========  ============  =========  ====================================
+
+Shift runs at 25 MHz (40 ns) on both clocks in the ``scan_shift`` mode,
+with ``test_mode`` and ``scan_en`` high and ``pwr_iso_en`` low. The scan
+ports get 40 % of the period at each end, 16 ns at shift. VDD_TRN must be
+on and isolation off, because the switched chains leave through clamps
+that isolation holds low. ``test_mode`` holds every clock gate open, and
+``scan_en`` keeps every SRAM deselected. The longest chain takes 997 shift
+cycles. ``check-scan`` shifted through every chain of the routed netlist of
+run 10 and passed.
+
+7.2 Memory test
+---------------
+
+The SRAMs are not in the scan chains. A March C- test runs on all 21 at
+once through their BIST ports, with a solid and an inverted checkerboard
+background, when ``CTRL.bist_start`` is written (Link Trainer
+Specification, section 8). ``STATUS`` shows ``bist_busy``, ``bist_done``
+and ``bist_fail``, and ``BIST_RESULT`` has a bit set for each memory that
+failed (Link Trainer Interface, section 3.2). The test needs VDD_TRN on and
+isolation off, and a start during a pass is ignored. The four-state
+simulation of the routed netlist of run 10 (``check-isolation``) passed
+the March test on all 21 SRAMs.
+
+8. Hand-off views
+=================
+
+8.1 Views
+---------
+
+``make views`` builds the views below into ``build/views`` from the final
+layout.
+
+==========================================================  ==============================================
+View                                                        Purpose
+==========================================================  ==============================================
+``link_trainer.gds``                                        layout, with the kit's cell and SRAM layouts
+                                                            merged in
+``link_trainer.lef``                                        abstract: outline, pins, supply pads,
+                                                            obstructions, antenna figures
+``link_trainer.{slow,typ,fast}.lib``                        timing model of the block at each corner
+``link_trainer.v``                                          netlist without supply pins
+``link_trainer.pg.v``                                       netlist with supply pins, for LVS and
+                                                            power-aware simulation
+``link_trainer.{slow,typ,fast}.spef``                       parasitics of the block's wires at each corner
+``link_trainer.{trainer_on,trainer_off,scan_shift}.sdc``    constraints of each mode
+``link_trainer.upf``                                        supplies, domains and isolation
+``pin_order.txt``                                           signal pins by edge, in order, with place
+``antenna.txt``                                             antenna gate and diffusion area by pin
+==========================================================  ==============================================
+
+8.2 Corners and modes
+---------------------
+
+The sign-off of run 10 timed every mode at the corners below, and the
+views are built for the same three. The kit's extraction rules are
+nominal, so the sign-off took maximum and minimum RC as their capacitance
+times 1.12 and 0.88.
+
+========  =========================  ================  ==============
+Corner    Liberty corner             Supply, temp.     RC
+========  =========================  ================  ==============
+slow      ``slow_1p08V_125C``        1.08 V, 125 C     maximum
+typ       ``typ_1p20V_25C``          1.20 V, 25 C      nominal
+fast      ``fast_1p32V_m40C``        1.32 V, -40 C     minimum
+========  =========================  ================  ==============
+
+The modes are ``trainer_on``, ``trainer_off`` (isolation on) and
+``scan_shift``, set by ``pwr_iso_en``, ``scan_en`` and ``test_mode`` as in
+the Link Trainer Specification, section 6.3. In the sign-off of run 10 the
+worst setup slack was +0.503 ns at the slow corner and the worst hold slack
++0.089 ns at the fast corner, both in ``trainer_on`` and ``trainer_off``
+(record of run 10, section 3).
+
+8.3 Read-back of the views
+--------------------------
+
+The read-back of each view is listed below.
+
+=================================  =============================================
+View                               Result
+=================================  =============================================
+``link_trainer.gds``               see the read-back of the release run
+``link_trainer.lef``               see the read-back of the release run
+``link_trainer.slow.lib``          see the read-back of the release run
+``link_trainer.typ.lib``           see the read-back of the release run
+``link_trainer.fast.lib``          see the read-back of the release run
+``link_trainer.v``                 see the read-back of the release run
+``link_trainer.pg.v``              see the read-back of the release run
+``link_trainer.slow.spef``         see the read-back of the release run
+``link_trainer.typ.spef``          see the read-back of the release run
+``link_trainer.fast.spef``         see the read-back of the release run
+``link_trainer.trainer_on.sdc``    see the read-back of the release run
+``link_trainer.trainer_off.sdc``   see the read-back of the release run
+``link_trainer.scan_shift.sdc``    see the read-back of the release run
+``link_trainer.upf``               see the read-back of the release run
+``pin_order.txt``                  see the read-back of the release run
+``antenna.txt``                    see the read-back of the release run
+=================================  =============================================
+
+9. Antenna
+==========
+
+The LEF abstract gives, for every signal pin, the gate area behind an input
+(``ANTENNAGATEAREA``) and the diffusion area of the driver behind an output
+(``ANTENNADIFFAREA``), with the metal and cut area of the block's own wire
+from the pin on each layer. ``antenna.txt`` lists the gate and diffusion
+area by pin. The chip's antenna check of a wire that meets a pin must count
+these areas. Inside the block, the antenna check of the sign-off of run 10
+found no net that breaks an antenna rule.
+
+10. Not checked
+===============
+
+The following were not checked for run 10.
+
+* Timing at chip level with real neighbours. The block was timed alone,
+  with a ``sg13g2_buf_4`` on every input, 20 fF on every output and the
+  port budgets of the specification.
+* The hand-off views were not read back into a timing run for run 10
+  (record of run 10, section 4). Section 8.3 gives the read-back.
+* Dynamic drop. The drop was solved statically with ideal supplies at the
+  pads, and the all-busy figures are an estimate scaled from the window
+  (Link Trainer Design Review, finding R13).
+* Current density (EM) on the supply nets and on signal wires. The
+  sign-off command holds slew, capacitance and fanout, but no current
+  limit.
+* Power at the slow and fast corners. Power was found at the typical
+  corner only.
+* Glitch power, since the activity came from a run without cell delays.
+* Metal density. The block holds no fill, and the sign-off DRC did not
+  check density or the kit's extra rules. The SRAMs were black boxes in
+  DRC and LVS.
+* Equivalence in shift. The netlist was compared with the RTL with
+  ``scan_en`` low only, and ``scan_out`` was not compared. The scan shift
+  is covered by ``check-scan``. Of the 49,137 compare points, 1,155 rest on
+  20,000 random cycles rather than a proof.
+* Clock-domain crossings in the ``scan_shift`` mode, which the sign-off
+  command does not search.
