@@ -88,3 +88,19 @@ check-ir-allbusy:
 check-ir-allbusy-selftest:
 	$(PYTHON) scripts/check_ir_allbusy.py --selftest tests/cases/check_ir_allbusy \
 	    --expected tests/cases/nominal/expected.hex $(CHECK_LEF)
+
+# ---------------------------------------------------------------------------
+# Worst paths by mode
+# ---------------------------------------------------------------------------
+
+SIGNOFF_DIR ?= $(patsubst %/,%,$(dir $(SIGNOFF_REPORT)))
+
+.PHONY: worst-paths check-worst-paths-selftest
+
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_DIR)
+
+# The good case is cut from the reports of run 10, and each doctored case
+# changes or removes one of its reports.
+check-worst-paths-selftest:
+	$(PYTHON) scripts/worst_paths.py --selftest tests/cases/worst_paths
