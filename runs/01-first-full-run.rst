@@ -53,3 +53,34 @@ added one behind the other.
 
 The flow did not report slew or load limits at the route stage, and it timed
 the slow corner only for setup.
+
+4. Worst paths
+==============
+
+The sign-off reports of this run are still on disk. The worst path of each
+mode is listed below, setup at the slow corner and hold at the fast corner.
+trainer_off gave the same paths and slacks as trainer_on. Names leave out
+the top unit and the register's cell suffix, and each stage delay includes
+the wire into the cell, as the reports give it.
+
+=================  =======================================  =====================================  ========  ================================
+Path               Start                                    End                                    Slack ns  Largest stages, ns
+=================  =======================================  =====================================  ========  ================================
+Setup, trainer_on  ``u_memory_bist.bist_addr[5]``           ``g_bank[15].u_bank.bist_address[5]``  -2.063    ``max_length21888`` (buf_1) 1.32
+                                                                                                             ``rebuffer8800`` (buf_1) 1.28
+                                                                                                             ``max_length21889`` (buf_1) 1.25
+Hold, trainer_on   ``g_bank[8].u_bank.write_data[1]``       ``g_bank[12].u_bank.write_data[0]``    +0.092    clock to output (sdfrbpq_1) 0.15
+Setup, scan_shift  ``u_register_port.answer_error_hold_q``  ``u_register_port.reg_rdata_q[18]``    +4.867    clock to output (sdfrbpq_1) 0.40
+                                                                                                             ``_160605_`` (a221oi_1) 0.23
+                                                                                                             ``_146917_`` (and3_2) 0.22
+Hold, scan_shift   ``g_bank[8].u_bank.write_data[1]``       ``g_bank[12].u_bank.write_data[0]``    +0.092    clock to output (sdfrbpq_1) 0.15
+=================  =======================================  =====================================  ========  ================================
+
+The setup path is the memory test address of section 2, through six buffers
+of drive 1 that each drive 160 to 200 fF with edges of 1.0 to 1.3 ns. The
+next step on it was to fit the flow's wire values to the extraction, so that
+repair sizes these buffers (run 02). The hold path runs from one bank
+wrapper's register into the scan input of the next with no cell between, and
+rests on the clock-to-output delay alone. The scan_shift setup path is a
+register bridge crossing, bounded to one core period, with 4.9 ns in hand.
+Nothing was planned on these three.

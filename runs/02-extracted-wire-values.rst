@@ -104,3 +104,36 @@ between (run 03). The flow's lowest hold slack on extracted wires, +0.014
 ns, was an output hold at the slow corner, against the 0.1 ns repaired on
 global routes. Only slack and electrical were run at sign-off, on the
 netlist of run 01 rather than the RTL with its new register stages.
+
+6. Worst paths
+==============
+
+The sign-off reports of this run (slack and electrical) are still on disk.
+The worst path of each mode is listed below, setup at the slow corner and
+hold at the fast corner. trainer_off gave the same paths and slacks as
+trainer_on. Names leave out the top unit and the register's cell suffix, and
+each stage delay includes the wire into the cell, as the reports give it.
+
+=================  =======================================  ================================================  ========  ==================================
+Path               Start                                    End                                               Slack ns  Largest stages, ns
+=================  =======================================  ================================================  ========  ==================================
+Setup, trainer_on  ``g_lane[0].u_lane.result[14]``          ``u_crossbar.write_data[134]``                    +0.330    ``_172230_`` (nand4_1) 1.08
+                                                                                                                        ``rebuffer20854`` (inv_2) 0.95
+                                                                                                                        ``rebuffer20856`` (inv_1) 0.95
+Hold, trainer_on   ``g_bank[5].u_bank.write_data[8]``       ``g_bank[5].u_bank.u_macro`` (A_DIN[8])           +0.069    clock to output (sdfrbpq_2) 0.15
+                                                                                                                        ``hold35342`` (dlygate4sd1_1) 0.09
+Setup, scan_shift  ``u_power_control.switched_reset_q``     ``u_register_port.u_switched_reset_sync.meta_q``  +4.916    clock to output (sdfrbpq_1) 0.37
+                                                                                                                        ``max_length26653`` (buf_4) 0.31
+                                                                                                                        ``max_length26654`` (buf_16) 0.28
+Hold, scan_shift   ``g_bank[6].u_bank.bist_write_data[3]``  ``g_lane[5].u_lane.product_high[14]``             +0.100    clock to output (sdfrbpq_1) 0.14
+=================  =======================================  ================================================  ========  ==================================
+
+The setup path carries a lane result to the crossbar's write data. An
+inverter of drive 2 drives 361 fF of wire with a 1.15 ns edge, and the last
+gate, a nand4 of drive 1, drives 65 fF with a 1.19 ns edge. A stronger
+driver on that wire and a larger last gate are the next step on this path.
+The hold path ends at an SRAM data input behind one delay cell, and the next
+step on it was a wider hold margin on the global routes (run 05). The
+scan_shift setup path is the switched reset's crossing into the register
+clock, bounded to one core period, and the scan_shift hold path is a direct
+scan connection. Both pass with margin, and nothing was planned on them.

@@ -52,3 +52,15 @@ last hold repair before detailed routing to 0.15 ns.
 
 Sign-off was not run on this layout, since its extracted hold slack was
 already below the 0.05 ns wanted.
+
+5. Worst paths
+==============
+
+No sign-off was run on this layout, so there are no sign-off reports and no
+worst paths by mode. The only surviving figures are the flow's own, given in
+section 3 and in the table of runs: +0.11 ns of setup slack and +0.025 ns of
+hold slack on extracted wires. The record names the lowest hold slacks, into
+the SRAMs of ``g_bank[14]`` and ``g_bank[6]`` at the fast corner from the
+wrappers' write-data registers, but not their stages, and the worst setup
+path was not recorded. Run 05 widened the margin of the last hold repair,
+which these paths had lost on the extracted wires.

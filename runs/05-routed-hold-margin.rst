@@ -60,3 +60,38 @@ register stages. Setup slack moves by about 0.25 ns between runs with the
 same settings. Only slack and electrical were run at sign-off, and the
 other checks (clocks, drc, lvs, antenna and the rest) were not repeated on
 this layout.
+
+5. Worst paths
+==============
+
+The sign-off reports of this run (slack and electrical) are still on disk.
+The worst path of each mode is listed below, setup at the slow corner and
+hold at the fast corner. trainer_off gave the same paths and slacks as
+trainer_on. Names leave out the top unit and the register's cell suffix, and
+each stage delay includes the wire into the cell, as the reports give it.
+
+=================  ====================================  ================================================  ========  ================================
+Path               Start                                 End                                               Slack ns  Largest stages, ns
+=================  ====================================  ================================================  ========  ================================
+Setup, trainer_on  ``g_bank[15].u_bank.rdata[7]``        ``u_memory_bist.result[15]``                      +0.173    ``rebuffer5065`` (buf_1) 1.13
+                                                                                                                     ``rebuffer33703`` (buf_2) 1.06
+                                                                                                                     ``rebuffer22539`` (buf_1) 0.96
+Hold, trainer_on   ``g_bank[13].u_bank.write_data[15]``  ``g_bank[13].u_bank.u_macro`` (A_DIN[15])         +0.111    clock to output (sdfrbpq_1) 0.15
+                                                                                                                     ``rebuffer4778`` (buf_1) 0.07
+                                                                                                                     ``hold36063`` (buf_1) 0.05
+Setup, scan_shift  ``u_power_control.switched_reset_q``  ``u_register_port.u_switched_reset_sync.meta_q``  +4.995    clock to output (sdfrbpq_1) 0.39
+                                                                                                                     ``load_slew31331`` (buf_8) 0.30
+                                                                                                                     ``_110297_`` (inv_1) 0.26
+Hold, scan_shift   ``u_tap_store.fb_tap_q[592]``         ``u_tap_store.fb_tap_q[595]``                     +0.124    clock to output (sdfrbpq_1) 0.15
+                                                                                                                     ``hold40884`` (buf_1) 0.05
+=================  ====================================  ================================================  ========  ================================
+
+The setup path is the bank read data to the memory test of run 03 again. The
+read register of drive 1 drives 127 fF itself (0.90 ns), and three repair
+buffers, two of drive 1, take 3.2 ns. The next step on it was the RTL of run
+06, which repeats the memory test bundle and its fail return beside each
+memory group, so that the compare sits near the banks. The hold path into
+the SRAM of ``g_bank[13]`` now has two hold buffers and passes with the
+wider margin. The scan_shift paths are the switched reset's bridge crossing
+and a scan connection in the tap store, both with margin, and nothing was
+planned on them.

@@ -94,3 +94,38 @@ check of the layout checks still holds the switched region of the former
 outline and rejects this layout on its region (100, 54, 4415.2, 1072.44)
 against (100, 54, 4280, 1021) um. The setup and hold margins are thinner
 than those of run 06, and no repair was tried for the bank read paths.
+
+5. Worst paths
+==============
+
+The sign-off reports of this run (placement, slack and electrical) are still
+on disk. The worst path of each mode is listed below, setup at the slow
+corner and hold at the fast corner. trainer_off gave the same paths and
+slacks as trainer_on. Names leave out the top unit and the register's cell
+suffix, and each stage delay includes the wire into the cell, as the reports
+give it.
+
+=================  =========================================  ==================================================  ========  ==================================
+Path               Start                                      End                                                 Slack ns  Largest stages, ns
+=================  =========================================  ==================================================  ========  ==================================
+Setup, trainer_on  ``g_bank[1].u_bank.rdata[6]``              ``u_crossbar.returned[246]``                        +0.062    ``rebuffer25296`` (buf_1) 1.20
+                                                                                                                            ``max_length29156`` (buf_1) 1.18
+                                                                                                                            ``rebuffer5949`` (buf_1) 0.96
+Hold, trainer_on   ``g_capture[3].u_capture_ram.address[6]``  ``g_capture[3].u_capture_ram.u_macro`` (A_ADDR[6])  +0.062    ``hold38638`` (dlygate4sd2_1) 0.14
+                                                                                                                            clock to output (sdfrbpq_1) 0.13
+Setup, scan_shift  ``u_power_control.switched_reset_q``       ``u_register_port.u_switched_reset_sync.meta_q``    +4.635    clock to output (sdfrbpq_1) 0.38
+                                                                                                                            ``max_length28923`` (buf_4) 0.38
+                                                                                                                            ``max_length28922`` (buf_4) 0.34
+Hold, scan_shift   ``g_lane[6].u_lane.operand_samples[24]``   ``g_lane[6].u_lane.operand_op[1]``                  +0.125    clock to output (sdfrbpq_1) 0.16
+=================  =========================================  ==================================================  ========  ==================================
+
+Sign-off times the setup path of section 3 a little apart from the flow. Its
+four drive-1 buffers drive 94 to 226 fF with edges up to 1.44 ns and take
+4.1 ns, and the a22oi of the crossbar behind them adds 0.87 ns. The next
+step on it is to drive the run from the north bank row with stronger cells,
+so that no buffer of drive 1 carries the long wire. The hold path ends at a
+capture SRAM's address input behind one delay cell and is as thin as the
+setup path. A margin of its own for the SRAM inputs in the last hold repair
+is the next step on it. The scan_shift paths are the switched reset's bridge
+crossing and a scan connection in a lane, with margin, and nothing was
+planned on them.

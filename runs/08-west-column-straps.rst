@@ -86,3 +86,37 @@ edges with no edge short of tracks. The floorplan check passes.
 Antenna, DRC and LVS were not run on this layout, nor the domain check of
 the layout checks. The flow's hold margin of 0.018 ns on extracted wires
 is thinner than sign-off's 0.062 ns and than run 07's 0.059 ns.
+
+5. Worst paths
+==============
+
+The sign-off reports of this run are still on disk. The worst path of each
+mode is listed below, setup at the slow corner and hold at the fast corner.
+trainer_off gave the same paths and slacks as trainer_on. Names leave out
+the top unit and the register's cell suffix, and each stage delay includes
+the wire into the cell, as the reports give it.
+
+=================  =========================================  ==================================================  ========  ==================================
+Path               Start                                      End                                                 Slack ns  Largest stages, ns
+=================  =========================================  ==================================================  ========  ==================================
+Setup, trainer_on  ``u_bist_north.copy_expected[4]``          ``g_bank[0].u_bank.bist_fail``                      +0.510    ``_097930_`` (inv_1) 1.82
+                                                                                                                            clock to output (sdfrbpq_1) 1.44
+                                                                                                                            ``_135579_`` (and4_2) 0.57
+Hold, trainer_on   ``g_capture[3].u_capture_ram.address[3]``  ``g_capture[3].u_capture_ram.u_macro`` (A_ADDR[3])  +0.062    ``hold39912`` (dlygate4sd2_1) 0.13
+                                                                                                                            clock to output (sdfrbpq_1) 0.13
+Setup, scan_shift  ``u_power_control.switched_reset_q``       ``u_register_port.u_switched_reset_sync.meta_q``    +4.498    ``max_length28923`` (buf_4) 0.43
+                                                                                                                            ``max_length28922`` (buf_4) 0.39
+                                                                                                                            clock to output (sdfrbpq_1) 0.38
+Hold, scan_shift   ``u_train_control.restart_line[1]``        ``u_train_control.issue_plan[13]``                  +0.131    clock to output (sdfrbpq_1) 0.13
+=================  =========================================  ==================================================  ========  ==================================
+
+The setup path runs from the north memory test's expected-data register to
+the compare of ``g_bank[0]``. The register, of drive 1, drives six loads and
+255 fF with a 1.60 ns edge, and the inverter of drive 1 behind it drives six
+loads and 201 fF in 1.82 ns. Both edges are within the slew limit. A
+stronger register or a buffer of drive 4 at its output is the next step on
+it. The hold path is the capture SRAM address input of run 07 at the same
+slack, and the next step on it is still a margin of its own for SRAM inputs
+in the last hold repair. The scan_shift paths are the switched reset's
+bridge crossing and a scan connection in the train control, with margin, and
+nothing was planned on them.

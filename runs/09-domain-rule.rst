@@ -78,3 +78,13 @@ The last incremental global route before detailed routing, after about
 1,700 hold buffers were added, left 904 tracks over the adjusted capacity
 on 899 gcell edges (none short of real tracks). Detailed routing ended
 with no violation, but the next run routes the whole design again there.
+
+5. Worst paths
+==============
+
+The output of this run's whole sign-off, made in a clean checkout, is no
+longer on disk, and no timing report of it survives. The worst paths by mode
+are therefore not known. What survives is the two figures of section 3,
++0.567 ns of setup slack at the slow corner and +0.087 ns of hold slack at
+the fast corner, and the flow's +0.21 and +0.15 ns on extracted wires in the
+table of runs. ``runs/signoff.csv`` holds the figures of run 10 only.
