@@ -3,8 +3,9 @@
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
-open_stage_corners route
+open_stage_corners eco
 set_wire_values
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -43,24 +44,7 @@ close $unrouted
 # Timing on extracted wires
 # ---------------------------------------------------------------------------
 
-# The cuts take the resistance of sign-off's extraction, in ohms
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rcx_rules
-write_spef [stage_file final spef]
-
-# The slow corner reads the capacitance at 1.12 of nominal and the fast one
-# at 0.88, as sign-off's maximum and minimum RC.
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    set spef [stage_file final_$corner spef]
-    exec sed -e "1,40s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" [stage_file final spef] > $spef
-    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $spef}]} {
-        error "no capacitance unit to scale in $spef"
-    }
-    read_spef -corner $corner $spef
-}
+read_extracted_parasitics final
 
 report_design_area
 report_worst_slack -max
