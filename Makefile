@@ -15,7 +15,7 @@ PICTURE  ?= openroad -exit -no_splash -threads $(THREADS)
 
 STAGE_ENV = BUILD_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) SDC=$(abspath $(SDC))
 
-STAGES := floorplan pdn place cts route finish
+STAGES := floorplan pdn place cts route eco finish
 
 .PHONY: all synth $(STAGES) check-floorplan check-floorplan-selftest clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -36,8 +36,9 @@ PLACE_IN    = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/picture
               $(FLOW_DIR)/pdn.odb $(SDC) $(wildcard constraints/common.sdc)
 CTS_IN      = flow/settings.tcl flow/cts.tcl $(FLOW_DIR)/place.odb $(SDC)
 ROUTE_IN    = flow/settings.tcl flow/route.tcl $(FLOW_DIR)/cts.odb $(SDC)
-FINISH_IN   = flow/settings.tcl flow/finish.tcl flow/merge_gds.py flow/picture.tcl \
-              $(FLOW_DIR)/route.odb
+ECO_IN      = flow/settings.tcl flow/eco.tcl flow/parasitics.tcl $(FLOW_DIR)/route.odb $(SDC)
+FINISH_IN   = flow/settings.tcl flow/finish.tcl flow/parasitics.tcl flow/merge_gds.py \
+              flow/picture.tcl $(FLOW_DIR)/eco.odb
 
 $(BUILD)/synth/inputs.digest: FORCE
 	@mkdir -p $(@D)
@@ -54,6 +55,7 @@ INPUTS_pdn       = $(PDN_IN)
 INPUTS_place     = $(PLACE_IN)
 INPUTS_cts       = $(CTS_IN)
 INPUTS_route     = $(ROUTE_IN)
+INPUTS_eco       = $(ECO_IN)
 INPUTS_finish    = $(FINISH_IN)
 
 $(FLOW_DIR)/floorplan.digest: $(NETLIST)
@@ -61,7 +63,8 @@ $(FLOW_DIR)/pdn.digest:       $(FLOW_DIR)/floorplan.odb
 $(FLOW_DIR)/place.digest:     $(FLOW_DIR)/pdn.odb
 $(FLOW_DIR)/cts.digest:       $(FLOW_DIR)/place.odb
 $(FLOW_DIR)/route.digest:     $(FLOW_DIR)/cts.odb
-$(FLOW_DIR)/finish.digest:    $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/eco.digest:       $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/finish.digest:    $(FLOW_DIR)/eco.odb
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -92,6 +95,7 @@ pdn:       $(FLOW_DIR)/pdn.odb
 place:     $(FLOW_DIR)/place.odb
 cts:       $(FLOW_DIR)/cts.odb
 route:     $(FLOW_DIR)/route.odb
+eco:       $(FLOW_DIR)/eco.odb
 finish:    $(FLOW_DIR)/final.def
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.digest
@@ -110,6 +114,9 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.digest
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.digest
 	$(call run_stage,route)
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.digest
+	$(call run_stage,eco)
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/finish.digest
 	$(call run_stage,finish)

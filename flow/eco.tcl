@@ -1,0 +1,250 @@
+# ---------------------------------------------------------------------------
+# eco.tcl : timing repair of the routed design on extracted wires
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
+
+open_stage_corners route
+set_dont_use $dont_use_cells
+set_wire_values
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# The scan enable is left free, as in the route stage, so that the shift
+# paths keep their hold repair.
+unset_case_analysis [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Shared steps
+# ---------------------------------------------------------------------------
+
+# Master, place, domain and signal nets of every cell but the fillers
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isFiller]} {
+            continue
+        }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        dict set states [$inst getName] [list [[$inst getMaster] getName] \
+            [$inst getLocation] [$inst getOrient] [group_name $inst] $nets]
+    }
+    return $states
+}
+
+proc corner_slacks {} {
+    set slacks {}
+    foreach corner $::corner_names {
+        lappend slacks $corner setup [sta::worst_slack -max -corner $corner]
+        lappend slacks $corner hold [sta::worst_slack -min -corner $corner]
+    }
+    return $slacks
+}
+
+# Added cells are judged into their domains as in the route stage. Cells
+# that keep their master and domain are locked for the legalization and get
+# their own status back after it, so only new and resized cells move.
+proc legalize_changed_cells {routed} {
+    assign_new_cells
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $routed $name]} {
+            continue
+        }
+        lassign [dict get $routed $name] master location orient group
+        if {$master ne [[$inst getMaster] getName] || $group ne [group_name $inst]} {
+            continue
+        }
+        set status [$inst getPlacementStatus]
+        if {$status in {PLACED FIRM}} {
+            lappend held $inst $status
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    place_in_domains
+    detailed_placement
+    foreach {inst status} $held {
+        $inst setPlacementStatus $status
+    }
+    connect_supplies
+}
+
+# ---------------------------------------------------------------------------
+# Timing on extracted wires
+# ---------------------------------------------------------------------------
+
+read_extracted_parasitics eco
+set slacks_before [corner_slacks]
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set routed_cells [cell_states]
+
+# The wires are extracted here, so hold takes the margin of the clock tree
+# stage. The larger margin of the route stage covers the change from global
+# routes to extracted wires, which is already in these figures. Pins are not
+# swapped and gates not cloned, so that the logic keeps its form.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning
+
+set changed [expr {[cell_states] ne $routed_cells}]
+
+# ---------------------------------------------------------------------------
+# Placement and routing of the changes
+# ---------------------------------------------------------------------------
+
+set rerouted 0
+if {$changed} {
+    remove_fillers
+    legalize_changed_cells $routed_cells
+
+    # A cell that was added, resized or moved loses the wires of all its
+    # nets, and a cell that was only joined anew those of the nets on the
+    # pins that changed, since their pins no longer meet the wires.
+    set block [ord::get_db_block]
+    set touched [dict create]
+    dict for {name state} [cell_states] {
+        lassign $state master location orient group pins
+        set old_pins {}
+        if {[dict exists $routed_cells $name]} {
+            set old_state [dict get $routed_cells $name]
+            if {$old_state eq $state} {
+                continue
+            }
+            if {[lrange $old_state 0 2] eq [lrange $state 0 2]} {
+                set old_pins [lindex $old_state 4]
+            }
+        }
+        foreach {pin net_name} $pins {
+            if {[dict exists $old_pins $pin] && [dict get $old_pins $pin] eq $net_name} {
+                continue
+            }
+            dict set touched $net_name 1
+            if {[dict exists $old_pins $pin]} {
+                dict set touched [dict get $old_pins $pin] 1
+            }
+        }
+        foreach {pin net_name} $old_pins {
+            if {![dict exists $pins $pin]} {
+                dict set touched $net_name 1
+            }
+        }
+    }
+    foreach net_name [dict keys $touched] {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file [stage_file eco_congestion rpt]
+
+    repair_antennas $antenna_cell -ratio_margin 30
+    legalize_changed_cells $routed_cells
+
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            incr rerouted
+        }
+    }
+    detailed_route -output_drc [stage_file eco_drc rpt]
+
+    filler_placement $fill_cells
+    connect_supplies
+    check_placement -verbose
+
+    read_extracted_parasitics eco
+}
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+detailed_route -check_only -output_drc [stage_file eco_drc rpt]
+set drc_count [llength [regexp -all -inline -line {^\s*violation type} \
+    [exec cat [stage_file eco_drc rpt]]]]
+set antenna_count [check_antennas]
+set slacks_after [corner_slacks]
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    > [stage_file eco_setup rpt]
+report_checks -path_delay min -group_path_count 20 > [stage_file eco_hold rpt]
+set summary [open [stage_file eco_timing rpt] w]
+puts $summary "wns_ns [format %.3f [sta::worst_slack -max]]"
+puts $summary "tns_ns [format %.3f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+close $summary
+
+# Changes against the routed design
+set final_cells [cell_states]
+set added {}
+set removed {}
+set resized {}
+set moved 0
+set regrouped 0
+dict for {name state} $final_cells {
+    if {![dict exists $routed_cells $name]} {
+        lappend added [format "added     %-60s %s" $name [lindex $state 0]]
+        continue
+    }
+    lassign [dict get $routed_cells $name] master location orient group
+    if {$master ne [lindex $state 0]} {
+        lappend resized [format "resized   %-60s %s to %s" $name $master [lindex $state 0]]
+    }
+    if {$location ne [lindex $state 1] || $orient ne [lindex $state 2]} {
+        incr moved
+    }
+    if {$group ne [lindex $state 3]} {
+        incr regrouped
+    }
+}
+dict for {name state} $routed_cells {
+    if {![dict exists $final_cells $name]} {
+        lappend removed [format "removed   %-60s %s" $name [lindex $state 0]]
+    }
+}
+
+set report [open [stage_file eco rpt] w]
+puts $report [format "%-28s %s" "design changed" [expr {$changed ? "yes" : "no"}]]
+puts $report [format "%-28s %d" "cells added" [llength $added]]
+puts $report [format "%-28s %d" "cells resized" [llength $resized]]
+puts $report [format "%-28s %d" "cells removed" [llength $removed]]
+puts $report [format "%-28s %d" "cells moved" $moved]
+puts $report [format "%-28s %d" "cells changing domain" $regrouped]
+puts $report [format "%-28s %d" "nets routed again" $rerouted]
+puts $report [format "%-28s %d" "router DRC violations" $drc_count]
+puts $report [format "%-28s %d" "antenna violations" $antenna_count]
+puts $report ""
+puts $report [format "%-8s %-8s %10s %10s" corner check before_ns after_ns]
+foreach {corner check before} $slacks_before {corner_after check_after after} $slacks_after {
+    puts $report [format "%-8s %-8s %+10.3f %+10.3f" $corner $check $before $after]
+}
+puts $report ""
+foreach line [concat $added $resized $removed] {
+    puts $report $line
+}
+close $report
+puts "eco: [expr {$changed ? {changed} : {unchanged}}], [llength $added] added,\
+    [llength $resized] resized, [llength $removed] removed, $rerouted nets routed again"
+
+save_stage eco
