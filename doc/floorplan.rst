@@ -239,11 +239,75 @@ place       place.tcl              place.odb, .def, .v, place.png,
                                    scan_chains.txt, timing reports
 cts         cts.tcl                cts.odb, .def, .v
 route       route.tcl              route.odb, .def, .v
+eco         eco.tcl                eco.odb, .def, .v, eco.rpt
 finish      finish.tcl             final.odb, .def, .v, .sdc, final.gds,
                                    final.png
 ==========  =====================  =======================================
+
+The route stage repairs timing on global routes. The eco stage then
+repairs the routed design once more on extracted wires, with the kit's
+extraction rules and the capacitance scaled to the slow and fast corners
+as sign-off does. It repairs slew and load, setup and hold with the
+margins of ``flow/settings.tcl``. Hold takes the clock tree stage's margin
+of 0.1 ns, because the loss from global routes to extracted wires, which
+the route stage's larger margin covers, is already in these figures. Cells
+that the repair adds join a domain by the rule of section 2. Every other
+cell is locked while the new and resized cells are legalized, so that no
+cell that keeps its master moves. Each net whose pins were added, resized,
+moved or joined anew loses its wires and is routed again by an incremental
+global route, antenna repair and detailed route. The fill and the supply
+connections are then laid again and the wires extracted once more. When the
+repair changes nothing, the routed design is saved as it stands and nothing
+is routed again, so that the final DEF is the route stage's.
+
+The stage's record ``build/flow/eco.rpt`` gives the cells added, resized,
+removed and moved, the nets routed again, the router DRC and antenna
+counts, and the worst setup and hold slack at each corner before and after
+the repair, followed by the name of every changed cell.
 
 ``make check-floorplan`` holds the placed DEF and ``flow/settings.tcl`` to
 the outline, regions, keep-outs, pins, macros, routing layers, supply pads
 and scan chains of this document, and ``make check-floorplan-selftest``
 shows that it rejects a doctored placement.
+
+8. Changes after the freeze
+===========================
+
+Once the layout is frozen, a change is made on the eco stage's checkpoint
+``build/flow/eco.odb``, which ``make`` rebuilds from the unchanged RTL and
+scripts. The change is a script of its own on that database. A change of
+RTL or tests is kept as a patch in ``eco/``, which ``make`` applies to a
+copy of the sources, and the change gets a sign-off configuration of its
+own with the same limits. The two kinds of change are listed below.
+
+===========  ===========================  ===================================
+Kind         What may change              What is rerun
+===========  ===========================  ===================================
+Metal-only   connections of cells that    incremental global route and
+             are already placed           detailed route of the touched nets,
+                                          finish stage, views
+Functional   logic, by the patched RTL    synthesis of the patched copy,
+                                          eco stage steps on the new cells,
+                                          finish stage, views
+===========  ===========================  ===================================
+
+The block holds no spare cells, since every cell serves the function. A
+metal-only change can therefore only join existing cells anew, such as a
+tie cell, an unused input or a buffer taken out of a path. A change that
+needs a new gate puts it into a gap of the fill, which changes the base
+layers as well, and is taken as a functional change.
+
+For a functional change the patched copy of the RTL is synthesized, and the
+fan-in cones of the changed registers are copied into the frozen database,
+where register names match and gate and net names do not. Gates left
+without loads are then removed. The new cells take the eco stage's steps:
+domain rule, legalization with every other cell locked, timing repair on
+extracted wires, routing of the touched nets, fill and supplies. The netlist
+synthesized from the patched RTL becomes the reference for equivalence.
+
+After either kind the whole sign-off is repeated on the new layout, as are
+the project's own checks (domains, clock slew, TopMetal2 spacing, all-busy
+drop, scan shift, isolation and reset). The configuration's frozen table
+compares the new layout with the frozen database. It holds the outline,
+pins and pin order in every case, the placement and clock tree where the
+change does not reach them, and the base layers for a metal-only change.
