@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# check_ir_allbusy.py : static drop scaled to all lanes and banks busy
+# check_ir_allbusy.py : grid drop with every lane and bank busy
 # ---------------------------------------------------------------------------
 
 import argparse
+import csv
 import hashlib
 import json
 import os
 import re
+import shlex
+import shutil
 import subprocess
 import sys
 import time
@@ -17,24 +20,21 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_domains  # noqa: E402
 import layout_views  # noqa: E402
 
-# 2% at 1.25 times the all-busy power
+SUPPLY_V = 1.2
 LIMIT_PCT = 2.0
 LOAD_FACTOR = 1.25
-BAR_PCT = LIMIT_PCT / LOAD_FACTOR
-
+CHECKED = ("VDD", "VDD_TRN")
 SUPPLIES = ("VDD", "VDD_TRN", "VSS")
-LANE_DUTY_WORD = 5
-BANK_DUTY_WORD = 6
-LANES_WORD = 9
-LANE = re.compile(r"u_trainer\.g_lane\[(\d+)\]\.")
-BANK = re.compile(r"u_trainer\.g_bank\[(\d+)\]\.")
+BANKS = 16
+TAPS = 5
+UNIT = re.compile(r"u_trainer\.(g_lane\[\d+\]|g_bank\[\d+\]|u_crossbar|u_pivot)\.")
 SYNTHESIZED = re.compile(r"_\d+_")
 POWER_TOLERANCE = 0.01
+TCL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "ir_allbusy.tcl")
 
 
-def fail(message):
-    print(f"FAIL input: {message}")
-    return 1
+class InputError(Exception):
+    pass
 
 
 def sha256(path):
@@ -52,12 +52,17 @@ def figure(report, name):
     return value if isinstance(value, (int, float)) else None
 
 
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 # ---------------------------------------------------------------------------
 # Units of the flat netlist
 # ---------------------------------------------------------------------------
 
 def units(netlist):
-    """Lane, bank or other for every cell, and the set of clock-tree cells.
+    """Unit of every cell (a lane, a bank, the crossbar, the pivot unit or
+    other) and the set of clock-tree cells.
 
     Registers and macros carry their unit in the name. Other cells join the
     unit that most of their loads are in, else that of their drivers.
@@ -67,10 +72,9 @@ def units(netlist):
                    if use == "CLOCK" and net in netlist.driver and netlist.driver[net][0] != "PIN"}
     unit = {}
     for instance in layout.components:
-        if LANE.match(instance):
-            unit[instance] = "lane"
-        elif BANK.match(instance):
-            unit[instance] = "bank"
+        found = UNIT.match(instance)
+        if found:
+            unit[instance] = found.group(1)
         elif not SYNTHESIZED.fullmatch(instance) and "." in instance:
             unit[instance] = "other"
 
@@ -96,52 +100,164 @@ def units(netlist):
 
 
 # ---------------------------------------------------------------------------
+# Busiest stretch of each unit
+# ---------------------------------------------------------------------------
+
+def busiest(toggles_path, window_cycles):
+    """Ratio of each unit's busiest toggle rate to its rate in the power
+    window, with the place of that stretch and the window's bounds."""
+    settings = {}
+    rows = {}
+    with open(toggles_path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.rstrip("\n").split("\t")
+            try:
+                if words[0] in ("period_ns", "bin_cycles"):
+                    settings[words[0]] = float(words[1])
+                elif words[0] == "window_ns":
+                    settings["window"] = (float(words[1]), float(words[2]))
+                else:
+                    rows[words[0]] = [int(value) for value in words[1:]]
+            except (IndexError, ValueError):
+                raise InputError(f"{toggles_path} line {number} is not understood: {line.strip()[:60]!r}")
+    if len(settings) != 3 or not rows:
+        raise InputError(f"{toggles_path} lacks its period, bin length, window or units")
+    bin_ns = settings["period_ns"] * settings["bin_cycles"]
+    span = int(round(window_cycles / settings["bin_cycles"]))
+    if span < 1:
+        raise InputError(f"a window of {window_cycles} cycles is shorter than one bin")
+    start_ns, end_ns = settings["window"]
+    window_cycles_count = (end_ns - start_ns) / settings["period_ns"]
+    results = {}
+    for unit, counts in rows.items():
+        inside = 0.0
+        for index, value in enumerate(counts):
+            low = max(index * bin_ns, start_ns)
+            high = min((index + 1) * bin_ns, end_ns)
+            if high > low:
+                inside += value * (high - low) / bin_ns
+        if len(counts) < span:
+            raise InputError(f"{unit} has {len(counts)} bins, fewer than one stretch")
+        total = sum(counts[:span])
+        best, best_at = total, 0
+        for index in range(span, len(counts)):
+            total += counts[index] - counts[index - span]
+            if total > best:
+                best, best_at = total, index - span + 1
+        average = inside / window_cycles_count
+        peak = best / (span * settings["bin_cycles"])
+        results[unit] = {"average": average, "peak": peak,
+                         "ratio": peak / average if average > 0 else None,
+                         "at_us": best_at * bin_ns / 1e3}
+    return results, settings["window"]
+
+
+# ---------------------------------------------------------------------------
+# Grid solution
+# ---------------------------------------------------------------------------
+
+def sheet_resistances(tech_lef):
+    """Resistance of every routing layer (ohm per square) and cut (ohm)."""
+    values = {}
+    layer = None
+    with open(tech_lef) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "LAYER" and len(words) == 2 and layer is None:
+                layer = words[1]
+            elif words[0] == "END" and layer and len(words) > 1 and words[1] == layer:
+                layer = None
+            elif layer and words[0] == "RESISTANCE":
+                value = words[2] if words[1] == "RPERSQ" else words[1]
+                values.setdefault(layer, float(value.rstrip(";")))
+    return values
+
+
+def worst_point(csv_path, ground):
+    worst = None
+    with open(csv_path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        for row in reader:
+            try:
+                volts = float(row["Voltage"])
+                place = (float(row["X location"]), float(row["Y location"]))
+            except (KeyError, TypeError, ValueError):
+                raise InputError(f"{csv_path} line {reader.line_num} is not understood")
+            drop = volts if ground else SUPPLY_V - volts
+            if worst is None or drop > worst[0]:
+                worst = (drop, place, row["Instance"].replace("\\", ""))
+    if worst is None:
+        raise InputError(f"{csv_path} holds no pin")
+    return worst
+
+
+def solve(arguments, power_path, layers_path, work):
+    command = shlex.split(arguments.pnr) + ["-log", os.path.join(work, "solve.log"), TCL]
+    environment = dict(os.environ, ODB=os.path.abspath(arguments.odb), POWER_FILE=power_path,
+                       LAYER_FILE=layers_path, OUT_DIR=work, NETS=",".join(SUPPLIES),
+                       SUPPLY_V=str(SUPPLY_V), TAPS_KEPT=str(arguments.taps or 0))
+    try:
+        finished = subprocess.run(command, cwd=work, env=environment, capture_output=True, text=True,
+                                  timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        raise InputError(f"the grid solution ran past {arguments.timeout} s")
+    except OSError as error:
+        raise InputError(f"the grid solution did not start: {error}")
+    log_path = os.path.join(work, "solve.log")
+    log = open(log_path).read() if os.path.isfile(log_path) else finished.stdout
+    if finished.returncode != 0:
+        tail = "\n".join((log or finished.stderr).splitlines()[-8:])
+        raise InputError(f"the grid solution exited {finished.returncode}:\n{tail}")
+    reports = {}
+    for block in re.findall(r"#+ IR report #+\n(.*?)\n#+", log, re.S):
+        fields = dict(re.findall(r"^(\S[^:]*?)\s*:\s*(\S+)", block, re.M))
+        try:
+            reports[fields["Net"]] = {"power_w": float(fields["Total power"]),
+                                      "drop_v": float(fields["Worstcase IR drop"])}
+        except (KeyError, ValueError):
+            raise InputError("an IR report of the grid solution is not understood")
+    taps = {net: int(count) for net, count in re.findall(r"^TAPS (\S+) (\d+)$", log, re.M)}
+    for net in SUPPLIES:
+        if net not in reports or f"SOLVED {net}" not in log:
+            raise InputError(f"the grid solution gives no result for {net}")
+    return reports, taps
+
+
+# ---------------------------------------------------------------------------
 # Check
 # ---------------------------------------------------------------------------
 
 def run(arguments):
     started = time.time()
-    report_path = arguments.report
-    if not os.path.isfile(report_path):
-        return fail(f"{report_path} is missing: a whole sign-off run must come first")
-    with open(report_path) as handle:
+    for path, what in ((arguments.report, "sign-off report"), (arguments.toggles, "unit toggles"),
+                       (arguments.odb, "layout database")):
+        if not path or not os.path.isfile(path):
+            raise InputError(f"the {what} {path} is missing")
+    with open(arguments.report) as handle:
         report = json.load(handle)
-    instances_path = arguments.instances or os.path.join(os.path.dirname(report_path), "power", "instances.tsv")
+    instances_path = arguments.instances or os.path.join(os.path.dirname(arguments.report), "power", "instances.tsv")
     if not os.path.isfile(instances_path):
-        return fail(f"{instances_path} is missing")
-    if not os.path.isfile(arguments.expected):
-        return fail(f"{arguments.expected} is missing")
-
-    # Figures of the sign-off run
+        raise InputError(f"{instances_path} is missing")
     power_mw = figure(report, "power_mw")
     if power_mw is None or power_mw <= 0:
-        return fail("the report has no figure power_mw")
-    ir = report.get("checks", {}).get("ir")
-    if not ir:
-        return fail("the report has no ir check")
-    drops = {}
-    for item in ir.get("items", []):
-        found = re.fullmatch(r"drop/(\S+)", item.get("name", ""))
-        value = re.match(r"\s*([\d.eE+-]+)\s*%", item.get("text", ""))
-        if found and value and item.get("status") != "error":
-            drops[found.group(1)] = float(value.group(1))
-    missing = [net for net in SUPPLIES if net not in drops]
-    if missing:
-        return fail(f"the ir check gives no drop for {', '.join(missing)}")
+        raise InputError("the report has no figure power_mw")
 
-    # Duty in the power window
-    with open(arguments.expected) as handle:
-        words = [int(line.strip(), 16) for line in handle if line.strip()]
-    if len(words) <= LANES_WORD:
-        return fail(f"{arguments.expected} has {len(words)} words")
-    lane_duty = words[LANE_DUTY_WORD] / 1000.0
-    bank_duty = words[BANK_DUTY_WORD] / 1000.0
-    if not (0 < lane_duty <= 1 and 0 < bank_duty <= 1):
-        return fail(f"duties {lane_duty} and {bank_duty} are out of range")
-    for name, duty in (("lane", lane_duty), ("bank", bank_duty)):
-        printed = next((figure(report, key) for key in report.get("figures", {}) if key.endswith(f"factor_{name}_duty")), None)
-        if printed is not None and abs(printed - duty) > 0.0015:
-            return fail(f"the workload printed a {name} duty of {printed}, the case gives {duty}")
+    # Corner of the SRAM power
+    power_dir = os.path.join(os.path.dirname(arguments.report), "power")
+    if not os.path.isdir(power_dir):
+        raise InputError(f"{power_dir} is missing")
+    corners = set()
+    for name in sorted(os.listdir(power_dir)):
+        if name.endswith(".lib"):
+            with open(os.path.join(power_dir, name)) as handle:
+                found = re.search(r"library\s*\(\s*(\S+?)\s*\)", handle.read(4096))
+            if found and found.group(1).startswith("RM_IHPSG13"):
+                corners.add(re.sub(r"^RM_IHPSG13_\w+?_bm_bist_", "", found.group(1)))
+    if not corners:
+        raise InputError(f"{power_dir} holds no SRAM Liberty, so the SRAM power corner is unknown")
+    estimate = all(corner.startswith("typ") for corner in corners)
 
     # Layout of the run
     def_path = arguments.def_path
@@ -149,83 +265,138 @@ def run(arguments):
         named = [path for path in report.get("inputs", {}) if path.endswith(".def")]
         def_path = named[0] if named else None
     if not def_path or not os.path.isfile(def_path):
-        return fail(f"the layout {def_path} of the run is missing")
+        raise InputError(f"the layout {def_path} of the run is missing")
     recorded = report.get("inputs", {}).get(def_path) or report.get("inputs", {}).get(os.path.relpath(def_path))
     if recorded and recorded != sha256(def_path):
-        return fail(f"{def_path} has changed since the sign-off run")
+        raise InputError(f"{def_path} has changed since the sign-off run")
     masters, _ = layout_views.read_lef(arguments.lef)
     layout = layout_views.Layout(def_path)
     unknown = sorted({master for master, _ in layout.components.values() if master not in masters})
     if unknown:
-        return fail(f"masters without LEF: {', '.join(unknown[:5])}")
+        raise InputError(f"masters without LEF: {', '.join(unknown[:5])}")
     netlist = check_domains.Netlist(layout, masters)
-    lanes = {LANE.match(name).group(1) for name in layout.components if LANE.match(name)}
-    if len(lanes) != words[LANES_WORD]:
-        return fail(f"the duty is for {words[LANES_WORD]} lanes and the layout has {len(lanes)}")
-    supply_of = {}
-    for net in ("VDD", "VDD_TRN"):
-        for instance, _ in layout.connections.get(net, []):
-            supply_of.setdefault(instance, set()).add(net)
     unit, clock_cells = units(netlist)
+    lanes = {found.group(1) for found in map(UNIT.match, layout.components)
+             if found and found.group(1).startswith("g_lane")}
+    expected = sorted(lanes | {f"g_bank[{index}]" for index in range(BANKS)} | {"u_crossbar", "u_pivot"}, key=natural)
 
-    # Power by net, at the window and with all lanes and banks busy
-    window = Counter()
-    busy = Counter()
-    parts = Counter()
+    # Activity of the busiest stretches
+    ratios, window = busiest(arguments.toggles, arguments.window_cycles)
+    for name in ("factor_start_ns", "factor_end_ns"):
+        printed = figure(report, f"bench_{name}")
+        measured = window[0] if name == "factor_start_ns" else window[1]
+        if printed is None:
+            raise InputError(f"the report has no figure bench_{name}")
+        if abs(printed - measured) > 1e-3:
+            raise InputError(f"the power window's {name} is {printed} in the report and {measured} in the trace")
+    missing = [name for name in expected if name not in ratios]
+    if missing:
+        raise InputError(f"the trace has no toggles of {', '.join(missing)}")
+    idle = [name for name in expected if ratios[name]["ratio"] is None]
+    if idle:
+        raise InputError(f"{', '.join(idle)} never toggle in the power window")
+
+    # Power of every instance in the window and at the busiest stretches
+    load_factor = 1.0 if arguments.window_power else LOAD_FACTOR
+    parts = {}
+    busy_rows = []
+    window_total = 0.0
+    busy_total = 0.0
     with open(instances_path) as handle:
-        header = handle.readline().strip().split("\t")
+        header = handle.readline().rstrip("\n").split("\t")
         if header[:6] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
-            return fail(f"{instances_path} has an unknown header")
-        for line in handle:
+            raise InputError(f"{instances_path} has an unknown header")
+        for number, line in enumerate(handle, 2):
             columns = line.rstrip("\n").split("\t")
-            name = columns[0]
-            internal, switching, leakage, total = (float(value) * 1e3 for value in columns[2:6])
+            try:
+                name = columns[0]
+                internal, switching, leakage, total = (float(value) for value in columns[2:6])
+            except (IndexError, ValueError):
+                raise InputError(f"{instances_path} line {number} is not understood")
             if name not in layout.components:
-                return fail(f"{name} of the power report is not in {def_path}")
+                raise InputError(f"{name} of the power report is not in {def_path}")
             kind = unit.get(name, "other")
-            if name in clock_cells:
-                kind = "clock"
-            duty = {"lane": lane_duty, "bank": bank_duty}.get(kind)
-            extra = (internal + switching) * (1 / duty - 1) if duty else 0.0
-            parts[kind] += total
-            parts[f"{kind}_dynamic"] += internal + switching
-            nets = supply_of.get(name, set())
-            for net in nets | {"VSS"}:
-                window[net] += total
-                busy[net] += total + extra
-    total_mw = window["VSS"]
-    if abs(total_mw - power_mw) > POWER_TOLERANCE * power_mw:
-        return fail(f"the instances add up to {total_mw:.3f} mW and the report gives {power_mw:.3f} mW")
+            ratio = 1.0 if name in clock_cells or kind not in ratios or arguments.window_power else ratios[kind]["ratio"]
+            busy = total + (internal + switching) * (ratio - 1.0)
+            key = kind if kind in ratios else ("clock" if name in clock_cells else "other")
+            window_mw, busy_mw = parts.get(key, (0.0, 0.0))
+            parts[key] = (window_mw + total * 1e3, busy_mw + busy * 1e3)
+            window_total += total * 1e3
+            busy_total += busy * 1e3
+            busy_rows.append((name, busy * load_factor))
+    if abs(window_total - power_mw) > POWER_TOLERANCE * power_mw:
+        raise InputError(f"the instances add up to {window_total:.3f} mW and the report gives {power_mw:.3f} mW")
 
-    print(f"Power window: {power_mw:.2f} mW, lane duty {lane_duty:.3f}, bank duty {bank_duty:.3f}")
-    print(f"{'Unit':<8} {'Power (mW)':>11} {'Dynamic (mW)':>13} {'Busy (mW)':>10}")
-    for kind in ("lane", "bank", "clock", "other"):
-        duty = {"lane": lane_duty, "bank": bank_duty}.get(kind)
-        busy_mw = parts[kind] + (parts[f"{kind}_dynamic"] * (1 / duty - 1) if duty else 0.0)
-        print(f"{kind:<8} {parts[kind]:>11.2f} {parts[f'{kind}_dynamic']:>13.2f} {busy_mw:>10.2f}")
-    print(f"{'total':<8} {total_mw:>11.2f} {'':>13} {busy['VSS']:>10.2f}")
+    # Grid solution at 1.25 times the busiest power
+    work = os.path.abspath(arguments.work)
+    os.makedirs(work, exist_ok=True)
+    power_path = os.path.join(work, "power.tsv")
+    with open(power_path, "w") as handle:
+        for name, watts in busy_rows:
+            handle.write(f"{name}\t{watts:.6e}\n")
+    layers_path = os.path.join(work, "layers.tsv")
+    resistances = sheet_resistances(arguments.lef[0])
+    if not resistances:
+        raise InputError(f"{arguments.lef[0]} gives no layer resistance")
+    with open(layers_path, "w") as handle:
+        for layer, ohms in resistances.items():
+            handle.write(f"{layer}\t{ohms}\n")
+    reports, taps = solve(arguments, power_path, layers_path, work)
+
+    # Report
+    marker = " (estimate)" if estimate else ""
+    print(f"Power window {window[0] / 1e3:.3f} to {window[1] / 1e3:.3f} us: {window_total:.2f} mW. "
+          f"Busiest stretches of {arguments.window_cycles} cycles.")
+    print(f"SRAM power corner of the sign-off run: {', '.join(sorted(corners))}"
+          + (". Figures rest on typical SRAM power and are estimates." if estimate else ""))
+    print()
+    print(f"{'Unit':<12} {'Window (mW)':>12} {'Toggles/cycle':>14} {'Busiest':>9} {'At (us)':>9} "
+          f"{'Ratio':>7} {'Busy (mW)':>10}")
+    for key in expected + ["clock", "other"]:
+        window_mw, busy_mw = parts.get(key, (0.0, 0.0))
+        if key in ratios:
+            item = ratios[key]
+            print(f"{key:<12} {window_mw:>12.3f} {item['average']:>14.1f} {item['peak']:>9.1f} "
+                  f"{item['at_us']:>9.1f} {item['ratio']:>7.3f} {busy_mw:>10.3f}")
+        else:
+            print(f"{key:<12} {window_mw:>12.3f} {'':>14} {'':>9} {'':>9} {'1':>7} {busy_mw:>10.3f}")
+    print(f"{'total':<12} {window_total:>12.2f} {'':>14} {'':>9} {'':>9} {'':>7} {busy_total:>10.2f}")
+    if arguments.window_power:
+        print(f"Solved at the window's own power: {window_total:.2f} mW, every ratio taken as 1")
+    else:
+        print(f"Solved at {LOAD_FACTOR:g} times the busiest power: {busy_total * LOAD_FACTOR:.2f} mW{marker}")
     print()
 
-    # Drops
+    signoff_drops = {}
+    for item in report.get("checks", {}).get("ir", {}).get("items", []):
+        found = re.fullmatch(r"drop/(\S+)", item.get("name", ""))
+        value = re.match(r"\s*([\d.]+)\s*%", item.get("text", ""))
+        if found and value:
+            signoff_drops[found.group(1)] = f"{float(value.group(1)):.3f}%"
     failed = []
-    print(f"{'Net':<8} {'Window (mW)':>12} {'Busy (mW)':>10} {'Ratio':>6} {'Drop (%)':>9} {'Busy drop (%)':>14} "
-          f"{'Bar (%)':>8}")
+    print(f"{'Net':<8} {'Taps':>4} {'Power (mW)':>11} {'Drop (mV)':>10} {'Drop (%)':>9} {'Limit (%)':>10}  "
+          f"{'Worst point (um)':<20} Instance there")
     for net in SUPPLIES:
-        if window[net] <= 0:
-            failed.append(net)
-            print(f"{net:<8} no cell of the power report is on this net")
-            continue
-        ratio = busy[net] / window[net]
-        scaled = drops[net] * ratio
-        verdict = "ok" if scaled <= BAR_PCT else "over"
-        if scaled > BAR_PCT:
-            failed.append(net)
-        print(f"{net:<8} {window[net]:>12.2f} {busy[net]:>10.2f} {ratio:>6.3f} {drops[net]:>9.3f} {scaled:>14.3f} "
-              f"{BAR_PCT:>8.2f}  {verdict}")
+        drop_v, place, instance = worst_point(os.path.join(work, f"{net}.voltage.csv"), net == "VSS")
+        percent = 100.0 * reports[net]["drop_v"] / SUPPLY_V
+        limit = f"{LIMIT_PCT:g}" if net in CHECKED else "-"
+        verdict = ""
+        if taps.get(net) != TAPS:
+            failed.append(("taps", net, f"{taps.get(net, 0)} taps where the chip grid has {TAPS}"))
+        if net in CHECKED:
+            verdict = "ok" if percent <= LIMIT_PCT else "over"
+            if percent > LIMIT_PCT:
+                failed.append(("drop", net, f"over {LIMIT_PCT:g}% at {LOAD_FACTOR:g} times the all-busy power"))
+        master = layout.components.get(instance, ("?", None))[0]
+        where = f"({place[0]:.1f}, {place[1]:.1f})"
+        if arguments.window_power:
+            verdict = f"sign-off {signoff_drops.get(net, '?')}"
+        print(f"{net:<8} {taps.get(net, 0):>4} {reports[net]['power_w'] * 1e3:>11.2f} {drop_v * 1e3:>10.2f} "
+              f"{percent:>9.3f} {limit:>10}  {where:<20} {instance} ({master}, {unit.get(instance, 'other')})"
+              f"  {verdict}")
     print()
-    for net in failed:
-        print(f"FAIL drop/{net}: over {BAR_PCT:g}% with all lanes and banks busy "
-              f"({LIMIT_PCT:g}% at {LOAD_FACTOR:g} times that power)")
+    for rule, net, text in failed:
+        print(f"FAIL {rule}/{net}: {text}")
     verdict = "FAIL" if failed else "PASS"
     print(f"check-ir-allbusy: {verdict} in {time.time() - started:.0f} s")
     return 1 if failed else 0
@@ -235,46 +406,88 @@ def run(arguments):
 # Self-test
 # ---------------------------------------------------------------------------
 
-def selftest(folder, expected_hex, lef_paths):
-    lef_arguments = [argument for path in lef_paths for argument in ("--lef", path)]
-    with open(os.path.join(folder, "expected.txt")) as handle:
-        expected = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+def selftest(arguments):
+    """Each case of the folder must fail, and for its stated reason."""
+    folder = arguments.selftest
+    work = os.path.abspath(arguments.work)
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    base = [sys.executable, os.path.abspath(__file__), "--report", arguments.report, "--odb", arguments.odb,
+            "--pnr", arguments.pnr, "--timeout", str(arguments.timeout)]
+    if arguments.def_path:
+        base += ["--def", arguments.def_path]
+    base += [argument for path in arguments.lef for argument in ("--lef", path)]
+
+    # Power table short of one lane
+    instances = arguments.instances or os.path.join(os.path.dirname(arguments.report), "power", "instances.tsv")
+    short = os.path.join(work, "instances_short.tsv")
+    try:
+        with open(instances) as source, open(short, "w") as target:
+            for line in source:
+                if not line.startswith("u_trainer.g_lane[5]."):
+                    target.write(line)
+    except OSError as error:
+        print(f"selftest: FAIL, the power table cannot be doctored: {error}")
+        return 1
+
     outcomes = []
-    crafted = subprocess.run(
-        [sys.executable, os.path.abspath(__file__), "--report", os.path.join(folder, "report.json"),
-         "--def", os.path.join(folder, "doctored.def"), "--expected", expected_hex, *lef_arguments],
-        capture_output=True, text=True, timeout=120)
-    print(crafted.stdout, end="")
-    print(crafted.stderr, end="")
-    failed = {line[5:].split(":")[0] for line in crafted.stdout.splitlines() if line.startswith("FAIL ")}
-    outcomes.append(("crafted report", crafted.returncode != 0 and set(expected) == failed))
-    absent = subprocess.run(
-        [sys.executable, os.path.abspath(__file__), "--report", os.path.join(folder, "absent", "report.json"),
-         "--expected", expected_hex, *lef_arguments], capture_output=True, text=True, timeout=60)
-    print(absent.stdout, end="")
-    outcomes.append(("missing report", absent.returncode != 0 and "FAIL input" in absent.stdout))
+    with open(os.path.join(folder, "cases.txt")) as handle:
+        cases = [[field.strip() for field in line.split("|")]
+                 for line in handle if line.strip() and not line.startswith("#")]
+    for name, reason, message, options in cases:
+        extra = shlex.split(options.replace("{case}", folder))
+        if "--toggles" not in extra:
+            extra += ["--toggles", arguments.toggles]
+        extra = [short if value == "{short_power}" else value for value in extra]
+        try:
+            finished = subprocess.run(base + ["--work", os.path.join(work, name)] + extra,
+                                      capture_output=True, text=True, timeout=arguments.timeout + 600)
+            output = finished.stdout + finished.stderr
+            code = finished.returncode
+        except subprocess.TimeoutExpired:
+            output, code = "", None
+        failed = {line[5:].split(":")[0] for line in output.splitlines() if line.startswith("FAIL ")}
+        rejected = code not in (0, None) and failed == set(reason.split(",")) and message in output
+        print(f"--- case {name}: exit {code}, must fail on {reason}" + (f" ({message})" if message else ""))
+        print("\n".join(line for line in output.splitlines() if line.startswith(("FAIL", "VDD", "VSS", "check-"))))
+        outcomes.append((name, rejected))
     missed = [name for name, rejected in outcomes if not rejected]
     if missed:
-        print(f"selftest: FAIL, not rejected as expected ({', '.join(expected)}): " + ", ".join(missed))
+        print(f"selftest: FAIL, not rejected as expected: {', '.join(missed)}")
         return 1
-    print(f"selftest: PASS, the crafted report was rejected on {', '.join(expected)} and a missing one on its input")
+    print(f"selftest: PASS, all {len(outcomes)} cases were rejected for their stated reasons")
     return 0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Scale the sign-off's static drop to all lanes and banks busy.")
+    parser = argparse.ArgumentParser(description="Solve the supply grid with every lane and bank at its busiest.")
     parser.add_argument("--report", default="build/signoff/link_trainer/report.json")
     parser.add_argument("--instances")
     parser.add_argument("--def", dest="def_path")
-    parser.add_argument("--expected", default="tests/cases/nominal/expected.hex")
-    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--odb", default="build/flow/final.odb")
+    parser.add_argument("--toggles", default="build/checks/ir_allbusy/toggles.tsv")
+    parser.add_argument("--window-cycles", type=int, default=1024)
+    parser.add_argument("--taps", type=int, help="keep only this many taps of each rail")
+    parser.add_argument("--window-power", action="store_true",
+                        help="solve at the power window's own power, to compare with the sign-off drop")
+    parser.add_argument("--pnr", required=True, help="command line of the place-and-route tool")
+    parser.add_argument("--work", default="build/checks/ir_allbusy/solve")
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--lef", action="append", default=[], help="technology LEF first")
     parser.add_argument("--selftest")
     arguments = parser.parse_args()
     if not arguments.lef:
         parser.error("--lef is needed")
     if arguments.selftest:
-        return selftest(arguments.selftest, arguments.expected, arguments.lef)
-    return run(arguments)
+        return selftest(arguments)
+    try:
+        return run(arguments)
+    except (InputError, OSError, json.JSONDecodeError) as error:
+        print(f"FAIL input: {error}")
+        return 1
+    except Exception as error:
+        print(f"FAIL crash: {type(error).__name__}: {error}")
+        raise
 
 
 if __name__ == "__main__":
