@@ -391,7 +391,7 @@ def run(arguments):
         where = f"({place[0]:.1f}, {place[1]:.1f})"
         if arguments.window_power:
             verdict = f"sign-off {signoff_drops.get(net, '?')}"
-        print(f"{net:<8} {taps.get(net, 0):>4} {reports[net]['power_w'] * 1e3:>11.2f} {drop_v * 1e3:>10.2f} "
+        print(f"{net:<8} {taps.get(net, 0):>4} {reports[net]['power_w'] * 1e3:>11.3g} {drop_v * 1e3:>10.2f} "
               f"{percent:>9.3f} {limit:>10}  {where:<20} {instance} ({master}, {unit.get(instance, 'other')})"
               f"  {verdict}")
     print()
