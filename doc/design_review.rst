@@ -59,8 +59,10 @@ R11   medium    The asynchronous ``pwr_iso_en`` drove     Two-flop synchronizer 
 R12   high      Rows of ten SRAMs did not fit the         Bank rows of eight on the long edges,   First placement run and the
                 outline at 63%.                           the other five SRAMs in a front-end     floorplan check on the placed
                                                           column.                                 design
-R13   high      The IR window was far from "all lanes     Power window on the equalizer           Sign-off power and IR runs on that
-                and banks busy".                          factorization, with the duty printed.   window (open, section 3)
+R13   high      The IR window was far from "all lanes     Power window on the equalizer           ``check-ir-allbusy``, the grid
+                and banks busy".                          factorization, with the duty printed,   solved at each unit's busiest
+                                                          and the grid solved again at busiest    activity (open, section 4)
+                                                          activity.
 R14   medium    Every SRAM input fails hold at the slow   Masks tied high, inputs registered at   First placed run's hold report at
                 corner by about 1 ns.                     the wrapper, delay cells budgeted.      both corners
 R15   high      Three TopMetal1 pads stacked in one       Each rail's pad offset in x and y.      Routing and LVS checks of the
@@ -159,12 +161,29 @@ V8    low       The release of rst_reg_n in the core      Release through a sync
 
 R13 is open. The factorization schedule runs its tasks one after another,
 so the lanes' duty in the power window is 0.34 and the banks' 0.30 at 14
-lanes (schedule model). The sign-off IR check at the window's power
-therefore does not show the drop with all lanes and banks busy. The
-project's own IR check scales each rail's measured drop by the ratio of
-all-busy to window power. On the sign-off report of run 10 (181.2 mW in the
-window, 366.8 mW with every lane and bank busy) it gives 1.24 % on VDD_TRN
-and 1.33 % on VSS against the bar of 1.6 %, and VDD is unchanged at
-0.63 %. The scaling is linear in power and assumes the same current map,
-so it is an estimate and not an analysis with all-busy activity. A
-schedule with overlapped tasks is the fix that remains.
+lanes (schedule model), and the sign-off IR check at the window's power
+does not show the drop with all lanes and banks busy. The project's check
+``check-ir-allbusy`` therefore solves the routed grid with all 14 lanes,
+the 16 matrix banks, the crossbar and the pivot unit at once at the toggle
+rate of each one's busiest 1,024-cycle stretch of the workload, and at 1.25
+times that power (Layout Sign-off Checks, section 5). It replaces the
+earlier scaling of the window's drop by power (1.24 % on VDD_TRN).
+
+The figures of the project check on the run 10 layout, commit ba78fca, are
+listed below. They rest on typical SRAM power and are estimates.
+
+==========  ==========  =============  ==================================
+Rail        Limit       Drop           Worst point
+==========  ==========  =============  ==================================
+VDD         2 %         0.79 %         (86.9, 582.5) um, isolation clamp
+VDD_TRN     2 %         1.51 %         (1853.8, 643.1) um, lane 13
+VSS         reported    1.56 %         (1830.8, 639.2) um, lane 13
+==========  ==========  =============  ==================================
+
+The solved power is 362.4 mW, 1.25 times 289.9 mW with every unit at its
+busiest. Over stretches of 256 cycles the banks and the crossbar burst
+higher (ratios up to 6.6 and 3.5 against 2.7 and 1.6), the solved power
+rises to 500.1 mW, and VDD_TRN reaches 2.46 % (1.98 % with OpenROAD's own
+solver). R13 stays open because those bursts reach the limit. A schedule
+with overlapped tasks, or a denser VDD_TRN grid between the taps, is the
+fix that remains.

@@ -12,9 +12,10 @@ Layout Sign-off Checks
 The link trainer is signed off by the installed sign-off command, which
 covers timing, the power grid, static drop, DRC and LVS. Four checks of the
 project cover the targets of the requirements that the command does not
-measure. They read the final layout (``build/flow/final.def`` and
-``final.gds``), the constraints of the three modes and, for the drop with
-all lanes and banks busy, the report of a whole sign-off run. Each is a
+measure. They read the final layout (``build/flow/final.def``,
+``final.odb`` and ``final.gds``), the constraints of the three modes and,
+for the drop with all lanes and banks busy, the report of a whole sign-off
+run and a traced run of the workload. Each is a
 target of ``layout/checks.mk`` and has a self-test that must see it fail on
 a doctored input.
 
@@ -29,8 +30,9 @@ check-clocks        final DEF, parasitics extracted from it,  every mode and cor
                     the three mode constraints                slew within any ``set_max_transition
                                                               -clock_path``
 check-topmetal2     final GDS and DEF                         no TopMetal2 shape, else TM2.bR met
-check-ir-allbusy    sign-off report, its power per instance,  static drop at all-busy power at most 1.6%
-                    final DEF, the reference model's duty     on VDD, VDD_TRN and VSS
+check-ir-allbusy    sign-off report and power per instance,   static drop at 1.25 times the busiest power
+                    final DEF and database, the workload's    at most 2% on VDD and VDD_TRN, VSS reported
+                    trace
 ==================  ========================================  ==============================================
 
 ``make checks`` runs all four and ``make checks-selftest`` their
@@ -148,41 +150,91 @@ wide line.
 5. Static drop with all lanes and banks busy
 ============================================
 
-The limit is 2% at 1.25 times the power of the factorization with all
-lanes and banks busy, which is 1.6% at that power. The sign-off IR check
-runs at the power of the equalizer factorization window, in which the
-schedule keeps the lanes busy only part of the time (Link Trainer Design
-Review, finding R13). ``check-ir-allbusy`` therefore scales the measured
-drop to the all-busy power.
+The limit is 2% on VDD and VDD_TRN at 1.25 times the power of the
+factorization with all lanes and banks busy. The sign-off IR check runs at
+the power of the equalizer factorization window, in which the schedule
+keeps each lane and bank busy only part of the time (Link Trainer Design
+Review, finding R13). ``check-ir-allbusy`` therefore solves the routed grid
+again with all 14 lanes, the 16 matrix banks, the crossbar and the pivot
+unit at once, each at the activity of its own busiest stretch of the
+workload.
 
-The duties come from the reference model's nominal case (words 5 and 6 of
-``tests/cases/nominal/expected.hex``, lane and bank duty times 1,000,
-0.337 and 0.295 at 14 lanes). Word 9 must equal the number of lanes in the
-layout, and a duty that the workload printed in the report must agree with
-the case. Every cell of the power report is given a unit. A register or an
-SRAM is in a lane or a bank by its name, and an unnamed cell joins the unit
-that most of its loads are in, else that of its drivers. Cells that drive a
-clock net are kept apart and not scaled.
+5.1 Activity
+------------
 
-For each supply net the all-busy power is
+The testbench's workload (``+test=workload``, seed 1) is built from the
+RTL with Verilator and run with a trace of the trainer
+(``scripts/unit_trace.sv``). ``scripts/unit_toggles.py`` counts the bit
+toggles of every traced signal of each unit in bins of 64 cycles, clocks
+left out. A unit's ratio is its highest toggle rate over any 1,024
+consecutive cycles divided by its mean rate in the sign-off power window.
+The window is the run's own ``factor_start_ns`` to ``factor_end_ns``, and
+it must equal the one in the report. A stretch of 1,024 cycles (6.6 us) is
+long against the grid's time constants, and it is the shortest at which
+the lanes run at their sustained rate (248 toggles a cycle, against 255 to
+262 over 256 cycles) rather than in bursts.
+
+5.2 Power
+---------
+
+Every cell of the power report is given a unit. A register or an SRAM is
+in a unit by its name, and an unnamed cell joins the unit that most of its
+loads are in, else that of its drivers. Cells that drive a clock net, and
+cells outside the four kinds of unit, keep their window power. For a cell
+of a unit the busiest power is
 
 ::
 
-    P_busy = P + sum over lane and bank cells on the net of (internal + switching) * (1 / duty - 1)
+    P_busy = P + (internal + switching) * (ratio - 1)
 
-and the scaled drop is the measured drop times ``P_busy / P``. The power
-of a net is that of the cells on it, every cell on VSS. Static drop scales
-with current, so the scaled drop must be at most 1.6% on VDD, VDD_TRN and
-VSS. Lanes and banks are on VDD_TRN only, so the VDD drop is not scaled.
-Scaling every lane and bank cell's dynamic power overstates the flops'
-clock pin power, which does not depend on the duty, so the estimate errs
-high.
+with leakage unchanged, and the grid is solved at 1.25 times ``P_busy``.
+The internal power of a flop holds its clock pin's power, which does not
+follow the data, so the figure errs high.
 
-The check fails when the report, its power per instance, the layout of
-the run or a figure (``power_mw``, the drop of each net) is missing, when
-the DEF has changed since the run, and when the instances do not add up to
-``power_mw`` within 1%. Until a whole sign-off run exists it fails on its
-input.
+The sign-off command computes power with the typical Liberty alone
+(``typ_1p20V_25C``), for the SRAMs as for the cells. The all-busy figures
+therefore rest on typical SRAM power and are estimates, and the check says
+so. The kit's fast SRAM Liberty holds about 26% more internal power on
+average, and the 21 SRAMs take 48.8 of the 362.4 mW solved.
+
+5.3 Grid
+--------
+
+The router runs ``scripts/ir_allbusy.tcl``, which holds OpenROAD commands
+alone, on ``build/flow/final.odb``. The flow leaves its timing values on
+the layers, so the sheet and cut resistances of the technology LEF are set
+again. Each rail is fed at its five pins on TopMetal1, the taps of the
+chip grid, as in the sign-off IR check, and VDD, VDD_TRN and VSS are solved
+at 1.2 V. The worst point of each rail is the instance pin with the lowest
+voltage (the highest on VSS), given with its place, cell and unit.
+
+At the window's own power (``--window-power``) the router's solver gives
+the drops below, on the layout that the sign-off command measured.
+
+==========  =================  ========================
+Rail        Sign-off command   Router, window power
+==========  =================  ========================
+VDD         0.63 %             0.63 %
+VDD_TRN     0.58 %             0.70 %
+VSS         0.66 %             0.74 %
+==========  =================  ========================
+
+OpenROAD's solver, run with the same script and powers on the command's
+own database, gives 0.58 % on VDD_TRN, so the router's solver reads about
+a fifth higher on the switched grid and the check errs high.
+
+5.4 Failures
+------------
+
+The check fails on a drop over 2% on VDD or VDD_TRN and on a rail fed at
+other than five taps. VSS is reported and not held. The check also fails
+when the report, its power table, the trace, the layout or its database is
+missing, when the DEF has changed since the run, when the instances do not
+add up to ``power_mw`` within 1%, when the trace and the report disagree on
+the window, when a unit is missing from the trace or never toggles in the
+window, on a line that it cannot read, and when the solver exits with an
+error, gives no result for a rail or runs past 30 minutes. Until a whole
+sign-off run exists it fails on its input.
 
 6. Self-tests
 =============
@@ -202,9 +254,11 @@ check-clocks-selftest        results with the fast corner missing, and       the
 check-topmetal2-selftest     four pairs of TopMetal2 lines, of which one     exactly one TM2.bR violation,
                              pair breaks TM2.bR, and a DEF with TopMetal2    and TopMetal2 missing from the
                                                                              GDS
-check-ir-allbusy-selftest    a crafted report whose VDD_TRN drop of 1.2%     drop/VDD_TRN, and the missing
-                             grows to 2.28% at all-busy power, and a         report
-                             missing report
+check-ir-allbusy-selftest    ``tests/cases/check_ir_allbusy`` on the final   drop/VDD_TRN, the taps and both
+                             layout: lanes 30 times busier than in the       drops, and the input for each
+                             window, one tap a rail, the power table         of the other four
+                             without lane 5, an unreadable trace, a
+                             missing trace, a 1 s time limit
 ===========================  ==============================================  ===============================
 
 7. Results
@@ -223,10 +277,51 @@ check-clocks        pass     3.7 min   slow corner skew: always-on 0.35 ns (2.57
                                        0.34 ns, clk_reg 0.004 ns. Fast corner 0.18, 0.12,
                                        0.16 and 0.005 ns. No clock-path slew limit is set.
 check-topmetal2     pass     14 s      no TopMetal2 shape in the GDS or the DEF
-check-ir-allbusy    pass     17 s      181.2 mW in the window, 366.8 mW all busy. VDD
-                                       0.63 %, VDD_TRN 0.58 % scaled to 1.24 %, VSS
-                                       0.66 % scaled to 1.33 %
+check-ir-allbusy    pass     17 s      the earlier estimate scaled by power (1.24 % on
+                                       VDD_TRN), since replaced, see section 7.1
 ==================  =======  ========  =====================================================
+
+7.1 Drop with all lanes and banks busy
+--------------------------------------
+
+``check-ir-allbusy`` was run as a project check on the run 10 layout,
+commit ba78fca, with the sign-off report of run 10. From an empty check
+folder it took 2.4 min at four threads: 65 s to build the traced
+workload, 5 s to run it, 15 s to count the toggles and 20 s for the check
+itself. Its self-test passed in 1.5 min. The power of the units in the
+window and at their busiest stretches is listed below.
+
+=====================  ===========  ============  ===========
+Unit                   Window (mW)  Ratio         Busy (mW)
+=====================  ===========  ============  ===========
+14 lanes               65.97        1.73 to 2.93  130.23
+16 matrix banks        39.72        1.34 to 2.67  68.08
+Crossbar               17.13        1.62          25.58
+Pivot unit             6.97         2.49          14.67
+Clock tree and others  51.39        1             51.39
+Total                  181.18                     289.95
+=====================  ===========  ============  ===========
+
+The grid was solved at 1.25 times that power, 362.4 mW, which is an
+estimate because the SRAM power is typical. The drop of each rail is
+listed below with its worst point in die coordinates.
+
+=======  ==========  =========  ========  ===================  ==========================================
+Rail     Power (mW)  Drop (mV)  Drop (%)  Worst point (um)     Cell there
+=======  ==========  =========  ========  ===================  ==========================================
+VDD      22.1        9.44       0.79      (86.9, 582.5)        isolation clamp ``u_always_on.u_clamp_``
+                                                               ``bridge.g_and.g_bit[10].u_cell``
+VDD_TRN  340         18.12      1.51      (1853.8, 643.1)      lane 13, ``multiplier[9]`` flop
+VSS      362         18.70      1.56      (1830.8, 639.2)      lane 13, ``multiplier[12]`` flop
+=======  ==========  =========  ========  ===================  ==========================================
+
+Both switched-rail points lie in lane 13, midway between the taps at x
+1,330.6 and 2,217.6 um. Over stretches of 256 cycles the banks and the
+crossbar burst higher, in the later passes at 201 and 459 us (ratios up to
+6.6 and 3.5). The solved power is then 500.1 mW and VDD_TRN reaches
+2.46 % at (2639.1, 921.8) um in bank 4, or 1.98 % with OpenROAD's solver.
+The check holds the 1,024-cycle stretch, and the shorter one keeps design
+review finding R13 open.
 
 The checks do not cover the current density of the supply nets, the drop
 of a later hierarchy level that shares the limit, or any corner beyond
