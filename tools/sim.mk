@@ -20,3 +20,6 @@ SIM_RTL     = +define+FUNCTIONAL
 
 # Include folder of generated bench text
 sim_include = +incdir+$(1)
+
+# Value change dump of the whole design: $(1) file
+sim_dump = -vcd $(1)
