@@ -80,25 +80,21 @@ check-topmetal2-selftest:
 # Static drop with every lane and bank at its busiest
 # ---------------------------------------------------------------------------
 
-ALLBUSY_DIR    = $(CHECK_DIR)/ir_allbusy
-TRACE_MODELS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-TRACE_SOURCES  = tests/unit/cell_models.sv \
-                 $(TRACE_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                 $(TRACE_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-                 $(shell sed -e 's@//.*@@' -e '/^$$/d' rtl/files.f) \
-                 tb/link_trainer_tb.sv scripts/unit_trace.sv
-VERILATE_TRACE = verilator --binary --timing --trace --build-jobs 4 --timescale 1ns/1ps \
-                 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique --x-assign unique
+ALLBUSY_DIR   = $(CHECK_DIR)/ir_allbusy
+TRACE_MODELS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+TRACE_SOURCES = tests/unit/cell_models.sv \
+                $(TRACE_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(TRACE_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                $(shell sed -e 's@//.*@@' -e '/^$$/d' rtl/files.f) tb/link_trainer_tb.sv
 
-# The workload as the sign-off command runs it for power, traced in the
-# trainer's units. The trace is counted and then removed (about 0.5 GB).
-$(ALLBUSY_DIR)/toggles.tsv: $(TRACE_SOURCES) scripts/unit_trace.vlt scripts/unit_toggles.py
+# The workload as the sign-off command runs it for power, dumped whole. It
+# reads its cases from the repository root, so it runs there. The dump is
+# counted and then removed (about 0.4 GB).
+$(ALLBUSY_DIR)/toggles.tsv: $(TRACE_SOURCES) scripts/unit_toggles.py
 	@mkdir -p $(ALLBUSY_DIR)
-	$(VERILATE_TRACE) -Mdir $(ALLBUSY_DIR)/obj --top-module unit_trace -o unit_trace -Itb -Irtl \
-	    scripts/unit_trace.vlt $(TRACE_SOURCES) > $(ALLBUSY_DIR)/build.log 2>&1 \
-	    || { tail -20 $(ALLBUSY_DIR)/build.log; exit 1; }
-	timeout 600 $(ALLBUSY_DIR)/obj/unit_trace +verilator+seed+1 +test=workload \
-	    +vcd=$(ALLBUSY_DIR)/units.vcd > $(ALLBUSY_DIR)/workload.log 2>&1 \
+	@printf '%s\n' $(abspath $(TRACE_SOURCES)) > $(ALLBUSY_DIR)/files.f
+	timeout 600 $(call simulate,$(ALLBUSY_DIR)/files.f,link_trainer_tb,$(SIM_RTL) +test=workload \
+	    $(call sim_dump,$(ALLBUSY_DIR)/units.vcd)) > $(ALLBUSY_DIR)/workload.log 2>&1 \
 	    || { rm -f $(ALLBUSY_DIR)/units.vcd; tail -20 $(ALLBUSY_DIR)/workload.log; exit 1; }
 	$(PYTHON) scripts/unit_toggles.py --vcd $(ALLBUSY_DIR)/units.vcd --log $(ALLBUSY_DIR)/workload.log \
 	    --out $@.new; status=$$?; rm -f $(ALLBUSY_DIR)/units.vcd; [ $$status -eq 0 ] && mv $@.new $@
