@@ -169,21 +169,21 @@ rate of each one's busiest 1,024-cycle stretch of the workload, and at 1.25
 times that power (Layout Sign-off Checks, section 5). It replaces the
 earlier scaling of the window's drop by power (1.24 % on VDD_TRN).
 
-The figures of the project check on the run 10 layout, commit ba78fca, are
+The figures of the project check on the run 10 layout, commit 56d814b, are
 listed below. They rest on typical SRAM power and are estimates.
 
 ==========  ==========  =============  ==================================
 Rail        Limit       Drop           Worst point
 ==========  ==========  =============  ==================================
 VDD         2 %         0.79 %         (86.9, 582.5) um, isolation clamp
-VDD_TRN     2 %         1.51 %         (1853.8, 643.1) um, lane 13
-VSS         reported    1.56 %         (1830.8, 639.2) um, lane 13
+VDD_TRN     2 %         1.49 %         (1853.8, 643.1) um, lane 13
+VSS         reported    1.54 %         (1830.8, 639.2) um, lane 13
 ==========  ==========  =============  ==================================
 
-The solved power is 362.4 mW, 1.25 times 289.9 mW with every unit at its
+The solved power is 358.2 mW, 1.25 times 286.6 mW with every unit at its
 busiest. Over stretches of 256 cycles the banks and the crossbar burst
-higher (ratios up to 6.6 and 3.5 against 2.7 and 1.6), the solved power
-rises to 500.1 mW, and VDD_TRN reaches 2.46 % (1.98 % with OpenROAD's own
-solver). R13 stays open because those bursts reach the limit. A schedule
-with overlapped tasks, or a denser VDD_TRN grid between the taps, is the
-fix that remains.
+higher (ratios up to 5.5 and 3.5 against 2.8 and 1.6), the solved power
+rises to 472.7 mW, and VDD_TRN reaches 2.25 % with the router's solver
+(1.82 % with OpenROAD's). R13 stays open because those bursts reach the
+limit on one of the two solvers. A schedule with overlapped tasks, or a
+denser VDD_TRN grid between the taps, is the fix that remains.

@@ -162,17 +162,17 @@ workload.
 5.1 Activity
 ------------
 
-The testbench's workload (``+test=workload``, seed 1) is built from the
-RTL with Verilator and run with a trace of the trainer
-(``scripts/unit_trace.sv``). ``scripts/unit_toggles.py`` counts the bit
-toggles of every traced signal of each unit in bins of 64 cycles, clocks
-left out. A unit's ratio is its highest toggle rate over any 1,024
-consecutive cycles divided by its mean rate in the sign-off power window.
-The window is the run's own ``factor_start_ns`` to ``factor_end_ns``, and
-it must equal the one in the report. A stretch of 1,024 cycles (6.6 us) is
-long against the grid's time constants, and it is the shortest at which
-the lanes run at their sustained rate (248 toggles a cycle, against 255 to
-262 over 256 cycles) rather than in bursts.
+The testbench's workload (``+test=workload``) is run on the RTL in the
+simulator with a dump of the whole design. ``scripts/unit_toggles.py``
+counts the bit toggles of every signal in each unit's hierarchy in bins of
+64 cycles, clocks left out. A unit's ratio is its highest toggle rate over
+any 1,024 consecutive cycles divided by its mean rate in the sign-off power
+window. The window is the run's own ``factor_start_ns`` to
+``factor_end_ns``, and it must equal the one in the report. A stretch of
+1,024 cycles (6.6 us) is long against the grid's time constants, and over
+it the lanes already run within 4% of their rate over 256 cycles (about
+248 against 255 to 262 toggles a cycle). The banks, the crossbar and the
+pivot unit burst higher only over shorter stretches (section 7.1).
 
 5.2 Power
 ---------
@@ -195,7 +195,7 @@ The sign-off command computes power with the typical Liberty alone
 (``typ_1p20V_25C``), for the SRAMs as for the cells. The all-busy figures
 therefore rest on typical SRAM power and are estimates, and the check says
 so. The kit's fast SRAM Liberty holds about 26% more internal power on
-average, and the 21 SRAMs take 48.8 of the 362.4 mW solved.
+average, and the 21 SRAMs take 46.7 of the 358.2 mW solved.
 
 5.3 Grid
 --------
@@ -281,49 +281,51 @@ check-ir-allbusy    pass     17 s      the earlier estimate scaled by power (1.2
                                        VDD_TRN), since replaced, see section 7.1
 ==================  =======  ========  =====================================================
 
+The checks do not cover the current density of the supply nets, the drop
+of a later hierarchy level that shares the limit, or any corner beyond
+slow and fast. The clock figures rest on extracted parasitics scaled by a
+fixed share and not on the sign-off command's own corners.
+
 7.1 Drop with all lanes and banks busy
 --------------------------------------
 
 ``check-ir-allbusy`` was run as a project check on the run 10 layout,
-commit ba78fca, with the sign-off report of run 10. From an empty check
-folder it took 2.4 min at four threads: 65 s to build the traced
-workload, 5 s to run it, 15 s to count the toggles and 20 s for the check
-itself. Its self-test passed in 1.5 min. The power of the units in the
-window and at their busiest stretches is listed below.
+commit 56d814b, with the sign-off report of run 10. From an empty check
+folder it took 43 s at four threads, of which 16 s went to counting the
+toggles of the dump and 24 s to the check itself. Its self-test passed in
+82 s. The power of the units in the window and at their busiest stretches
+is listed below.
 
 =====================  ===========  ============  ===========
 Unit                   Window (mW)  Ratio         Busy (mW)
 =====================  ===========  ============  ===========
 14 lanes               65.97        1.73 to 2.93  130.23
-16 matrix banks        39.72        1.34 to 2.67  68.08
+16 matrix banks        39.72        1.39 to 2.84  64.70
 Crossbar               17.13        1.62          25.58
-Pivot unit             6.97         2.49          14.67
+Pivot unit             6.97         2.50          14.69
 Clock tree and others  51.39        1             51.39
-Total                  181.18                     289.95
+Total                  181.18                     286.59
 =====================  ===========  ============  ===========
 
-The grid was solved at 1.25 times that power, 362.4 mW, which is an
+The grid was solved at 1.25 times that power, 358.2 mW, which is an
 estimate because the SRAM power is typical. The drop of each rail is
 listed below with its worst point in die coordinates.
 
 =======  ==========  =========  ========  ===================  ==========================================
 Rail     Power (mW)  Drop (mV)  Drop (%)  Worst point (um)     Cell there
 =======  ==========  =========  ========  ===================  ==========================================
-VDD      22.1        9.44       0.79      (86.9, 582.5)        isolation clamp ``u_always_on.u_clamp_``
-                                                               ``bridge.g_and.g_bit[10].u_cell``
-VDD_TRN  340         18.12      1.51      (1853.8, 643.1)      lane 13, ``multiplier[9]`` flop
-VSS      362         18.70      1.56      (1830.8, 639.2)      lane 13, ``multiplier[12]`` flop
+VDD      22.1        9.44       0.79      (86.9, 582.5)        isolation clamp ``g_bit[10].u_cell`` of
+                                                               ``u_clamp_bridge``
+VDD_TRN  336         17.86      1.49      (1853.8, 643.1)      lane 13, ``multiplier[9]`` flop
+VSS      358         18.45      1.54      (1830.8, 639.2)      lane 13, ``multiplier[12]`` flop
 =======  ==========  =========  ========  ===================  ==========================================
 
 Both switched-rail points lie in lane 13, midway between the taps at x
-1,330.6 and 2,217.6 um. Over stretches of 256 cycles the banks and the
-crossbar burst higher, in the later passes at 201 and 459 us (ratios up to
-6.6 and 3.5). The solved power is then 500.1 mW and VDD_TRN reaches
-2.46 % at (2639.1, 921.8) um in bank 4, or 1.98 % with OpenROAD's solver.
-The check holds the 1,024-cycle stretch, and the shorter one keeps design
-review finding R13 open.
-
-The checks do not cover the current density of the supply nets, the drop
-of a later hierarchy level that shares the limit, or any corner beyond
-slow and fast. The clock figures rest on extracted parasitics scaled by a
-fixed share and not on the sign-off command's own corners.
+1,330.6 and 2,217.6 um. OpenROAD's solver, given the same powers on the
+command's database, gives 0.78, 1.23 and 1.34 %. Over stretches of 256
+cycles the banks, the crossbar and the pivot unit burst higher, in the
+later passes at 201 and 459 us (ratios up to 5.5, 3.5 and 3.9). The solved
+power is then 472.7 mW, and VDD_TRN reaches 2.25 % at (2639.1, 921.8) um
+in bank 4, or 1.82 % with OpenROAD's solver. The check holds the
+1,024-cycle stretch, and the shorter one keeps design review finding R13
+open.
