@@ -225,6 +225,7 @@ SIGNOFF_OUT  ?= build/signoff/link_trainer
 SIGNOFF_ARGS ?=
 signoff: finish views
 	signoff run signoff/link_trainer.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_OUT) > $(BUILD)/signoff/worst_paths.txt && cat $(BUILD)/signoff/worst_paths.txt
 	bash scripts/signoff_checks.sh
 
 .PHONY: equivalence
