@@ -289,7 +289,66 @@ The following are not checked by this testbench.
   ``rst_core_n``, which is not specified.
 * The lane and bank duty figures, which are taken from the model.
 
-The mutants below change no port in any cycle, so no run can catch them.
+7. Mutants
+==========
+
+7.1 Survivors of run 10
+-----------------------
+
+In the whole sign-off run on layout run 10 the runs caught 25 of the 30
+mutants of the draw over all modules (bar 26, two more proved equivalent
+and drawn again) and 17 of the 20 control mutants (bar 14, one set aside).
+Before the sign-off command counts a survivor it applies two rules. A proof
+that the mutant changes no output from a start of zeros replaces it, and it
+runs under a CPU limit of 20 s (``prlimit --cpu=20``). An analysis that the
+mutant changes only a memory's idle pins, reads that no output uses or one
+address bit at every access sets it aside, and it runs under a limit of
+36 s. A proof log left empty under its limit, or an analysis log that ends
+in a progress line of the property-directed reachability engine with no
+result, means that the limit stopped it undecided.
+
+Both rules were tried on every survivor, and none was decided in its favour.
+The survivors, the verdict printed in the mutant table of the run and the
+outcome of each rule are listed below.
+
+====  ==========================  ====================  ========  ===================  ==========================
+No.   Place                       Change                Verdict   No-change proof      Set-aside analysis
+====  ==========================  ====================  ========  ===================  ==========================
+0     ``train_control.sv`` line   ``fan_row`` never     survived  log empty,           last line at frame 23,
+      955, ``fan_row``            reset                           undecided            30.28 s, undecided
+7     ``sram_256x32.sv`` line     ``write`` stuck at 0  survived  log empty,           last line at frame 42,
+      105, ``read_now`` of        in ``!write``                   undecided            18.63 s, undecided
+      ``g_bank[10]``
+16    ``isolation_clamp.sv``      ``iso_n`` stuck at 1  survived  log empty,           "Output 0 of miter
+      line 37, AND clamp of       at pin B                        undecided            "spread" was asserted in
+      ``ff_tap`` bit 6                                                                 frame 0", not applicable
+20    ``lane.sv`` line 48,        ``operand_first``     survived  log empty,           last line at frame 105,
+      ``operand_first`` of        never reset                     undecided            25.62 s, undecided
+      ``g_lane[6]``
+23    ``train_control.sv`` line   ``lane_req`` never    survived  log empty,           last line at frame 48,
+      955, ``lane_req``           reset                           undecided            21.98 s, undecided
+94    ``train_control.sv`` line   ``rows >              survived  log empty,           last line at frame 53,
+      330, ``next_rowbase``       LANE_STRIDE`` stuck             undecided            22.84 s, undecided
+                                  at 1
+95    ``capture.sv`` line 59,     ``count ==            survived  log empty,           last line at frame 69,
+      ``last_due``                LAST_PAIR`` stuck               undecided            23.07 s, undecided
+                                  at 0
+107   ``register_port.sv`` line   ``status_toggle_q ==  survived  log empty,           "Output 0 of miter
+      400, ``status_toggle_q``    status_ack_seen``               undecided            "spread" was asserted in
+                                  stuck at 1                                           frame 9", not applicable
+====  ==========================  ====================  ========  ===================  ==========================
+
+Mutants 0 to 23 belong to the draw over all modules and 94 to 107 to the
+control draw. An assertion of the analysis miter means that the mutant
+changes more than the rule allows, so it cannot be set aside. No survivor
+was proved equivalent, so the analysis of section 7.2 rests on the design
+and not on a proof.
+
+7.2 Analysis of the survivors
+-----------------------------
+
+By the design, the five survivors of the draw over all modules change no
+port in any cycle, for the reasons listed below.
 
 =====================================  ========================================
 Mutant                                 Reason
