@@ -88,17 +88,20 @@ module link_trainer_tb;
   localparam int PARTNER_EARLY = 2;
 
   // bench limits
-  localparam int  REG_TIMEOUT      = 200;
-  localparam int  AON_LATENCY      = 3;
-  localparam int  PASS_TIMEOUT     = 40000;
-  localparam int  SETTLE           = 6;
-  localparam int  PWR_DONE_DELAY   = 16;
-  localparam int  PILOT_STOP_DELAY = 24;
-  localparam int  RETRIES          = 20;
-  localparam real REG_SAMPLE_NS    = 0.5;
-  localparam real REG_RELEASE_NS   = 1.0;
-  localparam real REG_DRIVE_NS     = 2.0;
-  localparam longint NEVER         = 64'sd1 << 60;
+  localparam int     REG_TIMEOUT       = 200;
+  localparam int     AON_LATENCY       = 3;
+  localparam int     PASS_TIMEOUT      = 40000;
+  localparam int     SETTLE            = 6;
+  localparam int     PWR_DONE_DELAY    = 16;
+  localparam int     PILOT_STOP_DELAY  = 24;
+  localparam int     RETRIES           = 20;
+  localparam int     FIRST_JUDGED_CORE = 8;
+  localparam int     FIRST_JUDGED_REG  = 3;
+  localparam int     FB_WRITE_DELAY    = 4;
+  localparam real    REG_SAMPLE_NS     = 0.5;
+  localparam real    REG_RELEASE_NS    = 1.0;
+  localparam real    REG_DRIVE_NS      = 2.0;
+  localparam longint NEVER             = 64'sd1 << 60;
 
   // ===========================================================================
   // Ports and design
@@ -258,6 +261,10 @@ module link_trainer_tb;
   logic [15:0]  fb_next [TAPS];
   logic [15:0]  fb_previous [TAPS];
   bit           fb_previous_valid = 1'b0;
+  bit           fb_exact     = 1'b0;
+  longint       fb_due [TAPS];
+  logic [15:0]  fb_due_value [TAPS];
+  logic [767:0] fb_last      = '0;
 
   // power and always-on expectations
   longint     sent_cycle       = -1;
@@ -604,6 +611,7 @@ module link_trainer_tb;
       core_edge_ns = $realtime;
       if (core_cycle == corr0_cycle) corr0_ns = core_edge_ns;
       #(core_period * 0.2);
+      watch_outputs_core();
       if (monitors_armed) watch_core();
       drive_samples();
       drive_partner();
@@ -619,6 +627,7 @@ module link_trainer_tb;
       reg_we_at_edge = reg_we;
       if (rst_reg_n) reg_edges_since_release++;
       #(REG_SAMPLE_NS);
+      watch_outputs_reg();
       if (monitors_armed) watch_register_port();
       #(REG_RELEASE_NS - REG_SAMPLE_NS);
       if (reg_release) begin
@@ -716,16 +725,95 @@ module link_trainer_tb;
     taps_window_start = -1;
   endfunction
 
+  // Outputs in every cycle. Every run asserts its first resets (the power run
+  // isolation and rst_reg_n) at 0.5 ns, but in two-state simulation a flop
+  // whose reset net starts low sees no reset edge and waits for its clock,
+  // and the switched clock for its gate. Outputs are therefore judged from
+  // clk_core cycle 8 and clk_reg cycle 3.
+  longint       core_reset_low   = 0;
+  longint       trn_reset_low    = 0;
+  longint       iso_high         = 0;
+  bit           pwr_done_cleared = 1'b0;
+  logic [767:0] early_ff_hold    = '0;
+  logic [767:0] early_fb_hold    = '0;
+  logic [767:0] iso_ff_hold      = '0;
+  logic [767:0] iso_fb_hold      = '0;
+
+  task automatic watch_outputs_core();
+    // reset and isolation history, counted in samples
+    core_reset_low = (rst_core_n === 1'b0) ? core_reset_low + 1 : 0;
+    trn_reset_low  = (rst_trn_n === 1'b0) ? trn_reset_low + 1 : 0;
+    iso_high       = (pwr_iso_en === 1'b1) ? iso_high + 1 : 0;
+    if (core_cycle < FIRST_JUDGED_CORE) return;
+
+    // data while its valid is low
+    if ($isunknown({tx_pilot_valid, tx_byte_valid, pwr_done}))
+      fail("a control output is unknown");
+    if (tx_pilot_valid !== 1'b1 && tx_pilot_data !== 2'b00)
+      fail($sformatf("tx_pilot_data is %b while tx_pilot_valid is low", tx_pilot_data));
+    if (tx_byte_valid !== 1'b1 && tx_byte_data !== 8'h00)
+      fail($sformatf("tx_byte_data is %h while tx_byte_valid is low", tx_byte_data));
+
+    // clamps
+    if (pwr_iso_en === 1'b1 && ({tx_pilot_valid, tx_pilot_data, tx_byte_valid, tx_byte_data} !== '0))
+      fail("a switched-domain output is not clamped low in isolation");
+
+    // core reset clears every core-side output at once
+    if (core_reset_low >= 2) begin
+      if ({tx_pilot_valid, tx_pilot_data, tx_byte_valid, tx_byte_data, pwr_done} !== '0)
+        fail("a core-side output is not low during rst_core_n");
+      if (ff_tap !== '0 || fb_tap !== '0) fail("a tap bus is not zero during rst_core_n");
+    end
+
+    // trainer reset: the third stage resets the trainer and pwr_done falls
+    // behind the second
+    if (trn_reset_low >= 4 && {tx_pilot_valid, tx_byte_valid, pwr_done} !== '0)
+      fail("pilot, byte stream or pwr_done high in the fourth cycle of rst_trn_n");
+
+    // taps hold under isolation from the second edge after it rises
+    if (iso_high == 2 || (iso_high > 2 && (core_reset_low > 0 || core_cycle == FIRST_JUDGED_CORE))) begin
+      iso_ff_hold = ff_tap;
+      iso_fb_hold = fb_tap;
+    end else if (iso_high > 2 && (ff_tap !== iso_ff_hold || fb_tap !== iso_fb_hold)) begin
+      fail("a tap changed while pwr_iso_en was high");
+      iso_ff_hold = ff_tap;
+      iso_fb_hold = fb_tap;
+    end
+
+    // before the monitors are armed no pass has run, so the taps keep their
+    // start value or the core reset's zero, and no stream is sent
+    if (!monitors_armed) begin
+      if (core_reset_low > 0 || trn_reset_low >= 4) pwr_done_cleared = 1'b1;
+      if (pwr_done_cleared && pwr_done !== 1'b0) fail("pwr_done high before the first pass");
+      if (tx_pilot_valid !== 1'b0 || tx_byte_valid !== 1'b0) fail("pilot or byte stream sent before any start");
+      if (core_cycle == FIRST_JUDGED_CORE || core_reset_low > 0) begin
+        early_ff_hold = ff_tap;
+        early_fb_hold = fb_tap;
+      end else if (ff_tap !== early_ff_hold || fb_tap !== early_fb_hold) begin
+        fail("a tap changed before the first pass");
+        early_ff_hold = ff_tap;
+        early_fb_hold = fb_tap;
+      end
+    end
+  endtask
+
+  longint reg_reset_low = 0;
+
+  task automatic watch_outputs_reg();
+    reg_reset_low = (rst_reg_n === 1'b0) ? reg_reset_low + 1 : 0;
+    if (reg_cycle < FIRST_JUDGED_REG) return;
+    if ($isunknown(reg_ack)) fail("reg_ack unknown");
+    if (reg_ack !== 1'b1 && (reg_err !== 1'b0 || reg_rdata !== '0))
+      fail($sformatf("reg_err %b and reg_rdata %h between accesses", reg_err, reg_rdata));
+    if (reg_reset_low >= 2 && reg_ack !== 1'b0) fail("reg_ack high during rst_reg_n");
+  endtask
+
   task automatic watch_core();
     int  index;
     bit  allowed;
     bit  trainer_in_reset;
 
-    // clamps and unknowns
-    if ($isunknown({tx_pilot_valid, tx_byte_valid, pwr_done}))
-      fail("a control output is unknown");
-    if (pwr_iso_en === 1'b1 && ({tx_pilot_valid, tx_pilot_data, tx_byte_valid, tx_byte_data} !== '0))
-      fail("a switched-domain output is not clamped low in isolation");
+    // switched domain in reset
     trainer_in_reset = (rst_trn_n === 1'b0 || rst_core_n === 1'b0);
     if (trainer_in_reset && trainer_reset_at >= 0 && core_cycle >= trainer_reset_at + SETTLE &&
         (tx_pilot_valid === 1'b1 || tx_byte_valid === 1'b1))
@@ -835,6 +923,22 @@ module link_trainer_tb;
       taps_window_start = -1;
     end
 
+    // feedback taps: each takes the stream's value at the fourth edge after
+    // its high byte, and changes at no other edge
+    if (taps_clear_at < 0 && fb_exact) begin
+      for (int t = 0; t < TAPS; t++) begin
+        if (fb_due[t] == core_cycle) begin
+          if (fb_tap[16*t +: 16] !== fb_due_value[t])
+            fail($sformatf("fb tap %0d is %h at the edge due after its high byte, the stream carried %h", t,
+                           fb_tap[16*t +: 16], fb_due_value[t]));
+        end else if (fb_tap[16*t +: 16] !== fb_last[16*t +: 16]) begin
+          fail($sformatf("fb tap %0d changed in cycle %0d, its last write was due in cycle %0d", t,
+                         core_cycle, fb_due[t]));
+        end
+      end
+    end
+    fb_last = fb_tap;
+
     // feedback taps: written only by a partner stream
     if (taps_clear_at < 0 && fb_tap !== fb_hold) begin
       if (!fb_window) begin
@@ -857,6 +961,7 @@ module link_trainer_tb;
       end
       fb_hold = fb_tap;
       fb_window = 1'b0;
+      fb_exact = 1'b0;
       fb_settle_at = -1;
       fb_previous_valid = 1'b0;
     end
@@ -991,7 +1096,12 @@ module link_trainer_tb;
             fb_next[t] = partner_lost ? fb_hold[16*t +: 16] : partner_taps[t];
           end
           fb_window = !partner_lost;
+          fb_exact = !partner_lost;
           fb_settle_at = -1;
+        end
+        if (partner_index >= 2 && partner_index <= 96 && partner_index % 2 == 0) begin
+          fb_due[partner_index / 2 - 1] = core_cycle + FB_WRITE_DELAY;
+          fb_due_value[partner_index / 2 - 1] = partner_taps[partner_index / 2 - 1];
         end
         if (partner_index > 0 && partner_index < 97) begin
           partner_tap_bytes++;
@@ -1267,6 +1377,7 @@ module link_trainer_tb;
     fb_good_cycle = -1;
     pwr_free_until = core_cycle + SETTLE;
     if (partner_busy) partner_spoiled = 1'b1;
+    fb_exact = 1'b0;
     trainer_reset_at = core_cycle;
     if (core) begin
       taps_clear_at = core_cycle + SETTLE;
@@ -1295,6 +1406,7 @@ module link_trainer_tb;
       pilot_stop_allowed = 1'b1;
       if (stream_expected || tx_index != 0) stream_abort_at = core_cycle + 1;
       if (partner_busy) partner_spoiled = 1'b1;
+      fb_exact = 1'b0;
     end
     pwr_iso_en = on;
   endtask
