@@ -52,6 +52,37 @@ is the earlier sample of a pair and ``rx_smp_data[23:12]`` the later one.
 ``tx_pilot_data[0]`` is the earlier symbol (0 for +1, 1 for -1).
 ``tx_pilot_valid`` is high while the pilot is sent.
 
+The value of each output outside its transfers is given below. Edges are
+rising edges of ``clk_core``. Every row holds in every cycle once a reset
+has acted, and the testbench checks each row in every cycle.
+
+========================  =======================================  ===========================
+Output                    Condition                                Value
+========================  =======================================  ===========================
+``tx_pilot_data``         ``tx_pilot_valid`` low                   ``2'b00``
+``tx_byte_data``          ``tx_byte_valid`` low                    ``8'h00``
+``reg_err``,              ``reg_ack`` low, in reset too            zero
+``reg_rdata``
+Pilot and byte outputs    ``pwr_iso_en`` high                      zero
+``ff_tap``, ``fb_tap``,   ``rst_core_n`` low                       zero, from its assertion
+``pwr_done``, pilot and
+byte outputs
+``tx_pilot_valid``,       ``rst_trn_n`` low at three edges         low
+``tx_byte_valid``,
+``pwr_done``
+``ff_tap``, ``fb_tap``    ``pwr_iso_en`` high, from the second     held
+                          edge after it rose
+Feedback tap t            partner stream with no reset or          written at the fourth edge
+                          isolation                                after the cycle in which its
+                                                                   high byte is on
+                                                                   ``rx_byte_data``, and at no
+                                                                   other edge
+========================  =======================================  ===========================
+
+A tap write that the tap store has already registered completes at the
+first edge after ``pwr_iso_en`` rises, so only the second edge on holds the
+taps.
+
 2. Register port
 ================
 
