@@ -43,11 +43,21 @@ Status poller          Reads STATUS during a pass and records each phase
 Tap checker            Lets a tap change only in the tap-write phase or
                        under a partner stream, and then only to its old or its
                        new value. A feed-forward tap must change exactly at
-                       the edge ending TAPS offset t + 8, and both halves
-                       must read zero after ``rst_core_n``
+                       the edge ending TAPS offset t + 8, a feedback tap
+                       exactly at the fourth edge after its high byte, and
+                       both halves must read zero after ``rst_core_n``
 Power checker          Holds ``pwr_done`` to the three conditions of the
                        specification and to its fall on start and reset
+Output monitor         Holds every output in every cycle to its value outside
+                       transfers (Link Trainer Interface, section 1), from
+                       ``clk_core`` cycle 8 and ``clk_reg`` cycle 3 of every
+                       run
 =====================  ========================================================
+
+The output monitor starts late because in two-state simulation a flop
+whose reset net starts low sees no reset edge. It then waits for its clock,
+and a switched flop also for the clock gate to open, so outputs are
+undefined for the first few cycles of a random start.
 
 Each run ends with the line ``BENCH PASS``. A mismatch prints
 ``BENCH FAIL`` with its reason and the cycle, and raises an error. Every run
@@ -160,24 +170,32 @@ Run                      Content
                          against the model (``+phases`` sets the count).
 =======================  ==========================================================
 
-The run times on the reference machine are given below. Together they take
-about 33 s.
+The run times below are the CPU times that the bench check of the sign-off
+command reported on commit 9050a6b, on a machine shared with other jobs.
+Together they take 37.5 s against the limit of 40 s.
 
 =====================================================  ========
 Plusargs                                               Time
 =====================================================  ========
 ``+test=workload``                                     2.3 s
-``+test=registers``                                    0.3 s
-``+test=resets +seed=1 +verilator+rand+reset+2``       2.5 s
-``+test=resets +seed=2 +verilator+rand+reset+2``       2.5 s
-``+test=power +verilator+rand+reset+1``               1.2 s
-``+test=bist``                                         0.8 s
+``+test=registers``                                    0.5 s
+``+test=resets +seed=1 +verilator+rand+reset+2``       3.0 s
+``+test=resets +seed=2 +verilator+rand+reset+2``       3.3 s
+``+test=power +verilator+rand+reset+1``                1.3 s
+``+test=bist``                                         1.3 s
 ``+test=partner_sweep``                                1.4 s
-``+test=isolation``                                    1.0 s
-``+test=tap_reset +seed=1``                            12.8 s
-``+test=failures``                                     5.5 s
+``+test=isolation``                                    1.1 s
+``+test=tap_reset +seed=1``                            13.7 s
+``+test=failures``                                     7.2 s
 ``+test=iso_phase``                                    2.2 s
 =====================================================  ========
+
+The sum moves with the load of the machine. With heavier load the same
+runs took between 41 s and 47 s, and the runs before the every-cycle checks
+between 38 s and 39 s. The checks of section 7.3 add 1.6 % to 2.4 % to the
+instructions executed (workload, power and partner sweep runs, counted
+under callgrind), so the sum stays close to the limit and a twelfth run has
+little room.
 
 4. Figures
 ==========
@@ -288,6 +306,9 @@ The following are not checked by this testbench.
 * The clearing of ``stream_sent`` and ``stream_error`` other than by
   ``rst_core_n``, which is not specified.
 * The lane and bank duty figures, which are taken from the model.
+* The exact cycle in which ``pwr_done`` rises and the pilot stops. The
+  testbench allows up to 16 cycles after the later of the two check bytes
+  for the rise and 24 cycles after the partner's stream for the stop.
 
 7. Mutants
 ==========
@@ -388,3 +409,59 @@ output low while ``pwr_iso_en`` is high, and no SRAM enabled in the first
 clamp and ``lane_req`` never reset, and the other three survived. Those two
 mutants therefore leave internal state wrong that no port shows, and the
 score stays at 25 of 30 against the bar of 26, listed as an open item.
+
+7.3 Checks in every cycle
+-------------------------
+
+An output counts for a mutant in every cycle, valid or not. The output
+monitor and the exact write edge of the feedback taps were therefore added,
+so that the testbench holds every output in every cycle to the values of
+the Link Trainer Interface, section 1. The checks added are listed below.
+
+=====================================  ========================================
+Check                                  Cycles
+=====================================  ========================================
+Pilot and byte data zero               every cycle with their valid low
+``reg_err`` and ``reg_rdata`` zero     every ``clk_reg`` cycle without
+                                       ``reg_ack``, in reset too
+Every ``clk_core`` output zero         from the second sample with
+                                       ``rst_core_n`` low
+Pilot, stream and ``pwr_done`` low     from the fourth sample with
+                                       ``rst_trn_n`` low
+Taps held                              under ``pwr_iso_en`` from its second
+                                       edge, and before the first pass of a
+                                       run (power-up included)
+Feedback tap written                   exactly at the fourth edge after its
+                                       high byte, and at no other edge
+=====================================  ========================================
+
+Each check was seen to fail in a trial build with its expected value
+altered (pilot data ``2'b01``, byte data checked against ``8'hA5`` while
+valid, ``reg_rdata`` checked in the ``reg_ack`` cycle, taps all ones under
+``rst_core_n``, ``pwr_done`` high under ``rst_trn_n``, held taps inverted,
+and a write edge of 5). In the run of the function checks below, the pilot
+check was the first to fail on mutant 100 (``tx_pilot_data is 01 while
+tx_pilot_valid is low``) and the register check on mutant 3. Both mutants
+were caught in run 10 as well.
+
+The five survivors of the draw over all modules were then run through all
+eleven runs with the new checks, from the all-ones start that the sign-off
+command uses for them. None of them failed, as the analysis of section 7.2
+expects.
+
+The scores before and after the every-cycle checks are compared below. The
+later column is a run of the function checks (design, bench, coverage and
+mutants) on commit 9050a6b, written to ``build/so_mut``.
+
+=========================  =================  =================  =======
+Figure                     Run 10             Commit 9050a6b     Bar
+=========================  =================  =================  =======
+All modules                25 of 30           25 of 30           26
+Control logic              17 of 20           17 of 20           14
+Lines covered              98.7 %             98.7 %             90 %
+Branches covered           97.2 %             97.2 %             90 %
+=========================  =================  =================  =======
+
+The same mutants survive (0, 7, 16, 20 and 23 over all modules, 94, 95 and
+107 in control logic), and the score over all modules stays one short of
+its bar.
