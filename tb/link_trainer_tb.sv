@@ -725,15 +725,19 @@ module link_trainer_tb;
     taps_window_start = -1;
   endfunction
 
-  // Outputs in every cycle. Every run asserts its first resets (the power run
-  // isolation and rst_reg_n) at 0.5 ns, but in two-state simulation a flop
-  // whose reset net starts low sees no reset edge and waits for its clock,
-  // and the switched clock for its gate. Outputs are therefore judged from
-  // clk_core cycle 8 and clk_reg cycle 3.
+  // Outputs in every cycle. In two-state simulation a flop whose reset net
+  // starts low sees no reset edge and waits for its clock, and the switched
+  // clock for its gate, and a reset pulse that ends before the first edge
+  // clears the netlist only in part. Outputs are therefore judged once a
+  // reset has been seen over clock edges (the clamps from clk_core cycle 8),
+  // and never before clk_core cycle 8 and clk_reg cycle 3.
   longint       core_reset_low   = 0;
   longint       trn_reset_low    = 0;
   longint       iso_high         = 0;
   bit           pwr_done_cleared = 1'b0;
+  bit           core_known       = 1'b0;
+  bit           iso_judged       = 1'b0;
+  bit           early_judged     = 1'b0;
   logic [767:0] early_ff_hold    = '0;
   logic [767:0] early_fb_hold    = '0;
   logic [767:0] iso_ff_hold      = '0;
@@ -746,6 +750,13 @@ module link_trainer_tb;
     iso_high       = (pwr_iso_en === 1'b1) ? iso_high + 1 : 0;
     if (core_cycle < FIRST_JUDGED_CORE) return;
 
+    // clamps
+    if (pwr_iso_en === 1'b1 && ({tx_pilot_valid, tx_pilot_data, tx_byte_valid, tx_byte_data} !== '0))
+      fail("a switched-domain output is not clamped low in isolation");
+
+    if (core_reset_low >= 2 || trn_reset_low >= 4 || monitors_armed) core_known = 1'b1;
+    if (!core_known) return;
+
     // data while its valid is low
     if ($isunknown({tx_pilot_valid, tx_byte_valid, pwr_done}))
       fail("a control output is unknown");
@@ -753,10 +764,6 @@ module link_trainer_tb;
       fail($sformatf("tx_pilot_data is %b while tx_pilot_valid is low", tx_pilot_data));
     if (tx_byte_valid !== 1'b1 && tx_byte_data !== 8'h00)
       fail($sformatf("tx_byte_data is %h while tx_byte_valid is low", tx_byte_data));
-
-    // clamps
-    if (pwr_iso_en === 1'b1 && ({tx_pilot_valid, tx_pilot_data, tx_byte_valid, tx_byte_data} !== '0))
-      fail("a switched-domain output is not clamped low in isolation");
 
     // core reset clears every core-side output at once
     if (core_reset_low >= 2) begin
@@ -771,7 +778,7 @@ module link_trainer_tb;
       fail("pilot, byte stream or pwr_done high in the fourth cycle of rst_trn_n");
 
     // taps hold under isolation from the second edge after it rises
-    if (iso_high == 2 || (iso_high > 2 && (core_reset_low > 0 || core_cycle == FIRST_JUDGED_CORE))) begin
+    if (iso_high == 2 || (iso_high > 2 && (core_reset_low > 0 || !iso_judged))) begin
       iso_ff_hold = ff_tap;
       iso_fb_hold = fb_tap;
     end else if (iso_high > 2 && (ff_tap !== iso_ff_hold || fb_tap !== iso_fb_hold)) begin
@@ -779,6 +786,7 @@ module link_trainer_tb;
       iso_ff_hold = ff_tap;
       iso_fb_hold = fb_tap;
     end
+    iso_judged = 1'b1;
 
     // before the monitors are armed no pass has run, so the taps keep their
     // start value or the core reset's zero, and no stream is sent
@@ -786,7 +794,8 @@ module link_trainer_tb;
       if (core_reset_low > 0 || trn_reset_low >= 4) pwr_done_cleared = 1'b1;
       if (pwr_done_cleared && pwr_done !== 1'b0) fail("pwr_done high before the first pass");
       if (tx_pilot_valid !== 1'b0 || tx_byte_valid !== 1'b0) fail("pilot or byte stream sent before any start");
-      if (core_cycle == FIRST_JUDGED_CORE || core_reset_low > 0) begin
+      if (!early_judged || core_reset_low > 0) begin
+        early_judged = 1'b1;
         early_ff_hold = ff_tap;
         early_fb_hold = fb_tap;
       end else if (ff_tap !== early_ff_hold || fb_tap !== early_fb_hold) begin
@@ -798,10 +807,12 @@ module link_trainer_tb;
   endtask
 
   longint reg_reset_low = 0;
+  bit     reg_known     = 1'b0;
 
   task automatic watch_outputs_reg();
     reg_reset_low = (rst_reg_n === 1'b0) ? reg_reset_low + 1 : 0;
-    if (reg_cycle < FIRST_JUDGED_REG) return;
+    if (reg_reset_low >= 2 || monitors_armed) reg_known = 1'b1;
+    if (reg_cycle < FIRST_JUDGED_REG || !reg_known) return;
     if ($isunknown(reg_ack)) fail("reg_ack unknown");
     if (reg_ack !== 1'b1 && (reg_err !== 1'b0 || reg_rdata !== '0))
       fail($sformatf("reg_err %b and reg_rdata %h between accesses", reg_err, reg_rdata));
