@@ -49,15 +49,21 @@ Tap checker            Lets a tap change only in the tap-write phase or
 Power checker          Holds ``pwr_done`` to the three conditions of the
                        specification and to its fall on start and reset
 Output monitor         Holds every output in every cycle to its value outside
-                       transfers (Link Trainer Interface, section 1), from
-                       ``clk_core`` cycle 8 and ``clk_reg`` cycle 3 of every
-                       run
+                       transfers (Link Trainer Interface, section 1), once a
+                       reset has been seen over clock edges
 =====================  ========================================================
 
 The output monitor starts late because in two-state simulation a flop
 whose reset net starts low sees no reset edge. It then waits for its clock,
 and a switched flop also for the clock gate to open, so outputs are
-undefined for the first few cycles of a random start.
+undefined for the first few cycles of a random start. A reset pulse that
+ends before the first clock edge also clears the netlist only in part: on
+the routed netlist, from the all-ones start, the resets run with seed 2
+showed a valid pilot or byte stream in cycle 8 after such a pulse. The
+monitor therefore judges the clamps from ``clk_core`` cycle 8, and all other
+outputs from the second sample of ``rst_core_n`` or ``rst_reg_n`` low, or
+the fourth of ``rst_trn_n`` low, and never before ``clk_core`` cycle 8 and
+``clk_reg`` cycle 3.
 
 Each run ends with the line ``BENCH PASS``. A mismatch prints
 ``BENCH FAIL`` with its reason and the cycle, and raises an error. Every run
@@ -171,30 +177,32 @@ Run                      Content
 =======================  ==========================================================
 
 The run times below are the CPU times that the bench check of the sign-off
-command reported on commit 9050a6b, on a machine shared with other jobs.
-Together they take 37.5 s against the limit of 40 s.
+command reported on commit 919aa7b, on a machine shared with other jobs.
+Together they took 47.9 s, over the limit of 40 s.
 
 =====================================================  ========
 Plusargs                                               Time
 =====================================================  ========
-``+test=workload``                                     2.3 s
+``+test=workload``                                     4.0 s
 ``+test=registers``                                    0.5 s
-``+test=resets +seed=1 +verilator+rand+reset+2``       3.0 s
-``+test=resets +seed=2 +verilator+rand+reset+2``       3.3 s
-``+test=power +verilator+rand+reset+1``                1.3 s
-``+test=bist``                                         1.3 s
-``+test=partner_sweep``                                1.4 s
-``+test=isolation``                                    1.1 s
-``+test=tap_reset +seed=1``                            13.7 s
-``+test=failures``                                     7.2 s
-``+test=iso_phase``                                    2.2 s
+``+test=resets +seed=1 +verilator+rand+reset+2``       2.7 s
+``+test=resets +seed=2 +verilator+rand+reset+2``       4.6 s
+``+test=power +verilator+rand+reset+1``                1.6 s
+``+test=bist``                                         1.5 s
+``+test=partner_sweep``                                1.9 s
+``+test=isolation``                                    1.6 s
+``+test=tap_reset +seed=1``                            17.1 s
+``+test=failures``                                     8.7 s
+``+test=iso_phase``                                    3.8 s
 =====================================================  ========
 
-The sum moves with the load of the machine. With heavier load the same
-runs took between 41 s and 47 s, and the runs before the every-cycle checks
-between 38 s and 39 s. The checks of section 7.3 add 1.6 % to 2.4 % to the
-instructions executed (workload, power and partner sweep runs, counted
-under callgrind), so the sum stays close to the limit and a twelfth run has
+The sum moves with the state of the machine by more than the checks of
+section 7.3 cost. In eight bench checks of the testbench with those checks
+it ranged from 37.5 s to 55 s, and in three checks of the testbench before
+them from 38.1 s to 42.4 s, the last of these directly after the figures
+above. Counted in instructions under callgrind, the new checks add 1.6 % to
+2.4 % (workload, power and partner sweep runs). The sum is therefore close
+to the limit and goes over it on a loaded machine, and a twelfth run has
 little room.
 
 4. Figures
@@ -444,6 +452,11 @@ check was the first to fail on mutant 100 (``tx_pilot_data is 01 while
 tx_pilot_valid is low``) and the register check on mutant 3. Both mutants
 were caught in run 10 as well.
 
+The eleven runs also pass with the new checks on the routed netlist of
+run 10, from three random starts and from all ones (44 gate-level runs, the
+netlist from the sign-off run of run 10). The synthesized netlist was not
+run again.
+
 The five survivors of the draw over all modules were then run through all
 eleven runs with the new checks, from the all-ones start that the sign-off
 command uses for them. None of them failed, as the analysis of section 7.2
@@ -451,10 +464,10 @@ expects.
 
 The scores before and after the every-cycle checks are compared below. The
 later column is a run of the function checks (design, bench, coverage and
-mutants) on commit 9050a6b, written to ``build/so_mut``.
+mutants) on commit 919aa7b, written to ``build/so_mut2``.
 
 =========================  =================  =================  =======
-Figure                     Run 10             Commit 9050a6b     Bar
+Figure                     Run 10             Commit 919aa7b     Bar
 =========================  =================  =================  =======
 All modules                25 of 30           25 of 30           26
 Control logic              17 of 20           17 of 20           14
