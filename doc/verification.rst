@@ -452,10 +452,9 @@ check was the first to fail on mutant 100 (``tx_pilot_data is 01 while
 tx_pilot_valid is low``) and the register check on mutant 3. Both mutants
 were caught in run 10 as well.
 
-The eleven runs also pass with the new checks on the routed netlist of
-run 10, from three random starts and from all ones (44 gate-level runs, the
-netlist from the sign-off run of run 10). The synthesized netlist was not
-run again.
+The eleven runs also pass with the new checks on the synthesized and on
+the routed netlist of run 10, each from three random starts and from all
+ones (88 gate-level runs on the netlists of the sign-off run of run 10).
 
 The five survivors of the draw over all modules were then run through all
 eleven runs with the new checks, from the all-ones start that the sign-off
