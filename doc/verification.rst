@@ -43,11 +43,27 @@ Status poller          Reads STATUS during a pass and records each phase
 Tap checker            Lets a tap change only in the tap-write phase or
                        under a partner stream, and then only to its old or its
                        new value. A feed-forward tap must change exactly at
-                       the edge ending TAPS offset t + 8, and both halves
-                       must read zero after ``rst_core_n``
+                       the edge ending TAPS offset t + 8, a feedback tap
+                       exactly at the fourth edge after its high byte, and
+                       both halves must read zero after ``rst_core_n``
 Power checker          Holds ``pwr_done`` to the three conditions of the
                        specification and to its fall on start and reset
+Output monitor         Holds every output in every cycle to its value outside
+                       transfers (Link Trainer Interface, section 1), once a
+                       reset has been seen over clock edges
 =====================  ========================================================
+
+The output monitor starts late because in two-state simulation a flop
+whose reset net starts low sees no reset edge. It then waits for its clock,
+and a switched flop also for the clock gate to open, so outputs are
+undefined for the first few cycles of a random start. A reset pulse that
+ends before the first clock edge also clears the netlist only in part: on
+the routed netlist, from the all-ones start, the resets run with seed 2
+showed a valid pilot or byte stream in cycle 8 after such a pulse. The
+monitor therefore judges the clamps from ``clk_core`` cycle 8, and all other
+outputs from the second sample of ``rst_core_n`` or ``rst_reg_n`` low, or
+the fourth of ``rst_trn_n`` low, and never before ``clk_core`` cycle 8 and
+``clk_reg`` cycle 3.
 
 Each run ends with the line ``BENCH PASS``. A mismatch prints
 ``BENCH FAIL`` with its reason and the cycle, and raises an error. Every run
@@ -160,24 +176,34 @@ Run                      Content
                          against the model (``+phases`` sets the count).
 =======================  ==========================================================
 
-The run times on the reference machine are given below. Together they take
-about 33 s.
+The run times below are the CPU times that the bench check of the sign-off
+command reported on commit 919aa7b, on a machine shared with other jobs.
+Together they took 47.9 s, over the limit of 40 s.
 
 =====================================================  ========
 Plusargs                                               Time
 =====================================================  ========
-``+test=workload``                                     2.3 s
-``+test=registers``                                    0.3 s
-``+test=resets +seed=1 +verilator+rand+reset+2``       2.5 s
-``+test=resets +seed=2 +verilator+rand+reset+2``       2.5 s
-``+test=power +verilator+rand+reset+1``               1.2 s
-``+test=bist``                                         0.8 s
-``+test=partner_sweep``                                1.4 s
-``+test=isolation``                                    1.0 s
-``+test=tap_reset +seed=1``                            12.8 s
-``+test=failures``                                     5.5 s
-``+test=iso_phase``                                    2.2 s
+``+test=workload``                                     4.0 s
+``+test=registers``                                    0.5 s
+``+test=resets +seed=1 +verilator+rand+reset+2``       2.7 s
+``+test=resets +seed=2 +verilator+rand+reset+2``       4.6 s
+``+test=power +verilator+rand+reset+1``                1.6 s
+``+test=bist``                                         1.5 s
+``+test=partner_sweep``                                1.9 s
+``+test=isolation``                                    1.6 s
+``+test=tap_reset +seed=1``                            17.1 s
+``+test=failures``                                     8.7 s
+``+test=iso_phase``                                    3.8 s
 =====================================================  ========
+
+The sum moves with the state of the machine by more than the checks of
+section 7.3 cost. In eight bench checks of the testbench with those checks
+it ranged from 37.5 s to 55 s, and in three checks of the testbench before
+them from 38.1 s to 42.4 s, the last of these directly after the figures
+above. Counted in instructions under callgrind, the new checks add 1.6 % to
+2.4 % (workload, power and partner sweep runs). The sum is therefore close
+to the limit and goes over it on a loaded machine, and a twelfth run has
+little room.
 
 4. Figures
 ==========
@@ -288,8 +314,70 @@ The following are not checked by this testbench.
 * The clearing of ``stream_sent`` and ``stream_error`` other than by
   ``rst_core_n``, which is not specified.
 * The lane and bank duty figures, which are taken from the model.
+* The exact cycle in which ``pwr_done`` rises and the pilot stops. The
+  testbench allows up to 16 cycles after the later of the two check bytes
+  for the rise and 24 cycles after the partner's stream for the stop.
 
-The mutants below change no port in any cycle, so no run can catch them.
+7. Mutants
+==========
+
+7.1 Survivors of run 10
+-----------------------
+
+In the whole sign-off run on layout run 10 the runs caught 25 of the 30
+mutants of the draw over all modules (bar 26, two more proved equivalent
+and drawn again) and 17 of the 20 control mutants (bar 14, one set aside).
+Before the sign-off command counts a survivor it applies two rules. A proof
+that the mutant changes no output from a start of zeros replaces it, and it
+runs under a CPU limit of 20 s (``prlimit --cpu=20``). An analysis that the
+mutant changes only a memory's idle pins, reads that no output uses or one
+address bit at every access sets it aside, and it runs under a limit of
+36 s. A proof log left empty under its limit, or an analysis log that ends
+in a progress line of the property-directed reachability engine with no
+result, means that the limit stopped it undecided.
+
+Both rules were tried on every survivor, and none was decided in its favour.
+The survivors, the verdict printed in the mutant table of the run and the
+outcome of each rule are listed below.
+
+====  ==========================  ====================  ========  ===================  ==========================
+No.   Place                       Change                Verdict   No-change proof      Set-aside analysis
+====  ==========================  ====================  ========  ===================  ==========================
+0     ``train_control.sv`` line   ``fan_row`` never     survived  log empty,           last line at frame 23,
+      955, ``fan_row``            reset                           undecided            30.28 s, undecided
+7     ``sram_256x32.sv`` line     ``write`` stuck at 0  survived  log empty,           last line at frame 42,
+      105, ``read_now`` of        in ``!write``                   undecided            18.63 s, undecided
+      ``g_bank[10]``
+16    ``isolation_clamp.sv``      ``iso_n`` stuck at 1  survived  log empty,           "Output 0 of miter
+      line 37, AND clamp of       at pin B                        undecided            "spread" was asserted in
+      ``ff_tap`` bit 6                                                                 frame 0", not applicable
+20    ``lane.sv`` line 48,        ``operand_first``     survived  log empty,           last line at frame 105,
+      ``operand_first`` of        never reset                     undecided            25.62 s, undecided
+      ``g_lane[6]``
+23    ``train_control.sv`` line   ``lane_req`` never    survived  log empty,           last line at frame 48,
+      955, ``lane_req``           reset                           undecided            21.98 s, undecided
+94    ``train_control.sv`` line   ``rows >              survived  log empty,           last line at frame 53,
+      330, ``next_rowbase``       LANE_STRIDE`` stuck             undecided            22.84 s, undecided
+                                  at 1
+95    ``capture.sv`` line 59,     ``count ==            survived  log empty,           last line at frame 69,
+      ``last_due``                LAST_PAIR`` stuck               undecided            23.07 s, undecided
+                                  at 0
+107   ``register_port.sv`` line   ``status_toggle_q ==  survived  log empty,           "Output 0 of miter
+      400, ``status_toggle_q``    status_ack_seen``               undecided            "spread" was asserted in
+                                  stuck at 1                                           frame 9", not applicable
+====  ==========================  ====================  ========  ===================  ==========================
+
+Mutants 0 to 23 belong to the draw over all modules and 94 to 107 to the
+control draw. An assertion of the analysis miter means that the mutant
+changes more than the rule allows, so it cannot be set aside. No survivor
+was proved equivalent, so the analysis of section 7.2 rests on the design
+and not on a proof.
+
+7.2 Analysis of the survivors
+-----------------------------
+
+By the design, the five survivors of the draw over all modules change no
+port in any cycle, for the reasons listed below.
 
 =====================================  ========================================
 Mutant                                 Reason
@@ -329,3 +417,63 @@ output low while ``pwr_iso_en`` is high, and no SRAM enabled in the first
 clamp and ``lane_req`` never reset, and the other three survived. Those two
 mutants therefore leave internal state wrong that no port shows, and the
 score stays at 25 of 30 against the bar of 26, listed as an open item.
+
+7.3 Checks in every cycle
+-------------------------
+
+An output counts for a mutant in every cycle, valid or not. The output
+monitor and the exact write edge of the feedback taps were therefore added,
+so that the testbench holds every output in every cycle to the values of
+the Link Trainer Interface, section 1. The checks added are listed below.
+
+=====================================  ========================================
+Check                                  Cycles
+=====================================  ========================================
+Pilot and byte data zero               every cycle with their valid low
+``reg_err`` and ``reg_rdata`` zero     every ``clk_reg`` cycle without
+                                       ``reg_ack``, in reset too
+Every ``clk_core`` output zero         from the second sample with
+                                       ``rst_core_n`` low
+Pilot, stream and ``pwr_done`` low     from the fourth sample with
+                                       ``rst_trn_n`` low
+Taps held                              under ``pwr_iso_en`` from its second
+                                       edge, and before the first pass of a
+                                       run (power-up included)
+Feedback tap written                   exactly at the fourth edge after its
+                                       high byte, and at no other edge
+=====================================  ========================================
+
+Each check was seen to fail in a trial build with its expected value
+altered (pilot data ``2'b01``, byte data checked against ``8'hA5`` while
+valid, ``reg_rdata`` checked in the ``reg_ack`` cycle, taps all ones under
+``rst_core_n``, ``pwr_done`` high under ``rst_trn_n``, held taps inverted,
+and a write edge of 5). In the run of the function checks below, the pilot
+check was the first to fail on mutant 100 (``tx_pilot_data is 01 while
+tx_pilot_valid is low``) and the register check on mutant 3. Both mutants
+were caught in run 10 as well.
+
+The eleven runs also pass with the new checks on the synthesized and on
+the routed netlist of run 10, each from three random starts and from all
+ones (88 gate-level runs on the netlists of the sign-off run of run 10).
+
+The five survivors of the draw over all modules were then run through all
+eleven runs with the new checks, from the all-ones start that the sign-off
+command uses for them. None of them failed, as the analysis of section 7.2
+expects.
+
+The scores before and after the every-cycle checks are compared below. The
+later column is a run of the function checks (design, bench, coverage and
+mutants) on commit 919aa7b, written to ``build/so_mut2``.
+
+=========================  =================  =================  =======
+Figure                     Run 10             Commit 919aa7b     Bar
+=========================  =================  =================  =======
+All modules                25 of 30           25 of 30           26
+Control logic              17 of 20           17 of 20           14
+Lines covered              98.7 %             98.7 %             90 %
+Branches covered           97.2 %             97.2 %             90 %
+=========================  =================  =================  =======
+
+The same mutants survive (0, 7, 16, 20 and 23 over all modules, 94, 95 and
+107 in control logic), and the score over all modules stays one short of
+its bar.
