@@ -75,7 +75,8 @@
       "+test=isolation",
       "+test=tap_reset +seed=1",
       "+test=failures",
-      "+test=iso_phase"
+      "+test=iso_phase",
+      "+test=survivors +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/specification.rst",

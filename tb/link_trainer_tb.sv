@@ -178,7 +178,7 @@ module link_trainer_tb;
   bit     test_go      = 1'b0;
   int     test_names [string] = '{"workload": 0, "registers": 1, "resets": 2, "power": 3, "bist": 4,
                                   "partner_sweep": 5, "isolation": 6, "tap_reset": 7, "failures": 8,
-                                  "iso_phase": 9};
+                                  "iso_phase": 9, "survivors": 10};
   real    core_period  = 6.45;
   real    reg_period   = 20.0;
   real    watchdog_ns  = 1.0e6;
@@ -563,12 +563,12 @@ module link_trainer_tb;
 
   // Power-on reset falls before the first clock edge, so that flops cleared
   // only by an asynchronous reset see its edge in two-state simulation.
-  // The power run instead powers the switched domain up under the clamps and
-  // leaves rst_core_n high, so that the switched flops keep their start state
-  // until the trainer reset alone clears them.
+  // The power and survivors runs instead power the switched domain up under
+  // the clamps and leave rst_core_n high, so that the switched flops keep
+  // their start state until the trainer reset alone clears them.
   initial begin : power_on_reset
     #(0.5);
-    if (test_name == "power") begin
+    if (test_name == "power" || test_name == "survivors") begin
       pwr_iso_en = 1'b1;
       rst_reg_n = 1'b0;
     end else begin
@@ -2328,6 +2328,69 @@ module link_trainer_tb;
     end
   endtask
 
+  // -------------------------------------------------------------------------
+  // first accepted accesses after a switched power-up
+  // -------------------------------------------------------------------------
+
+  // Repeats the access at once after every reg_err, so the one that
+  // completes is the first that the port accepts.
+  task automatic access_first_accepted(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                       output logic [31:0] rdata);
+    bit err;
+    bit aborted;
+    int latency;
+    for (int attempt = 0; attempt < 4 * RETRIES; attempt++) begin
+      reg_access(write, address, wdata, rdata, err, aborted, latency);
+      if (!err && !aborted) return;
+    end
+    fail($sformatf("access to %03h still ends with reg_err after %0d attempts", address, 4 * RETRIES));
+  endtask
+
+  task automatic release_isolation_at_random();
+    wait_core(20);
+    #(random_fraction() * core_period);
+    pwr_iso_en = 1'b0;
+  endtask
+
+  task automatic test_survivors();
+    logic [31:0] data;
+    load_case(NOMINAL);
+    samples_on = 1'b1;
+
+    // power-up from the start state, rst_core_n never asserted
+    note_register_reset();
+    wait_core(12);
+    rst_trn_n = 1'b0;
+    wait_core(TRN_RESET_CYCLES + 16);
+    rst_reg_n = 1'b1;
+    rst_trn_n = 1'b1;
+    release_isolation_at_random();
+    arm_monitors();
+
+    // March test from the first accepted access
+    access_first_accepted(1'b1, CTRL, 32'h2, data);
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      reg_read(STATUS, data);
+      if (data[S_BIST_DONE] && !data[S_BIST_BUSY]) break;
+      if (attempt == 1999) fail("the memory test after the switched power-up did not finish");
+    end
+    if ((data & STATUS_FIELDS) !== (32'h1 << S_BIST_DONE))
+      fail($sformatf("STATUS reads %h after the memory test, expected bist_done alone", data));
+    reg_expect(BIST_RESULT, '0, '1, "BIST_RESULT after the switched power-up");
+
+    // restore, then a pass started in the access after the first accepted one
+    set_isolation(1'b1);
+    wait_core(3);
+    rst_trn_n = 1'b0;
+    note_trainer_reset(1'b0);
+    wait_core(TRN_RESET_CYCLES + 4);
+    rst_trn_n = 1'b1;
+    release_isolation_at_random();
+    access_first_accepted(1'b0, SCRATCH, '0, data);
+    if (data !== '0) fail($sformatf("SCRATCH reads %h after the switched power-up", data));
+    run_pass(NOMINAL, PARTNER_AFTER, 30);
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -2350,6 +2413,7 @@ module link_trainer_tb;
       "tap_reset":     watchdog_ns = 8.0e6;
       "failures":      watchdog_ns = 1.5e6;
       "iso_phase":     watchdog_ns = 2.0e6;
+      "survivors":     watchdog_ns = 0.6e6;
       default:         watchdog_ns = 1.0e6;
     endcase
     for (int c = 0; c < CASES; c++) case_loaded[c] = 1'b0;
@@ -2447,6 +2511,15 @@ module link_trainer_tb;
     wait (test_go);
     if (test_name == "iso_phase") begin
       test_iso_phase();
+      wait_core(20);
+      finish_bench();
+    end
+  end
+
+  initial begin : test_survivors_process
+    wait (test_go);
+    if (test_name == "survivors") begin
+      test_survivors();
       wait_core(20);
       finish_bench();
     end
