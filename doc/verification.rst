@@ -158,10 +158,17 @@ Run                      Content
                          ``clk_core`` edge and at a quarter, half and three
                          quarters of its period, each followed by a pass
                          against the model (``+phases`` sets the count).
+``test=survivors``       From an all-ones start, the switched domain powered up
+                         under the clamps with ``rst_core_n`` never asserted,
+                         and the March test started by the first trainer access
+                         that the port accepts (each ``reg_err`` is answered by
+                         the same access at once). Then a restore, the first
+                         accepted access (SCRATCH must read zero) and a pass
+                         started in the next access.
 =======================  ==========================================================
 
 The run times on the reference machine are given below. Together they take
-about 33 s.
+about 34 s.
 
 =====================================================  ========
 Plusargs                                               Time
@@ -170,13 +177,14 @@ Plusargs                                               Time
 ``+test=registers``                                    0.3 s
 ``+test=resets +seed=1 +verilator+rand+reset+2``       2.5 s
 ``+test=resets +seed=2 +verilator+rand+reset+2``       2.5 s
-``+test=power +verilator+rand+reset+1``               1.2 s
+``+test=power +verilator+rand+reset+1``                1.2 s
 ``+test=bist``                                         0.8 s
 ``+test=partner_sweep``                                1.4 s
 ``+test=isolation``                                    1.0 s
 ``+test=tap_reset +seed=1``                            12.8 s
 ``+test=failures``                                     5.5 s
 ``+test=iso_phase``                                    2.2 s
+``+test=survivors +verilator+rand+reset+1``            0.7 s
 =====================================================  ========
 
 4. Figures
@@ -329,3 +337,89 @@ output low while ``pwr_iso_en`` is high, and no SRAM enabled in the first
 clamp and ``lane_req`` never reset, and the other three survived. Those two
 mutants therefore leave internal state wrong that no port shows, and the
 score stays at 25 of 30 against the bar of 26, listed as an open item.
+
+6.1 Survivor analysis
+---------------------
+
+Each survivor of the mutant draw was worked through the Link Trainer
+Specification and the Link Trainer Interface for a legal stimulus that
+brings its change to a port. Every case was run on the sign-off command's
+mutant netlist with all outputs recorded at each change, and the record was
+compared with that of the netlist without a mutant. A probe on the
+mutated node confirmed that each mutant changed internal state in the runs
+named. For all five mutants the records were identical bit for bit in the
+twelve runs of section 3, in the ``power`` run from a random start, in the
+``survivors`` run from a random and an all-zero start, and in a trial run
+that added a pass started at once after a switched power-up, isolation
+pulses through the tap writes and a power cycle in mid-pass.
+
+The cases tried and their results are listed below.
+
+===========================  ================================  =================================
+Mutant                       Cases tried                       Result
+===========================  ================================  =================================
+``fan_row`` of one lane of   Switched power-up from the        No port shows it. It is loaded
+the train control never      all-ones and random starts        on every edge, so it differs
+reset                        with the clock gate closed        only up to the first switched
+                             (``power``, ``survivors``),       edge after a reset that held
+                             where it held ``6'h3F`` at the    the clock stopped. On that edge
+                             first switched edge. Power        it loads ``lane_bank`` and
+                             cycles in mid-pass                ``lane_addr`` while
+                             (``iso_phase``) and each reset    ``lane_req`` takes the reset
+                             in mid-pass (``resets``).         value of ``fan_req``, which is
+                                                               low. The crossbar uses both
+                                                               fields only under ``lane_req``,
+                                                               and the next edge reloads them
+                                                               from the idle command.
+``write`` in ``!write`` of   Every pass (bank 10 is written    No port shows it. The crossbar
+bank 10's ``read_now``       759 times in ``power``, and       takes a wrapper's read register
+stuck at 0                   each write now reloads its read   only in cycle c + 4 of a read
+                             register). The March test after   issued in cycle c, and a write
+                             a pass (``bist``) and from the    issued in cycle c reloads it in
+                             first accepted access after a     cycle c + 4. A memory has one
+                             switched power-up                 port, so a read and a write are
+                             (``survivors``). Isolation        never issued in one cycle. The
+                             pulses through the tap writes.    March test uses the BIST half
+                                                               of ``read_now``, which the
+                                                               mutant leaves alone.
+Clamp of ``ff_data`` bit 6   Isolation after a pass            No port shows it. The bit
+open                         (``power``, 15 cycles with the    reaches a tap only through the
+                             unclamped bit high), isolation    tap store's data register,
+                             in every half cycle of an         which is copied into a tap only
+                             access (``isolation``), four      when the enable register beside
+                             release phases                    it is set. Both registers
+                             (``iso_phase``), and isolation    sample on the same edge and the
+                             pulses of half and whole cycles   enable's clamp is intact, so a
+                             through the tap writes (24        sample taken under isolation
+                             cycles with the bit high in the   always carries a low enable.
+                             trial run).
+``operand_first`` of lane 6  Switched power-up from the        No port shows it. It only
+never reset                  start state, where it was high    clears the accumulator two
+                             at the first switched edge.       edges later. After a reset the
+                             Power cycles in mid-pass, and     accumulator, the addend and the
+                             each reset alone and together     operation registers between are
+                             from a random start               zero or NOP, so clearing leaves
+                             (``resets``).                     the accumulator at zero. A
+                                                               reset with the clock running
+                                                               loads it from the reset
+                                                               ``lane_first``.
+``lane_req`` of one lane of  Switched power-up from the        No port shows it. The extra read
+the train control never      all-ones start, which reads       loads only bank 0's read
+reset                        bank 0, word 0 at the first       register and the lane's return
+                             switched edge. The March test     register. Every MSUB, MADD and
+                             from the first accepted access,   ADDA is issued with its own
+                             and a pass from the access after  read, the broadcast takes lane
+                             it (``survivors``). Power cycles  0's return only with a read of
+                             in mid-pass (``iso_phase``).      lane 0, and the March test reads
+                                                               through the BIST port after
+                                                               writing every word. The
+                                                               earliest start reached the
+                                                               train control 11 cycles after
+                                                               the first switched edge, when
+                                                               the extra read had ended.
+===========================  ================================  =================================
+
+The ``survivors`` run is kept because no other run starts the March test or
+a pass from the first access accepted after a switched power-up. It fails
+on 33 of the 42 caught mutants of both draws and on none of the survivors,
+so the score stays at 25 of 30 against the bar of 26.
