@@ -15,10 +15,12 @@ rates and register port stay on VDD. The block draws on Metal1 to
 TopMetal1 and takes its supplies from the chip's TopMetal2 grid through
 15 TopMetal1 pads.
 
-The final layout is run 10. Every figure below comes from its final DEF or
-from the whole sign-off run on it (commit a620a15), as each table says. The
-design is not signed off, because that run ended open on the mutant score
-alone (record of run 10, section 3).
+The final layout is run 11, which is run 10's routed design after the eco
+stage (record of run 11). Every figure below names its source: the final
+DEF of run 10, whose pads, pins and grid run 11 kept, the whole sign-off
+of run 10 (commit a620a15), or the closing sign-off of run 11 (record of
+run 12, commit c3099c6). The design is not signed off, because the closing
+sign-off ended open on the mutant score alone.
 
 1. Outline and pins
 ===================
@@ -121,45 +123,45 @@ k     x_k (um)      VDD (mA)   VDD_TRN (mA)   VSS (mA)
 
 The factorization schedule keeps the lanes busy about a third of the time
 in the window, so the window is not the all-busy case that the
-specification's limit names (Link Trainer Design Review, section 4). The
-figures with all lanes and banks busy are an estimate that
-``check-ir-allbusy`` scales from the window's power per instance of the
-sign-off of run 10 (Layout Sign-off Checks, section 5). Each cell below
-names the project check that gives it. The total is 366.8 mW, and VDD
-carries no lane or bank, so its figures equal the window's.
+specification's limit names (Link Trainer Design Review, finding R13).
+``check-ir-allbusy`` therefore solves the routed grid with all 14 lanes,
+the 16 matrix banks, the crossbar and the pivot unit at the toggle rate of
+each one's busiest 1,024-cycle stretch of the workload at once, and at
+1.25 times that power (Layout Sign-off Checks, section 5). VDD carries no
+lane or bank, so its power is the window's. The figures of that check in
+the closing sign-off of run 11 are listed below. They rest on typical SRAM
+power and are estimates.
 
-=========  ===============================  ===============================  ===============================
-Rail       Power (mW)                       Current at 1.2 V (mA)            Drop (%)
-=========  ===============================  ===============================  ===============================
-VDD        17.65, estimate,                 14.71, estimate,                 0.63, estimate,
-           ``check-ir-allbusy``             ``check-ir-allbusy``             ``check-ir-allbusy``
-VDD_TRN    349.13, estimate,                290.94, estimate,                1.24, estimate,
-           ``check-ir-allbusy``             ``check-ir-allbusy``             ``check-ir-allbusy``
-VSS        366.78, estimate,                305.65, estimate,                1.33, estimate,
-           ``check-ir-allbusy``             ``check-ir-allbusy``             ``check-ir-allbusy``
-=========  ===============================  ===============================  ===============================
+=========  ==========  ==========  ==========  ==================  ==============================
+Rail       All busy    1.25 times  Current at  Worst drop at       Place of the worst drop
+           (mW)        (mW)        1.2 V (mA)  1.25 times          (die, um)
+=========  ==========  ==========  ==========  ==================  ==============================
+VDD        17.7        22.1        18.4        9.47 mV, 0.79 %     (86.9, 582.5), isolation clamp
+VDD_TRN    268.8       336.0       280.0       17.86 mV, 1.49 %    (1,853.8, 643.1), lane 13
+VSS        286.7       358.3       298.6       18.46 mV, 1.54 %    (1,830.8, 639.2), lane 13
+=========  ==========  ==========  ==========  ==================  ==============================
+
+Over stretches of 256 cycles the banks, the crossbar and the pivot unit
+burst higher, and VDD_TRN then reaches 2.25 % with the router's solver on
+run 10 (Link Trainer Design Review, finding R13). The chip should allow
+for that on VDD_TRN.
 
 3.3 Share of the drop
 ---------------------
 
 The specification allows a static drop of 2 % at 1.25 times the all-busy
-power, which the block holds as 1.6 % at the all-busy power. The chip
-grid's drop from its supply down to the pads, TopVia2 included, adds to
-the block's drop from the pads. Scaled linearly to 1.25 times the all-busy
-power, the block's estimated share and what it leaves to the chip grid at
+power. The chip grid's drop from its supply down to the pads, TopVia2
+included, adds to the block's drop from the pads. The block's share at
+1.25 times the all-busy power and what it leaves to the chip grid at
 1.2 V are listed below.
 
-=========  =====================  ======================  ==========================
-Rail       Current (mA),          Block drop, estimate    Left to the chip grid,
-           estimate                                       estimate
-=========  =====================  ======================  ==========================
-VDD        18.4                   0.78 %, 9.4 mV          1.22 %, 14.6 mV
-VDD_TRN    363.7                  1.55 %, 18.6 mV         0.45 %, 5.4 mV
-VSS        382.1                  1.66 %, 19.9 mV         0.34 %, 4.1 mV
-=========  =====================  ======================  ==========================
-
-These three columns follow from the estimate of section 3.2 and change
-with it.
+=========  =============  =====================  ==========================
+Rail       Current (mA)   Block drop             Left to the chip grid
+=========  =============  =====================  ==========================
+VDD        18.4           0.79 %, 9.5 mV         1.21 %, 14.5 mV
+VDD_TRN    280.0          1.49 %, 17.9 mV        0.51 %, 6.1 mV
+VSS        298.6          1.54 %, 18.5 mV        0.46 %, 5.5 mV
+=========  =============  =====================  ==========================
 
 4. TopMetal2 over the block
 ===========================
@@ -189,13 +191,13 @@ The two clocks are asynchronous to each other. The switched domain runs on
 under ``clk_core`` (Link Trainer Specification, section 6.1). Port budgets
 count from the mean clock arrival at the registers (Link Trainer
 Interface, section 1), which is the insertion delay of the block's tree.
-The arrivals and the spread at the port registers from the sign-off of
-run 10 are listed below (slow, typical and fast corner).
+The arrivals and the spread at the port registers from the closing
+sign-off of run 11 are listed below (slow, typical and fast corner).
 
 ============  ===========  ==========  ===========  ======================  =======================
 Clock         Port         Function    Scan shift   Mean arrival (ns)       Port register skew (ns)
 ============  ===========  ==========  ===========  ======================  =======================
-``clk_core``  north        6.45 ns     40 ns        2.703, 1.692, 1.122     0.274, 0.167, 0.106
+``clk_core``  north        6.45 ns     40 ns        2.704, 1.692, 1.123     0.276, 0.168, 0.105
 ``clk_reg``   west         20 ns       40 ns        0.464, 0.289, 0.193     0.002, 0.002, 0.003
 ============  ===========  ==========  ===========  ======================  =======================
 
@@ -297,7 +299,7 @@ on and isolation off, because the switched chains leave through clamps
 that isolation holds low. ``test_mode`` holds every clock gate open, and
 ``scan_en`` keeps every SRAM deselected. The longest chain takes 997 shift
 cycles. ``check-scan`` shifted through every chain of the routed netlist of
-run 10 and passed.
+run 11 and passed in the closing sign-off.
 
 7.2 Memory test
 ---------------
@@ -309,8 +311,8 @@ Specification, section 8). ``STATUS`` shows ``bist_busy``, ``bist_done``
 and ``bist_fail``, and ``BIST_RESULT`` has a bit set for each memory that
 failed (Link Trainer Interface, section 3.2). The test needs VDD_TRN on and
 isolation off, and a start during a pass is ignored. The four-state
-simulation of the routed netlist of run 10 (``check-isolation``) passed
-the March test on all 21 SRAMs.
+simulation of the routed netlist of run 11 (``check-isolation``) passed
+the March test on all 21 SRAMs in the closing sign-off.
 
 8. Hand-off views
 =================
@@ -342,8 +344,8 @@ View                                                        Purpose
 8.2 Corners and modes
 ---------------------
 
-The sign-off of run 10 timed every mode at the corners below, and the
-views are built for the same three. The kit's extraction rules are
+The sign-off timed every mode at the corners below, and the views are
+built for the same three. The kit's extraction rules are
 nominal, so the sign-off took maximum and minimum RC as their capacitance
 times 1.12 and 0.88.
 
@@ -357,36 +359,63 @@ fast      ``fast_1p32V_m40C``        1.32 V, -40 C     minimum
 
 The modes are ``trainer_on``, ``trainer_off`` (isolation on) and
 ``scan_shift``, set by ``pwr_iso_en``, ``scan_en`` and ``test_mode`` as in
-the Link Trainer Specification, section 6.3. In the sign-off of run 10 the
-worst setup slack was +0.503 ns at the slow corner and the worst hold slack
-+0.089 ns at the fast corner, both in ``trainer_on`` and ``trainer_off``
-(record of run 10, section 3).
+the Link Trainer Specification, section 6.3. In the closing sign-off of
+run 11 the worst setup slack was +0.505 ns at the slow corner and the worst
+hold slack +0.117 ns at the fast corner, both in ``trainer_on`` and
+``trainer_off`` (record of run 12, section 3).
 
 8.3 Read-back of the views
 --------------------------
 
-The read-back of each view is listed below.
+``check-views`` loads the views as an integrator would, after the sign-off
+command. Its results in the closing sign-off of run 11 are listed below.
 
 =================================  =============================================
 View                               Result
 =================================  =============================================
-``link_trainer.gds``               see the read-back of the release run
-``link_trainer.lef``               see the read-back of the release run
-``link_trainer.slow.lib``          see the read-back of the release run
-``link_trainer.typ.lib``           see the read-back of the release run
-``link_trainer.fast.lib``          see the read-back of the release run
-``link_trainer.v``                 see the read-back of the release run
-``link_trainer.pg.v``              see the read-back of the release run
-``link_trainer.slow.spef``         see the read-back of the release run
-``link_trainer.typ.spef``          see the read-back of the release run
-``link_trainer.fast.spef``         see the read-back of the release run
-``link_trainer.trainer_on.sdc``    see the read-back of the release run
-``link_trainer.trainer_off.sdc``   see the read-back of the release run
-``link_trainer.scan_shift.sdc``    see the read-back of the release run
-``link_trainer.upf``               see the read-back of the release run
-``pin_order.txt``                  see the read-back of the release run
-``antenna.txt``                    see the read-back of the release run
+``link_trainer.gds``               one top cell ``link_trainer``, SRAM layout
+                                   merged, all 1,719 labels on LEF pin shapes
+``link_trainer.lef``               1,707 pins equal the routed DEF's in name,
+                                   direction, layer and place, 5 TopMetal1
+                                   pads for each rail, obstructions on Metal1
+                                   to TopMetal1
+``antenna.txt``                    gate and diffusion areas of all 1,704
+                                   signal pins agree with the LEF
+``link_trainer.{slow,typ,fast}``   every port has arcs and its traced power
+``.lib``                           pin, and every port group of a chip top
+                                   built from the LEF and Liberty lies within
+                                   -100 to +50 ps of sign-off's slack
+``link_trainer.v``, ``.pg.v``      1,704 signal ports and 297,405 instances in
+                                   both
+``link_trainer.{corner}.spef``     read with every driver annotated
+``link_trainer.{mode}.sdc``        read on ``link_trainer.v`` with no
+                                   warning, worst slack within 10 ps of
+                                   sign-off
+``link_trainer.upf``               1,704 ports related as traced, 123 clamp
+                                   cells found in the netlist
+``pin_order.txt``                  north 804, south 780, west 120 pins
 =================================  =============================================
+
+The port-group slack of the chip top against sign-off, at the slow corner
+of ``trainer_on``, is listed below in ns.
+
+==========  ================  ================  ================  ================
+Group       Setup, top        Setup, sign-off   Hold, top         Hold, sign-off
+==========  ================  ================  ================  ================
+north_in    1.554             1.510             0.529             0.525
+reg_in      8.620             8.648             0.480             0.468
+scan_in     1.139             1.187             0.537             0.519
+ff_tap      1.889             1.933             0.755             0.839
+fb_tap      1.810             1.869             0.933             0.996
+tx          1.859             1.927             1.012             1.079
+reg_out     11.052            11.031            0.499             0.485
+scan_out    1.056             1.097             0.878             0.856
+==========  ================  ================  ================  ================
+
+The timing model has equal early and late arcs, so the chip must apply its
+own on-chip variation to the block. It is written from ``trainer_on`` with
+the mode ports free, and carries no scan_shift timing and no maximum-delay
+exception of the reset ports or ``pwr_done``.
 
 9. Antenna
 ==========
@@ -396,22 +425,20 @@ The LEF abstract gives, for every signal pin, the gate area behind an input
 (``ANTENNADIFFAREA``), with the metal and cut area of the block's own wire
 from the pin on each layer. ``antenna.txt`` lists the gate and diffusion
 area by pin. The chip's antenna check of a wire that meets a pin must count
-these areas. Inside the block, the antenna check of the sign-off of run 10
-found no net that breaks an antenna rule.
+these areas. Inside the block, the antenna check of the closing sign-off
+of run 11 found no net that breaks an antenna rule.
 
 10. Not checked
 ===============
 
-The following were not checked for run 10.
+The following were not checked for run 11.
 
 * Timing at chip level with real neighbours. The block was timed alone,
   with a ``sg13g2_buf_4`` on every input, 20 fF on every output and the
   port budgets of the specification.
-* The hand-off views were not read back into a timing run for run 10
-  (record of run 10, section 4). Section 8.3 gives the read-back.
 * Dynamic drop. The drop was solved statically with ideal supplies at the
-  pads, and the all-busy figures are an estimate scaled from the window
-  (Link Trainer Design Review, finding R13).
+  pads, and the all-busy figures rest on typical SRAM power (Link Trainer
+  Design Review, finding R13).
 * Current density (EM) on the supply nets and on signal wires. The
   sign-off command holds slew, capacitance and fanout, but no current
   limit.
