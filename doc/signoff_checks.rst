@@ -274,21 +274,24 @@ check-views-selftest         a copy of the views with ``rx_smp_data[0]``     fil
 7. Results
 ==========
 
-The results of the whole ``make signoff`` run on layout run 10 (297,139
-cells, fillers included) are listed below.
+The results of the closing sign-off, the whole ``make signoff`` from a
+clean checkout of commit c3099c6 on layout run 11 (297,405 cells, fillers
+included, record of run 12), are listed below. All 20 targets of
+``scripts/signoff_checks.sh`` passed.
 
 ==================  =======  ========  =====================================================
 Check               Result   Time      Figures
 ==================  =======  ========  =====================================================
-check-domains       pass     18 s      128,784 grouped cells agree with the rules, 155
+check-domains       pass     17 s      129,184 grouped cells agree with the rules, 155
                                        clamps read the isolation enable
-check-clocks        pass     3.7 min   slow corner skew: always-on 0.35 ns (2.57 to
-                                       2.92 ns), switched 0.24 ns (2.76 to 3.00 ns), SRAM
-                                       0.34 ns, clk_reg 0.004 ns. Fast corner 0.18, 0.12,
+check-clocks        pass     191 s     slow corner skew: always-on 0.36 ns (2.57 to
+                                       2.94 ns), switched 0.24 ns (2.76 to 3.00 ns), SRAM
+                                       0.35 ns, clk_reg 0.004 ns. Fast corner 0.19, 0.12,
                                        0.16 and 0.005 ns. No clock-path slew limit is set.
-check-topmetal2     pass     14 s      no TopMetal2 shape in the GDS or the DEF
-check-ir-allbusy    pass     17 s      the earlier estimate scaled by power (1.24 % on
-                                       VDD_TRN), since replaced, see section 7.1
+check-topmetal2     pass     12 s      no TopMetal2 shape in the GDS or the DEF
+check-ir-allbusy    pass     37 s      0.79 / 1.49 / 1.54 % at 358.3 mW, estimate,
+                                       section 7.1
+check-views         pass     100 s     every view read back, section 8.1
 ==================  =======  ========  =====================================================
 
 The checks do not cover the current density of the supply nets, the drop
@@ -299,8 +302,10 @@ fixed share and not on the sign-off command's own corners.
 7.1 Drop with all lanes and banks busy
 --------------------------------------
 
-``check-ir-allbusy`` was run as a project check on the run 10 layout,
-commit 56d814b, with the sign-off report of run 10. From an empty check
+``check-ir-allbusy`` was first run as a project check on the run 10
+layout, commit 56d814b, with the sign-off report of run 10, and the
+figures below are from that run. The closing sign-off of run 11 gave the
+same drops to within 0.03 mV and 358.32 mW. From an empty check
 folder it took 43 s at four threads, of which 16 s went to counting the
 toggles of the dump and 24 s to the check itself. Its self-test passed in
 82 s. The power of the units in the window and at their busiest stretches
@@ -400,11 +405,13 @@ setup and hold
 8.1 Results
 -----------
 
-``check-views`` was not part of the run of section 7. On the views of run
-10, built by ``make views`` in 535 s at 4 threads, it passed in 131 s
-against the sign-off output of run 10, and its self-test failed the
-doctored views as it must in 45 s. The slack of each port group in the chip
-top is listed below in ns, with sign-off's own in parentheses.
+On the views of run 10, built by ``make views`` in 535 s at 4 threads,
+``check-views`` passed in 131 s against the sign-off output of run 10, and
+its self-test failed the doctored views as it must in 45 s. The slack of
+each port group in the chip top is listed below in ns, with sign-off's own
+in parentheses. In the closing sign-off of run 11 the check passed again
+in 100 s, with every port group from -0.084 to +0.044 ns of sign-off's
+slack (Integration Notes, section 8.3).
 
 ==========  ===================  ===================  ===================
 Group       slow, setup / hold   typ, setup / hold    fast, setup / hold
