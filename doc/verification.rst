@@ -212,7 +212,10 @@ them from 38.1 s to 42.4 s, the last of these directly after the figures
 above. Counted in instructions under callgrind, the new checks add 1.6 % to
 2.4 % (workload, power and partner sweep runs). The sum is therefore close
 to the limit and goes over it on a loaded machine, and a twelfth run has
-little room.
+little room. In the closing sign-off of run 11 (record of run 12) the
+twelve runs took 45 s together, over the limit, and the score stayed at 25
+of 30 over all modules and 17 of 20 in control logic, with the same
+survivors. The bench time is listed as unmet in the README.
 
 4. Figures
 ==========
