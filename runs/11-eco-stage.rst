@@ -123,3 +123,11 @@ the other figures of the README and of ``runs/signoff.csv`` remain those of
 run 10. Power, IR drop, antennas in the GDS, DRC, LVS, mutants and the
 gate-level simulations of the new netlist were not run, nor the project's
 checks other than the domain check and equivalence.
+
+5. Worst paths
+==============
+
+The worst setup path at the slow corner and the worst hold path at the
+fast corner of each mode on this layout are given in the record of run 12,
+section 3, from the closing sign-off, which rebuilt this layout from a
+clean checkout. The timing check of this record found the same slacks.
