@@ -144,7 +144,23 @@ passed, and the record check found the 22 figures of ``runs/signoff.csv``
 again. The DRC left out the kit's extra rules, as it does at a release of
 over 10,000 cells and as the configuration asks on every run.
 
-6. Not checked or unmet
+6. Second whole run
+===================
+
+After the release run, a second whole ``make signoff`` ran from a clean
+checkout of commit b558908, which differs from c3099c6 in CI, documents
+and the recorded figures only, in a folder beside the locked limits. It
+rebuilt the same layout, and the command ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    OPEN  mutants      1 of 2 items passed, 2227 s
+    SIGNOFF OPEN link_trainer (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote the same 20 figures to ``runs/signoff.csv`` as the first run, and
+all 20 project targets passed again (``check-isolation`` in 1,657 s). The
+whole run took 5,431 s at 8 cores.
+
+7. Not checked or unmet
 =======================
 
 The mutant score stays one short of its bar, and the bench runs took 45 s
