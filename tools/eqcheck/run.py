@@ -42,6 +42,49 @@ def without_scan_outputs(text):
     return text
 
 
+def output_pins(liberty):
+    """Output pins of every cell of a Liberty file."""
+    outputs = {}
+    cell = None
+    pin = None
+    for line in liberty.read_text().splitlines():
+        found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if found:
+            cell = found.group(1)
+            outputs[cell] = set()
+            continue
+        found = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if found:
+            pin = found.group(1)
+            continue
+        if cell and pin and re.match(r"\s*direction\s*:\s*\"?output", line):
+            outputs[cell].add(pin)
+    if not outputs:
+        sys.exit(f"run.py: no cells read from {liberty}")
+    return outputs
+
+
+def without_unloaded_cells(text, outputs):
+    """The netlist without the cells whose outputs drive nothing, such as
+    the spare cells, with their count. Their tie cells stay, driving nets
+    that nothing reads."""
+    instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\s*$", re.S | re.M)
+    removed = []
+
+    def keep(found):
+        cell, name, pins = found.groups()
+        if cell not in outputs or not outputs[cell]:
+            return found.group(0)
+        connected = {pin for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", pins) if net}
+        if connected & outputs[cell]:
+            return found.group(0)
+        removed.append(name)
+        return ""
+
+    text = instance.sub(keep, text)
+    return text, removed
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prove a link_trainer netlist equal to the RTL.")
     parser.add_argument("netlist", type=Path)
@@ -64,6 +107,9 @@ def main():
     subprocess.run(reference + sources(arguments.files), check=True)
 
     text = arguments.netlist.read_text()
+    text, removed = without_unloaded_cells(text, output_pins(STDCELL_LIB))
+    print(f"run.py: {len(removed)} cells whose outputs drive nothing set aside"
+          + (f", first {removed[0]}" if removed else ""))
     (work / "in" / "link_trainer.v").write_text(without_scan_outputs(text) if arguments.scan else text)
     if arguments.stages:
         shutil.copytree(arguments.stages, work / "in" / "stages")
