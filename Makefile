@@ -32,7 +32,7 @@ RTL_FILES   = $(shell sed -e 's@//.*@@' -e 's/[#].*//' -e '/^+incdir/d' rtl/file
 SYNTH_IN    = tools/synth.tcl rtl/files.f $(RTL_FILES) $(wildcard constraints/*.sdc)
 FLOOR_IN    = flow/settings.tcl flow/floorplan.tcl $(NETLIST)
 PDN_IN      = flow/settings.tcl flow/pdn.tcl $(FLOW_DIR)/floorplan.odb
-PLACE_IN    = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl \
+PLACE_IN    = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/picture.tcl \
               $(FLOW_DIR)/pdn.odb $(SDC) $(wildcard constraints/common.sdc)
 CTS_IN      = flow/settings.tcl flow/cts.tcl $(FLOW_DIR)/place.odb $(SDC)
 ROUTE_IN    = flow/settings.tcl flow/route.tcl $(FLOW_DIR)/cts.odb $(SDC)

@@ -27,6 +27,14 @@ global_placement -timing_driven -density $place_density -skip_initial_place
 assign_new_cells
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Placed ahead of repair and the clock tree, so that both see them where
+# they stay.
+source [file join [file dirname [info script]] spares.tcl]
+
+# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 

@@ -33,6 +33,7 @@ set fast_libs [list \
 # Probe and hold cells carry metal on every layer, and the decap cells break
 # Metal1 spacing after routing.
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_decap_* sg13g2_antennanp}
+set decap_cells    {sg13g2_decap_8 sg13g2_decap_4}
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set tie_high_cell  sg13g2_tiehi
 set tie_low_cell   sg13g2_tielo
@@ -181,6 +182,30 @@ set scan_chain_limit     1000
 set scan_column_width    40.0
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# One group holds enough for a small fix in metal: inverters and buffers of
+# two drives, the common two-input gates, an AOI, an OAI, a multiplexer and
+# two scan flops with reset.
+set spare_masters {
+    sg13g2_inv_1    sg13g2_inv_4    sg13g2_buf_1    sg13g2_buf_4
+    sg13g2_nand2_1  sg13g2_nor2_1   sg13g2_and2_1   sg13g2_or2_1
+    sg13g2_a21oi_1  sg13g2_o21ai_1  sg13g2_mux2_1   sg13g2_xor2_1
+    sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
+}
+set spare_tie_fanout   7
+set spare_group_radius 14.0
+
+# A 20 x 5 grid over the switched region puts every point within 148 um of
+# a site, 15 sites along each band within 146 um and 4 up the west column
+# within 136 um.
+set spare_columns      20
+set spare_rows         5
+set band_spare_sites   15
+set west_spare_sites   4
+
+# ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 
@@ -276,12 +301,18 @@ proc connect_supplies {} {
                                 && [$box yMin] >= [$region yMin] && [$box yMax] <= [$region yMax]}]
         }
         set power [expr {$switched ? $vdd_trn : $vdd}]
+
+        # Spare cells are kept from repair, which also bars their supply
+        # pins, so the mark is lifted while they are joined.
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         foreach iterm [$inst getITerms] {
             switch [[$iterm getMTerm] getSigType] {
                 POWER  { $iterm connect $power }
                 GROUND { $iterm connect $vss }
             }
         }
+        $inst setDoNotTouch $kept
         dict incr counts [$power getName]
     }
     puts "supplies: [dict get $counts VDD] cells on VDD, [dict get $counts VDD_TRN] on VDD_TRN"

@@ -8,6 +8,7 @@ import os
 import re
 import subprocess
 import sys
+from collections import Counter
 
 # ---------------------------------------------------------------------------
 # Targets
@@ -42,6 +43,19 @@ SOUTH_OUTPUTS = ["tx_pilot_data", "tx_pilot_valid", "tx_byte_data", "tx_byte_val
 WEST_ORDER = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_err", "reg_rdata",
               "pwr_iso_en", "pwr_done", "rst_core_n", "rst_reg_n", "rst_trn_n", "clk_reg",
               "scan_en", "test_mode", "scan_in", "scan_out"]
+SPARE_GROUP = Counter({"sg13g2_inv_1": 1, "sg13g2_inv_4": 1, "sg13g2_buf_1": 1, "sg13g2_buf_4": 1,
+                       "sg13g2_nand2_1": 1, "sg13g2_nor2_1": 1, "sg13g2_and2_1": 1, "sg13g2_or2_1": 1,
+                       "sg13g2_a21oi_1": 1, "sg13g2_o21ai_1": 1, "sg13g2_mux2_1": 1, "sg13g2_xor2_1": 1,
+                       "sg13g2_sdfrbpq_1": 2})
+SPARE_NAME = re.compile(r"(u_trainer|u_always_on)\.(spare_[a-z0-9_]+?)\.([a-z0-9_]+)")
+SPARE_REACH = 150.0
+SPARE_REACH_LIMIT = 175.0
+SPARE_INPUTS = {"sg13g2_inv_1": 1, "sg13g2_inv_4": 1, "sg13g2_buf_1": 1, "sg13g2_buf_4": 1,
+                "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_and2_1": 2, "sg13g2_or2_1": 2,
+                "sg13g2_a21oi_1": 3, "sg13g2_o21ai_1": 3, "sg13g2_mux2_1": 3, "sg13g2_xor2_1": 2,
+                "sg13g2_sdfrbpq_1": 5}
+TIE = "sg13g2_tielo"
+OUTPUT_PINS = ("Q", "X", "Y", "L_LO", "L_HI")
 ORIENT_R0 = "N"
 ORIENT_MX = "FS"
 
@@ -596,15 +610,103 @@ def check(design, settings, chains, sizes, report):
             if source(second, "SCD") != (first, "Q"):
                 problems.append(f"chain {chain}: {second} does not follow {first}")
                 break
+    # Spare flops stay off the chains: their clock is tied and they drive
+    # nothing until a fix takes them.
     flops = {name for name, (master, *_) in design.components.items() if master.startswith("sg13g2_sdf")}
-    missing = sorted(flops - set(seen))
+    spare_flops = {name for name in flops if SPARE_NAME.fullmatch(name)}
+    missing = sorted(flops - spare_flops - set(seen))
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, first {missing[0]}")
     plain_flops = sorted(name for name, (master, *_) in design.components.items()
                          if re.match(r"sg13g2_df", master))
     if plain_flops:
         problems.append(f"{len(plain_flops)} flops without scan, first {plain_flops[0]}")
-    report.rule("scan chains", problems, f"{len(seen)} flops on {len(chains)} chains")
+    report.rule("scan chains", problems, f"{len(seen)} flops on {len(chains)} chains, "
+                f"{len(spare_flops)} spare flops off them")
+
+    check_spares(design, sizes, net_of, report)
+
+
+def check_spares(design, sizes, net_of, report):
+    """Spare groups: their contents, ties and supplies, and the distance from
+    every cell of a domain to the nearest group of that domain."""
+    problems = []
+    switched = die_box(SWITCHED)
+    groups = {}
+    for name, (master, x, y, _) in design.components.items():
+        found = SPARE_NAME.fullmatch(name)
+        if found:
+            groups.setdefault(found.group(1) + "." + found.group(2), []).append(name)
+    if not groups:
+        problems.append("no spare groups")
+    spare_pins = {}
+    for (inst, pin), net in net_of.items():
+        if SPARE_NAME.fullmatch(inst) and net not in ("VDD", "VDD_TRN", "VSS"):
+            spare_pins.setdefault(inst, []).append((pin, net))
+
+    centres = {"TRN": [], "AON": []}
+    area = {"TRN": 0.0, "AON": 0.0}
+    for group, members in sorted(groups.items()):
+        domain = "TRN" if group.startswith("u_trainer.") else "AON"
+        masters = Counter(design.components[name][0] for name in members)
+        ties = masters.pop(TIE, 0)
+        if masters != SPARE_GROUP or not ties:
+            problems.append(f"{group} holds {dict(masters)} and {ties} ties")
+        boxes = [footprint(design, sizes, name) for name in members]
+        for name, box in zip(members, boxes):
+            in_region = inside(switched, *box)
+            if (domain == "TRN") != in_region or (domain == "AON" and overlaps(switched, *box)):
+                problems.append(f"{name} stands outside the {domain} rows")
+            if design.group_of.get(name) != domain:
+                problems.append(f"{name} is in group {design.group_of.get(name)}, not {domain}")
+        member_set = set(members)
+        for name in members:
+            master = design.components[name][0]
+            inputs = [pin for pin, _ in spare_pins.get(name, []) if pin not in OUTPUT_PINS]
+            if master != TIE and len(inputs) != SPARE_INPUTS.get(master, -1):
+                problems.append(f"{name} has {len(inputs)} inputs tied, not {SPARE_INPUTS.get(master)}")
+            for pin, net in spare_pins.get(name, []):
+                others = [member for member in design.nets[net] if member != (name, pin)]
+                if master == TIE or pin in OUTPUT_PINS:
+                    if master == TIE and any(other[0] not in member_set or design.components[other[0]][0] == TIE
+                                             for other in others):
+                        problems.append(f"{name} drives {len(others)} pins, some outside its group")
+                    elif master != TIE and others:
+                        problems.append(f"{name}/{pin} drives {others[0][0]}")
+                elif not any(other[0] in member_set and design.components[other[0]][0] == TIE for other in others):
+                    problems.append(f"{name}/{pin} is not held by a tie of its group")
+        area[domain] += sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
+        centres[domain].append((sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes),
+                                sum((box[1] + box[3]) / 2 for box in boxes) / len(boxes)))
+
+    # Reach of the groups over every other cell of the same domain
+    reach = {"TRN": 0.0, "AON": 0.0}
+    beyond = {"TRN": 0, "AON": 0}
+    by_column = {domain: {} for domain in centres}
+    for domain, points in centres.items():
+        for gx, gy in points:
+            by_column[domain].setdefault(int(gx // 100.0), []).append((gx, gy))
+    for name, (master, x, y, _) in design.components.items():
+        if x is None or master == SRAM or SPARE_NAME.fullmatch(name) or master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        box = footprint(design, sizes, name)
+        domain = "TRN" if inside(switched, *box) else "AON"
+        if not centres[domain]:
+            continue
+        cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        column = int(cx // 100.0)
+        near = [point for step in range(-3, 4) for point in by_column[domain].get(column + step, [])]
+        nearest = min((cx - gx) ** 2 + (cy - gy) ** 2 for gx, gy in near or centres[domain]) ** 0.5
+        if nearest > 300.0:
+            nearest = min((cx - gx) ** 2 + (cy - gy) ** 2 for gx, gy in centres[domain]) ** 0.5
+        reach[domain] = max(reach[domain], nearest)
+        if nearest > SPARE_REACH:
+            beyond[domain] += 1
+        if nearest > SPARE_REACH_LIMIT:
+            problems.append(f"{name} ({domain}) is {nearest:.0f} um from the nearest spare group")
+    report.rule("spare cells", problems, "; ".join(
+        f"{len(centres[domain])} {label} groups ({area[domain]:.0f} um2), farthest cell {reach[domain]:.0f} um, "
+        f"{beyond[domain]} cells over {SPARE_REACH:.0f} um" for domain, label in (("TRN", "switched"), ("AON", "always-on"))))
 
 
 # ---------------------------------------------------------------------------
