@@ -78,6 +78,62 @@ proc legalize_changed_cells {routed} {
     connect_supplies
 }
 
+# The repair takes the sites that it needs from the decoupling cells, as
+# from fill. Every other decoupling cell returns to where it stood when the
+# design was routed, so that no Metal1 comes new beside a wire.
+proc decap_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::decap_cells} {
+            lappend places [list [$inst getName] [[$inst getMaster] getName] \
+                {*}[$inst getLocation] [$inst getOrient]]
+        }
+    }
+    return $places
+}
+
+proc restore_decaps {places} {
+    set block [ord::get_db_block]
+    set starts [dict create]
+    set ends   [dict create]
+    set spans  [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst isBlock] || [[$inst getMaster] isFiller]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    dict for {y row} $spans {
+        set row [lsort -integer -index 0 $row]
+        dict set starts $y [lmap span $row {lindex $span 0}]
+        dict set ends   $y [lmap span $row {lindex $span 1}]
+    }
+
+    set restored 0
+    set dropped  0
+    foreach place $places {
+        lassign $place name master_name x y orient
+        set master [[ord::get_db] findMaster $master_name]
+        set x1 [expr {$x + [$master getWidth]}]
+        if {[dict exists $starts $y]} {
+            set index [lsearch -bisect -integer [dict get $starts $y] [expr {$x1 - 1}]]
+            if {$index >= 0 && [lindex [dict get $ends $y] $index] > $x} {
+                incr dropped
+                continue
+            }
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
+    }
+    connect_supplies
+    puts "eco: $restored decoupling cells restored, $dropped gave their sites to repair"
+    return $dropped
+}
+
 # ---------------------------------------------------------------------------
 # Timing on extracted wires
 # ---------------------------------------------------------------------------
@@ -111,6 +167,8 @@ set changed [expr {[cell_states] ne $routed_cells}]
 # ---------------------------------------------------------------------------
 
 set rerouted 0
+set decaps_dropped 0
+set decaps [decap_places]
 if {$changed} {
     remove_fillers
     legalize_changed_cells $routed_cells
@@ -157,6 +215,7 @@ if {$changed} {
 
     repair_antennas $antenna_cell -ratio_margin 30
     legalize_changed_cells $routed_cells
+    set decaps_dropped [restore_decaps $decaps]
 
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] eq "NULL"
@@ -232,6 +291,7 @@ puts $report [format "%-28s %d" "cells removed" [llength $removed]]
 puts $report [format "%-28s %d" "cells moved" $moved]
 puts $report [format "%-28s %d" "cells changing domain" $regrouped]
 puts $report [format "%-28s %d" "nets routed again" $rerouted]
+puts $report [format "%-28s %d of %d" "decoupling cells removed" $decaps_dropped [llength $decaps]]
 puts $report [format "%-28s %d" "router DRC violations" $drc_count]
 puts $report [format "%-28s %d" "antenna violations" $antenna_count]
 puts $report ""

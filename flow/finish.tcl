@@ -40,6 +40,42 @@ foreach net [[ord::get_db_block] getNets] {
 puts $unrouted "routed_nets_checked $signal_nets"
 close $unrouted
 
+# Spare, decoupling and fill cells by supply
+set tally [dict create]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name   [$inst getName]
+    if {[regexp {^u_(trainer|always_on)\.spare_} $name]} {
+        set kind spare
+    } elseif {[$master getName] in $decap_cells} {
+        set kind [$master getName]
+    } elseif {[$master getName] in $fill_cells} {
+        set kind fill
+    } else {
+        continue
+    }
+    set supply ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "POWER" && [$iterm getNet] ne "NULL"} {
+            set supply [[$iterm getNet] getName]
+        }
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    dict update tally "$kind $supply" entry {
+        lassign [expr {[info exists entry] ? $entry : {0 0.0}}] count total
+        set entry [list [incr count] [expr {$total + $area}]]
+    }
+}
+set cells_report [open [stage_file final_cells rpt] w]
+puts $cells_report [format "%-16s %-8s %8s %12s" kind supply cells area_um2]
+foreach key [lsort [dict keys $tally]] {
+    lassign $key kind supply
+    lassign [dict get $tally $key] count area
+    puts $cells_report [format "%-16s %-8s %8d %12.1f" $kind $supply $count $area]
+}
+close $cells_report
+
 # ---------------------------------------------------------------------------
 # Timing on extracted wires
 # ---------------------------------------------------------------------------

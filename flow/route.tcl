@@ -48,6 +48,12 @@ connect_supplies
 # Detailed routing and fill
 # ---------------------------------------------------------------------------
 
+# Decoupling cells take every free gap of four sites or more before the
+# detailed routes, since placed after them their Metal1 breaks the spacing
+# to the wires. The one- and two-site fill cells close the rest of each gap.
+filler_placement -prefix DECAP_ [concat $decap_cells {sg13g2_fill_2 sg13g2_fill_1}]
+connect_supplies
+
 detailed_route -output_drc [stage_file route_drc rpt]
 
 filler_placement $fill_cells
