@@ -156,7 +156,7 @@ CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 views: $(foreach corner,$(CORNERS),$(VIEW).$(corner).lib $(VIEW).$(corner).spef) \
        $(foreach mode,$(MODES),$(VIEW).$(mode).sdc) \
        $(VIEW).lef $(VIEW).v $(VIEW).pg.v $(VIEW).gds $(VIEW).upf \
-       $(VIEW_DIR)/antenna.txt $(VIEW_DIR)/pin_order.txt
+       $(VIEW_DIR)/antenna.txt $(VIEW_DIR)/pin_order.txt $(VIEW_DIR)/spare_groups.txt
 
 # Parasitics: one extraction at nominal, with the capacitance scaled to
 # sign-off's maximum and minimum RC
@@ -200,6 +200,10 @@ $(VIEW).gds: $(FLOW_DIR)/final.def
 $(VIEW_DIR)/pin_order.txt: $(FLOW_DIR)/final.def scripts/pin_order.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py $(FLOW_DIR)/final.def > $@
+
+$(VIEW_DIR)/spare_groups.txt: $(FLOW_DIR)/final.def scripts/spare_groups.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_groups.py $(FLOW_DIR)/final.def > $@
 
 $(VIEW).upf: upf/link_trainer_macro.upf
 	@mkdir -p $(@D)

@@ -261,7 +261,7 @@ def tcl_words(command):
 def check_files(checks, views):
     corners, modes = list(CORNERS), list(MODES)
     expected = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}.pg.v", f"{DESIGN}.upf",
-                "antenna.txt", "pin_order.txt", "port_domains.txt"]
+                "antenna.txt", "pin_order.txt", "port_domains.txt", "spare_groups.txt"]
     expected += [f"{DESIGN}.{corner}.{kind}" for corner in corners for kind in ("lib", "spef", "latency")]
     expected += [f"{DESIGN}.{mode}.sdc" for mode in modes]
     missing = [name for name in expected if not (views / name).is_file() or (views / name).stat().st_size == 0]
