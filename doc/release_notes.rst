@@ -1,0 +1,84 @@
+.. ---------------------------------------------------------------------------
+.. release_notes.rst : link trainer releases
+.. ---------------------------------------------------------------------------
+
+=============
+Release Notes
+=============
+
+Each release of the link trainer is one commit of this repository. A
+release is rebuilt by checking out its commit and running ``make signoff``
+from the clean checkout, which builds every stage, the hand-off views, the
+sign-off command and the project's checks.
+
+1. Release 1.0
+==============
+
+Release 1.0 is commit c640dc3. Its RTL is frozen at commit 3f4442e and its
+layout is run 11 (run 10's routed design with the eco stage's 398 hold
+buffers, 2 load buffers, 9 diodes and 97 resized cells).
+
+1.1 Sign-off
+------------
+
+The runs that carry the release's figures are listed below.
+
+==============================  ===========================  ==============================
+Run                             Verdict                      Notes
+==============================  ===========================  ==============================
+Whole ``make signoff`` from a   SIGNOFF OPEN, 27 checks      mutant row alone open; lock not
+clean checkout of c3099c6       pass                         applicable (checkout apart from
+                                                             the locked limits); 20 of 20
+                                                             project checks; 5,362 s;
+                                                             figures recorded at 5a0c3cc
+Whole ``make signoff`` from a   SIGNOFF OPEN, 28 checks      mutant row alone open, lock
+clean checkout of b558908       pass                         passes, same figures; 20 of 20
+                                                             project checks; 5,431 s
+``--release`` on the same       SIGNOFF FAIL                 mutant row alone; 29 checks
+layout, commit 5a0c3cc                                       pass, record 22 of 22 figures
+                                                             equal; 2,214 s
+==============================  ===========================  ==============================
+
+The main figures of the recorded run are these.
+
+==================================  ==============================
+Figure                              Release 1.0
+==================================  ==============================
+Setup, slow, trainer_on             +0.505 ns
+Hold, fast, trainer_on              +0.117 ns
+Setup / hold, scan_shift            +4.697 / +0.150 ns
+IR drop window, VDD / VDD_TRN /     0.63 / 0.58 / 0.66% at
+VSS                                 181.2 mW
+IR drop all busy, 1,024 cycles      0.79 / 1.49 / 1.54% at
+                                    358.3 mW (estimate)
+Utilization                         63.1%
+Cell area                           2.036 mm2
+Mutants, all / control              25 of 30, 17 of 20
+Coverage, lines / branches          98.7 / 97.2%
+Bench runs together                 45 s
+==================================  ==============================
+
+1.2 Open at release
+-------------------
+
+The design is not signed off. The mutant score of 25 of 30 against a bar
+of 26 stays open in ``signoff/pending`` with the cause of each survivor
+(Verification document, section 7). Also open at this release:
+
+* Design review finding R13, since bursts of 256 cycles bring VDD_TRN to
+  2.25% with one solver and 1.82% with the other.
+* The bench runs took 45 s together, over the 40 s that the sign-off
+  command asks for.
+* The block holds no spare cells and no decoupling cells.
+* The last global route leaves 23 tracks over the derated capacity, none
+  short of real tracks.
+* The flow times against revision 0.1.4 of the kit's cell Liberty and the
+  sign-off command against revision 0.1.3.
+
+1.3 Hand-off
+------------
+
+``make views`` builds the GDS, LEF with antenna areas, Liberty at the
+slow, typical and fast corners, the netlist with and without supplies,
+SPEF per corner, an SDC per mode, the UPF macro model and the pin order
+(Integration Notes, section 8).
