@@ -222,7 +222,112 @@ where synthesis kept it. scan_en reaches every scan-enable pin through the
 buffer tree that design repair builds. The flow writes the chains, in
 order, to ``build/flow/scan_chains.txt`` for the scan simulation.
 
-7. Flow
+7. Spare cells
+==============
+
+Spare cells let a fix after tape-out be made in metal alone. The flow
+places them in groups right after the timing-driven global placement, so
+that repair, the clock tree and routing see them where they stay. Each
+group holds the cells below, about 249 um2 with its five tie cells at
+285 um2.
+
+=====================================  =====  =====================================
+Cell                                   Count  Use in a fix
+=====================================  =====  =====================================
+``sg13g2_inv_1``, ``sg13g2_inv_4``     1 each inversion, drive of a long wire
+``sg13g2_buf_1``, ``sg13g2_buf_4``     1 each delay or load of a net
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``  1 each two-input logic
+``sg13g2_and2_1``, ``sg13g2_or2_1``    1 each two-input logic
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1`` 1 each AND-OR and OR-AND terms
+``sg13g2_mux2_1``                      1      selection
+``sg13g2_xor2_1``                      1      parity, comparison
+``sg13g2_sdfrbpq_1``                   2      a new register with reset
+``sg13g2_tielo``                       5      holds the inputs, 7 pins each
+=====================================  =====  =====================================
+
+Every input of a spare is held low by a tie cell of its own group, so the
+flops sit in reset with their clock at 0 and no spare switches. Outputs
+are left open. The clock pins are off the clock tree, and a fix that takes
+a spare flop joins its clock to the nearest leaf buffer of its domain's
+tree. The ties and gates are marked so that repair leaves them alone. The
+flops are not marked, because the clock tree builder stops at a flop that
+repair may not touch.
+
+The groups are named by their domain's path, ``u_trainer.spare_rR_cCC`` in
+the switched region and ``u_always_on.spare_{south,north,west}_K`` in the
+always-on rows, so that the domain rule, the supply connection and the
+domain check treat them as the cells of that domain. Their places are set
+as listed below.
+
+==============  ======  ==========================================  ==========
+Domain          Groups  Places                                      Reach
+==============  ======  ==========================================  ==========
+Switched        100     20 x 5 grid over the region, 215 x 203 um   148 um
+                        pitch; a site on an SRAM moves to its
+                        nearest free side
+South band      15      middle of the band, 289 um pitch            146 um
+North band      15      middle of the band, 289 um pitch            146 um
+West column     4       middle of the column, 259 um pitch          136 um
+==============  ======  ==========================================  ==========
+
+The reach is the farthest point of the grid from a site. In the placed
+design of run 13, the farthest switched cell is 169 um from a group, and
+7 cells in the row above the north banks lie beyond 150 um. The farthest
+always-on cell is 145 um from a group of its own domain.
+
+The spare flops do not join a scan chain. Their clock and scan inputs are
+tied, so shift could not move data through them, and a chain through them
+would have to be cut again by the first fix that takes one. Their faults
+are outside the function until a fix uses them. The fix that takes a flop
+also decides whether it joins a chain, and the scan record and shift
+simulation are then rebuilt.
+
+In run 13 the 134 groups hold 2,546 cells, 1,900 on VDD_TRN
+(28,486 um2) and 646 on VDD (9,685 um2), which is 1.9% of the
+standard-cell area of release 1.0 (2.036 mm2). Utilization is 63.1% at
+RTL freeze (run 11, no spares) and 63.8% with the spares (run 13).
+
+8. Decoupling and fill
+======================
+
+After the last legalization of the route stage and before detailed
+routing, the kit's ``sg13g2_decap_8`` and ``sg13g2_decap_4`` take every
+free gap of four sites or more in both domains, and the one- and two-site
+fill cells close each gap. Placed after routing, the decoupling cells'
+Metal1 breaks the kit's spacing to the wires, which is why they come first.
+Plain fill takes whatever is left after routing. A decoupling cell takes
+its supply from where it stands, like fill.
+
+The eco stage takes the sites that its repair needs from the decoupling
+cells, as from fill. It records every decoupling cell, removes all of them
+with the fill, legalizes the new and resized cells, and puts back each
+decoupling cell whose site is still free, at its place and orientation
+from the route stage. The router therefore meets no new Metal1 beside an
+existing wire. ``build/flow/eco.rpt`` counts the decoupling cells that
+gave up their sites.
+
+The capacitance of each cell between VDD and VSS was measured with
+``scripts/decap_capacitance.py`` (an AC analysis with the kit's device
+models) and is listed below.
+
+==================  ==========  ==========  ==========  ==========
+Cell                Area (um2)  Slow (fF)   Typ. (fF)   Fast (fF)
+==================  ==========  ==========  ==========  ==========
+``sg13g2_decap_4``  7.26        17.07       17.92       18.62
+``sg13g2_decap_8``  12.70       33.77       35.46       36.87
+==================  ==========  ==========  ==========  ==========
+
+The cells of run 13 are given below by supply, from
+``build/flow/final_cells.rpt``, with the typical capacitance.
+
+=========  ========  ========  ============  ===========  ============
+Supply     decap_8   decap_4   Decap (um2)   Decap (pF)   Fill (um2)
+=========  ========  ========  ============  ===========  ============
+VDD        12,205    1,067     162,757       452          10,685
+VDD_TRN    78,796    20,154    1,147,042     3,155        146,032
+=========  ========  ========  ============  ===========  ============
+
+9. Flow
 =======
 
 Each stage is a script under ``flow/`` that starts from the checkpoint of
@@ -256,7 +361,8 @@ cell is locked while the new and resized cells are legalized, so that no
 cell that keeps its master moves. Each net whose pins were added, resized,
 moved or joined anew loses its wires and is routed again by an incremental
 global route, antenna repair and detailed route. The fill and the supply
-connections are then laid again and the wires extracted once more. When the
+connections are then laid again, with the decoupling cells of section 8,
+and the wires extracted once more. When the
 repair changes nothing, the routed design is saved as it stands and nothing
 is routed again, so that the final DEF is the route stage's.
 
@@ -266,12 +372,12 @@ counts, and the worst setup and hold slack at each corner before and after
 the repair, followed by the name of every changed cell.
 
 ``make check-floorplan`` holds the placed DEF and ``flow/settings.tcl`` to
-the outline, regions, keep-outs, pins, macros, routing layers, supply pads
-and scan chains of this document, and ``make check-floorplan-selftest``
+the outline, regions, keep-outs, pins, macros, routing layers, supply pads,
+scan chains and spare groups of this document, and ``make check-floorplan-selftest``
 shows that it rejects a doctored placement.
 
-8. Changes after the freeze
-===========================
+10. Changes after the freeze
+============================
 
 Once the layout is frozen, a change is made on the eco stage's checkpoint
 ``build/flow/eco.odb``, which ``make`` rebuilds from the unchanged RTL and
@@ -291,11 +397,13 @@ Functional   logic, by the patched RTL    synthesis of the patched copy,
                                           finish stage, views
 ===========  ===========================  ===================================
 
-The block holds no spare cells, since every cell serves the function. A
-metal-only change can therefore only join existing cells anew, such as a
-tie cell, an unused input or a buffer taken out of a path. A change that
-needs a new gate puts it into a gap of the fill, which changes the base
-layers as well, and is taken as a functional change.
+A metal-only change joins existing cells anew: the spare cells of section
+7, a tie cell, an unused input or a buffer taken out of a path. The spare
+is disconnected from its tie cell and wired into the logic, and a spare
+flop's clock joins the nearest leaf of its domain's tree. A change that
+needs more than the spares nearby puts new cells into the decoupling and
+fill gaps, which changes the base layers as well, and is taken as a
+functional change.
 
 For a functional change the patched copy of the RTL is synthesized, and the
 fan-in cones of the changed registers are copied into the frozen database,
