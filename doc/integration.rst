@@ -339,6 +339,7 @@ View                                                        Purpose
 ``link_trainer.upf``                                        supplies, domains and isolation
 ``pin_order.txt``                                           signal pins by edge, in order, with place
 ``antenna.txt``                                             antenna gate and diffusion area by pin
+``spare_groups.txt``                                        spare groups with supply and place
 ==========================================================  ==============================================
 
 8.2 Corners and modes
@@ -417,8 +418,42 @@ own on-chip variation to the block. It is written from ``trainer_on`` with
 the mode ports free, and carries no scan_shift timing and no maximum-delay
 exception of the reset ports or ``pwr_done``.
 
-9. Antenna
-==========
+9. Spare cells and decoupling
+=============================
+
+The block holds 134 groups of spare cells for fixes in metal alone, 100 in
+the switched region on VDD_TRN and 34 in the always-on rows on VDD
+(Floorplan, section 7). Both hand-off netlists carry them. Every group
+holds the same cells, listed below.
+
+=====================================  =====
+Cell                                   Count
+=====================================  =====
+``sg13g2_inv_1``, ``sg13g2_inv_4``     1 each
+``sg13g2_buf_1``, ``sg13g2_buf_4``     1 each
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``  1 each
+``sg13g2_and2_1``, ``sg13g2_or2_1``    1 each
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1`` 1 each
+``sg13g2_mux2_1``, ``sg13g2_xor2_1``   1 each
+``sg13g2_sdfrbpq_1``                   2
+``sg13g2_tielo``                       5
+=====================================  =====
+
+A cell is named ``GROUP.MASTER_N`` without the kit's prefix (for example
+``u_trainer.spare_r2_c07.nand2_1_1``), and the ties ``GROUP.tie_N``. Every
+input is tied low and every output is open. A group's place is the centre
+of its cells on the die, as listed below from the final layout.
+
+.. include:: spare_groups.rst
+
+The free rows hold the kit's decoupling cells, about 3.2 nF on VDD_TRN and
+0.45 nF on VDD at the typical corner (Floorplan, section 8). They carry
+the current steps within a clock cycle. A step that lasts longer, such as
+a busy stretch of the factorization, is drawn from the chip grid through
+the pads in full.
+
+10. Antenna
+===========
 
 The LEF abstract gives, for every signal pin, the gate area behind an input
 (``ANTENNAGATEAREA``) and the diffusion area of the driver behind an output
@@ -428,7 +463,7 @@ area by pin. The chip's antenna check of a wire that meets a pin must count
 these areas. Inside the block, the antenna check of the closing sign-off
 of run 11 found no net that breaks an antenna rule.
 
-10. Not checked
+11. Not checked
 ===============
 
 The following were not checked for run 11.
