@@ -1237,7 +1237,12 @@ module link_trainer_tb;
     master_wdata = wdata;
     master_request++;
     ticket = master_request;
-    wait (master_done == ticket);
+
+    // The simulator inlines this task at every call, and a wait on an
+    // expression with a local builds a trigger for each copy, all of them
+    // evaluated in every time step. An event on the shared counter alone
+    // gives one trigger.
+    while (master_done != ticket) @(master_done);
     rdata = master_rdata;
     err = master_err;
     aborted = master_aborted;
@@ -1512,7 +1517,7 @@ module link_trainer_tb;
       begin
         int presented;
         presented = reg_presented;
-        wait (reg_presented != presented);
+        while (reg_presented == presented) @(reg_presented);
         start_presented = core_cycle;
       end
     join
@@ -1642,7 +1647,7 @@ module link_trainer_tb;
     pass_poll = poll;
     pass_request++;
     ticket = pass_request;
-    wait (pass_served == ticket);
+    while (pass_served != ticket) @(pass_served);
   endtask
 
   task automatic start_pass(input int index, input logic [31:0] command);
@@ -1868,7 +1873,7 @@ module link_trainer_tb;
       fork
         reg_access(write, address, new_value, rdata, cut_err, cut_aborted, latency);
         begin
-          wait (reg_presented != presented);
+          while (reg_presented == presented) @(reg_presented);
           #(offset);
           pulse_resets(kind == 2 || kind == 3, register_reset, kind == 1 || kind == 3, 0.01 + random_fraction());
         end
@@ -2233,7 +2238,7 @@ module link_trainer_tb;
       fork
         reg_access(write, SCRATCH, new_value, rdata, err, aborted, latency);
         begin
-          wait (reg_presented != presented);
+          while (reg_presented == presented) @(reg_presented);
           #(offset);
           if (use_reset) pulse_resets(1'b0, 1'b0, 1'b1, 0.01 + random_fraction());
           else set_isolation(1'b1);
@@ -2296,7 +2301,7 @@ module link_trainer_tb;
       fork
         reg_access(1'b0, CYCLES, '0, rdata, err, aborted, latency);
         begin
-          wait (reg_presented != presented);
+          while (reg_presented == presented) @(reg_presented);
           #((3.0 + random_fraction()) * reg_period);
           set_isolation(1'b1);
         end
