@@ -183,39 +183,69 @@ Run                      Content
                          started in the next access.
 =======================  ==========================================================
 
-The run times below are the CPU times that the bench check of the sign-off
-command reported on commit 919aa7b, on a machine shared with other jobs,
-and the ``survivors`` run's time from a bench check on its own commit.
-Together they took 48.6 s, over the limit of 40 s.
+The run times below are the CPU times of each run that the bench check of
+the sign-off command (``--only bench``) reported, before and after the
+change to the testbench's waits described below. The first two columns come
+from the quietest machine seen, commit c640dc3 at a load average of 0.05 and
+commit 263d468 at 2.5. The last two come from two checks at ``-j 4`` run back
+to back on the same commits at a load average of 9. The check starts all
+twelve runs at once.
 
-=====================================================  ========
-Plusargs                                               Time
-=====================================================  ========
-``+test=workload``                                     4.0 s
-``+test=registers``                                    0.5 s
-``+test=resets +seed=1 +verilator+rand+reset+2``       2.7 s
-``+test=resets +seed=2 +verilator+rand+reset+2``       4.6 s
-``+test=power +verilator+rand+reset+1``                1.6 s
-``+test=bist``                                         1.5 s
-``+test=partner_sweep``                                1.9 s
-``+test=isolation``                                    1.6 s
-``+test=tap_reset +seed=1``                            17.1 s
-``+test=failures``                                     8.7 s
-``+test=iso_phase``                                    3.8 s
-``+test=survivors +verilator+rand+reset+1``            0.7 s
-=====================================================  ========
+=====================================================  ========  ========  ========  ========
+Plusargs                                               Before    After     Before,   After,
+                                                                           loaded    loaded
+=====================================================  ========  ========  ========  ========
+``+test=workload``                                     3.3 s     0.8 s     3.6 s     1.4 s
+``+test=registers``                                    0.6 s     0.1 s     0.5 s     0.2 s
+``+test=resets +seed=1 +verilator+rand+reset+2``       3.6 s     1.2 s     4.7 s     2.1 s
+``+test=resets +seed=2 +verilator+rand+reset+2``       3.7 s     1.2 s     3.7 s     1.7 s
+``+test=power +verilator+rand+reset+1``                2.2 s     0.9 s     1.7 s     0.7 s
+``+test=bist``                                         1.0 s     0.3 s     1.4 s     0.7 s
+``+test=partner_sweep``                                1.8 s     0.7 s     2.6 s     0.7 s
+``+test=isolation``                                    1.1 s     0.4 s     1.9 s     0.6 s
+``+test=tap_reset +seed=1``                            15.0 s    5.1 s     16.9 s    5.6 s
+``+test=failures``                                     6.1 s     2.6 s     8.4 s     3.7 s
+``+test=iso_phase``                                    3.3 s     1.4 s     4.1 s     1.4 s
+``+test=survivors +verilator+rand+reset+1``            1.3 s     0.5 s     1.2 s     0.4 s
+Sum, against the limit of 40 s                         43.0 s    15.2 s    50.7 s    19.2 s
+=====================================================  ========  ========  ========  ========
 
-The sum moves with the state of the machine by more than the checks of
-section 7.3 cost. In eight bench checks of the testbench with those checks
-it ranged from 37.5 s to 55 s, and in three checks of the testbench before
-them from 38.1 s to 42.4 s, the last of these directly after the figures
-above. Counted in instructions under callgrind, the new checks add 1.6 % to
-2.4 % (workload, power and partner sweep runs). The sum is therefore close
-to the limit and goes over it on a loaded machine, and a twelfth run has
-little room. In the closing sign-off of run 11 (record of run 12) the
-twelve runs took 45 s together, over the limit, and the score stayed at 25
-of 30 over all modules and 17 of 20 in control logic, with the same
-survivors. The bench time is listed as unmet in the README.
+Before the change most of the time went to the simulator's scheduler and
+not to the design. The simulator inlines the register access and pass tasks
+at every call, and a wait on an expression that holds a local variable of
+the task (the ticket of an access or a pass, or the count of presented
+accesses in a fork) became one trigger for each inlined copy. The 310
+triggers of that build were evaluated, and their waiting processes visited,
+in every time step, which took about 60 % of the ``tap_reset`` run in a
+profile of a local build with the check's options. The waits now loop on an event of the shared counter, so the build
+has 75 triggers. The runs print the same lines and end at the same simulated
+times as before, and no check, case, run or assertion was changed.
+
+The ``tap_reset`` run is now bound by the design, at about 70 % of its
+profile, because each of its 21 points needs a pass that reaches the tap
+writes. Before the change the sum ranged from 37.5 s to 55 s with the state
+of the machine, and in the closing sign-off of run 11 (record of run 12) it
+was 45 s. In the function checks on commit 263d468 below, which ran beside
+other jobs, the twelve runs took 15.9 s together.
+
+The scores before and after the change are compared below. The earlier
+column is the closing sign-off of run 11 (record of run 12, commit c3099c6),
+and the later one a run of the bench, coverage and mutant checks on commit
+263d468 at ``-j 4``.
+
+=========================  =================  =================  =======
+Figure                     Run 12 record      Commit 263d468     Bar
+=========================  =================  =================  =======
+All modules                25 of 30           25 of 30           26
+Control logic              17 of 20           17 of 20           14
+Lines covered              98.7 %             98.7 %             90 %
+Branches covered           97.2 %             97.2 %             90 %
+Mutant check time          2,141 s            573 s
+=========================  =================  =================  =======
+
+The same mutants survive (0, 7, 16, 20 and 23 over all modules, 94, 95 and
+107 in control logic). The mutant check times were taken at 8 and at 4
+cores, each on a machine shared with other jobs.
 
 4. Figures
 ==========
