@@ -204,38 +204,41 @@ average, and the 21 SRAMs take 46.7 of the 358.2 mW solved.
 5.3 Grid
 --------
 
-The router runs ``scripts/ir_allbusy.tcl``, which holds OpenROAD commands
-alone, on ``build/flow/final.odb``. The flow leaves its timing values on
-the layers, so the sheet and cut resistances of the technology LEF are set
-again. Each rail is fed at its five pins on TopMetal1, the taps of the
-chip grid, as in the sign-off IR check, and VDD, VDD_TRN and VSS are solved
-at 1.2 V. The worst point of each rail is the instance pin with the lowest
-voltage (the highest on VSS), given with its place, cell and unit.
+OpenROAD runs ``scripts/ir_allbusy.tcl`` on ``build/flow/final.def`` with
+the technology, cell and SRAM LEFs. The sheet and cut resistances of the
+technology LEF are set on the layers. Each rail is fed at its five pins on
+TopMetal1, the taps of the chip grid, as in the sign-off IR check, and VDD,
+VDD_TRN and VSS are solved at 1.2 V. The worst point of each rail is the
+instance pin with the lowest voltage (the highest on VSS), given with its
+place, cell and unit.
 
-At the window's own power (``--window-power``) the router's solver gives
-the drops below, on the layout that the sign-off command measured.
+The script holds OpenROAD commands alone, so the router's solver can run
+it too. Both were run at the window's own power (``--window-power``) on
+the run 11 layout, with the power table of its sign-off run less 969 fill
+cells of no power that the copy of the layout names differently, and
+their drops are compared with the sign-off command's own below.
 
-==========  =================  ========================
-Rail        Sign-off command   Router, window power
-==========  =================  ========================
-VDD         0.63 %             0.63 %
-VDD_TRN     0.58 %             0.70 %
-VSS         0.66 %             0.74 %
-==========  =================  ========================
+==========  =================  ==================  ==================
+Rail        Sign-off command   OpenROAD            Router
+==========  =================  ==================  ==================
+VDD         0.625 %            0.625 %             0.629 %
+VDD_TRN     0.580 %            0.580 %             0.701 %
+VSS         0.657 %            0.656 %             0.743 %
+==========  =================  ==================  ==================
 
-OpenROAD's solver, run with the same script and powers on the command's
-own database, gives 0.58 % on VDD_TRN, so the router's solver reads about
-a fifth higher on the switched grid and the check errs high.
+OpenROAD's solver agrees with the command to 0.001 %, at the same worst
+points on VDD and VDD_TRN, and the router's reads about a fifth higher on
+VDD_TRN, so the check uses OpenROAD's.
 
 5.4 Failures
 ------------
 
 The check fails on a drop over 2% on VDD or VDD_TRN and on a rail fed at
 other than five taps. VSS is reported and not held. The check also fails
-when the report, its power table, the trace, the layout or its database is
-missing, when the DEF has changed since the run, when the instances do not
-add up to ``power_mw`` within 1%, when the trace and the report disagree on
-the window, when a unit is missing from the trace or never toggles in the
+when the report, its power table, the trace or the layout is missing, when
+the DEF has changed since the run, when the instances do not add up to
+``power_mw`` within 1%, when the trace and the report disagree on the
+window, when a unit is missing from the trace or never toggles in the
 window, on a line that it cannot read, and when the solver exits with an
 error, gives no result for a rail or runs past 30 minutes. Until a whole
 sign-off run exists it fails on its input.

@@ -123,8 +123,12 @@ $(ALLBUSY_DIR)/toggles.tsv: $(TRACE_SOURCES) scripts/unit_toggles.py
 	$(PYTHON) scripts/unit_toggles.py --vcd $(ALLBUSY_DIR)/units.vcd --log $(ALLBUSY_DIR)/workload.log \
 	    --out $@.new; status=$$?; rm -f $(ALLBUSY_DIR)/units.vcd; [ $$status -eq 0 ] && mv $@.new $@
 
-ALLBUSY_ARGS = --report $(SIGNOFF_REPORT) --odb $(FLOW_DIR)/final.odb --toggles $(ALLBUSY_DIR)/toggles.tsv \
-               --pnr "$(PNR)" $(CHECK_LEF)
+# OpenROAD's solver, not the router's: on the run 11 layout at the power
+# window's own power it gave the sign-off drops to 0.001 %, where the
+# router's read 0.12 points higher on VDD_TRN and 0.09 on VSS.
+IR_SOLVER    = openroad -exit -no_splash -threads $(THREADS)
+ALLBUSY_ARGS = --report $(SIGNOFF_REPORT) --toggles $(ALLBUSY_DIR)/toggles.tsv \
+               --solver "$(IR_SOLVER)" $(CHECK_LEF)
 
 check-ir-allbusy check-ir-allbusy-selftest: THREADS = 4
 

@@ -193,9 +193,10 @@ def worst_point(csv_path, ground):
     return worst
 
 
-def solve(arguments, power_path, layers_path, work):
-    command = shlex.split(arguments.pnr) + ["-log", os.path.join(work, "solve.log"), TCL]
-    environment = dict(os.environ, ODB=os.path.abspath(arguments.odb), POWER_FILE=power_path,
+def solve(arguments, def_path, power_path, layers_path, work):
+    command = shlex.split(arguments.solver) + ["-log", os.path.join(work, "solve.log"), TCL]
+    environment = dict(os.environ, DEF=os.path.abspath(def_path), POWER_FILE=power_path,
+                       LEFS=",".join(os.path.abspath(path) for path in arguments.lef),
                        LAYER_FILE=layers_path, OUT_DIR=work, NETS=",".join(SUPPLIES),
                        SUPPLY_V=str(SUPPLY_V), TAPS_KEPT=str(arguments.taps or 0))
     try:
@@ -231,8 +232,7 @@ def solve(arguments, power_path, layers_path, work):
 
 def run(arguments):
     started = time.time()
-    for path, what in ((arguments.report, "sign-off report"), (arguments.toggles, "unit toggles"),
-                       (arguments.odb, "layout database")):
+    for path, what in ((arguments.report, "sign-off report"), (arguments.toggles, "unit toggles")):
         if not path or not os.path.isfile(path):
             raise InputError(f"the {what} {path} is missing")
     with open(arguments.report) as handle:
@@ -341,7 +341,7 @@ def run(arguments):
     with open(layers_path, "w") as handle:
         for layer, ohms in resistances.items():
             handle.write(f"{layer}\t{ohms}\n")
-    reports, taps = solve(arguments, power_path, layers_path, work)
+    reports, taps = solve(arguments, def_path, power_path, layers_path, work)
 
     # Report
     marker = " (estimate)" if estimate else ""
@@ -412,8 +412,8 @@ def selftest(arguments):
     work = os.path.abspath(arguments.work)
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
-    base = [sys.executable, os.path.abspath(__file__), "--report", arguments.report, "--odb", arguments.odb,
-            "--pnr", arguments.pnr, "--timeout", str(arguments.timeout)]
+    base = [sys.executable, os.path.abspath(__file__), "--report", arguments.report,
+            "--solver", arguments.solver, "--timeout", str(arguments.timeout)]
     if arguments.def_path:
         base += ["--def", arguments.def_path]
     base += [argument for path in arguments.lef for argument in ("--lef", path)]
@@ -464,13 +464,12 @@ def main():
     parser.add_argument("--report", default="build/signoff/link_trainer/report.json")
     parser.add_argument("--instances")
     parser.add_argument("--def", dest="def_path")
-    parser.add_argument("--odb", default="build/flow/final.odb")
     parser.add_argument("--toggles", default="build/checks/ir_allbusy/toggles.tsv")
     parser.add_argument("--window-cycles", type=int, default=1024)
     parser.add_argument("--taps", type=int, help="keep only this many taps of each rail")
     parser.add_argument("--window-power", action="store_true",
                         help="solve at the power window's own power, to compare with the sign-off drop")
-    parser.add_argument("--pnr", required=True, help="command line of the place-and-route tool")
+    parser.add_argument("--solver", required=True, help="command line of the grid solver, OpenROAD's or the router's")
     parser.add_argument("--work", default="build/checks/ir_allbusy/solve")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first")

@@ -5,7 +5,12 @@
 set out_dir $::env(OUT_DIR)
 set supply  $::env(SUPPLY_V)
 
-read_db $::env(ODB)
+# Both solvers read the same layout, from DEF: OpenROAD cannot read the
+# router's database.
+foreach lef [split $::env(LEFS) ,] {
+    read_lef $lef
+}
+read_def $::env(DEF)
 set block [ord::get_db_block]
 
 # The flow leaves its timing values on the layers, so the grid takes the
