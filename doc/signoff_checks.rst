@@ -32,8 +32,8 @@ check-clocks        final DEF, parasitics extracted from it,  every mode and cor
                                                               -clock_path``
 check-topmetal2     final GDS and DEF                         no TopMetal2 shape, else TM2.bR met
 check-ir-allbusy    sign-off report and power per instance,   static drop at 1.25 times the busiest power
-                    final DEF and database, the workload's    at most 2% on VDD and VDD_TRN, VSS reported
-                    trace
+                    final DEF, the workload's trace           over 1,024 and over 256 cycles, at most 2% on
+                                                              VDD and VDD_TRN in each, VSS reported
 check-views         ``build/views``, final DEF, sign-off      every view present and read with no warning,
                     report and timing of the same run         pins and labels as in the DEF, port-group
                                                               slack as at sign-off (section 8)
@@ -161,7 +161,8 @@ keeps each lane and bank busy only part of the time (Link Trainer Design
 Review, finding R13). ``check-ir-allbusy`` therefore solves the routed grid
 again with all 14 lanes, the 16 matrix banks, the crossbar and the pivot
 unit at once, each at the activity of its own busiest stretch of the
-workload.
+workload. It does so twice, for the busiest stretches of 1,024 and of 256
+cycles, and each case must pass on its own.
 
 5.1 Activity
 ------------
@@ -169,14 +170,15 @@ workload.
 The testbench's workload (``+test=workload``) is run on the RTL in the
 simulator with a dump of the whole design. ``scripts/unit_toggles.py``
 counts the bit toggles of every signal in each unit's hierarchy in bins of
-64 cycles, clocks left out. A unit's ratio is its highest toggle rate over
-any 1,024 consecutive cycles divided by its mean rate in the sign-off power
-window. The window is the run's own ``factor_start_ns`` to
-``factor_end_ns``, and it must equal the one in the report. A stretch of
-1,024 cycles (6.6 us) is long against the grid's time constants, and over
-it the lanes already run within 4% of their rate over 256 cycles (about
-248 against 255 to 262 toggles a cycle). The banks, the crossbar and the
-pivot unit burst higher only over shorter stretches (section 7.1).
+64 cycles, clocks left out. In each case a unit's ratio is its highest
+toggle rate over any stretch of that many consecutive cycles divided by
+its mean rate in the sign-off power window. The window is the run's own
+``factor_start_ns`` to ``factor_end_ns``, and it must equal the one in the
+report. Over 1,024 cycles (6.6 us) the lanes already run within 4% of
+their rate over 256 cycles (about 248 against 255 to 262 toggles a cycle),
+but the banks, the crossbar and the pivot unit burst higher over 256
+cycles (1.65 us, section 7.1). Each unit takes its own busiest stretch, so
+the case is harder than any one moment of the workload.
 
 5.2 Power
 ---------
@@ -233,8 +235,9 @@ VDD_TRN, so the check uses OpenROAD's.
 5.4 Failures
 ------------
 
-The check fails on a drop over 2% on VDD or VDD_TRN and on a rail fed at
-other than five taps. VSS is reported and not held. The check also fails
+The check fails on a drop over 2% on VDD or VDD_TRN in either case
+(``drop-1024/NET`` and ``drop-256/NET``) and on a rail fed at other than
+five taps. Each case prints its own limit line. VSS is reported and not held. The check also fails
 when the report, its power table, the trace or the layout is missing, when
 the DEF has changed since the run, when the instances do not add up to
 ``power_mw`` within 1%, when the trace and the report disagree on the
@@ -261,11 +264,12 @@ check-clocks-selftest        results with the fast corner missing, and       the
 check-topmetal2-selftest     four pairs of TopMetal2 lines, of which one     exactly one TM2.bR violation,
                              pair breaks TM2.bR, and a DEF with TopMetal2    and TopMetal2 missing from the
                                                                              GDS
-check-ir-allbusy-selftest    ``tests/cases/check_ir_allbusy`` on the final   drop/VDD_TRN, the taps and both
-                             layout: lanes 30 times busier than in the       drops, and the input for each
-                             window, one tap a rail, the power table         of the other four
-                             without lane 5, an unreadable trace, a
-                             missing trace, a 1 s time limit
+check-ir-allbusy-selftest    ``tests/cases/check_ir_allbusy`` on the final   VDD_TRN in both cases, VDD_TRN
+                             layout: lanes 30 times busier than in the       over 256 cycles alone, the taps
+                             window for 1,024 cycles, lanes 10 times         and all four drops, and the
+                             busier for 256 cycles alone, one tap a rail,    input for each of the other four
+                             the power table without lane 5, an unreadable
+                             trace, a missing trace, a 1 s time limit
 check-views-selftest         a copy of the views with ``rx_smp_data[0]``     files, lef/pins, gds/labels,
                              moved 4.32 um in the LEF, 1 ns more setup on    timing/slow, sdc/trainer_on,
                              ``rx_smp_valid`` in the slow Liberty, a false   upf

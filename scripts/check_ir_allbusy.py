@@ -124,8 +124,8 @@ def busiest(toggles_path, window_cycles):
         raise InputError(f"{toggles_path} lacks its period, bin length, window or units")
     bin_ns = settings["period_ns"] * settings["bin_cycles"]
     span = int(round(window_cycles / settings["bin_cycles"]))
-    if span < 1:
-        raise InputError(f"a window of {window_cycles} cycles is shorter than one bin")
+    if span < 1 or span * settings["bin_cycles"] != window_cycles:
+        raise InputError(f"a stretch of {window_cycles} cycles is not a whole number of bins")
     start_ns, end_ns = settings["window"]
     window_cycles_count = (end_ns - start_ns) / settings["period_ns"]
     results = {}
@@ -280,28 +280,9 @@ def run(arguments):
              if found and found.group(1).startswith("g_lane")}
     expected = sorted(lanes | {f"g_bank[{index}]" for index in range(BANKS)} | {"u_crossbar", "u_pivot"}, key=natural)
 
-    # Activity of the busiest stretches
-    ratios, window = busiest(arguments.toggles, arguments.window_cycles)
-    for name in ("factor_start_ns", "factor_end_ns"):
-        printed = figure(report, f"bench_{name}")
-        measured = window[0] if name == "factor_start_ns" else window[1]
-        if printed is None:
-            raise InputError(f"the report has no figure bench_{name}")
-        if abs(printed - measured) > 1e-3:
-            raise InputError(f"the power window's {name} is {printed} in the report and {measured} in the trace")
-    missing = [name for name in expected if name not in ratios]
-    if missing:
-        raise InputError(f"the trace has no toggles of {', '.join(missing)}")
-    idle = [name for name in expected if ratios[name]["ratio"] is None]
-    if idle:
-        raise InputError(f"{', '.join(idle)} never toggle in the power window")
-
-    # Power of every instance in the window and at the busiest stretches
-    load_factor = 1.0 if arguments.window_power else LOAD_FACTOR
-    parts = {}
-    busy_rows = []
+    # Power of every instance in the window
+    rows = []
     window_total = 0.0
-    busy_total = 0.0
     with open(instances_path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
         if header[:6] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
@@ -315,64 +296,123 @@ def run(arguments):
                 raise InputError(f"{instances_path} line {number} is not understood")
             if name not in layout.components:
                 raise InputError(f"{name} of the power report is not in {def_path}")
-            kind = unit.get(name, "other")
-            ratio = 1.0 if name in clock_cells or kind not in ratios or arguments.window_power else ratios[kind]["ratio"]
-            busy = total + (internal + switching) * (ratio - 1.0)
-            key = kind if kind in ratios else ("clock" if name in clock_cells else "other")
-            window_mw, busy_mw = parts.get(key, (0.0, 0.0))
-            parts[key] = (window_mw + total * 1e3, busy_mw + busy * 1e3)
+            rows.append((name, internal + switching, total))
             window_total += total * 1e3
-            busy_total += busy * 1e3
-            busy_rows.append((name, busy * load_factor))
     if abs(window_total - power_mw) > POWER_TOLERANCE * power_mw:
         raise InputError(f"the instances add up to {window_total:.3f} mW and the report gives {power_mw:.3f} mW")
 
-    # Grid solution at 1.25 times the busiest power
-    work = os.path.abspath(arguments.work)
-    os.makedirs(work, exist_ok=True)
-    power_path = os.path.join(work, "power.tsv")
-    with open(power_path, "w") as handle:
-        for name, watts in busy_rows:
-            handle.write(f"{name}\t{watts:.6e}\n")
-    layers_path = os.path.join(work, "layers.tsv")
     resistances = sheet_resistances(arguments.lef[0])
     if not resistances:
         raise InputError(f"{arguments.lef[0]} gives no layer resistance")
-    with open(layers_path, "w") as handle:
-        for layer, ohms in resistances.items():
-            handle.write(f"{layer}\t{ohms}\n")
-    reports, taps = solve(arguments, def_path, power_path, layers_path, work)
-
-    # Report
-    marker = " (estimate)" if estimate else ""
-    print(f"Power window {window[0] / 1e3:.3f} to {window[1] / 1e3:.3f} us: {window_total:.2f} mW. "
-          f"Busiest stretches of {arguments.window_cycles} cycles.")
-    print(f"SRAM power corner of the sign-off run: {', '.join(sorted(corners))}"
-          + (". Figures rest on typical SRAM power and are estimates." if estimate else ""))
-    print()
-    print(f"{'Unit':<12} {'Window (mW)':>12} {'Toggles/cycle':>14} {'Busiest':>9} {'At (us)':>9} "
-          f"{'Ratio':>7} {'Busy (mW)':>10}")
-    for key in expected + ["clock", "other"]:
-        window_mw, busy_mw = parts.get(key, (0.0, 0.0))
-        if key in ratios:
-            item = ratios[key]
-            print(f"{key:<12} {window_mw:>12.3f} {item['average']:>14.1f} {item['peak']:>9.1f} "
-                  f"{item['at_us']:>9.1f} {item['ratio']:>7.3f} {busy_mw:>10.3f}")
-        else:
-            print(f"{key:<12} {window_mw:>12.3f} {'':>14} {'':>9} {'':>9} {'1':>7} {busy_mw:>10.3f}")
-    print(f"{'total':<12} {window_total:>12.2f} {'':>14} {'':>9} {'':>9} {'':>7} {busy_total:>10.2f}")
-    if arguments.window_power:
-        print(f"Solved at the window's own power: {window_total:.2f} mW, every ratio taken as 1")
-    else:
-        print(f"Solved at {LOAD_FACTOR:g} times the busiest power: {busy_total * LOAD_FACTOR:.2f} mW{marker}")
-    print()
-
     signoff_drops = {}
     for item in report.get("checks", {}).get("ir", {}).get("items", []):
         found = re.fullmatch(r"drop/(\S+)", item.get("name", ""))
         value = re.match(r"\s*([\d.]+)\s*%", item.get("text", ""))
         if found and value:
             signoff_drops[found.group(1)] = f"{float(value.group(1)):.3f}%"
+
+    # One case a stretch length, or the window's own power alone
+    stretches = [None] if arguments.window_power else arguments.stretch
+    failed = []
+    context = {"report": report, "expected": expected, "unit": unit, "clock_cells": clock_cells,
+               "layout": layout, "def_path": def_path, "rows": rows, "resistances": resistances,
+               "signoff_drops": signoff_drops, "corners": corners, "estimate": estimate}
+    for cycles in stretches:
+        for rule in solve_case(arguments, context, cycles):
+            if rule not in failed:
+                failed.append(rule)
+
+    for rule, net, text in failed:
+        print(f"FAIL {rule}/{net}: {text}")
+    verdict = "FAIL" if failed else "PASS"
+    print(f"check-ir-allbusy: {verdict} in {time.time() - started:.0f} s")
+    return 1 if failed else 0
+
+
+def solve_case(arguments, context, cycles):
+    """Solve the grid at the busiest power over stretches of this many
+    cycles (None: at the window's power), print the case and return its
+    failures."""
+    expected = context["expected"]
+    layout = context["layout"]
+    unit = context["unit"]
+    name_of_case = "window" if cycles is None else f"{cycles} cycles"
+
+    # Activity of the busiest stretches
+    ratios, window = busiest(arguments.toggles, cycles or arguments.stretch[0])
+    for name in ("factor_start_ns", "factor_end_ns"):
+        printed = figure(context["report"], f"bench_{name}")
+        measured = window[0] if name == "factor_start_ns" else window[1]
+        if printed is None:
+            raise InputError(f"the report has no figure bench_{name}")
+        if abs(printed - measured) > 1e-3:
+            raise InputError(f"the power window's {name} is {printed} in the report and {measured} in the trace")
+    missing = [name for name in expected if name not in ratios]
+    if missing:
+        raise InputError(f"the trace has no toggles of {', '.join(missing)}")
+    idle = [name for name in expected if ratios[name]["ratio"] is None]
+    if idle:
+        raise InputError(f"{', '.join(idle)} never toggle in the power window")
+
+    # Power of every instance at the busiest stretches
+    load_factor = 1.0 if cycles is None else LOAD_FACTOR
+    parts = {}
+    busy_rows = []
+    window_total = 0.0
+    busy_total = 0.0
+    for name, dynamic, total in context["rows"]:
+        kind = unit.get(name, "other")
+        clock = name in context["clock_cells"]
+        ratio = 1.0 if clock or kind not in ratios or cycles is None else ratios[kind]["ratio"]
+        busy = total + dynamic * (ratio - 1.0)
+        key = kind if kind in ratios else ("clock" if clock else "other")
+        window_mw, busy_mw = parts.get(key, (0.0, 0.0))
+        parts[key] = (window_mw + total * 1e3, busy_mw + busy * 1e3)
+        window_total += total * 1e3
+        busy_total += busy * 1e3
+        busy_rows.append((name, busy * load_factor))
+
+    # Grid solution
+    work = os.path.join(os.path.abspath(arguments.work), "window" if cycles is None else f"stretch_{cycles}")
+    os.makedirs(work, exist_ok=True)
+    power_path = os.path.join(work, "power.tsv")
+    with open(power_path, "w") as handle:
+        for name, watts in busy_rows:
+            handle.write(f"{name}\t{watts:.6e}\n")
+    layers_path = os.path.join(work, "layers.tsv")
+    with open(layers_path, "w") as handle:
+        for layer, ohms in context["resistances"].items():
+            handle.write(f"{layer}\t{ohms}\n")
+    reports, taps = solve(arguments, context["def_path"], power_path, layers_path, work)
+
+    # Report
+    marker = " (estimate)" if context["estimate"] else ""
+    print(f"=== Case: {name_of_case}")
+    print(f"Power window {window[0] / 1e3:.3f} to {window[1] / 1e3:.3f} us: {window_total:.2f} mW."
+          + ("" if cycles is None else f" Busiest stretches of {cycles} cycles."))
+    print(f"SRAM power corner of the sign-off run: {', '.join(sorted(context['corners']))}"
+          + (". Figures rest on typical SRAM power and are estimates." if context["estimate"] else ""))
+    print()
+    print(f"{'Unit':<12} {'Window (mW)':>12} {'Toggles/cycle':>14} {'Busiest':>9} {'At (us)':>9} "
+          f"{'Ratio':>7} {'Busy (mW)':>10}")
+    for key in expected + ["clock", "other"]:
+        window_mw, busy_mw = parts.get(key, (0.0, 0.0))
+        if key in ratios and cycles is not None:
+            item = ratios[key]
+            print(f"{key:<12} {window_mw:>12.3f} {item['average']:>14.1f} {item['peak']:>9.1f} "
+                  f"{item['at_us']:>9.1f} {item['ratio']:>7.3f} {busy_mw:>10.3f}")
+        else:
+            print(f"{key:<12} {window_mw:>12.3f} {'':>14} {'':>9} {'':>9} {'1':>7} {busy_mw:>10.3f}")
+    print(f"{'total':<12} {window_total:>12.2f} {'':>14} {'':>9} {'':>9} {'':>7} {busy_total:>10.2f}")
+    if cycles is None:
+        print(f"Solved at the window's own power: {window_total:.2f} mW, every ratio taken as 1")
+    else:
+        print(f"Solved at {LOAD_FACTOR:g} times the busiest power: {busy_total * LOAD_FACTOR:.2f} mW{marker}")
+        print(f"Limit: {LIMIT_PCT:g}% on each of {' and '.join(CHECKED)} at {LOAD_FACTOR:g} times the busiest "
+              f"power over {cycles} cycles")
+    print()
+
+    rule_suffix = "" if cycles is None else f"-{cycles}"
     failed = []
     print(f"{'Net':<8} {'Taps':>4} {'Power (mW)':>11} {'Drop (mV)':>10} {'Drop (%)':>9} {'Limit (%)':>10}  "
           f"{'Worst point (um)':<20} Instance there")
@@ -385,21 +425,19 @@ def run(arguments):
             failed.append(("taps", net, f"{taps.get(net, 0)} taps where the chip grid has {TAPS}"))
         if net in CHECKED:
             verdict = "ok" if percent <= LIMIT_PCT else "over"
-            if percent > LIMIT_PCT:
-                failed.append(("drop", net, f"over {LIMIT_PCT:g}% at {LOAD_FACTOR:g} times the all-busy power"))
+            if percent > LIMIT_PCT and cycles is not None:
+                failed.append((f"drop{rule_suffix}", net,
+                               f"{percent:.3f}% over {LIMIT_PCT:g}% at {LOAD_FACTOR:g} times the busiest power "
+                               f"over {cycles} cycles"))
         master = layout.components.get(instance, ("?", None))[0]
         where = f"({place[0]:.1f}, {place[1]:.1f})"
-        if arguments.window_power:
-            verdict = f"sign-off {signoff_drops.get(net, '?')}"
+        if cycles is None:
+            verdict = f"sign-off {context['signoff_drops'].get(net, '?')}"
         print(f"{net:<8} {taps.get(net, 0):>4} {reports[net]['power_w'] * 1e3:>11.3g} {drop_v * 1e3:>10.2f} "
               f"{percent:>9.3f} {limit:>10}  {where:<20} {instance} ({master}, {unit.get(instance, 'other')})"
               f"  {verdict}")
     print()
-    for rule, net, text in failed:
-        print(f"FAIL {rule}/{net}: {text}")
-    verdict = "FAIL" if failed else "PASS"
-    print(f"check-ir-allbusy: {verdict} in {time.time() - started:.0f} s")
-    return 1 if failed else 0
+    return failed
 
 
 # ---------------------------------------------------------------------------
@@ -416,6 +454,8 @@ def selftest(arguments):
             "--solver", arguments.solver, "--timeout", str(arguments.timeout)]
     if arguments.def_path:
         base += ["--def", arguments.def_path]
+    if arguments.instances:
+        base += ["--instances", arguments.instances]
     base += [argument for path in arguments.lef for argument in ("--lef", path)]
 
     # Power table short of one lane
@@ -449,7 +489,7 @@ def selftest(arguments):
         failed = {line[5:].split(":")[0] for line in output.splitlines() if line.startswith("FAIL ")}
         rejected = code not in (0, None) and failed == set(reason.split(",")) and message in output
         print(f"--- case {name}: exit {code}, must fail on {reason}" + (f" ({message})" if message else ""))
-        print("\n".join(line for line in output.splitlines() if line.startswith(("FAIL", "VDD", "VSS", "check-"))))
+        print("\n".join(line for line in output.splitlines() if line.startswith(("===", "Limit", "FAIL", "VDD", "VSS", "check-"))))
         outcomes.append((name, rejected))
     missed = [name for name, rejected in outcomes if not rejected]
     if missed:
@@ -465,7 +505,8 @@ def main():
     parser.add_argument("--instances")
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--toggles", default="build/checks/ir_allbusy/toggles.tsv")
-    parser.add_argument("--window-cycles", type=int, default=1024)
+    parser.add_argument("--stretch", type=int, action="append",
+                        help="length in cycles of each unit's busiest stretch, one case each (default 1024 and 256)")
     parser.add_argument("--taps", type=int, help="keep only this many taps of each rail")
     parser.add_argument("--window-power", action="store_true",
                         help="solve at the power window's own power, to compare with the sign-off drop")
@@ -477,6 +518,7 @@ def main():
     arguments = parser.parse_args()
     if not arguments.lef:
         parser.error("--lef is needed")
+    arguments.stretch = arguments.stretch or [1024, 256]
     if arguments.selftest:
         return selftest(arguments)
     try:
