@@ -112,11 +112,14 @@ set layer_adjustments {
 # Power grid
 # ---------------------------------------------------------------------------
 
+# The switched region's Metal5 carries its current out from the taps. At
+# the bands' pitch, against 30.24 um, the drop on VDD_TRN with every unit
+# at its busiest 256 cycles fell from 1.82 to 1.41 % on run 11's placement.
 set rail_width          0.44
 set strap_width         2.0
 set metal4_pitch        60.0
 set band_metal5_pitch   15.12
-set region_metal5_pitch 30.24
+set region_metal5_pitch 15.12
 set top_strap_width     10.0
 set west_top_offset     20.0
 set west_top_spacing    20.0
