@@ -96,7 +96,7 @@ place:     $(FLOW_DIR)/place.odb
 cts:       $(FLOW_DIR)/cts.odb
 route:     $(FLOW_DIR)/route.odb
 eco:       $(FLOW_DIR)/eco.odb
-finish:    $(FLOW_DIR)/final.def
+finish:    $(FLOW_DIR)/final.def $(FLOW_DIR)/final_spares.png
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.digest
 	$(call run_stage,floorplan)
@@ -123,6 +123,9 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/finish.digest
 	$(PYTHON_EXE) flow/merge_gds.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	$(STAGE_ENV) QT_QPA_PLATFORM=offscreen STAGE=final $(PICTURE) -log $(FLOW_DIR)/final_picture.log \
 	    flow/picture.tcl > /dev/null 2>&1
+
+$(FLOW_DIR)/final_spares.png: $(FLOW_DIR)/final.def flow/spare_picture.py
+	$(PYTHON_EXE) flow/spare_picture.py --def $(FLOW_DIR)/final.def --lef $(CELL_LEFS) --out $@
 
 # ---------------------------------------------------------------------------
 # Floorplan check
