@@ -59,10 +59,12 @@ R11   medium    The asynchronous ``pwr_iso_en`` drove     Two-flop synchronizer 
 R12   high      Rows of ten SRAMs did not fit the         Bank rows of eight on the long edges,   First placement run and the
                 outline at 63%.                           the other five SRAMs in a front-end     floorplan check on the placed
                                                           column.                                 design
-R13   high      The IR window was far from "all lanes     Power window on the equalizer           ``check-ir-allbusy``, the grid
-                and banks busy".                          factorization, with the duty printed,   solved at each unit's busiest
-                                                          and the grid solved again at busiest    activity (open, section 4)
-                                                          activity.
+R13   high      The IR window was far from "all lanes     Power window on the equalizer           ``check-ir-allbusy`` in both cases
+                and banks busy".                          factorization, with the duty printed,   on run 13 (commit ee62d5d), VDD_TRN
+                                                          the grid solved again at each unit's    at 1.43 % (section 4)
+                                                          busiest 1,024 and 256 cycles, and the
+                                                          switched region's Metal5 at half the
+                                                          pitch (run 13).
 R14   medium    Every SRAM input fails hold at the slow   Masks tied high, inputs registered at   First placed run's hold report at
                 corner by about 1 ns.                     the wrapper, delay cells budgeted.      both corners
 R15   high      Three TopMetal1 pads stacked in one       Each rail's pad offset in x and y.      Routing and LVS checks of the
@@ -156,34 +158,37 @@ V8    low       The release of rst_reg_n in the core      Release through a sync
                 half had no clk_core synchronizer.        clock, stated.                          run
 ====  ========  ========================================  ======================================  ==================================
 
-4. Open findings
-================
+4. Drop with all units busy
+===========================
 
-R13 is open. The factorization schedule runs its tasks one after another,
-so the lanes' duty in the power window is 0.34 and the banks' 0.30 at 14
-lanes (schedule model), and the sign-off IR check at the window's power
-does not show the drop with all lanes and banks busy. The project's check
-``check-ir-allbusy`` therefore solves the routed grid with all 14 lanes,
-the 16 matrix banks, the crossbar and the pivot unit at once at the toggle
-rate of each one's busiest 1,024-cycle stretch of the workload, and at 1.25
-times that power (Layout Sign-off Checks, section 5). It replaces the
-earlier scaling of the window's drop by power (1.24 % on VDD_TRN).
+R13 is closed by run 13. The factorization schedule runs its tasks one
+after another, so the lanes' duty in the power window is 0.34 and the
+banks' 0.30 at 14 lanes (schedule model), and the sign-off IR check at the
+window's power does not show the drop with all lanes and banks busy. The
+project's check ``check-ir-allbusy`` therefore solves the routed grid with
+all 14 lanes, the 16 matrix banks, the crossbar and the pivot unit at once,
+each at the toggle rate of its own busiest stretch of the workload, and at
+1.25 times that power (Layout Sign-off Checks, section 5). It holds
+stretches of 1,024 and of 256 cycles, since the banks, the crossbar and
+the pivot unit burst higher over the shorter one (ratios up to 5.5, 3.5
+and 3.9 against 2.8, 1.6 and 2.5). It replaces the earlier scaling of the
+window's drop by power (1.24 % on VDD_TRN).
 
-The figures of the project check on the run 10 layout, commit 56d814b, are
-listed below. They rest on typical SRAM power and are estimates.
+The check uses OpenROAD's solver, which gave the sign-off command's own
+window drops on run 11 (0.625, 0.580 and 0.656 % against 0.625, 0.580 and
+0.657 %), where the router's read 0.701 % on VDD_TRN. On run 11 the
+256-cycle case reached 1.82 % on VDD_TRN (2.25 % with the router's
+solver). Run 13, commit ee62d5d, draws the switched region's Metal5 straps
+at half the pitch (Floorplan, section 5), and its figures are listed
+below. They rest on typical SRAM power and are estimates.
 
-==========  ==========  =============  ==================================
-Rail        Limit       Drop           Worst point
-==========  ==========  =============  ==================================
-VDD         2 %         0.79 %         (86.9, 582.5) um, isolation clamp
-VDD_TRN     2 %         1.49 %         (1853.8, 643.1) um, lane 13
-VSS         reported    1.54 %         (1830.8, 639.2) um, lane 13
-==========  ==========  =============  ==================================
+==========  ==========  ============  ============  ========================================
+Rail        Limit       1,024 cycles  256 cycles    Worst point over 256 cycles
+==========  ==========  ============  ============  ========================================
+VDD         2 %         0.77 %        0.77 %        (78.3, 711.1) um, register port
+VDD_TRN     2 %         0.97 %        1.43 %        (2683.7, 929.4) um, crossbar
+VSS         reported    1.06 %        1.49 %        (2667.9, 290.8) um, crossbar
+==========  ==========  ============  ============  ========================================
 
-The solved power is 358.2 mW, 1.25 times 286.6 mW with every unit at its
-busiest. Over stretches of 256 cycles the banks and the crossbar burst
-higher (ratios up to 5.5 and 3.5 against 2.8 and 1.6), the solved power
-rises to 472.7 mW, and VDD_TRN reaches 2.25 % with the router's solver
-(1.82 % with OpenROAD's). R13 stays open because those bursts reach the
-limit on one of the two solvers. A schedule with overlapped tasks, or a
-denser VDD_TRN grid between the taps, is the fix that remains.
+The solved power is 359.6 mW over 1,024 cycles and 474.8 mW over 256. The
+router's solver gives 1.08 and 1.63 % on VDD_TRN in the two cases.

@@ -172,7 +172,7 @@ Layer       Width    Pitch      Use
 ==========  =======  =========  ===============================================
 Metal1      0.44     3.78       rails along the rows, each domain its own
 Metal4      2.0      60         straps in both domains, cut at the SRAMs
-Metal5      2.0      30.24      VDD_TRN and VSS over the switched region,
+Metal5      2.0      15.12      VDD_TRN and VSS over the switched region,
                                 crossing the SRAMs' upright Metal4 supply pins
 Metal5      2.0      15.12      VDD and VSS in the bands and west column
 TopMetal1   10.0     110.88     VDD_TRN and VSS, one eighth of the site spacing
@@ -189,6 +189,22 @@ so the grounds of the two domains are joined in metal. The lower grids are
 built per domain, and the TopMetal1 straps with their vias afterwards,
 since a core grid is kept out of a region. Each supply net must pass
 check_power_grid at the end of the grid stage and again at the finish.
+
+Only the VDD_TRN TopMetal1 strap through each pad is fed directly. The
+current reaches the other seven straps of a site, and the cells, through
+the switched region's Metal5 straps, where most of the drop arises. At a
+Metal5 pitch of 30.24 um the drop on VDD_TRN with every unit at its
+busiest 256 cycles was 1.82 % (OpenROAD's solver, run 11). The drop map
+was flat along each site and rose only 3 mV from a tap to the middle
+between two taps, so no single place wanted more metal. On the run 11
+placement, a pitch of 15.12 um gave 1.41 %, Metal5 straps of 4 um at the
+old pitch 1.38 %, 16 TopMetal1 straps a site 1.68 % and a Metal4 pitch of
+30 um 1.63 %. The Metal5 pitch was halved, since it is a single value and
+the extra Metal4 straps would bring via stacks into the crowded Metal2 and
+Metal3. In run 13 (commit ee62d5d) the drop with every unit at its busiest
+256 cycles is 1.43 % on the same solver (0.97 % over 1,024 cycles), and
+the global route's overflow rose from 24 to 100 gcell edges, none short of
+tracks.
 
 The west column draws its VDD current from the bands, because the nearest
 VDD pad lies about 400 um east of it across the switched region. The

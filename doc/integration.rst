@@ -142,9 +142,12 @@ VSS        286.7       358.3       298.6       18.46 mV, 1.54 %    (1,830.8, 639
 =========  ==========  ==========  ==========  ==================  ==============================
 
 Over stretches of 256 cycles the banks, the crossbar and the pivot unit
-burst higher, and VDD_TRN then reaches 2.25 % with the router's solver on
-run 10 (Link Trainer Design Review, finding R13). The chip should allow
-for that on VDD_TRN.
+burst higher, and VDD_TRN then reached 1.82 % on run 11 (2.25 % with the
+router's solver). Run 13 draws the switched region's Metal5 straps at half
+the pitch, and there the 256-cycle case gives 0.77, 1.43 and 1.49 % on
+VDD, VDD_TRN and VSS, and the 1,024-cycle case 0.77, 0.97 and 1.06 %
+(Link Trainer Design Review, finding R13). The chip should allow for the
+256-cycle figure on VDD_TRN.
 
 3.3 Share of the drop
 ---------------------

@@ -348,9 +348,13 @@ command's database, gives 0.78, 1.23 and 1.34 %. Over stretches of 256
 cycles the banks, the crossbar and the pivot unit burst higher, in the
 later passes at 201 and 459 us (ratios up to 5.5, 3.5 and 3.9). The solved
 power is then 472.7 mW, and VDD_TRN reaches 2.25 % at (2639.1, 921.8) um
-in bank 4, or 1.82 % with OpenROAD's solver. The check holds the
-1,024-cycle stretch, and the shorter one keeps design review finding R13
-open.
+in bank 4, or 1.82 % with OpenROAD's solver. The check now holds both
+stretches with OpenROAD's solver. On run 13 (commit ee62d5d), with the
+switched region's Metal5 straps at half the pitch, it passes at 0.77,
+0.97 and 1.06 % over 1,024 cycles and 0.77, 1.43 and 1.49 % over 256
+cycles, and its self-test rejects all seven cases (record of run 13).
+OpenROAD's solver reads the DEF afresh for each case, so the check took
+388 s at three threads and the self-test about 21 minutes at four.
 
 8. Hand-off views
 =================

@@ -27,4 +27,5 @@ Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns      
 10   2026-12-24  a620a15  finish   +0.16 / +0.50   0.0 / 0.0       +0.08 / +0.09   0         0    3.07, 63%     whole global route after repair, recorded
 11   2026-12-24  cc5295b  finish   +0.36 / +0.51   0.0 / 0.0       +0.12 / +0.12   0         0    3.08, 63%     eco stage on extracted wires, 409 cells
 12   2026-12-24  c3099c6  signoff  +0.36 / +0.51   0.0 / 0.0       +0.12 / +0.12   0         0    3.08, 63%     run 11 rebuilt from a clean checkout, recorded
+13   2026-12-25  ee62d5d  finish   +0.28 / +0.49   0.0 / 0.0       +0.14 / +0.15   0         0    3.08, 63%     switched Metal5 at 15.12 um, 256-cycle 1.43%
 ===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
