@@ -287,9 +287,9 @@ West column     4       middle of the column, 259 um pitch          136 um
 ==============  ======  ==========================================  ==========
 
 The reach is the farthest point of the grid from a site. In the placed
-design of run 13, the farthest switched cell is 169 um from a group, and
-7 cells in the row above the north banks lie beyond 150 um. The farthest
-always-on cell is 145 um from a group of its own domain.
+design of run 15 (release 1.1), the farthest switched cell is 169 um from
+a group, and 7 cells in the row above the north banks lie beyond 150 um.
+The farthest always-on cell is 146 um from a group of its own domain.
 
 The spare flops do not join a scan chain. Their clock and scan inputs are
 tied, so shift could not move data through them, and a chain through them
@@ -298,10 +298,11 @@ are outside the function until a fix uses them. The fix that takes a flop
 also decides whether it joins a chain, and the scan record and shift
 simulation are then rebuilt.
 
-In run 13 the 134 groups hold 2,546 cells, 1,900 on VDD_TRN
-(28,486 um2) and 646 on VDD (9,685 um2), which is 1.9% of the
-standard-cell area of release 1.0 (2.036 mm2). Utilization is 63.1% at
-RTL freeze (run 11, no spares) and 63.8% with the spares (run 13).
+In run 15 the 134 groups hold 2,546 cells, 1,900 on VDD_TRN
+(28,486 um2) and 646 on VDD (9,685 um2), which is 1.85% of the run's
+standard-cell area (2.063 mm2). Utilization is 63.1% at RTL freeze
+(run 11, no spares) and 63.7% with the spares in run 15, whose cells
+without the spares take 62.9%.
 
 8. Decoupling and fill
 ======================
@@ -333,14 +334,15 @@ Cell                Area (um2)  Slow (fF)   Typ. (fF)   Fast (fF)
 ``sg13g2_decap_8``  12.70       33.77       35.46       36.87
 ==================  ==========  ==========  ==========  ==========
 
-The cells of run 13 are given below by supply, from
-``build/flow/final_cells.rpt``, with the typical capacitance.
+The cells of run 15 are given below by supply, from
+``build/flow/final_cells.rpt``, with the capacitance at the typical corner
+(3,026 and 435 pF at the slow corner).
 
 =========  ========  ========  ============  ===========  ============
 Supply     decap_8   decap_4   Decap (um2)   Decap (pF)   Fill (um2)
 =========  ========  ========  ============  ===========  ============
-VDD        12,205    1,067     162,757       452          10,685
-VDD_TRN    78,796    20,154    1,147,042     3,155        146,032
+VDD        12,320    1,131     164,682       457          10,344
+VDD_TRN    79,251    20,529    1,155,542     3,178        142,510
 =========  ========  ========  ============  ===========  ============
 
 9. Flow

@@ -449,8 +449,8 @@ of its cells on the die, as listed below from the final layout.
 
 .. include:: spare_groups.rst
 
-The free rows hold the kit's decoupling cells, about 3.2 nF on VDD_TRN and
-0.45 nF on VDD at the typical corner (Floorplan, section 8). They carry
+The free rows hold the kit's decoupling cells, 3.18 nF on VDD_TRN and
+0.46 nF on VDD at the typical corner (Floorplan, section 8). They carry
 the current steps within a clock cycle. A step that lasts longer, such as
 a busy stretch of the factorization, is drawn from the chip grid through
 the pads in full.
