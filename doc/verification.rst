@@ -226,7 +226,11 @@ profile, because each of its 21 points needs a pass that reaches the tap
 writes. Before the change the sum ranged from 37.5 s to 55 s with the state
 of the machine, and in the closing sign-off of run 11 (record of run 12) it
 was 45 s. In the function checks on commit 263d468 below, which ran beside
-other jobs, the twelve runs took 15.9 s together.
+other jobs, the twelve runs took 15.9 s together, and in the closing
+sign-off of release 1.1 (record of run 15, commit cd69fea, beside a CI run)
+12.5 s, with ``tap_reset`` at 4.5 s and ``failures`` at 1.9 s. That run
+gave the same scores, 25 of 30 over all modules, 17 of 20 in control logic,
+98.7 % of lines and 97.2 % of branches.
 
 The scores before and after the change are compared below. The earlier
 column is the closing sign-off of run 11 (record of run 12, commit c3099c6),
