@@ -61,8 +61,8 @@ R12   high      Rows of ten SRAMs did not fit the         Bank rows of eight on 
                                                           column.                                 design
 R13   high      The IR window was far from "all lanes     Power window on the equalizer           ``check-ir-allbusy`` in both cases
                 and banks busy".                          factorization, with the duty printed,   on run 14 (commit ee62d5d), VDD_TRN
-                                                          the grid solved again at each unit's    at 1.43 % (section 4)
-                                                          busiest 1,024 and 256 cycles, and the
+                                                          the grid solved again at each unit's    at 1.43 %, and run 15 (release 1.1)
+                                                          busiest 1,024 and 256 cycles, and the   at 1.51 % (section 4)
                                                           switched region's Metal5 at half the
                                                           pitch (run 14).
 R14   medium    Every SRAM input fails hold at the slow   Masks tied high, inputs registered at   First placed run's hold report at
@@ -192,3 +192,15 @@ VSS         reported    1.06 %        1.49 %        (2667.9, 290.8) um, crossbar
 
 The solved power is 359.6 mW over 1,024 cycles and 474.8 mW over 256. The
 router's solver gives 1.08 and 1.63 % on VDD_TRN in the two cases.
+
+The same grid with the spare and decoupling cells of release 1.1 (run 15,
+closing sign-off on commit cd69fea) gave the figures below, at 359.0 mW
+over 1,024 cycles and 474.0 mW over 256, again estimates.
+
+==========  ==========  ============  ============  ========================================
+Rail        Limit       1,024 cycles  256 cycles    Worst point over 256 cycles
+==========  ==========  ============  ============  ========================================
+VDD         2 %         0.65 %        0.65 %        (85.4, 794.3) um, west column clock buffer
+VDD_TRN     2 %         0.98 %        1.51 %        (2697.6, 476.1) um, crossbar
+VSS         reported    1.03 %        1.49 %        (2686.0, 305.9) um, crossbar
+==========  ==========  ============  ============  ========================================

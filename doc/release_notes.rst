@@ -82,3 +82,37 @@ of 26 stays open in ``signoff/pending`` with the cause of each survivor
 slow, typical and fast corners, the netlist with and without supplies,
 SPEF per corner, an SDC per mode, the UPF macro model and the pin order
 (Integration Notes, section 8).
+
+2. Release 1.1
+==============
+
+Release 1.1 keeps the RTL of 1.0 (frozen at commit 3f4442e), its outline,
+pins and pin order, and changes the base layers and the switched grid. Its
+layout is run 15.
+
+2.1 Changes
+-----------
+
+The changes of this release are listed below.
+
+==============================  ============================================
+Change                          Where
+==============================  ============================================
+134 spare cell groups, 100 on   ``flow/spares.tcl`` in the place stage
+VDD_TRN and 34 on VDD, 38,171   (Floorplan, section 7), places in the
+um2                             Integration Notes, section 9
+Decoupling cells in the free    route and eco stages (Floorplan, section 8)
+rows, 3.18 nF on VDD_TRN and
+0.46 nF on VDD (typical)
+Switched region's Metal5        ``flow/settings.tcl`` (Floorplan, section
+straps at 15.12 um, from        5, record of run 14)
+30.24 um
+All-busy drop check with a      ``check-ir-allbusy`` (Sign-off Checks
+256-cycle case, solved by the   document)
+solver that matches sign-off
+Bench runs 12.5 s together,     the testbench's waits (Verification
+from 45 s                       document, section 3)
+Spare groups as a hand-off      ``build/views/spare_groups.txt``
+view, layout picture with the
+groups marked
+==============================  ============================================
