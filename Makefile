@@ -12,6 +12,7 @@ NETLIST  ?= $(SYNTH_V)
 SDC      ?= constraints/trainer_on.sdc
 PYTHON   ?= python3
 PICTURE  ?= openroad -exit -no_splash -threads $(THREADS)
+EXTRACT  ?= openroad -exit -no_splash -threads $(THREADS)
 
 STAGE_ENV = BUILD_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) SDC=$(abspath $(SDC))
 
@@ -161,15 +162,19 @@ views: $(foreach corner,$(CORNERS),$(VIEW).$(corner).lib $(VIEW).$(corner).spef)
        $(VIEW).lef $(VIEW).v $(VIEW).pg.v $(VIEW).gds $(VIEW).upf \
        $(VIEW_DIR)/antenna.txt $(VIEW_DIR)/pin_order.txt $(VIEW_DIR)/spare_groups.txt
 
-# Parasitics: one extraction at nominal, with the capacitance scaled to
-# sign-off's maximum and minimum RC
+# Parasitics: one extraction at nominal by OpenROAD, with the capacitance
+# scaled to sign-off's maximum and minimum RC
 SPEF_SCALE_slow = 1.12
 SPEF_SCALE_typ  = 1
 SPEF_SCALE_fast = 0.88
 
-$(VIEW).%.spef: $(FLOW_DIR)/final.def
+$(VIEW).nominal.spef: $(FLOW_DIR)/final.def flow/extract_views.tcl
 	@mkdir -p $(@D)
-	sed -e '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $(FLOW_DIR)/final.spef > $@
+	$(VIEW_ENV) $(EXTRACT) -log $(VIEW_DIR)/extract.log flow/extract_views.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/extract.log; exit 1; }
+
+$(VIEW).%.spef: $(VIEW).nominal.spef
+	sed -e '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
 	grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@
 
 # Timing model of each corner; the slow session also writes the abstract

@@ -490,9 +490,36 @@ def sdc_session(pnr, environment, libs, lefs, netlist, spef, sdc, out, log):
     counts = re.findall(r"Found (\d+) (?:partially )?unannotated drivers", text)
     if len(counts) != 2:
         problems.append("no parasitic annotation report")
-    elif any(int(count) for count in counts):
-        problems.append(f"{' and '.join(counts)} drivers without full parasitics from {Path(spef).name}")
+        return problems, figures
+
+    # An output that the netlist leaves open, such as a spare cell's, has
+    # no wire to annotate. Every other driver needs its parasitics.
+    listed = re.search(r"Found \d+ unannotated drivers\.\n((?:[ \t]+\S+\n)*)", text)
+    pins = listed.group(1).split() if listed else []
+    if len(pins) != int(counts[0]):
+        problems.append(f"{counts[0]} unannotated drivers reported, {len(pins)} listed")
+    open_pins = open_outputs(netlist)
+    unannotated = [pin for pin in pins if pin not in open_pins]
+    if unannotated or int(counts[1]):
+        problems.append(f"{len(unannotated)} and {counts[1]} drivers without full parasitics from "
+                        f"{Path(spef).name}, first {(unannotated or ['-'])[0]}")
+    figures["open_outputs"] = len(pins) - len(unannotated)
     return problems, figures
+
+
+def open_outputs(netlist):
+    """Pins NAME/PIN of the cell outputs that the netlist leaves open."""
+    cache = open_outputs.__dict__.setdefault("cache", {})
+    if netlist not in cache:
+        text = Path(netlist).read_text()
+        found = set()
+        outputs = {"X", "Y", "Q", "L_LO", "L_HI"}
+        for cell, name, pins in re.findall(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | re.M):
+            connected = {pin for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", pins) if net}
+            for pin in outputs - connected:
+                found.add(f"{name.lstrip(chr(92))}/{pin}")
+        cache[netlist] = found
+    return cache[netlist]
 
 
 # Each mode is read at its own corner, so that every SPEF is read once. The
@@ -528,6 +555,7 @@ def check_sdc(checks, views, work, pnr, environment, modes, libs, lefs, constrai
                 if abs(hand_off[check] - signed) > EXTRACTION:
                     problems.append(f"{check} {hand_off[check]:.4f} ns, {signed:.4f} at sign-off")
                 detail += f", {check} {hand_off[check]:.3f} ns ({signed:.3f} at sign-off)"
+            detail += f", {hand_off.get('open_outputs', 0):.0f} open outputs without wires"
         checks.result(f"sdc/{mode}", problems,
                       f"read at {corner} on {DESIGN}.v and {DESIGN}.{corner}.spef with no warning"
                       f" and the project SDC's slack{detail}")

@@ -23,7 +23,7 @@ if {$::env(JOB) eq "sdc"} {
     puts $out "clocks [llength [all_clocks]]"
     puts $out "setup [format %.4f [sta::worst_slack -max]]"
     puts $out "hold [format %.4f [sta::worst_slack -min]]"
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     close $out
     exit
 }
