@@ -247,19 +247,19 @@ that repair, the clock tree and routing see them where they stay. Each
 group holds the cells below, about 249 um2 with its five tie cells at
 285 um2.
 
-=====================================  =====  =====================================
-Cell                                   Count  Use in a fix
-=====================================  =====  =====================================
-``sg13g2_inv_1``, ``sg13g2_inv_4``     1 each inversion, drive of a long wire
-``sg13g2_buf_1``, ``sg13g2_buf_4``     1 each delay or load of a net
-``sg13g2_nand2_1``, ``sg13g2_nor2_1``  1 each two-input logic
-``sg13g2_and2_1``, ``sg13g2_or2_1``    1 each two-input logic
-``sg13g2_a21oi_1``, ``sg13g2_o21ai_1`` 1 each AND-OR and OR-AND terms
-``sg13g2_mux2_1``                      1      selection
-``sg13g2_xor2_1``                      1      parity, comparison
-``sg13g2_sdfrbpq_1``                   2      a new register with reset
-``sg13g2_tielo``                       5      holds the inputs, 7 pins each
-=====================================  =====  =====================================
+=======================================  ======  =====================================
+Cell                                     Count   Use in a fix
+=======================================  ======  =====================================
+``sg13g2_inv_1``, ``sg13g2_inv_4``       1 each  inversion, drive of a long wire
+``sg13g2_buf_1``, ``sg13g2_buf_4``       1 each  delay or load of a net
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``    1 each  two-input logic
+``sg13g2_and2_1``, ``sg13g2_or2_1``      1 each  two-input logic
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``   1 each  AND-OR and OR-AND terms
+``sg13g2_mux2_1``                        1       selection
+``sg13g2_xor2_1``                        1       parity, comparison
+``sg13g2_sdfrbpq_1``                     2       a new register with reset
+``sg13g2_tielo``                         5       holds the inputs, 7 pins each
+=======================================  ======  =====================================
 
 Every input of a spare is held low by a tie cell of its own group, so the
 flops sit in reset with their clock at 0 and no spare switches. Outputs

@@ -364,15 +364,18 @@ fast      ``fast_1p32V_m40C``        1.32 V, -40 C     minimum
 The modes are ``trainer_on``, ``trainer_off`` (isolation on) and
 ``scan_shift``, set by ``pwr_iso_en``, ``scan_en`` and ``test_mode`` as in
 the Link Trainer Specification, section 6.3. In the closing sign-off of
-run 11 the worst setup slack was +0.505 ns at the slow corner and the worst
-hold slack +0.117 ns at the fast corner, both in ``trainer_on`` and
-``trainer_off`` (record of run 12, section 3).
+release 1.1 (run 15) the worst setup slack was +0.209 ns at the slow corner
+and the worst hold slack +0.147 ns at the fast corner, both in
+``trainer_on`` and ``trainer_off`` (record of run 15, section 3). The SPEF
+views are OpenROAD's extraction of the final DEF with sign-off's rules and
+cut resistances, so they carry the parasitics that sign-off timed.
 
 8.3 Read-back of the views
 --------------------------
 
 ``check-views`` loads the views as an integrator would, after the sign-off
-command. Its results in the closing sign-off of run 11 are listed below.
+command. Its results on the views of release 1.1 (run 15, views rebuilt
+with OpenROAD's extraction on commit 21733b2) are listed below.
 
 =================================  =============================================
 View                               Result
@@ -386,14 +389,16 @@ View                               Result
 ``antenna.txt``                    gate and diffusion areas of all 1,704
                                    signal pins agree with the LEF
 ``link_trainer.{slow,typ,fast}``   every port has arcs and its traced power
-``.lib``                           pin, and every port group of a chip top
-                                   built from the LEF and Liberty lies within
-                                   -100 to +50 ps of sign-off's slack
-``link_trainer.v``, ``.pg.v``      1,704 signal ports and 297,405 instances in
+``.lib``                           pin; every port group of a chip top built
+                                   from the LEF and Liberty lies within -100
+                                   to +50 ps of sign-off's slack but one,
+                                   scan_in setup at slow, 106 ps under it
+``link_trainer.v``, ``.pg.v``      1,704 signal ports and 301,775 instances in
                                    both
-``link_trainer.{corner}.spef``     read with every driver annotated
+``link_trainer.{corner}.spef``     read with every driver annotated, the
+                                   1,876 open spare outputs aside
 ``link_trainer.{mode}.sdc``        read on ``link_trainer.v`` with no
-                                   warning, worst slack within 10 ps of
+                                   warning, worst slack within 2 ps of
                                    sign-off
 ``link_trainer.upf``               1,704 ports related as traced, 123 clamp
                                    cells found in the netlist
@@ -406,14 +411,14 @@ of ``trainer_on``, is listed below in ns.
 ==========  ================  ================  ================  ================
 Group       Setup, top        Setup, sign-off   Hold, top         Hold, sign-off
 ==========  ================  ================  ================  ================
-north_in    1.554             1.510             0.529             0.525
-reg_in      8.620             8.648             0.480             0.468
-scan_in     1.139             1.187             0.537             0.519
-ff_tap      1.889             1.933             0.755             0.839
-fb_tap      1.810             1.869             0.933             0.996
-tx          1.859             1.927             1.012             1.079
-reg_out     11.052            11.031            0.499             0.485
-scan_out    1.056             1.097             0.878             0.856
+north_in    1.347             1.340             0.718             0.713
+reg_in      8.711             8.700             0.471             0.459
+scan_in     0.929             1.035             0.545             0.534
+ff_tap      1.779             1.818             0.619             0.705
+fb_tap      2.093             2.149             0.712             0.792
+tx          2.317             2.399             0.600             0.689
+reg_out     11.078            11.062            0.487             0.477
+scan_out    1.108             1.115             0.789             0.764
 ==========  ================  ================  ================  ================
 
 The timing model has equal early and late arcs, so the chip must apply its
@@ -429,18 +434,18 @@ the switched region on VDD_TRN and 34 in the always-on rows on VDD
 (Floorplan, section 7). Both hand-off netlists carry them. Every group
 holds the same cells, listed below.
 
-=====================================  =====
-Cell                                   Count
-=====================================  =====
-``sg13g2_inv_1``, ``sg13g2_inv_4``     1 each
-``sg13g2_buf_1``, ``sg13g2_buf_4``     1 each
-``sg13g2_nand2_1``, ``sg13g2_nor2_1``  1 each
-``sg13g2_and2_1``, ``sg13g2_or2_1``    1 each
-``sg13g2_a21oi_1``, ``sg13g2_o21ai_1`` 1 each
-``sg13g2_mux2_1``, ``sg13g2_xor2_1``   1 each
-``sg13g2_sdfrbpq_1``                   2
-``sg13g2_tielo``                       5
-=====================================  =====
+=======================================  ======
+Cell                                     Count
+=======================================  ======
+``sg13g2_inv_1``, ``sg13g2_inv_4``       1 each
+``sg13g2_buf_1``, ``sg13g2_buf_4``       1 each
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``    1 each
+``sg13g2_and2_1``, ``sg13g2_or2_1``      1 each
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``   1 each
+``sg13g2_mux2_1``, ``sg13g2_xor2_1``     1 each
+``sg13g2_sdfrbpq_1``                     2
+``sg13g2_tielo``                         5
+=======================================  ======
 
 A cell is named ``GROUP.MASTER_N`` without the kit's prefix (for example
 ``u_trainer.spare_r2_c07.nand2_1_1``), and the ties ``GROUP.tie_N``. Every

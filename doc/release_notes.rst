@@ -116,3 +116,77 @@ Spare groups as a hand-off      ``build/views/spare_groups.txt``
 view, layout picture with the
 groups marked
 ==============================  ============================================
+
+2.2 Sign-off
+------------
+
+The runs that carry the release's figures are listed below (record of run
+15).
+
+==============================  ===========================  ==============================
+Run                             Verdict                      Notes
+==============================  ===========================  ==============================
+Whole ``make signoff`` from a   SIGNOFF OPEN, 28 checks      mutant row alone open, lock
+clean checkout of cd69fea       pass                         passes; 19 of 20 project
+                                                             checks, ``check-views``
+                                                             failed; figures recorded at
+                                                             61168fd; 8,026 s
+``--release`` on the same       SIGNOFF FAIL                 mutant row alone; 29 checks
+layout                                                       pass, record 22 of 22 figures
+                                                             equal; 2,067 s
+==============================  ===========================  ==============================
+
+The main figures of the recorded run are these, beside release 1.0's.
+
+==================================  ==================  ==================
+Figure                              Release 1.0         Release 1.1
+==================================  ==================  ==================
+Setup, slow, trainer_on             +0.505 ns           +0.209 ns
+Hold, fast, trainer_on              +0.117 ns           +0.147 ns
+Setup / hold, scan_shift            +4.697 / +0.150 ns  +4.720 / +0.149 ns
+IR drop window, VDD / VDD_TRN /     0.63 / 0.58 /       0.52 / 0.48 /
+VSS                                 0.66 %              0.53 %
+IR drop all busy, 1,024 cycles      0.79 / 1.49 /       0.65 / 0.98 /
+                                    1.54 %              1.03 %
+IR drop all busy, 256 cycles        not checked         0.65 / 1.51 /
+                                                        1.49 %
+Utilization                         63.1 %              63.7 % (62.9 %
+                                                        without spares)
+Cell area                           2.036 mm2           2.063 mm2
+Mutants, all / control              25 of 30, 17 of 20  25 of 30, 17 of 20
+Coverage, lines / branches          98.7 / 97.2 %       98.7 / 97.2 %
+Bench runs together                 45 s                12.5 s
+==================================  ==================  ==================
+
+2.3 Open at release
+-------------------
+
+The design is not signed off. The mutant score of 25 of 30 against a bar
+of 26 stays open in ``signoff/pending``, with the same five survivors.
+Also open at this release:
+
+* ``check-views`` failed in the closing run, since the hand-off SPEF was
+  the router's extraction (51 ps more slack on the worst path than
+  sign-off's) and the spare outputs counted as unannotated drivers. With
+  the SPEF views from OpenROAD's extraction (commit 21733b2) the views of
+  the same build pass but for the chip top's scan_in setup at the slow
+  corner, 0.929 against 1.035 ns at sign-off, 6 ps beyond the tolerance.
+  It is listed in ``signoff/pending``.
+* The setup margin fell to +0.209 ns, since the denser Metal5 straps take
+  17 % of that layer's tracks and the bank-to-crossbar read wires now run
+  longer on Metal3.
+* The last global route leaves 72 tracks over the derated capacity, none
+  short of real tracks.
+* The all-busy drops rest on typical SRAM power.
+* 7 switched cells in the row above the north banks are 150 to 169 um from
+  the nearest spare group.
+* The flow times against revision 0.1.4 of the kit's cell Liberty and the
+  sign-off command against revision 0.1.3.
+
+2.4 Hand-off
+------------
+
+The views are those of release 1.0 with the spare groups added to both
+netlists, and ``spare_groups.txt`` lists each group's supply and place.
+The 1,707 LEF pins (direction, use and shapes) and the pin order file
+equal those of the 1.0 build of run 11.

@@ -55,7 +55,8 @@ Hold, fast, trainer_on          +0.117 ns       +0.140 ns
 Setup / hold, scan_shift        +4.697 /        +4.716 /
                                 +0.150 ns       +0.150 ns
 Flow setup on extracted wires   +0.357 ns       +0.285 ns
-Eco stage cells added / resized 409 / 97        730 / 403
+Eco stage cells added /         409 / 97        730 / 403
+resized
 Decoupling cells removed by     none placed     855 of 113,077
 the eco stage
 Global-route overflow (derated  23              29
