@@ -409,12 +409,24 @@ group slack                           +50 ps        budget's reference register 
                                                     the model's check arcs
 hand-off SDC against the project's    10 ps         one reference register for every corner,
 SDC, worst setup and hold                           the project's nearest at each corner
-hand-off SDC against sign-off, worst  30 ps         the flow's extraction against sign-off's
-setup and hold
+hand-off SDC against sign-off, worst  30 ps         the views' extraction, the same engine
+setup and hold                                      and rules as sign-off's, read in another
+                                                    timer
 ====================================  ============  ==========================================
 
 8.1 Results
 -----------
+
+In the closing sign-off of release 1.1 (record of run 15) the check failed.
+The SPEF views were then the router's extraction, which gave the worst
+setup path 51 ps more slack than sign-off's, and the open outputs of the
+1,876 spare cells counted as drivers without parasitics. The views now take
+OpenROAD's extraction of the final DEF, and the check sets aside and counts
+open cell outputs. On the rebuilt views of the same build every view passed
+(hand-off SDC slack within 2 ps of sign-off) but one port group: the chip
+top gave the scan inputs 0.929 ns of setup at the slow corner against
+1.035 ns at sign-off, 106 ps under it, and the check failed on that bound.
+It is listed in ``signoff/pending``.
 
 On the views of run 10, built by ``make views`` in 535 s at 4 threads,
 ``check-views`` passed in 131 s against the sign-off output of run 10, and
