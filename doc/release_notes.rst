@@ -86,9 +86,9 @@ SPEF per corner, an SDC per mode, the UPF macro model and the pin order
 2. Release 1.1
 ==============
 
-Release 1.1 keeps the RTL of 1.0 (frozen at commit 3f4442e), its outline,
-pins and pin order, and changes the base layers and the switched grid. Its
-layout is run 15.
+Release 1.1 is commit 2588f62. It keeps the RTL of 1.0 (frozen at commit
+3f4442e), its outline, pins and pin order, and changes the base layers and
+the switched grid. Its layout is run 15.
 
 2.1 Changes
 -----------
