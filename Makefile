@@ -16,7 +16,7 @@ EXTRACT  ?= openroad -exit -no_splash -threads $(THREADS)
 
 STAGE_ENV = BUILD_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) SDC=$(abspath $(SDC))
 
-STAGES := floorplan pdn place cts route eco finish
+STAGES := floorplan pdn place cts route eco metal_eco finish
 
 .PHONY: all synth $(STAGES) check-floorplan check-floorplan-selftest clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -38,8 +38,9 @@ PLACE_IN    = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.
 CTS_IN      = flow/settings.tcl flow/cts.tcl $(FLOW_DIR)/place.odb $(SDC)
 ROUTE_IN    = flow/settings.tcl flow/route.tcl $(FLOW_DIR)/cts.odb $(SDC)
 ECO_IN      = flow/settings.tcl flow/eco.tcl flow/parasitics.tcl $(FLOW_DIR)/route.odb $(SDC)
+METAL_IN    = flow/settings.tcl flow/metal_eco.tcl flow/parasitics.tcl $(FLOW_DIR)/eco.odb $(SDC)
 FINISH_IN   = flow/settings.tcl flow/finish.tcl flow/parasitics.tcl flow/merge_gds.py \
-              flow/picture.tcl $(FLOW_DIR)/eco.odb
+              flow/picture.tcl $(FLOW_DIR)/metal_eco.odb
 
 $(BUILD)/synth/inputs.digest: FORCE
 	@mkdir -p $(@D)
@@ -57,6 +58,7 @@ INPUTS_place     = $(PLACE_IN)
 INPUTS_cts       = $(CTS_IN)
 INPUTS_route     = $(ROUTE_IN)
 INPUTS_eco       = $(ECO_IN)
+INPUTS_metal_eco = $(METAL_IN)
 INPUTS_finish    = $(FINISH_IN)
 
 $(FLOW_DIR)/floorplan.digest: $(NETLIST)
@@ -65,7 +67,8 @@ $(FLOW_DIR)/place.digest:     $(FLOW_DIR)/pdn.odb
 $(FLOW_DIR)/cts.digest:       $(FLOW_DIR)/place.odb
 $(FLOW_DIR)/route.digest:     $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/eco.digest:       $(FLOW_DIR)/route.odb
-$(FLOW_DIR)/finish.digest:    $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/metal_eco.digest: $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/finish.digest:    $(FLOW_DIR)/metal_eco.odb
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -97,6 +100,7 @@ place:     $(FLOW_DIR)/place.odb
 cts:       $(FLOW_DIR)/cts.odb
 route:     $(FLOW_DIR)/route.odb
 eco:       $(FLOW_DIR)/eco.odb
+metal_eco: $(FLOW_DIR)/metal_eco.odb
 finish:    $(FLOW_DIR)/final.def $(FLOW_DIR)/final_spares.png
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.digest
@@ -118,6 +122,15 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.digest
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.digest
 	$(call run_stage,eco)
+
+# Release 1.1's layout is the eco stage's result. Release 1.2 changes it in
+# metal alone, with the spare cells, and keeps its GDS for the mask
+# comparison.
+$(FLOW_DIR)/metal_eco.odb: $(FLOW_DIR)/metal_eco.digest
+	$(call run_stage,metal_eco)
+
+$(FLOW_DIR)/base.gds: $(FLOW_DIR)/eco.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(FLOW_DIR)/eco.def $@
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/finish.digest
 	$(call run_stage,finish)

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 
-open_stage_corners eco
+open_stage_corners metal_eco
 set_wire_values
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

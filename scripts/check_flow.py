@@ -49,7 +49,7 @@ def check(item, flow):
         print(f"router DRC report: {len(markers)} lines")
         return 1 if markers else 0
 
-    report = flow / "eco_timing.rpt"
+    report = flow / "final_timing.rpt"
     if not report.exists():
         raise SystemExit(f"check_flow: {report} is missing")
     figures = read_figures(report)
