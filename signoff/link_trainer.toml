@@ -15,6 +15,17 @@ gds   = "build/flow/final.gds"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ---------------------------------------------------------------------------
+# Release 1.2: metal-only change of release 1.1
+# ---------------------------------------------------------------------------
+
+# The eco stage's DEF is release 1.1's final layout; the metal_eco stage
+# changes its wiring and the connections of spare cells alone.
+[frozen]
+start  = "build/flow/eco.def"
+keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "logic"]
+reason = "a chip team holding release 1.1's base masks takes release 1.2 as new metal masks"
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 
