@@ -365,6 +365,29 @@ def main():
     print(f"switched outputs: {len(crossings)} nets")
     print(f"always-on registers: {len(registers)} outputs")
     print(f"switched state: {len(switched_cells)} cells, {len(memories)} memories")
+
+    # Spare cells that a metal change put to use, with the domains of the
+    # cells that drive them and that they drive
+    spares = []
+    for cell, name, connections in instances:
+        if ".spare_" not in name:
+            continue
+        outputs = [bit for pin in cell_outputs[cell] if pin in connections
+                   for bit in bit_names(connections[pin], {}, name) if bit is not None]
+        if not outputs:
+            continue
+        inputs = [bit for pin, expression in connections.items() if pin not in cell_outputs[cell]
+                  for bit in bit_names(expression, {}, name) if bit is not None]
+        if not inputs:
+            continue
+        sources = sorted({domain.get(drivers[bit][0], "?") for bit in inputs if bit in drivers})
+        readers = sorted({"port" if reader.startswith("port ") else domain.get(reader, "?")
+                          for bit in outputs for reader, _ in loads.get(bit, [])})
+        spares.append(f"{name} ({cell}) in {domain.get(name, '?')}, driven from {','.join(sources)}, "
+                      f"driving {','.join(readers)}")
+    print(f"spare cells in use: {len(spares)}")
+    for line in sorted(spares):
+        print(f"  {line}")
     return 0
 
 
