@@ -70,6 +70,7 @@ def without_unloaded_cells(text, outputs):
     that nothing reads."""
     instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\s*$", re.S | re.M)
     removed = []
+    used_spares = []
 
     def keep(found):
         cell, name, pins = found.groups()
@@ -77,12 +78,14 @@ def without_unloaded_cells(text, outputs):
             return found.group(0)
         connected = {pin for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", pins) if net}
         if connected & outputs[cell]:
+            if ".spare_" in name and connected - outputs[cell] - {"VDD", "VSS"}:
+                used_spares.append(name)
             return found.group(0)
         removed.append(name)
         return ""
 
     text = instance.sub(keep, text)
-    return text, removed
+    return text, removed, used_spares
 
 
 def main():
@@ -107,9 +110,11 @@ def main():
     subprocess.run(reference + sources(arguments.files), check=True)
 
     text = arguments.netlist.read_text()
-    text, removed = without_unloaded_cells(text, output_pins(STDCELL_LIB))
+    text, removed, used_spares = without_unloaded_cells(text, output_pins(STDCELL_LIB))
     print(f"run.py: {len(removed)} cells whose outputs drive nothing set aside"
           + (f", first {removed[0]}" if removed else ""))
+    print(f"run.py: {len(used_spares)} spare cells drive nets and are compared"
+          + (f": {', '.join(used_spares)}" if used_spares else ""))
     (work / "in" / "link_trainer.v").write_text(without_scan_outputs(text) if arguments.scan else text)
     if arguments.stages:
         shutil.copytree(arguments.stages, work / "in" / "stages")
