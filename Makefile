@@ -101,7 +101,7 @@ cts:       $(FLOW_DIR)/cts.odb
 route:     $(FLOW_DIR)/route.odb
 eco:       $(FLOW_DIR)/eco.odb
 metal_eco: $(FLOW_DIR)/metal_eco.odb
-finish:    $(FLOW_DIR)/final.def $(FLOW_DIR)/final_spares.png
+finish:    $(FLOW_DIR)/final.def $(FLOW_DIR)/final_spares.png $(FLOW_DIR)/final_eco.png
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.digest
 	$(call run_stage,floorplan)
@@ -140,6 +140,10 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/finish.digest
 
 $(FLOW_DIR)/final_spares.png: $(FLOW_DIR)/final.def flow/spare_picture.py
 	$(PYTHON_EXE) flow/spare_picture.py --def $(FLOW_DIR)/final.def --lef $(CELL_LEFS) --out $@
+
+$(FLOW_DIR)/final_eco.png: $(FLOW_DIR)/final.def $(FLOW_DIR)/eco.odb flow/eco_picture.py
+	$(PYTHON_EXE) flow/eco_picture.py --base $(FLOW_DIR)/eco.def --def $(FLOW_DIR)/final.def \
+	    --lef $(CELL_LEFS) --out $@
 
 # ---------------------------------------------------------------------------
 # Floorplan check
