@@ -21,7 +21,7 @@ CHECK_MODES  = --mode trainer_on=constraints/trainer_on.sdc \
 # resistance and capacitance this share above and below it.
 RC_SPREAD = 0.10
 
-CHECKS = check-domains check-clocks check-topmetal2 check-ir-allbusy check-views
+CHECKS = check-domains check-clocks check-topmetal2 check-ir-allbusy check-views check-masks
 
 .PHONY: checks checks-selftest $(CHECKS) $(addsuffix -selftest,$(CHECKS))
 
@@ -99,6 +99,23 @@ check-topmetal2: $(FLOW_DIR)/final.def
 check-topmetal2-selftest:
 	$(PYTHON_EXE) scripts/check_topmetal2.py --selftest tests/cases/check_topmetal2 \
 	    --work $(CHECK_DIR)/topmetal2_selftest $(CHECK_LEF)
+
+# ---------------------------------------------------------------------------
+# Masks against the base layout
+# ---------------------------------------------------------------------------
+
+# The base is the layout whose masks below Metal1 a metal-only ECO keeps.
+MASK_BASE_GDS ?= $(FLOW_DIR)/base.gds
+MASK_XOR       = $(PYTHON_EXE) scripts/mask_xor.py --top link_trainer --threads 4
+
+check-masks: $(MASK_BASE_GDS) $(FLOW_DIR)/final.def
+	timeout 900 $(MASK_XOR) --base $(MASK_BASE_GDS) --new $(FLOW_DIR)/final.gds \
+	    --out $(CHECK_DIR)/masks/report.txt
+
+# The doctored copies of the final GDS are written into the work folder.
+check-masks-selftest: $(FLOW_DIR)/final.def
+	timeout 1800 $(MASK_XOR) --base $(FLOW_DIR)/final.gds --selftest tests/cases/mask_xor \
+	    --work $(CHECK_DIR)/masks_selftest
 
 # ---------------------------------------------------------------------------
 # Static drop with every lane and bank at its busiest

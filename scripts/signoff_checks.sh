@@ -28,6 +28,7 @@ for target in \
     check-topmetal2 check-topmetal2-selftest \
     check-ir-allbusy check-ir-allbusy-selftest \
     check-views check-views-selftest \
+    check-masks check-masks-selftest \
     check-worst-paths-selftest \
     equivalence
 do
