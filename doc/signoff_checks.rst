@@ -12,7 +12,8 @@ Layout Sign-off Checks
 The link trainer is signed off by the installed sign-off command, which
 covers timing, the power grid, static drop, DRC and LVS. Four checks of the
 project cover the targets of the requirements that the command does not
-measure, and a fifth reads the hand-off views back. They read the final
+measure, a fifth reads the hand-off views back, and a sixth compares the
+masks with those of the layout that a metal-only ECO starts from. They read the final
 layout (``build/flow/final.def``, ``final.odb`` and ``final.gds``), the
 constraints of the three modes, for the drop with all lanes and banks busy
 the report of a whole sign-off run and a traced run of the workload, and
@@ -37,9 +38,11 @@ check-ir-allbusy    sign-off report and power per instance,   static drop at 1.2
 check-views         ``build/views``, final DEF, sign-off      every view present and read with no warning,
                     report and timing of the same run         pins and labels as in the DEF, port-group
                                                               slack as at sign-off (section 8)
+check-masks         final GDS and the base GDS                no layer below Metal1 changed, the changed
+                    (``build/flow/base.gds``)                 masks listed (section 9)
 ==================  ========================================  ==============================================
 
-``make checks`` runs all five and ``make checks-selftest`` their
+``make checks`` runs all six and ``make checks-selftest`` their
 self-tests. A check that cannot read an input, finds a section missing or
 runs out of time fails.
 
@@ -276,6 +279,12 @@ check-views-selftest         a copy of the views with ``rx_smp_data[0]``     fil
                              path to a missing pin in the ``trainer_on``
                              SDC, a UPF port named through ``u_trainer``
                              and no fast SPEF
+check-masks-selftest         the final GDS against a KLayout copy with one   the moved cell (Activ, GatPoly
+                             ``sg13g2_inv_1`` moved by one site (0.48 um),   and Cont at least), the missing
+                             a missing file, its first 64 kB and a wrong     file, the truncated file and
+                             top cell. An unchanged copy must pass, and so   the top cell
+                             must one with a 1 um square of Metal2 added,
+                             with Metal2 listed.
 ===========================  ==============================================  ===============================
 
 7. Results
@@ -466,3 +475,60 @@ same figures on the same views, but for 0.111 ns of hold in
 
 The UPF of the views is read by this check alone, since no installed tool
 reads its power model, and the views get no DRC or LVS of their own.
+
+9. Masks against the base layout
+================================
+
+A later release of the block can be a metal-only ECO on the routed
+database of the one before it, in which spare cells are rewired and nets
+rerouted but no cell is added, removed, moved or resized. A chip team that
+holds the earlier release's masks then takes only the new metal masks.
+``check-masks`` compares the final GDS with the base GDS (``MASK_BASE_GDS``,
+by default ``build/flow/base.gds``) under the top cell ``link_trainer`` and
+fails when any layer outside the metal stack differs.
+
+Every GDS layer and datatype present in either file is compared. The
+shapes of both files are flattened and merged, and the XOR is formed in
+tiles of 200 um over the bounding box of both layouts, with four threads.
+The result is exact, because each tile is clipped after the XOR and every
+tile must report back. Texts carry no geometry, so they are compared
+separately as the multiset of string and position of each layer. Layer
+names come from the PDK's KLayout layer properties (``sg13g2.lyp``), read
+at run time. The layers are held as listed below.
+
+=====================================================  =========================================
+GDS layers                                             Treatment
+=====================================================  =========================================
+Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1,    listed when changed, every datatype
+TopVia2, TopMetal2                                     (drawing, pin, text, fill, resistor mark)
+every other layer (Activ, GatPoly, Cont, nSD, pSD,     must be identical in geometry and texts
+NWell, ThickGateOx, the SRAMs' own layers, the
+markers and ``prBoundary``), named or not
+=====================================================  =========================================
+
+The report in ``build/checks/masks/report.txt`` gives each layer's name,
+GDS number and datatype, the files that hold it, the XOR polygons and area
+in um², the texts that differ and whether the layer changed. A polygon
+that crosses tile borders counts once in each tile, so the polygon count
+is an upper bound, and the area is exact. For each changed layer the
+report gives the extent of the XOR and its first shapes, and it closes
+with the list of changed masks. The check also fails when either file is
+missing or cannot be read, the top cell is absent from either, the
+database units differ, the layer properties cannot be read or do not name
+the metal stack, a tile is lost, or the run exceeds 15 minutes.
+
+9.1 Results
+-----------
+
+The check of commit f6e389a was run through ``make`` on the release 1.1
+final GDS as both base and new layout, at four threads on a machine shared
+with other jobs. It passed in 198 s, of which 127 s went to the XOR and
+64 s to the texts (34 layers, 138 tiles). Its self-test passed in 666 s.
+The moved ``sg13g2_inv_1`` changed Activ, GatPoly, Cont and pSD, which
+failed the check, and Metal1 drawing, pin and text, which were listed.
+
+Release 1.1 added spare groups and decoupling cells to the layout of
+release 1.0 (run 11), so it is no metal-only change. With release 1.0 as
+the base the same check failed in 302 s, with 20 of 34 layers changed and
+seven of them held (Activ, GatPoly, Cont, pSD, NWell, TEXT and the diode
+marker).
