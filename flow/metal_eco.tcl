@@ -27,8 +27,6 @@ set spare_edits {
         {rebuffer31844/A}
     u_trainer.spare_r2_c10.buf_4_1  net24531
         {rebuffer24668/A}
-    u_trainer.spare_r2_c14.buf_4_1  _066347_
-        {_158747_/A}
     u_trainer.spare_r2_c09.buf_4_1  net7568
         {rebuffer7573/A _159453_/A1 _159465_/B1 _159357_/A2 _159253_/B1 _126800_/B1}
     u_trainer.spare_r2_c12.buf_4_1  net16356
