@@ -304,6 +304,12 @@ standard-cell area (2.063 mm2). Utilization is 63.1% at RTL freeze
 (run 11, no spares) and 63.7% with the spares in run 15, whose cells
 without the spares take 62.9%.
 
+Release 1.2 uses five spare ``sg13g2_buf_4``, all in switched groups
+(``spare_r1_c11``, ``spare_r2_c09``, ``spare_r2_c10``, ``spare_r2_c12`` and
+``spare_r4_c07``), which the Integration Notes list with their nets.
+Left for later fixes are 2,541 spare cells: 1,895 on VDD_TRN, in 95 whole
+switched groups and five that lack their ``buf_4``, and all 646 on VDD.
+
 8. Decoupling and fill
 ======================
 
@@ -363,8 +369,10 @@ place       place.tcl              place.odb, .def, .v, place.png,
 cts         cts.tcl                cts.odb, .def, .v
 route       route.tcl              route.odb, .def, .v
 eco         eco.tcl                eco.odb, .def, .v, eco.rpt
+metal_eco   metal_eco.tcl          metal_eco.odb, .def, .v, metal_eco.rpt
 finish      finish.tcl             final.odb, .def, .v, .sdc, final.gds,
-                                   final.png
+                                   final.png, final_spares.png,
+                                   final_eco.png
 ==========  =====================  =======================================
 
 The route stage repairs timing on global routes. The eco stage then
@@ -388,6 +396,13 @@ The stage's record ``build/flow/eco.rpt`` gives the cells added, resized,
 removed and moved, the nets routed again, the router DRC and antenna
 counts, and the worst setup and hold slack at each corner before and after
 the repair, followed by the name of every changed cell.
+
+The eco stage's layout is release 1.1's final layout, and its DEF is the
+start of the sign-off configuration's frozen table. The metal_eco stage
+makes release 1.2's change on it in metal alone (section 10), and the
+finish stage checks and writes the result. ``make build/flow/base.gds``
+merges the eco stage's DEF into the GDS that ``check-masks`` compares with
+the final one.
 
 ``make check-floorplan`` holds the placed DEF and ``flow/settings.tcl`` to
 the outline, regions, keep-outs, pins, macros, routing layers, supply pads,
@@ -437,3 +452,20 @@ drop, scan shift, isolation and reset). The configuration's frozen table
 compares the new layout with the frozen database. It holds the outline,
 pins and pin order in every case, the placement and clock tree where the
 change does not reach them, and the base layers for a metal-only change.
+
+Release 1.2 is a metal-only change of this kind, made by the metal_eco
+stage (``flow/metal_eco.tcl``). Its edits are a table of spare cell, the
+net that now drives it and the load pins that move to its output. For each
+edit the stage takes the spare's input off its tie net, joins it to the
+driving net and gives its output a new net. The wires of every net that an
+edit touches, the tie nets included, are taken up. Every other net is then
+held as a special net, which the routers leave as it is, while an
+incremental global route and a detailed route lay the touched nets. A
+first version that let the router move neighbours to make room rerouted
+481 nets on every routing layer from Metal2 to TopMetal1. The stage stops
+with an error if any cell was added, removed, resized or moved, fill and
+decoupling cells included, and its record ``build/flow/metal_eco.rpt``
+gives the counts, the spares used and the slack before and after.
+``make check-masks`` compares the GDS of the eco stage's layout with the
+final one layer by layer and fails if any layer outside the metal stack
+changed.

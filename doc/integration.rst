@@ -449,8 +449,10 @@ Cell                                     Count
 
 A cell is named ``GROUP.MASTER_N`` without the kit's prefix (for example
 ``u_trainer.spare_r2_c07.nand2_1_1``), and the ties ``GROUP.tie_N``. Every
-input is tied low and every output is open. A group's place is the centre
-of its cells on the die, as listed below from the final layout.
+input is tied low and every output is open, but for the five spares that
+release 1.2 uses (section 9.1). A group's place is the centre of its cells
+on the die, and its used cells are counted, as listed below from the final
+layout.
 
 .. include:: spare_groups.rst
 
@@ -459,6 +461,39 @@ The free rows hold the kit's decoupling cells, 3.18 nF on VDD_TRN and
 the current steps within a clock cycle. A step that lasts longer, such as
 a busy stretch of the factorization, is drawn from the chip grid through
 the pads in full.
+
+9.1 Release 1.2
+---------------
+
+Release 1.2 changes release 1.1 in metal alone. Five spare ``buf_4`` of
+the switched region each take a long or heavy wire off a weak driver on the
+three setup paths that had less than +0.4 ns of slack at the slow corner,
+and on a fourth at +0.51 ns. Their uses are listed below.
+
+==================================  ========================================  =============================================
+Spare cell                          Driven by                                 Drives, for the path
+==================================  ========================================  =============================================
+``u_trainer.spare_r1_c11.buf_4_1``  ``nand4_1`` ``_168328_``, 124 um          ``u_crossbar.returned[258]`` D, for bank 0
+                                    from its load                             ``rdata[18]`` to the crossbar's return
+                                                                              register
+``u_trainer.spare_r4_c07.buf_4_1``  ``inv_2`` ``rebuffer31843`` at bank 0,    ``inv_2`` ``rebuffer31844``, 667 um east,
+                                    721 um along its 1.39 mm wire             on the same path
+``u_trainer.spare_r2_c10.buf_4_1``  ``inv_1`` ``rebuffer24667``, on its       ``inv_1`` ``rebuffer24668``, for lane 9
+                                    278 um wire                               ``result[12]`` to crossbar ``write_data[60]``
+``u_trainer.spare_r2_c09.buf_4_1``  ``buf_2`` ``rebuffer7571`` at lane 0,     ``rebuffer7573`` and five ``a22oi_1``
+                                    376 um along its 1.21 mm wire             inputs 834 um east, for lane 0
+                                                                              ``result[19]`` to crossbar ``write_data[43]``
+``u_trainer.spare_r2_c12.buf_4_1``  ``buf_1`` ``rebuffer16359``, 128 fF       ``u_crossbar.write_data[11]`` D, for
+                                    on its load                               ``u_train_control.lane_bank[16]`` to
+                                                                              the crossbar
+==================================  ========================================  =============================================
+
+The masks that release 1.2 changes against release 1.1 are Via1, Metal2,
+Via2, Metal3, Via3, Metal4, Via4 and Metal5. Every layer below Metal1,
+Metal1 itself, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of
+release 1.1, as ``check-masks`` finds by a layer-by-layer XOR of the two
+GDS files. A chip built on release 1.1's base masks therefore takes
+release 1.2 with eight new metal and via masks.
 
 10. Antenna
 ===========

@@ -70,6 +70,7 @@ step flow_routed      python3 scripts/check_flow.py --item routed
 step flow_selftest    python3 scripts/check_flow.py --selftest tests/cases/check_flow
 step signoff_early    signoff_step build/signoff_ci_early --early build/flow/place.def
 step equivalence      make equivalence
+step check_masks      make check-masks
 
 # ===========================================================================
 # Floorplan, scan and domain checks of the project
