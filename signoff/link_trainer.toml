@@ -37,6 +37,16 @@ sdc  = ["constraints/scan_shift.sdc"]
 # Scan ports: the tester gets 40% of the shift clock's period at each end.
 [[timing.port]]
 name       = "scan_*"
+modes      = ["scan_shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# The functional modes hold scan_en low and no tester drives the scan ports.
+# Their constraints keep the same share of the core and register clocks so
+# that the scan endpoints stay timed, and every delayed port needs a budget.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["trainer_on", "trainer_off"]
 input_pct  = [0, 40]
 output_pct = [0, 40]
 
