@@ -13,3 +13,7 @@ PNR_VERSION = $(shell $(PNR_TOOL) --version 2>/dev/null | head -1)
 
 # Equivalence of the final netlist with the RTL, scan held off.
 EQUIVALENCE = python3 tools/eqcheck/run.py $(FLOW_DIR)/final.v --scan --stages $(BUILD)/synth/stages
+
+# The metal-only change may add no diode, so the router mends antennas with
+# metal bridges alone.
+ECO_ROUTE_ARGS = -bridge_antennas
