@@ -14,7 +14,8 @@ PYTHON   ?= python3
 PICTURE  ?= openroad -exit -no_splash -threads $(THREADS)
 EXTRACT  ?= openroad -exit -no_splash -threads $(THREADS)
 
-STAGE_ENV = BUILD_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) SDC=$(abspath $(SDC))
+STAGE_ENV = BUILD_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) SDC=$(abspath $(SDC)) \
+            ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)"
 
 STAGES := floorplan pdn place cts route eco metal_eco finish
 
@@ -38,7 +39,7 @@ PLACE_IN    = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.
 CTS_IN      = flow/settings.tcl flow/cts.tcl $(FLOW_DIR)/place.odb $(SDC)
 ROUTE_IN    = flow/settings.tcl flow/route.tcl $(FLOW_DIR)/cts.odb $(SDC)
 ECO_IN      = flow/settings.tcl flow/eco.tcl flow/parasitics.tcl $(FLOW_DIR)/route.odb $(SDC)
-METAL_IN    = flow/settings.tcl flow/metal_eco.tcl flow/parasitics.tcl $(FLOW_DIR)/eco.odb $(SDC)
+METAL_IN    = flow/settings.tcl flow/metal_eco.tcl flow/parasitics.tcl tools/tools.mk $(FLOW_DIR)/eco.odb $(SDC)
 FINISH_IN   = flow/settings.tcl flow/finish.tcl flow/parasitics.tcl flow/merge_gds.py \
               flow/picture.tcl $(FLOW_DIR)/metal_eco.odb
 

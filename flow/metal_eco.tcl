@@ -19,7 +19,10 @@ unset_case_analysis [get_ports scan_en]
 # Each spare buffer, or pair of spare inverters, takes a long or heavy wire
 # off a weak driver. Fields: spare cell, the net that now drives it, and the
 # load pins that move to its output. A spare in the switched region serves
-# switched nets only.
+# switched nets only. The last six edits give scan_in[10] to [15], whose
+# first loads lie 1.0 to 2.1 mm from their pins, a buffer near the west
+# edge as the other scan inputs have, so that the hand-off view's pin
+# capacitance no longer stands for a long wire.
 set spare_edits {
     u_trainer.spare_r1_c11.buf_4_1  _075929_
         {u_trainer.u_crossbar.returned\[258\]$_DFFE_PP0P_/D}
@@ -31,6 +34,24 @@ set spare_edits {
         {rebuffer7573/A _159453_/A1 _159465_/B1 _159357_/A2 _159253_/B1 _126800_/B1}
     u_trainer.spare_r2_c12.buf_4_1  net16356
         {u_trainer.u_crossbar.write_data\[11\]$_DFF_PP0_/D}
+    u_trainer.spare_r0_c00.buf_4_1  scan_in\[13\]
+        {rebuffer4273/A}
+    u_trainer.spare_r0_c00.inv_1_1  scan_in\[15\]
+        {rebuffer4275/A}
+    u_trainer.spare_r0_c00.inv_4_1  u_trainer.spare_r0_c00.inv_1_1_out
+        {rebuffer4275/A}
+    u_trainer.spare_r0_c01.buf_4_1  scan_in\[12\]
+        {rebuffer19628/A}
+    u_trainer.spare_r0_c01.inv_1_1  scan_in\[14\]
+        {rebuffer4274/A}
+    u_trainer.spare_r0_c01.inv_4_1  u_trainer.spare_r0_c01.inv_1_1_out
+        {rebuffer4274/A}
+    u_trainer.spare_r0_c02.buf_4_1  scan_in\[11\]
+        {rebuffer24571/A}
+    u_trainer.spare_r0_c02.inv_1_1  scan_in\[10\]
+        {rebuffer19627/A}
+    u_trainer.spare_r0_c02.inv_4_1  u_trainer.spare_r0_c02.inv_1_1_out
+        {rebuffer19627/A}
 }
 
 set block [ord::get_db_block]
@@ -100,12 +121,14 @@ foreach {spare_name source_name load_pins} $spare_edits {
     }
     set source [find_net $source_name]
 
-    # Spares and their tie nets are kept from repair, so the mark is
-    # lifted while they are joined anew.
+    # Spares, their tie nets and the port nets are kept from repair, so the
+    # mark is lifted while they are joined anew.
     set kept [$spare isDoNotTouch]
     set tie_kept [$tie isDoNotTouch]
+    set source_kept [$source isDoNotTouch]
     $spare setDoNotTouch 0
     $tie setDoNotTouch 0
+    $source setDoNotTouch 0
     $input disconnect
     $input connect $source
     set out_net [odb::dbNet_create $block ${spare_name}_out]
@@ -120,6 +143,7 @@ foreach {spare_name source_name load_pins} $spare_edits {
     }
     $spare setDoNotTouch $kept
     $tie setDoNotTouch $tie_kept
+    $source setDoNotTouch $source_kept
 
     foreach net [list $tie $source $out_net] {
         dict set touched [$net getName] 1
@@ -155,7 +179,9 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -end_incremental -congestion_report_file [stage_file metal_eco_congestion rpt]
-detailed_route -output_drc [stage_file metal_eco_drc rpt]
+# No diode may be added, so an antenna is mended by a change of layer
+# alone, with the router's options for that from the tool settings.
+detailed_route -output_drc [stage_file metal_eco_drc rpt] {*}$::env(ECO_ROUTE_ARGS)
 
 foreach net $held {
     $net clearSpecial
