@@ -304,11 +304,14 @@ standard-cell area (2.063 mm2). Utilization is 63.1% at RTL freeze
 (run 11, no spares) and 63.7% with the spares in run 15, whose cells
 without the spares take 62.9%.
 
-Release 1.2 uses five spare ``sg13g2_buf_4``, all in switched groups
-(``spare_r1_c11``, ``spare_r2_c09``, ``spare_r2_c10``, ``spare_r2_c12`` and
-``spare_r4_c07``), which the Integration Notes list with their nets.
-Left for later fixes are 2,541 spare cells: 1,895 on VDD_TRN, in 95 whole
-switched groups and five that lack their ``buf_4``, and all 646 on VDD.
+Release 1.2 uses 14 spare cells, all in switched groups: eight
+``sg13g2_buf_4`` and three ``sg13g2_inv_1`` and ``sg13g2_inv_4`` pairs, in
+``spare_r0_c00``, ``_r0_c01``, ``_r0_c02`` (a ``buf_4`` and an inverter
+pair each), ``_r1_c11``, ``_r2_c09``, ``_r2_c10``, ``_r2_c12`` and
+``_r4_c07`` (a ``buf_4`` each). The Integration Notes list them with their
+nets. Left for later fixes are 2,532 spare cells: 1,886 on VDD_TRN, in 92
+whole switched groups and eight that lack the cells above, and all 646 on
+VDD. Every group keeps its flops, gates and ``buf_1``.
 
 8. Decoupling and fill
 ======================

@@ -449,7 +449,7 @@ Cell                                     Count
 
 A cell is named ``GROUP.MASTER_N`` without the kit's prefix (for example
 ``u_trainer.spare_r2_c07.nand2_1_1``), and the ties ``GROUP.tie_N``. Every
-input is tied low and every output is open, but for the five spares that
+input is tied low and every output is open, but for the 14 spares that
 release 1.2 uses (section 9.1). A group's place is the centre of its cells
 on the die, and its used cells are counted, as listed below from the final
 layout.
@@ -465,28 +465,47 @@ the pads in full.
 9.1 Release 1.2
 ---------------
 
-Release 1.2 changes release 1.1 in metal alone. Five spare ``buf_4`` of
-the switched region each take a long or heavy wire off a weak driver on the
-three setup paths that had less than +0.4 ns of slack at the slow corner,
-and on a fourth at +0.51 ns. Their uses are listed below.
+Release 1.2 changes release 1.1 in metal alone with 14 spare cells of the
+switched region. Five ``buf_4`` each take a long or heavy wire off a weak
+driver on the three setup paths that had less than +0.4 ns of slack at the
+slow corner, and on a fourth at +0.51 ns. Three ``buf_4`` and three
+``inv_1`` and ``inv_4`` pairs give the scan inputs ``scan_in[10]`` to
+``[15]`` a buffer within 650 um of their pins on the west edge, as the
+other ten scan inputs have port buffers. Those six reached their first
+loads over 1.0 to 2.1 mm of wire, which the timing view can only give as
+pin capacitance, and a chip top timed them up to 118 ps apart from
+sign-off (section 8.3). Their port wires now end at the spares, 190 to
+634 um from the pins. The uses are listed below.
 
-==================================  ========================================  =============================================
-Spare cell                          Driven by                                 Drives, for the path
-==================================  ========================================  =============================================
-``u_trainer.spare_r1_c11.buf_4_1``  ``nand4_1`` ``_168328_``, 124 um          ``u_crossbar.returned[258]`` D, for bank 0
-                                    from its load                             ``rdata[18]`` to the crossbar's return
-                                                                              register
-``u_trainer.spare_r4_c07.buf_4_1``  ``inv_2`` ``rebuffer31843`` at bank 0,    ``inv_2`` ``rebuffer31844``, 667 um east,
-                                    721 um along its 1.39 mm wire             on the same path
-``u_trainer.spare_r2_c10.buf_4_1``  ``inv_1`` ``rebuffer24667``, on its       ``inv_1`` ``rebuffer24668``, for lane 9
-                                    278 um wire                               ``result[12]`` to crossbar ``write_data[60]``
-``u_trainer.spare_r2_c09.buf_4_1``  ``buf_2`` ``rebuffer7571`` at lane 0,     ``rebuffer7573`` and five ``a22oi_1``
-                                    376 um along its 1.21 mm wire             inputs 834 um east, for lane 0
-                                                                              ``result[19]`` to crossbar ``write_data[43]``
-``u_trainer.spare_r2_c12.buf_4_1``  ``buf_1`` ``rebuffer16359``, 128 fF       ``u_crossbar.write_data[11]`` D, for
-                                    on its load                               ``u_train_control.lane_bank[16]`` to
-                                                                              the crossbar
-==================================  ========================================  =============================================
+==================================  ======================================  =============================================
+Spare cell                          Driven by                               Drives, for the path
+==================================  ======================================  =============================================
+``u_trainer.spare_r1_c11.buf_4_1``  ``nand4_1`` ``_168328_``, 124 um        ``u_crossbar.returned[258]`` D, for bank 0
+                                    from its load                           ``rdata[18]`` to the crossbar's return
+                                                                            register
+``u_trainer.spare_r4_c07.buf_4_1``  ``inv_2`` ``rebuffer31843`` at bank 0,  ``inv_2`` ``rebuffer31844``, 667 um east,
+                                    721 um along its 1.39 mm wire           on the same path
+``u_trainer.spare_r2_c10.buf_4_1``  ``inv_1`` ``rebuffer24667``, on its     ``inv_1`` ``rebuffer24668``, for lane 9
+                                    278 um wire                             ``result[12]`` to crossbar ``write_data[60]``
+``u_trainer.spare_r2_c09.buf_4_1``  ``buf_2`` ``rebuffer7571`` at lane 0,   ``rebuffer7573`` and five ``a22oi_1``
+                                    376 um along its 1.21 mm wire           inputs 834 um east, for lane 0
+                                                                            ``result[19]`` to crossbar ``write_data[43]``
+``u_trainer.spare_r2_c12.buf_4_1``  ``buf_1`` ``rebuffer16359``, 128 fF     ``u_crossbar.write_data[11]`` D, for
+                                    on its load                             ``u_train_control.lane_bank[16]`` to
+                                                                            the crossbar
+``u_trainer.spare_r0_c00.buf_4_1``  port ``scan_in[13]``, 200 um in         ``rebuffer4273``, 2.09 mm from the pin
+``u_trainer.spare_r0_c00.inv_1_1``  port ``scan_in[15]``, 190 um in         ``inv_4_1`` of the same group, which
+                                                                            drives ``rebuffer4275``, 2.07 mm from
+                                                                            the pin
+``u_trainer.spare_r0_c01.buf_4_1``  port ``scan_in[12]``, 410 um in         ``rebuffer19628``, 1.74 mm from the pin
+``u_trainer.spare_r0_c01.inv_1_1``  port ``scan_in[14]``, 395 um in         ``inv_4_1`` of the same group, which
+                                                                            drives ``rebuffer4274``, 1.65 mm from
+                                                                            the pin
+``u_trainer.spare_r0_c02.buf_4_1``  port ``scan_in[11]``, 634 um in         ``rebuffer24571``, 1.42 mm from the pin
+``u_trainer.spare_r0_c02.inv_1_1``  port ``scan_in[10]``, 628 um in         ``inv_4_1`` of the same group, which
+                                                                            drives ``rebuffer19627``, 1.02 mm from
+                                                                            the pin
+==================================  ======================================  =============================================
 
 The masks that release 1.2 changes against release 1.1 are Via1, Metal2,
 Via2, Metal3, Via3, Metal4, Via4 and Metal5. Every layer below Metal1,
