@@ -508,11 +508,14 @@ Spare cell                          Driven by                               Driv
 ==================================  ======================================  =============================================
 
 The masks that release 1.2 changes against release 1.1 are Via1, Metal2,
-Via2, Metal3, Via3, Metal4, Via4 and Metal5. Every layer below Metal1,
-Metal1 itself, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of
+Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1. Every
+layer below Metal1, Metal1 itself, TopVia2 and TopMetal2 are those of
 release 1.1, as ``check-masks`` finds by a layer-by-layer XOR of the two
 GDS files. A chip built on release 1.1's base masks therefore takes
-release 1.2 with eight new metal and via masks.
+release 1.2 with ten new metal and via masks. The setup edits alone change
+the eight up to Metal5. TopVia1 and TopMetal1 change because the six scan
+port wires crossed the front-end SRAMs on TopMetal1, and the new output
+nets of their spares cross them there again.
 
 10. Antenna
 ===========

@@ -435,7 +435,17 @@ open cell outputs. On the rebuilt views of the same build every view passed
 (hand-off SDC slack within 2 ps of sign-off) but one port group: the chip
 top gave the scan inputs 0.929 ns of setup at the slow corner against
 1.035 ns at sign-off, 106 ps under it, and the check failed on that bound.
-It is listed in ``signoff/pending``.
+
+The cause was six scan inputs whose pins reached their first cells over
+1.0 to 2.1 mm of wire, which the timing view can give only as a lumped pin
+capacitance (record of run 16, section 5). Release 1.2 buffers them with
+spare cells, and on its views the scan inputs read within 12 ps of
+sign-off at every corner. The check compares only the worst port of each
+group on either side, so a port that is not the worst on both sides can
+lie outside the bounds unseen: in release 1.1 ``scan_in[13]`` read 118 ps
+pessimistic behind ``scan_in[11]``, and the hold optimism of all six long
+wires hid behind the buffered ``scan_in[2]``. That weakness of the check
+stays open.
 
 On the views of run 10, built by ``make views`` in 535 s at 4 threads,
 ``check-views`` passed in 131 s against the sign-off output of run 10, and
