@@ -11,11 +11,11 @@ link_trainer,core_area_um2,4.87314e+06
 link_trainer,die_area_um2,4.99599e+06
 link_trainer,excepted_endpoints,30032
 link_trainer,exceptions,27
-link_trainer,hold_slack_ns,0.146816
+link_trainer,hold_slack_ns,0.146815
 link_trainer,max_delays_ns,22.45
 link_trainer,period_ns,6.45
-link_trainer,power_mw,181.638
-link_trainer,setup_slack_ns,0.208506
+link_trainer,power_mw,181.652
+link_trainer,setup_slack_ns,0.517673
 link_trainer,synth_cells,107307
 link_trainer,timed_endpoints,140973
-link_trainer,wire_length_um,8.92034e+06
+link_trainer,wire_length_um,8.9199e+06
