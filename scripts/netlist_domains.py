@@ -380,7 +380,8 @@ def main():
                   for bit in bit_names(expression, {}, name) if bit is not None]
         if not inputs:
             continue
-        sources = sorted({domain.get(drivers[bit][0], "?") for bit in inputs if bit in drivers})
+        sources = sorted({domain.get(drivers[bit][0], "?") if bit in drivers
+                          else "port" if port_bits.get(bit) == "input" else "?" for bit in inputs})
         readers = sorted({"port" if reader.startswith("port ") else domain.get(reader, "?")
                           for bit in outputs for reader, _ in loads.get(bit, [])})
         spares.append(f"{name} ({cell}) in {domain.get(name, '?')}, driven from {','.join(sources)}, "
