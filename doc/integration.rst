@@ -374,8 +374,8 @@ cut resistances, so they carry the parasitics that sign-off timed.
 --------------------------
 
 ``check-views`` loads the views as an integrator would, after the sign-off
-command. Its results on the views of release 1.1 (run 15, views rebuilt
-with OpenROAD's extraction on commit 21733b2) are listed below.
+command. Its results on the views of release 1.2 (run 16) are listed
+below.
 
 =================================  =============================================
 View                               Result
@@ -391,18 +391,18 @@ View                               Result
 ``link_trainer.{slow,typ,fast}``   every port has arcs and its traced power
 ``.lib``                           pin; every port group of a chip top built
                                    from the LEF and Liberty lies within -100
-                                   to +50 ps of sign-off's slack but one,
-                                   scan_in setup at slow, 106 ps under it
+                                   to +50 ps of sign-off's slack
 ``link_trainer.v``, ``.pg.v``      1,704 signal ports and 301,775 instances in
                                    both
 ``link_trainer.{corner}.spef``     read with every driver annotated, the
-                                   1,876 open spare outputs aside
+                                   1,862 open spare outputs aside
 ``link_trainer.{mode}.sdc``        read on ``link_trainer.v`` with no
-                                   warning, worst slack within 2 ps of
+                                   warning, worst slack within 1 ps of
                                    sign-off
 ``link_trainer.upf``               1,704 ports related as traced, 123 clamp
                                    cells found in the netlist
-``pin_order.txt``                  north 804, south 780, west 120 pins
+``pin_order.txt``                  north 804, south 780, west 120 pins, equal
+                                   to release 1.1's
 =================================  =============================================
 
 The port-group slack of the chip top against sign-off, at the slow corner
@@ -411,15 +411,22 @@ of ``trainer_on``, is listed below in ns.
 ==========  ================  ================  ================  ================
 Group       Setup, top        Setup, sign-off   Hold, top         Hold, sign-off
 ==========  ================  ================  ================  ================
-north_in    1.347             1.340             0.718             0.713
+north_in    1.342             1.335             0.731             0.726
 reg_in      8.711             8.700             0.471             0.459
-scan_in     0.929             1.035             0.545             0.534
-ff_tap      1.779             1.818             0.619             0.705
-fb_tap      2.093             2.149             0.712             0.792
-tx          2.317             2.399             0.600             0.689
+scan_in     0.803             0.801             0.545             0.534
+ff_tap      1.792             1.832             0.604             0.692
+fb_tap      2.106             2.164             0.697             0.779
+tx          2.330             2.413             0.586             0.676
 reg_out     11.078            11.062            0.487             0.477
-scan_out    1.108             1.115             0.789             0.764
+scan_out    1.085             1.092             0.789             0.765
 ==========  ================  ================  ================  ================
+
+In release 1.1 the scan inputs read 0.929 ns against 1.035 ns, 106 ps
+under sign-off, because six of them reached their first cells over 1.0 to
+2.1 mm of port wire, which the view can give only as pin capacitance.
+Release 1.2 buffers them near their pins with spare cells (section 9.1).
+The check compares each group's worst port, so one port that is not the
+worst on both sides can lie outside the bounds unseen.
 
 The timing model has equal early and late arcs, so the chip must apply its
 own on-chip variation to the block. It is written from ``trainer_on`` with

@@ -190,3 +190,118 @@ The views are those of release 1.0 with the spare groups added to both
 netlists, and ``spare_groups.txt`` lists each group's supply and place.
 The 1,707 LEF pins (direction, use and shapes) and the pin order file
 equal those of the 1.0 build of run 11.
+
+3. Release 1.2
+==============
+
+Release 1.2 changes release 1.1 in metal alone. It keeps the RTL of 1.0
+and 1.1 (frozen at commit 3f4442e; the locked files hold the RTL, the
+testbench and the bench's cases as they are at release 1.1), and every
+layer below Metal1, Metal1 itself, TopVia2 and TopMetal2 of release 1.1.
+Its layout is run 16, and release 1.2 is the commit that adds the record
+of that run.
+
+3.1 Changes
+-----------
+
+The changes of this release are listed below.
+
+==============================  ============================================
+Change                          Where
+==============================  ============================================
+Five spare ``buf_4`` on the     ``flow/metal_eco.tcl`` (Floorplan, section
+four setup paths under          10; record of run 16, section 2)
++0.52 ns: worst setup at slow
++0.209 to +0.518 ns
+Three spare ``buf_4`` and       the same stage (Integration Notes, section
+three ``inv_1``/``inv_4``       9.1; record of run 16, section 5)
+pairs at ``scan_in[10]`` to
+``[15]``, whose port wires ran
+1.0 to 2.1 mm
+Changed masks: Via1 to Via4,    ``check-masks`` (Sign-off Checks document)
+TopVia1, Metal2 to Metal5,
+TopMetal1
+Frozen table of release 1.1's   ``signoff/link_trainer.toml``
+base layers, pins, pin order,
+outline, ports and logic
+Scan port budgets bound per     ``signoff/link_trainer.toml``
+mode
+==============================  ============================================
+
+3.2 Sign-off
+------------
+
+The runs that carry the release's figures are listed below (record of run
+16).
+
+==============================  ===========================  ==============================
+Run                             Verdict                      Notes
+==============================  ===========================  ==============================
+Whole ``make signoff`` from a   SIGNOFF OPEN, 29 checks      mutant row alone open, lock
+clean checkout of cccb4e2       pass                         and frozen pass; 22 of 22
+                                                             project checks; figures
+                                                             recorded at 72a99b4; 10,399 s
+``--release`` on the same       SIGNOFF FAIL                 mutant row alone; 30 checks
+layout                                                       pass, frozen and record (22 of
+                                                             22 figures equal) among them;
+                                                             2,618 s
+==============================  ===========================  ==============================
+
+The main figures of the recorded run are these, beside those of the
+earlier releases.
+
+==================================  ==================  ==================  ==================
+Figure                              Release 1.0         Release 1.1         Release 1.2
+==================================  ==================  ==================  ==================
+Setup, slow, trainer_on             +0.505 ns           +0.209 ns           +0.518 ns
+Setup, typical / fast, trainer_on   +2.111 / +2.634 ns  +2.028 / +2.556 ns  +1.837 / +2.418 ns
+Hold, fast, trainer_on              +0.117 ns           +0.147 ns           +0.147 ns
+Setup / hold, scan_shift            +4.697 / +0.150 ns  +4.720 / +0.149 ns  +4.720 / +0.149 ns
+IR drop window, VDD / VDD_TRN /     0.63 / 0.58 /       0.52 / 0.48 /       0.52 / 0.48 /
+VSS                                 0.66 %              0.53 %              0.53 %
+IR drop all busy, 1,024 cycles      0.79 / 1.49 /       0.65 / 0.98 /       0.65 / 0.98 /
+                                    1.54 %              1.03 %              1.03 %
+IR drop all busy, 256 cycles        not checked         0.65 / 1.51 /       0.65 / 1.51 /
+                                                        1.49 %              1.49 %
+Spare cells in use                  none placed         0 of 2,546          14 of 2,546
+Mutants, all / control              25 of 30, 17 of 20  25 of 30, 17 of 20  25 of 30, 17 of 20
+Coverage, lines / branches          98.7 / 97.2 %       98.7 / 97.2 %       98.7 / 97.2 %
+==================================  ==================  ==================  ==================
+
+At the typical and fast corners the functional modes' worst setup path is
+now a scan input through its new spare buffers (``scan_in[15]`` to chain
+15), which the functional constraints time at 40 % of the core clock
+although it carries no data there.
+
+3.3 Open at release
+-------------------
+
+The design is not signed off. The mutant score of 25 of 30 against a bar
+of 26 stays open in ``signoff/pending``, with the same five survivors.
+Also open at this release:
+
+* ``check-views`` compares only the worst port of each group with
+  sign-off, so one port that is not the worst on both sides can lie
+  outside the bounds unseen.
+* ``rst_core_n``, like the six scan inputs before this release, has no
+  port buffer, since the timing-driven placement put a repeater on it
+  first. An all-layer change would insert the port buffers ahead of that
+  placement.
+* The last global route leaves 72 tracks over the derated capacity, none
+  short of real tracks.
+* The all-busy drops rest on typical SRAM power.
+* 7 switched cells in the row above the north banks are 150 to 169 um from
+  the nearest spare group.
+* The flow times against revision 0.1.4 of the kit's cell Liberty and the
+  sign-off command against revision 0.1.3.
+
+3.4 Hand-off
+------------
+
+The views are rebuilt from the metal_eco layout. The 1,707 LEF pins
+(direction, use and shapes) and the pin order file equal those of release
+1.1, and the antenna table differs on ``scan_in[10]`` to ``[15]`` alone,
+whose pins now load spare cells. ``spare_groups.txt`` marks the 14 spare
+cells in use with their nets. A chip built on release 1.1 takes release
+1.2 as the ten metal and via masks Via1 to Via4, TopVia1, Metal2 to Metal5
+and TopMetal1.

@@ -30,4 +30,5 @@ Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns      
 13   2026-12-25  0d7e3a9  finish   +0.29 / +0.60   0.0 / 0.0       +0.14 / +0.14   0         0    3.11, 64%     spare groups and decoupling cells, partial
 14   2026-12-25  ee62d5d  finish   +0.28 / +0.49   0.0 / 0.0       +0.14 / +0.15   0         0    3.08, 63%     switched Metal5 at 15.12 um, 256-cycle 1.43%
 15   2026-12-25  cd69fea  signoff  +0.19 / +0.21   0.0 / 0.0       +0.14 / +0.15   0         0    3.10, 64%     release 1.1: runs 13 and 14 joined, recorded
+16   2026-12-25  cccb4e2  signoff  +0.27 / +0.52   0.0 / 0.0       +0.14 / +0.15   0         0    3.10, 64%     release 1.2: metal-only, 14 spares, recorded
 ===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
