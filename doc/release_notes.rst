@@ -198,8 +198,9 @@ Release 1.2 changes release 1.1 in metal alone. It keeps the RTL of 1.0
 and 1.1 (frozen at commit 3f4442e; the locked files hold the RTL, the
 testbench and the bench's cases as they are at release 1.1), and every
 layer below Metal1, Metal1 itself, TopVia2 and TopMetal2 of release 1.1.
-Its layout is run 16, and release 1.2 is the commit that adds the record
-of that run.
+Its layout is run 16. Release 1.2 is commit 3e386ed, which differs from
+cccb4e2, the commit of the whole sign-off run, in documents, runs and the
+wording of one line of the isolation check's report.
 
 3.1 Changes
 -----------
