@@ -537,6 +537,11 @@ with other jobs. It passed in 198 s, of which 127 s went to the XOR and
 The moved ``sg13g2_inv_1`` changed Activ, GatPoly, Cont and pSD, which
 failed the check, and Metal1 drawing, pin and text, which were listed.
 
+In the whole sign-off of release 1.2 (record of run 16) the check passed
+in 230 s against release 1.1's GDS, merged from the eco stage's DEF. Via1
+to Via4, TopVia1, Metal2 to Metal5 and TopMetal1 changed, and every other
+layer, Metal1 among them, was equal. Its self-test passed in 704 s.
+
 Release 1.1 added spare groups and decoupling cells to the layout of
 release 1.0 (run 11), so it is no metal-only change. With release 1.0 as
 the base the same check failed in 302 s, with 20 of 34 layers changed and
