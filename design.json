@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 6.45,
-      "target_ns": 6.45
+      "period_ns": 5.8,
+      "target_ns": 5.8
     },
     {
       "port": "clk_reg",

@@ -2,6 +2,8 @@
 # common.sdc : environment, scan ports and exceptions of every mode
 # ---------------------------------------------------------------------------
 
+# Every mode's constraints set core_period, the functional core clock's
+# period, ahead of this file. The crossing and reset bounds below take it.
 set power_control u_always_on.u_power_control
 set register_port u_always_on.u_register_port
 
@@ -54,13 +56,13 @@ set port_reset_sync    [get_cells [list $register_port.u_reset_sync.*_q* $regist
 # Outside test mode each reset port reaches only its synchronizers. A bound
 # of one core period lands an assertion in every stage within one cycle, and
 # an asynchronous edge has no hold relation to the clock.
-set_max_delay 6.45 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_sync
 set_false_path -hold                     -from [get_ports rst_core_n] -to $core_reset_sync
 # rst_trn_n is sampled as data by its first stage.
-set_max_delay 6.45 -ignore_clock_latency -from [get_ports rst_trn_n]  -to $trainer_reset_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_trn_n]  -to $trainer_reset_sync
 set_false_path -hold                     -from [get_ports rst_trn_n]  -to $trainer_reset_sync
 # rst_reg_n clears both halves of the bridge.
-set_max_delay 6.45 -ignore_clock_latency -from [get_ports rst_reg_n]  -to $port_reset_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_reg_n]  -to $port_reset_sync
 set_false_path -hold                     -from [get_ports rst_reg_n]  -to $port_reset_sync
 # End of the reset port bounds.
 
@@ -71,7 +73,7 @@ set_false_path -hold                     -from [get_ports rst_reg_n]  -to $port_
 # pwr_done is synchronized by its reader, the chip's power controller, on a
 # clock of its own. It gets a bound of one core period in place of a budget,
 # and no hold check against clk_core.
-set_max_delay 6.45 -ignore_clock_latency -to [get_ports pwr_done]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports pwr_done]
 set_false_path -hold                     -to [get_ports pwr_done]
 # End of the pwr_done bound.
 
@@ -101,15 +103,15 @@ set answer_hold      [get_cells [list \
 # registers that stay stable for two or more cycles of the reading clock
 # before it samples them. Every crossing is bounded to one core period, the
 # shorter of the two, and has no hold relation.
-set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk_reg]  -to $reg_to_core_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg]  -to $reg_to_core_sync
 set_false_path -hold                     -from [get_clocks clk_reg]  -to $reg_to_core_sync
 # Answer, status and reset toggles into clk_reg.
-set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_reg_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_reg_sync
 set_false_path -hold                     -from [get_clocks clk_core] -to $core_to_reg_sync
 # Request words held in clk_reg, read by clk_core.
-set_max_delay 6.45 -ignore_clock_latency -from $request_hold          -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from $request_hold          -to [get_clocks clk_core]
 set_false_path -hold                     -from $request_hold          -to [get_clocks clk_core]
 # Answer and status words held in clk_core, read by clk_reg.
-set_max_delay 6.45 -ignore_clock_latency -from $answer_hold           -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from $answer_hold           -to [get_clocks clk_reg]
 set_false_path -hold                     -from $answer_hold           -to [get_clocks clk_reg]
 # End of the bridge bounds.

@@ -6,6 +6,9 @@
 # Clocks
 # ===========================================================================
 
+# The reset and crossing bounds keep the functional core period.
+set core_period 5.80
+
 create_clock -name clk_core -period 40.00 [get_ports clk_core]
 create_clock -name clk_reg  -period 40.00 [get_ports clk_reg]
 

@@ -6,7 +6,10 @@
 # Clocks
 # ===========================================================================
 
-create_clock -name clk_core -period  6.45 [get_ports clk_core]
+# 172 MHz grade of the link trainer; the specification's 155 MHz is 6.45 ns
+set core_period 5.80
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg  -period 20.00 [get_ports clk_reg]
 
 # ===========================================================================

@@ -15,15 +15,14 @@ gds   = "build/flow/final.gds"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ---------------------------------------------------------------------------
-# Release 1.2: metal-only change of release 1.1
+# Speed grade
 # ---------------------------------------------------------------------------
 
-# The eco stage's DEF is release 1.1's final layout; the metal_eco stage
-# changes its wiring and the connections of spare cells alone.
-[frozen]
-start  = "build/flow/eco.def"
-keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "logic"]
-reason = "a chip team holding release 1.1's base masks takes release 1.2 as new metal masks"
+# Release 2.0 is the 172 MHz grade: clk_core at 5.80 ns in both functional
+# modes, against the specification's 6.45 ns.
+[[goal]]
+figure = "period_clk_core_ns"
+max    = 5.80
 
 # ---------------------------------------------------------------------------
 # Modes
