@@ -16,43 +16,11 @@ unset_case_analysis [get_ports scan_en]
 # Edits
 # ---------------------------------------------------------------------------
 
-# Each spare buffer, or pair of spare inverters, takes a long or heavy wire
-# off a weak driver. Fields: spare cell, the net that now drives it, and the
-# load pins that move to its output. A spare in the switched region serves
-# switched nets only. The last six edits give scan_in[10] to [15], whose
-# first loads lie 1.0 to 2.1 mm from their pins, a buffer near the west
-# edge as the other scan inputs have, so that the hand-off view's pin
-# capacitance no longer stands for a long wire.
-set spare_edits {
-    u_trainer.spare_r1_c11.buf_4_1  _075929_
-        {u_trainer.u_crossbar.returned\[258\]$_DFFE_PP0P_/D}
-    u_trainer.spare_r4_c07.buf_4_1  net31704
-        {rebuffer31844/A}
-    u_trainer.spare_r2_c10.buf_4_1  net24531
-        {rebuffer24668/A}
-    u_trainer.spare_r2_c09.buf_4_1  net7568
-        {rebuffer7573/A _159453_/A1 _159465_/B1 _159357_/A2 _159253_/B1 _126800_/B1}
-    u_trainer.spare_r2_c12.buf_4_1  net16356
-        {u_trainer.u_crossbar.write_data\[11\]$_DFF_PP0_/D}
-    u_trainer.spare_r0_c00.buf_4_1  scan_in\[13\]
-        {rebuffer4273/A}
-    u_trainer.spare_r0_c00.inv_1_1  scan_in\[15\]
-        {rebuffer4275/A}
-    u_trainer.spare_r0_c00.inv_4_1  u_trainer.spare_r0_c00.inv_1_1_out
-        {rebuffer4275/A}
-    u_trainer.spare_r0_c01.buf_4_1  scan_in\[12\]
-        {rebuffer19628/A}
-    u_trainer.spare_r0_c01.inv_1_1  scan_in\[14\]
-        {rebuffer4274/A}
-    u_trainer.spare_r0_c01.inv_4_1  u_trainer.spare_r0_c01.inv_1_1_out
-        {rebuffer4274/A}
-    u_trainer.spare_r0_c02.buf_4_1  scan_in\[11\]
-        {rebuffer24571/A}
-    u_trainer.spare_r0_c02.inv_1_1  scan_in\[10\]
-        {rebuffer19627/A}
-    u_trainer.spare_r0_c02.inv_4_1  u_trainer.spare_r0_c02.inv_1_1_out
-        {rebuffer19627/A}
-}
+# Each edit names a spare cell, the net that now drives it and the load
+# pins that move to its output. A spare in the switched region serves
+# switched nets only. Release 2.0 is a new base and has no edit; release
+# 1.2's list stands in that release's commit.
+set spare_edits {}
 
 set block [ord::get_db_block]
 
@@ -102,7 +70,9 @@ proc find_pin {path} {
 # Wires of every net that an edit touches, the tie nets included, are
 # taken up before the routes are updated.
 set touched [dict create]
-global_route -start_incremental
+if {[llength $spare_edits]} {
+    global_route -start_incremental
+}
 
 set used {}
 foreach {spare_name source_name load_pins} $spare_edits {
@@ -162,29 +132,32 @@ foreach net_name [dict keys $touched] {
 # Routing
 # ---------------------------------------------------------------------------
 
-# The router moves the wires of neighbours to make room, which took 481
-# nets and every routing layer along. Every net that no edit touched is
-# therefore held as a special net, which the routers leave as it is, while
-# the touched nets are routed.
-set held {}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-        $net setSpecial
-        lappend held $net
+# With no edit the routed design is kept as it stands.
+if {[dict size $touched]} {
+    # The router moves the wires of neighbours to make room, which took 481
+    # nets and every routing layer along. Every net that no edit touched is
+    # therefore held as a special net, which the routers leave as it is, while
+    # the touched nets are routed.
+    set held {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+            $net setSpecial
+            lappend held $net
+        }
     }
-}
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -end_incremental -congestion_report_file [stage_file metal_eco_congestion rpt]
-# No diode may be added, so an antenna is mended by a change of layer
-# alone, with the router's options for that from the tool settings.
-detailed_route -output_drc [stage_file metal_eco_drc rpt] {*}$::env(ECO_ROUTE_ARGS)
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -end_incremental -congestion_report_file [stage_file metal_eco_congestion rpt]
+    # No diode may be added, so an antenna is mended by a change of layer
+    # alone, with the router's options for that from the tool settings.
+    detailed_route -output_drc [stage_file metal_eco_drc rpt] {*}$::env(ECO_ROUTE_ARGS)
 
-foreach net $held {
-    $net clearSpecial
+    foreach net $held {
+        $net clearSpecial
+    }
 }
 set rerouted [dict size $touched]
 
