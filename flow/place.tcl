@@ -20,10 +20,49 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 assign_new_cells
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# Every port that switches meets a buffer before any logic. They go in
+# ahead of the timing-driven placement, whose own repair otherwise puts
+# repeaters on long port nets first, and buffer_ports then skips those
+# ports. buffer_ports also leaves out the ports under case analysis, which
+# take one by hand.
+buffer_ports
+foreach port $case_ports {
+    insert_buffer -net $port -buffer_cell $port_buffer_cell \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+assign_new_cells
+
+# The buffers stand at their pins, and are held there through the global
+# placement, which would otherwise draw them towards their logic.
+set port_cells {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] && [$inst getPlacementStatus] eq "PLACED"} {
+            lappend port_cells $inst
+        }
+    }
+}
+foreach inst $port_cells {
+    $inst setPlacementStatus LOCKED
+}
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density -skip_initial_place
+foreach inst $port_cells {
+    $inst setPlacementStatus PLACED
+}
 assign_new_cells
 
 # ---------------------------------------------------------------------------
@@ -37,15 +76,6 @@ source [file join [file dirname [info script]] spares.tcl]
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
-
-# Every port that switches meets a buffer before any logic. buffer_ports
-# leaves out the ports under case analysis, which take one by hand.
-buffer_ports
-foreach port $case_ports {
-    insert_buffer -net $port -buffer_cell $port_buffer_cell \
-        -buffer_name ${port}_buffer -net_name ${port}_buffered
-}
-assign_new_cells
 
 # Setup repair after the clock tree moved the first synchronizer stage of
 # rst_trn_n onto the port's own net, past its buffer, so the port nets are
