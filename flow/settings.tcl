@@ -200,13 +200,20 @@ set spare_masters {
 set spare_tie_fanout   7
 set spare_group_radius 14.0
 
-# A 20 x 5 grid over the switched region puts every point within 148 um of
+# A 21 x 5 grid over the switched region puts every point within 145 um of
 # a site, 15 sites along each band within 146 um and 4 up the west column
-# within 136 um.
-set spare_columns      20
+# within 136 um. A grid site that falls on an SRAM moves off it and leaves
+# the channels between SRAMs out of reach, so gap sites are added until
+# every free point of the region lies within spare_reach of a site. The
+# floorplan check allows 150 um from a cell's centre to the centre of its
+# nearest group, and the 5 um left over takes up the shift of a group's
+# centre from its site in legalization (under 3 um).
+set spare_columns      21
 set spare_rows         5
 set band_spare_sites   15
 set west_spare_sites   4
+set spare_reach        145.0
+set spare_sample_step  2.5
 
 # ---------------------------------------------------------------------------
 # Clock tree

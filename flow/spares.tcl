@@ -22,9 +22,13 @@ set region_y1 [expr {[$region yMax] / double($dbu)}]
 
 # SRAMs with their halo and room for half a group on each side
 set keep_out {}
+set halo_boxes {}
 foreach inst [$block getInsts] {
     if {[$inst isBlock]} {
         set box [$inst getBBox]
+        lappend halo_boxes [list \
+            [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+            [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
         set margin [expr {$macro_halo + $spare_group_radius}]
         lappend keep_out [list \
             [expr {[$box xMin] / double($dbu) - $margin}] [expr {[$box yMin] / double($dbu) - $margin}] \
@@ -82,6 +86,107 @@ for {set row 0} {$row < $spare_rows} {incr row} {
         set y [expr {$region_y0 + ($row + 0.5) * $row_pitch}]
         lappend sites u_trainer.spare_r${row}_c[format %02d $column] TRN {*}[free_site $x $y]
     }
+}
+
+# ---------------------------------------------------------------------------
+# Gap sites in the switched region
+# ---------------------------------------------------------------------------
+
+# A grid site moved off an SRAM leaves the channels between SRAMs beyond
+# reach. The free rows are sampled, and while a sample lies farther than
+# spare_reach from every site, a new site is added where it covers the most
+# such samples. Candidates go through free_site like the grid's own.
+set step    $spare_sample_step
+set reach2  [expr {$spare_reach * $spare_reach}]
+set columns [expr {int(($region_x1 - $region_x0) / $step)}]
+set lines   [expr {int(($region_y1 - $region_y0) / $step)}]
+
+proc in_halo {x y} {
+    foreach box $::halo_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc cover {x y} {
+    set first_column [expr {max(0, int(($x - $::spare_reach - $::region_x0) / $::step))}]
+    set last_column  [expr {min($::columns - 1, int(($x + $::spare_reach - $::region_x0) / $::step))}]
+    set first_line   [expr {max(0, int(($y - $::spare_reach - $::region_y0) / $::step))}]
+    set last_line    [expr {min($::lines - 1, int(($y + $::spare_reach - $::region_y0) / $::step))}]
+    for {set i $first_column} {$i <= $last_column} {incr i} {
+        set dx [expr {$::region_x0 + ($i + 0.5) * $::step - $x}]
+        for {set j $first_line} {$j <= $last_line} {incr j} {
+            set dy [expr {$::region_y0 + ($j + 0.5) * $::step - $y}]
+            if {$dx * $dx + $dy * $dy <= $::reach2} {
+                set ::covered($i,$j) 1
+            }
+        }
+    }
+}
+
+array set covered {}
+foreach {name domain x y} $sites {
+    cover $x $y
+}
+set open_points {}
+for {set i 0} {$i < $columns} {incr i} {
+    set x [expr {$region_x0 + ($i + 0.5) * $step}]
+    for {set j 0} {$j < $lines} {incr j} {
+        if {![info exists covered($i,$j)]} {
+            set y [expr {$region_y0 + ($j + 0.5) * $step}]
+            if {![in_halo $x $y]} {
+                lappend open_points $x $y
+            }
+        }
+    }
+}
+
+set inner [expr {$spare_group_radius}]
+set gap_count 0
+while {[llength $open_points]} {
+    lassign $open_points point_x point_y
+    set best {}
+    set best_score -1
+    for {set cx [expr {$point_x - $spare_reach}]} {$cx <= $point_x + $spare_reach} {set cx [expr {$cx + 4 * $step}]} {
+        for {set cy [expr {$point_y - $spare_reach}]} {$cy <= $point_y + $spare_reach} {set cy [expr {$cy + 4 * $step}]} {
+            if {$cx < $region_x0 + $inner || $cx > $region_x1 - $inner
+                || $cy < $region_y0 + $inner || $cy > $region_y1 - $inner
+                || [catch {free_site $cx $cy} candidate]} {
+                continue
+            }
+            lassign $candidate sx sy
+            if {($sx - $point_x) ** 2 + ($sy - $point_y) ** 2 > $reach2} {
+                continue
+            }
+            set score 0
+            foreach {x y} $open_points {
+                if {($sx - $x) ** 2 + ($sy - $y) ** 2 <= $reach2} {
+                    incr score
+                }
+            }
+            if {$score > $best_score} {
+                set best_score $score
+                set best $candidate
+            }
+        }
+    }
+    if {![llength $best]} {
+        error "spares: no site reaches ($point_x, $point_y)"
+    }
+    lassign $best sx sy
+    lappend sites u_trainer.spare_gap_$gap_count TRN $sx $sy
+    puts [format "spares: gap site %d at (%.1f, %.1f) for %d samples" $gap_count $sx $sy $best_score]
+    incr gap_count
+    set remaining {}
+    foreach {x y} $open_points {
+        if {($sx - $x) ** 2 + ($sy - $y) ** 2 > $reach2} {
+            lappend remaining $x $y
+        }
+    }
+    set open_points $remaining
 }
 
 set core_x0 [expr {$core_margin + $west_width}]
