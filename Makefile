@@ -154,10 +154,12 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
 	    --def $(FLOW_DIR)/place.def --chains $(FLOW_DIR)/scan_chains.txt
 
-# The check must reject a doctored placement: every rule that the case
-# breaks has to be named in the report.
+# The check must reject the doctored placements: every rule that a case
+# breaks has to be named in the report. The spare reach case also names the
+# cells that must and must not be reported.
 check-floorplan-selftest:
 	$(PYTHON) scripts/check_floorplan.py --selftest tests/cases/check_floorplan
+	$(PYTHON) scripts/check_floorplan.py --selftest tests/cases/check_floorplan/spare_reach
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -49,7 +49,6 @@ SPARE_GROUP = Counter({"sg13g2_inv_1": 1, "sg13g2_inv_4": 1, "sg13g2_buf_1": 1, 
                        "sg13g2_sdfrbpq_1": 2})
 SPARE_NAME = re.compile(r"(u_trainer|u_always_on)\.(spare_[a-z0-9_]+?)\.([a-z0-9_]+)")
 SPARE_REACH = 150.0
-SPARE_REACH_LIMIT = 175.0
 SPARE_INPUTS = {"sg13g2_inv_1": 1, "sg13g2_inv_4": 1, "sg13g2_buf_1": 1, "sg13g2_buf_4": 1,
                 "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_and2_1": 2, "sg13g2_or2_1": 2,
                 "sg13g2_a21oi_1": 3, "sg13g2_o21ai_1": 3, "sg13g2_mux2_1": 3, "sg13g2_xor2_1": 2,
@@ -628,8 +627,12 @@ def check(design, settings, chains, sizes, report):
 
 
 def check_spares(design, sizes, net_of, report):
-    """Spare groups: their contents, ties and supplies, and the distance from
-    every cell of a domain to the nearest group of that domain."""
+    """Spare groups: their contents, ties and supplies, and their reach.
+
+    The reach of a cell is the Euclidean distance from the centre of its box
+    to the centre of the nearest group of its domain, a group's centre being
+    the mean of its cells' box centres. A cell inside the switched region
+    belongs to the switched domain. Every cell must lie within SPARE_REACH."""
     problems = []
     switched = die_box(SWITCHED)
     groups = {}
@@ -682,6 +685,7 @@ def check_spares(design, sizes, net_of, report):
     # Reach of the groups over every other cell of the same domain
     reach = {"TRN": 0.0, "AON": 0.0}
     beyond = {"TRN": 0, "AON": 0}
+    bare = Counter()
     by_column = {domain: {} for domain in centres}
     for domain, points in centres.items():
         for gx, gy in points:
@@ -692,6 +696,7 @@ def check_spares(design, sizes, net_of, report):
         box = footprint(design, sizes, name)
         domain = "TRN" if inside(switched, *box) else "AON"
         if not centres[domain]:
+            bare[domain] += 1
             continue
         cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
         column = int(cx // 100.0)
@@ -702,11 +707,14 @@ def check_spares(design, sizes, net_of, report):
         reach[domain] = max(reach[domain], nearest)
         if nearest > SPARE_REACH:
             beyond[domain] += 1
-        if nearest > SPARE_REACH_LIMIT:
-            problems.append(f"{name} ({domain}) is {nearest:.0f} um from the nearest spare group")
+            problems.append(f"{name} ({domain}) is {nearest:.1f} um from the nearest spare group")
+    for domain, count in sorted(bare.items()):
+        problems.append(f"{count} {domain} cells and no {domain} spare group")
+    if any(beyond.values()):
+        problems.insert(0, f"{beyond['TRN']} switched and {beyond['AON']} always-on cells over {SPARE_REACH:.0f} um")
     report.rule("spare cells", problems, "; ".join(
-        f"{len(centres[domain])} {label} groups ({area[domain]:.0f} um2), farthest cell {reach[domain]:.0f} um, "
-        f"{beyond[domain]} cells over {SPARE_REACH:.0f} um" for domain, label in (("TRN", "switched"), ("AON", "always-on"))))
+        f"{len(centres[domain])} {label} groups ({area[domain]:.0f} um2), farthest cell {reach[domain]:.1f} um "
+        f"of {SPARE_REACH:.0f} um" for domain, label in (("TRN", "switched"), ("AON", "always-on"))))
 
 
 # ---------------------------------------------------------------------------
@@ -735,6 +743,8 @@ def run(settings_path, def_path, chains_path):
 
 
 def selftest(folder):
+    # A line names a rule that must fail. "RULE: TEXT" also wants TEXT in
+    # its report line, and "not RULE: TEXT" wants TEXT absent from it.
     expected = []
     with open(os.path.join(folder, "expected.txt")) as handle:
         expected = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
@@ -743,12 +753,28 @@ def selftest(folder):
          "--def", os.path.join(folder, "doctored.def"), "--chains", os.path.join(folder, "chains.txt")],
         capture_output=True, text=True, timeout=300)
     print(output.stdout, end="")
-    failed = {line[5:].split(":")[0] for line in output.stdout.splitlines() if line.startswith("FAIL ")}
-    missed = [rule for rule in expected if rule not in failed]
+    lines = {}
+    for line in output.stdout.splitlines():
+        if line.startswith(("FAIL ", "PASS ")):
+            rule, _, text = line[5:].partition(":")
+            lines[rule] = (line.startswith("FAIL "), text)
+    failed = {rule for rule, (fail, _) in lines.items() if fail}
+    missed = []
+    for entry in expected:
+        absent = entry.startswith("not ")
+        rule, _, text = entry[4 if absent else 0:].partition(":")
+        rule, text = rule.strip(), text.strip()
+        if rule not in lines:
+            missed.append(entry)
+        elif absent:
+            if text in lines[rule][1]:
+                missed.append(entry)
+        elif not lines[rule][0] or text not in lines[rule][1]:
+            missed.append(entry)
     if output.returncode == 0 or missed or "input" in failed:
         print("selftest: FAIL, the doctored case was not rejected on " + ", ".join(missed or ["its exit code"]))
         return 1
-    print(f"selftest: PASS, the doctored case was rejected on {len(expected)} rules")
+    print(f"selftest: PASS, the doctored case was rejected as expected on {len(expected)} lines")
     return 0
 
 
