@@ -269,27 +269,55 @@ tree. The ties and gates are marked so that repair leaves them alone. The
 flops are not marked, because the clock tree builder stops at a flop that
 repair may not touch.
 
-The groups are named by their domain's path, ``u_trainer.spare_rR_cCC`` in
-the switched region and ``u_always_on.spare_{south,north,west}_K`` in the
-always-on rows, so that the domain rule, the supply connection and the
-domain check treat them as the cells of that domain. Their places are set
-as listed below.
+The groups are named by their domain's path, ``u_trainer.spare_rR_cCC``
+and ``u_trainer.spare_gap_K`` in the switched region and
+``u_always_on.spare_{south,north,west}_K`` in the always-on rows, so that
+the domain rule, the supply connection and the domain check treat them as
+the cells of that domain. Their places are set as listed below.
 
 ==============  ======  ==========================================  ==========
 Domain          Groups  Places                                      Reach
 ==============  ======  ==========================================  ==========
-Switched        100     20 x 5 grid over the region, 215 x 203 um   148 um
+Switched        105     21 x 5 grid over the region, 205 x 204 um   145 um
                         pitch; a site on an SRAM moves to its
                         nearest free side
+Switched gaps   7       free points beyond 145 um of every grid     145 um
+                        site, one site each where it covers most
 South band      15      middle of the band, 289 um pitch            146 um
 North band      15      middle of the band, 289 um pitch            146 um
 West column     4       middle of the column, 259 um pitch          136 um
 ==============  ======  ==========================================  ==========
 
-The reach is the farthest point of the grid from a site. In the placed
-design of run 15 (release 1.1), the farthest switched cell is 169 um from
-a group, and 7 cells in the row above the north banks lie beyond 150 um.
-The farthest always-on cell is 146 um from a group of its own domain.
+The reach is the farthest point of the rows from a site. The grid alone
+reaches 145 um only where its sites stay in place. A site moved off an SRAM
+leaves the channels between SRAMs out of reach, because the channels are
+too narrow to take a grid site. The gap sites are found on a 2.5 um sample
+of the rows outside the SRAM halos. In the layout of this version they
+stand in the channels between banks 0 and 1, 3 and 4, and 6 and 7 of each
+bank row, and between capture2 and the vector store.
+
+Every cell must lie within 150 um of a group of its own domain, measured
+from the centre of the cell to the centre of the group (the mean of its
+cells' centres). The 5 um between the sites' reach and this limit takes up
+the shift of a group's centre from its site in legalization, which stays
+under 3 um. The floorplan check fails on any cell beyond the limit. The
+figures below come from the place stage of the commits named.
+
+=====================  ======  =========  ===============  ============  ================
+Placed design          Grid    Gap sites  Switched, worst  Over 150 um   Always-on, worst
+=====================  ======  =========  ===============  ============  ================
+Run 15 (release 1.1)   20 x 5  none       169 um           7 cells       146 um
+Commit 29b4dff         20 x 5  none       163.2 um         10 cells      145.4 um
+Commit adcea46         21 x 5  7          144.1 um         none          145.4 um
+=====================  ======  =========  ===============  ============  ================
+
+In run 15 the seven cells beyond 150 um stood above the north banks. The
+bank halo reaches past the region's north edge, so cells there can only sit
+at the top of the channels between banks, about 148 um above the grid sites
+that had moved south of the banks. The worst cells of commit 29b4dff lay at
+the far ends of the channels between banks 5 and 6 and between banks 14 and
+15, and between capture2 and the vector store, where both grid sites of the
+row had moved north of the vector store.
 
 The spare flops do not join a scan chain. Their clock and scan inputs are
 tied, so shift could not move data through them, and a chain through them
@@ -300,9 +328,11 @@ simulation are then rebuilt.
 
 In run 15 the 134 groups hold 2,546 cells, 1,900 on VDD_TRN
 (28,486 um2) and 646 on VDD (9,685 um2), which is 1.85% of the run's
-standard-cell area (2.063 mm2). Utilization is 63.1% at RTL freeze
-(run 11, no spares) and 63.7% with the spares in run 15, whose cells
-without the spares take 62.9%.
+standard-cell area (2.063 mm2). With the gap sites of commit adcea46 the
+146 groups hold 2,774 cells, 2,128 on VDD_TRN (31,904 um2) and 646 on VDD,
+and utilization at placement is 62.5% against 62.4% at commit 29b4dff.
+Utilization is 63.1% at RTL freeze (run 11, no spares) and 63.7% with the
+spares in run 15, whose cells without the spares take 62.9%.
 
 Release 1.2 uses 14 spare cells, all in switched groups: eight
 ``sg13g2_buf_4`` and three ``sg13g2_inv_1`` and ``sg13g2_inv_4`` pairs, in
@@ -410,7 +440,9 @@ the final one.
 ``make check-floorplan`` holds the placed DEF and ``flow/settings.tcl`` to
 the outline, regions, keep-outs, pins, macros, routing layers, supply pads,
 scan chains and spare groups of this document, and ``make check-floorplan-selftest``
-shows that it rejects a doctored placement.
+shows that it rejects two doctored placements. The second holds one spare
+group and cells 149, 151 and 160 um from its centre, of which only the
+last two must be reported.
 
 10. Changes after the freeze
 ============================
