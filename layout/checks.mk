@@ -128,13 +128,16 @@ TRACE_SOURCES = tests/unit/cell_models.sv \
                 $(TRACE_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                 $(shell sed -e 's@//.*@@' -e '/^$$/d' rtl/files.f) tb/link_trainer_tb.sv
 
+# The core clock's period as the sign-off command gives it to the bench
+CORE_PERIOD := $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"))')
+
 # The workload as the sign-off command runs it for power, dumped whole. It
 # reads its cases from the repository root, so it runs there. The dump is
 # counted and then removed (about 0.4 GB).
-$(ALLBUSY_DIR)/toggles.tsv: $(TRACE_SOURCES) scripts/unit_toggles.py
+$(ALLBUSY_DIR)/toggles.tsv: $(TRACE_SOURCES) scripts/unit_toggles.py design.json
 	@mkdir -p $(ALLBUSY_DIR)
 	@printf '%s\n' $(abspath $(TRACE_SOURCES)) > $(ALLBUSY_DIR)/files.f
-	timeout 600 $(call simulate,$(ALLBUSY_DIR)/files.f,link_trainer_tb,$(SIM_RTL) +test=workload \
+	timeout 600 $(call simulate,$(ALLBUSY_DIR)/files.f,link_trainer_tb,$(SIM_RTL) +test=workload +period_ns=$(CORE_PERIOD) \
 	    $(call sim_dump,$(ALLBUSY_DIR)/units.vcd)) > $(ALLBUSY_DIR)/workload.log 2>&1 \
 	    || { rm -f $(ALLBUSY_DIR)/units.vcd; tail -20 $(ALLBUSY_DIR)/workload.log; exit 1; }
 	$(PYTHON) scripts/unit_toggles.py --vcd $(ALLBUSY_DIR)/units.vcd --log $(ALLBUSY_DIR)/workload.log \
