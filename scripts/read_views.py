@@ -45,8 +45,7 @@ EXTRACTION = 0.030
 
 # Port budgets of the functional mode, in ns from the mean register clock
 # arrival: the specification's, and 40% of the period for scan. Chain 2 runs
-# on clk_reg.
-PERIODS = {"clk_core": 6.45, "clk_reg": 20.0}
+# on clk_reg. The periods are the grade's, from the design description.
 SCAN_SHARE = 0.4
 VARIATION = 0.05
 GROUPS = [
@@ -63,6 +62,13 @@ GROUPS = [
     ("scan_out", "out", "clk_reg",  None, ["scan_out[2]"]),
 ]
 REFERENCE_MODE = "trainer_on"
+
+
+def clock_periods(path):
+    periods = {clock["port"]: float(clock["period_ns"]) for clock in json.loads(Path(path).read_text())["clocks"]}
+    if not periods:
+        raise ValueError(f"{path}: no clocks")
+    return periods
 
 
 class Checks:
@@ -525,7 +531,7 @@ def open_outputs(netlist):
 # Each mode is read at its own corner, so that every SPEF is read once. The
 # project's own constraints must give the same slack on the same views, and
 # sign-off's figures may differ by its own extraction of the layout.
-def check_sdc(checks, views, work, pnr, environment, modes, libs, lefs, constraints, reference):
+def check_sdc(checks, views, work, pnr, environment, modes, libs, lefs, constraints, reference, periods):
     report = json.loads((Path(reference) / "report.json").read_text())
     figures = report["checks"]["slack"]["figures"]
     for index, mode in enumerate(modes):
@@ -546,7 +552,7 @@ def check_sdc(checks, views, work, pnr, environment, modes, libs, lefs, constrai
         problems += [f"project SDC: {problem}" for problem in found]
         detail = ""
         if hand_off and project:
-            if hand_off["clocks"] != len(PERIODS):
+            if hand_off["clocks"] != len(periods):
                 problems.append(f"{hand_off['clocks']:.0f} clocks")
             for check in ("setup", "hold"):
                 if abs(hand_off[check] - project[check]) > REFERENCE_PIN:
@@ -581,8 +587,8 @@ def top_netlist(ports, path):
 # sign-off times its reference register with the on-chip variation, late
 # where a budget launches and early where it captures, so the offsets carry
 # that variation.
-def top_constraints(latency, path, group_file):
-    lines = [f"create_clock -name {clock} -period {period} [get_ports {clock}]" for clock, period in PERIODS.items()]
+def top_constraints(latency, periods, path, group_file):
+    lines = [f"create_clock -name {clock} -period {period} [get_ports {clock}]" for clock, period in periods.items()]
     lines += ["set_propagated_clock [all_clocks]",
               "set_clock_uncertainty -setup 0.20 [all_clocks]",
               "set_clock_uncertainty -hold  0.05 [all_clocks]",
@@ -592,7 +598,7 @@ def top_constraints(latency, path, group_file):
     early = 1.0 - VARIATION
     groups = {}
     for name, direction, clock, budget, patterns in GROUPS:
-        budget = SCAN_SHARE * PERIODS[clock] if budget is None else budget
+        budget = SCAN_SHARE * periods[clock] if budget is None else budget
         ports = " ".join(patterns)
         offset = latency[clock]
         if direction == "in":
@@ -635,7 +641,7 @@ def reference_slacks(reference, corner):
     return worst
 
 
-def check_timing(checks, views, work, pnr, environment, corners, libs, tech_lef, lefs, reference, ports):
+def check_timing(checks, views, work, pnr, environment, corners, libs, tech_lef, lefs, reference, ports, periods):
     top_netlist(ports, work / "chip_top.v")
     rows = []
     for corner in corners:
@@ -644,9 +650,9 @@ def check_timing(checks, views, work, pnr, environment, corners, libs, tech_lef,
         for line in (views / f"{DESIGN}.{corner}.latency").read_text().splitlines():
             clock, value = line.split()
             latency[clock] = float(value)
-        if set(latency) != set(PERIODS):
+        if set(latency) != set(periods):
             raise ValueError(f"{DESIGN}.{corner}.latency names {sorted(latency)}")
-        top_constraints(latency, work / f"chip_top.{corner}.sdc", work / "groups.txt")
+        top_constraints(latency, periods, work / f"chip_top.{corner}.sdc", work / "groups.txt")
         out = work / f"slack_{corner}.txt"
         out.unlink(missing_ok=True)
         log = work / f"timing_{corner}.log"
@@ -747,6 +753,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--pnr", required=True, help="command line of the place-and-route tool")
     parser.add_argument("--constraints", default="constraints", help="folder of the project's SDC")
+    parser.add_argument("--design", default="design.json", help="design description with the clock periods")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lefs", nargs="+", required=True, help="cell and SRAM LEFs")
     parser.add_argument("--libs", nargs=6, required=True, metavar="LIB",
@@ -767,6 +774,7 @@ def main():
         views = work / "doctored"
 
     checks = Checks()
+    periods = clock_periods(arguments.design)
     environment = dict(__import__("os").environ)
     checks.guarded("files", check_files, views)
     lef_pins = {}
@@ -782,9 +790,10 @@ def main():
         checks.guarded("liberty", check_liberty, views, arguments.corners, ports, domains)
         checks.guarded("upf", check_upf, views, netlist_ports(views / f"{DESIGN}.pg.v"), instances, domains)
         checks.guarded("sdc", check_sdc, views, work, arguments.pnr, environment, arguments.modes, libs,
-                       [arguments.tech_lef] + arguments.cell_lefs, arguments.constraints, arguments.reference)
+                       [arguments.tech_lef] + arguments.cell_lefs, arguments.constraints, arguments.reference,
+                       periods)
         checks.guarded("timing", check_timing, views, work, arguments.pnr, environment, arguments.corners, libs,
-                       arguments.tech_lef, arguments.cell_lefs, arguments.reference, ports)
+                       arguments.tech_lef, arguments.cell_lefs, arguments.reference, ports, periods)
     except (OSError, ValueError, KeyError, IndexError, hand_off_views.ViewError) as error:
         checks.result("netlists", [f"could not run: {error}"])
 
