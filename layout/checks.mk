@@ -33,8 +33,9 @@ checks-selftest: $(addsuffix -selftest,$(CHECKS))
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# The views are loaded into a chip top at each corner and compared with the
-# slack of the sign-off run that wrote the report.
+# The views are loaded into a chip top at each corner and every port is
+# compared with the slack of the sign-off run that wrote the report. Its
+# inputs are timed again by the timer that sign-off runs.
 VIEW_DIR       ?= build/views
 VIEW_REFERENCE ?= $(dir $(SIGNOFF_REPORT))
 VIEW_DESIGN    ?= design.json
@@ -42,8 +43,9 @@ VIEW_CORNERS    = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_LIBS       = $(foreach corner,$(VIEW_CORNERS), \
                     $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(corner).lib \
                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$(subst m40C,m55C,$(corner)).lib)
+VIEW_TIMER      = openroad -exit -no_splash -threads $(CHECK_THREADS)
 READ_VIEWS      = $(PYTHON) scripts/read_views.py --views $(VIEW_DIR) --def $(FLOW_DIR)/final.def \
-                  --reference $(VIEW_REFERENCE) --design $(VIEW_DESIGN) --pnr "$(PNR)" \
+                  --reference $(VIEW_REFERENCE) --design $(VIEW_DESIGN) --pnr "$(PNR)" --timer "$(VIEW_TIMER)" \
                   --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef \
                   --cell-lefs $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF) --libs $(VIEW_LIBS)
 

@@ -74,8 +74,10 @@ def clock_periods(path):
 class Checks:
     def __init__(self):
         self.failed = []
+        self.problems = {}
 
     def result(self, name, problems, detail=""):
+        self.problems[name] = problems
         if problems:
             self.failed.append(name)
             shown = "; ".join(problems[:8])
@@ -473,12 +475,28 @@ def check_upf(checks, views, ports, instances, domains):
                   f"{len(supply_of)} ports related as traced, {clamp_count} clamp cells found in the netlist")
 
 
-def run_session(pnr, environment, log, limit=SESSION_LIMIT):
-    command = shlex.split(pnr) + ["-log", str(log), str(Path(__file__).resolve().parent / "read_views.tcl")]
+def start_session(tool, environment, log):
+    command = shlex.split(tool) + ["-log", str(log), str(Path(__file__).resolve().parent / "read_views.tcl")]
     with open(Path(log).with_suffix(".out"), "w") as out:
-        status = subprocess.run(command, env=environment, stdout=out, stderr=subprocess.STDOUT,
-                                timeout=limit).returncode
-    return status
+        return subprocess.Popen(command, env=environment, stdout=out, stderr=subprocess.STDOUT)
+
+
+def finish_session(session, limit=SESSION_LIMIT):
+    try:
+        return session.wait(timeout=limit)
+    except subprocess.TimeoutExpired:
+        session.kill()
+        session.wait()
+        raise
+
+
+def run_session(tool, environment, log, limit=SESSION_LIMIT):
+    return finish_session(start_session(tool, environment, log), limit)
+
+
+def log_problems(log):
+    text = log.read_text() if log.exists() else ""
+    return [line.strip() for line in text.splitlines() if re.search(r"\b(WARNING|ERROR)\b", line)]
 
 
 def sdc_session(pnr, environment, libs, lefs, netlist, spef, sdc, out, log):
@@ -587,7 +605,7 @@ def top_netlist(ports, path):
 # sign-off times its reference register with the on-chip variation, late
 # where a budget launches and early where it captures, so the offsets carry
 # that variation.
-def top_constraints(latency, periods, path, group_file):
+def top_constraints(latency, periods, path):
     lines = [f"create_clock -name {clock} -period {period} [get_ports {clock}]" for clock, period in periods.items()]
     lines += ["set_propagated_clock [all_clocks]",
               "set_clock_uncertainty -setup 0.20 [all_clocks]",
@@ -596,7 +614,6 @@ def top_constraints(latency, periods, path, group_file):
               "set_load 0.020 [all_outputs]"]
     late = 1.0 + VARIATION
     early = 1.0 - VARIATION
-    groups = {}
     for name, direction, clock, budget, patterns in GROUPS:
         budget = SCAN_SHARE * periods[clock] if budget is None else budget
         ports = " ".join(patterns)
@@ -607,19 +624,48 @@ def top_constraints(latency, periods, path, group_file):
         else:
             lines.append(f"set_output_delay -clock {clock} -max {budget - early * offset:.4f} [get_ports {{{ports}}}]")
             lines.append(f"set_output_delay -clock {clock} -min {-late * offset:.4f} [get_ports {{{ports}}}]")
-        groups.setdefault((name, direction), []).extend(patterns)
     Path(path).write_text("\n".join(lines) + "\n")
-    Path(group_file).write_text("".join(f"{name} {direction} {' '.join(patterns)}\n"
-                                        for (name, direction), patterns in groups.items()))
 
 
-def reference_slacks(reference, corner):
-    """Worst setup and hold slack of each port group in sign-off's report."""
+def write_groups(path, directions):
+    groups = {}
+    for name, direction, _, _, patterns in GROUPS:
+        if direction in directions:
+            groups.setdefault((name, direction), []).extend(patterns)
+    Path(path).write_text("".join(f"{name} {direction} {' '.join(patterns)}\n"
+                                  for (name, direction), patterns in groups.items()))
+
+
+def group_members(ports):
+    """Group of every netlist port that a group names."""
+    members = {}
+    for name, direction, _, _, patterns in GROUPS:
+        kind = "input" if direction == "in" else "output"
+        for port, port_kind in ports.items():
+            if port_kind == kind and any(fnmatch.fnmatchcase(port, glob.replace("[", "[[]")) for glob in patterns):
+                members[port] = name
+    return members
+
+
+def read_port_slacks(path):
+    slacks = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) != 4 or words[2] not in ("setup", "hold"):
+            raise ValueError(f"{path}: unparsed line: {line}")
+        name, port, check, value = words
+        slacks[(port, check)] = (name, None if value == "none" else float(value))
+    return slacks
+
+
+# Sign-off's report gives the worst slack at each endpoint, so every output
+# port has its own figure there. An input is named only where it launches an
+# endpoint's worst path, so the inputs are timed again on sign-off's own
+# layout, parasitics and written-back constraints, as its timing script
+# reads them. That session gives the reference only and judges nothing.
+def signed_off_outputs(reference, corner):
     path = Path(reference) / "timing" / REFERENCE_MODE / CORNERS[corner] / "sta.tsv"
-    patterns = {}
-    for name, direction, _, _, globs in GROUPS:
-        patterns.setdefault(name, (direction, []))[1].extend(globs)
-    worst = {}
+    slacks = {}
     with open(path) as handle:
         for line in handle:
             if not line.startswith("slack\t"):
@@ -627,68 +673,109 @@ def reference_slacks(reference, corner):
             fields = line.rstrip("\n").split("\t")
             if len(fields) < 7:
                 raise ValueError(f"{path}: unparsed line: {line.strip()}")
-            role, value, end, start = fields[2], float(fields[4]), fields[5], fields[6]
-            for name, (direction, globs) in patterns.items():
-                if direction == "in" and role in ("setup", "hold"):
-                    port, check = start, role
-                elif direction == "out" and role in ("output setup", "output hold"):
-                    port, check = end, role.split()[1]
-                else:
-                    continue
-                if any(fnmatch.fnmatchcase(port, glob.replace("[", "[[]")) for glob in globs):
-                    key = (name, check)
-                    worst[key] = min(worst.get(key, value), value)
-    return worst
+            if fields[2] in ("output setup", "output hold"):
+                key = (fields[5], fields[2].split()[1])
+                slacks[key] = min(slacks.get(key, float(fields[4])), float(fields[4]))
+    return slacks
 
 
-def check_timing(checks, views, work, pnr, environment, corners, libs, tech_lef, lefs, reference, ports, periods):
+def start_reference(timer, environment, reference, corner, libs, work):
+    folder = Path(reference)
+    out = work / f"reference_{corner}.txt"
+    out.unlink(missing_ok=True)
+    inputs = {"ODB": folder / "layout" / "final.odb",
+              "SPEF": folder / "parasitics" / f"{CORNERS[corner]}.spef",
+              "SDC": folder / "timing" / REFERENCE_MODE / CORNERS[corner] / "effective.sdc"}
+    for path in inputs.values():
+        if not path.is_file():
+            raise OSError(f"no {path}")
+    log = work / f"reference_{corner}.log"
+    session = start_session(timer, dict(environment, JOB="reference", LIBS=" ".join(libs[corner]),
+                                        GROUPS=str(work / "input_groups.txt"), OUT=str(out),
+                                        **{key: str(path) for key, path in inputs.items()}), log)
+    return session, out, log
+
+
+def check_timing(checks, views, work, pnr, timer, environment, corners, libs, tech_lef, lefs, reference,
+                 ports, periods):
     top_netlist(ports, work / "chip_top.v")
+    write_groups(work / "groups.txt", ("in", "out"))
+    write_groups(work / "input_groups.txt", ("in",))
+    members = group_members(ports)
+    sessions = {}
     rows = []
-    for corner in corners:
-        problems = []
-        latency = {}
-        for line in (views / f"{DESIGN}.{corner}.latency").read_text().splitlines():
-            clock, value = line.split()
-            latency[clock] = float(value)
-        if set(latency) != set(periods):
-            raise ValueError(f"{DESIGN}.{corner}.latency names {sorted(latency)}")
-        top_constraints(latency, periods, work / f"chip_top.{corner}.sdc", work / "groups.txt")
-        out = work / f"slack_{corner}.txt"
-        out.unlink(missing_ok=True)
-        log = work / f"timing_{corner}.log"
-        status = run_session(pnr, dict(environment, JOB="timing", LIBS=" ".join([libs[corner][0], str(views / f"{DESIGN}.{corner}.lib")]),
-                                       LEFS=" ".join([tech_lef, lefs[0], str(views / f"{DESIGN}.lef")]),
-                                       TOP_V=str(work / "chip_top.v"), TOP_SDC=str(work / f"chip_top.{corner}.sdc"),
-                                       GROUPS=str(work / "groups.txt"), OUT=str(out)), log)
-        text = log.read_text() if log.exists() else ""
-        problems += [line.strip() for line in text.splitlines() if re.search(r"\b(WARNING|ERROR)\b", line)]
-        if status != 0 or not out.exists():
-            checks.result(f"timing/{corner}", problems + [f"the session ended with {status}; see {log}"])
-            continue
-        expected = reference_slacks(reference, corner)
-        for line in out.read_text().splitlines():
-            words = line.split()
-            name, check = words[0], words[1]
-            if words[2] == "none":
-                problems.append(f"{name} {check}: no path in the chip top")
+    try:
+        for corner in corners:
+            sessions[corner] = start_reference(timer, environment, reference, corner, libs, work)
+        for corner in corners:
+            problems = []
+            latency = {}
+            for line in (views / f"{DESIGN}.{corner}.latency").read_text().splitlines():
+                clock, value = line.split()
+                latency[clock] = float(value)
+            if set(latency) != set(periods):
+                raise ValueError(f"{DESIGN}.{corner}.latency names {sorted(latency)}")
+            top_constraints(latency, periods, work / f"chip_top.{corner}.sdc")
+            out = work / f"slack_{corner}.txt"
+            out.unlink(missing_ok=True)
+            log = work / f"timing_{corner}.log"
+            status = run_session(pnr, dict(environment, JOB="timing",
+                                           LIBS=" ".join([libs[corner][0], str(views / f"{DESIGN}.{corner}.lib")]),
+                                           LEFS=" ".join([tech_lef, lefs[0], str(views / f"{DESIGN}.lef")]),
+                                           TOP_V=str(work / "chip_top.v"), TOP_SDC=str(work / f"chip_top.{corner}.sdc"),
+                                           GROUPS=str(work / "groups.txt"), OUT=str(out)), log)
+            problems += log_problems(log)
+            session, reference_out, reference_log = sessions[corner]
+            reference_status = finish_session(session)
+            problems += [f"reference: {line}" for line in log_problems(reference_log)]
+            if status != 0 or not out.exists():
+                checks.result(f"timing/{corner}", problems + [f"the session ended with {status}; see {log}"])
                 continue
-            slack = float(words[2])
-            if (name, check) not in expected:
-                problems.append(f"{name} {check}: no figure in sign-off's report")
+            if reference_status != 0 or not reference_out.exists():
+                checks.result(f"timing/{corner}", problems + [f"the reference session ended with {reference_status}; "
+                                                              f"see {reference_log}"])
                 continue
-            difference = slack - expected[(name, check)]
-            rows.append((corner, name, check, slack, expected[(name, check)], difference))
-            if difference > OPTIMISM or difference < -PESSIMISM:
-                problems.append(f"{name} {check}: {slack:.3f} ns in the chip top, {expected[(name, check)]:.3f} at sign-off")
-        counted = len(out.read_text().splitlines())
-        if counted != 2 * len({(name, direction) for name, direction, *_ in GROUPS}):
-            problems.append(f"{counted} group figures written")
-        checks.result(f"timing/{corner}", problems,
-                      f"every port group from {-PESSIMISM * 1000:.0f} to +{OPTIMISM * 1000:.0f} ps of sign-off's slack")
+
+            expected = {key: value for key, (_, value) in read_port_slacks(reference_out).items()}
+            expected.update(signed_off_outputs(reference, corner))
+            found = read_port_slacks(out)
+            missing = sorted(port for port in members if (port, "setup") not in found or (port, "hold") not in found)
+            if missing:
+                problems.append(f"{len(missing)} ports not timed in the chip top, first {missing[0]}")
+            for (port, check), (name, slack) in found.items():
+                signed = expected.get((port, check))
+                if slack is None:
+                    problems.append(f"{port} {check}: no path in the chip top")
+                elif signed is None:
+                    problems.append(f"{port} {check}: no reference slack")
+                else:
+                    rows.append((corner, name, port, check, slack, signed, slack - signed))
+                    if slack - signed > OPTIMISM or slack - signed < -PESSIMISM:
+                        problems.append(f"{port} {check}: {slack:.3f} ns in the chip top, {signed:.3f} at sign-off")
+            compared = len({port for port, _ in found})
+            checks.result(f"timing/{corner}", problems,
+                          f"{compared} ports from {-PESSIMISM * 1000:.0f} to +{OPTIMISM * 1000:.0f} ps of sign-off's slack")
+    finally:
+        for session, _, _ in sessions.values():
+            if session.poll() is None:
+                session.kill()
+                session.wait()
+
+    # Every port in one table, each group's span in the log
+    with open(work / "slack_ports.txt", "w") as table:
+        table.write(f"# {'corner':<6} {'group':<9} {'port':<16} {'check':<6} {'top':>8} {'sign-off':>9} {'diff':>8}\n")
+        for corner, name, port, check, slack, signed, difference in rows:
+            table.write(f"{corner:<8} {name:<9} {port:<16} {check:<6} {slack:8.3f} {signed:9.3f} {difference:+8.3f}\n")
+    spans = {}
+    for corner, name, port, check, slack, signed, difference in rows:
+        spans.setdefault((corner, name, check), []).append((slack, signed, difference))
     with open(work / "slack_comparison.txt", "w") as table:
-        table.write(f"# {'corner':<6} {'group':<9} {'check':<6} {'top':>8} {'sign-off':>9} {'diff':>8}\n")
-        for corner, name, check, slack, expected, difference in rows:
-            table.write(f"{corner:<8} {name:<9} {check:<6} {slack:8.3f} {expected:9.3f} {difference:+8.3f}\n")
+        table.write(f"# {'corner':<6} {'group':<9} {'check':<6} {'ports':>5} {'top':>8} {'sign-off':>9}"
+                    f" {'lowest':>8} {'highest':>8}\n")
+        for (corner, name, check), found in spans.items():
+            table.write(f"{corner:<8} {name:<9} {check:<6} {len(found):5d} {min(row[0] for row in found):8.3f}"
+                        f" {min(row[1] for row in found):9.3f} {min(row[2] for row in found):+8.3f}"
+                        f" {max(row[2] for row in found):+8.3f}\n")
     print((work / "slack_comparison.txt").read_text(), end="")
 
 
@@ -752,6 +839,7 @@ def main():
     parser.add_argument("--reference", required=True, help="sign-off output folder")
     parser.add_argument("--work", required=True)
     parser.add_argument("--pnr", required=True, help="command line of the place-and-route tool")
+    parser.add_argument("--timer", required=True, help="command line of the timer that sign-off ran")
     parser.add_argument("--constraints", default="constraints", help="folder of the project's SDC")
     parser.add_argument("--design", default="design.json", help="design description with the clock periods")
     parser.add_argument("--tech-lef", required=True)
@@ -792,8 +880,9 @@ def main():
         checks.guarded("sdc", check_sdc, views, work, arguments.pnr, environment, arguments.modes, libs,
                        [arguments.tech_lef] + arguments.cell_lefs, arguments.constraints, arguments.reference,
                        periods)
-        checks.guarded("timing", check_timing, views, work, arguments.pnr, environment, arguments.corners, libs,
-                       arguments.tech_lef, arguments.cell_lefs, arguments.reference, ports, periods)
+        checks.guarded("timing", check_timing, views, work, arguments.pnr, arguments.timer, environment,
+                       arguments.corners, libs, arguments.tech_lef, arguments.cell_lefs, arguments.reference,
+                       ports, periods)
     except (OSError, ValueError, KeyError, IndexError, hand_off_views.ViewError) as error:
         checks.result("netlists", [f"could not run: {error}"])
 
