@@ -783,6 +783,16 @@ def check_timing(checks, views, work, pnr, timer, environment, corners, libs, te
 # Self-test
 # ===========================================================================
 
+def shift_setup(library, port, delta):
+    """The library with every table of the port's setup arc moved by delta ns."""
+    start = library.index(f'pin("{port}")')
+    setup = library.index("timing_type : setup_rising;", start)
+    end = min(library.index("timing()", setup), library.index("pin(", setup))
+    shifted = re.sub(r"values\((.*?)\);", lambda table: re.sub(
+        r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", lambda number: f"{float(number.group(0)) + delta:.6f}", table.group(0)), library[setup:end], flags=re.S)
+    return library[:setup] + shifted + library[end:]
+
+
 def doctor(views, target):
     """A copy of the views with one fault in each kind of view."""
     if target.exists():
@@ -801,30 +811,29 @@ def doctor(views, target):
     moved = f"RECT  {left + 4.32:g} {bottom:g} {right + 4.32:g} {top:g}"
     (target / f"{DESIGN}.lef").unlink()
     (target / f"{DESIGN}.lef").write_text(lef[:found.start()] + moved + lef[found.end():])
-    faults += ["lef/pins", "gds/labels"]
+    faults += [("lef/pins", None), ("gds/labels", None)]
 
+    # reg_wdata[9] has about 2 ns more setup than its group's worst port, so
+    # 120 ps more on it leaves every group's worst as it was.
     library = (views / f"{DESIGN}.slow.lib").read_text()
-    start = library.index('pin("rx_smp_valid")')
-    setup = library.index("timing_type : setup_rising;", start)
-    values = library.index("values(", setup)
-    close = library.index(");", values)
-    shifted = re.sub(r"-?\d+\.\d+", lambda match: f"{float(match.group(0)) + 1.0:.6f}", library[values:close])
+    library = shift_setup(library, "rx_smp_valid", 1.0)
+    library = shift_setup(library, "reg_wdata[9]", -0.120)
     (target / f"{DESIGN}.slow.lib").unlink()
-    (target / f"{DESIGN}.slow.lib").write_text(library[:values] + shifted + library[close:])
-    faults.append("timing/slow")
+    (target / f"{DESIGN}.slow.lib").write_text(library)
+    faults += [("timing/slow", "rx_smp_valid setup:"), ("timing/slow", "reg_wdata[9] setup:")]
 
     sdc = (views / f"{DESIGN}.trainer_on.sdc").read_text()
     (target / f"{DESIGN}.trainer_on.sdc").unlink()
     (target / f"{DESIGN}.trainer_on.sdc").write_text(sdc + "set_false_path -to [get_pins {u_trainer/u_capture/done_q/D}]\n")
-    faults.append("sdc/trainer_on")
+    faults.append(("sdc/trainer_on", None))
 
     upf = (views / f"{DESIGN}.upf").read_text()
     (target / f"{DESIGN}.upf").unlink()
     (target / f"{DESIGN}.upf").write_text(upf.replace("rx_byte_data rx_byte_valid", "u_trainer/rx_byte_data rx_byte_valid"))
-    faults.append("upf")
+    faults.append(("upf", None))
 
     (target / f"{DESIGN}.fast.spef").unlink()
-    faults.append("files")
+    faults.append(("files", None))
     return faults
 
 
@@ -888,11 +897,14 @@ def main():
 
     elapsed = time.time() - started
     if arguments.selftest:
-        missed = [fault for fault in expected_faults if fault not in checks.failed]
+        named = [name if token is None else f"{name} at {token.rstrip(':')}" for name, token in expected_faults]
+        missed = [label for label, (name, token) in zip(named, expected_faults)
+                  if name not in checks.failed
+                  or token is not None and not any(problem.startswith(token) for problem in checks.problems[name])]
         if missed:
             print(f"SELFTEST FAIL: the doctored views passed {', '.join(missed)}")
             return 1
-        print(f"SELFTEST PASS: every doctored view failed its check ({', '.join(expected_faults)}) in {elapsed:.0f} s")
+        print(f"SELFTEST PASS: every doctored view failed its check ({', '.join(named)}) in {elapsed:.0f} s")
         return 0
     if checks.failed:
         print(f"VIEWS FAIL: {', '.join(checks.failed)} ({elapsed:.0f} s)")
