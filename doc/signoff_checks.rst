@@ -36,8 +36,8 @@ check-ir-allbusy    sign-off report and power per instance,   static drop at 1.2
                     final DEF, the workload's trace           over 1,024 and over 256 cycles, at most 2% on
                                                               VDD and VDD_TRN in each, VSS reported
 check-views         ``build/views``, final DEF, sign-off      every view present and read with no warning,
-                    report and timing of the same run         pins and labels as in the DEF, port-group
-                                                              slack as at sign-off (section 8)
+                    report and timing of the same run,        pins and labels as in the DEF, the slack of
+                    ``design.json``                           every grouped port as at sign-off (section 8)
 check-masks         final GDS and the base GDS                no layer below Metal1 changed, the changed
                     (``build/flow/base.gds``)                 masks listed (section 9)
 ==================  ========================================  ==============================================
@@ -274,11 +274,12 @@ check-ir-allbusy-selftest    ``tests/cases/check_ir_allbusy`` on the final   VDD
                              the power table without lane 5, an unreadable
                              trace, a missing trace, a 1 s time limit
 check-views-selftest         a copy of the views with ``rx_smp_data[0]``     files, lef/pins, gds/labels,
-                             moved 4.32 um in the LEF, 1 ns more setup on    timing/slow, sdc/trainer_on,
-                             ``rx_smp_valid`` in the slow Liberty, a false   upf
-                             path to a missing pin in the ``trainer_on``
-                             SDC, a UPF port named through ``u_trainer``
-                             and no fast SPEF
+                             moved 4.32 um in the LEF, 1 ns more setup on    timing/slow at
+                             ``rx_smp_valid`` and 120 ps less on             ``rx_smp_valid`` and at
+                             ``reg_wdata[9]`` (not its group's worst) in     ``reg_wdata[9]``,
+                             the slow Liberty, a false path to a missing     sdc/trainer_on, upf
+                             pin in the ``trainer_on`` SDC, a UPF port
+                             named through ``u_trainer`` and no fast SPEF
 check-masks-selftest         the final GDS against a KLayout copy with one   the moved cell (Activ, GatPoly
                              ``sg13g2_inv_1`` moved by one site (0.48 um),   and Cont at least), the missing
                              a missing file, its first 64 kB and a wrong     file, the truncated file and
@@ -392,14 +393,17 @@ upf               every name resolves in ``link_trainer.pg.v``, and every port i
                   related once to the supply traced in the netlist
 sdc/MODE          read on ``link_trainer.v`` with one corner's SPEF, fully annotated,
                   with the slack of the project's own SDC and of sign-off
-timing/CORNER     the worst slack of each port group in a chip top built from the
-                  LEF and Liberty, against sign-off's (``trainer_on``)
+timing/CORNER     the setup and hold slack of every port of the groups in a chip top
+                  built from the LEF and Liberty, against sign-off's for the same
+                  port (``trainer_on``)
 ================  =====================================================================
 
 The chip top instantiates the block and constrains its ports with the
 port budgets of the Link Trainer Interface, section 1, and 40% of the
-clock period for the scan ports (chain 2 on ``clk_reg``). The budgets count
-from the mean clock arrival at the registers, which the views give for
+clock period for the scan ports (chain 2 on ``clk_reg``). The clock
+periods are taken from the clocks of ``design.json``, so the chip top
+follows the grade (5.80 ns for ``clk_core`` from release 2.0). The budgets
+count from the mean clock arrival at the registers, which the views give for
 each corner in ``link_trainer.CORNER.latency``, measured from the block's
 clock pins. The timing model carries no derate, while sign-off times its
 reference register with 5% of on-chip variation, so the chip top places
@@ -407,13 +411,25 @@ each budget that late where it launches and that early where it captures.
 The inputs get a ``sg13g2_buf_4`` and the outputs 20 fF, and the clock
 pins no driver, as when the views were written.
 
+Sign-off's report gives the worst slack at each endpoint, so every output
+port has its own figure there and the check takes it. An input port is
+named there only where it launches the worst path of some endpoint, which
+is not always its own worst path. The input ports are therefore timed
+again by the timer that sign-off runs, on sign-off's own layout
+(``layout/final.odb``), the SPEF of the corner and the constraints that
+sign-off wrote back after reading the project's (``effective.sdc``), and
+the worst setup and hold slack from each input is taken as the reference.
+That session reproduces no check of the sign-off command and judges
+nothing. On release 1.2's sign-off output it gave every output port's
+slack within 0.1 ps of sign-off's own figure.
+
 The bounds of each comparison are listed below.
 
 ====================================  ============  ==========================================
 Comparison                            Bound         Reason
 ====================================  ============  ==========================================
-chip top against sign-off, port       -100 ps to    no clock reconvergence credit between the
-group slack                           +50 ps        budget's reference register and the
+chip top against sign-off, slack of   -100 ps to    no clock reconvergence credit between the
+each port                             +50 ps        budget's reference register and the
                                                     register behind the port, no derate inside
                                                     the model's check arcs
 hand-off SDC against the project's    10 ps         one reference register for every corner,
@@ -440,12 +456,39 @@ The cause was six scan inputs whose pins reached their first cells over
 1.0 to 2.1 mm of wire, which the timing view can give only as a lumped pin
 capacitance (record of run 16, section 5). Release 1.2 buffers them with
 spare cells, and on its views the scan inputs read within 12 ps of
-sign-off at every corner. The check compares only the worst port of each
-group on either side, so a port that is not the worst on both sides can
-lie outside the bounds unseen: in release 1.1 ``scan_in[13]`` read 118 ps
-pessimistic behind ``scan_in[11]``, and the hold optimism of all six long
-wires hid behind the buffered ``scan_in[2]``. That weakness of the check
-stays open.
+sign-off at every corner. The check then compared only the worst port of
+each group on either side, so a port that was not the worst on both sides
+could lie outside the bounds unseen: in release 1.1 ``scan_in[13]`` read
+118 ps pessimistic behind ``scan_in[11]``, and the hold optimism of all six
+long wires hid behind the buffered ``scan_in[2]``. The check now compares
+every port, as described in section 8.
+
+On the views and sign-off output of release 1.2 (run 16), read with that
+release's constraints and design description (6.45 ns for ``clk_core``),
+the per-port check passed in 246 s at four threads with the reference
+sessions at two, and its self-test failed the doctored views as it must in
+149 s. The doctored ``reg_wdata[9]`` read 11.023 ns of setup
+against 10.891 ns at sign-off, 132 ps over it, while the worst port of
+``reg_in`` stayed at 8.711 ns (8.700 at sign-off). The ports compared in
+each group and the span of their setup and hold slack less sign-off's are
+listed below in ns.
+
+==========  =====  ===================  ===================  ===================
+Group       Ports  slow                 typ                  fast
+==========  =====  ===================  ===================  ===================
+north_in    35     +0.005 to +0.007     +0.003 to +0.004     +0.002 to +0.003
+reg_in      46     +0.003 to +0.012     -0.001 to +0.007     -0.001 to +0.004
+scan_in     16     -0.016 to +0.038     -0.018 to +0.032     -0.018 to +0.023
+ff_tap      768    -0.089 to -0.040     -0.054 to -0.027     -0.035 to -0.019
+fb_tap      768    -0.085 to -0.058     -0.053 to -0.037     -0.035 to -0.025
+tx          12     -0.090 to -0.083     -0.055 to -0.052     -0.036 to -0.035
+reg_out     34     +0.009 to +0.016     +0.005 to +0.009     +0.003 to +0.005
+scan_out    16     -0.055 to +0.026     -0.038 to +0.016     -0.027 to +0.009
+==========  =====  ===================  ===================  ===================
+
+The most pessimistic port is ``tx_byte_data[5]`` at the slow corner, 90 ps
+under sign-off in hold, and the most optimistic is ``scan_in[10]``, 38 ps
+over it in hold.
 
 On the views of run 10, built by ``make views`` in 535 s at 4 threads,
 ``check-views`` passed in 131 s against the sign-off output of run 10, and
