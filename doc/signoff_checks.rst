@@ -467,7 +467,7 @@ On the views and sign-off output of release 1.2 (run 16), read with that
 release's constraints and design description (6.45 ns for ``clk_core``),
 the per-port check passed in 246 s at four threads with the reference
 sessions at two, and its self-test failed the doctored views as it must in
-149 s. The doctored ``reg_wdata[9]`` read 11.023 ns of setup
+122 s. The doctored ``reg_wdata[9]`` read 11.023 ns of setup
 against 10.891 ns at sign-off, 132 ps over it, while the worst port of
 ``reg_in`` stayed at 8.711 ns (8.700 at sign-off). The ports compared in
 each group and the span of their setup and hold slack less sign-off's are

@@ -788,8 +788,12 @@ def shift_setup(library, port, delta):
     start = library.index(f'pin("{port}")')
     setup = library.index("timing_type : setup_rising;", start)
     end = min(library.index("timing()", setup), library.index("pin(", setup))
-    shifted = re.sub(r"values\((.*?)\);", lambda table: re.sub(
-        r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", lambda number: f"{float(number.group(0)) + delta:.6f}", table.group(0)), library[setup:end], flags=re.S)
+    number = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
+
+    def moved(table):
+        return number.sub(lambda value: f"{float(value.group(0)) + delta:.6f}", table.group(0))
+
+    shifted = re.sub(r"values\(.*?\);", moved, library[setup:end], flags=re.S)
     return library[:setup] + shifted + library[end:]
 
 
