@@ -17,3 +17,7 @@ EQUIVALENCE = python3 tools/eqcheck/run.py $(FLOW_DIR)/final.v --scan --stages $
 # The metal-only change may add no diode, so the router mends antennas with
 # metal bridges alone.
 ECO_ROUTE_ARGS = -bridge_antennas
+
+# Repair also buffers the nets of ports under case analysis (scan_en,
+# test_mode, pwr_iso_en), which it otherwise leaves with all their loads.
+REPAIR_DESIGN_ARGS = -case_ports
