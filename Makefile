@@ -15,7 +15,7 @@ PICTURE  ?= openroad -exit -no_splash -threads $(THREADS)
 EXTRACT  ?= openroad -exit -no_splash -threads $(THREADS)
 
 STAGE_ENV = BUILD_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) SDC=$(abspath $(SDC)) \
-            ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)"
+            ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)"
 
 STAGES := floorplan pdn place cts route eco metal_eco finish
 
@@ -34,11 +34,11 @@ RTL_FILES   = $(shell sed -e 's@//.*@@' -e 's/[#].*//' -e '/^+incdir/d' rtl/file
 SYNTH_IN    = tools/synth.tcl rtl/files.f $(RTL_FILES) $(wildcard constraints/*.sdc)
 FLOOR_IN    = flow/settings.tcl flow/floorplan.tcl $(NETLIST)
 PDN_IN      = flow/settings.tcl flow/pdn.tcl $(FLOW_DIR)/floorplan.odb
-PLACE_IN    = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/picture.tcl \
+PLACE_IN    = flow/settings.tcl flow/place.tcl tools/tools.mk flow/scan_stitch.tcl flow/spares.tcl flow/picture.tcl \
               $(FLOW_DIR)/pdn.odb $(SDC) $(wildcard constraints/common.sdc)
-CTS_IN      = flow/settings.tcl flow/cts.tcl $(FLOW_DIR)/place.odb $(SDC)
-ROUTE_IN    = flow/settings.tcl flow/route.tcl $(FLOW_DIR)/cts.odb $(SDC)
-ECO_IN      = flow/settings.tcl flow/eco.tcl flow/parasitics.tcl $(FLOW_DIR)/route.odb $(SDC)
+CTS_IN      = flow/settings.tcl flow/cts.tcl tools/tools.mk $(FLOW_DIR)/place.odb $(SDC)
+ROUTE_IN    = flow/settings.tcl flow/route.tcl tools/tools.mk $(FLOW_DIR)/cts.odb $(SDC)
+ECO_IN      = flow/settings.tcl flow/eco.tcl tools/tools.mk flow/parasitics.tcl $(FLOW_DIR)/route.odb $(SDC)
 METAL_IN    = flow/settings.tcl flow/metal_eco.tcl flow/parasitics.tcl tools/tools.mk $(FLOW_DIR)/eco.odb $(SDC)
 FINISH_IN   = flow/settings.tcl flow/finish.tcl flow/parasitics.tcl flow/merge_gds.py \
               flow/picture.tcl $(FLOW_DIR)/metal_eco.odb

@@ -42,7 +42,7 @@ unset_case_analysis [get_ports scan_en]
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

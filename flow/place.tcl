@@ -85,7 +85,7 @@ set_dont_touch [get_nets [lmap port $ports {get_name $port}]]
 
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin \
-    -cap_margin $cap_margin -case_ports
+    -cap_margin $cap_margin {*}$::env(REPAIR_DESIGN_ARGS)
 assign_new_cells
 
 # ---------------------------------------------------------------------------

@@ -26,7 +26,7 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file [stage_file route_congestion rpt] -verbose
 
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 assign_new_cells
