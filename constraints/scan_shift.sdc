@@ -6,8 +6,9 @@
 # Clocks
 # ===========================================================================
 
-# The reset and crossing bounds keep the functional core period.
-set core_period 5.80
+# The reset and crossing bounds keep the functional core period, 5.80 ns
+# for the 172 MHz grade unless CORE_PERIOD gives another.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 5.80}]
 
 create_clock -name clk_core -period 40.00 [get_ports clk_core]
 create_clock -name clk_reg  -period 40.00 [get_ports clk_reg]

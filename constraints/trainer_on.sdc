@@ -6,8 +6,9 @@
 # Clocks
 # ===========================================================================
 
-# 172 MHz grade of the link trainer; the specification's 155 MHz is 6.45 ns
-set core_period 5.80
+# 172 MHz grade of the link trainer. CORE_PERIOD = 6.45 times the layout at
+# the specification's 155 MHz.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 5.80}]
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg  -period 20.00 [get_ports clk_reg]

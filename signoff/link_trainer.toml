@@ -6,6 +6,11 @@ include = "signoff/link_trainer.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The core period of the modes: the 172 MHz grade, or -D core_period=6.45
+# for the specification's 155 MHz
+[vars]
+core_period = "5.80"
+
 [files]
 synth = "build/synth/link_trainer.v"
 def   = "build/flow/final.def"
@@ -31,14 +36,17 @@ max    = 5.80
 [[mode]]
 name = "trainer_on"
 sdc  = ["constraints/trainer_on.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "trainer_off"
 sdc  = ["constraints/trainer_off.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "scan_shift"
 sdc  = ["constraints/scan_shift.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
 
 # ---------------------------------------------------------------------------
 # Port budgets beyond the specification's
