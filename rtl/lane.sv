@@ -92,26 +92,45 @@ module lane (
     assign product_high_next = multiplicand * multiplier_high;
 
     // Pilot reference signs
-    logic [6:0] lag_next;
-    logic       sign0;
-    logic       sign1;
+    logic [63:0] window_here;
+    logic [63:0] window_next;
+    logic        sign0;
+    logic        sign1;
 
-    assign lag_next = {1'b0, operand_lag} + 7'd1;
-    assign sign0 = (lag_next <= 7'd48) ? operand_window[lag_next[5:0]] : 1'b0;
-    assign sign1 = (operand_lag <= 6'd48) ? operand_window[operand_lag] : 1'b0;
+    // Lags past the window's end read zero. The window is also indexed one
+    // place up for sign0, so neither sign waits for an increment of the lag.
+    assign window_here = 64'(operand_window);
+    assign window_next = 64'(operand_window[48:1]);
+    assign sign0 = window_next[operand_lag];
+    assign sign1 = window_here[operand_lag];
 
     // Correlation term
     logic signed [12:0] sum0;
     logic signed [12:0] sum1;
-    logic signed [13:0] term0;
-    logic signed [13:0] term1;
+    logic signed [14:0] plus_plus;
+    logic signed [14:0] plus_minus;
+    logic signed [14:0] minus_plus;
+    logic signed [14:0] minus_minus;
     logic signed [14:0] correlation;
 
     assign sum0 = operand_samples[12:0];
     assign sum1 = operand_samples[25:13];
-    assign term0 = sign0 ? -14'(sum0) : 14'(sum0);
-    assign term1 = sign1 ? -14'(sum1) : 14'(sum1);
-    assign correlation = 15'(term0) + 15'(term1);
+
+    // All four signed sums are formed while the signs are looked up, so the
+    // signs only select.
+    assign plus_plus = 15'(sum0) + 15'(sum1);
+    assign plus_minus = 15'(sum0) - 15'(sum1);
+    assign minus_plus = 15'(sum1) - 15'(sum0);
+    assign minus_minus = -15'(sum0) - 15'(sum1);
+
+    always_comb begin
+        case ({sign0, sign1})
+            2'b00:   correlation = plus_plus;
+            2'b01:   correlation = plus_minus;
+            2'b10:   correlation = minus_plus;
+            default: correlation = minus_minus;
+        endcase
+    end
 
     // Side operand for the additive operations
     logic signed [23:0] side_next;
