@@ -252,11 +252,14 @@ module pivot (
     // Newton correction term, cycles k+8 to k+10
     // =======================================================================
 
+    // The products here and in the Newton step split their narrower operand
+    // (normalized_s5, seed_s8), so that each adds fewer rows and fits the
+    // 5.80 ns clock.
     logic        negative_s6;
     logic [3:0]  exponent_s6;
     logic [16:0] seed_s6;
-    logic [38:0] error_low;
-    logic [38:0] error_high;
+    logic [44:0] error_low;
+    logic [44:0] error_high;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -269,8 +272,8 @@ module pivot (
             negative_s6 <= negative_s5;
             exponent_s6 <= exponent_s5;
             seed_s6 <= seed_s5;
-            error_low <= normalized_s5 * square[16:0];
-            error_high <= normalized_s5 * square[33:17];
+            error_low <= square * normalized_s5[10:0];
+            error_high <= square * normalized_s5[21:11];
         end
     end
 
@@ -279,7 +282,7 @@ module pivot (
     logic [55:0] error_sum;
     // verilator lint_on UNUSEDSIGNAL
 
-    assign error_sum = {error_high, 17'b0} + 56'(error_low);
+    assign error_sum = {error_high, 11'b0} + 56'(error_low);
 
     logic        negative_s7;
     logic [3:0]  exponent_s7;
@@ -325,8 +328,8 @@ module pivot (
 
     logic        negative_s9;
     logic [3:0]  exponent_s9;
-    logic [33:0] step_low;
-    logic [33:0] step_high;
+    logic [42:0] step_low;
+    logic [41:0] step_high;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -337,8 +340,8 @@ module pivot (
         end else begin
             negative_s9 <= negative_s8;
             exponent_s9 <= exponent_s8;
-            step_low <= seed_s8 * correction[16:0];
-            step_high <= seed_s8 * correction[33:17];
+            step_low <= correction * seed_s8[8:0];
+            step_high <= correction * seed_s8[16:9];
         end
     end
 
@@ -346,7 +349,7 @@ module pivot (
     logic [50:0] step_sum;
     // verilator lint_on UNUSEDSIGNAL
 
-    assign step_sum = {step_high, 17'b0} + 51'(step_low);
+    assign step_sum = {step_high, 9'b0} + 51'(step_low);
 
     logic        negative_s10;
     logic [3:0]  exponent_s10;
