@@ -34,11 +34,8 @@ module lane (
     // =======================================================================
 
     // The broadcast and crossbar wires cross the whole array, so every input
-    // goes straight into a register and all decoding waits a cycle. The one
-    // exception is the multiplicand select, a single gate on the op wire,
-    // which takes the decode out of the multiplier's cycle.
+    // goes straight into a register and all decoding waits a cycle.
     logic [2:0]         operand_op;
-    logic               operand_scale;
     logic               operand_first;
     logic               operand_last;
     logic [5:0]         operand_lag;
@@ -51,7 +48,6 @@ module lane (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_op <= NOP;
-            operand_scale <= 1'b0;
             operand_first <= 1'b0;
             operand_last <= 1'b0;
             operand_lag <= '0;
@@ -62,7 +58,6 @@ module lane (
             operand_window <= '0;
         end else begin
             operand_op <= op;
-            operand_scale <= (op == SCALE);
             operand_first <= first;
             operand_last <= last;
             operand_lag <= lag;
@@ -82,7 +77,7 @@ module lane (
 
     // SCALE takes the result register as it stood in cycle k, because a
     // rounding in k+1 may already overwrite it.
-    assign multiplicand = operand_scale ? operand_result : operand_a;
+    assign multiplicand = (operand_op == SCALE) ? operand_result : operand_a;
 
     // The multiplier is split on b into a signed upper and an unsigned lower
     // half, so each stage holds one 24 x 12 array.
