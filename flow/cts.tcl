@@ -38,6 +38,72 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 # ---------------------------------------------------------------------------
+# SRAM clocks
+# ---------------------------------------------------------------------------
+
+# An SRAM gives its read data 5.2 ns after its clock at the slow corner,
+# against 5.8 ns for the period, while most of its inputs have time to
+# spare. Its clock pin moves up the tree, from a buffer to that buffer's own
+# input, while its read paths have less slack than its inputs by more than
+# sram_clock_gap, and at most sram_clock_levels buffers. A buffer left with
+# no load is removed.
+proc worst_input_slack {name} {
+    set worst 1e9
+    foreach pin [get_pins $name/A_*] {
+        if {[get_property $pin direction] ne "input" || [get_name $pin] eq "A_CLK"} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+        lappend srams $inst
+    }
+}
+estimate_parasitics -placement
+foreach sram $srams {
+    set name [$sram getName]
+    set clock_pin [$sram findITerm A_CLK]
+    for {set level 0} {$level < $sram_clock_levels} {incr level} {
+        set read_slack [get_property [lindex [find_timing_paths -from [get_cells $name] -path_delay max] 0] slack]
+        set input_slack [worst_input_slack $name]
+        if {$input_slack - $read_slack < $sram_clock_gap} {
+            break
+        }
+        set net    [$clock_pin getNet]
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            break
+        }
+        set upper_net [[$driver findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upper_net
+
+        # A wide rule tapered at the SRAM's close pins left wires touching
+        # the neighbouring pins' wires, unseen by the router, so the net
+        # loses it.
+        if {[$upper_net getNonDefaultRule] ne "NULL"} {
+            $upper_net setNonDefaultRule NULL
+        }
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+        }
+        estimate_parasitics -placement
+    }
+    puts [format "sram clock: %s up %d buffers, read %+.3f ns, inputs %+.3f ns before the last step" \
+        $name $level $read_slack $input_slack]
+}
+
+# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 

@@ -177,6 +177,13 @@ set slew_margin          20
 set cap_margin           20
 set setup_margin         0.05
 
+# The eco stage repairs setup on extracted wires to one percent of the
+# 5.80 ns core period. The flow's extraction reads 2.2 % more capacitance
+# than sign-off's, worth up to 50 ps on the worst path of release 1.2, and
+# its Liberty revision reads slower pins still, so slack kept here stands
+# at sign-off too. More costs cells and time on every path at once.
+set eco_setup_margin     0.06
+
 set case_ports           {scan_en test_mode pwr_iso_en}
 set port_buffer_cell     sg13g2_buf_4
 
@@ -228,6 +235,12 @@ set hold_margin          0.1
 # Hold into the SRAMs lost up to 0.07 ns from the global routes to the
 # extracted wires at the fast corner, so the last repair keeps more in hand.
 set routed_hold_margin   0.15
+
+# An SRAM's clock moves up the tree while its inputs have this much more
+# setup slack than its read paths; one tree buffer takes 0.2 to 0.4 ns from
+# the one and gives it to the other.
+set sram_clock_gap       0.5
+set sram_clock_levels    3
 
 set clock_gate_cell      sg13g2_slgcp_1
 set switched_clock_gate  "*u_trainer_clock_gate*"
