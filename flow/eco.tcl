@@ -157,7 +157,7 @@ set routed_cells [cell_states]
 # routes to extracted wires, which is already in these figures. Pins are not
 # swapped and gates not cloned, so that the logic keeps its form.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$::env(REPAIR_DESIGN_ARGS)
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning
 
 set changed [expr {[cell_states] ne $routed_cells}]
