@@ -524,6 +524,26 @@ the eight up to Metal5. TopVia1 and TopMetal1 change because the six scan
 port wires crossed the front-end SRAMs on TopMetal1, and the new output
 nets of their spares cross them there again.
 
+9.2 Metal-only change of release 2.0
+------------------------------------
+
+Release 2.0 has new base layers, so its metal_eco stage holds no edit and
+its sign-off configuration no ``[frozen]`` table. A metal-only change of
+release 2.0 sets both again on that release's commit:
+
+1. The edit list ``spare_edits`` in ``flow/metal_eco.tcl`` names, for each
+   edit, the spare cell, the net that drives it and the load pins that move
+   to its output. A spare in the switched region serves switched nets only.
+2. ``signoff/link_trainer.toml`` gets a ``[frozen]`` table with ``start =
+   "build/flow/eco.def"`` and ``keep = ["base_layers", "pins", "pin_order",
+   "outline", "ports", "logic"]``, with the reason for the change.
+
+``make`` then rebuilds release 2.0 through the eco stage unchanged, and
+the metal_eco stage routes only the nets that the edits touch, with every
+other net held. The stage fails on any cell that is added, removed,
+resized or moved. ``check-masks`` compares the result with release 2.0's
+GDS, merged from the same eco stage DEF, and lists the new metal masks.
+
 10. Antenna
 ===========
 

@@ -570,6 +570,17 @@ missing or cannot be read, the top cell is absent from either, the
 database units differ, the layer properties cannot be read or do not name
 the metal stack, a tile is lost, or the run exceeds 15 minutes.
 
+In a release with new base layers, such as release 2.0, the metal_eco
+stage has no edit and passes the eco stage's routed design on unchanged,
+so ``base.gds`` is merged from that release's own eco stage DEF. The check
+then compares the release with itself across the metal_eco and finish
+stages. It must find every layer equal, metal ones too, which shows that
+the finish stage changed no mask. It says nothing about the base masks of
+an earlier release, which a base-layer release replaces in full. Once a
+metal-only change of such a release is made, the same comparison lists its
+new metal masks against that release's base (Integration Notes, section
+9.2).
+
 9.1 Results
 -----------
 
