@@ -251,6 +251,44 @@ The same mutants survive (0, 7, 16, 20 and 23 over all modules, 94, 95 and
 107 in control logic). The mutant check times were taken at 8 and at 4
 cores, each on a machine shared with other jobs.
 
+3.1 Runs at the 172 MHz grade
+-----------------------------
+
+Release 2.0 runs the bench at the grade's period, ``+period_ns=5.80``,
+which the design description gives. The RTL behaves in every cycle as that
+of release 1.2, but the bench times the sample and partner streams in ns,
+so the cycles at which they reach the ports move with the period. The
+results of the two periods on the RTL of commit 9f7c056 are listed below.
+The twelve runs at 6.45 ns used the same simulation build with the period
+given by hand.
+
+==========================  =====================  =====================
+Figure                      +period_ns=6.45        +period_ns=5.80
+==========================  =====================  =====================
+Runs passed                 12 of 12               11 of 12
+``train_cycles``            19,472                 19,443
+``post_capture_cycles``     18,191                 18,191
+``pivot_latency``           22                     22
+==========================  =====================  =====================
+
+The pass takes 18,191 cycles from the end of the capture at both periods.
+The 29 cycles fewer at 5.80 ns lie before it, where the design waits for
+samples that the bench sends at its own rate in ns.
+
+``test=partner_sweep`` fails at 5.80 ns with "pwr_done did not rise after
+the pass and the partner's stream" in core cycle 19,917, on release 1.2's
+RTL as on 2.0's. The bench sends good partner streams back to back until
+our own stream has ended. The partner's last good stream ended in cycle
+19,813, the next partner header arrived in cycle 19,818 and our check byte
+was sent in cycle 19,901. The header clears ``fb_valid``, as section 6.4 of
+the Link Trainer Specification requires, so ``pwr_done`` waits for the
+next good stream. The bench still counts the stream of cycle 19,813 and
+expects ``pwr_done`` by cycle 19,917. The same run passes at 6.45, 6.2,
+6.0, 5.9 and 5.7 ns, where no header falls between the two events, and
+fails at 5.6 ns. The testbench is locked, so the miss stands in
+``signoff/pending`` for the bench, gate-level and mutant checks, which
+each need every run to pass.
+
 4. Figures
 ==========
 
