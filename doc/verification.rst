@@ -286,7 +286,7 @@ next good stream. The bench still counts the stream of cycle 19,813 and
 expects ``pwr_done`` by cycle 19,917. The same run passes at 6.45, 6.2,
 6.0, 5.9 and 5.7 ns, where no header falls between the two events, and
 fails at 5.6 ns. The testbench is locked, so the miss stands in
-``signoff/pending`` for the bench, gate-level and mutant checks, which
+``signoff/pending`` for the bench, coverage, gate-level and mutant checks, which
 each need every run to pass.
 
 4. Figures
