@@ -408,6 +408,18 @@ finish      finish.tcl             final.odb, .def, .v, .sdc, final.gds,
                                    final_eco.png
 ==========  =====================  =======================================
 
+The clock tree stage builds both trees and then moves each SRAM's clock
+pin up the tree, from a buffer to that buffer's own input, while the
+SRAM's inputs keep 0.5 ns more setup slack than its read paths, and by at
+most three buffers (``sram_clock_gap`` and ``sram_clock_levels``). An SRAM
+gives its read data 5.13 to 5.26 ns after its clock at the slow corner,
+against a period of 5.80 ns, so its reads need the SRAM clocked ahead of
+the registers that take them. A buffer left with no load is removed, and a
+tree net that reaches an SRAM this way loses the tree's wide rule, which
+the router could not keep clear of the SRAM's close pins. In release 2.0
+19 SRAMs moved three buffers, the vector store two and bank 8 none (record
+of run 18, section 2.1).
+
 The route stage repairs timing on global routes. The eco stage then
 repairs the routed design once more on extracted wires, with the kit's
 extraction rules and the capacitance scaled to the slow and fast corners
@@ -430,10 +442,18 @@ removed and moved, the nets routed again, the router DRC and antenna
 counts, and the worst setup and hold slack at each corner before and after
 the repair, followed by the name of every changed cell.
 
-The eco stage's layout is release 1.1's final layout, and its DEF is the
-start of the sign-off configuration's frozen table. The metal_eco stage
-makes release 1.2's change on it in metal alone (section 10), and the
-finish stage checks and writes the result. ``make build/flow/base.gds``
+The eco stage repairs setup to ``eco_setup_margin``, 0.06 ns, one percent
+of the 5.80 ns period. The flow's extraction reads 2.2 % more capacitance
+than sign-off's, worth up to 50 ps on the worst path of release 1.2
+(record of run 17), so slack kept here stands at sign-off too. Releases
+1.x repaired to 0.05 ns here.
+
+In releases 1.1 and 1.2 the eco stage's layout was release 1.1's final
+layout, and its DEF the start of the sign-off configuration's frozen
+table. The metal_eco stage made release 1.2's change on it in metal alone
+(section 10). In release 2.0, a new base, the metal_eco stage has no edit
+and passes the eco stage's layout on unchanged, and the finish stage
+checks and writes the result. ``make build/flow/base.gds``
 merges the eco stage's DEF into the GDS that ``check-masks`` compares with
 the final one.
 

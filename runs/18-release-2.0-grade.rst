@@ -1,0 +1,180 @@
+.. ---------------------------------------------------------------------------
+.. 18-release-2.0-grade.rst : release 2.0, the 172 MHz grade at 5.80 ns
+.. ---------------------------------------------------------------------------
+
+=====================================================
+Run 18: release 2.0, the 172 MHz grade at 5.80 ns
+=====================================================
+
+1. Run
+======
+
+Release 2.0 is the link trainer closed at a clk_core period of 5.80 ns
+(172.4 MHz) in every mode, with new base layers, the outline, pins and pin
+order of release 1.2 and the same behaviour in every cycle. Run 17 timed
+release 1.2's layout at 5.80 ns and grouped its misses. This record gives
+the layouts that followed, the RTL changes, and the whole ``make signoff``
+from a clean checkout of commit dd948f2 with ``--record``.
+
+The layouts below were each taken from synthesis through the eco stage at
+8 threads, in about 7 minutes, and judged on the flow's own timing on
+extracted wires (standard-cell Liberty 0.1.4). Those marked with a sign-off
+figure were also timed by ``signoff run ... --only`` with its own output
+folder (Liberty 0.1.3, sign-off's extraction).
+
+======  ===================================  ==============  ==============  ===============================
+Layout  Change                               Flow setup /    Sign-off setup  Worst paths at sign-off
+                                             hold ns         / hold ns
+======  ===================================  ==============  ==============  ===============================
+a       clk_core at 5.80 ns (29b4dff)        -0.276 / +0.14  not timed       SRAM read data, front-end
+                                                                             SRAMs
+b       port buffers before placement,       +0.023 / +0.14  +0.043 / n/a    672 SRAM read endpoints, all
+        spare gap sites (013ff2d)                                            under +0.3 ns
+c       SRAM clock one buffer up, eco        +0.059 / +0.12  +0.072 / +0.094 capture SRAM 2 read +0.072;
+        setup margin 0.06 (trial on                                          slew fail at two SRAM data
+        a8680a4)                                                             pins
+e       RTL changes, SRAM clocks up to       +0.062 / +0.089 +0.138 / +0.091 crossbar return wires; SRAM
+        three buffers (4926658)                                              reads +0.323
+======  ===================================  ==============  ==============  ===============================
+
+Layout e is the one that the whole run rebuilt. Layouts a to d are not
+kept. A fourth trial, with the clock tree's useful-skew option, built the
+same tree as layout b, since the tree builder spends no skew where hold at
+a clock gate or port cannot be mended (CTS-0925), and was taken back.
+
+2. Causes and fixes
+===================
+
+2.1 SRAM read data
+------------------
+
+At 5.80 ns the only paths under +0.3 ns at sign-off in layout b were the
+read paths of the 21 SRAMs (672 endpoints, worst +0.043 ns, capture SRAM
+2). An SRAM gives its data 5.13 to 5.26 ns after its clock at the slow
+corner, 5.45 ns with the late derate, and the register behind it needs
+0.33 ns of setup and 0.2 ns of uncertainty. The tree clocked the SRAMs
+with their read registers, and the front-end SRAMs up to 0.4 ns before
+them by chance. The inputs of most SRAMs had 1.1 to 3.5 ns to spare (the
+address and data registers of banks 0 and 8 about 0.55 ns). One line of
+capture SRAM 2 in layout b:
+
+.. code-block:: text
+
+   2.78 ^ clkbuf_leaf_29__000707_/X (sg13g2_buf_4)
+   5.45    8.23 ^ u_trainer.g_capture[2].u_capture_ram.u_macro/A_DOUT[27]
+   8.40 ^ u_trainer.g_capture[2].u_capture_ram.rdata[27]$_DFFE_PP0P_/CLK
+
+The clock tree stage now moves each SRAM's clock pin up the tree, from a
+buffer to that buffer's own input, while its inputs keep 0.5 ns more slack
+than its reads, and at most three buffers (``sram_clock_gap``,
+``sram_clock_levels`` in the flow settings). In layout e 19 SRAMs moved
+three buffers and the vector store two. Bank 8, whose inputs had no more
+slack than its reads, kept its leaf. The reads rose to +0.323 ns at
+sign-off and the SRAM inputs stand at +0.383 ns or more.
+
+The first version of the move, in layout c, left the wide rule of the
+upper tree nets on the nets that then reached an SRAM. The router tapered
+them at the SRAM's close pins and reported no violation, but the eco
+stage's extraction found 29 nets touching another net's metal (RCX-0577)
+and stopped. The moved nets now lose the rule.
+
+2.2 Hold buffers at SRAM data pins
+----------------------------------
+
+In layout c sign-off failed the slew limit of 0.595 ns at two SRAM data
+pins, 0.691 and 0.606 ns: hold repair had put a ``buf_1`` 200 um from each
+pin, on 77 and 67 fF of wire. With the SRAM clocks ahead of their input
+registers, hold into the SRAMs needs no such buffers, and layout e passes
+all 28 electrical items.
+
+2.3 Scan chain length
+---------------------
+
+A predecoded SCALE select in each lane (14 registers) took the switched
+domain to 13,008 flops, over the specification's 13 chains of at most
+1,000, and the scan step stopped. It gained about one cell on the
+multiplier paths and was taken back (commit 9f7c056). The switched domain
+holds 12,994 flops.
+
+3. RTL changes
+==============
+
+Two changes were kept, both inside one cycle and with every port as in
+release 1.2 in every cycle. Each was called for by run 17's endpoints of
+release 1.2 at 5.80 ns.
+
+======================================  ==========================================  ==========================================
+Change                                  Paths of run 17 that call for it            Result
+======================================  ==========================================  ==========================================
+Lane correlation term selected by the   30 ``side`` endpoints from ``operand_lag``  worst lag path 25 to 19 cells at the
+pilot signs: window indexed by the lag  under 0.1.4, ``g_lane[6].side[7]`` -0.078,  clock tree stage; side group +0.160 to
+directly, the four signed sums formed   ``g_lane[3].side[13]`` -0.070 ns             +0.262 ns there; proved equal to 1.2's
+beside the lookup (commit 14cb977)                                                  RTL (registers unchanged)
+Pivot Newton products split by their    37 pivot endpoints under 0.1.4,             unit alone 4.653 to 4.381 ns; error and
+narrower operand: ``square`` x          ``error_high[28]`` from ``square[19]``      step products +0.142..+0.157 to
+``normalized_s5`` halves of 11 bits,    -0.137, ``step_low[26]`` -0.110,            +0.299..+0.477 ns at the clock tree
+``correction`` x ``seed_s8`` halves of  ``step_high[25]`` -0.103 ns                 stage; 43 more registers
+9 and 8 bits (commit 527e7ec)
+======================================  ==========================================  ==========================================
+
+The pivot's ``error_*`` and ``step_*`` registers changed width, so the
+unit was not proved equal to release 1.2's by the project's equivalence.
+The changed and the old pivot ran side by side in the simulator on every
+positive diagonal (2^23 values) and four million random cycles with all
+outputs equal, and a copy with one shift changed was seen to fail that
+comparison. The sign-off ``rtl`` and ``equiv`` checks prove the routed
+netlist equal to the 2.0 RTL. The lane partial products, the largest
+group of run 17 (27 endpoints at -0.124 ns under 0.1.3, 344 at -0.328 ns
+under 0.1.4), were closed in the flow; they stand at +0.5 ns and more at
+sign-off in layout e. Carry-save partial products would need about 73
+registers a lane and two more adder levels in the next cycle, and were not
+made. The SNR estimator (3 endpoints at -0.031 ns, 0.1.4 only) was left as
+it is, since its worst path is a 0.39 mm wire and its one restructuring
+would deepen the stage behind it.
+
+The 2.0 RTL is frozen at commit 9f7c056. Synthesis at 5.80 ns gives
+110,863 cells (release 1.2: 107,328 at 6.45 ns) and 14,816 registers, and
+the placed design area is 3,046,473 um2, 63% of the core, beside the
+specification's 63% at release 1.0's freeze. The outline stays that of
+release 1.2.
+
+4. Flow changes
+===============
+
+* Port buffers go in ahead of the timing-driven placement and stay at
+  their pins through it. ``rst_core_n`` (buffer 10 um from the pin) and
+  ``scan_in[10]`` to ``[15]`` (at the switched region's west edge, about
+  125 um in) now have theirs.
+* Spare groups: a 21 x 5 grid and seven gap sites in the SRAM channels, so
+  that every cell lies within 150 um of a group of its domain (Floorplan,
+  section 7).
+* The eco stage repairs setup to 0.06 ns, one percent of the period, kept
+  as ``eco_setup_margin`` in the flow settings with its reason.
+* The SRAM clocks of section 2.1.
+* The metal_eco stage has an empty edit list and the sign-off
+  configuration no ``[frozen]`` table.
+* The repair option for case-analysis ports comes from the tool settings.
+
+5. Whole sign-off
+=================
+
+WHOLE_RUN_RESULTS
+
+6. Bench at 5.80 ns
+===================
+
+The bench runs at ``+period_ns=5.80``. Eleven of its twelve runs pass.
+``test=partner_sweep`` fails in core cycle 19,917 on release 1.2's RTL as
+on 2.0's, because the locked testbench does not clear a partner's good
+stream when the next partner header clears ``fb_valid`` (Verification
+document, section 3.1). At 6.45 ns all twelve runs pass on the 2.0 RTL,
+with 19,472 training cycles and a pivot recursion of 22 cycles as in
+release 1.2. At 5.80 ns the pass takes 19,443 cycles, the same 18,191
+after the capture. The bench, coverage, gate-level and mutant checks need
+every run to pass, so all four stand in ``signoff/pending``.
+
+7. Not run
+==========
+
+* Coverage and the mutant score at 5.80 ns, for the reason of section 6.
+* Equivalence of the changed pivot with release 1.2's RTL by proof.
