@@ -417,7 +417,7 @@ against a period of 5.80 ns, so its reads need the SRAM clocked ahead of
 the registers that take them. A buffer left with no load is removed, and a
 tree net that reaches an SRAM this way loses the tree's wide rule, which
 the router could not keep clear of the SRAM's close pins. In release 2.0
-19 SRAMs moved three buffers, the vector store two and bank 8 none (record
+19 SRAMs moved three buffers, and bank 8 and the vector store two (record
 of run 18, section 2.1).
 
 The route stage repairs timing on global routes. The eco stage then
