@@ -68,8 +68,8 @@ The clock tree stage now moves each SRAM's clock pin up the tree, from a
 buffer to that buffer's own input, while its inputs keep 0.5 ns more slack
 than its reads, and at most three buffers (``sram_clock_gap``,
 ``sram_clock_levels`` in the flow settings). In layout e 19 SRAMs moved
-three buffers and the vector store two. Bank 8, whose inputs had no more
-slack than its reads, kept its leaf. The reads rose to +0.323 ns at
+three buffers, and bank 8 and the vector store two, where their inputs
+came within 0.5 ns of their reads. The reads rose to +0.323 ns at
 sign-off and the SRAM inputs stand at +0.383 ns or more.
 
 The first version of the move, in layout c, left the wide rule of the
