@@ -10,7 +10,8 @@ Each run of the layout flow that decided something is listed below, with
 its record in the file of the same number. WNS, TNS and hold are given as
 the flow's figure on extracted wires (global-route estimate for run 01)
 and sign-off's, both at the slow corner for setup and at the worst corner
-for hold. Overflow counts the global-route edges short of tracks.
+for hold. Overflow counts the global-route edges short of tracks. Runs 17
+and 18 are timed at 5.80 ns, the others at 6.45 ns.
 
 ===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
 Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns         Overflow  DRC  Area, util.   Note
@@ -31,4 +32,6 @@ Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns      
 14   2026-12-25  ee62d5d  finish   +0.28 / +0.49   0.0 / 0.0       +0.14 / +0.15   0         0    3.08, 63%     switched Metal5 at 15.12 um, 256-cycle 1.43%
 15   2026-12-25  cd69fea  signoff  +0.19 / +0.21   0.0 / 0.0       +0.14 / +0.15   0         0    3.10, 64%     release 1.1: runs 13 and 14 joined, recorded
 16   2026-12-25  cccb4e2  signoff  +0.27 / +0.52   0.0 / 0.0       +0.14 / +0.15   0         0    3.10, 64%     release 1.2: metal-only, 14 spares, recorded
+17   2026-12-25  29b4dff  timing   -0.33 / -0.13   -39.0 / -1.8    -               -         -    3.10, 64%     1.2 at 5.80 ns; flow column: Liberty 0.1.4
+18   2026-12-25  dd948f2  signoff  +0.06 / +0.14   0.0 / 0.0       +0.09 / +0.09   0         0    3.23, 66%     release 2.0 at 5.80 ns, SRAM clocks, recorded
 ===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
