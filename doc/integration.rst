@@ -9,18 +9,22 @@ Link Trainer Integration Notes
 The link trainer is handed to the chip as one flat hard macro,
 ``link_trainer``, in IHP SG13G2. It sits in a 4:1 strip between the receive
 DSP on its north edge and the transmit DSP on its south edge, runs at
-155 MHz and holds 21 SRAMs. Its trainer logic and all SRAMs are on VDD_TRN,
+172 MHz (clk_core at 5.80 ns, release 2.0) and holds 21 SRAMs. The same
+layout also meets the specification's 155 MHz (6.45 ns). Its trainer logic and all SRAMs are on VDD_TRN,
 which the chip's power controller switches off after link-up, and the taps,
 rates and register port stay on VDD. The block draws on Metal1 to
 TopMetal1 and takes its supplies from the chip's TopMetal2 grid through
 15 TopMetal1 pads.
 
-The final layout is run 11, which is run 10's routed design after the eco
-stage (record of run 11). Every figure below names its source: the final
-DEF of run 10, whose pads, pins and grid run 11 kept, the whole sign-off
-of run 10 (commit a620a15), or the closing sign-off of run 11 (record of
-run 12, commit c3099c6). The design is not signed off, because the closing
-sign-off ended open on the mutant score alone.
+Release 2.0's layout is run 18, rebuilt by the whole sign-off of commit
+dd948f2 (record of run 18). It keeps the outline, pins, pin order, pads and
+grid of releases 1.0 to 1.2, so the figures of sections 1, 2 and 4 that
+name earlier runs (run 10's final DEF, the sign-off of run 10 at commit
+a620a15 or the closing sign-off of run 11, record of run 12) hold for it
+too. The design is not signed off: the whole sign-off of release 2.0 ended
+open on the bench, coverage, gate-level and mutant checks, which the locked
+testbench's partner_sweep run fails at 5.80 ns (Verification document,
+section 3.1).
 
 1. Outline and pins
 ===================
@@ -88,6 +92,12 @@ current enters at the pads.
 3.1 Sign-off window
 -------------------
 
+Release 2.0 runs clk_core at 5.80 ns, so its window draws 204.9 mW at the
+typical corner, and its whole sign-off (run 18) gave drops of 0.66 % on
+VDD, 0.55 % on VDD_TRN and 0.59 % on VSS against the limit of 1.6 %. The
+split by rail and pad below is that of run 10 at 155 MHz and was not
+derived again for release 2.0. Each current scales with its rail's power.
+
 The sign-off of run 10 solved the static drop of each rail at the power of
 the equalizer factorization window, 181.2 mW at the typical corner
 (1.20 V, 25 C) with activity from the workload run. The supplies were held
@@ -149,11 +159,28 @@ VDD, VDD_TRN and VSS, and the 1,024-cycle case 0.77, 0.97 and 1.06 %
 (Link Trainer Design Review, finding R13). The chip should allow for the
 256-cycle figure on VDD_TRN.
 
+In release 2.0 at 5.80 ns (run 18) the all-busy power is 361.7 mW over
+1,024 cycles and the check solves 1.25 times its busiest stretches, as
+listed below. These figures too rest on typical SRAM power.
+
+=========  ==========  ===========  ==================  ==================
+Rail       1.25 times, 1.25 times,  Worst drop,         Worst drop,
+           1,024 (mW)  256 (mW)     1,024 cycles        256 cycles
+=========  ==========  ===========  ==================  ==================
+VDD        24.3        24.3         9.94 mV, 0.83 %     9.94 mV, 0.83 %
+VDD_TRN    428         558          16.50 mV, 1.38 %    21.05 mV, 1.75 %
+VSS        452         582          17.00 mV, 1.42 %    21.12 mV, 1.76 %
+=========  ==========  ===========  ==================  ==================
+
+The 256-cycle case leaves the chip grid 0.25 % (3 mV) on VDD_TRN.
+
 3.3 Share of the drop
 ---------------------
 
 The specification allows a static drop of 2 % at 1.25 times the all-busy
-power. The chip grid's drop from its supply down to the pads, TopVia2
+power. The table below is of run 11 at 155 MHz. For release 2.0 the block
+takes 0.83, 1.38 and 1.42 % over 1,024 cycles (section 3.2), which leaves
+the chip grid 1.17 %, 0.62 % and 0.58 % on VDD, VDD_TRN and VSS. The chip grid's drop from its supply down to the pads, TopVia2
 included, adds to the block's drop from the pads. The block's share at
 1.25 times the all-busy power and what it leaves to the chip grid at
 1.2 V are listed below.
@@ -194,14 +221,15 @@ The two clocks are asynchronous to each other. The switched domain runs on
 under ``clk_core`` (Link Trainer Specification, section 6.1). Port budgets
 count from the mean clock arrival at the registers (Link Trainer
 Interface, section 1), which is the insertion delay of the block's tree.
-The arrivals and the spread at the port registers from the closing
-sign-off of run 11 are listed below (slow, typical and fast corner).
+The arrivals written with the views of release 2.0 and the spread at the
+port registers from its whole sign-off (run 18) are listed below (slow,
+typical and fast corner).
 
 ============  ===========  ==========  ===========  ======================  =======================
 Clock         Port         Function    Scan shift   Mean arrival (ns)       Port register skew (ns)
 ============  ===========  ==========  ===========  ======================  =======================
-``clk_core``  north        6.45 ns     40 ns        2.704, 1.692, 1.123     0.276, 0.168, 0.105
-``clk_reg``   west         20 ns       40 ns        0.464, 0.289, 0.193     0.002, 0.002, 0.003
+``clk_core``  north        5.80 ns     40 ns        2.769, 1.727, 1.142     @@SKEW_CORE@@
+``clk_reg``   west         20 ns       40 ns        0.386, 0.250, 0.175     @@SKEW_REG@@
 ============  ===========  ==========  ===========  ======================  =======================
 
 5.2 Resets
@@ -363,10 +391,12 @@ fast      ``fast_1p32V_m40C``        1.32 V, -40 C     minimum
 
 The modes are ``trainer_on``, ``trainer_off`` (isolation on) and
 ``scan_shift``, set by ``pwr_iso_en``, ``scan_en`` and ``test_mode`` as in
-the Link Trainer Specification, section 6.3. In the closing sign-off of
-release 1.1 (run 15) the worst setup slack was +0.209 ns at the slow corner
-and the worst hold slack +0.147 ns at the fast corner, both in
-``trainer_on`` and ``trainer_off`` (record of run 15, section 3). The SPEF
+the Link Trainer Specification, section 6.3. In the whole sign-off of
+release 2.0 (run 18) at 5.80 ns the worst setup slack was +0.138 ns at the
+slow corner and the worst hold slack +0.091 ns at the fast corner, both in
+``trainer_on`` and ``trainer_off``. At the specification's 6.45 ns the same
+layout reads +0.788 ns of setup (record of run 18, section 5.1). The
+views carry the 5.80 ns constraints. The SPEF
 views are OpenROAD's extraction of the final DEF with sign-off's rules and
 cut resistances, so they carry the parasitics that sign-off timed.
 
@@ -436,7 +466,10 @@ exception of the reset ports or ``pwr_done``.
 9. Spare cells and decoupling
 =============================
 
-The block holds 134 groups of spare cells for fixes in metal alone, 100 in
+Release 2.0 holds 146 groups of spare cells for fixes in metal alone, 112
+in the switched region on VDD_TRN (105 on a grid and 7 in the SRAM
+channels) and 34 in the always-on rows on VDD, 2,774 cells in all. Releases
+1.1 and 1.2 held 134 groups, 100 in
 the switched region on VDD_TRN and 34 in the always-on rows on VDD
 (Floorplan, section 7). Both hand-off netlists carry them. Every group
 holds the same cells, listed below.
