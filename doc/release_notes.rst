@@ -306,3 +306,73 @@ whose pins now load spare cells. ``spare_groups.txt`` marks the 14 spare
 cells in use with their nets. A chip built on release 1.1 takes release
 1.2 as the ten metal and via masks Via1 to Via4, TopVia1, Metal2 to Metal5
 and TopMetal1.
+
+4. Release 2.0
+==============
+
+Release 2.0 is the 172 MHz grade of the link trainer: clk_core at 5.80 ns
+in trainer_on and trainer_off, against the specification's 6.45 ns, with
+the same behaviour at every port in every cycle as release 1.2. It keeps
+the outline, pins, pin order, the five TopMetal2 supply taps per rail and
+the two domains of release 1.2, so a chip can take it in place of 1.2. Its
+base layers are new: the RTL changes, the placement, the clock tree and
+the spare groups all differ from 1.2's, and no metal-only change of 1.2
+could recover the 0.65 ns (record of run 17). The RTL is frozen at commit
+9f7c056. The layout is run 18. @@REL20_COMMIT_SENTENCE@@
+
+4.1 Changes
+-----------
+
+The changes of this release are listed below, each with the paths of the
+5.80 ns timing that called for it (records of runs 17 and 18).
+
+==============================  ============================================
+Change                          Why and where
+==============================  ============================================
+clk_core at 5.80 ns, reset      the grade; ``constraints/``, ``design.json``
+and crossing bounds at one      (the bench's ``+period_ns``), goal on
+core period                     ``period_clk_core_ns`` in the sign-off
+                                configuration; ``CORE_PERIOD`` = 6.45 times
+                                the same layout at 155 MHz
+Lane correlation term chosen    30 ``side`` endpoints from ``operand_lag``
+by the pilot signs              (-0.078 ns, Liberty 0.1.4); ``rtl/lane.sv``,
+                                proved equal to 1.2's lane
+Pivot Newton products split     37 pivot endpoints, ``error_high[28]``
+by their narrower operand       -0.137 ns (0.1.4); ``rtl/pivot.sv``, 43 more
+                                registers, same values in every cycle
+SRAM clocks up to three tree    672 SRAM read endpoints, the only ones under
+buffers ahead of their read     +0.3 ns at sign-off (+0.043 ns); clock tree
+registers                       stage (Floorplan, section 9)
+Port buffers before the         ``rst_core_n`` and ``scan_in[10]`` to
+timing-driven placement         ``[15]`` had none in 1.1 and 1.2;
+                                ``flow/place.tcl``
+Spare groups within 150 um of   7 switched cells lay 150 to 169 um away in
+every cell of their domain      1.2; 146 groups, 2,774 cells
+                                (``flow/spares.tcl``, Floorplan, section 7)
+Eco stage setup repair to       policy in ``flow/settings.tcl``: one
+0.06 ns                         percent of the period
+``check-views`` compares every  the worst-port-only comparison was a listed
+port with sign-off's            weakness of 1.2 (Sign-off Checks document,
+                                section 8)
+metal_eco stage with no edit,   new base layers (Integration Notes, section
+no ``[frozen]`` table           9.2)
+==============================  ============================================
+
+4.2 Sign-off
+------------
+
+@@REL20_SIGNOFF@@
+
+4.3 Open at release
+-------------------
+
+@@REL20_OPEN@@
+
+4.4 Hand-off
+------------
+
+The views are rebuilt from the release 2.0 layout at 5.80 ns. The 1,707
+LEF pins (name, direction, use, layer and shapes) and the pin order file
+equal those of release 1.2, and so do the outline and the supply pads. The
+timing views, SPEF, netlists and constraints are new. A chip built on
+release 1.2 takes release 2.0 as a new block with every mask new.

@@ -366,6 +366,14 @@ cycles, and its self-test rejects all seven cases (record of run 14).
 OpenROAD's solver reads the DEF afresh for each case, so the check took
 388 s at three threads and the self-test about 21 minutes at four.
 
+In the whole sign-off of release 2.0 (run 18, 5.80 ns) the workload ran at
+the grade's period, with 204.95 mW in the window and 361.7 mW at the
+busiest 1,024-cycle stretches. The check passed in 739 s at 0.83, 1.38 and
+1.42 % over 1,024 cycles (452 mW solved) and 0.83, 1.75 and 1.76 % over
+256 cycles (582 mW), on VDD, VDD_TRN and VSS. The worst switched point of
+the 1,024-cycle case lies in lane 13 at (3602.9, 786.7) um, and that of
+the 256-cycle case at a clock buffer of bank 4 at (2695.7, 915.3) um.
+
 8. Hand-off views
 =================
 

@@ -158,7 +158,124 @@ release 1.2.
 5. Whole sign-off
 =================
 
-WHOLE_RUN_RESULTS
+The whole ``make signoff`` ran from a clean clone of commit dd948f2 beside
+the locked limits, at 8 cores, with ``--record``. The flow took 10 minutes
+to GDS and the views 6 more. The sign-off command ended in SIGNOFF OPEN:
+25 checks passed, and bench, coverage, mutants and gatesim, listed in
+``signoff/pending`` for the reason of section 6, were open. ``frozen``,
+``rebuilt``, ``levels`` and ``faults`` had nothing to judge, and ``record``
+wrote 20 figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 1002 s
+   PASS  electrical   28 of 28 items passed, 999 s
+   PASS  clocks       24 of 24 items passed, 1720 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF OPEN link_trainer (not signed off): 25 passed; open: bench,
+     coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels,
+     faults, record
+
+5.1 Timing
+----------
+
+Setup and hold by mode and corner are listed below in ns, beside release
+1.2 (run 16, at 6.45 ns). trainer_off reads as trainer_on at every corner.
+
+===========  ======  =================  =================  =================
+Mode         Check   Slow               Typical            Fast
+                     2.0 / 1.2          2.0 / 1.2          2.0 / 1.2
+===========  ======  =================  =================  =================
+trainer_on   setup   +0.138 / +0.518    +1.617 / +1.837    +2.026 / +2.418
+trainer_on   hold    +0.356 / +0.431    +0.190 / +0.255    +0.091 / +0.147
+scan_shift   setup   +4.282 / +4.720    +4.856 / +5.388    +5.188 / +5.743
+scan_shift   hold    +0.356 / +0.432    +0.190 / +0.256    +0.105 / +0.149
+===========  ======  =================  =================  =================
+
+The worst path of each mode is listed below (``scripts/worst_paths.py``).
+
+===========  =====  ===============================================  =========
+Mode         Check  Path                                             Slack ns
+===========  =====  ===============================================  =========
+trainer_on   setup  bank 6 ``rdata[9]`` to crossbar                  +0.138
+                    ``returned[297]``: ``nand4_1`` 1.500, ``inv_1``
+                    0.686, ``inv_2`` 0.638 ns on the return wire
+trainer_on   hold   capture SRAM 0 ``address[3]`` to the SRAM's      +0.091
+                    ``A_ADDR[3]``, fast corner
+scan_shift   setup  register port ``answer_error_hold_q`` to         +4.282
+                    ``reg_rdata_q[2]``, bounded by one core period
+scan_shift   hold   ``rx_smp_data[21]`` to ``sample_data[21]``,      +0.105
+                    fast corner
+===========  =====  ===============================================  =========
+
+The setup endpoints at the slow corner with less slack than each bound are
+counted below, beside release 1.2's layout timed at 5.80 ns (run 17, one
+slack for each endpoint, Liberty 0.1.3).
+
+===================================  ======  =======  =======  =======
+Layout                               < 0     < +0.3   < +0.4   < +0.5
+===================================  ======  =======  =======  =======
+Release 1.2 at 5.80 ns, trainer_on   34      -        -        -
+Release 2.0, trainer_on              0       5        15       81
+Release 2.0, scan_shift              0       0        0        0
+===================================  ======  =======  =======  =======
+
+The 81 endpoints under +0.5 ns are 15 crossbar return wires (from
++0.138 ns), 3 train-control writes to the crossbar (+0.221 ns), 61 SRAM
+read paths (+0.323 ns) and 2 SRAM input pins (+0.383 ns). The lanes and
+the pivot lie above +0.5 ns.
+
+The flow's own figure on extracted wires, with Liberty 0.1.4, is +0.062 ns
+setup and +0.089 ns hold, beside sign-off's +0.138 and +0.091 ns. No path
+fails in the flow's timing, so none fails there alone. The 76 ps between
+the two setup figures come from the pin capacitance ranges of Liberty
+0.1.4 and the flow's extraction (run 17, section 4).
+
+The same layout timed at the specification's 6.45 ns (``signoff run ...
+-D core_period=6.45 --only slack,clocks,electrical,constrained,exceptions,corners,parasitics``,
+own output folder, 2,065 s beside the whole run) passed all seven checks:
+setup +0.788 ns at the slow corner and hold +0.091 ns at the fast one. The
+``sdc`` check was left out of that run, since the design description's
+target is the grade's 5.80 ns.
+
+5.2 Power, drop and size
+------------------------
+
+The figures of the run are listed below, beside release 1.2's.
+
+=================================  =====================  =====================
+Figure                             Release 2.0            Release 1.2
+=================================  =====================  =====================
+Power, workload, typical           204.9 mW at 5.80 ns    181.7 mW at 6.45 ns
+Drop VDD / VDD_TRN / VSS, window   0.66 / 0.55 / 0.59 %   0.52 / 0.48 / 0.53 %
+Cells, synthesized (sign-off)      110,842                107,307
+Registers                          14,816                 14,773
+Cell area, placed                  2.187 mm2              2.063 mm2
+Utilization, final                 66.2 %                 63.7 %
+Wire length                        9.327 m                8.920 m
+Vias                               1,119,330              -
+Clock skew / port skew, slow       0.582 / 0.316 ns       -
+=================================  =====================  =====================
+
+The all-busy drops are those of the project checks below.
+
+5.3 Project checks
+------------------
+
+PROJECT_CHECKS
+
+5.4 Release run and CI
+----------------------
+
+The release run, ``signoff run signoff/link_trainer.toml --release -j 8``
+with its own output folder on the same build, ended in SIGNOFF FAIL on
+bench, coverage, mutants and gatesim alone, the four rows of
+``signoff/pending``: 26 checks passed, the record check among them (22 of
+22 figures equal to ``runs/signoff.csv``), in 2,752 s, beside the whole
+run's project checks. ``frozen`` had nothing to judge.
+
+CI (``bash .ci/run``) passed its 25 steps in 1,305 s on a fresh clone of
+dd948f2 with an empty home folder, beside the whole run.
 
 6. Bench at 5.80 ns
 ===================
