@@ -499,9 +499,9 @@ def log_problems(log):
     return [line.strip() for line in text.splitlines() if re.search(r"\b(WARNING|ERROR)\b", line)]
 
 
-def sdc_session(pnr, environment, libs, lefs, netlist, spef, sdc, out, log):
+def sdc_session(timer, environment, libs, lefs, netlist, spef, sdc, out, log):
     out.unlink(missing_ok=True)
-    status = run_session(pnr, dict(environment, JOB="sdc", LIBS=" ".join(libs), LEFS=" ".join(lefs),
+    status = run_session(timer, dict(environment, JOB="sdc", LIBS=" ".join(libs), LEFS=" ".join(lefs),
                                    NETLIST=str(netlist), SPEF=str(spef), SDC=str(sdc), OUT=str(out)), log)
     problems = []
     text = log.read_text() if log.exists() else ""
@@ -548,8 +548,11 @@ def open_outputs(netlist):
 
 # Each mode is read at its own corner, so that every SPEF is read once. The
 # project's own constraints must give the same slack on the same views, and
-# sign-off's figures may differ by its own extraction of the layout.
-def check_sdc(checks, views, work, pnr, environment, modes, libs, lefs, constraints, reference, periods):
+# sign-off's figures may differ by its own extraction of the layout. Both
+# sessions run in sign-off's timer: the place-and-route tool's own timer read
+# release 2.0's worst typical path, an input port, 30 ps short of it on the
+# same views and constraints.
+def check_sdc(checks, views, work, timer, environment, modes, libs, lefs, constraints, reference, periods):
     report = json.loads((Path(reference) / "report.json").read_text())
     figures = report["checks"]["slack"]["figures"]
     for index, mode in enumerate(modes):
@@ -562,7 +565,7 @@ def check_sdc(checks, views, work, pnr, environment, modes, libs, lefs, constrai
         for needed in ("create_clock", "set_case_analysis", "set_input_delay", "set_output_delay"):
             if needed not in sdc_text:
                 problems.append(f"no {needed}")
-        arguments = (pnr, environment, libs[corner], lefs, views / f"{DESIGN}.v", views / f"{DESIGN}.{corner}.spef")
+        arguments = (timer, environment, libs[corner], lefs, views / f"{DESIGN}.v", views / f"{DESIGN}.{corner}.spef")
         found, hand_off = sdc_session(*arguments, sdc, work / f"sdc_{mode}.txt", work / f"sdc_{mode}.log")
         problems += found
         found, project = sdc_session(*arguments, Path(constraints) / f"{mode}.sdc",
@@ -890,7 +893,7 @@ def main():
         domains = hand_off_views.read_domains(views / "port_domains.txt")
         checks.guarded("liberty", check_liberty, views, arguments.corners, ports, domains)
         checks.guarded("upf", check_upf, views, netlist_ports(views / f"{DESIGN}.pg.v"), instances, domains)
-        checks.guarded("sdc", check_sdc, views, work, arguments.pnr, environment, arguments.modes, libs,
+        checks.guarded("sdc", check_sdc, views, work, arguments.timer, environment, arguments.modes, libs,
                        [arguments.tech_lef] + arguments.cell_lefs, arguments.constraints, arguments.reference,
                        periods)
         checks.guarded("timing", check_timing, views, work, arguments.pnr, arguments.timer, environment,
