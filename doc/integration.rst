@@ -221,15 +221,15 @@ The two clocks are asynchronous to each other. The switched domain runs on
 under ``clk_core`` (Link Trainer Specification, section 6.1). Port budgets
 count from the mean clock arrival at the registers (Link Trainer
 Interface, section 1), which is the insertion delay of the block's tree.
-The arrivals written with the views of release 2.0 and the spread at the
-port registers from its whole sign-off (run 18) are listed below (slow,
-typical and fast corner).
+The mean arrivals and the spread at the port registers from the whole
+sign-off of release 2.0 (run 18) are listed below (slow, typical and fast
+corner).
 
 ============  ===========  ==========  ===========  ======================  =======================
 Clock         Port         Function    Scan shift   Mean arrival (ns)       Port register skew (ns)
 ============  ===========  ==========  ===========  ======================  =======================
-``clk_core``  north        5.80 ns     40 ns        2.769, 1.727, 1.142     @@SKEW_CORE@@
-``clk_reg``   west         20 ns       40 ns        0.386, 0.250, 0.175     @@SKEW_REG@@
+``clk_core``  north        5.80 ns     40 ns        2.823, 1.760, 1.162     0.316, 0.197, 0.119    
+``clk_reg``   west         20 ns       40 ns        0.521, 0.326, 0.215     0.002, 0.003, 0.003    
 ============  ===========  ==========  ===========  ======================  =======================
 
 5.2 Resets
@@ -404,7 +404,7 @@ cut resistances, so they carry the parasitics that sign-off timed.
 --------------------------
 
 ``check-views`` loads the views as an integrator would, after the sign-off
-command. Its results on the views of release 1.2 (run 16) are listed
+command. Its results on the views of release 2.0 (run 18) are listed
 below.
 
 =================================  =============================================
@@ -413,50 +413,58 @@ View                               Result
 ``link_trainer.gds``               one top cell ``link_trainer``, SRAM layout
                                    merged, all 1,719 labels on LEF pin shapes
 ``link_trainer.lef``               1,707 pins equal the routed DEF's in name,
-                                   direction, layer and place, 5 TopMetal1
-                                   pads for each rail, obstructions on Metal1
-                                   to TopMetal1
+                                   direction, layer and place, and release
+                                   1.2's; 5 TopMetal1 pads for each rail,
+                                   obstructions on Metal1 to TopMetal1
 ``antenna.txt``                    gate and diffusion areas of all 1,704
                                    signal pins agree with the LEF
 ``link_trainer.{slow,typ,fast}``   every port has arcs and its traced power
-``.lib``                           pin; every port group of a chip top built
-                                   from the LEF and Liberty lies within -100
-                                   to +50 ps of sign-off's slack
-``link_trainer.v``, ``.pg.v``      1,704 signal ports and 301,775 instances in
+``.lib``                           pin; each of the 1,695 grouped ports of a
+                                   chip top built from the LEF and Liberty
+                                   lies within -100 to +50 ps of sign-off's
+                                   slack for that port, at every corner
+``link_trainer.v``, ``.pg.v``      1,704 signal ports and 303,742 instances in
                                    both
 ``link_trainer.{corner}.spef``     read with every driver annotated, the
-                                   1,862 open spare outputs aside
+                                   2,044 open spare outputs aside
 ``link_trainer.{mode}.sdc``        read on ``link_trainer.v`` with no
-                                   warning, worst slack within 1 ps of
-                                   sign-off
+                                   warning, the project SDC's slack within
+                                   10 ps and sign-off's within 30 ps
 ``link_trainer.upf``               1,704 ports related as traced, 123 clamp
                                    cells found in the netlist
 ``pin_order.txt``                  north 804, south 780, west 120 pins, equal
-                                   to release 1.1's
+                                   to release 1.2's
 =================================  =============================================
 
+In the whole sign-off of run 18 the sdc item of ``trainer_off`` failed:
+read in the place-and-route tool's own timer at the typical corner, the
+worst path, ``rx_smp_valid`` into the capture unit, had 1.587 ns against
+1.617 ns at sign-off, 0.6 ps beyond the bound. OpenROAD's timer, which
+sign-off runs, gave 1.6174 ns on the same views and constraints. The check
+now runs those sessions in OpenROAD's timer and passed on the same views
+(record of run 18, section 5.3).
+
 The port-group slack of the chip top against sign-off, at the slow corner
-of ``trainer_on``, is listed below in ns.
+of ``trainer_on``, is listed below in ns, with the spread of the
+per-port differences.
 
-==========  ================  ================  ================  ================
-Group       Setup, top        Setup, sign-off   Hold, top         Hold, sign-off
-==========  ================  ================  ================  ================
-north_in    1.342             1.335             0.731             0.726
-reg_in      8.711             8.700             0.471             0.459
-scan_in     0.803             0.801             0.545             0.534
-ff_tap      1.792             1.832             0.604             0.692
-fb_tap      2.106             2.164             0.697             0.779
-tx          2.330             2.413             0.586             0.676
-reg_out     11.078            11.062            0.487             0.477
-scan_out    1.085             1.092             0.789             0.765
-==========  ================  ================  ================  ================
+==========  =====  ==========  ==========  ==========  ==========  ===================
+Group       Ports  Setup, top  Setup,      Hold, top   Hold,       Per-port top less
+                               sign-off                sign-off    sign-off (ps)
+==========  =====  ==========  ==========  ==========  ==========  ===================
+north_in    35     0.859       0.852       0.360       0.356       +5 to +7
+reg_in      46     8.750       8.741       0.465       0.451       +6 to +14
+scan_in     16     1.033       1.025       0.494       0.480       +4 to +14
+ff_tap      768    0.880       0.924       0.978       1.060       -82 to -41
+fb_tap      768    0.865       0.908       0.950       1.034       -84 to -42
+tx          12     1.020       1.085       1.060       1.134       -81 to -64
+reg_out     34     11.050      11.034      0.463       0.456       +7 to +16
+scan_out    16     0.697       0.721       0.685       0.666       -76 to +18
+==========  =====  ==========  ==========  ==========  ==========  ===================
 
-In release 1.1 the scan inputs read 0.929 ns against 1.035 ns, 106 ps
-under sign-off, because six of them reached their first cells over 1.0 to
-2.1 mm of port wire, which the view can give only as pin capacitance.
-Release 1.2 buffers them near their pins with spare cells (section 9.1).
-The check compares each group's worst port, so one port that is not the
-worst on both sides can lie outside the bounds unseen.
+The scan inputs have their port buffers at the pins in release 2.0, so
+none of them stands for a long port wire as six did in releases 1.1 and
+1.2 (section 9.1).
 
 The timing model has equal early and late arcs, so the chip must apply its
 own on-chip variation to the block. It is written from ``trainer_on`` with

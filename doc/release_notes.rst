@@ -361,12 +361,78 @@ no ``[frozen]`` table           9.2)
 4.2 Sign-off
 ------------
 
-@@REL20_SIGNOFF@@
+The runs that carry the release's figures are listed below (record of run
+18).
+
+==============================  ===========================  ==============================
+Run                             Verdict                      Notes
+==============================  ===========================  ==============================
+Whole ``make signoff`` from a   SIGNOFF OPEN, 25 checks      bench, coverage, mutants and
+clean checkout of dd948f2       pass                         gatesim open, as listed;
+                                                             20 of 22 project checks;
+                                                             figures recorded at a9e34fe;
+                                                             8,897 s
+``--release`` on the same       SIGNOFF FAIL                 the same four checks alone;
+layout                                                       26 checks pass, record (22 of
+                                                             22 figures equal) among them;
+                                                             2,752 s
+Timing checks at 6.45 ns        SIGNOFF PARTIAL, 7 of 7      setup +0.788 ns, hold
+(``-D core_period=6.45``)       pass                         +0.091 ns; 2,065 s
+==============================  ===========================  ==============================
+
+The main figures of the recorded run are these, beside release 1.2's.
+
+==================================  ======================  ======================
+Figure                              Release 1.2 (6.45 ns)   Release 2.0 (5.80 ns)
+==================================  ======================  ======================
+Setup, slow, trainer_on             +0.518 ns               +0.138 ns
+Setup, typical / fast, trainer_on   +1.837 / +2.418 ns      +1.617 / +2.026 ns
+Hold, fast, trainer_on              +0.147 ns               +0.091 ns
+Setup / hold, scan_shift            +4.720 / +0.149 ns      +4.282 / +0.105 ns
+Setup, slow, at 6.45 ns             +0.518 ns               +0.788 ns
+Flow's own setup (Liberty 0.1.4)    +0.272 ns               +0.062 ns
+Power, window                       181.7 mW                204.9 mW
+IR drop window, VDD / VDD_TRN /     0.52 / 0.48 / 0.53 %    0.66 / 0.55 / 0.59 %
+VSS
+IR drop all busy, 1,024 cycles      0.65 / 0.98 / 1.03 %    0.83 / 1.38 / 1.42 %
+IR drop all busy, 256 cycles        0.65 / 1.51 / 1.49 %    0.83 / 1.75 / 1.76 %
+Cells (synthesis)                   107,307                 110,842
+Cell area, utilization              2.063 mm2, 63.7 %       2.187 mm2, 66.2 %
+Wire length                         8.920 m                 9.327 m
+Spare cells                         2,546, 14 in use        2,774, none in use
+Mutants, all / control              25 of 30, 17 of 20      not measured
+Coverage, lines / branches          98.7 / 97.2 %           not measured
+==================================  ======================  ======================
 
 4.3 Open at release
 -------------------
 
-@@REL20_OPEN@@
+The design is not signed off. The locked testbench's ``partner_sweep`` run
+fails at 5.80 ns, on release 1.2's RTL as on 2.0's, because it expects
+``pwr_done`` after a partner stream that the next partner header has
+cleared (Verification document, section 3.1). The bench, coverage,
+gate-level and mutant checks need every run to pass, so the four stand in
+``signoff/pending``, and coverage and the mutant score are not measured at
+the grade. At 6.45 ns all twelve runs pass on the 2.0 RTL. Also open at
+this release:
+
+* No whole run has every project check passing. In run 18
+  ``check-ir-allbusy-selftest`` failed on doctored traces that still held
+  the 6.45 ns window, and ``check-views`` on one item read 30.6 ps apart
+  from sign-off by the place-and-route tool's timer. Both were mended and
+  passed again on the same build (record of run 18, section 5.3).
+* The pivot change is not proved equal to release 1.2's unit, since its
+  product registers changed width. Sign-off proves the routed netlist
+  equal to the 2.0 RTL, and the two pivots agreed over every diagonal
+  value and four million random cycles in simulation.
+* Hold at the fast corner is +0.091 ns, under the aim of +0.10 ns.
+* The last global route leaves 132 tracks over the derated capacity, none
+  short of real tracks.
+* The all-busy drops rest on typical SRAM power. The 256-cycle case
+  leaves the chip grid 0.25 % on VDD_TRN.
+* The flow times against revision 0.1.4 of the kit's cell Liberty, whose
+  pin capacitance ranges make it 76 ps more pessimistic than sign-off's
+  0.1.3 on this layout. No path fails in either.
 
 4.4 Hand-off
 ------------

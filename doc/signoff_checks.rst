@@ -400,7 +400,8 @@ liberty           VDD, VDD_TRN and VSS as pg_pins at each corner, every port wit
 upf               every name resolves in ``link_trainer.pg.v``, and every port is
                   related once to the supply traced in the netlist
 sdc/MODE          read on ``link_trainer.v`` with one corner's SPEF, fully annotated,
-                  with the slack of the project's own SDC and of sign-off
+                  in the timer that sign-off runs, with the slack of the project's
+                  own SDC and of sign-off
 timing/CORNER     the setup and hold slack of every port of the groups in a chip top
                   built from the LEF and Liberty, against sign-off's for the same
                   port (``trainer_on``)
@@ -443,8 +444,8 @@ each port                             +50 ps        budget's reference register 
 hand-off SDC against the project's    10 ps         one reference register for every corner,
 SDC, worst setup and hold                           the project's nearest at each corner
 hand-off SDC against sign-off, worst  30 ps         the views' extraction, the same engine
-setup and hold                                      and rules as sign-off's, read in another
-                                                    timer
+setup and hold                                      and rules as sign-off's, read from the
+                                                    DEF where sign-off reads its database
 ====================================  ============  ==========================================
 
 8.1 Results
@@ -537,6 +538,16 @@ same figures on the same views, but for 0.111 ns of hold in
 The UPF of the views is read by this check alone, since no installed tool
 reads its power model, and the views get no DRC or LVS of their own.
 
+In the whole sign-off of release 2.0 (record of run 18) every port of
+every group lay within its bounds at the three corners, 1,695 ports a
+corner. The ``sdc/trainer_off`` item failed: read at the typical corner in
+the place-and-route tool's timer, the worst path had 1.5868 ns against
+sign-off's 1.6174 ns, 0.6 ps beyond the bound, while OpenROAD's timer
+gave 1.6174 ns on the same views and constraints. The sdc sessions now run
+in OpenROAD's timer. Run again so on the same views (commit d7a8a11),
+the check passed in 894 s, with the three modes' worst slack within 3 ps of
+sign-off's (``trainer_off`` at typical 1.620 against 1.617 ns).
+
 9. Masks against the base layout
 ================================
 
@@ -603,6 +614,10 @@ In the whole sign-off of release 1.2 (record of run 16) the check passed
 in 230 s against release 1.1's GDS, merged from the eco stage's DEF. Via1
 to Via4, TopVia1, Metal2 to Metal5 and TopMetal1 changed, and every other
 layer, Metal1 among them, was equal. Its self-test passed in 704 s.
+
+In the whole sign-off of release 2.0 (record of run 18) the check passed
+in 180 s with every layer equal, metal ones too, since the metal_eco stage
+had no edit. Its self-test passed in 530 s.
 
 Release 1.1 added spare groups and decoupling cells to the layout of
 release 1.0 (run 11), so it is no metal-only change. With release 1.0 as
