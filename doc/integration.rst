@@ -228,8 +228,8 @@ corner).
 ============  ===========  ==========  ===========  ======================  =======================
 Clock         Port         Function    Scan shift   Mean arrival (ns)       Port register skew (ns)
 ============  ===========  ==========  ===========  ======================  =======================
-``clk_core``  north        5.80 ns     40 ns        2.823, 1.760, 1.162     0.316, 0.197, 0.119    
-``clk_reg``   west         20 ns       40 ns        0.521, 0.326, 0.215     0.002, 0.003, 0.003    
+``clk_core``  north        5.80 ns     40 ns        2.823, 1.760, 1.162     0.316, 0.197, 0.119
+``clk_reg``   west         20 ns       40 ns        0.521, 0.326, 0.215     0.002, 0.003, 0.003
 ============  ===========  ==========  ===========  ======================  =======================
 
 5.2 Resets

@@ -285,7 +285,8 @@ check-topmetal2 and self-test           pass, 19 s
 check-ir-allbusy                        pass, 739 s     0.83 / 1.38 / 1.42 % (1,024 cycles, 452 mW)
                                                         and 0.83 / 1.75 / 1.76 % (256 cycles,
                                                         582 mW), estimates
-check-ir-allbusy-selftest               FAIL            @@IRSELF@@
+check-ir-allbusy-selftest               FAIL            busy_lanes and burst_lanes rejected on
+                                                        their window, not their drop
 check-views                             FAIL, 149 s     sdc/trainer_off 1.5868 against 1.6174 ns;
                                                         every port within bounds
 check-views-selftest                    pass, 95 s      the one-port 120 ps case and the others
@@ -315,7 +316,10 @@ inputs 4 to 14 ps over).
 
 After the two commits both checks were run again on the build of the
 whole run, each by its own ``make`` target from the clone with the changed
-files: @@RERUN@@. The whole ``make signoff`` was not run again.
+files. ``check-ir-allbusy-selftest`` passed in 1,748 s, all seven cases
+rejected for their stated reasons. ``check-views`` passed in 894 s, with
+the three modes' worst slack within 3 ps of sign-off's (``trainer_off`` at
+typical 1.620 against 1.617 ns), and its self-test in 339 s. The whole ``make signoff`` was not run again.
 
 5.4 Release run and CI
 ----------------------
