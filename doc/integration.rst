@@ -163,14 +163,14 @@ In release 2.0 at 5.80 ns (run 18) the all-busy power is 361.7 mW over
 1,024 cycles and the check solves 1.25 times its busiest stretches, as
 listed below. These figures too rest on typical SRAM power.
 
-=========  ==========  ===========  ==================  ==================
-Rail       1.25 times, 1.25 times,  Worst drop,         Worst drop,
-           1,024 (mW)  256 (mW)     1,024 cycles        256 cycles
-=========  ==========  ===========  ==================  ==================
-VDD        24.3        24.3         9.94 mV, 0.83 %     9.94 mV, 0.83 %
-VDD_TRN    428         558          16.50 mV, 1.38 %    21.05 mV, 1.75 %
-VSS        452         582          17.00 mV, 1.42 %    21.12 mV, 1.76 %
-=========  ==========  ===========  ==================  ==================
+=========  ===========  ===========  ==================  ==================
+Rail       1.25 times,  1.25 times,  Worst drop,         Worst drop,
+           1,024 (mW)   256 (mW)     1,024 cycles        256 cycles
+=========  ===========  ===========  ==================  ==================
+VDD        24.3         24.3         9.94 mV, 0.83 %     9.94 mV, 0.83 %
+VDD_TRN    428          558          16.50 mV, 1.38 %    21.05 mV, 1.75 %
+VSS        452          582          17.00 mV, 1.42 %    21.12 mV, 1.76 %
+=========  ===========  ===========  ==================  ==================
 
 The 256-cycle case leaves the chip grid 0.25 % (3 mV) on VDD_TRN.
 

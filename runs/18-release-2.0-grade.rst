@@ -22,22 +22,22 @@ extracted wires (standard-cell Liberty 0.1.4). Those marked with a sign-off
 figure were also timed by ``signoff run ... --only`` with its own output
 folder (Liberty 0.1.3, sign-off's extraction).
 
-======  ===================================  ==============  ==============  ===============================
-Layout  Change                               Flow setup /    Sign-off setup  Worst paths at sign-off
-                                             hold ns         / hold ns
-======  ===================================  ==============  ==============  ===============================
-a       clk_core at 5.80 ns (29b4dff)        -0.276 / +0.14  not timed       SRAM read data, front-end
-                                                                             SRAMs
-b       port buffers before placement,       +0.023 / +0.14  +0.043 / n/a    672 SRAM read endpoints, all
-        spare gap sites (013ff2d)                                            under +0.3 ns
-c       SRAM clock one buffer up, eco        +0.059 / +0.12  +0.072 / +0.094 capture SRAM 2 read +0.072;
-        setup margin 0.06 (trial on                                          slew fail at two SRAM data
-        a8680a4)                                                             pins
-e       RTL changes, SRAM clocks up to       +0.062 / +0.089 +0.138 / +0.091 crossbar return wires; SRAM
-        three buffers (4926658)                                              reads +0.323
-======  ===================================  ==============  ==============  ===============================
+======  ===================================  ===============  ================  ===============================
+Layout  Change                               Flow setup /     Sign-off setup /  Worst paths at sign-off
+                                             hold ns          hold ns
+======  ===================================  ===============  ================  ===============================
+a       clk_core at 5.80 ns (29b4dff)        -0.276 / +0.14   not timed         SRAM read data, front-end
+                                                                                SRAMs
+b       port buffers before placement,       +0.023 / +0.14   +0.043 / n/a      672 SRAM read endpoints, all
+        spare gap sites (013ff2d)                                               under +0.3 ns
+c       SRAM clock one buffer up, eco        +0.059 / +0.12   +0.072 / +0.094   capture SRAM 2 read +0.072;
+        setup margin 0.06 (trial on                                             slew fail at two SRAM data
+        a8680a4)                                                                pins
+e       RTL changes, SRAM clocks up to       +0.062 / +0.089  +0.138 / +0.091   crossbar return wires; SRAM
+        three buffers (4926658)                                                 reads +0.323
+======  ===================================  ===============  ================  ===============================
 
-Layout e is the one that the whole run rebuilt. Layouts a to d are not
+Layout e is the one that the whole run rebuilt. Layouts a to c are not
 kept. A fourth trial, with the clock tree's useful-skew option, built the
 same tree as layout b, since the tree builder spends no skew where hold at
 a clock gate or port cannot be mended (CTS-0925), and was taken back.
