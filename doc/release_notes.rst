@@ -318,7 +318,10 @@ the two domains of release 1.2, so a chip can take it in place of 1.2. Its
 base layers are new: the RTL changes, the placement, the clock tree and
 the spare groups all differ from 1.2's, and no metal-only change of 1.2
 could recover the 0.65 ns (record of run 17). The RTL is frozen at commit
-9f7c056. The layout is run 18. @@REL20_COMMIT_SENTENCE@@
+9f7c056. The layout is run 18. Release 2.0 is commit dc5b022, which
+differs from dd948f2, the commit of the whole sign-off run, in documents,
+runs, the all-busy self-test's two doctored traces and the timer of
+check-views' constraint sessions (record of run 18, section 5.3).
 
 4.1 Changes
 -----------
