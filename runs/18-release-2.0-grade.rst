@@ -83,9 +83,10 @@ and stopped. The moved nets now lose the rule.
 
 In layout c sign-off failed the slew limit of 0.595 ns at two SRAM data
 pins, 0.691 and 0.606 ns: hold repair had put a ``buf_1`` 200 um from each
-pin, on 77 and 67 fF of wire. With the SRAM clocks ahead of their input
-registers, hold into the SRAMs needs no such buffers, and layout e passes
-all 28 electrical items.
+pin, on 77 and 67 fF of wire. In layout e, with the SRAM clocks further
+ahead of their input registers, sign-off finds no slew fault (28 of 28
+electrical items). The hold buffers that remain at SRAM data pins were not
+counted.
 
 2.3 Scan chain length
 ---------------------
@@ -136,8 +137,11 @@ The 2.0 RTL is frozen at commit 9f7c056. Synthesis at 5.80 ns gives
 110,863 cells by the synthesis report and 110,842 by sign-off's count
 (release 1.2: 107,307 at 6.45 ns) and 14,816 registers, and
 the placed cells and SRAMs take 62.5 % of the core (floorplan check),
-beside the specification's 63 % at release 1.0's freeze. The outline stays that of
-release 1.2.
+beside the specification's 63 % at release 1.0's freeze. The outline stays
+that of release 1.2. At the clock tree stage, on the placement with scan
+flops, clock gates, 5 % OCV and the uncertainty, layout e read +0.175 ns
+of setup at the slow corner, within 5 % of the period before any detailed
+route.
 
 4. Flow changes
 ===============
