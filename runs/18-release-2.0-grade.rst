@@ -336,7 +336,8 @@ bench, coverage, mutants and gatesim alone, the four rows of
 run's project checks. ``frozen`` had nothing to judge.
 
 CI (``bash .ci/run``) passed its 25 steps in 1,305 s on a fresh clone of
-dd948f2 with an empty home folder, beside the whole run.
+dd948f2 with an empty home folder, beside the whole run, and in 1,082 s
+on a fresh clone of 7ebbb6f.
 
 6. Bench at 5.80 ns
 ===================
