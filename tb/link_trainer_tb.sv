@@ -269,6 +269,9 @@ module link_trainer_tb;
   // power and always-on expectations
   longint     sent_cycle       = -1;
   longint     fb_good_cycle    = -1;
+  // First partner header after the last good stream, NEVER if none yet: the
+  // header clears fb_valid (Link Trainer Specification, sections 2.8 and 6.4).
+  longint     fb_clear_cycle   = NEVER;
   longint     pwr_free_until   = NEVER;
   longint     trainer_reset_at = -1;
   bit         exp_ff_valid     = 1'b0;
@@ -673,6 +676,7 @@ module link_trainer_tb;
     capture_end_cycle = -1;
     sent_cycle = -1;
     fb_good_cycle = -1;
+    fb_clear_cycle = NEVER;
     pwr_free_until = core_cycle + 2;
     exp_ff_valid = 1'b0;
     exp_fb_valid = 1'b0;
@@ -977,12 +981,18 @@ module link_trainer_tb;
       fb_previous_valid = 1'b0;
     end
 
-    // pwr_done needs our taps and check byte and the partner's good stream
+    // pwr_done needs our taps and check byte and the partner's good stream,
+    // and a partner header that arrives before our check byte has cleared
+    // that stream's fb_valid (Link Trainer Specification, section 6.4). A
+    // header driven in the cycle that shows our check byte, or later, comes
+    // too late: the byte receiver's input register and header flag put its
+    // clear of fb_valid after the stream_sent event of that check byte.
     if (core_cycle > pwr_free_until) begin
-      allowed = (sent_cycle >= 0 && fb_good_cycle >= 0);
+      allowed = (sent_cycle >= 0 && fb_good_cycle >= 0 && fb_clear_cycle >= sent_cycle);
       if (pwr_done === 1'b1 && !allowed) begin
         if (sent_cycle < 0) fail("pwr_done high before our stream's check byte was sent");
-        else fail("pwr_done high before the partner's stream was stored");
+        else if (fb_good_cycle < 0) fail("pwr_done high before the partner's stream was stored");
+        else fail("pwr_done high although a partner header cleared fb_valid before our check byte was sent");
         pwr_free_until = core_cycle + 1000;
       end
       if (allowed && pwr_done !== 1'b1 &&
@@ -1079,11 +1089,22 @@ module link_trainer_tb;
     fb_compare = !partner_spoiled && !partner_lost;
     if (!partner_spoiled && !partner_lost && partner_good) begin
       fb_good_cycle = core_cycle;
+      fb_clear_cycle = NEVER;
       exp_fb_valid = 1'b1;
       exp_tx_rate = partner_rate;
       pilot_stop_allowed = 1'b1;
       if (pilot_running) pilot_stop_deadline = core_cycle + PILOT_STOP_DELAY;
     end
+  endfunction
+
+  // Every header that the byte receiver takes clears fb_valid first (Link
+  // Trainer Specification, section 2.8), and with it the partner's stream as a
+  // condition of pwr_done (section 6.4). It leaves tx_rate, written only by a
+  // good stream (section 2.8), and the pilot, which stops on the good stream
+  // stored before it (section 6.4), as they are.
+  function automatic void partner_header();
+    exp_fb_valid = 1'b0;
+    if (fb_good_cycle >= 0 && fb_clear_cycle == NEVER) fb_clear_cycle = core_cycle;
   endfunction
 
   task automatic drive_partner();
@@ -1101,6 +1122,7 @@ module link_trainer_tb;
         data = partner_bytes[partner_index];
         if (partner_index == 0) begin
           if (pwr_iso_en === 1'b1) partner_lost = 1'b1;
+          if (!partner_lost) partner_header();
           fb_previous_valid = (fb_settle_at >= 0);
           for (int t = 0; t < TAPS; t++) begin
             fb_previous[t] = fb_next[t];
@@ -1391,6 +1413,7 @@ module link_trainer_tb;
     if (taps_window_start >= 0) ff_settle_at = core_cycle + SETTLE;
     sent_cycle = -1;
     fb_good_cycle = -1;
+    fb_clear_cycle = NEVER;
     pwr_free_until = core_cycle + SETTLE;
     if (partner_busy) partner_spoiled = 1'b1;
     fb_exact = 1'b0;
