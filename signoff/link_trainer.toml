@@ -141,3 +141,15 @@ reason = "the flow swaps every flop for its scan twin and stitches the chains by
 # extra rules the deck took 105 minutes on this die.
 [decks]
 extra_rules = false
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# A partner header clears fb_valid first (Link Trainer Specification,
+# sections 2.8 and 6.4). The planted bug keeps fb_valid set over a header, so
+# pwr_done rises on a partner stream that a later header has cleared; the
+# bench's partner_sweep run must fail on it.
+[[fault]]
+patch = "tests/faults/fb_valid_over_header.patch"
+fails = "bench"
