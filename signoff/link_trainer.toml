@@ -143,6 +143,19 @@ reason = "the flow swaps every flop for its scan twin and stitches the chains by
 extra_rules = false
 
 # ---------------------------------------------------------------------------
+# Extra bench
+# ---------------------------------------------------------------------------
+
+# One pass on a case whose first equalizer pivot needs the carry of bit 10
+# of the pivot's error_high, made by tests/survivors/make_pivot_case.py for
+# mutant 11 of the draw at 5.80 ns, which no case under tests/cases reaches.
+[[extra_bench]]
+top = "pivot_case_tb"
+files = ["tests/survivors/pivot_case_tb.sv"]
+plusargs = ["+test=pivot_case"]
+timescale = "1ns/1ps"
+
+# ---------------------------------------------------------------------------
 # Faults
 # ---------------------------------------------------------------------------
 
