@@ -55,7 +55,8 @@ step unit_datapath  make -C tests/unit all
 step unit_front_end make -C tests/unit -f front_end.mk
 step unit_always_on make -C tests/unit -f always_on.mk
 step unit_trainer   make -C tests/unit -f trainer.mk schedule trainer
-step signoff_function signoff_step build/signoff_ci_function --only lock,design,bench,coverage,mutants
+step survivor_case  python3 tests/survivors/make_pivot_case.py --check
+step signoff_function signoff_step build/signoff_ci_function --only lock,design,bench,coverage,mutants,faults
 
 # ===========================================================================
 # Layout at full size, through detailed routing
