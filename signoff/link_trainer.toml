@@ -148,11 +148,14 @@ extra_rules = false
 
 # One pass on a case whose first equalizer pivot needs the carry of bit 10
 # of the pivot's error_high, made by tests/survivors/make_pivot_case.py for
-# mutant 11 of the draw at 5.80 ns, which no case under tests/cases reaches.
+# mutant 11 of the draw at 5.80 ns, which no case under tests/cases reaches;
+# and one pass on it with a cycle without a sample pair just before the last
+# pair of every period, for mutant 95 of the control draw (the capture's
+# last_due with count == LAST_PAIR stuck at 0).
 [[extra_bench]]
 top = "pivot_case_tb"
 files = ["tests/survivors/pivot_case_tb.sv"]
-plusargs = ["+test=pivot_case"]
+plusargs = ["+test=pivot_case", "+test=capture_gap"]
 timescale = "1ns/1ps"
 
 # ---------------------------------------------------------------------------

@@ -9,6 +9,13 @@
 // stream and the feed-forward taps to the reference model's files. The
 // case's first equalizer pivot is one whose rho depends on the carry of bit
 // 10 of the pivot's error_high (tests/survivors/make_pivot_case.py).
+//
+// +test=capture_gap leaves rx_smp_valid low for one cycle before the last
+// pair of every period, so that a cycle without a pair falls just before the
+// capture's last pair (the 1,024th from the first flagged pair it takes). The
+// capture takes the next 1,024 valid pairs whatever gaps lie between them
+// (Link Trainer Specification, section 2.3), so the pass must reach the same
+// taps and stream.
 
 `timescale 1ns/1ps
 
@@ -66,6 +73,7 @@ module pivot_case_tb;
   logic [15:0] ff_taps    [TAPS];
   logic [7:0]  stream     [STREAM_BYTES];
 
+  string  test_name;
   int     errors     = 0;
   longint core_cycle = 0;
   bit     sending    = 1'b0;
@@ -74,12 +82,13 @@ module pivot_case_tb;
 
   task automatic fail(input string what);
     errors++;
-    $display("BENCH FAIL: %s (pivot_case, %0.3f ns, core cycle %0d)", what, $realtime, core_cycle);
+    $display("BENCH FAIL: %s (test %s, %0.3f ns, core cycle %0d)", what, test_name, $realtime, core_cycle);
     $error("%s", what);
   endtask
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 6.45;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "pivot_case";
     $readmemh({CASE, "samples.hex"}, samples);
     $readmemh({CASE, "ff_taps.hex"}, ff_taps);
     $readmemh({CASE, "stream.hex"}, stream);
@@ -100,19 +109,28 @@ module pivot_case_tb;
   initial begin : sample_source
     int position;
     bit second;
+    bit gap;
     position = 0;
     second = 1'b0;
+    gap = 1'b0;
     wait (sending);
     forever begin
       @(posedge clk_core);
       #(core_period * 0.3);
-      rx_smp_valid = 1'b1;
-      rx_smp_first = (position == 0);
-      rx_smp_data = samples[(second ? PAIRS : 0) + position];
-      position++;
-      if (position == PAIRS) begin
-        position = 0;
-        second = !second;
+      if (gap) begin
+        rx_smp_valid = 1'b0;
+        rx_smp_first = 1'b0;
+        gap = 1'b0;
+      end else begin
+        rx_smp_valid = 1'b1;
+        rx_smp_first = (position == 0);
+        rx_smp_data = samples[(second ? PAIRS : 0) + position];
+        position++;
+        gap = (position == PAIRS - 1) && (test_name == "capture_gap");
+        if (position == PAIRS) begin
+          position = 0;
+          second = !second;
+        end
       end
     end
   end
@@ -201,7 +219,7 @@ module pivot_case_tb;
     reg_retry(1'b0, STATUS, '0, status);
     if (status[S_DONE] !== 1'b1 || status[S_FAIL] !== 1'b0)
       fail($sformatf("STATUS reads %h after the pass, done without fail expected", status));
-    $display("pivot_case: %0d stream bytes, last in core cycle %0d, pass from cycle %0d", bytes_seen,
+    $display("%s: %0d stream bytes, last in core cycle %0d, pass from cycle %0d", test_name, bytes_seen,
              last_byte, start);
     if (errors == 0) $display("BENCH PASS");
     $finish;
