@@ -351,11 +351,11 @@ def run(entry, out, seconds, depth):
         detail = f"bmc (smtbmc, Yices) finds differing outputs within depth {depth} in {results['bmc'][1]:.0f} s"
     elif results.get("prove", ("", 0))[0] == "fail":
         verdict = "changed"
-        detail = (f"no difference to depth {depth} (bmc, {results['bmc'][1]:.0f} s); pdr finds differing "
+        detail = (f"bmc to depth {depth}: {results['bmc'][0]} ({results['bmc'][1]:.0f} s); pdr finds differing "
                   f"outputs in a trace of {trace_length(work)} cycles in {results['prove'][1]:.0f} s")
     elif results.get("prove", ("", 0))[0] == "pass":
         verdict = "proved"
-        detail = (f"no difference to depth {depth} (bmc, {results['bmc'][1]:.0f} s); "
+        detail = (f"bmc to depth {depth}: {results['bmc'][0]} ({results['bmc'][1]:.0f} s); "
                   f"pdr proves no change in {results['prove'][1]:.0f} s")
     else:
         verdict = "undecided"
