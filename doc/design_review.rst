@@ -134,9 +134,10 @@ V1    high      Row 47 of the MMSE-DFE matrix holds only  s2f floored at 2^11, t
                 500, 300, 100] at 14 LSB of noise, ended
                 the pass failed.
 V2    medium    A good stream A sets fb_valid; a stream   Every partner header clears fb_valid.   byte_receiver and always-on unit
-                B with a bad check byte then overwrites                                           benches; +test=partner_sweep
-                the taps and fb_valid stays set over a
-                mix.
+                B with a bad check byte then overwrites                                           benches; +test=partner_sweep,
+                the taps and fb_valid stays set over a                                            which from release 2.0.1 fails
+                mix.                                                                              on a planted fb_valid kept over
+                                                                                                  a header (sign-off fault)
 V3    medium    Our pass restarted after the partner's    None in the block: a start needs a new  Stated in the specification;
                 stream arrived clears fb_valid, and the   partner stream, and a retrain restarts  +test=power checks pwr_done stays
                 partner sends its stream only once, so    both ends (specification section 6.4).  low

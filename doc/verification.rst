@@ -743,3 +743,112 @@ The ``survivors`` run is kept because no other run starts the March test or
 a pass from the first access accepted after a switched power-up. It fails
 on 33 of the 42 caught mutants of both draws and on none of the survivors,
 so the score stays at 25 of 30 against the bar of 26.
+
+7.5 Survivors of the draw at 5.80 ns
+------------------------------------
+
+Release 2.0's RTL changed the lanes' correlation term and the pivot's
+Newton products, so the draw at 5.80 ns differs from that of section 7.1
+in one mutant. With the mended bench (section 3.2) the twelve runs catch
+24 of the 30 mutants over all modules (two more proved equivalent by the
+sign-off command and drawn again) and 17 of the 20 in control logic (one
+more set aside). The extra bench of section 3.3 catches mutant 11 of the
+first draw and mutant 95 of the control draw, which gives 25 of 30 against
+the bar of 26 and 18 of 20 against the bar of 14. These are the function
+checks of the sign-off command on commit 638276d (``--only
+bench,coverage,mutants,faults``). A release run counts the twelve runs
+alone: 24 of 30 and 17 of 20.
+
+Each survivor was worked as the mutant rule asks: a port test where one
+exists, else a proof of the unit with the mutant against the unit without
+it. ``tests/survivors/prove_survivors.py`` builds a miter of the two
+copies of a unit with every input shared and free in every cycle, resets
+included, and every register starting at zero, as the sign-off command's
+own proofs start, and asserts that every output is the same in every cycle.
+It runs a bounded check (SymbiYosys, smtbmc with Yices, depth 12, 600 s)
+and then ABC's property-directed reachability (pdr, 1,800 s). A failing
+assertion is a trace in which the unit's outputs differ; a pdr pass is a
+proof that they never do. Where a mutant only removes an arm of a
+condition, the script proves instead that the arm is never taken, by an
+assertion in that arm of one copy. Three self-test entries (an unchanged
+synchronizer proved equal, an inverted one found changed, an arm that the
+first cycle takes found reached) must come out as stated, and the script
+fails otherwise; it was seen to fail with one expectation altered. The
+results below come from one run of the script on commit f9a3f84, each
+entry in a process of its own beside the whole sign-off run.
+
+======  ======================================  =====================  ===========================================
+Mutant  Change                                  State                  Unit run, engine and time
+======  ======================================  =====================  ===========================================
+11      pivot ``error_high[10]`` stuck at 1     caught by              none needed
+                                                ``pivot_case`` and
+                                                ``capture_gap``
+95      capture ``last_due``, ``count ==        caught by              capture: pdr finds outputs that differ after
+        LAST_PAIR`` stuck at 0 (control)        ``capture_gap``        1,027 cycles in 44 s (bounded check to 12
+                                                                       passes in 5 s); the trace led to the run
+0       train control ``fan_row`` never reset   survives: the unit     train control: bounded check finds
+                                                changes, the block     ``lane_bank`` different in the fifth cycle
+                                                does not at a port     (4 s), while ``lane_req`` is low
+7       bank 10 ``read_now``, ``write`` stuck   survives: the unit     memory wrapper with the macro cut out (its
+        at 0 in ``!write``                      changes, the block     pins are the same in both copies, so its
+                                                does not at a port     read data is a shared free input): bounded
+                                                                       check finds ``rdata`` different in the
+                                                                       seventh cycle (1 s)
+16      AND clamp of ``ff_data`` bit 6,         survives: proved no    the 23-bit clamp of ``ff_we``,
+        ``iso_n`` stuck at 1                    change                 ``ff_index`` and ``ff_data`` with the tap
+                                                                       store, as the always-on domain connects
+                                                                       them: pdr proves no change in 37 s (bounded
+                                                                       check passes in 498 s)
+20      lane 6 ``operand_first`` never reset    survives: proved no    lane, with its two partial products as
+                                                change                 shared free inputs (they come from operand
+                                                                       registers that the mutant does not reach):
+                                                                       pdr proves no change in 30 s (bounded check
+                                                                       stopped at its 600 s limit)
+23      train control ``lane_req`` never reset  survives: undecided    train control: bounded check to 12 passes
+                                                at the unit, no port   (96 s), pdr stopped at its 1,800 s limit;
+                                                shows it               the unit can differ only when a reset
+                                                                       meets a lane request, which comes after the
+                                                                       capture's 1,024 pairs, past any bounded
+                                                                       depth
+94      train control next_rowbase, ``rows >    survives: proved no    train control: the arm that the mutant
+        LANE_STRIDE`` stuck at 1 (control)      change                 removes is unreachable, pdr in 298 s
+                                                                       (bounded check 2 s); the miter itself
+                                                                       passed the bounded check (99 s) and pdr
+                                                                       stopped at 1,800 s
+107     register port ``status_toggle_q ==      survives: the unit     register port (both clocks): bounded check
+        status_ack_seen`` stuck at 1 (control)  changes, the block     finds ``reg_rdata`` different in cycle 17
+                                                does not at a port     (2 s)
+======  ======================================  =====================  ===========================================
+
+The arm that mutant 94 removes is the ``else`` of line 330, the only line
+of the train control that coverage leaves unreached: CORRELATE ends at
+offset 512 x 4 + 24, so the word-511 test runs in rounds 1 to 3 alone,
+with 48, 34 and 20 rows, all above the 14 lanes.
+
+Of the five survivors of the draw over all modules, 16 and 20 are proved to
+change nothing at their units, 0 and 7 change their units but no port
+(section 7.4), and 23 is undecided at its unit and showed at no port in the
+cases of section 7.4. Of the control draw, 94 is proved to change nothing
+and 107 changes its unit but no port. The score over all modules therefore
+stays one short of its bar, and the mutant row stays in the pending list.
+
+Where the unit changes, no proof of no change at that unit can exist, and
+the reasons why no port shows the change are those of section 7.4 for 0
+and 7. Mutant 107 copies the status into its hold register in every core
+cycle instead of once per handshake, so a read of AON_STATUS can return a
+value a few cycles newer than the design without it returns. The Link
+Trainer Interface (section 3.1) gives no age for that copy, so both answers
+are correct and no port test can tell them apart. In the function checks
+on commit 638276d the sign-off command's own no-change proofs of 0, 7, 16,
+20, 23, 94 and 107 left empty logs under their limit (undecided), its
+set-aside analyses of 0, 7, 20, 23 and 94 ended on a progress line of the
+reachability engine (undecided, 20 to 30 s), and those of 16 and 107 found
+a change beyond what the rule sets aside. The command therefore counts all
+seven as survivors; the proofs above are the project's own and do not
+change its score.
+
+Mutant 95 was a gap in the runs: no run left a cycle without a sample pair
+just before the capture's last pair, where the mutant never raises the
+capture's done and the pass hangs. Mutant 11 needed a channel whose first
+equalizer diagonal is one of 36 values; section 3.3 gives how the case was
+made.
