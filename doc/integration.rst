@@ -21,10 +21,11 @@ dd948f2 (record of run 18). It keeps the outline, pins, pin order, pads and
 grid of releases 1.0 to 1.2, so the figures of sections 1, 2 and 4 that
 name earlier runs (run 10's final DEF, the sign-off of run 10 at commit
 a620a15 or the closing sign-off of run 11, record of run 12) hold for it
-too. The design is not signed off: the whole sign-off of release 2.0 ended
-open on the bench, coverage, gate-level and mutant checks, which the locked
-testbench's partner_sweep run fails at 5.80 ns (Verification document,
-section 3.1).
+too. Release 2.0.1 is the same layout and views, rebuilt by the whole
+sign-off of commit 638276d with the same checksums (record of run 19); only
+the testbench changed. The design is not signed off: that run ended open on
+the mutant score alone, 25 of 30 over all modules against the bar of 26
+(Verification document, section 7.5).
 
 1. Outline and pins
 ===================

@@ -445,3 +445,87 @@ LEF pins (name, direction, use, layer and shapes) and the pin order file
 equal those of release 1.2, and so do the outline and the supply pads. The
 timing views, SPEF, netlists and constraints are new. A chip built on
 release 1.2 takes release 2.0 as a new block with every mask new.
+
+5. Release 2.0.1
+================
+
+Release 2.0.1 is release 2.0's RTL, constraints, flow and layout, judged
+by a testbench that follows the partner-header rule of the Link Trainer
+Specification (section 2.8, Byte stream; section 6.4, Power sequence).
+Nothing of the design changed: the RTL is frozen at commit 9f7c056, the
+layout is run 18's, and the views are rebuilt from it unchanged. A chip
+built on release 2.0 needs no new mask or view for 2.0.1. The record is
+run 19.
+
+5.1 Changes
+-----------
+
+==============================  ============================================
+Change                          Why and where
+==============================  ============================================
+The testbench clears the        every partner header clears ``fb_valid``
+partner's stream at every       (sections 2.8 and 6.4); the old bench's
+partner header                  ``partner_sweep`` failed at 5.80 ns on
+                                1.2's and 2.0's RTL (Verification document,
+                                section 3.2; commit b6d8d85)
+A planted fault keeps           shows that the bench sees the rule; the old
+``fb_valid`` over a header      bench passed it (``[[fault]]`` of the
+                                sign-off configuration)
+Extra bench ``pivot_case_tb``   catches mutant 11 (pivot ``error_high[10]``)
+with the ``pivot_carry`` case   and mutant 95 of the control draw (capture
+and a capture-gap run           ``last_due``), which the twelve runs missed
+                                (Verification document, section 3.3)
+Unit proofs of the survivors    ``tests/survivors/prove_survivors.py``
+                                (Verification document, section 7.5)
+CI checks the extra bench's     26 steps
+case and runs the fault
+==============================  ============================================
+
+5.2 Sign-off
+------------
+
+==============================  ===========================  ==============================
+Run                             Verdict                      Notes
+==============================  ===========================  ==============================
+Whole ``make signoff`` from a   SIGNOFF OPEN, 29 checks      mutant row alone open; bench,
+clean checkout of 638276d       pass                         coverage, gatesim and faults
+                                                             pass; 22 of 22 project
+                                                             checks; 10,087 s
+``--release`` on the same       SIGNOFF FAIL                 the mutant check alone (24 of
+layout                                                       30 without the extra bench);
+                                                             30 checks pass, record (22 of
+                                                             22 figures equal) among them;
+                                                             2,582 s
+CI, fresh clone of 5439c34,     26 of 26 steps pass          1,271 s
+empty home folder
+==============================  ===========================  ==============================
+
+The final DEF and the synthesized netlist have run 18's checksums, the
+final GDS differs only in the date fields of its records, and all 60 slack
+items and the 20 recorded figures equal run 18's. The figures of release
+2.0 (section 4.2) therefore hold for 2.0.1, with these measured at 5.80 ns
+for the first time:
+
+==================================  ======================
+Figure                              Release 2.0.1
+==================================  ======================
+Bench runs                          12 of 12 at 5.80 ns
+Coverage, lines / branches          98.7 / 97.2 %
+Mutants, all / control              25 of 30, 18 of 20
+                                    (24 and 17 by the
+                                    twelve runs alone)
+Gate-level runs, synthesized and    24 of 24 items
+final netlists
+Bench CPU time, all runs            12.7 s
+==================================  ======================
+
+5.3 Open at release
+-------------------
+
+The design is not signed off: the mutant score over all modules is 25 of
+30 against the bar of 26, and a release run counts the twelve runs alone
+(24 of 30). Of the five survivors of that draw, 16 and 20 are proved to
+change no output of their units, 0 and 7 change their units but reach no
+port, and 23 is undecided at its unit (Verification document, section
+7.5). The other open items of release 2.0 (section 4.3) stand, except the
+bench miss and the project checks, which are closed.

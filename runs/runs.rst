@@ -11,7 +11,7 @@ its record in the file of the same number. WNS, TNS and hold are given as
 the flow's figure on extracted wires (global-route estimate for run 01)
 and sign-off's, both at the slow corner for setup and at the worst corner
 for hold. Overflow counts the global-route edges short of tracks. Runs 17
-and 18 are timed at 5.80 ns, the others at 6.45 ns.
+to 19 are timed at 5.80 ns, the others at 6.45 ns.
 
 ===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
 Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns         Overflow  DRC  Area, util.   Note
@@ -34,4 +34,5 @@ Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns      
 16   2026-12-25  cccb4e2  signoff  +0.27 / +0.52   0.0 / 0.0       +0.14 / +0.15   0         0    3.10, 64%     release 1.2: metal-only, 14 spares, recorded
 17   2026-12-25  29b4dff  timing   -0.33 / -0.13   -39.0 / -1.8    -               -         -    3.10, 64%     1.2 at 5.80 ns; flow column: Liberty 0.1.4
 18   2026-12-25  dd948f2  signoff  +0.06 / +0.14   0.0 / 0.0       +0.09 / +0.09   0         0    3.23, 66%     release 2.0 at 5.80 ns, SRAM clocks, recorded
+19   2026-12-25  638276d  signoff  +0.06 / +0.14   0.0 / 0.0       +0.09 / +0.09   0         0    3.23, 66%     release 2.0.1: run 18 rebuilt, mended bench
 ===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
