@@ -453,7 +453,10 @@ Release 2.0.1 is release 2.0's RTL, constraints, flow and layout, judged
 by a testbench that follows the partner-header rule of the Link Trainer
 Specification (section 2.8, Byte stream; section 6.4, Power sequence).
 Nothing of the design changed: the RTL is frozen at commit 9f7c056, the
-layout is run 18's, and the views are rebuilt from it unchanged. A chip
+layout is run 18's, and the views are rebuilt from it unchanged. Release
+2.0.1 is commit 3137646; the whole sign-off ran on 638276d, which differs from
+it in documents, the pending row's text and the unit-proof and GDS-digest
+scripts. A chip
 built on release 2.0 needs no new mask or view for 2.0.1. The record is
 run 19.
 
