@@ -198,7 +198,8 @@ count, so the score was 24 of 30 over all modules (80 %) and 17 of 20 in
 control logic.
 
 CI (``bash .ci/run``) passed its 26 steps in 1,271 s on a fresh clone of
-commit 5439c34 with an empty home folder, beside the whole run.
+commit 5439c34 with an empty home folder, beside the whole run, and in
+1,226 s on a fresh clone of b97286d, which names release 2.0.1.
 
 6. Not run
 ==========
