@@ -29,7 +29,8 @@ all: finish
 # ---------------------------------------------------------------------------
 
 # A stage is redone when the content of one of its inputs changes, not its
-# date. Each digest file is rewritten only when the sums differ.
+# date. Each digest file is rewritten only when the sums differ, through a
+# file of the shell's own, since the project checks run make side by side.
 RTL_FILES   = $(shell sed -e 's@//.*@@' -e 's/[#].*//' -e '/^+incdir/d' rtl/files.f 2>/dev/null)
 SYNTH_IN    = tools/synth.tcl rtl/files.f $(RTL_FILES) $(wildcard constraints/*.sdc)
 FLOOR_IN    = flow/settings.tcl flow/floorplan.tcl $(NETLIST)
@@ -45,13 +46,13 @@ FINISH_IN   = flow/settings.tcl flow/finish.tcl flow/parasitics.tcl flow/merge_g
 
 $(BUILD)/synth/inputs.digest: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(SYNTHESIS) $(SYNTH_TOOL) LANES=$(LANES)"; sha256sum $(SYNTH_IN); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ echo "$(SYNTHESIS) $(SYNTH_TOOL) LANES=$(LANES)"; sha256sum $(SYNTH_IN); } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 
 $(FLOW_DIR)/%.digest: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(PNR_VERSION) $(NETLIST) $(SDC)"; sha256sum $(INPUTS_$*); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ echo "$(PNR_VERSION) $(NETLIST) $(SDC)"; sha256sum $(INPUTS_$*); } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 
 INPUTS_floorplan = $(FLOOR_IN)
 INPUTS_pdn       = $(PDN_IN)
