@@ -66,6 +66,69 @@ foreach inst $port_cells {
 assign_new_cells
 
 # ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+
+# Each unit's gate goes to the centre of the cells that it clocks, so that
+# the tree below it is built from there. Gates that clock other gates come
+# after those have moved. The switched domain's own gate in power control
+# feeds the whole region and stays where the placer put it.
+proc gated_loads {gate} {
+    set loads {}
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return $loads
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isClock]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    return $loads
+}
+
+set unit_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_cell && ![string match $switched_clock_gate [$inst getName]]} {
+        lappend unit_gates $inst
+    }
+}
+set leaf_gates  {}
+set upper_gates {}
+foreach gate $unit_gates {
+    set upper 0
+    foreach load [gated_loads $gate] {
+        if {[[$load getMaster] getName] eq $clock_gate_cell} {
+            set upper 1
+        }
+    }
+    if {$upper} {
+        lappend upper_gates $gate
+    } else {
+        lappend leaf_gates $gate
+    }
+}
+foreach gate [concat $leaf_gates $upper_gates] {
+    set loads [gated_loads $gate]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+        set box [$load getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set box [$gate getBBox]
+    set half_width  [expr {([$box xMax] - [$box xMin]) / 2.0}]
+    set half_height [expr {([$box yMax] - [$box yMin]) / 2.0}]
+    $gate setLocation [expr {round($sum_x / [llength $loads] - $half_width)}] \
+        [expr {round($sum_y / [llength $loads] - $half_height)}]
+}
+puts "clock gates: [llength $leaf_gates] at their flops, [llength $upper_gates] at their gates"
+
+# ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
 
