@@ -30,6 +30,16 @@ figure = "period_clk_core_ns"
 max    = 5.80
 
 # ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# Release 2.1 gates the clocks of idle units. Power in the factorization
+# window at 5.80 ns, trainer_on, against 204.9 mW in release 2.0.1.
+[[goal]]
+figure = "power_mw"
+max    = 180.0
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 
