@@ -80,7 +80,7 @@ proc gated_loads {gate} {
         return $loads
     }
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] || [$iterm isClock]} {
+        if {[$iterm isInputSignal]} {
             lappend loads [$iterm getInst]
         }
     }
