@@ -169,10 +169,15 @@ check-ir-allbusy-selftest: $(ALLBUSY_DIR)/toggles.tsv
 
 SIGNOFF_DIR ?= $(patsubst %/,%,$(dir $(SIGNOFF_REPORT)))
 
-.PHONY: worst-paths check-worst-paths-selftest
+.PHONY: worst-paths check-worst-paths-selftest power-by-unit
 
 worst-paths:
 	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_DIR)
+
+# Power of the sign-off window by kind and by unit
+power-by-unit:
+	$(PYTHON) scripts/power_by_unit.py $(SIGNOFF_DIR) --netlist $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def \
+	    --cells $(MODEL_FILES)
 
 # The good case is cut from the reports of run 10, and each doctored case
 # changes or removes one of its reports.
