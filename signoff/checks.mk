@@ -133,3 +133,27 @@ check-reset-x-selftest:
 	    --float D --driver-of pwr_done --out $(RESET_X_SELF)/netlist.v
 	$(call write_list,$(RESET_X_SELF)/files.f,$(MODEL_FILES) $(RESET_X_SELF)/netlist.v tests/signoff/reset_x_tb.sv)
 	$(call expect_failure,$(RESET_X_SELF),$(RESET_X_SELF)/files.f,reset_x_tb,$(SIM_GATE),pwr_done x,$(RESET_X_LIMIT))
+
+# ===========================================================================
+# Always-on power after link-up
+# ===========================================================================
+
+AON_DIR        := $(CHECK_DIR)/aon_power
+AON_PROBE      := tests/signoff/aon_power_probe.sv
+AON_SIM_LIMIT  ?= 1200
+AON_PERIOD     := $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"))')
+
+# The power run of the locked testbench on the final netlist, with the
+# probe bound into it. The testbench reads its cases from the repository
+# root, so it runs there. The probe dumps the link-up stretch and ends the
+# run after it.
+$(AON_DIR)/stretch.vcd: $(FINAL_V) tb/link_trainer_tb.sv $(AON_PROBE) design.json
+	$(call write_list,$(AON_DIR)/files.f,$(MODEL_FILES) $(FINAL_V) tb/link_trainer_tb.sv $(AON_PROBE))
+	@rm -f $@ $@.new
+	@start=$$(date +%s); \
+	timeout $(AON_SIM_LIMIT) $(call simulate,$(abspath $(AON_DIR))/files.f,link_trainer_tb,$(SIM_GATE) \
+	    +test=power +period_ns=$(AON_PERIOD) +aon_dump=$(abspath $@).new) > $(AON_DIR)/power.log 2>&1; status=$$?; \
+	echo "power run: exit $$status after $$(( $$(date +%s) - start )) s, log $(AON_DIR)/power.log"; \
+	if [ $$status -ne 0 ] || ! grep -q '^AON STRETCH ' $(AON_DIR)/power.log || grep -q 'BENCH FAIL' $(AON_DIR)/power.log; \
+	then tail -20 $(AON_DIR)/power.log; rm -f $@.new; exit 1; fi
+	@mv $@.new $@
