@@ -49,6 +49,8 @@ UNASSIGNED = "unassigned"
 ORDER = [name for name, _ in UNITS[:14]] + [CLOCK_TREES[SWITCHED_GROUP]] \
     + [name for name, _ in UNITS[14:]] + [CLOCK_TREES[ALWAYS_ON_GROUP], PHYSICAL, UNASSIGNED]
 PATTERNS = [(name, re.compile(pattern)) for name, pattern in UNITS]
+ALWAYS_ON_UNITS = {name for name, pattern in UNITS if pattern.startswith("u_always_on")} \
+    | {CLOCK_TREES[ALWAYS_ON_GROUP], PHYSICAL, UNASSIGNED}
 
 
 class InputError(Exception):
@@ -252,7 +254,7 @@ def tabulate(rows, design, names=None):
 def print_units(table, title):
     print(title)
     print()
-    header = (f"{'Unit':<22} {'Domain':<7} {'Cells':>7} {'Clock':>9} {'Sequential':>11} {'Combin.':>9} "
+    header = (f"{'Unit':<28} {'Domain':<7} {'Cells':>7} {'Clock':>9} {'Sequential':>11} {'Combin.':>9} "
               f"{'Macro':>8} {'Leakage':>8} {'Total':>9} {'Joined':>8} {'Share':>7}")
     print(header)
     print("-" * len(header))
@@ -264,12 +266,12 @@ def print_units(table, title):
             continue
         domains = [group for group in (SWITCHED_GROUP, ALWAYS_ON_GROUP) if entry["domain_" + group]]
         sums.update({key: value for key, value in entry.items() if not key.startswith("domain_")})
-        print(f"{unit:<22} {'+'.join(domains):<7} {entry['cells']:>7} {entry['clock']:>9.3f} "
+        print(f"{unit:<28} {'+'.join(domains):<7} {entry['cells']:>7} {entry['clock']:>9.3f} "
               f"{entry['sequential']:>11.3f} {entry['combinational']:>9.3f} {entry['macro']:>8.3f} "
               f"{entry['leakage']:>8.3f} {entry['total']:>9.3f} {entry['joined']:>8.3f} "
               f"{100 * entry['total'] / grand if grand else 0:>6.1f}%")
     print("-" * len(header))
-    print(f"{'total':<22} {'':<7} {sums['cells']:>7} {sums['clock']:>9.3f} {sums['sequential']:>11.3f} "
+    print(f"{'total':<28} {'':<7} {sums['cells']:>7} {sums['clock']:>9.3f} {sums['sequential']:>11.3f} "
           f"{sums['combinational']:>9.3f} {sums['macro']:>8.3f} {sums['leakage']:>8.3f} {sums['total']:>9.3f} "
           f"{sums['joined']:>8.3f}")
     print()

@@ -157,3 +157,34 @@ $(AON_DIR)/stretch.vcd: $(FINAL_V) tb/link_trainer_tb.sv $(AON_PROBE) design.jso
 	if [ $$status -ne 0 ] || ! grep -q '^AON STRETCH ' $(AON_DIR)/power.log || grep -q 'BENCH FAIL' $(AON_DIR)/power.log; \
 	then tail -20 $(AON_DIR)/power.log; rm -f $@.new; exit 1; fi
 	@mv $@.new $@
+
+# Power of the always-on cells over the stretch at the typical corner, by
+# OpenROAD's timer from the dump and the sign-off run's parasitics
+AON_SPEF         ?= build/signoff/link_trainer/parasitics/typ_1p20V_25C.spef
+AON_CELL_LIB     ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+AON_SRAM_LIB     ?= $(KIT_MODELS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+AON_LEF          := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                    --lef $(KIT_MODELS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+AON_REG_PERIOD   := $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_reg"))')
+AON_TIMER        ?= openroad -exit -no_splash -threads 4
+AON_TIMER_LIMIT  ?= 1800
+
+# Release 2.1 target: one fifth of the 18.778 mW that this check gave on
+# release 2.0.1 (run 18's layout), rounded down
+AON_POWER_LIMIT_MW ?= 3.755
+
+AON_ARGS = --vcd $(AON_DIR)/stretch.vcd --log $(AON_DIR)/power.log --netlist $(FINAL_V) --def $(FINAL_DEF) \
+           --cells $(MODEL_FILES) --spef $(AON_SPEF) --cell-lib $(AON_CELL_LIB) --sram-lib $(AON_SRAM_LIB) \
+           $(AON_LEF) --core-period $(AON_PERIOD) --reg-period $(AON_REG_PERIOD) \
+           --limit-mw $(AON_POWER_LIMIT_MW) --timer "$(AON_TIMER)" --timeout $(AON_TIMER_LIMIT)
+
+.PHONY: check-aon-power check-aon-power-selftest
+
+check-aon-power: $(AON_DIR)/stretch.vcd
+	$(PYTHON) scripts/check_aon_power.py $(AON_ARGS) --work $(AON_DIR)/power
+
+# A whole run, then a cut dump, a log without the stretch, a missing dump,
+# a cut or unparsed instance table, a cut timer log and a time-out
+check-aon-power-selftest: $(AON_DIR)/stretch.vcd
+	$(PYTHON) scripts/check_aon_power.py $(AON_ARGS) --work $(AON_DIR)/selftest --selftest
