@@ -44,7 +44,9 @@ check-masks         final GDS and the base GDS                no layer below Met
 
 ``make checks`` runs all six and ``make checks-selftest`` their
 self-tests. A check that cannot read an input, finds a section missing or
-runs out of time fails.
+runs out of time fails. A seventh, ``check-aon-power`` in
+``signoff/checks.mk``, holds the always-on power after link-up on the
+final netlist (section 10).
 
 2. Power domains
 ================
@@ -624,3 +626,105 @@ release 1.0 (run 11), so it is no metal-only change. With release 1.0 as
 the base the same check failed in 302 s, with 20 of 34 layers changed and
 seven of them held (Activ, GatPoly, Cont, pSD, NWell, TEXT and the diode
 marker).
+
+10. Always-on power after link-up
+=================================
+
+After link-up VDD_TRN is off and the block draws only the always-on
+domain's power, for as long as the link runs. ``check-aon-power`` measures
+that power on the final netlist with isolation on, the trainer reset low,
+clk_core at 5.80 ns and clk_reg at 20 ns running and no register traffic,
+and holds it to the release 2.1 target. It is a target of
+``signoff/checks.mk``, beside the gate-level simulations, and its
+self-test is ``check-aon-power-selftest``.
+
+10.1 Stretch and activity
+-------------------------
+
+The testbench's ``power`` run is simulated on ``build/flow/final.v`` with
+the kit's cell models. After the partner's stream has been sent in
+isolation with the trainer reset low, the run waits 1,500 core cycles
+before its next register access. A probe
+(``tests/signoff/aon_power_probe.sv``), bound into the testbench without
+changing it, dumps the design's nets and cell pins over exactly that wait,
+prints the stretch's start and end, and ends the simulation. A marker of
+its own rises and falls in the dump at both ends. The check holds the dump
+to the printed stretch and to 1,500 core clock edges.
+
+10.2 Power
+----------
+
+OpenROAD runs ``scripts/aon_power.tcl`` with the typical Liberty of the
+cells and the SRAM, the final netlist, the sign-off run's typical
+parasitics (``AON_SPEF``, by default
+``build/signoff/link_trainer/parasitics/typ_1p20V_25C.spef``) and the
+dump as the activity of every pin. It writes the power of every instance
+over the stretch. A cell's domain is its group in the final DEF, else the
+region that it stands in, as for the isolation simulation. Units are
+found as in ``scripts/power_by_unit.py``: a cell named within a unit
+belongs to it, an unnamed driver of a clock net to its domain's clock
+tree, and other unnamed cells join the unit that most of their loads are
+in, else that of their drivers. An always-on cell that joins a switched
+unit is reported as feeding the switched domain.
+
+The check prints the always-on power by unit and by kind, the clock edges
+in the stretch at the output of every always-on clock gate, and, for each
+register of the tap store, how many of its flops were clocked and the
+fewest and most edges at their clock pins. A tap store half whose gate
+stays closed after link-up shows no edge at its tap flops.
+
+10.3 Limit and failures
+-----------------------
+
+The limit stands in ``signoff/checks.mk`` as ``AON_POWER_LIMIT_MW``, one
+fifth of release 2.0.1's figure by this check, 3.755 mW. The check fails
+when the always-on total exceeds it. It also fails when the run's log holds
+a bench failure or not exactly one stretch, when the dump is missing, has
+no marker or does not close the stretch, when the dump, the log and the
+core clock disagree, when the timer's log lacks a section or leaves more
+than 0.1% of the pins without activity, when the instances do not add up
+to the timer's total within 1%, on a line that it cannot read, and when
+the simulation runs past 20 minutes or the timer past 30.
+
+The self-test first runs the whole check, which must give a figure, and
+then each doctored case below, which must fail with its message.
+
+================  ======================================================  ==============================
+Case              Input                                                   Message
+================  ======================================================  ==============================
+stretch_cut       the dump cut in the middle of the stretch               does not hold the whole stretch
+no_stretch        the run's log without the probe's stretch line          gives 0 link-up stretches
+no_activity       a dump that does not exist                              activity file ... is missing
+table_cut         the first half of the instance table                    lacks ... instances
+table_unparsed    a line of three columns in the instance table           line 12 is not understood
+report_cut        the timer's log cut before its instance section         lacks its instances section
+timeout           a 5 s limit on the timer                                ran past 5 s
+================  ======================================================  ==============================
+
+10.4 Results
+------------
+
+On run 18's layout (release 2.0.1, commit 3137646), with the sign-off
+run's typical parasitics, the check gave 18.778 mW and failed its limit of
+3.755 mW, as it must until the always-on clocks are gated. The power run
+took 24 s to the end of the stretch and the check 73 s at four threads.
+The always-on power by unit is listed below.
+
+=====================  =====  ==========  ==========  ===========
+Unit                   Cells  Clock (mW)  Other (mW)  Total (mW)
+=====================  =====  ==========  ==========  ===========
+Tap store              10910  0           11.745      11.745
+Register port          966    0           1.042       1.042
+Power control          103    0.003       0.179       0.182
+Clamps                 181    0           0.000       0.000
+Always-on clock tree   360    5.799       0           5.799
+Other always-on cells  16229  0           0.010       0.010
+Total                  28749  5.802       12.976      18.778
+=====================  =====  ==========  ==========  ===========
+
+Nearly all of it is clock power: the clock pins of the tap store's 1,582
+flops and of the register port's flops, and the tree that drives them.
+Every tap store flop, in both halves, was clocked on all 1,500 edges of
+the stretch, and the switched domain's gate gave no edge. The cells
+counted as other are spares, fill, decap and antenna cells and 18 buffers
+that feed the switched domain.

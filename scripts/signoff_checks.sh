@@ -27,6 +27,7 @@ for target in \
     check-clocks check-clocks-selftest \
     check-topmetal2 check-topmetal2-selftest \
     check-ir-allbusy check-ir-allbusy-selftest \
+    check-aon-power check-aon-power-selftest \
     check-views check-views-selftest \
     check-masks check-masks-selftest \
     check-worst-paths-selftest \
