@@ -682,7 +682,8 @@ when the always-on total exceeds it. It also fails when the run's log holds
 a bench failure or not exactly one stretch, when the dump is missing, has
 no marker or does not close the stretch, when the dump, the log and the
 core clock disagree, when the timer's log lacks a section or leaves more
-than 0.1% of the pins without activity, when the instances do not add up
+than 0.1% of the pins without activity, when a driver other than a spare
+cell's open output lacks parasitics, when the instances do not add up
 to the timer's total within 1%, on a line that it cannot read, and when
 the simulation runs past 20 minutes or the timer past 30.
 
@@ -697,6 +698,8 @@ no_stretch        the run's log without the probe's stretch line          gives 
 no_activity       a dump that does not exist                              activity file ... is missing
 table_cut         the first half of the instance table                    lacks ... instances
 table_unparsed    a line of three columns in the instance table           line 12 is not understood
+parasitics_gap    the timer's log with a tap store flop's output among    miss 1 drivers outside the
+                  the drivers without parasitics                          spare cells
 report_cut        the timer's log cut before its instance section         lacks its instances section
 timeout           a 5 s limit on the timer                                ran past 5 s
 ================  ======================================================  ==============================
@@ -707,8 +710,10 @@ timeout           a 5 s limit on the timer                                ran pa
 On run 18's layout (release 2.0.1, commit 3137646), with the sign-off
 run's typical parasitics, the check gave 18.778 mW and failed its limit of
 3.755 mW, as it must until the always-on clocks are gated. The power run
-took 24 s to the end of the stretch and the check 73 s at four threads.
-The always-on power by unit is listed below.
+took 24 s to the end of the stretch and the check 80 s at four threads.
+Every pin took its activity from the dump, and only the 2,044 open outputs
+of spare cells had no parasitics. The self-test rejected all eight cases
+in 224 s. The always-on power by unit is listed below.
 
 =====================  =====  ==========  ==========  ===========
 Unit                   Cells  Clock (mW)  Other (mW)  Total (mW)

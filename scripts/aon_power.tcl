@@ -12,6 +12,7 @@ read_liberty $::env(SRAM_LIB)
 read_verilog $::env(NETLIST)
 link_design link_trainer
 read_spef $::env(SPEF)
+report_parasitic_annotation -report_unannotated
 puts "STAGE design"
 
 # Clocks

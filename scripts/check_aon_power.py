@@ -23,6 +23,7 @@ STAGES = ("design", "activity", "instances", "done")
 DUT_SCOPE = "link_trainer_tb.dut"
 MARKER_SCOPE = "link_trainer_tb.probe"
 GATE_CELL = re.compile(r"lgcp")
+SPARE = re.compile(r"^u_\w+\.spare_\w+\.")
 UNANNOTATED_SHARE = 0.001
 POWER_TOLERANCE = 0.01
 SWITCHED_FEED = "feeding the switched domain"
@@ -174,6 +175,15 @@ def read_timer_log(log_path):
     for stage in STAGES:
         if not re.search(rf"^STAGE {stage}$", text, re.M):
             raise InputError(f"the power analysis log lacks its {stage} section")
+    # Only the spare cells' open outputs may lack parasitics.
+    drivers = re.search(r"^Found (\d+) unannotated drivers\.\n((?: \S+\n)*)Found (\d+) partially unannotated drivers\.$",
+                        text, re.M)
+    if not drivers:
+        raise InputError("the power analysis log lacks its parasitics annotation")
+    missing = [pin for pin in drivers.group(2).split() if not SPARE.search(pin)]
+    if int(drivers.group(3)) or missing or len(drivers.group(2).split()) != int(drivers.group(1)):
+        raise InputError(f"the parasitics miss {len(missing)} drivers outside the spare cells "
+                         f"(first {missing[0] if missing else '-'}) and {drivers.group(3)} in part")
     annotated = re.search(r"^vcd\s+(\d+)$", text, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)$", text, re.M)
     total = re.search(r"^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+%$", text, re.M)
@@ -183,7 +193,7 @@ def read_timer_log(log_path):
         design_w = float(total.group(4))
     except ValueError:
         raise InputError(f"the power analysis total {total.group(0)!r} is not understood")
-    return int(annotated.group(1)), int(unannotated.group(1)), design_w
+    return int(annotated.group(1)), int(unannotated.group(1)), design_w, int(drivers.group(1))
 
 
 # ---------------------------------------------------------------------------
@@ -226,7 +236,7 @@ def run(arguments):
         table, log_path = (os.path.join(arguments.reuse, name) for name in ("instances.tsv", "timer.log"))
     else:
         table, log_path = run_timer(arguments, work, arguments.vcd)
-    annotated, unannotated, design_w = read_timer_log(log_path)
+    annotated, unannotated, design_w, open_spares = read_timer_log(log_path)
     if annotated == 0 or unannotated > UNANNOTATED_SHARE * (annotated + unannotated):
         raise InputError(f"the dump annotates {annotated} pins and leaves {unannotated}")
     rows = power_by_unit.read_power_table(table, design)
@@ -244,7 +254,8 @@ def run(arguments):
     # Report
     print(f"Stretch: {start_ns / 1e3:.3f} to {end_ns / 1e3:.3f} us of the power run, {cycles} core cycles of "
           f"{period:g} ns, {edges['clk_core']} core clock edges in the dump")
-    print(f"Activity: {annotated} pins from the dump, {unannotated} without. Corner: "
+    print(f"Activity: {annotated} pins from the dump, {unannotated} without")
+    print(f"Parasitics: every driver but {open_spares} open outputs of spare cells. Corner: "
           f"{os.path.basename(arguments.cell_lib)}, {os.path.basename(arguments.spef)}")
     print()
     sums = power_by_unit.print_units(units, "VDD power after link-up by unit")
@@ -283,6 +294,20 @@ def cut(source, target, keep):
         lines = handle.readlines()
     with open(target, "w") as handle:
         handle.writelines(keep(lines))
+
+
+def unannotated_flop(lines):
+    """The timer's log with one tap store flop's output among the drivers
+    that lack parasitics."""
+    doctored = []
+    for line in lines:
+        found = re.match(r"Found (\d+) unannotated drivers\.", line)
+        if found:
+            doctored.append(f"Found {int(found.group(1)) + 1} unannotated drivers.\n")
+            doctored.append(" u_always_on.u_tap_store.ff_we_q$_DFF_PP0_/Q\n")
+        else:
+            doctored.append(line)
+    return doctored
 
 
 def selftest(arguments):
@@ -328,6 +353,9 @@ def selftest(arguments):
         os.makedirs(os.path.join(doctored, name))
         cut(os.path.join(good, "instances.tsv"), os.path.join(doctored, name, "instances.tsv"), keep)
         shutil.copy(os.path.join(good, "timer.log"), os.path.join(doctored, name, "timer.log"))
+    os.makedirs(os.path.join(doctored, "parasitics_gap"))
+    shutil.copy(os.path.join(good, "instances.tsv"), os.path.join(doctored, "parasitics_gap", "instances.tsv"))
+    cut(os.path.join(good, "timer.log"), os.path.join(doctored, "parasitics_gap", "timer.log"), unannotated_flop)
     os.makedirs(os.path.join(doctored, "report_cut"))
     shutil.copy(os.path.join(good, "instances.tsv"), os.path.join(doctored, "report_cut", "instances.tsv"))
     cut(os.path.join(good, "timer.log"), os.path.join(doctored, "report_cut", "timer.log"),
@@ -339,6 +367,8 @@ def selftest(arguments):
         ("no_activity", "activity file", ["--vcd", os.path.join(doctored, "absent.vcd"), "--log", arguments.log]),
         ("table_cut", "instances of the netlist", inputs + ["--reuse", os.path.join(doctored, "table_cut")]),
         ("table_unparsed", "line 12 is not understood", inputs + ["--reuse", os.path.join(doctored, "table_unparsed")]),
+        ("parasitics_gap", "miss 1 drivers outside the spare cells",
+         inputs + ["--reuse", os.path.join(doctored, "parasitics_gap")]),
         ("report_cut", "lacks its instances section", inputs + ["--reuse", os.path.join(doctored, "report_cut")]),
         ("timeout", "ran past 5 s", inputs + ["--timeout", "5"]),
     )
