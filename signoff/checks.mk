@@ -133,3 +133,58 @@ check-reset-x-selftest:
 	    --float D --driver-of pwr_done --out $(RESET_X_SELF)/netlist.v
 	$(call write_list,$(RESET_X_SELF)/files.f,$(MODEL_FILES) $(RESET_X_SELF)/netlist.v tests/signoff/reset_x_tb.sv)
 	$(call expect_failure,$(RESET_X_SELF),$(RESET_X_SELF)/files.f,reset_x_tb,$(SIM_GATE),pwr_done x,$(RESET_X_LIMIT))
+
+# ===========================================================================
+# Always-on power after link-up
+# ===========================================================================
+
+AON_DIR        := $(CHECK_DIR)/aon_power
+AON_PROBE      := tests/signoff/aon_power_probe.sv
+AON_SIM_LIMIT  ?= 1200
+AON_PERIOD     := $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"))')
+
+# The power run of the locked testbench on the final netlist, with the
+# probe bound into it. The testbench reads its cases from the repository
+# root, so it runs there. The probe dumps the link-up stretch and ends the
+# run after it.
+$(AON_DIR)/stretch.vcd: $(FINAL_V) tb/link_trainer_tb.sv $(AON_PROBE) design.json
+	$(call write_list,$(AON_DIR)/files.f,$(MODEL_FILES) $(FINAL_V) tb/link_trainer_tb.sv $(AON_PROBE))
+	@rm -f $@ $@.new
+	@start=$$(date +%s); \
+	timeout $(AON_SIM_LIMIT) $(call simulate,$(abspath $(AON_DIR))/files.f,link_trainer_tb,$(SIM_GATE) \
+	    +test=power +period_ns=$(AON_PERIOD) +aon_dump=$(abspath $@).new) > $(AON_DIR)/power.log 2>&1; status=$$?; \
+	echo "power run: exit $$status after $$(( $$(date +%s) - start )) s, log $(AON_DIR)/power.log"; \
+	if [ $$status -ne 0 ] || ! grep -q '^AON STRETCH ' $(AON_DIR)/power.log || grep -q 'BENCH FAIL' $(AON_DIR)/power.log; \
+	then tail -20 $(AON_DIR)/power.log; rm -f $@.new; exit 1; fi
+	@mv $@.new $@
+
+# Power of the always-on cells over the stretch at the typical corner, by
+# OpenROAD's timer from the dump and the sign-off run's parasitics
+AON_SPEF         ?= build/signoff/link_trainer/parasitics/typ_1p20V_25C.spef
+AON_CELL_LIB     ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+AON_SRAM_LIB     ?= $(KIT_MODELS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+AON_LEF          := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                    --lef $(KIT_MODELS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+AON_REG_PERIOD   := $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_reg"))')
+AON_TIMER        ?= openroad -exit -no_splash -threads 4
+AON_TIMER_LIMIT  ?= 1800
+
+# Release 2.1 target: one fifth of the 18.778 mW that this check gave on
+# release 2.0.1 (run 18's layout), rounded down
+AON_POWER_LIMIT_MW ?= 3.755
+
+AON_ARGS = --vcd $(AON_DIR)/stretch.vcd --log $(AON_DIR)/power.log --netlist $(FINAL_V) --def $(FINAL_DEF) \
+           --cells $(MODEL_FILES) --spef $(AON_SPEF) --cell-lib $(AON_CELL_LIB) --sram-lib $(AON_SRAM_LIB) \
+           $(AON_LEF) --core-period $(AON_PERIOD) --reg-period $(AON_REG_PERIOD) \
+           --limit-mw $(AON_POWER_LIMIT_MW) --timer "$(AON_TIMER)" --timeout $(AON_TIMER_LIMIT)
+
+.PHONY: check-aon-power check-aon-power-selftest
+
+check-aon-power: $(AON_DIR)/stretch.vcd
+	$(PYTHON) scripts/check_aon_power.py $(AON_ARGS) --work $(AON_DIR)/power
+
+# A whole run, then a cut dump, a log without the stretch, a missing dump,
+# a cut or unparsed instance table, a cut timer log and a time-out
+check-aon-power-selftest: $(AON_DIR)/stretch.vcd
+	$(PYTHON) scripts/check_aon_power.py $(AON_ARGS) --work $(AON_DIR)/selftest --selftest
