@@ -103,6 +103,28 @@ foreach sram $srams {
         $name $level $read_slack $input_slack]
 }
 
+# Moved up, several SRAM clock pins can land on one buf_2 of the tree. Its
+# slew at the pins then exceeded the SRAM's limit (0.83 ns against 0.595 at
+# the slow corner) and slowed the read data, so such a buffer takes the
+# largest tree buffer.
+set largest_buffer [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+set resized {}
+foreach sram $srams {
+    set net [[$sram findITerm A_CLK] getNet]
+    set shared 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isBlock] && [[$iterm getMTerm] getName] eq "A_CLK"} {
+            incr shared
+        }
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {$shared > 1 && [string match sg13g2_buf_* [[$driver getMaster] getName]] && $driver ni $resized} {
+        $driver swapMaster $largest_buffer
+        lappend resized $driver
+        puts "sram clock: [$driver getName] drives $shared SRAM clocks, now [$largest_buffer getName]"
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
