@@ -14,6 +14,7 @@ module always_on #(
   input  logic                pwr_iso_en,
   output logic                pwr_done,
   input  logic                test_mode,
+  input  logic                scan_en,
 
   // Register port
   input  logic                reg_req,
@@ -198,6 +199,7 @@ module always_on #(
   tap_store #(.TAPS(TAPS)) u_tap_store (
     .clk          (clk_core),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .write_enable (write_enable),
     .ff_we        (ff_we),
     .ff_index     (ff_index),

@@ -97,6 +97,7 @@ module link_trainer #(
     .pwr_iso_en             (pwr_iso_en),
     .pwr_done               (pwr_done),
     .test_mode              (test_mode),
+    .scan_en                (scan_en),
     .reg_req                (reg_req),
     .reg_we                 (reg_we),
     .reg_addr               (reg_addr),

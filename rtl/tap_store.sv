@@ -7,6 +7,7 @@ module tap_store #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 write_enable,
 
   // North half, our feed-forward taps
@@ -23,62 +24,156 @@ module tap_store #(
 );
 
   // =========================================================================
-  // Write registers
+  // Write bits
   // =========================================================================
 
-  // Each port is registered once beside its band before the tap decode. The
-  // write-enable blocks the bundle on the way in and again on the way out,
-  // so a write taken just before a trainer reset is dropped whole.
-  logic        ff_we_q;
-  logic [5:0]  ff_index_q;
-  logic [15:0] ff_data_q;
-  logic        fb_we_q;
-  logic [5:0]  fb_index_q;
-  logic [15:0] fb_data_q;
+  // The write bits stay on the free-running clock so that they can clear.
+  // The write-enable blocks the bundle on the way in and again on the way
+  // out, so a write taken just before a trainer reset is dropped whole.
+  logic ff_we_q;
+  logic fb_we_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ff_we_q    <= 1'b0;
-      ff_index_q <= 6'd0;
-      ff_data_q  <= 16'd0;
-      fb_we_q    <= 1'b0;
-      fb_index_q <= 6'd0;
-      fb_data_q  <= 16'd0;
+      ff_we_q <= 1'b0;
+      fb_we_q <= 1'b0;
     end else begin
-      ff_we_q    <= write_enable & ff_we;
-      ff_index_q <= ff_index;
-      ff_data_q  <= ff_data;
-      fb_we_q    <= write_enable & fb_we;
-      fb_index_q <= fb_index;
-      fb_data_q  <= fb_data;
+      ff_we_q <= write_enable & ff_we;
+      fb_we_q <= write_enable & fb_we;
     end
   end
+
+  // =========================================================================
+  // Index and data
+  // =========================================================================
+
+  // The index is decoded here, a cycle ahead of the tap gates, so that each
+  // tap gate's enable is one two-input gate of flops.
+  logic [TAPS-1:0] ff_select;
+  logic [TAPS-1:0] fb_select;
+
+  always_comb begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      ff_select[tap] = ff_index == 6'(tap);
+      fb_select[tap] = fb_index == 6'(tap);
+    end
+  end
+
+  logic ff_bundle_clk;
+  logic fb_bundle_clk;
+
+  clock_gate u_ff_bundle_gate (
+    .clk         (clk),
+    .enable      (write_enable & ff_we),
+    .test_enable (scan_en),
+    .gated_clk   (ff_bundle_clk)
+  );
+
+  clock_gate u_fb_bundle_gate (
+    .clk         (clk),
+    .enable      (write_enable & fb_we),
+    .test_enable (scan_en),
+    .gated_clk   (fb_bundle_clk)
+  );
+
+  logic [TAPS-1:0] ff_select_q;
+  logic [15:0]     ff_data_q;
+  logic [TAPS-1:0] fb_select_q;
+  logic [15:0]     fb_data_q;
+
+  always_ff @(posedge ff_bundle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ff_select_q <= '0;
+      ff_data_q   <= 16'd0;
+    end else begin
+      ff_select_q <= ff_select;
+      ff_data_q   <= ff_data;
+    end
+  end
+
+  always_ff @(posedge fb_bundle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fb_select_q <= '0;
+      fb_data_q   <= 16'd0;
+    end else begin
+      fb_select_q <= fb_select;
+      fb_data_q   <= fb_data;
+    end
+  end
+
+  // =========================================================================
+  // Half gates
+  // =========================================================================
+
+  // The half and tap gates stand open while the core reset is asserted, so
+  // that the taps see clock edges in reset whatever state they powered up in.
+  logic reset_open;
+
+  assign reset_open = ~rst_n;
+
+  logic ff_half_clk;
+  logic fb_half_clk;
+
+  clock_gate u_ff_half_gate (
+    .clk         (clk),
+    .enable      (((ff_we | ff_we_q) & write_enable) | reset_open),
+    .test_enable (scan_en),
+    .gated_clk   (ff_half_clk)
+  );
+
+  clock_gate u_fb_half_gate (
+    .clk         (clk),
+    .enable      (((fb_we | fb_we_q) & write_enable) | reset_open),
+    .test_enable (scan_en),
+    .gated_clk   (fb_half_clk)
+  );
 
   // =========================================================================
   // Taps
   // =========================================================================
 
+  // Each tap word has its own gate below its half's gate, opened by the
+  // registered write of that tap. The half gate carries the write-enable, so
+  // a tap is clocked only when the write bit and the write-enable both stand.
   // Only the core reset clears the taps; a trainer reset leaves them.
-  logic [TAPS-1:0][15:0] ff_tap_q;
-  logic [TAPS-1:0][15:0] fb_tap_q;
+  for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
+    logic        ff_tap_clk;
+    logic        fb_tap_clk;
+    logic [15:0] ff_tap_q;
+    logic [15:0] fb_tap_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ff_tap_q <= '0;
-      fb_tap_q <= '0;
-    end else begin
-      for (int tap = 0; tap < TAPS; tap++) begin
-        if (write_enable && ff_we_q && ff_index_q == 6'(tap)) begin
-          ff_tap_q[tap] <= ff_data_q;
-        end
-        if (write_enable && fb_we_q && fb_index_q == 6'(tap)) begin
-          fb_tap_q[tap] <= fb_data_q;
-        end
+    clock_gate u_ff_tap_gate (
+      .clk         (ff_half_clk),
+      .enable      ((ff_select_q[tap] & ff_we_q) | reset_open),
+      .test_enable (scan_en),
+      .gated_clk   (ff_tap_clk)
+    );
+
+    clock_gate u_fb_tap_gate (
+      .clk         (fb_half_clk),
+      .enable      ((fb_select_q[tap] & fb_we_q) | reset_open),
+      .test_enable (scan_en),
+      .gated_clk   (fb_tap_clk)
+    );
+
+    always_ff @(posedge ff_tap_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ff_tap_q <= 16'd0;
+      end else begin
+        ff_tap_q <= ff_data_q;
       end
     end
-  end
 
-  assign ff_tap = ff_tap_q;
-  assign fb_tap = fb_tap_q;
+    always_ff @(posedge fb_tap_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fb_tap_q <= 16'd0;
+      end else begin
+        fb_tap_q <= fb_data_q;
+      end
+    end
+
+    assign ff_tap[tap*16 +: 16] = ff_tap_q;
+    assign fb_tap[tap*16 +: 16] = fb_tap_q;
+  end
 
 endmodule

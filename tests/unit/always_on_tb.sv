@@ -131,6 +131,7 @@ module always_on_tb;
     .pwr_iso_en             (pwr_iso_en),
     .pwr_done               (pwr_done),
     .test_mode              (1'b0),
+    .scan_en                (1'b0),
     .reg_req                (reg_req),
     .reg_we                 (reg_we),
     .reg_addr               (reg_addr),
