@@ -219,6 +219,7 @@ module always_on #(
     .clk_reg        (clk_reg),
     .rst_reg_n      (rst_reg_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),

@@ -7,6 +7,7 @@ module register_port (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [11:0] reg_addr,
@@ -113,12 +114,29 @@ module register_port (
   logic [15:0] status_q;
   logic        status_seen_q;
 
+  // The copy's gate stands open while the port reset is asserted, so that
+  // the copy sees clock edges in reset whatever state it powered up in.
+  logic status_clk;
+
+  clock_gate u_status_gate (
+    .clk         (clk_reg),
+    .enable      ((status_toggle_seen ^ status_seen_q) | ~reg_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge reg_reset_n) begin
+    if (!reg_reset_n) begin
+      status_q <= 16'd0;
+    end else begin
+      status_q <= status_hold_q;
+    end
+  end
+
   always_ff @(posedge clk_reg or negedge reg_reset_n) begin
     if (!reg_reset_n) begin
-      status_q      <= 16'd0;
       status_seen_q <= 1'b0;
     end else if (status_toggle_seen != status_seen_q) begin
-      status_q      <= status_hold_q;
       status_seen_q <= status_toggle_seen;
     end
   end
@@ -378,10 +396,17 @@ module register_port (
   end
 
   // Answer holding register, no reset
-  always_ff @(posedge clk_core) begin
-    if (core_busy_q && bridge_ack) begin
-      read_data_hold_q <= bridge_rdata;
-    end
+  logic read_data_clk;
+
+  clock_gate u_read_data_gate (
+    .clk         (clk_core),
+    .enable      (core_busy_q & bridge_ack),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data_hold_q <= bridge_rdata;
   end
 
   assign bridge_req   = bridge_req_q;
@@ -393,12 +418,29 @@ module register_port (
   // Core half of the status copy
   // =========================================================================
 
+  // The hold gate is open from the reset on, so the first edge after it
+  // loads the status and sends the first toggle.
+  logic status_hold_clk;
+
+  clock_gate u_status_hold_gate (
+    .clk         (clk_core),
+    .enable      (status_toggle_q ~^ status_ack_seen),
+    .test_enable (scan_en),
+    .gated_clk   (status_hold_clk)
+  );
+
+  always_ff @(posedge status_hold_clk or negedge bridge_reset_n) begin
+    if (!bridge_reset_n) begin
+      status_hold_q <= 16'd0;
+    end else begin
+      status_hold_q <= {ff_shift, tx_rate, rx_rate, stream_sent, fb_valid, ff_valid, pwr_done};
+    end
+  end
+
   always_ff @(posedge clk_core or negedge bridge_reset_n) begin
     if (!bridge_reset_n) begin
-      status_hold_q   <= 16'd0;
       status_toggle_q <= 1'b0;
     end else if (status_toggle_q == status_ack_seen) begin
-      status_hold_q   <= {ff_shift, tx_rate, rx_rate, stream_sent, fb_valid, ff_valid, pwr_done};
       status_toggle_q <= ~status_toggle_q;
     end
   end
