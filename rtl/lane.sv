@@ -5,6 +5,8 @@
 module lane (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        wake,
     input  logic [2:0]  op,
     input  logic        first,
     input  logic        last,
@@ -29,6 +31,43 @@ module lane (
     localparam logic [2:0] CORR  = 3'd6;
     localparam logic [2:0] ADDBQ = 3'd7;
 
+    // Past the product stage only the rounding tells the operations apart.
+    // The two-bit kind frees the flops of drain here and of wake in
+    // train_control, so the lane array keeps its flop count.
+    localparam logic [1:0] KIND_IDLE      = 2'd0;
+    localparam logic [1:0] KIND_SUM       = 2'd1;
+    localparam logic [1:0] KIND_SCALE     = 2'd2;
+    localparam logic [1:0] KIND_CORRELATE = 2'd3;
+
+    // =======================================================================
+    // Lane clock
+    // =======================================================================
+
+    // wake is registered in train_control with the command: not a NOP, or
+    // first or last set. drain holds the gate open until the command has
+    // left the rounding stage. An idle lane's NOP with first and last must
+    // open it too, or the accumulator keeps a stale sum.
+    logic operand_live;
+    logic product_live;
+    logic addend_live;
+    logic drain;
+    logic lane_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain <= 1'b0;
+        end else begin
+            drain <= wake || operand_live || product_live || addend_live;
+        end
+    end
+
+    clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (wake || drain),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+    );
+
     // =======================================================================
     // Input registers, cycle k+1
     // =======================================================================
@@ -45,7 +84,7 @@ module lane (
     logic [25:0]        operand_samples;
     logic [48:0]        operand_window;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_op <= NOP;
             operand_first <= 1'b0;
@@ -68,6 +107,8 @@ module lane (
             operand_window <= window;
         end
     end
+
+    assign operand_live = (operand_op != NOP) || operand_first || operand_last;
 
     // =======================================================================
     // Partial products and correlation, cycle k+2
@@ -152,7 +193,7 @@ module lane (
     logic signed [35:0] product_high;
     logic signed [23:0] side;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             product_op <= NOP;
             product_first <= 1'b0;
@@ -169,6 +210,8 @@ module lane (
             side <= side_next;
         end
     end
+
+    assign product_live = (product_op != NOP) || product_first || product_last;
 
     // =======================================================================
     // Product and addend, cycle k+3
@@ -193,27 +236,40 @@ module lane (
         endcase
     end
 
-    logic [2:0]  addend_op;
+    logic [1:0]  addend_kind_next;
+
+    always_comb begin
+        case (product_op)
+            NOP:     addend_kind_next = KIND_IDLE;
+            SCALE:   addend_kind_next = KIND_SCALE;
+            CORR:    addend_kind_next = KIND_CORRELATE;
+            default: addend_kind_next = KIND_SUM;
+        endcase
+    end
+
+    logic [1:0]  addend_kind;
     logic        addend_clear;
     logic        addend_last;
     logic        addend_negate;
     logic [47:0] addend;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
-            addend_op <= NOP;
+            addend_kind <= KIND_IDLE;
             addend_clear <= 1'b0;
             addend_last <= 1'b0;
             addend_negate <= 1'b0;
             addend <= '0;
         end else begin
-            addend_op <= product_op;
+            addend_kind <= addend_kind_next;
             addend_clear <= product_first || (product_op == SCALE);
             addend_last <= product_last || (product_op == SCALE);
             addend_negate <= (product_op == MSUB);
             addend <= addend_next;
         end
     end
+
+    assign addend_live = (addend_kind != KIND_IDLE) || addend_clear || addend_last;
 
     // =======================================================================
     // Accumulator, cycle k+4
@@ -227,17 +283,17 @@ module lane (
     assign accumulator_base = addend_clear ? '0 : accumulator;
     assign addend_signed = addend ^ {48{addend_negate}};
 
-    logic [2:0] round_op;
+    logic [1:0] round_kind;
     logic       round_last;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             accumulator <= '0;
-            round_op <= NOP;
+            round_kind <= KIND_IDLE;
             round_last <= 1'b0;
         end else begin
             accumulator <= accumulator_base + addend_signed + 48'(addend_negate);
-            round_op <= addend_op;
+            round_kind <= addend_kind;
             round_last <= addend_last;
         end
     end
@@ -252,20 +308,20 @@ module lane (
     logic signed [23:0] saturated;
 
     always_comb begin
-        case (round_op)
-            SCALE:   rounding_bias = 49'sd65536;
-            CORR:    rounding_bias = 49'sd0;
-            default: rounding_bias = 49'sd2097152;
+        case (round_kind)
+            KIND_SCALE:     rounding_bias = 49'sd65536;
+            KIND_CORRELATE: rounding_bias = 49'sd0;
+            default:        rounding_bias = 49'sd2097152;
         endcase
     end
 
     assign rounded = $signed({accumulator[47], accumulator}) + rounding_bias;
 
     always_comb begin
-        case (round_op)
-            SCALE:   shifted = rounded >>> 17;
-            CORR:    shifted = rounded;
-            default: shifted = rounded >>> 22;
+        case (round_kind)
+            KIND_SCALE:     shifted = rounded >>> 17;
+            KIND_CORRELATE: shifted = rounded;
+            default:        shifted = rounded >>> 22;
         endcase
     end
 
@@ -279,7 +335,7 @@ module lane (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             result <= '0;
         end else if (round_last) begin

@@ -21,6 +21,7 @@ module train_control #(
   output logic                   stream_sent,
 
   // Lane commands
+  output logic [LANES-1:0]       lane_wake,
   output logic [LANES-1:0][2:0]  lane_op,
   output logic [LANES-1:0]       lane_first,
   output logic [LANES-1:0]       lane_last,
@@ -978,7 +979,6 @@ module train_control #(
       end
     end
   end
-
   // =========================================================================
   // Central command lines
   // =========================================================================
@@ -1033,7 +1033,8 @@ module train_control #(
   assign sequencer_go = issue_plan.go;
   assign ff_done = issue_plan.taps_stored;
 
-  // Per-lane operation, flags and lag at the lanes
+  // Per-lane operation, flags and lag at the lanes, and the wake of each
+  // lane's clock gate for the same command
   command_t lane_command;
 
   assign lane_command = command_line[4];
@@ -1047,11 +1048,13 @@ module train_control #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        lane_wake[l] <= 1'b0;
         lane_op[l] <= OP_NOP;
         lane_first[l] <= 1'b0;
         lane_last[l] <= 1'b0;
         lane_lag[l] <= '0;
       end else begin
+        lane_wake[l] <= (active && (lane_command.op != OP_NOP)) || (enabled && (lane_command.first || lane_command.last));
         lane_op[l] <= active ? lane_command.op : OP_NOP;
         lane_first[l] <= enabled && lane_command.first;
         lane_last[l] <= enabled && lane_command.last;

@@ -61,6 +61,7 @@ module trainer #(
   // =========================================================================
 
   // Lanes and crossbar
+  logic [LANES-1:0]       lane_wake;
   logic [LANES-1:0][2:0]  lane_op;
   logic [LANES-1:0]       lane_first;
   logic [LANES-1:0]       lane_last;
@@ -192,6 +193,7 @@ module trainer #(
     .pivot_latency     (pivot_latency),
     .ff_done           (ff_done),
     .stream_sent       (stream_sent),
+    .lane_wake         (lane_wake),
     .lane_op           (lane_op),
     .lane_first        (lane_first),
     .lane_last         (lane_last),
@@ -267,6 +269,8 @@ module trainer #(
     lane u_lane (
       .clk     (clk),
       .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .wake    (lane_wake[l]),
       .op      (lane_op[l]),
       .first   (lane_first[l]),
       .last    (lane_last[l]),

@@ -26,7 +26,7 @@ $(BUILD):
 lane: | $(BUILD)
 	$(PYTHON) lane_vectors.py --seed $(SEED) --cycles 100000 --output $(BUILD)/lane.txt
 	$(VERILATOR) --top-module lane_bench -Mdir $(BUILD)/lane_obj -o lane_sim \
-	    $(RTL)/lane.sv lane_bench.sv > $(BUILD)/lane_build.log
+	    cell_models.sv $(RTL)/clock_gate.sv $(RTL)/lane.sv lane_bench.sv > $(BUILD)/lane_build.log
 	$(BUILD)/lane_obj/lane_sim +vectors=$(BUILD)/lane.txt
 
 # ===========================================================================

@@ -16,9 +16,16 @@ module lane_bench;
     logic [48:0] window = '0;
     logic [23:0] result;
 
+    // The wake of the lane's clock gate, as train_control registers it
+    logic        wake;
+
+    assign wake = (op != 3'd0) || first || last;
+
     lane u_lane (
         .clk     (clk),
         .rst_n   (rst_n),
+        .scan_en (1'b0),
+        .wake    (wake),
         .op      (op),
         .first   (first),
         .last    (last),
