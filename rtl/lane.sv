@@ -46,7 +46,9 @@ module lane (
     // wake is registered in train_control with the command: not a NOP, or
     // first or last set. drain holds the gate open until the command has
     // left the rounding stage. An idle lane's NOP with first and last must
-    // open it too, or the accumulator keeps a stale sum.
+    // open it too, or the accumulator keeps a stale sum. drain is set in
+    // reset, so that every lane register takes a clock edge while reset is
+    // asserted.
     logic operand_live;
     logic product_live;
     logic addend_live;
@@ -55,7 +57,7 @@ module lane (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            drain <= 1'b0;
+            drain <= 1'b1;
         end else begin
             drain <= wake || operand_live || product_live || addend_live;
         end
