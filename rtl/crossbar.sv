@@ -7,6 +7,8 @@ module crossbar #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    scan_en,
+    input  logic [LANES-1:0]        lane_req_next,
     input  logic [LANES-1:0]        lane_req,
     input  logic [LANES-1:0]        lane_we,
     input  logic [LANES-1:0][3:0]   lane_bank,
@@ -22,6 +24,35 @@ module crossbar #(
 );
 
     localparam int BANKS = 16;
+    localparam int DEPTH = 4;
+
+    // =======================================================================
+    // Crossbar clock
+    // =======================================================================
+
+    // The gate opens for a request in the cycle after train_control's fan-out
+    // stage, and stays open while a read is in flight and for the edge that
+    // hands its word on to the lane. The request and read valid bits stay on
+    // the free-running clock so that they clear. busy is set in reset, so
+    // that the gated registers take a clock edge while reset is asserted.
+    logic [DEPTH-1:0][LANES-1:0] read_delay;
+    logic                        busy;
+    logic                        crossbar_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy <= 1'b1;
+        end else begin
+            busy <= (|lane_req_next) || (|lane_req) || (|read_delay);
+        end
+    end
+
+    clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (busy),
+        .test_enable (scan_en),
+        .gated_clk   (crossbar_clk)
+    );
 
     // =======================================================================
     // Request network, cycle c+1
@@ -66,17 +97,24 @@ module crossbar #(
         if (!rst_n) begin
             bank_req <= '0;
             bank_we <= '0;
-            bank_addr <= '0;
-            write_data <= '0;
         end else begin
             bank_req <= req_next;
             bank_we <= we_next;
-            bank_addr <= addr_next;
-            write_data <= wdata_next;
             for (int bank = 0; bank < BANKS; bank++) begin
                 assert ((select[bank] & (select[bank] - 1'b1)) == '0)
                     else $error("two lanes request bank %0d", bank);
             end
+        end
+    end
+
+    // Address and data keep their last request while no bank is selected
+    always_ff @(posedge crossbar_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_addr <= '0;
+            write_data <= '0;
+        end else begin
+            bank_addr <= addr_next;
+            write_data <= wdata_next;
         end
     end
 
@@ -91,20 +129,25 @@ module crossbar #(
     // Read tracking, cycles c+1 to c+4
     // =======================================================================
 
-    localparam int DEPTH = 4;
-
-    logic [DEPTH-1:0][LANES-1:0]      read_delay;
     logic [DEPTH-1:0][LANES-1:0][3:0] bank_delay;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_delay <= '0;
-            bank_delay <= '0;
         end else begin
             read_delay[0] <= lane_req & ~lane_we;
-            bank_delay[0] <= lane_bank;
             for (int stage = 1; stage < DEPTH; stage++) begin
                 read_delay[stage] <= read_delay[stage - 1];
+            end
+        end
+    end
+
+    always_ff @(posedge crossbar_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_delay <= '0;
+        end else begin
+            bank_delay[0] <= lane_bank;
+            for (int stage = 1; stage < DEPTH; stage++) begin
                 bank_delay[stage] <= bank_delay[stage - 1];
             end
         end
@@ -116,7 +159,7 @@ module crossbar #(
 
     logic [LANES-1:0][23:0] returned;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge crossbar_clk or negedge rst_n) begin
         if (!rst_n) begin
             returned <= '0;
             lane_rdata <= '0;

@@ -29,6 +29,7 @@ module train_control #(
   input  logic [LANES-1:0][23:0] lane_result,
 
   // Crossbar requests
+  output logic [LANES-1:0]       lane_req_next,
   output logic [LANES-1:0]       lane_req,
   output logic [LANES-1:0]       lane_we,
   output logic [LANES-1:0][3:0]  lane_bank,
@@ -979,6 +980,10 @@ module train_control #(
       end
     end
   end
+
+  // The crossbar's clock gate opens a cycle ahead of the requests
+  assign lane_req_next = fan_req;
+
   // =========================================================================
   // Central command lines
   // =========================================================================

@@ -67,6 +67,7 @@ module trainer #(
   logic [LANES-1:0]       lane_last;
   logic [LANES-1:0][5:0]  lane_lag;
   logic [LANES-1:0][23:0] lane_result;
+  logic [LANES-1:0]       lane_req_next;
   logic [LANES-1:0]       lane_req;
   logic [LANES-1:0]       lane_we;
   logic [LANES-1:0][3:0]  lane_bank;
@@ -199,6 +200,7 @@ module trainer #(
     .lane_last         (lane_last),
     .lane_lag          (lane_lag),
     .lane_result       (lane_result),
+    .lane_req_next     (lane_req_next),
     .lane_req          (lane_req),
     .lane_we           (lane_we),
     .lane_bank         (lane_bank),
@@ -285,20 +287,22 @@ module trainer #(
 
   // Writes always carry the lane's result register
   crossbar #(.LANES(LANES)) u_crossbar (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .lane_req   (lane_req),
-    .lane_we    (lane_we),
-    .lane_bank  (lane_bank),
-    .lane_addr  (lane_addr),
-    .lane_wdata (lane_result),
-    .lane_rdata (lane_rdata),
-    .row_data   (row_data),
-    .bank_req   (bank_req),
-    .bank_we    (bank_we),
-    .bank_addr  (bank_addr),
-    .bank_wdata (bank_wdata),
-    .bank_rdata (bank_rdata)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .lane_req_next (lane_req_next),
+    .lane_req      (lane_req),
+    .lane_we       (lane_we),
+    .lane_bank     (lane_bank),
+    .lane_addr     (lane_addr),
+    .lane_wdata    (lane_result),
+    .lane_rdata    (lane_rdata),
+    .row_data      (row_data),
+    .bank_req      (bank_req),
+    .bank_we       (bank_we),
+    .bank_addr     (bank_addr),
+    .bank_wdata    (bank_wdata),
+    .bank_rdata    (bank_rdata)
   );
 
   pivot u_pivot (

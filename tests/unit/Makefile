@@ -58,7 +58,7 @@ crossbar: | $(BUILD)
 	for lanes in $(CROSSBAR_LANES); do \
 	    $(VERILATOR) -GLANES=$$lanes --top-module crossbar_bench \
 	        -Mdir $(BUILD)/crossbar_$${lanes}_obj -o crossbar_sim \
-	        $(RTL)/crossbar.sv $(SRAM) crossbar_bench.sv > $(BUILD)/crossbar_build.log || exit 1; \
+	        cell_models.sv $(RTL)/clock_gate.sv $(RTL)/crossbar.sv $(SRAM) crossbar_bench.sv > $(BUILD)/crossbar_build.log || exit 1; \
 	    $(BUILD)/crossbar_$${lanes}_obj/crossbar_sim || exit 1; \
 	done
 

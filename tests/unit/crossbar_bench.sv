@@ -16,6 +16,15 @@ module crossbar_bench #(
     logic [LANES-1:0][7:0]  lane_addr = '0;
     logic [LANES-1:0][23:0] lane_wdata = '0;
     logic [LANES-1:0][23:0] lane_rdata;
+
+    // The crossbar sees each cycle's requests one cycle after the bench sets
+    // them, so that its clock gate gets them a cycle ahead as from the
+    // fan-out stage of train_control.
+    logic [LANES-1:0]       applied_req = '0;
+    logic [LANES-1:0]       applied_we = '0;
+    logic [LANES-1:0][3:0]  applied_bank = '0;
+    logic [LANES-1:0][7:0]  applied_addr = '0;
+    logic [LANES-1:0][23:0] applied_wdata = '0;
     logic [23:0]            row_data;
     logic [15:0]            bank_req;
     logic [15:0]            bank_we;
@@ -26,20 +35,22 @@ module crossbar_bench #(
     crossbar #(
         .LANES (LANES)
     ) u_crossbar (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .lane_req   (lane_req),
-        .lane_we    (lane_we),
-        .lane_bank  (lane_bank),
-        .lane_addr  (lane_addr),
-        .lane_wdata (lane_wdata),
-        .lane_rdata (lane_rdata),
-        .row_data   (row_data),
-        .bank_req   (bank_req),
-        .bank_we    (bank_we),
-        .bank_addr  (bank_addr),
-        .bank_wdata (bank_wdata),
-        .bank_rdata (bank_rdata)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (1'b0),
+        .lane_req_next (lane_req),
+        .lane_req      (applied_req),
+        .lane_we       (applied_we),
+        .lane_bank     (applied_bank),
+        .lane_addr     (applied_addr),
+        .lane_wdata    (applied_wdata),
+        .lane_rdata    (lane_rdata),
+        .row_data      (row_data),
+        .bank_req      (bank_req),
+        .bank_we       (bank_we),
+        .bank_addr     (bank_addr),
+        .bank_wdata    (bank_wdata),
+        .bank_rdata    (bank_rdata)
     );
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -106,16 +117,16 @@ module crossbar_bench #(
         read_pipe[0] = '0;
         data_pipe[0] = '0;
         for (int index = 0; index < LANES; index++) begin
-            if (lane_req[index]) begin
-                now.req[lane_bank[index]] = 1'b1;
-                now.we[lane_bank[index]] = lane_we[index];
-                now.addr[lane_bank[index]] = lane_addr[index];
-                now.wdata[lane_bank[index]] = {{8{lane_wdata[index][23]}}, lane_wdata[index]};
-                if (lane_we[index]) begin
-                    contents[lane_bank[index]][lane_addr[index]] = lane_wdata[index];
+            if (applied_req[index]) begin
+                now.req[applied_bank[index]] = 1'b1;
+                now.we[applied_bank[index]] = applied_we[index];
+                now.addr[applied_bank[index]] = applied_addr[index];
+                now.wdata[applied_bank[index]] = {{8{applied_wdata[index][23]}}, applied_wdata[index]};
+                if (applied_we[index]) begin
+                    contents[applied_bank[index]][applied_addr[index]] = applied_wdata[index];
                 end else begin
                     read_pipe[0][index] = 1'b1;
-                    data_pipe[0][index] = contents[lane_bank[index]][lane_addr[index]];
+                    data_pipe[0][index] = contents[applied_bank[index]][applied_addr[index]];
                     reads++;
                 end
             end
@@ -146,6 +157,11 @@ module crossbar_bench #(
 
         @(posedge clk);
         #1;
+        applied_req = lane_req;
+        applied_we = lane_we;
+        applied_bank = lane_bank;
+        applied_addr = lane_addr;
+        applied_wdata = lane_wdata;
     endtask
 
     // Random requests with distinct banks
