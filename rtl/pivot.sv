@@ -5,6 +5,7 @@
 module pivot (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        clear,
     input  logic        take,
     input  logic        column0,
@@ -70,6 +71,41 @@ module pivot (
     localparam logic [256*17-1:0] SEED = seed_table();
 
     // =======================================================================
+    // Root pipeline clock
+    // =======================================================================
+
+    // The root of a take reaches rho_out on the thirteenth edge after it, in
+    // the cycle in which the schedule broadcasts it, and rho_out then holds
+    // until the next take. The gate opens for take and the twelve edges
+    // after it, and in reset. The broadcast stage below stays on the
+    // free-running clock.
+    localparam logic [3:0] ROOT_EDGES = 4'd12;
+
+    logic       root_busy;
+    logic [3:0] root_count;
+    logic       root_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            root_busy <= 1'b1;
+            root_count <= '0;
+        end else if (take) begin
+            root_busy <= 1'b1;
+            root_count <= ROOT_EDGES;
+        end else begin
+            root_busy <= (root_count > 4'd1);
+            root_count <= (root_count != 4'd0) ? root_count - 4'd1 : 4'd0;
+        end
+    end
+
+    clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (take || root_busy),
+        .test_enable (scan_en),
+        .gated_clk   (root_clk)
+    );
+
+    // =======================================================================
     // Transport from lane 0, cycles k+1 and k+2
     // =======================================================================
 
@@ -80,7 +116,7 @@ module pivot (
     logic        column0_here;
     logic [23:0] diag_here;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
             take_near <= 1'b0;
             column0_near <= 1'b0;
@@ -120,21 +156,26 @@ module pivot (
 
     logic [22:0] clamped;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
             floor_value <= '0;
-            fail <= 1'b0;
             clamped <= '0;
         end else begin
             if (take_here && column0_here) begin
                 floor_value <= floor_now;
             end
-            if (clear) begin
-                fail <= 1'b0;
-            end else if (take_here && below_floor) begin
-                fail <= 1'b1;
-            end
             clamped <= (floored <= 24'sd0) ? 23'd1 : floored[22:0];
+        end
+    end
+
+    // clear comes at any time, so fail stays on the free-running clock
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fail <= 1'b0;
+        end else if (clear) begin
+            fail <= 1'b0;
+        end else if (take_here && below_floor) begin
+            fail <= 1'b1;
         end
     end
 
@@ -162,7 +203,7 @@ module pivot (
     logic [3:0]  exponent_s2;
     logic [21:0] normalized;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
             negative_s2 <= 1'b0;
             exponent_s2 <= '0;
@@ -183,7 +224,7 @@ module pivot (
     logic [21:0] normalized_s3;
     logic [16:0] seed;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
             negative_s3 <= 1'b0;
             exponent_s3 <= '0;
@@ -208,7 +249,7 @@ module pivot (
     logic [25:0] square_low;
     logic [24:0] square_high;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
             negative_s4 <= 1'b0;
             exponent_s4 <= '0;
@@ -232,7 +273,7 @@ module pivot (
     logic [16:0] seed_s5;
     logic [33:0] square;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
             negative_s5 <= 1'b0;
             exponent_s5 <= '0;
@@ -261,7 +302,7 @@ module pivot (
     logic [44:0] error_low;
     logic [44:0] error_high;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
             negative_s6 <= 1'b0;
             exponent_s6 <= '0;
@@ -289,7 +330,7 @@ module pivot (
     logic [16:0] seed_s7;
     logic [33:0] error_scaled;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
             negative_s7 <= 1'b0;
             exponent_s7 <= '0;
@@ -308,7 +349,7 @@ module pivot (
     logic [16:0] seed_s8;
     logic [33:0] correction;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
             negative_s8 <= 1'b0;
             exponent_s8 <= '0;
@@ -331,7 +372,7 @@ module pivot (
     logic [42:0] step_low;
     logic [41:0] step_high;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
             negative_s9 <= 1'b0;
             exponent_s9 <= '0;
@@ -355,7 +396,7 @@ module pivot (
     logic [3:0]  exponent_s10;
     logic [18:0] refined;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
             negative_s10 <= 1'b0;
             exponent_s10 <= '0;
@@ -375,7 +416,7 @@ module pivot (
 
     assign rescaled = negative_s10 ? 29'(refined >> 1) : (29'(refined) << exponent_s10);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
             rho_out <= '0;
         end else begin

@@ -308,6 +308,7 @@ module trainer #(
   pivot u_pivot (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .clear         (pivot_clear),
     .take          (pivot_take),
     .column0       (pivot_column0),

@@ -36,7 +36,7 @@ lane: | $(BUILD)
 pivot: | $(BUILD)
 	$(PYTHON) pivot_vectors.py --seed $(SEED) --output $(BUILD)/pivot.txt
 	$(VERILATOR) --top-module pivot_bench -Mdir $(BUILD)/pivot_obj -o pivot_sim \
-	    $(RTL)/pivot.sv pivot_bench.sv > $(BUILD)/pivot_build.log
+	    cell_models.sv $(RTL)/clock_gate.sv $(RTL)/pivot.sv pivot_bench.sv > $(BUILD)/pivot_build.log
 	$(BUILD)/pivot_obj/pivot_sim +vectors=$(BUILD)/pivot.txt
 
 # ===========================================================================

@@ -36,6 +36,7 @@ module pivot_bench;
     pivot u_pivot (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (1'b0),
         .clear         (clear),
         .take          (take),
         .column0       (column0),
