@@ -5,6 +5,7 @@
 module capture (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             arm,
   input  logic [23:0]      rx_smp_data,
   input  logic             rx_smp_valid,
@@ -102,17 +103,33 @@ module capture (
 
   // Pair p goes to memory p[9:8] at word p[7:0], and stream word n reads
   // word n[7:0] of memories n[8] and 2 + n[8].
+  // Write data clock, open during the hunt and the capture
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (hunting || capturing),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_wdata <= '0;
+    end else if (accept) begin
+      port_wdata <= {{8{sample_data[23]}}, sample_data};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_req    <= '0;
       port_we    <= 1'b0;
       port_addr  <= '0;
-      port_wdata <= '0;
     end else if (accept) begin
       ram_req    <= 4'b0001 << count[9:8];
       port_we    <= 1'b1;
       port_addr  <= count[7:0];
-      port_wdata <= {{8{sample_data[23]}}, sample_data};
     end else if (stream) begin
       ram_req    <= {word[8], ~word[8], word[8], ~word[8]};
       port_we    <= 1'b0;
@@ -163,15 +180,29 @@ module capture (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cap_valid   <= 1'b0;
+      cap_valid <= 1'b0;
+    end else begin
+      cap_valid <= read_valid[3];
+    end
+  end
+
+  // Stream sums clock, open for each returned word
+  logic stream_clk;
+
+  clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (read_valid[3]),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cap_samples <= '0;
       cap_diff    <= '0;
     end else begin
-      cap_valid <= read_valid[3];
-      if (read_valid[3]) begin
-        cap_samples <= {sum_high, sum_low};
-        cap_diff    <= {difference_high, difference_low};
-      end
+      cap_samples <= {sum_high, sum_low};
+      cap_diff    <= {difference_high, difference_low};
     end
   end
 

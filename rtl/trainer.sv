@@ -335,6 +335,7 @@ module trainer #(
   capture u_capture (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .arm          (capture_arm),
     .rx_smp_data  (rx_smp_data),
     .rx_smp_valid (rx_smp_valid),

@@ -6,6 +6,7 @@ module capture_tb;
 
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;
+  logic             scan_en = 1'b0;
   logic             arm = 1'b0;
   logic [23:0]      rx_smp_data = '0;
   logic             rx_smp_valid = 1'b0;
