@@ -5,6 +5,7 @@
 module snr_estimator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        sample_valid,
   input  logic [25:0] samples,
@@ -43,21 +44,35 @@ module snr_estimator (
   logic [24:0] difference_square_low;
   logic [24:0] difference_square_high;
 
+  // sample_valid is the AND of two registers in the trainer
+  logic square_clk;
+
+  clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (sample_valid),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_valid           <= 1'b0;
+      square_valid <= 1'b0;
+    end else begin
+      square_valid <= sample_valid & ~clear;
+    end
+  end
+
+  always_ff @(posedge square_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sum_square_low         <= '0;
       sum_square_high        <= '0;
       difference_square_low  <= '0;
       difference_square_high <= '0;
     end else begin
-      square_valid <= sample_valid & ~clear;
-      if (sample_valid) begin
-        sum_square_low         <= square(samples[12:0]);
-        sum_square_high        <= square(samples[25:13]);
-        difference_square_low  <= square(diffs[12:0]);
-        difference_square_high <= square(diffs[25:13]);
-      end
+      sum_square_low         <= square(samples[12:0]);
+      sum_square_high        <= square(samples[25:13]);
+      difference_square_low  <= square(diffs[12:0]);
+      difference_square_high <= square(diffs[25:13]);
     end
   end
 
@@ -71,28 +86,49 @@ module snr_estimator (
   logic [34:0] sum_energy;
   logic [34:0] difference_energy;
 
+  logic word_clk;
+  logic energy_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (square_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (clear || word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (energy_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_valid      <= 1'b0;
-      sum_word        <= '0;
-      difference_word <= '0;
+      word_valid <= 1'b0;
     end else begin
       word_valid <= square_valid & ~clear;
-      if (square_valid) begin
-        sum_word        <= {1'b0, sum_square_low} + {1'b0, sum_square_high};
-        difference_word <= {1'b0, difference_square_low} + {1'b0, difference_square_high};
-      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_word        <= '0;
+      difference_word <= '0;
+    end else begin
+      sum_word        <= {1'b0, sum_square_low} + {1'b0, sum_square_high};
+      difference_word <= {1'b0, difference_square_low} + {1'b0, difference_square_high};
+    end
+  end
+
+  always_ff @(posedge energy_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_energy        <= '0;
       difference_energy <= '0;
     end else if (clear) begin
       sum_energy        <= '0;
       difference_energy <= '0;
-    end else if (word_valid) begin
+    end else begin
       sum_energy        <= sum_energy + 35'(sum_word);
       difference_energy <= difference_energy + 35'(difference_word);
     end
@@ -183,10 +219,19 @@ module snr_estimator (
   end
 
   // noise variance in normalized units
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic scaled_clk;
+
+  clock_gate u_scaled_gate (
+    .clk         (clk),
+    .enable      (finish_delay[4]),
+    .test_enable (scan_en),
+    .gated_clk   (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk or negedge rst_n) begin
     if (!rst_n) begin
       noise_scaled <= '0;
-    end else if (finish_delay[4]) begin
+    end else begin
       noise_scaled <= {21'd0, snr_noise} << {norm_shift, 1'b0};
     end
   end

@@ -371,6 +371,7 @@ module trainer #(
   snr_estimator u_snr_estimator (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear        (snr_clear),
     .sample_valid (snr_sample_valid && cap_valid),
     .samples      (cap_samples),

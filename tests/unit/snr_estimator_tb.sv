@@ -6,6 +6,7 @@ module snr_estimator_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        clear = 1'b0;
   logic        sample_valid = 1'b0;
   logic [25:0] samples = '0;
