@@ -5,6 +5,7 @@
 module sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        go,
   input  logic [3:0]  rx_rate,
   output logic        vs_req,
@@ -52,15 +53,33 @@ module sequencer (
   assign tap_window = (offset >= FIRST_TAP) && (offset <= LAST_TAP);
   assign tap_value  = tap16(vs_rdata);
 
+  // Stream clock, open from go to the end of the stream. The byte port
+  // registers stay on the free-running clock with the pilot's.
+  logic stream_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (go || active),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-      offset <= '0;
     end else if (go) begin
       active <= 1'b1;
-      offset <= 7'd1;
     end else if (active) begin
       active <= (offset != STREAM_END);
+    end
+  end
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= '0;
+    end else if (go) begin
+      offset <= 7'd1;
+    end else begin
       offset <= offset + 7'd1;
     end
   end
@@ -72,10 +91,16 @@ module sequencer (
   // VB + t is read at offset 2t + 2
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      vs_req  <= 1'b0;
+      vs_req <= 1'b0;
+    end else begin
+      vs_req <= active & offset[0] & (offset <= LAST_READ) & ~go;
+    end
+  end
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
       vs_addr <= '0;
     end else begin
-      vs_req  <= active & offset[0] & (offset <= LAST_READ) & ~go;
       vs_addr <= VB_BASE + {2'b00, offset[6:1]};
     end
   end
@@ -102,25 +127,35 @@ module sequencer (
     end
   end
 
+  // The gate is closed while idle, so check clears on go alone
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_byte <= '0;
+      check     <= '0;
+    end else if (go) begin
+      check     <= '0;
+    end else begin
+      if (tap_window && !offset[0]) begin
+        high_byte <= tap_value[15:8];
+      end
+      if (offset >= HEADER_LOAD && offset <= RATE_LOAD) begin
+        check <= check ^ next_byte;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      high_byte     <= '0;
-      check         <= '0;
       tx_byte_data  <= '0;
       tx_byte_valid <= 1'b0;
       sent          <= 1'b0;
     end else if (go || !active) begin
-      check         <= '0;
       tx_byte_data  <= '0;
       tx_byte_valid <= 1'b0;
       sent          <= 1'b0;
     end else begin
       sent <= (offset == CHECK_LOAD);
-      if (tap_window && !offset[0]) begin
-        high_byte <= tap_value[15:8];
-      end
       if (offset >= HEADER_LOAD && offset <= RATE_LOAD) begin
-        check         <= check ^ next_byte;
         tx_byte_data  <= next_byte;
         tx_byte_valid <= 1'b1;
       end else if (offset == CHECK_LOAD) begin

@@ -388,6 +388,7 @@ module trainer #(
   sequencer u_sequencer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .go            (sequencer_go),
     .rx_rate       (rx_rate),
     .vs_req        (sequencer_vs_req),

@@ -6,6 +6,7 @@ module sequencer_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        go = 1'b0;
   logic [3:0]  rx_rate = '0;
   logic        vs_req;
