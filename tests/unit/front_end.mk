@@ -12,5 +12,6 @@ front_end: $(BENCHES)
 
 $(BENCHES):
 	mkdir -p $(BUILD)
-	$(VERILATE) --top-module $@_tb -Mdir $(BUILD)/$@_obj $@_tb.sv $(ROOT)/rtl/$@.sv > $(BUILD)/$@_build.log
+	$(VERILATE) --top-module $@_tb -Mdir $(BUILD)/$@_obj cell_models.sv $(ROOT)/rtl/clock_gate.sv \
+	    $@_tb.sv $(ROOT)/rtl/$@.sv > $(BUILD)/$@_build.log
 	$(BUILD)/$@_obj/V$@_tb

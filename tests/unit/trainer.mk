@@ -11,7 +11,7 @@ MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 LANES     ?= 14
 CASE_DIR  ?= $(ROOT)/tests/cases
 CASES     := nominal steep_noiseless all_zero unequal_rates random_a random_b random_c weak_signal
-UNITS     := sram_256x32 lane crossbar pivot capture pilot_generator snr_estimator sequencer \
+UNITS     := clock_gate sram_256x32 lane crossbar pivot capture pilot_generator snr_estimator sequencer \
              byte_receiver train_control trainer_registers bist_repeater memory_bist trainer
 SCHEDULE  := $(BUILD)/schedule_$(LANES)
 TRAINER   := $(BUILD)/trainer_$(LANES)
@@ -50,7 +50,7 @@ schedule:
 trainer:
 	mkdir -p $(TRAINER)
 	$(VERILATE) -GLANES=$(LANES) +define+FUNCTIONAL --top-module trainer_tb -Mdir $(TRAINER) \
-	    pdk_models.vlt $(MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	    pdk_models.vlt cell_models.sv $(MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	    $(MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	    $(addprefix $(RTL)/,$(addsuffix .sv,$(UNITS))) trainer_tb.sv > $(TRAINER)/build.log
 	wait=0; partner=100; for name in $(CASES); do \
