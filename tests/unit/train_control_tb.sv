@@ -23,11 +23,13 @@ module train_control_tb #(
   logic [7:0]             pivot_latency;
   logic                   ff_done;
   logic                   stream_sent;
+  logic [LANES-1:0]       lane_wake;
   logic [LANES-1:0][2:0]  lane_op;
   logic [LANES-1:0]       lane_first;
   logic [LANES-1:0]       lane_last;
   logic [LANES-1:0][5:0]  lane_lag;
   logic [LANES-1:0][23:0] lane_result;
+  logic [LANES-1:0]       lane_req_next;
   logic [LANES-1:0]       lane_req;
   logic [LANES-1:0]       lane_we;
   logic [LANES-1:0][3:0]  lane_bank;
@@ -64,6 +66,23 @@ module train_control_tb #(
   logic                   rate_we;
 
   train_control #(.LANES(LANES)) u_train_control (.*);
+
+  // Clock gate enables: each lane's wake is the decode of its command, and
+  // the requests appear one cycle after their early copy
+  logic [LANES-1:0] lane_req_early;
+
+  always_ff @(posedge clk) begin
+    lane_req_early <= lane_req_next;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_wake[l] !== ((lane_op[l] != 3'd0) || lane_first[l] || lane_last[l])) begin
+        $fatal(1, "lane %0d wake %b with op %0d first %b last %b", l, lane_wake[l], lane_op[l],
+               lane_first[l], lane_last[l]);
+      end
+    end
+    if (rst_n && (lane_req !== lane_req_early)) begin
+      $fatal(1, "lane requests %h after early copy %h", lane_req, lane_req_early);
+    end
+  end
 
   // Stimulus
   initial begin
