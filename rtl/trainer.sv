@@ -61,11 +61,13 @@ module trainer #(
   // =========================================================================
 
   // Lanes and crossbar
+  logic [LANES-1:0]       lane_wake;
   logic [LANES-1:0][2:0]  lane_op;
   logic [LANES-1:0]       lane_first;
   logic [LANES-1:0]       lane_last;
   logic [LANES-1:0][5:0]  lane_lag;
   logic [LANES-1:0][23:0] lane_result;
+  logic [LANES-1:0]       lane_req_next;
   logic [LANES-1:0]       lane_req;
   logic [LANES-1:0]       lane_we;
   logic [LANES-1:0][3:0]  lane_bank;
@@ -192,11 +194,13 @@ module trainer #(
     .pivot_latency     (pivot_latency),
     .ff_done           (ff_done),
     .stream_sent       (stream_sent),
+    .lane_wake         (lane_wake),
     .lane_op           (lane_op),
     .lane_first        (lane_first),
     .lane_last         (lane_last),
     .lane_lag          (lane_lag),
     .lane_result       (lane_result),
+    .lane_req_next     (lane_req_next),
     .lane_req          (lane_req),
     .lane_we           (lane_we),
     .lane_bank         (lane_bank),
@@ -267,6 +271,8 @@ module trainer #(
     lane u_lane (
       .clk     (clk),
       .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .wake    (lane_wake[l]),
       .op      (lane_op[l]),
       .first   (lane_first[l]),
       .last    (lane_last[l]),
@@ -281,25 +287,28 @@ module trainer #(
 
   // Writes always carry the lane's result register
   crossbar #(.LANES(LANES)) u_crossbar (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .lane_req   (lane_req),
-    .lane_we    (lane_we),
-    .lane_bank  (lane_bank),
-    .lane_addr  (lane_addr),
-    .lane_wdata (lane_result),
-    .lane_rdata (lane_rdata),
-    .row_data   (row_data),
-    .bank_req   (bank_req),
-    .bank_we    (bank_we),
-    .bank_addr  (bank_addr),
-    .bank_wdata (bank_wdata),
-    .bank_rdata (bank_rdata)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .lane_req_next (lane_req_next),
+    .lane_req      (lane_req),
+    .lane_we       (lane_we),
+    .lane_bank     (lane_bank),
+    .lane_addr     (lane_addr),
+    .lane_wdata    (lane_result),
+    .lane_rdata    (lane_rdata),
+    .row_data      (row_data),
+    .bank_req      (bank_req),
+    .bank_we       (bank_we),
+    .bank_addr     (bank_addr),
+    .bank_wdata    (bank_wdata),
+    .bank_rdata    (bank_rdata)
   );
 
   pivot u_pivot (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .clear         (pivot_clear),
     .take          (pivot_take),
     .column0       (pivot_column0),
@@ -326,6 +335,7 @@ module trainer #(
   capture u_capture (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .arm          (capture_arm),
     .rx_smp_data  (rx_smp_data),
     .rx_smp_valid (rx_smp_valid),
@@ -361,6 +371,7 @@ module trainer #(
   snr_estimator u_snr_estimator (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear        (snr_clear),
     .sample_valid (snr_sample_valid && cap_valid),
     .samples      (cap_samples),
@@ -377,6 +388,7 @@ module trainer #(
   sequencer u_sequencer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .go            (sequencer_go),
     .rx_rate       (rx_rate),
     .vs_req        (sequencer_vs_req),

@@ -26,7 +26,7 @@ $(BUILD):
 lane: | $(BUILD)
 	$(PYTHON) lane_vectors.py --seed $(SEED) --cycles 100000 --output $(BUILD)/lane.txt
 	$(VERILATOR) --top-module lane_bench -Mdir $(BUILD)/lane_obj -o lane_sim \
-	    $(RTL)/lane.sv lane_bench.sv > $(BUILD)/lane_build.log
+	    cell_models.sv $(RTL)/clock_gate.sv $(RTL)/lane.sv lane_bench.sv > $(BUILD)/lane_build.log
 	$(BUILD)/lane_obj/lane_sim +vectors=$(BUILD)/lane.txt
 
 # ===========================================================================
@@ -36,7 +36,7 @@ lane: | $(BUILD)
 pivot: | $(BUILD)
 	$(PYTHON) pivot_vectors.py --seed $(SEED) --output $(BUILD)/pivot.txt
 	$(VERILATOR) --top-module pivot_bench -Mdir $(BUILD)/pivot_obj -o pivot_sim \
-	    $(RTL)/pivot.sv pivot_bench.sv > $(BUILD)/pivot_build.log
+	    cell_models.sv $(RTL)/clock_gate.sv $(RTL)/pivot.sv pivot_bench.sv > $(BUILD)/pivot_build.log
 	$(BUILD)/pivot_obj/pivot_sim +vectors=$(BUILD)/pivot.txt
 
 # ===========================================================================
@@ -58,7 +58,7 @@ crossbar: | $(BUILD)
 	for lanes in $(CROSSBAR_LANES); do \
 	    $(VERILATOR) -GLANES=$$lanes --top-module crossbar_bench \
 	        -Mdir $(BUILD)/crossbar_$${lanes}_obj -o crossbar_sim \
-	        $(RTL)/crossbar.sv $(SRAM) crossbar_bench.sv > $(BUILD)/crossbar_build.log || exit 1; \
+	        cell_models.sv $(RTL)/clock_gate.sv $(RTL)/crossbar.sv $(SRAM) crossbar_bench.sv > $(BUILD)/crossbar_build.log || exit 1; \
 	    $(BUILD)/crossbar_$${lanes}_obj/crossbar_sim || exit 1; \
 	done
 
