@@ -266,28 +266,13 @@ module register_port (
     end
   end
 
-  // Request holding registers, no reset. Their gate opens on every edge on
-  // which a send can happen, so they also take the port's values on idle
-  // edges. That is safe because the core half has answered the last request
-  // whenever the gate is open, and reads the registers again only after the
-  // next send, whose own edge loads them.
-  logic request_open;
-  logic request_clk;
-
-  assign request_open = !trainer_blocked && core_ready_seen && answered
-                        && (port_state_q == PORT_DRAIN || (port_state_q == PORT_IDLE && !reg_ack_q));
-
-  clock_gate u_request_gate (
-    .clk         (clk_reg),
-    .enable      (request_open),
-    .test_enable (scan_en),
-    .gated_clk   (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
-    address_hold_q    <= reg_addr[7:0];
-    write_data_hold_q <= reg_wdata;
-    write_hold_q      <= reg_we;
+  // Request holding registers, no reset
+  always_ff @(posedge clk_reg) begin
+    if (send) begin
+      address_hold_q    <= reg_addr[7:0];
+      write_data_hold_q <= reg_wdata;
+      write_hold_q      <= reg_we;
+    end
   end
 
   assign reg_ack   = reg_ack_q;

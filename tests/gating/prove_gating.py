@@ -83,11 +83,6 @@ ENTRIES = [
      "files": ["register_port.sv"], "shared": ["synchronizer.sv"], "expect": "changed",
      "mutant": [(".enable      (status_toggle_q ~^ status_ack_seen),", ".enable      (status_toggle_q),")],
      "what": "register port whose status hold gate misses the first load"},
-    {"name": "selftest-request", "unit": "register_port", "ports": PORT_PORTS, "clocks": ["clk_reg", "clk_core"],
-     "files": ["register_port.sv"], "shared": ["synchronizer.sv"], "expect": "changed",
-     "mutant": [("assign request_open = !trainer_blocked && core_ready_seen && answered",
-                 "assign request_open = !trainer_blocked && core_ready_seen")],
-     "what": "register port whose request gate opens before the last answer"},
 ]
 
 
