@@ -646,6 +646,128 @@ partner's stream has been stored with a good check byte, because the
 partner may still be capturing it. The correlation reference has its own
 sequence state.
 
+6.5 Clock gating
+----------------
+
+Units that are idle for most of a pass, and the tap store after link-up,
+take their clock through a latch-based gate (``clock_gate``, cell
+``sg13g2_slgcp_1``). A gate passes the edges of the cycles in which its
+enable was high before the edge. The flops behind a gate take their data on
+every edge that it passes and have no hold multiplexer. Each gate is a cell
+of its own domain, and each enable comes from flops on the gate's own clock.
+The gates of release 2.1 are listed below.
+
+=============================  =========  =========  ===================================  ==============================
+Gate                           Domain     Clock      Enable                               Flops behind the gate
+=============================  =========  =========  ===================================  ==============================
+``u_trainer_clock_gate``       always-on  clk_core   synchronized isolation request       the switched domain
+(power control)                                      (section 6.4)
+Bundle gate, one a half        always-on  clk_core   incoming clamped write AND           48 one-hot select and 16 data
+(``u_ff_bundle_gate``,                               ``write_enable``                     flops of the half's write
+``u_fb_bundle_gate``)                                                                     bundle
+Half gate, one a half          always-on  clk_core   (incoming clamped write OR           the 48 tap gates of the half
+(``u_ff_half_gate``,                                 registered write bit) AND
+``u_fb_half_gate``)                                  ``write_enable``, OR core reset
+Tap gate, one a tap (96)       always-on  half gate  select bit of the tap AND            the tap's 16 flops
+(``g_tap[t].u_ff_tap_gate``,                         registered write bit, OR core
+``g_tap[t].u_fb_tap_gate``)                          reset
+``u_status_gate``              always-on  clk_reg    status toggle seen and not yet       16 flops of the status copy
+(register port)                                      taken, OR port reset
+``u_status_hold_gate``         always-on  clk_core   status toggle equal to its           16 flops of the status hold
+(register port)                                      acknowledge
+``u_read_data_gate``           always-on  clk_core   bridge busy AND trainer answer       32 flops of the answer hold
+(register port)
+Lane gate, one a lane (14)     switched   trainer    ``wake`` OR ``drain``                388 flops: operand, product,
+(``g_lane[l]``)                                                                           addend, accumulator, round and
+                                                                                          result registers
+Crossbar gate                  switched   trainer    ``busy``                             1,408 flops: bank address,
+                                                                                          write data, delays, returned
+                                                                                          words, lane read data
+Pivot root gate                switched   trainer    ``take`` OR ``root_busy``            685 flops: transport, floor,
+                                                                                          clamp, root stages 2 to 10,
+                                                                                          ``rho_out``
+Capture write gate             switched   trainer    ``hunting`` OR ``capturing``         32 flops of the write data
+Capture stream gate            switched   trainer    ``read_valid[3]``                    52 flops of the stream sums
+SNR gates (four)               switched   trainer    sample, square and word valid,       268 flops of squares, word
+                                                     clear, ``finish_delay[4]``           sums, energies, scaled noise
+Sequencer gate                 switched   trainer    ``go`` OR ``active``                 31 flops: offset, read
+                                                                                          address, high byte, check
+=============================  =========  =========  ===================================  ==============================
+
+A lane's ``wake`` is registered in train_control with the lane's command.
+It is set for every command that is not a NOP and for a NOP that carries
+first or last, since such a NOP clears the accumulator of an idle lane in
+the channel autocorrelation. ``drain`` holds the gate open while any stage
+of the lane still holds a live command. The crossbar's ``busy`` is set one
+cycle ahead from the fan-out requests and held while a read is in flight.
+The pivot's root pipeline is open for a take and the twelve edges after it,
+so the root reaches ``rho_out`` in the cycle in which the schedule
+broadcasts it, and ``rho_out`` then holds until the next take.
+
+The tap store's write bit of each half stays on free-running clk_core, so
+it clears in the cycle after a write, and the half and tap gates close
+with it. Every tap clock passes the half gate, which carries
+``write_enable``, so the second stage of the trainer reset blocks a tap
+write exactly as in section 6.2.
+
+The cells that are never gated, and the reasons, are listed below.
+
+==========================================  ============================================
+Never gated                                 Reason
+==========================================  ============================================
+Write bit of each tap store half            must clear after the last write
+Pivot broadcast stage (value, samples,      loads a new sample pair and window every
+window, vector store and s2f registers)     cycle in correlation and carries tap 16
+Synchronizer stages, handshake toggles      must follow their inputs in every cycle
+``pwr_done``, power control's state, the    must follow the resets and events in every
+reset synchronizers                         cycle
+train_control's phase state                 runs the whole pass
+Byte receiver, memory BIST                  take input at any time while the trainer
+                                            is on, or run the whole memory test
+Register port request holding registers     their load condition is a port input of the
+                                            same edge; a registered condition would
+                                            move every access by one clk_reg cycle
+Port registers of the tx byte stream        stay at the tree depth of the pilot's
+                                            registers
+SRAM clocks                                 a deselected SRAM draws no clock energy
+                                            (0 pJ a cycle in the typical Liberty,
+                                            against 26 to 38 pJ selected), so each SRAM
+                                            is left to its select
+==========================================  ============================================
+
+The state of the gates during and after each reset is listed below. No
+state that the table gives after a reset depends on a clock edge during the
+reset.
+
+=====================================  ====================================  ==========================================
+Gates                                  While the reset is asserted           After release
+=====================================  ====================================  ==========================================
+Tap store half and tap gates           open (``rst_core_n``); a trainer      closed until a write arrives
+                                       reset leaves them closed
+Tap store bundle gates                 closed (``write_enable`` low)         closed until a write arrives
+Register port status gate              open (``rst_reg_n``)                  open for each new status copy
+Register port hold and read gates      follow their enables, whose flops     status hold open for the first copy,
+                                       reset to the open or closed state     answer hold closed until an answer
+Lane, crossbar and pivot root gates    open (switched reset sets ``drain``,  open for the first edge, then closed
+                                       ``busy`` and ``root_busy``)           until their enable rises
+Capture, SNR and sequencer gates       closed (their enable flops clear)     closed until their own condition
+=====================================  ====================================  ==========================================
+
+``scan_en`` holds every unit gate open, so the scan chains shift through
+them. In capture, with ``scan_en`` low, the gates follow their enables, so
+the enable cones are tested. ``test_mode`` opens only the switched domain's
+gate in power control, as before. The always-on gates are cells on VDD. An
+always-on gate whose enable comes from the switched domain takes it through
+its clamp, so isolation closes it.
+
+In the power-down order of section 6.4, ``pwr_iso_en`` rises after
+``pwr_done``, when no tap write can be in flight. The clamps then hold the
+tap store's inputs low, its write bits clear on the next edge, and its
+bundle, half and tap gates stay closed while the link runs. Isolation must
+not rise during a tap write, since the bundle gate's enable would change
+inside the gate's window, as the write bundle's inputs would in release
+2.0.1.
+
 7. Units
 ========
 
@@ -683,7 +805,8 @@ Scan chains stay within one power domain and one clock. The always-on
 domain has three chains (north tap store with the other always-on
 ``clk_core`` flops, south tap store, the ``clk_reg`` flops), and the
 switched domain has 13 chains of at most 1,000 flops. ``test_mode`` holds
-every clock gate open and lets the reset pins drive the flops directly.
+the switched domain's clock gate open and lets the reset pins drive the
+flops directly. ``scan_en`` holds every unit clock gate open (section 6.5).
 ``scan_en`` keeps every SRAM deselected on both ports.
 
 The March C- test runs on all 21 SRAMs at once through their BIST ports
