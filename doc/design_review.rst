@@ -205,3 +205,80 @@ VDD         2 %         0.65 %        0.65 %        (85.4, 794.3) um, west colum
 VDD_TRN     2 %         0.98 %        1.51 %        (2697.6, 476.1) um, crossbar
 VSS         reported    1.03 %        1.49 %        (2686.0, 305.9) um, crossbar
 ==========  ==========  ============  ============  ========================================
+
+5. Clock gating review
+======================
+
+The clock-gating plan of release 2.1 (Link Trainer Specification, section
+6.5) was read twice in the same way as the first plan, each time by a
+reviewer with only the requirements and the plan. The first reading gave
+C1 to C5 and the minor findings, and the plan was corrected for them before
+the RTL. The second reading, of the corrected plan, gave G1 to G6. They are
+listed below with the test or run that covers each.
+
+====  ========  ========================================  ======================================  ==================================
+No.   Severity  Failing case                              Fix                                     Covered by
+====  ========  ========================================  ======================================  ==================================
+C1    high      In the channel autocorrelation an idle    A lane's ``wake`` is set for every      The twelve runs with taps equal to
+                lane gets a NOP with first and last. A    command that is not a NOP and for a     the model's; lane proof against
+                gate opened only for other commands       NOP with first or last; ``drain``       release 2.0.1's lane and its
+                keeps the last result, so A[47][46] is    holds the gate while a stage is live.   self-test (a lane without the NOP
+                written as hq[47] instead of 0.                                                   term fails in 7 cycles)
+C2    high      A write bundle gated by its own           The write bit stays on free-running     Tap store proof against release
+                incoming write cannot clear its write     clk_core; index and data are gated by   2.0.1's unit; ``check-aon-power``
+                bit, so the half gate stays open after    the incoming write; the half gate       shows no edge at either half gate
+                link-up.                                  opens on the incoming or registered     after link-up
+                                                          write.
+C3    high      On the edge on which ``write_enable``     Every tap clock passes the half gate,   ``+test=tap_reset``,
+                falls, a registered write is still 1,     which carries ``write_enable``; the     ``+test=resets``; tap store proof
+                and without the hold mux the tap is       bundle gate and write bit carry it      with every reset free and its
+                written under the reset's second stage.   too.                                    self-test (no ``write_enable`` at
+                                                                                                  the half gate fails)
+C4    high      Gating the whole pivot unit froze the     Only the root pipeline is gated; the    ``+test=workload``, extra bench
+                broadcast bus in correlation and the      broadcast stage stays on the            ``pivot_case``
+                tap phase.                                free-running clock.
+C5    none      The all-busy drop of 1.75 % was read as   None: the check already solves 1.25     ``check-ir-allbusy`` on the 2.1
+                a drop at 1 times the power.              times each unit's busiest power. It     layout, with every gate of a busy
+                                                          now takes each gated cell at its power  unit counted open
+                                                          with the gate open every cycle.
+Ca    low       An enable fault that only opens a gate    The claim is withdrawn (see G4).        Mutant row of the sign-off
+                more often was taken to change no port.
+Cb    low       The one-level enable rule failed for the  Decodes are registered one-hot a        Tap store proof; ``+test=registers``
+                7-bit tap decode and the register         cycle ahead.
+                port's load conditions.
+Cc    low       Clamped enables are constants under       The timer must show a clock at every    Sign-off ``clocks`` and
+                trainer_off's case analysis.              flop in every mode.                     ``constrained`` in trainer_off
+Cd    low       The switched gate and the status hold     The specification gives each gate's     Specification, section 6.5;
+                are open from reset by design.            state during and after each reset.      ``check-reset-x``
+Ce    low       ``test_mode`` on every new gate would     ``scan_en`` holds the new gates open;   ``check-scan``
+                leave the enable cones unobserved in      in capture they follow their enables.
+                capture.
+Cf    low       A port register behind a gate and its     Port registers of one interface stay    Sign-off ``slack`` (port budgets)
+                ungated neighbours differ by one tree     at one depth; the tx byte registers     and ``clocks`` (port skew)
+                level within one 2.9 ns interface.        are not gated.
+G1    high      A tap write blocked by the trainer        The tap gate's enable is the select     ``+test=tap_reset``; tap store
+                reset leaves a stale one-hot select,      bit AND the free-running write bit,     proof with every reset free
+                which the next write would clock into     which clears on the edge after a
+                the old tap.                              blocked write, so a stale select
+                                                          opens nothing.
+G2    medium    A registered load condition on the        The request holding registers are not   ``+test=registers``,
+                request holding registers moves their     gated (8 + 32 + 1 flops). The answer    ``+test=isolation``; register
+                load by one clk_reg cycle, and the        and status holds are gated by flops     port proof against release
+                bridge then takes the old address.        of their own clock.                     2.0.1's unit
+G3    medium    ``pwr_iso_en`` is asynchronous, and       The power-down order raises             ``+test=power``,
+                through the clamp it reaches the bundle   ``pwr_iso_en`` only after               ``+test=iso_phase``
+                gate's enable; rising during a tap        ``pwr_done``, when no tap write is in
+                write, it changes the enable inside the   flight; the specification says so.
+                gate's window.                            Release 2.0.1's bundle had the same
+                                                          exposure at its data inputs.
+G4    medium    With no hold mux, an enable fault that    Such mutants are judged by the          Mutant row of the sign-off; lane
+                opens a gate more often loads new data    testbench, or by a unit proof of the    and tap store proofs
+                and can change a port.                    mutated unit, never by the claim.
+G5    medium    The memory test could run through a       Every SRAM clock and wrapper register   ``+test=bist`` with every unit
+                gated clock if an SRAM wrapper sat        stays on the trainer clock; no unit     idle
+                behind a unit gate.                       gate drives one.
+G6    none      The power window seemed to contradict     None: the window is the equalizer       Integration Notes, section 3
+                the all-busy definition, and its rails    factorization (lane duty 0.337), the
+                were unnamed.                             all-busy case is its own check, and
+                                                          ``power_mw`` covers both rails.
+====  ========  ========================================  ======================================  ==================================
