@@ -654,8 +654,11 @@ take their clock through a latch-based gate (``clock_gate``, cell
 ``sg13g2_slgcp_1``). A gate passes the edges of the cycles in which its
 enable was high before the edge. The flops behind a gate take their data on
 every edge that it passes and have no hold multiplexer. Each gate is a cell
-of its own domain, and each enable comes from flops on the gate's own clock.
-The gates of release 2.1 are listed below.
+of its own domain, and each enable comes from flops on the gate's own clock,
+through the clamps where it leaves the switched domain. The tap store's
+half and tap gates and the status copy's gate also stand open while their
+reset is asserted, so that their flops are clocked in reset like the
+others. The gates of release 2.1 are listed below.
 
 =============================  =========  =========  ===================================  ==============================
 Gate                           Domain     Clock      Enable                               Flops behind the gate
