@@ -29,6 +29,8 @@ BANKS = 16
 TAPS = 5
 UNIT = re.compile(r"u_trainer\.(g_lane\[\d+\]|g_bank\[\d+\]|u_crossbar|u_pivot)\.")
 SYNTHESIZED = re.compile(r"_\d+_")
+GATE_CELL = re.compile(r"lgcp")
+GATE_WRAPPER_CELL = ".u_cell"
 POWER_TOLERANCE = 0.01
 TCL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "ir_allbusy.tcl")
 
@@ -99,15 +101,48 @@ def units(netlist):
     return unit, clock_cells
 
 
+def gated_cells(netlist):
+    """Cells clocked behind each clock gate: the gate itself and every load
+    of its gated clock, followed through the tree's one-input cells and
+    stopping at the next gate."""
+    layout = netlist.layout
+    gates = sorted(instance for instance, (master, _) in layout.components.items() if GATE_CELL.search(master))
+    behind = {}
+    for gate in gates:
+        cells = {gate}
+        pending = deque(netlist.output_nets.get(gate, []))
+        seen = set(pending)
+        while pending:
+            net = pending.popleft()
+            for load, _ in netlist.loads.get(net, []):
+                if load == "PIN" or load in cells:
+                    continue
+                cells.add(load)
+                if load in gates or len(netlist.input_nets.get(load, [])) != 1:
+                    continue
+                for output in netlist.output_nets.get(load, []):
+                    if output not in seen:
+                        seen.add(output)
+                        pending.append(output)
+        behind[gate] = cells
+    return behind
+
+
+def wrapper(gate):
+    return gate[:-len(GATE_WRAPPER_CELL)] if gate.endswith(GATE_WRAPPER_CELL) else gate
+
+
 # ---------------------------------------------------------------------------
 # Busiest stretch of each unit
 # ---------------------------------------------------------------------------
 
-def busiest(toggles_path, window_cycles):
-    """Ratio of each unit's busiest toggle rate to its rate in the power
-    window, with the place of that stretch and the window's bounds."""
+def read_toggles(toggles_path):
+    """Period, bin length and window of the trace, the toggles of each unit
+    by bin, and each clock gate's rising edges of its gated clock and of its
+    clock inside the window."""
     settings = {}
     rows = {}
+    gates = {}
     with open(toggles_path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.rstrip("\n").split("\t")
@@ -116,12 +151,23 @@ def busiest(toggles_path, window_cycles):
                     settings[words[0]] = float(words[1])
                 elif words[0] == "window_ns":
                     settings["window"] = (float(words[1]), float(words[2]))
+                elif words[0] == "gate":
+                    if len(words) != 4:
+                        raise ValueError
+                    gates[words[1]] = (int(words[2]), int(words[3]))
                 else:
                     rows[words[0]] = [int(value) for value in words[1:]]
             except (IndexError, ValueError):
                 raise InputError(f"{toggles_path} line {number} is not understood: {line.strip()[:60]!r}")
     if len(settings) != 3 or not rows:
         raise InputError(f"{toggles_path} lacks its period, bin length, window or units")
+    return settings, rows, gates
+
+
+def busiest(toggles, window_cycles):
+    """Ratio of each unit's busiest toggle rate to its rate in the power
+    window, with the place of that stretch and the window's bounds."""
+    settings, rows, _ = toggles
     bin_ns = settings["period_ns"] * settings["bin_cycles"]
     span = int(round(window_cycles / settings["bin_cycles"]))
     if span < 1 or span * settings["bin_cycles"] != window_cycles:
@@ -280,6 +326,33 @@ def run(arguments):
              if found and found.group(1).startswith("g_lane")}
     expected = sorted(lanes | {f"g_bank[{index}]" for index in range(BANKS)} | {"u_crossbar", "u_pivot"}, key=natural)
 
+    # Clock gates and their duty in the window
+    toggles = read_toggles(arguments.toggles)
+    edges = toggles[2]
+    behind = gated_cells(netlist)
+    missing = sorted((wrapper(gate) for gate in behind if wrapper(gate) not in edges), key=natural)
+    if missing:
+        raise InputError(f"the trace gives no duty for the clock gate {missing[0]}"
+                         + (f" and {len(missing) - 1} more" if len(missing) > 1 else ""))
+    gates = {}
+    opened = {}
+    for gate, cells in behind.items():
+        gated, clock = edges[wrapper(gate)]
+        if gated > clock:
+            raise InputError(f"the clock gate {wrapper(gate)} opens {gated} times in {clock} clock edges")
+        busy = any(unit.get(cell) in expected for cell in cells)
+        if busy and gated == 0:
+            raise InputError(f"the clock gate {wrapper(gate)} clocks a counted unit and never opens in the "
+                             f"power window, so its open power is unknown")
+        gates[gate] = {"cells": cells, "gated": gated, "clock": clock, "busy": busy,
+                       "duty": gated / clock if clock else 0.0}
+        if busy:
+            for cell in cells:
+                factor = clock / gated
+                if cell not in opened or factor > opened[cell][0]:
+                    opened[cell] = (factor, gate)
+    stray = sorted(set(edges) - {wrapper(gate) for gate in behind}, key=natural)
+
     # Power of every instance in the window
     rows = []
     window_total = 0.0
@@ -316,11 +389,41 @@ def run(arguments):
     failed = []
     context = {"report": report, "expected": expected, "unit": unit, "clock_cells": clock_cells,
                "layout": layout, "def_path": def_path, "rows": rows, "resistances": resistances,
-               "signoff_drops": signoff_drops, "corners": corners, "estimate": estimate}
+               "signoff_drops": signoff_drops, "corners": corners, "estimate": estimate,
+               "toggles": toggles, "opened": opened, "added": {}}
     for cycles in stretches:
         for rule in solve_case(arguments, context, cycles):
             if rule not in failed:
                 failed.append(rule)
+
+    # Clock gates
+    window_of = {name: total for name, _, total in rows}
+    cases = [cycles for cycles in stretches if cycles is not None]
+    print("=== Clock gates")
+    print("Duty: rising edges of the gated clock over those of its clock in the power window. Every cell behind "
+          "a gate of a counted unit takes at least its window power divided by that duty.")
+    print()
+    print(f"{'Clock gate':<52} {'Counted':>7} {'Cells':>6} {'Edges':>11} {'Duty':>6} {'Window (mW)':>12}"
+          + "".join(f" {'Added ' + str(cycles) + ' (mW)':>16}" for cycles in cases))
+    sums = {cycles: 0.0 for cycles in cases}
+    for gate in sorted(gates, key=lambda name: natural(wrapper(name))):
+        item = gates[gate]
+        window_mw = sum(window_of.get(cell, 0.0) for cell in item["cells"]) * 1e3
+        line = (f"{wrapper(gate):<52} {'yes' if item['busy'] else 'no':>7} {len(item['cells']):>6} "
+                f"{str(item['gated']) + '/' + str(item['clock']):>11} {item['duty']:>6.3f} {window_mw:>12.3f}")
+        for cycles in cases:
+            if item["busy"]:
+                added = context["added"][cycles].get(gate, 0.0)
+                sums[cycles] += added
+                line += f" {added:>16.3f}"
+            else:
+                line += f" {'-':>16}"
+        print(line)
+    print(f"{'total':<52} {'':>7} {'':>6} {'':>11} {'':>6} {'':>12}"
+          + "".join(f" {sums[cycles]:>16.3f}" for cycles in cases))
+    if stray:
+        print(f"{len(stray)} gates of the trace are not in the layout, first {stray[0]}")
+    print()
 
     for rule, net, text in failed:
         print(f"FAIL {rule}/{net}: {text}")
@@ -339,7 +442,7 @@ def solve_case(arguments, context, cycles):
     name_of_case = "window" if cycles is None else f"{cycles} cycles"
 
     # Activity of the busiest stretches
-    ratios, window = busiest(arguments.toggles, cycles or arguments.stretch[0])
+    ratios, window = busiest(context["toggles"], cycles or arguments.stretch[0])
     for name in ("factor_start_ns", "factor_end_ns"):
         printed = figure(context["report"], f"bench_{name}")
         measured = window[0] if name == "factor_start_ns" else window[1]
@@ -356,6 +459,8 @@ def solve_case(arguments, context, cycles):
 
     # Power of every instance at the busiest stretches
     load_factor = 1.0 if cycles is None else LOAD_FACTOR
+    opened = context["opened"]
+    added = context["added"].setdefault(cycles, {})
     parts = {}
     busy_rows = []
     window_total = 0.0
@@ -365,6 +470,11 @@ def solve_case(arguments, context, cycles):
         clock = name in context["clock_cells"]
         ratio = 1.0 if clock or kind not in ratios or cycles is None else ratios[kind]["ratio"]
         busy = total + dynamic * (ratio - 1.0)
+        if cycles is not None and name in opened:
+            factor, gate = opened[name]
+            if total * factor > busy:
+                added[gate] = added.get(gate, 0.0) + (total * factor - busy) * 1e3
+                busy = total * factor
         key = kind if kind in ratios else ("clock" if clock else "other")
         window_mw, busy_mw = parts.get(key, (0.0, 0.0))
         parts[key] = (window_mw + total * 1e3, busy_mw + busy * 1e3)
@@ -407,6 +517,7 @@ def solve_case(arguments, context, cycles):
     if cycles is None:
         print(f"Solved at the window's own power: {window_total:.2f} mW, every ratio taken as 1")
     else:
+        print(f"Clock gates held open: {sum(added.values()):.2f} mW more than the busiest data alone gives")
         print(f"Solved at {LOAD_FACTOR:g} times the busiest power: {busy_total * LOAD_FACTOR:.2f} mW{marker}")
         print(f"Limit: {LIMIT_PCT:g}% on each of {' and '.join(CHECKED)} at {LOAD_FACTOR:g} times the busiest "
               f"power over {cycles} cycles")
@@ -470,6 +581,14 @@ def selftest(arguments):
         print(f"selftest: FAIL, the power table cannot be doctored: {error}")
         return 1
 
+    # Gate rows of the run's trace
+    try:
+        with open(arguments.toggles) as handle:
+            gate_rows = [line for line in handle if line.startswith("gate\t")]
+    except OSError as error:
+        print(f"selftest: FAIL, the trace cannot be read: {error}")
+        return 1
+
     outcomes = []
     with open(os.path.join(folder, "cases.txt")) as handle:
         cases = [[field.strip() for field in line.split("|")]
@@ -479,6 +598,20 @@ def selftest(arguments):
         if "--toggles" not in extra:
             extra += ["--toggles", arguments.toggles]
         extra = [short if value == "{short_power}" else value for value in extra]
+
+        # A case's own trace takes the gate rows of the run's trace that it lacks.
+        at = extra.index("--toggles") + 1
+        if extra[at].startswith(folder) and os.path.isfile(extra[at]):
+            joined = os.path.join(work, f"toggles_{name}.tsv")
+            with open(extra[at]) as source:
+                lines = source.readlines()
+            if lines and not lines[-1].endswith("\n"):
+                lines[-1] += "\n"
+            named = {line.split("\t")[1] for line in lines if line.startswith("gate\t")}
+            with open(joined, "w") as target:
+                target.writelines(lines)
+                target.writelines(line for line in gate_rows if line.split("\t")[1] not in named)
+            extra[at] = joined
         try:
             finished = subprocess.run(base + ["--work", os.path.join(work, name)] + extra,
                                       capture_output=True, text=True, timeout=arguments.timeout + 600)
