@@ -31,6 +31,7 @@ UNIT = re.compile(r"u_trainer\.(g_lane\[\d+\]|g_bank\[\d+\]|u_crossbar|u_pivot)\
 SYNTHESIZED = re.compile(r"_\d+_")
 GATE_CELL = re.compile(r"lgcp")
 GATE_WRAPPER_CELL = ".u_cell"
+DROPPED_GATE = "u_trainer.g_lane[5].u_lane.u_clock_gate"
 POWER_TOLERANCE = 0.01
 TCL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "ir_allbusy.tcl")
 
@@ -581,13 +582,21 @@ def selftest(arguments):
         print(f"selftest: FAIL, the power table cannot be doctored: {error}")
         return 1
 
-    # Gate rows of the run's trace
+    # Trace without the duty of lane 5's gate
     try:
         with open(arguments.toggles) as handle:
-            gate_rows = [line for line in handle if line.startswith("gate\t")]
+            trace = handle.readlines()
     except OSError as error:
-        print(f"selftest: FAIL, the trace cannot be read: {error}")
+        print(f"selftest: FAIL, the trace cannot be doctored: {error}")
         return 1
+    gate_rows = [line for line in trace if line.startswith("gate\t")]
+    no_duty = os.path.join(work, "toggles_no_duty.tsv")
+    dropped = [line for line in gate_rows if line.startswith(f"gate\t{DROPPED_GATE}\t")]
+    if len(dropped) != 1:
+        print(f"selftest: FAIL, the trace holds no duty of {DROPPED_GATE} to take out")
+        return 1
+    with open(no_duty, "w") as target:
+        target.writelines(line for line in trace if line not in dropped)
 
     outcomes = []
     with open(os.path.join(folder, "cases.txt")) as handle:
@@ -597,7 +606,7 @@ def selftest(arguments):
         extra = shlex.split(options.replace("{case}", folder))
         if "--toggles" not in extra:
             extra += ["--toggles", arguments.toggles]
-        extra = [short if value == "{short_power}" else value for value in extra]
+        extra = [{"{short_power}": short, "{no_duty}": no_duty}.get(value, value) for value in extra]
 
         # A case's own trace takes the gate rows of the run's trace that it lacks.
         at = extra.index("--toggles") + 1
