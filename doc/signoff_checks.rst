@@ -185,6 +185,11 @@ but the banks, the crossbar and the pivot unit burst higher over 256
 cycles (1.65 us, section 7.1). Each unit takes its own busiest stretch, so
 the case is harder than any one moment of the workload.
 
+The same trace gives the duty of every clock gate in the power window. It
+is the number of rising edges of the wrapper's ``gated_clk`` in the window
+divided by that of its ``clk``, so a gate on ``clk_reg`` is measured
+against its own clock. Each gate is one row of ``toggles.tsv``.
+
 5.2 Power
 ---------
 
@@ -201,6 +206,30 @@ of a unit the busiest power is
 with leakage unchanged, and the grid is solved at 1.25 times ``P_busy``.
 The internal power of a flop holds its clock pin's power, which does not
 follow the data, so the figure errs high.
+
+A cell behind a clock gate draws its window power only in the share of
+the window in which the gate is open, and the all-busy case holds every
+gate of a busy unit open. The cells behind a gate are traced in the DEF
+from its ``GCLK`` output through the one-input cells of the tree, up to
+the next gate. They are the gate itself, the tree's buffers and the flops,
+SRAMs and gates on the tree, and a cell behind nested gates belongs to the
+nearest one, whose duty already holds the outer gate's. A gate is held
+open when one of its cells is in a lane, a bank, the crossbar or the pivot
+unit, and each of its cells then takes
+
+::
+
+    P_busy = max(P + (internal + switching) * (ratio - 1), P / duty)
+
+with a ratio of 1 for clock-tree cells and cells outside those units. A
+flop's clock-pin power grows by ``1 / duty`` with the gate open in every
+cycle and its data power by ``ratio``, and the larger factor on the whole
+cell covers both, so the figure is at least the power with the gate open
+in every cycle at the busiest data. Leakage is scaled as well, which errs
+high. The other gates (the tap store, the register port, capture, the SNR
+estimator and the sequencer) leave their cells at the window power. The
+check prints every gate with its duty, the window power behind it and the
+power added in each case.
 
 The sign-off command computes power with the typical Liberty alone
 (``typ_1p20V_25C``), for the SRAMs as for the cells. The all-busy figures
@@ -247,7 +276,9 @@ when the report, its power table, the trace or the layout is missing, when
 the DEF has changed since the run, when the instances do not add up to
 ``power_mw`` within 1%, when the trace and the report disagree on the
 window, when a unit is missing from the trace or never toggles in the
-window, on a line that it cannot read, and when the solver exits with an
+window, when a clock gate of the layout has no duty in the trace, when a
+gate held open never opens in the window or opens more often than its
+clock, on a line that it cannot read, and when the solver exits with an
 error, gives no result for a rail or runs past 30 minutes. Until a whole
 sign-off run exists it fails on its input.
 
@@ -272,9 +303,10 @@ check-topmetal2-selftest     four pairs of TopMetal2 lines, of which one     exa
 check-ir-allbusy-selftest    ``tests/cases/check_ir_allbusy`` on the final   VDD_TRN in both cases, VDD_TRN
                              layout: lanes 30 times busier than in the       over 256 cycles alone, the taps
                              window for 1,024 cycles, lanes 10 times         and all four drops, and the
-                             busier for 256 cycles alone, one tap a rail,    input for each of the other four
+                             busier for 256 cycles alone, one tap a rail,    input for each of the other five
                              the power table without lane 5, an unreadable
-                             trace, a missing trace, a 1 s time limit
+                             trace, a missing trace, a 1 s time limit, the
+                             trace without the duty of lane 5's clock gate
 check-views-selftest         a copy of the views with ``rx_smp_data[0]``     files, lef/pins, gds/labels,
                              moved 4.32 um in the LEF, 1 ns more setup on    timing/slow at
                              ``rx_smp_valid`` and 120 ps less on             ``rx_smp_valid`` and at
