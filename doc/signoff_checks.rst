@@ -178,8 +178,10 @@ counts the bit toggles of every signal in each unit's hierarchy in bins of
 64 cycles, clocks left out. In each case a unit's ratio is its highest
 toggle rate over any stretch of that many consecutive cycles divided by
 its mean rate in the sign-off power window. The window is the run's own
-``factor_start_ns`` to ``factor_end_ns``, and it must equal the one in the
-report. Over 1,024 cycles (6.6 us) the lanes already run within 4% of
+``factor_start_ns`` to ``factor_end_ns``. It must equal the report's bench
+figures and the window over which the sign-off run counted its activity
+(``activity/run.log.cmd``), and at least one of the two must be there,
+because a run without the bench has no such figures. Over 1,024 cycles (6.6 us) the lanes already run within 4% of
 their rate over 256 cycles (about 248 against 255 to 262 toggles a cycle),
 but the banks, the crossbar and the pivot unit burst higher over 256
 cycles (1.65 us, section 7.1). Each unit takes its own busiest stretch, so
@@ -274,13 +276,13 @@ The check fails on a drop over 2% on VDD or VDD_TRN in either case
 five taps. Each case prints its own limit line. VSS is reported and not held. The check also fails
 when the report, its power table, the trace or the layout is missing, when
 the DEF has changed since the run, when the instances do not add up to
-``power_mw`` within 1%, when the trace and the report disagree on the
-window, when a unit is missing from the trace or never toggles in the
+``power_mw`` within 1%, when the trace disagrees with the report or the
+activity run on the window or neither gives one, when a unit is missing from the trace or never toggles in the
 window, when a clock gate of the layout has no duty in the trace, when a
 gate held open never opens in the window or opens more often than its
 clock, on a line that it cannot read, and when the solver exits with an
-error, gives no result for a rail or runs past 30 minutes. Until a whole
-sign-off run exists it fails on its input.
+error, gives no result for a rail or runs past 30 minutes. Until a
+sign-off run with power exists it fails on its input.
 
 6. Self-tests
 =============

@@ -327,6 +327,22 @@ def run(arguments):
              if found and found.group(1).startswith("g_lane")}
     expected = sorted(lanes | {f"g_bank[{index}]" for index in range(BANKS)} | {"u_crossbar", "u_pivot"}, key=natural)
 
+    # Power window of the run
+    windows = {}
+    bench = [figure(report, f"bench_{name}") for name in ("factor_start_ns", "factor_end_ns")]
+    if None not in bench:
+        windows["report"] = tuple(bench)
+    command_path = os.path.join(os.path.dirname(arguments.report), "activity", "run.log.cmd")
+    if os.path.isfile(command_path):
+        with open(command_path) as handle:
+            command = handle.read()
+        bounds = [re.search(rf"\+so_{name}_ns=([\d.]+)", command) for name in ("from", "to")]
+        if None in bounds:
+            raise InputError(f"{command_path} gives no window for the activity")
+        windows["activity run"] = tuple(float(found.group(1)) for found in bounds)
+    if not windows:
+        raise InputError("the report has no figure bench_factor_start_ns and the run no activity command")
+
     # Clock gates and their duty in the window
     toggles = read_toggles(arguments.toggles)
     edges = toggles[2]
@@ -391,7 +407,7 @@ def run(arguments):
     context = {"report": report, "expected": expected, "unit": unit, "clock_cells": clock_cells,
                "layout": layout, "def_path": def_path, "rows": rows, "resistances": resistances,
                "signoff_drops": signoff_drops, "corners": corners, "estimate": estimate,
-               "toggles": toggles, "opened": opened, "added": {}}
+               "toggles": toggles, "opened": opened, "added": {}, "windows": windows}
     for cycles in stretches:
         for rule in solve_case(arguments, context, cycles):
             if rule not in failed:
@@ -444,13 +460,10 @@ def solve_case(arguments, context, cycles):
 
     # Activity of the busiest stretches
     ratios, window = busiest(context["toggles"], cycles or arguments.stretch[0])
-    for name in ("factor_start_ns", "factor_end_ns"):
-        printed = figure(context["report"], f"bench_{name}")
-        measured = window[0] if name == "factor_start_ns" else window[1]
-        if printed is None:
-            raise InputError(f"the report has no figure bench_{name}")
-        if abs(printed - measured) > 1e-3:
-            raise InputError(f"the power window's {name} is {printed} in the report and {measured} in the trace")
+    for source, bounds in context["windows"].items():
+        if max(abs(bounds[0] - window[0]), abs(bounds[1] - window[1])) > 1e-3:
+            raise InputError(f"the power window is {bounds[0]} to {bounds[1]} ns in the {source} and "
+                             f"{window[0]} to {window[1]} ns in the trace")
     missing = [name for name in expected if name not in ratios]
     if missing:
         raise InputError(f"the trace has no toggles of {', '.join(missing)}")
@@ -499,7 +512,8 @@ def solve_case(arguments, context, cycles):
     # Report
     marker = " (estimate)" if context["estimate"] else ""
     print(f"=== Case: {name_of_case}")
-    print(f"Power window {window[0] / 1e3:.3f} to {window[1] / 1e3:.3f} us: {window_total:.2f} mW."
+    print(f"Power window {window[0] / 1e3:.3f} to {window[1] / 1e3:.3f} us, as in the trace and the "
+          f"{' and the '.join(context['windows'])}: {window_total:.2f} mW."
           + ("" if cycles is None else f" Busiest stretches of {cycles} cycles."))
     print(f"SRAM power corner of the sign-off run: {', '.join(sorted(context['corners']))}"
           + (". Figures rest on typical SRAM power and are estimates." if context["estimate"] else ""))
