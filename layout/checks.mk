@@ -150,7 +150,7 @@ $(ALLBUSY_DIR)/toggles.tsv: $(TRACE_SOURCES) scripts/unit_toggles.py design.json
 # window's own power it gave the sign-off drops to 0.001 %, where the
 # router's read 0.12 points higher on VDD_TRN and 0.09 on VSS.
 IR_SOLVER    = openroad -exit -no_splash -threads $(THREADS)
-ALLBUSY_ARGS = --report $(SIGNOFF_REPORT) --toggles $(ALLBUSY_DIR)/toggles.tsv \
+ALLBUSY_ARGS = --report $(SIGNOFF_REPORT) --def $(FLOW_DIR)/final.def --toggles $(ALLBUSY_DIR)/toggles.tsv \
                --solver "$(IR_SOLVER)" $(CHECK_LEF)
 
 check-ir-allbusy check-ir-allbusy-selftest: THREADS = 4

@@ -307,13 +307,16 @@ def run(arguments):
     estimate = all(corner.startswith("typ") for corner in corners)
 
     # Layout of the run
-    def_path = arguments.def_path
-    if not def_path:
-        named = [path for path in report.get("inputs", {}) if path.endswith(".def")]
-        def_path = named[0] if named else None
+    inputs = report.get("inputs", {})
+    named = [path for path in inputs if path.endswith(".def")]
+    def_path = arguments.def_path or (named[0] if named else None)
     if not def_path or not os.path.isfile(def_path):
         raise InputError(f"the layout {def_path} of the run is missing")
-    recorded = report.get("inputs", {}).get(def_path) or report.get("inputs", {}).get(os.path.relpath(def_path))
+
+    # A layout given from another folder is held to the run's only DEF.
+    recorded = inputs.get(def_path) or inputs.get(os.path.relpath(def_path))
+    if not recorded and len(named) == 1:
+        recorded = inputs[named[0]]
     if recorded and recorded != sha256(def_path):
         raise InputError(f"{def_path} has changed since the sign-off run")
     masters, _ = layout_views.read_lef(arguments.lef)
