@@ -362,8 +362,8 @@ def run(arguments):
             raise InputError(f"the clock gate {wrapper(gate)} opens {gated} times in {clock} clock edges")
         busy = any(unit.get(cell) in expected for cell in cells)
         if busy and gated == 0:
-            raise InputError(f"the clock gate {wrapper(gate)} clocks a counted unit and never opens in the "
-                             f"power window, so its open power is unknown")
+            raise InputError(f"the clock gate {wrapper(gate)} is held open and never opens in the power "
+                             f"window, so its open power is unknown")
         gates[gate] = {"cells": cells, "gated": gated, "clock": clock, "busy": busy,
                        "duty": gated / clock if clock else 0.0}
         if busy:
@@ -420,16 +420,17 @@ def run(arguments):
     window_of = {name: total for name, _, total in rows}
     cases = [cycles for cycles in stretches if cycles is not None]
     print("=== Clock gates")
-    print("Duty: rising edges of the gated clock over those of its clock in the power window. Every cell behind "
-          "a gate of a counted unit takes at least its window power divided by that duty.")
+    print("Duty: rising edges of the gated clock over those of its clock in the power window. A gate is held "
+          "open when it clocks a lane, a bank, the crossbar or the pivot unit, and every cell behind it then takes "
+          "at least its window power divided by that duty.")
     print()
-    print(f"{'Clock gate':<52} {'Counted':>7} {'Cells':>6} {'Edges':>11} {'Duty':>6} {'Window (mW)':>12}"
+    print(f"{'Clock gate':<52} {'Held open':>9} {'Cells':>6} {'Edges':>11} {'Duty':>6} {'Window (mW)':>12}"
           + "".join(f" {'Added ' + str(cycles) + ' (mW)':>16}" for cycles in cases))
     sums = {cycles: 0.0 for cycles in cases}
     for gate in sorted(gates, key=lambda name: natural(wrapper(name))):
         item = gates[gate]
         window_mw = sum(window_of.get(cell, 0.0) for cell in item["cells"]) * 1e3
-        line = (f"{wrapper(gate):<52} {'yes' if item['busy'] else 'no':>7} {len(item['cells']):>6} "
+        line = (f"{wrapper(gate):<52} {'yes' if item['busy'] else 'no':>9} {len(item['cells']):>6} "
                 f"{str(item['gated']) + '/' + str(item['clock']):>11} {item['duty']:>6.3f} {window_mw:>12.3f}")
         for cycles in cases:
             if item["busy"]:
@@ -439,7 +440,7 @@ def run(arguments):
             else:
                 line += f" {'-':>16}"
         print(line)
-    print(f"{'total':<52} {'':>7} {'':>6} {'':>11} {'':>6} {'':>12}"
+    print(f"{'total':<52} {'':>9} {'':>6} {'':>11} {'':>6} {'':>12}"
           + "".join(f" {sums[cycles]:>16.3f}" for cycles in cases))
     if stray:
         print(f"{len(stray)} gates of the trace are not in the layout, first {stray[0]}")
