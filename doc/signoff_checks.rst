@@ -304,7 +304,7 @@ check-topmetal2-selftest     four pairs of TopMetal2 lines, of which one     exa
                                                                              GDS
 check-ir-allbusy-selftest    ``tests/cases/check_ir_allbusy`` on the final   VDD_TRN in both cases, VDD_TRN
                              layout: lanes 30 times busier than in the       over 256 cycles alone, the taps
-                             window for 1,024 cycles, lanes 10 times         and all four drops, and the
+                             window for 1,024 cycles, lanes 10 times         and both VDD_TRN drops, and the
                              busier for 256 cycles alone, one tap a rail,    input for each of the other five
                              the power table without lane 5, an unreadable
                              trace, a missing trace, a 1 s time limit, the
