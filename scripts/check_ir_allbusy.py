@@ -29,6 +29,9 @@ BANKS = 16
 TAPS = 5
 UNIT = re.compile(r"u_trainer\.(g_lane\[\d+\]|g_bank\[\d+\]|u_crossbar|u_pivot)\.")
 SYNTHESIZED = re.compile(r"_\d+_")
+GATE_CELL = re.compile(r"lgcp")
+GATE_WRAPPER_CELL = ".u_cell"
+DROPPED_GATE = "u_trainer.g_lane[5].u_lane.u_clock_gate"
 POWER_TOLERANCE = 0.01
 TCL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "ir_allbusy.tcl")
 
@@ -99,15 +102,48 @@ def units(netlist):
     return unit, clock_cells
 
 
+def gated_cells(netlist):
+    """Cells clocked behind each clock gate: the gate itself and every load
+    of its gated clock, followed through the tree's one-input cells and
+    stopping at the next gate."""
+    layout = netlist.layout
+    gates = sorted(instance for instance, (master, _) in layout.components.items() if GATE_CELL.search(master))
+    behind = {}
+    for gate in gates:
+        cells = {gate}
+        pending = deque(netlist.output_nets.get(gate, []))
+        seen = set(pending)
+        while pending:
+            net = pending.popleft()
+            for load, _ in netlist.loads.get(net, []):
+                if load == "PIN" or load in cells:
+                    continue
+                cells.add(load)
+                if load in gates or len(netlist.input_nets.get(load, [])) != 1:
+                    continue
+                for output in netlist.output_nets.get(load, []):
+                    if output not in seen:
+                        seen.add(output)
+                        pending.append(output)
+        behind[gate] = cells
+    return behind
+
+
+def wrapper(gate):
+    return gate[:-len(GATE_WRAPPER_CELL)] if gate.endswith(GATE_WRAPPER_CELL) else gate
+
+
 # ---------------------------------------------------------------------------
 # Busiest stretch of each unit
 # ---------------------------------------------------------------------------
 
-def busiest(toggles_path, window_cycles):
-    """Ratio of each unit's busiest toggle rate to its rate in the power
-    window, with the place of that stretch and the window's bounds."""
+def read_toggles(toggles_path):
+    """Period, bin length and window of the trace, the toggles of each unit
+    by bin, and each clock gate's rising edges of its gated clock and of its
+    clock inside the window."""
     settings = {}
     rows = {}
+    gates = {}
     with open(toggles_path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.rstrip("\n").split("\t")
@@ -116,12 +152,23 @@ def busiest(toggles_path, window_cycles):
                     settings[words[0]] = float(words[1])
                 elif words[0] == "window_ns":
                     settings["window"] = (float(words[1]), float(words[2]))
+                elif words[0] == "gate":
+                    if len(words) != 4:
+                        raise ValueError
+                    gates[words[1]] = (int(words[2]), int(words[3]))
                 else:
                     rows[words[0]] = [int(value) for value in words[1:]]
             except (IndexError, ValueError):
                 raise InputError(f"{toggles_path} line {number} is not understood: {line.strip()[:60]!r}")
     if len(settings) != 3 or not rows:
         raise InputError(f"{toggles_path} lacks its period, bin length, window or units")
+    return settings, rows, gates
+
+
+def busiest(toggles, window_cycles):
+    """Ratio of each unit's busiest toggle rate to its rate in the power
+    window, with the place of that stretch and the window's bounds."""
+    settings, rows, _ = toggles
     bin_ns = settings["period_ns"] * settings["bin_cycles"]
     span = int(round(window_cycles / settings["bin_cycles"]))
     if span < 1 or span * settings["bin_cycles"] != window_cycles:
@@ -260,13 +307,16 @@ def run(arguments):
     estimate = all(corner.startswith("typ") for corner in corners)
 
     # Layout of the run
-    def_path = arguments.def_path
-    if not def_path:
-        named = [path for path in report.get("inputs", {}) if path.endswith(".def")]
-        def_path = named[0] if named else None
+    inputs = report.get("inputs", {})
+    named = [path for path in inputs if path.endswith(".def")]
+    def_path = arguments.def_path or (named[0] if named else None)
     if not def_path or not os.path.isfile(def_path):
         raise InputError(f"the layout {def_path} of the run is missing")
-    recorded = report.get("inputs", {}).get(def_path) or report.get("inputs", {}).get(os.path.relpath(def_path))
+
+    # A layout given from another folder is held to the run's only DEF.
+    recorded = inputs.get(def_path) or inputs.get(os.path.relpath(def_path))
+    if not recorded and len(named) == 1:
+        recorded = inputs[named[0]]
     if recorded and recorded != sha256(def_path):
         raise InputError(f"{def_path} has changed since the sign-off run")
     masters, _ = layout_views.read_lef(arguments.lef)
@@ -279,6 +329,49 @@ def run(arguments):
     lanes = {found.group(1) for found in map(UNIT.match, layout.components)
              if found and found.group(1).startswith("g_lane")}
     expected = sorted(lanes | {f"g_bank[{index}]" for index in range(BANKS)} | {"u_crossbar", "u_pivot"}, key=natural)
+
+    # Power window of the run
+    windows = {}
+    bench = [figure(report, f"bench_{name}") for name in ("factor_start_ns", "factor_end_ns")]
+    if None not in bench:
+        windows["report"] = tuple(bench)
+    command_path = os.path.join(os.path.dirname(arguments.report), "activity", "run.log.cmd")
+    if os.path.isfile(command_path):
+        with open(command_path) as handle:
+            command = handle.read()
+        bounds = [re.search(rf"\+so_{name}_ns=([\d.]+)", command) for name in ("from", "to")]
+        if None in bounds:
+            raise InputError(f"{command_path} gives no window for the activity")
+        windows["activity run"] = tuple(float(found.group(1)) for found in bounds)
+    if not windows:
+        raise InputError("the report has no figure bench_factor_start_ns and the run no activity command")
+
+    # Clock gates and their duty in the window
+    toggles = read_toggles(arguments.toggles)
+    edges = toggles[2]
+    behind = gated_cells(netlist)
+    missing = sorted((wrapper(gate) for gate in behind if wrapper(gate) not in edges), key=natural)
+    if missing:
+        raise InputError(f"the trace gives no duty for the clock gate {missing[0]}"
+                         + (f" and {len(missing) - 1} more" if len(missing) > 1 else ""))
+    gates = {}
+    opened = {}
+    for gate, cells in behind.items():
+        gated, clock = edges[wrapper(gate)]
+        if gated > clock:
+            raise InputError(f"the clock gate {wrapper(gate)} opens {gated} times in {clock} clock edges")
+        busy = any(unit.get(cell) in expected for cell in cells)
+        if busy and gated == 0:
+            raise InputError(f"the clock gate {wrapper(gate)} is held open and never opens in the power "
+                             f"window, so its open power is unknown")
+        gates[gate] = {"cells": cells, "gated": gated, "clock": clock, "busy": busy,
+                       "duty": gated / clock if clock else 0.0}
+        if busy:
+            for cell in cells:
+                factor = clock / gated
+                if cell not in opened or factor > opened[cell][0]:
+                    opened[cell] = (factor, gate)
+    stray = sorted(set(edges) - {wrapper(gate) for gate in behind}, key=natural)
 
     # Power of every instance in the window
     rows = []
@@ -316,11 +409,42 @@ def run(arguments):
     failed = []
     context = {"report": report, "expected": expected, "unit": unit, "clock_cells": clock_cells,
                "layout": layout, "def_path": def_path, "rows": rows, "resistances": resistances,
-               "signoff_drops": signoff_drops, "corners": corners, "estimate": estimate}
+               "signoff_drops": signoff_drops, "corners": corners, "estimate": estimate,
+               "toggles": toggles, "opened": opened, "added": {}, "windows": windows}
     for cycles in stretches:
         for rule in solve_case(arguments, context, cycles):
             if rule not in failed:
                 failed.append(rule)
+
+    # Clock gates
+    window_of = {name: total for name, _, total in rows}
+    cases = [cycles for cycles in stretches if cycles is not None]
+    print("=== Clock gates")
+    print("Duty: rising edges of the gated clock over those of its clock in the power window. A gate is held "
+          "open when it clocks a lane, a bank, the crossbar or the pivot unit, and every cell behind it then takes "
+          "at least its window power divided by that duty.")
+    print()
+    print(f"{'Clock gate':<52} {'Held open':>9} {'Cells':>6} {'Edges':>11} {'Duty':>6} {'Window (mW)':>12}"
+          + "".join(f" {'Added ' + str(cycles) + ' (mW)':>16}" for cycles in cases))
+    sums = {cycles: 0.0 for cycles in cases}
+    for gate in sorted(gates, key=lambda name: natural(wrapper(name))):
+        item = gates[gate]
+        window_mw = sum(window_of.get(cell, 0.0) for cell in item["cells"]) * 1e3
+        line = (f"{wrapper(gate):<52} {'yes' if item['busy'] else 'no':>9} {len(item['cells']):>6} "
+                f"{str(item['gated']) + '/' + str(item['clock']):>11} {item['duty']:>6.3f} {window_mw:>12.3f}")
+        for cycles in cases:
+            if item["busy"]:
+                added = context["added"][cycles].get(gate, 0.0)
+                sums[cycles] += added
+                line += f" {added:>16.3f}"
+            else:
+                line += f" {'-':>16}"
+        print(line)
+    print(f"{'total':<52} {'':>9} {'':>6} {'':>11} {'':>6} {'':>12}"
+          + "".join(f" {sums[cycles]:>16.3f}" for cycles in cases))
+    if stray:
+        print(f"{len(stray)} gates of the trace are not in the layout, first {stray[0]}")
+    print()
 
     for rule, net, text in failed:
         print(f"FAIL {rule}/{net}: {text}")
@@ -339,14 +463,11 @@ def solve_case(arguments, context, cycles):
     name_of_case = "window" if cycles is None else f"{cycles} cycles"
 
     # Activity of the busiest stretches
-    ratios, window = busiest(arguments.toggles, cycles or arguments.stretch[0])
-    for name in ("factor_start_ns", "factor_end_ns"):
-        printed = figure(context["report"], f"bench_{name}")
-        measured = window[0] if name == "factor_start_ns" else window[1]
-        if printed is None:
-            raise InputError(f"the report has no figure bench_{name}")
-        if abs(printed - measured) > 1e-3:
-            raise InputError(f"the power window's {name} is {printed} in the report and {measured} in the trace")
+    ratios, window = busiest(context["toggles"], cycles or arguments.stretch[0])
+    for source, bounds in context["windows"].items():
+        if max(abs(bounds[0] - window[0]), abs(bounds[1] - window[1])) > 1e-3:
+            raise InputError(f"the power window is {bounds[0]} to {bounds[1]} ns in the {source} and "
+                             f"{window[0]} to {window[1]} ns in the trace")
     missing = [name for name in expected if name not in ratios]
     if missing:
         raise InputError(f"the trace has no toggles of {', '.join(missing)}")
@@ -356,6 +477,8 @@ def solve_case(arguments, context, cycles):
 
     # Power of every instance at the busiest stretches
     load_factor = 1.0 if cycles is None else LOAD_FACTOR
+    opened = context["opened"]
+    added = context["added"].setdefault(cycles, {})
     parts = {}
     busy_rows = []
     window_total = 0.0
@@ -365,6 +488,11 @@ def solve_case(arguments, context, cycles):
         clock = name in context["clock_cells"]
         ratio = 1.0 if clock or kind not in ratios or cycles is None else ratios[kind]["ratio"]
         busy = total + dynamic * (ratio - 1.0)
+        if cycles is not None and name in opened:
+            factor, gate = opened[name]
+            if total * factor > busy:
+                added[gate] = added.get(gate, 0.0) + (total * factor - busy) * 1e3
+                busy = total * factor
         key = kind if kind in ratios else ("clock" if clock else "other")
         window_mw, busy_mw = parts.get(key, (0.0, 0.0))
         parts[key] = (window_mw + total * 1e3, busy_mw + busy * 1e3)
@@ -388,7 +516,8 @@ def solve_case(arguments, context, cycles):
     # Report
     marker = " (estimate)" if context["estimate"] else ""
     print(f"=== Case: {name_of_case}")
-    print(f"Power window {window[0] / 1e3:.3f} to {window[1] / 1e3:.3f} us: {window_total:.2f} mW."
+    print(f"Power window {window[0] / 1e3:.3f} to {window[1] / 1e3:.3f} us, as in the trace and the "
+          f"{' and the '.join(context['windows'])}: {window_total:.2f} mW."
           + ("" if cycles is None else f" Busiest stretches of {cycles} cycles."))
     print(f"SRAM power corner of the sign-off run: {', '.join(sorted(context['corners']))}"
           + (". Figures rest on typical SRAM power and are estimates." if context["estimate"] else ""))
@@ -407,6 +536,7 @@ def solve_case(arguments, context, cycles):
     if cycles is None:
         print(f"Solved at the window's own power: {window_total:.2f} mW, every ratio taken as 1")
     else:
+        print(f"Clock gates held open: {sum(added.values()):.2f} mW more than the busiest data alone gives")
         print(f"Solved at {LOAD_FACTOR:g} times the busiest power: {busy_total * LOAD_FACTOR:.2f} mW{marker}")
         print(f"Limit: {LIMIT_PCT:g}% on each of {' and '.join(CHECKED)} at {LOAD_FACTOR:g} times the busiest "
               f"power over {cycles} cycles")
@@ -470,6 +600,22 @@ def selftest(arguments):
         print(f"selftest: FAIL, the power table cannot be doctored: {error}")
         return 1
 
+    # Trace without the duty of lane 5's gate
+    try:
+        with open(arguments.toggles) as handle:
+            trace = handle.readlines()
+    except OSError as error:
+        print(f"selftest: FAIL, the trace cannot be doctored: {error}")
+        return 1
+    gate_rows = [line for line in trace if line.startswith("gate\t")]
+    no_duty = os.path.join(work, "toggles_no_duty.tsv")
+    dropped = [line for line in gate_rows if line.startswith(f"gate\t{DROPPED_GATE}\t")]
+    if len(dropped) != 1:
+        print(f"selftest: FAIL, the trace holds no duty of {DROPPED_GATE} to take out")
+        return 1
+    with open(no_duty, "w") as target:
+        target.writelines(line for line in trace if line not in dropped)
+
     outcomes = []
     with open(os.path.join(folder, "cases.txt")) as handle:
         cases = [[field.strip() for field in line.split("|")]
@@ -478,7 +624,21 @@ def selftest(arguments):
         extra = shlex.split(options.replace("{case}", folder))
         if "--toggles" not in extra:
             extra += ["--toggles", arguments.toggles]
-        extra = [short if value == "{short_power}" else value for value in extra]
+        extra = [{"{short_power}": short, "{no_duty}": no_duty}.get(value, value) for value in extra]
+
+        # A case's own trace takes the gate rows of the run's trace that it lacks.
+        at = extra.index("--toggles") + 1
+        if extra[at].startswith(folder) and os.path.isfile(extra[at]):
+            joined = os.path.join(work, f"toggles_{name}.tsv")
+            with open(extra[at]) as source:
+                lines = source.readlines()
+            if lines and not lines[-1].endswith("\n"):
+                lines[-1] += "\n"
+            named = {line.split("\t")[1] for line in lines if line.startswith("gate\t")}
+            with open(joined, "w") as target:
+                target.writelines(lines)
+                target.writelines(line for line in gate_rows if line.split("\t")[1] not in named)
+            extra[at] = joined
         try:
             finished = subprocess.run(base + ["--work", os.path.join(work, name)] + extra,
                                       capture_output=True, text=True, timeout=arguments.timeout + 600)
