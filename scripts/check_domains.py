@@ -131,7 +131,8 @@ def classify(netlist):
     cells, into an always-on cell or an output port, and switched otherwise.
     A cell that the flow added is switched when its driver or every one of
     its loads is. A cell that reads the isolation enable is a clamp, and the
-    logic behind its data input stays switched. Cells that drive nothing take
+    logic behind its data input stays switched. The clock of a clamp, such as
+    the isolation synchronizer's first stage, is always-on. Cells that drive nothing take
     the domain of the region that they stand in.
     """
     layout, masters = netlist.layout, netlist.masters
@@ -165,7 +166,7 @@ def classify(netlist):
     seeds = []
     for instance, pins in netlist.input_nets.items():
         if domain.get(instance) == "AON":
-            seeds.extend(net for _, net in pins if instance not in clamps or net in isolation)
+            seeds.extend(net for pin, net in pins if instance not in clamps or net in isolation or pin == "CLK")
     for port, direction in layout.ports.items():
         if direction in ("OUTPUT", "INOUT"):
             seeds.append(layout.port_nets[port])
