@@ -56,6 +56,8 @@ step unit_front_end make -C tests/unit -f front_end.mk
 step unit_always_on make -C tests/unit -f always_on.mk
 step unit_trainer   make -C tests/unit -f trainer.mk schedule trainer
 step survivor_case  python3 tests/survivors/make_pivot_case.py --check
+step gating_lane    python3 tests/gating_lane/prove_lane.py --out build/ci_gating_lane
+step gating_always_on python3 tests/gating/prove_gating.py --out build/ci_gating
 step signoff_function signoff_step build/signoff_ci_function --only lock,design,bench,coverage,mutants,faults
 
 # ===========================================================================
