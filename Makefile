@@ -4,7 +4,9 @@
 
 include tools/tools.mk
 
-THREADS  ?= 8
+# The layouts of release 2.1 were made at six threads, and a layout run
+# repeats exactly only at the same count.
+THREADS  ?= 6
 BUILD    := build
 FLOW_DIR := $(BUILD)/flow
 SYNTH_V  := $(BUILD)/synth/link_trainer.v
