@@ -852,3 +852,80 @@ just before the capture's last pair, where the mutant never raises the
 capture's done and the pass hangs. Mutant 11 needed a channel whose first
 equalizer diagonal is one of 36 values; section 3.3 gives how the case was
 made.
+
+8. Clock gating
+===============
+
+Release 2.1 gates the clocks of idle units (Link Trainer Specification,
+section 6.5), and must show the same value at every port in every cycle as
+release 2.0.1. The testbench, its cases and the extra bench are unchanged.
+
+8.1 Runs
+--------
+
+The twelve runs passed on the gated RTL (commit 1280c9e; RTL unchanged
+since 78150de) at each period below, built with Verilator and the sign-off
+command's options, with the figures of release 2.0.1 at every period.
+
+==========  ===========  ==================  ================
+Period      Runs         ``train_cycles``    ``pivot_latency``
+==========  ===========  ==================  ================
+6.45 ns     12 of 12     19,472              22
+6.2 ns      12 of 12     19,462              22
+5.80 ns     12 of 12     19,443              22
+5.6 ns      12 of 12     19,433              22
+==========  ===========  ==================  ================
+
+The extra bench's ``pivot_case`` and ``capture_gap`` passed at 5.80 and
+6.45 ns, and the planted fault ``fb_valid_over_header`` still fails the
+``partner_sweep`` run (sign-off function checks on commit 78150de, faults
+1 of 1). The unit benches under ``tests/unit`` pass with the gates, whose
+cell is modelled as its latch and AND gate.
+
+8.2 Unit proofs
+---------------
+
+Three gated units are proved equal to release 2.0.1's units (commit
+3137646) cycle for cycle, with every input and reset free, by miters of
+the two units in SymbiYosys. The results of one run of each script on the
+2.1 RTL are listed below.
+
+==================  ===========================  ==========================================  ===========
+Unit                Model of the gate            Result                                      Time
+==================  ===========================  ==========================================  ===========
+Lane                a register behind the gate   equal: bounded check to 12 steps, then      16 s, 16 s
+                    loads where its enable was   k-induction (smtbmc, Yices) with the
+                    high before the edge         pipeline state compared stage by stage
+Tap store           the cell's latch and AND,    equal: bounded check to 10 steps (ABC       171 s, 150 s
+                    clocks free (multiclock)     bmc3), then ABC pdr, in 12 parts of 8 tap
+                                                 words each
+Register port       the cell's latch and AND,    equal: bounded check to 10 steps, then      1 s, 95 s
+                    clocks free (multiclock)     ABC pdr, whole
+==================  ===========================  ==========================================  ===========
+
+The lane's enables come only from flops on the lane's own clock and never
+change while the clock is high, which is what the register model of its
+gate takes. In the latch model the lane's reachability proof ran 16
+minutes without an answer and was stopped; its bounded check passes to 8
+steps. The lane's partial products are cut out as inputs shared by both
+lanes, and the miter also compares the multiply flag and operands, so the
+cut keeps the proof sound.
+
+Each script is seen to fail on a faulty copy of its unit: a lane whose
+``wake`` and drain ignore first and last on a NOP (finding C1) changes the
+lane's result within 7 cycles (2 s), a tap store whose north half gate
+loses ``write_enable`` (finding C3) and one whose south tap gates lose the
+write bit (finding C2) change the tap outputs (1 and 2 s), and a register
+port whose status hold gate misses its first load changes its read data
+(2 s). CI runs both scripts with their self-tests.
+
+Beside the proofs, random co-simulations of both kinds of unit against
+release 2.0.1's were run in Verilator with the latch model: three seeds of
+10 million cycles for the lane (about 630,000 idle NOPs with first or last
+and 510 resets a seed) and eight seeds of one million core cycles for the
+tap store and register port, with no mismatch. These are simulations and
+decide nothing beyond their cycles.
+
+The crossbar, pivot root pipeline, capture, SNR and sequencer gates have
+no unit proof. They are covered by the twelve runs, which compare every
+output in every cycle, and by the mutant check.
