@@ -524,3 +524,63 @@ gives the counts, the spares used and the slack before and after.
 ``make check-masks`` compares the GDS of the eco stage's layout with the
 final one layer by layer and fails if any layer outside the metal stack
 changed.
+
+11. Clock gates
+===============
+
+Release 2.1 adds 126 unit clock gates (Link Trainer Specification, section
+6.5) beside the switched domain's gate. After global placement the place
+stage moves each unit gate to the centre of the cells that it clocks,
+gates that clock only flops first and the tap store's half gates, which
+clock the tap gates, after them. The switched domain's gate keeps its place
+under the clk_core pin. The tree builder then builds a tree below each gate
+from there. A gate is a cell of its own domain, and the domain rule of
+section 2 keeps it in its region.
+
+The gates of the layout of run 21 (commit 1280c9e) are listed below by
+kind, with the mean clock arrival at the gate, the mean depth of the tree
+below it (arrival at its flops or gates less the arrival at the gate) and
+the worst setup slack of its enable, at the slow corner on the flow's
+extraction.
+
+=============================  =====  =================  ===========  =========  ==========  ===========
+Gates                          Count  Place (core, um)   Arrival ns   Below ns   Flops each  Enable ns
+=============================  =====  =================  ===========  =========  ==========  ===========
+Tap store half gates           2      x 2,107 to 2,126,  1.47         1.12       48 gates    +0.567
+                                      y 23 and 1,104
+Tap gates                      96     x 526 to 4,310,    2.59         0.51       16          +0.701
+                                      both bands
+Tap store bundle gates         2      x 1,217 and 2,234  2.10         1.04       64          +1.896
+Register port gates            3      west column        0.35 to 2.57 0.50-0.56  16 to 32    +3.067
+Lane gates                     14     x 1,467 to 3,027,  2.01         1.23       388         +0.718
+                                      y 314 to 714
+Crossbar gate                  1      (2,667, 533)       2.01         1.41       1,408       +3.183
+Pivot root gate                1      (1,129, 771)       1.88         1.26       685         +3.062
+Capture, SNR, sequencer gates  7      front-end column   2.34 to 2.88 0.56-0.78  31 to 100   +2.963
+=============================  =====  =================  ===========  =========  ==========  ===========
+
+A gate is clocked earlier than its flops by the tree below it, so its
+enable has less time than a path between flops. An enable launched by a
+flop with clock arrival L must reach a gate with clock arrival C within
+the period less the setup uncertainty (0.20 ns), the gate's setup (0.09
+to 0.31 ns at the slow corner for the edges of this tree) and L - C. For a
+lane gate, whose ``wake`` flop in train_control has the switched domain's
+mean arrival of 3.07 ns, L - C is 1.06 ns and the enable's budget is
+5.80 - 0.20 - 0.15 - 1.06 = 4.39 ns. For a half gate, whose enable starts
+at the clamps' flops in the switched domain and at the write bits in the
+bands, L - C is about 1.6 ns and the budget about 3.9 ns. The tightest
+enables, the half and tap gates and the lanes, keep 0.57 to 0.72 ns of it.
+
+The tap store's tap gates stand along the bands with their 16 flops, so a
+tap's ``ff_tap`` or ``fb_tap`` bits leave from one leaf, and the tap
+registers stay at the tree depth of their neighbours within 0.07 ns (tap
+gates 0.51 ns below on average, 0.58 ns at most). The request holding
+registers of the register port and the byte stream's port registers are
+not gated (section 6.5 of the specification), so each port interface is
+clocked from one depth of the tree.
+
+A tree buffer that drives more than one SRAM clock after the SRAM clock
+moves of section 9 is sized to ``sg13g2_buf_8``. In the first gated layout
+one ``buf_2`` drove the clocks of banks 12 to 14 with a slew of 0.83 ns
+against the SRAM's 0.595 ns at the slow corner, which also slowed bank 14's
+read data to the worst path (+0.108 ns). Six buffers were sized in run 21.
