@@ -244,6 +244,9 @@ def main():
     parser.add_argument("--depth", type=int, default=10)
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "gating")
     arguments = parser.parse_args()
+
+    # The proof files name their sources from the work folder
+    arguments.out = arguments.out.resolve()
     if shutil.which("sby") is None:
         raise SystemExit("sby not found")
     chosen = [e for e in ENTRIES if not arguments.only or e["name"] in arguments.only.split(",")]

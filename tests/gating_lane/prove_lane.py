@@ -420,6 +420,9 @@ def main():
     parser.add_argument("--engine", choices=["pdr", "induction"], default="induction")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "gating_lane")
     arguments = parser.parse_args()
+
+    # The proof files name their sources from the work folder
+    arguments.out = arguments.out.resolve()
     if shutil.which("sby") is None:
         raise SystemExit("sby not found")
     failed = False
