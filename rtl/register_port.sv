@@ -114,13 +114,24 @@ module register_port (
   logic [15:0] status_q;
   logic        status_seen_q;
 
-  // The copy's gate stands open while the port reset is asserted, so that
-  // the copy sees clock edges in reset whatever state it powered up in.
+  // The copy's gate stands open while the port reset is asserted and for
+  // the first edge after it, so that the copy sees clock edges in reset
+  // whatever state it powered up in. A flop holds this, so that the reset
+  // is never logic.
+  logic status_reset_open;
   logic status_clk;
+
+  always_ff @(posedge clk_reg or negedge reg_reset_n) begin
+    if (!reg_reset_n) begin
+      status_reset_open <= 1'b1;
+    end else begin
+      status_reset_open <= 1'b0;
+    end
+  end
 
   clock_gate u_status_gate (
     .clk         (clk_reg),
-    .enable      ((status_toggle_seen ^ status_seen_q) | ~reg_reset_n),
+    .enable      ((status_toggle_seen ^ status_seen_q) | status_reset_open),
     .test_enable (scan_en),
     .gated_clk   (status_clk)
   );

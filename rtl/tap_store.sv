@@ -105,11 +105,20 @@ module tap_store #(
   // Half gates
   // =========================================================================
 
-  // The half and tap gates stand open while the core reset is asserted, so
-  // that the taps see clock edges in reset whatever state they powered up in.
+  // The half and tap gates stand open while the core reset is asserted and
+  // for the first edge after it, so that the taps see clock edges in reset
+  // whatever state they powered up in. A flop holds this, because the reset
+  // pin used as logic reached the enables and the other flops' resets
+  // without its synchronizer.
   logic reset_open;
 
-  assign reset_open = ~rst_n;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
 
   logic ff_half_clk;
   logic fb_half_clk;
