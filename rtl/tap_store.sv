@@ -59,19 +59,35 @@ module tap_store #(
     end
   end
 
+  // Every gate of the tap store stands open while the core reset is asserted
+  // and for the first edge after it, so that the bundle and the taps see
+  // clock edges in reset whatever state they powered up in, and the taps
+  // take the cleared bundle on that first edge. A flop holds this, because
+  // the reset pin used as logic reached the enables and the other flops'
+  // resets without its synchronizer.
+  logic reset_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
   logic ff_bundle_clk;
   logic fb_bundle_clk;
 
   clock_gate u_ff_bundle_gate (
     .clk         (clk),
-    .enable      (write_enable & ff_we),
+    .enable      ((write_enable & ff_we) | reset_open),
     .test_enable (scan_en),
     .gated_clk   (ff_bundle_clk)
   );
 
   clock_gate u_fb_bundle_gate (
     .clk         (clk),
-    .enable      (write_enable & fb_we),
+    .enable      ((write_enable & fb_we) | reset_open),
     .test_enable (scan_en),
     .gated_clk   (fb_bundle_clk)
   );
@@ -104,21 +120,6 @@ module tap_store #(
   // =========================================================================
   // Half gates
   // =========================================================================
-
-  // The half and tap gates stand open while the core reset is asserted and
-  // for the first edge after it, so that the taps see clock edges in reset
-  // whatever state they powered up in. A flop holds this, because the reset
-  // pin used as logic reached the enables and the other flops' resets
-  // without its synchronizer.
-  logic reset_open;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_open <= 1'b1;
-    end else begin
-      reset_open <= 1'b0;
-    end
-  end
 
   logic ff_half_clk;
   logic fb_half_clk;
