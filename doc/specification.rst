@@ -657,8 +657,9 @@ every edge that it passes and have no hold multiplexer. Each gate is a cell
 of its own domain, and each enable comes from flops on the gate's own clock,
 through the clamps where it leaves the switched domain. The tap store's
 half and tap gates and the status copy's gate also stand open while their
-reset is asserted, so that their flops are clocked in reset like the
-others. The gates of release 2.1 are listed below.
+reset is asserted and for the first edge after it, so that their flops are
+clocked in reset like the others. A flop with an asynchronous set holds
+that state, since a reset pin is never used as logic. The gates of release 2.1 are listed below.
 
 =============================  =========  =========  ===================================  ==============================
 Gate                           Domain     Clock      Enable                               Flops behind the gate
@@ -670,12 +671,12 @@ Bundle gate, one a half        always-on  clk_core   incoming clamped write AND 
 ``u_fb_bundle_gate``)                                                                     bundle
 Half gate, one a half          always-on  clk_core   (incoming clamped write OR           the 48 tap gates of the half
 (``u_ff_half_gate``,                                 registered write bit) AND
-``u_fb_half_gate``)                                  ``write_enable``, OR core reset
+``u_fb_half_gate``)                                  ``write_enable``, OR reset flop
 Tap gate, one a tap (96)       always-on  half gate  select bit of the tap AND            the tap's 16 flops
-(``g_tap[t].u_ff_tap_gate``,                         registered write bit, OR core
-``g_tap[t].u_fb_tap_gate``)                          reset
+(``g_tap[t].u_ff_tap_gate``,                         registered write bit, OR reset
+``g_tap[t].u_fb_tap_gate``)                          flop
 ``u_status_gate``              always-on  clk_reg    status toggle seen and not yet       16 flops of the status copy
-(register port)                                      taken, OR port reset
+(register port)                                      taken, OR reset flop
 ``u_status_hold_gate``         always-on  clk_core   status toggle equal to its           16 flops of the status hold
 (register port)                                      acknowledge
 ``u_read_data_gate``           always-on  clk_core   bridge busy AND trainer answer       32 flops of the answer hold
@@ -745,10 +746,12 @@ reset.
 =====================================  ====================================  ==========================================
 Gates                                  While the reset is asserted           After release
 =====================================  ====================================  ==========================================
-Tap store half and tap gates           open (``rst_core_n``); a trainer      closed until a write arrives
-                                       reset leaves them closed
+Tap store half and tap gates           open (``rst_core_n``); a trainer      open for the first edge after
+                                       reset leaves them closed              ``rst_core_n``, then closed until a
+                                                                             write arrives
 Tap store bundle gates                 closed (``write_enable`` low)         closed until a write arrives
-Register port status gate              open (``rst_reg_n``)                  open for each new status copy
+Register port status gate              open (``rst_reg_n``)                  open for the first edge, then for
+                                                                             each new status copy
 Register port hold and read gates      follow their enables, whose flops     status hold open for the first copy,
                                        reset to the open or closed state     answer hold closed until an answer
 Lane, crossbar and pivot root gates    open (switched reset sets ``drain``,  open for the first edge, then closed
@@ -824,3 +827,10 @@ outline of the Floorplan document, section 1, was sized from the cell area
 placed with this RTL. After the freeze, an RTL change needs a reason from a
 sign-off report, a design review finding or a failing test, and the reason
 is given in the commit that makes it.
+
+Release 2.0 froze its RTL at commit 9f7c056. Release 2.1 opened the RTL
+for clock gating alone, with the power target as the reason of every
+change, and froze it at commit 78150de. At that freeze the design placed
+at 62 % of the core (3,027,973 um2 of design area against 3,046,473 um2
+for release 2.0.1), and synthesis gave 107,057 cells and 14,900 registers,
+against 110,842 and 14,816.
