@@ -830,7 +830,4 @@ is given in the commit that makes it.
 
 Release 2.0 froze its RTL at commit 9f7c056. Release 2.1 opened the RTL
 for clock gating alone, with the power target as the reason of every
-change, and froze it at commit 78150de. At that freeze the design placed
-at 62 % of the core (3,027,973 um2 of design area against 3,046,473 um2
-for release 2.0.1), and synthesis gave 107,057 cells and 14,900 registers,
-against 110,842 and 14,816.
+change, and froze it at commit 5d1b18b.
