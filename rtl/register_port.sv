@@ -114,40 +114,15 @@ module register_port (
   logic [15:0] status_q;
   logic        status_seen_q;
 
-  // The copy's gate stands open while the port reset is asserted and for
-  // the first edge after it, so that the copy sees clock edges in reset
-  // whatever state it powered up in. A flop holds this, so that the reset
-  // is never logic.
-  logic status_reset_open;
-  logic status_clk;
-
+  // The copy keeps the free-running clock and its hold mux. A gate that
+  // opened in reset would either use the port reset as logic or load the
+  // copy on the first edge after it, one edge ahead of the handshake.
   always_ff @(posedge clk_reg or negedge reg_reset_n) begin
     if (!reg_reset_n) begin
-      status_reset_open <= 1'b1;
-    end else begin
-      status_reset_open <= 1'b0;
-    end
-  end
-
-  clock_gate u_status_gate (
-    .clk         (clk_reg),
-    .enable      ((status_toggle_seen ^ status_seen_q) | status_reset_open),
-    .test_enable (scan_en),
-    .gated_clk   (status_clk)
-  );
-
-  always_ff @(posedge status_clk or negedge reg_reset_n) begin
-    if (!reg_reset_n) begin
-      status_q <= 16'd0;
-    end else begin
-      status_q <= status_hold_q;
-    end
-  end
-
-  always_ff @(posedge clk_reg or negedge reg_reset_n) begin
-    if (!reg_reset_n) begin
+      status_q      <= 16'd0;
       status_seen_q <= 1'b0;
     end else if (status_toggle_seen != status_seen_q) begin
+      status_q      <= status_hold_q;
       status_seen_q <= status_toggle_seen;
     end
   end
