@@ -830,4 +830,4 @@ is given in the commit that makes it.
 
 Release 2.0 froze its RTL at commit 9f7c056. Release 2.1 opened the RTL
 for clock gating alone, with the power target as the reason of every
-change, and froze it at commit 5d1b18b.
+change, and froze it at commit a3da520.
