@@ -528,7 +528,7 @@ changed.
 11. Clock gates
 ===============
 
-Release 2.1 adds 126 unit clock gates (Link Trainer Specification, section
+Release 2.1 adds 125 unit clock gates (Link Trainer Specification, section
 6.5) beside the switched domain's gate. After global placement the place
 stage moves each unit gate to the centre of the cells that it clocks,
 gates that clock only flops first and the tap store's half gates, which
@@ -537,27 +537,28 @@ under the clk_core pin. The tree builder then builds a tree below each gate
 from there. A gate is a cell of its own domain, and the domain rule of
 section 2 keeps it in its region.
 
-The gates of the layout of run 21 (commit 1280c9e) are listed below by
+The gates of the layout of run 21 (commit 9949e63) are listed below by
 kind, with the mean clock arrival at the gate, the mean depth of the tree
 below it (arrival at its flops or gates less the arrival at the gate) and
 the worst setup slack of its enable, at the slow corner on the flow's
 extraction.
 
-=============================  =====  =================  ===========  =========  ==========  ===========
-Gates                          Count  Place (core, um)   Arrival ns   Below ns   Flops each  Enable ns
-=============================  =====  =================  ===========  =========  ==========  ===========
-Tap store half gates           2      x 2,107 to 2,126,  1.47         1.12       48 gates    +0.567
-                                      y 23 and 1,104
-Tap gates                      96     x 526 to 4,310,    2.59         0.51       16          +0.701
-                                      both bands
-Tap store bundle gates         2      x 1,217 and 2,234  2.10         1.04       64          +1.896
-Register port gates            3      west column        0.35 to 2.57 0.50-0.56  16 to 32    +3.067
-Lane gates                     14     x 1,467 to 3,027,  2.01         1.23       388         +0.718
-                                      y 314 to 714
-Crossbar gate                  1      (2,667, 533)       2.01         1.41       1,408       +3.183
-Pivot root gate                1      (1,129, 771)       1.88         1.26       685         +3.062
-Capture, SNR, sequencer gates  7      front-end column   2.34 to 2.88 0.56-0.78  31 to 100   +2.963
-=============================  =====  =================  ===========  =========  ==========  ===========
+==============================  =====  ===================  ============  ==========  ==========  ==========
+Gates                           Count  Place (core, um)     Arrival (ns)  Below (ns)  Loads       Enable
+                                                                                      each        (ns)
+==============================  =====  ===================  ============  ==========  ==========  ==========
+Tap store half gates            2      x 2,389 and 2,607,   1.62 to 1.72  1.21        48 gates    +1.666
+                                       both bands
+Tap gates                       96     x 563 to 4,284,      2.81 to 2.93  0.52        16 flops    +1.151
+                                       both bands
+Tap store bundle gates          2      x 1,912 and 2,124    2.58 to 2.62  0.80        64 flops    +2.200
+Register port gates             2      west column          2.72 to 2.80  0.57, 0.68  16, 32      +3.260
+Lane gates                      14     x 1,421 to 2,953,    1.48 to 2.48  1.36        388 flops   +0.863
+                                       y 325 to 688
+Crossbar gate                   1      (2,702, 609)         2.09          1.38        1,408       +3.110
+Pivot root gate                 1      (1,012, 420)         2.29          1.06        685         +3.240
+Capture, SNR, sequencer gates   7      front-end column     2.44 to 2.94  0.55-0.85   31 to 100   +3.033
+==============================  =====  ===================  ============  ==========  ==========  ==========
 
 A gate is clocked earlier than its flops by the tree below it, so its
 enable has less time than a path between flops. An enable launched by a
@@ -568,13 +569,13 @@ lane gate, whose ``wake`` flop in train_control has the switched domain's
 mean arrival of 3.07 ns, L - C is 1.06 ns and the enable's budget is
 5.80 - 0.20 - 0.15 - 1.06 = 4.39 ns. For a half gate, whose enable starts
 at the clamps' flops in the switched domain and at the write bits in the
-bands, L - C is about 1.6 ns and the budget about 3.9 ns. The tightest
-enables, the half and tap gates and the lanes, keep 0.57 to 0.72 ns of it.
+bands, L - C is about 1.4 ns and the budget about 4.1 ns. The tightest
+enables, the lanes and the tap gates, keep 0.86 and 1.15 ns of it.
 
 The tap store's tap gates stand along the bands with their 16 flops, so a
 tap's ``ff_tap`` or ``fb_tap`` bits leave from one leaf, and the tap
-registers stay at the tree depth of their neighbours within 0.07 ns (tap
-gates 0.51 ns below on average, 0.58 ns at most). The request holding
+registers stay at the tree depth of their neighbours within 0.05 ns (tap
+gates 0.52 ns below on average, 0.57 ns at most). The request holding
 registers of the register port and the byte stream's port registers are
 not gated (section 6.5 of the specification), so each port interface is
 clocked from one depth of the tree.
@@ -583,4 +584,5 @@ A tree buffer that drives more than one SRAM clock after the SRAM clock
 moves of section 9 is sized to ``sg13g2_buf_8``. In the first gated layout
 one ``buf_2`` drove the clocks of banks 12 to 14 with a slew of 0.83 ns
 against the SRAM's 0.595 ns at the slow corner, which also slowed bank 14's
-read data to the worst path (+0.108 ns). Six buffers were sized in run 21.
+read data to the worst path (+0.108 ns, record of run 21). Four buffers
+were sized in the layout of run 21.

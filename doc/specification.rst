@@ -656,9 +656,9 @@ enable was high before the edge. The flops behind a gate take their data on
 every edge that it passes and have no hold multiplexer. Each gate is a cell
 of its own domain, and each enable comes from flops on the gate's own clock,
 through the clamps where it leaves the switched domain. The tap store's
-half and tap gates and the status copy's gate also stand open while their
-reset is asserted and for the first edge after it, so that their flops are
-clocked in reset like the others. A flop with an asynchronous set holds
+bundle, half and tap gates also stand open while the core reset is
+asserted and for the first edge after it, so that their flops are clocked
+in reset like the others. A flop with an asynchronous set holds
 that state, since a reset pin is never used as logic. The gates of release 2.1 are listed below.
 
 =============================  =========  =========  ===================================  ==============================
@@ -667,7 +667,7 @@ Gate                           Domain     Clock      Enable                     
 ``u_trainer_clock_gate``       always-on  clk_core   synchronized isolation request       the switched domain
 (power control)                                      (section 6.4)
 Bundle gate, one a half        always-on  clk_core   incoming clamped write AND           48 one-hot select and 16 data
-(``u_ff_bundle_gate``,                               ``write_enable``                     flops of the half's write
+(``u_ff_bundle_gate``,                               ``write_enable``, OR reset flop      flops of the half's write
 ``u_fb_bundle_gate``)                                                                     bundle
 Half gate, one a half          always-on  clk_core   (incoming clamped write OR           the 48 tap gates of the half
 (``u_ff_half_gate``,                                 registered write bit) AND
@@ -675,8 +675,6 @@ Half gate, one a half          always-on  clk_core   (incoming clamped write OR 
 Tap gate, one a tap (96)       always-on  half gate  select bit of the tap AND            the tap's 16 flops
 (``g_tap[t].u_ff_tap_gate``,                         registered write bit, OR reset
 ``g_tap[t].u_fb_tap_gate``)                          flop
-``u_status_gate``              always-on  clk_reg    status toggle seen and not yet       16 flops of the status copy
-(register port)                                      taken, OR reset flop
 ``u_status_hold_gate``         always-on  clk_core   status toggle equal to its           16 flops of the status hold
 (register port)                                      acknowledge
 ``u_read_data_gate``           always-on  clk_core   bridge busy AND trainer answer       32 flops of the answer hold
@@ -731,6 +729,9 @@ Byte receiver, memory BIST                  take input at any time while the tra
 Register port request holding registers     their load condition is a port input of the
                                             same edge; a registered condition would
                                             move every access by one clk_reg cycle
+Register port status copy (clk_reg)         a gate open in reset would use the port
+                                            reset as logic or load the copy one edge
+                                            ahead of the handshake
 Port registers of the tx byte stream        stay at the tree depth of the pilot's
                                             registers
 SRAM clocks                                 a deselected SRAM draws no clock energy
@@ -749,9 +750,9 @@ Gates                                  While the reset is asserted           Aft
 Tap store half and tap gates           open (``rst_core_n``); a trainer      open for the first edge after
                                        reset leaves them closed              ``rst_core_n``, then closed until a
                                                                              write arrives
-Tap store bundle gates                 closed (``write_enable`` low)         closed until a write arrives
-Register port status gate              open (``rst_reg_n``)                  open for the first edge, then for
-                                                                             each new status copy
+Tap store bundle gates                 open (``rst_core_n``); a trainer      open for the first edge after
+                                       reset leaves them closed              ``rst_core_n``, then closed until a
+                                                                             write arrives
 Register port hold and read gates      follow their enables, whose flops     status hold open for the first copy,
                                        reset to the open or closed state     answer hold closed until an answer
 Lane, crossbar and pivot root gates    open (switched reset sets ``drain``,  open for the first edge, then closed

@@ -863,8 +863,8 @@ release 2.0.1. The testbench, its cases and the extra bench are unchanged.
 8.1 Runs
 --------
 
-The twelve runs passed on the gated RTL (commit 1280c9e; RTL unchanged
-since 78150de) at each period below, built with Verilator and the sign-off
+The twelve runs passed on the gated RTL (RTL freeze, commit a3da520) at
+each period below, built with Verilator and the sign-off
 command's options, with the figures of release 2.0.1 at every period.
 
 ==========  ===========  ==================  ================
@@ -878,8 +878,7 @@ Period      Runs         ``train_cycles``    ``pivot_latency``
 
 The extra bench's ``pivot_case`` and ``capture_gap`` passed at 5.80 and
 6.45 ns, and the planted fault ``fb_valid_over_header`` still fails the
-``partner_sweep`` run (sign-off function checks on commit 78150de, faults
-1 of 1). The unit benches under ``tests/unit`` pass with the gates, whose
+``partner_sweep`` run (whole sign-off run on commit 9949e63). The unit benches under ``tests/unit`` pass with the gates, whose
 cell is modelled as its latch and AND gate.
 
 8.2 Unit proofs
@@ -896,10 +895,10 @@ Unit                Model of the gate            Result                         
 Lane                a register behind the gate   equal: bounded check to 12 steps, then      16 s, 16 s
                     loads where its enable was   k-induction (smtbmc, Yices) with the
                     high before the edge         pipeline state compared stage by stage
-Tap store           the cell's latch and AND,    equal: bounded check to 10 steps (ABC       171 s, 150 s
+Tap store           the cell's latch and AND,    equal: bounded check to 10 steps (ABC       178 s, 170 s
                     clocks free (multiclock)     bmc3), then ABC pdr, in 12 parts of 8 tap
                                                  words each
-Register port       the cell's latch and AND,    equal: bounded check to 10 steps, then      1 s, 95 s
+Register port       the cell's latch and AND,    equal: bounded check to 10 steps, then      1 s, 89 s
                     clocks free (multiclock)     ABC pdr, whole
 ==================  ===========================  ==========================================  ===========
 
