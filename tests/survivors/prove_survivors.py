@@ -405,20 +405,24 @@ def cut_products(text, checked):
 
 
 def cut_pivot_products(text):
-    # The seed square and the Newton error products take operands upstream
-    # of error_low, which the mutant does not reach, so each becomes a shared
-    # free input. The operands are outputs that the miter compares.
-    text = apply(text, [("square_low <= seed * seed[8:0];", "square_low <= cut_square_low;"),
+    # The seed, its square and the Newton error products take operands
+    # upstream of error_low, which the mutant does not reach, so each becomes
+    # a shared free input. The operands are outputs that the miter compares.
+    # The seed table's indexed select would also leave x bits that ABC's
+    # AIGER writer refuses.
+    text = apply(text, [("seed <= SEED[normalized[21:14]*17 +: 17];", "seed <= cut_seed;"),
+                        ("square_low <= seed * seed[8:0];", "square_low <= cut_square_low;"),
                         ("square_high <= seed * seed[16:9];", "square_high <= cut_square_high;"),
                         ("error_low <= square * normalized_s5[10:0];", "error_low <= cut_error_low;"),
                         ("error_high <= square * normalized_s5[21:11];", "error_high <= cut_error_high;"),
-                        ("\nendmodule", "\n    assign cut_operands = {seed, square, normalized_s5};\n\nendmodule")],
+                        ("\nendmodule", "\n    assign cut_operands = {normalized, seed, square, normalized_s5};\n\nendmodule")],
                  "cut_pivot_products")
-    return add_ports(text, "pivot", "    input  logic [25:0] cut_square_low,\n"
+    return add_ports(text, "pivot", "    input  logic [16:0] cut_seed,\n"
+                                    "    input  logic [25:0] cut_square_low,\n"
                                     "    input  logic [24:0] cut_square_high,\n"
                                     "    input  logic [44:0] cut_error_low,\n"
                                     "    input  logic [44:0] cut_error_high,\n"
-                                    "    output logic [72:0] cut_operands,")
+                                    "    output logic [94:0] cut_operands,")
 
 
 def load_enable(text):
