@@ -852,3 +852,144 @@ just before the capture's last pair, where the mutant never raises the
 capture's done and the pass hangs. Mutant 11 needed a channel whose first
 equalizer diagonal is one of 36 values; section 3.3 gives how the case was
 made.
+
+7.6 Survivors of the draw on release 2.1
+----------------------------------------
+
+Release 2.1 gates the clocks of the lanes, the crossbar, the pivot's root
+pipeline and the tap store (Link Trainer Specification, section 6.5). In
+the function checks of the sign-off command on commit 1280c9e the runs
+catch 25 of the 30 mutants over all modules (bar 26) and 17 of the 20 in
+control logic (bar 14). Mutants 8, 17, 22 and 94 are the survivors 7, 16,
+23 and 94 of section 7.5 drawn again at the same nodes (8 in bank 10),
+and 3, 28 and 107 are new.
+
+Every survivor was run through ``tests/survivors/prove_survivors.py``,
+which now holds entries for the 2.1 draw beside those of section 7.5. The
+2.0.1 entries take their RTL from release 2.0.1 (commit 3137646), so they
+still elaborate. A unit with clock gates keeps them as the kit cell's
+model, a latch transparent while the clock is low and an AND, with the
+clock a free input (multiclock), so a reset can also rise and fall between
+two edges, as it does while the trainer's clock is stopped at a switched
+power-up. ``scan_en`` is held at 0, since the RTL has no scan multiplexers.
+A depth then counts solver steps, two to a clock cycle. Products whose
+operands the mutant does not reach are cut out as shared free inputs, and
+those operands become outputs that the miter compares, so a cut that a
+mutant could make unsound shows as a difference.
+
+Two entries put train_control's command registers in front of lane 13 for
+mutants 28 and 107. In them ``wake`` is the decode of the command, as
+train_control registers it, and a SCALE always carries first and last,
+because every SCALE of the schedule has both and a lane takes one only
+where it is enabled. Every other lane input stays free. A third entry runs
+107 with the lane gate as a load enable on one clock, as the gated lane's
+own proof does, which is exact there because the mutant changes no reset.
+
+Five self-test entries must come out as stated, or the script fails: the
+synchronizer and the gated sequencer unchanged are proved equal, the
+synchronizer with its output inverted and a lane whose gate ignores
+``drain`` are found changed, and the gated capture's arm branch is found
+reached. With the lane's fault taken out of its self-test the script was
+seen to fail ("expected changed"). The limits are a bounded check to depth
+12 under 600 s and pdr under 1,200 s, and the entries ran four at a time.
+The results are listed below.
+
+======  =====================================  ========================  =============================================
+Mutant  Change                                 State                     Unit run, engine and time
+======  =====================================  ========================  =============================================
+3       pivot ``error_low`` never reset        undecided at the unit,    pivot with the seed, its square and the
+                                               no port shows it          error products as shared inputs: bounded
+                                                                         check to 12 steps passes (90 s), pdr stopped
+                                                                         at its 1,200 s limit
+8       bank 10 ``read_now``, ``write`` stuck  the unit changes, no      memory wrapper with the macro cut out: bounded
+        at 0 in ``!write``                     port shows it             check finds ``rdata`` different at step 3
+                                                                         (1 s)
+17      AND clamp of ``ff_data`` bit 6,        proved no change          the 23-bit clamp with the gated tap store:
+        ``iso_n`` stuck at 1                                             pdr proves no change in 479 s (bounded
+                                                                         check to 12 steps passes, 489 s)
+22      train control ``lane_req`` never       undecided at the unit,    train control: bounded check to 12 passes
+        reset                                  no port shows it          (113 s), pdr stopped at its 1,200 s limit
+28      lane 13 ``product_last`` never reset   the unit changes with     free inputs: bounded check finds the operand
+                                               free inputs; undecided    stage different at step 7 (1 s); with
+                                               under the command rules   train_control's command registers, bounded
+                                                                         check to 12 steps passes (5 s) and pdr
+                                                                         stopped at its 1,200 s limit
+94      train control ``next_rowbase``,        proved that the arm it    train control: pdr proves the arm
+        ``rows > LANE_STRIDE`` stuck at 1      removes is never taken    unreachable in 387 s (bounded check 4 s);
+        (control)                                                        the miter itself passes the bounded check
+                                                                         (133 s) and pdr stopped at 1,200 s
+107     lane 13 ``product_live``, ``(product_  the unit changes with     free inputs: bounded check finds the operand
+        op != NOP) || product_first`` stuck    free inputs; undecided    stage different at step 7 (1 s); with the
+        at 0 (control)                         under the command rules   command registers and the latch model,
+                                                                         bounded check to 12 steps passes (6 s) and
+                                                                         pdr stopped at its 1,200 s limit; with the
+                                                                         gate as a load enable, bounded check stopped
+                                                                         at 600 s without a trace and pdr at 1,200 s
+======  =====================================  ========================  =============================================
+
+The free-input traces of 28 and 107 hold ``wake`` low under a command,
+which train_control never does. In 28 a reset that falls just after an
+edge leaves ``product_last`` set, so the mutant's gate stays open for a
+multiply that the design's closed gate skips. In 107 the mutant's gate
+closes while the design's is held open by the product stage, and the
+design takes a command that the mutant misses.
+
+The reasons why no port shows the survivors that change their units, or
+that stay undecided, are given below from the RTL.
+
+========  ======================================================================
+Mutant    Reason
+========  ======================================================================
+3         The root pipeline has no hold multiplexers, and the gate opens for a
+          take and the twelve edges after it. A stale ``error_low`` after a
+          reset between two edges reaches ``error_scaled`` on the first edge
+          after the reset, and ``rho_out`` on the fourth edge of the next
+          take. By the thirteenth edge every stage holds that take's data,
+          and the schedule selects RHO for the broadcast only in the cycle
+          after it (take at offset 11, SCALE at offset 19, five stages of
+          ``sel_line``). ``fail`` does not depend on ``error_low``.
+8         As 7 in section 7.4: the crossbar takes a wrapper's read register
+          only in cycle c + 4 of its own read, which a write never shares.
+22        As 23 in section 7.4. The stale request reads bank 0, word 0 in the
+          first cycle after a reset with the clock stopped. The crossbar gate
+          is open in that cycle (``busy`` is set in reset) and stays open
+          while the read is in flight, so the word reaches the lane's return
+          registers, which every later read reloads before it is used.
+28        A set ``product_last`` after a reset sets ``round_last`` on the
+          second edge after the release, and ``result`` is loaded on the
+          third. The accumulator and ``round_kind`` then still hold their
+          reset values, so ``result`` is loaded with 0, the value it already
+          holds.
+107       The term removed keeps the gate open while the product stage holds
+          a command without last. Without it the gate can close for one edge
+          with the command in the addend stage, which happens only when
+          nothing is in the stages before and after it and no command
+          follows within three cycles. The command then reaches the
+          accumulator one edge later. A command with last is never delayed,
+          since ``product_last`` stays in the term, and ``result`` is loaded
+          only by such a command, three or more edges after any delayed one.
+          A SCALE without last would be delayed too, but the schedule issues
+          every SCALE with first and last.
+========  ======================================================================
+
+Lane 13 does take lone commands without last in every pass. In FEEDBACK
+it is enabled but not yet active at offset 0 of the first three rounds,
+and gets a NOP with first that clears its accumulator; its first MADD
+follows 13, 27 or 41 cycles later. A start command or a failed pivot can
+cut a pass after any command, and the lanes then get no command until
+CORRELATE, whose first CORR clears the accumulator. In each case the clear
+or the sum lands one edge later in the mutant and is overwritten or read
+only after it has landed. No extra bench run was therefore written for
+107. By the reasons above no command sequence that train_control can issue
+changes lane 13's ``result``, but the unit proof under the command rules
+is undecided, and the free-input difference needs ``wake`` low under a
+command.
+
+The score over all modules stays at 25 of 30, one short of its bar, and
+the mutant row stays in the pending list. The results come from the
+script at commit ab1b85c, except 22, 94's arm and the latch-model runs of
+28 and 107 under the command rules, which ran with the script before it.
+In that state the gated miters still ignored output bits where the design
+without the mutant is x, and the pivot's seed table was not cut out. Two
+runs (94 and 107 with the load enable) were ended by an outside signal
+after 580 and 311 s and were run again in full.
