@@ -33,7 +33,7 @@ def float_pin(text, name, pin):
 
 
 def register_driving(port, instances, drivers, sequential, aliases):
-    """The register behind an output port, through buffers."""
+    """The register behind an output port, through buffers and inverters."""
     by_name = {name: (cell, connections) for cell, name, connections in instances}
     bit = aliases.get((port, None), (port, None))
     for _ in range(20):
@@ -43,7 +43,7 @@ def register_driving(port, instances, drivers, sequential, aliases):
         cell, connections = by_name[name]
         if cell in sequential:
             return name
-        if not re.match(r"sg13g2_buf_", cell):
+        if not re.match(r"sg13g2_(buf|inv)_", cell):
             raise domains.NetlistError(f"{port} is driven through {cell} {name}, not a register")
         bit = domains.bit_names(connections["A"], {}, name)[0]
     raise domains.NetlistError(f"no register found behind {port}")
