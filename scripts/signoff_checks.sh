@@ -13,7 +13,7 @@ PENDING=signoff/pending
 # The groups share no build output, so they run side by side. Within a
 # group the checks run in order, since a check and its self-test share
 # their extraction, trace or views.
-GROUPS=(
+CHECK_GROUPS=(
     "check-floorplan check-floorplan-selftest check-scan check-scan-selftest check-reset-x check-reset-x-selftest check-isolation check-isolation-selftest check-aon-power check-aon-power-selftest"
     "check-domains check-domains-selftest check-topmetal2 check-topmetal2-selftest check-ir-allbusy check-ir-allbusy-selftest check-worst-paths-selftest"
     "check-clocks check-clocks-selftest check-views check-views-selftest"
@@ -38,7 +38,7 @@ run_group() {
 
 rm -f "$LOG_DIR"/*.status
 pids=()
-for group in "${GROUPS[@]}"; do
+for group in "${CHECK_GROUPS[@]}"; do
     run_group "$group" &
     pids+=($!)
 done
@@ -52,7 +52,7 @@ failed=0
 missed=0
 failures=()
 echo
-for group in "${GROUPS[@]}"; do
+for group in "${CHECK_GROUPS[@]}"; do
     for target in $group; do
         echo "== $target"
         if [ ! -f "$LOG_DIR/$target.status" ]; then
