@@ -27,6 +27,13 @@ the testbench changed. The design is not signed off: that run ended open on
 the mutant score alone, 25 of 30 over all modules against the bar of 26
 (Verification document, section 7.5).
 
+Release 2.1 is the same outline, pins, pin order, pads and grid with clock
+gates on every unit that idles (Link Trainer Specification, section 6.5).
+Its layout is run 21, rebuilt by the whole sign-off of commit 1280c9e
+(record of run 21). It draws 150.9 mW in the factorization window and
+2.166 mW on VDD after link-up (section 3.4). Its power and drop are
+given in section 3.4; the other figures below name the run that made them.
+
 1. Outline and pins
 ===================
 
@@ -193,6 +200,48 @@ VDD        18.4           0.79 %, 9.5 mV         1.21 %, 14.5 mV
 VDD_TRN    280.0          1.49 %, 17.9 mV        0.51 %, 6.1 mV
 VSS        298.6          1.54 %, 18.5 mV        0.46 %, 5.5 mV
 =========  =============  =====================  ==========================
+
+
+3.4 Power budget of release 2.1
+-------------------------------
+
+The chip's power budget should take the figures below for release 2.1 at
+5.80 ns, at the typical corner with the activity of the workload run, from
+the sign-off run and the project checks of run 21. Release 2.0.1's figures
+at the same period are given beside them.
+
+==================================  ==============  ==============  ==========================================
+Case                                2.0.1 (mW)      2.1 (mW)        Source
+==================================  ==============  ==============  ==========================================
+Factorization window, both rails    204.9           150.9           sign-off power, ``power_mw``
+Window, VDD / VDD_TRN               19.5 / 185.5    2.3 / 148.6     ``make power-by-unit``
+VDD after link-up (VDD_TRN off,     18.778          2.166           ``check-aon-power``
+isolation on, both clocks running)
+All busy, 1.25 times, 1,024 cycles  452             357             ``check-ir-allbusy``, every gate of a busy
+                                                                    unit held open
+All busy, 1.25 times, 256 cycles    582             464             ``check-ir-allbusy``
+==================================  ==============  ==============  ==========================================
+
+The window's power by kind is clock 32.9, sequential 72.3, combinational
+20.5 and macro 25.1 mW, against 41.3, 112.4, 26.1 and 25.1 mW in release
+2.0.1. After link-up the always-on clock tree above the tap store's gates
+draws 1.3 mW, the register port's free-running handshake and request
+registers 0.7 mW and power control 0.2 mW; the tap store's 1,536 flops take
+no clock edge. The SRAMs' power rests on typical SRAM models, so the macro
+and all-busy figures are estimates.
+
+The drops of run 21 are listed below. The window's are the sign-off
+command's at the window's power; the all-busy case holds every gate of a
+busy lane, the crossbar and the pivot unit open in every cycle, since the
+window's gated clock power would understate it (Design Review, finding C5).
+
+=========  ================  =====================  =====================
+Rail       Window            All busy, 1,024        All busy, 256
+=========  ================  =====================  =====================
+VDD        0.37 %            0.46 %                 0.46 %
+VDD_TRN    0.50 %            1.05 %                 1.48 %
+VSS        0.48 %            1.08 %                 1.44 %
+=========  ================  =====================  =====================
 
 4. TopMetal2 over the block
 ===========================

@@ -532,3 +532,104 @@ change no output of their units, 0 and 7 change their units but reach no
 port, and 23 is undecided at its unit (Verification document, section
 7.5). The other open items of release 2.0 (section 4.3) stand, except the
 bench miss and the project checks, which are closed.
+
+6. Release 2.1
+==============
+
+Release 2.1 gates the clocks of the units that idle, at the 172 MHz grade,
+with the outline, pins, pin order, pads and grid of release 2.0.1 and the
+same value at every port in every cycle. Its RTL is frozen at commit
+a3da520, and its layout is run 21. Release 2.1 is commit a8520f1; the
+whole sign-off ran on 9949e63, which differs from it in the project-check
+runner, ``break_netlist.py``, the recorded figures and documents. A chip
+takes 2.1 in place of 2.0.1 with new views and masks and the same pins.
+
+6.1 Changes
+-----------
+
+==============================  ============================================
+Change                          Why and where
+==============================  ============================================
+125 unit clock gates            tap store (halves, tap words, write
+                                bundles), register port answer and status
+                                holds, 14 lanes, crossbar, pivot root
+                                pipeline, capture, SNR, sequencer
+                                (specification, section 6.5)
+Hold multiplexers removed       the flops behind a gate take their data on
+behind the gates                every edge that it passes
+Gates placed at the centre of   ``flow/place.tcl``; the tree is built below
+their flops                     each gate (Floorplan, section 11)
+Tree buffers that drive         ``flow/cts.tcl``: SRAM clock slew (record of
+several SRAM clocks sized to    run 21, section 2.1)
+``buf_8``
+Power goal of 180 mW            sign-off configuration
+``check-aon-power``             VDD power after link-up on the final
+                                netlist (Layout Sign-off Checks, section 10)
+``check-ir-allbusy`` holds      the window's gated clock power must not
+every gate of a busy unit open  stand in for the all-busy case (finding C5)
+Unit proofs against release     ``tests/gating_lane``, ``tests/gating``,
+2.0.1 of the lane, tap store    each with self-tests, in CI
+and register port
+Project checks run in four      ``scripts/signoff_checks.sh``
+groups side by side
+==============================  ============================================
+
+6.2 Before and after
+--------------------
+
+The figures of release 2.0.1 (runs 19 and 20) and of release 2.1 (run 21)
+are listed below at 5.80 ns.
+
+==================================  ====================  ====================
+Figure                              Release 2.0.1         Release 2.1
+==================================  ====================  ====================
+Power in the window                 204.9 mW              150.9 mW
+Clock / sequential / combinational  41.3 / 112.4 / 26.1   32.9 / 72.3 / 20.5
+/ macro                             / 25.1 mW             / 25.1 mW
+Lanes / crossbar / pivot / tap      61.7 / 14.9 / 6.0 /   39.1 / 11.3 / 2.0 /
+store / switched clock tree         12.4 / 35.5 mW        0.1 / 31.5 mW
+VDD power after link-up             18.778 mW             2.166 mW
+Cells (synthesis)                   110,842               106,383
+Design area placed at freeze,       3,046,473 um2, 63 %   3,020,099 um2, 62 %
+utilization
+Design area final, utilization      3,225,830 um2, 66 %   3,211,694 um2, 66 %
+Cell area (sign-off)                2.187 mm2             2.172 mm2
+Setup, slow / hold, fast            +0.138 / +0.091 ns    +0.203 / +0.146 ns
+Window drop VDD / VDD_TRN / VSS     0.66 / 0.55 / 0.59 %  0.37 / 0.50 / 0.48 %
+All-busy drop, 256 cycles,          0.83 / 1.75 / 1.76 %  0.46 / 1.48 / 1.44 %
+VDD / VDD_TRN / VSS
+==================================  ====================  ====================
+
+6.3 Sign-off
+------------
+
+==============================  ===========================  ==============================
+Run                             Verdict                      Notes
+==============================  ===========================  ==============================
+Whole ``make signoff`` from a   SIGNOFF OPEN, 29 checks      mutant row alone open; make
+clean checkout of 9949e63       pass                         exit 2 after 3,615 s, the
+                                                             project-check runner ran no
+                                                             check (``GROUPS``)
+Project checks on the same      23 of 24 pass                ``check-views`` fails on the
+build, runner mended (a8520f1)                               slow view's tap outputs
+``--release`` on the same       SIGNOFF FAIL                 the mutant check alone; 30
+layout (commit 7560917)                                      checks pass, record (22 of 22
+                                                             figures equal) among them;
+                                                             2,576 s
+Timing at 6.45 ns on the same   7 of 7 pass                  setup +0.853, hold +0.146 ns
+layout
+CI, fresh clone of a8520f1,     28 of 28 steps pass          2,058 s
+empty home folder
+==============================  ===========================  ==============================
+
+6.4 Open at release
+-------------------
+
+The design is not signed off: the mutant score over all modules is 25 of
+30 against the bar of 26 (Verification document, section 7.6), the
+project's checks ran on the whole run's build from the mended runner and
+not within that run, and ``check-views`` fails on the slow corner's
+Liberty view, which reads the tap and tx outputs up to 0.100 ns tighter
+than sign-off. The crossbar, pivot root, capture, SNR and sequencer gates
+have no unit proof. The other open items of release 2.0 (section 4.3)
+stand.

@@ -148,18 +148,108 @@ In the window VDD draws 2.29 mW (19.47 in 2.0.1) and VDD_TRN 148.60 mW
 (185.48). The gates of the lanes stand open 0.33 to 0.68 of the window,
 the crossbar's 0.60 and the pivot's 0.14 (check-ir-allbusy's duty table).
 
-``check-aon-power`` gives 2.201 mW on VDD after link-up on layout a,
-against 18.778 mW in release 2.0.1 and the limit of 3.755 mW. Every tap
-store gate took 0 edges in the 1,500-cycle stretch, both half gates among
-them, and the write bits alone still take every edge.
+``check-aon-power`` gives 2.166 mW on VDD after link-up on the whole run's
+layout, against 18.778 mW in release 2.0.1 and the limit of 3.755 mW.
+Every tap store gate took 0 edges in the 1,500-cycle stretch, both half
+gates among them, and the write bits alone still take every edge.
+
+.. code-block:: text
+
+   u_always_on.u_tap_store.u_fb_half_gate.u_cell GCLK    sg13g2_slgcp_1   0
+   u_always_on.u_tap_store.u_ff_half_gate.u_cell GCLK    sg13g2_slgcp_1   0
+   VDD after link-up: 2.166 mW, limit 3.755 mW
+   check-aon-power: PASS in 71 s
 
 ==============================  ==============  ==============
 VDD after link-up               2.0.1 (mW)      2.1 (mW)
 ==============================  ==============  ==============
-Tap store                       11.745          0.028
-Always-on clock tree            5.799           1.307
-Register port                   1.042           0.675
+Tap store                       11.745          0.035
+Always-on clock tree            5.799           1.238
+Register port                   1.042           0.700
 Power control                   0.182           0.182
-Other                           0.010           0.009
-Total                           18.778          2.201
+Other                           0.010           0.011
+Total                           18.778          2.166
 ==============================  ==============  ==============
+
+4. Drop
+=======
+
+The sign-off command's drops at the window's power are 0.37 % on VDD,
+0.50 % on VDD_TRN and 0.48 % on VSS (0.66, 0.55 and 0.59 % in release
+2.0.1, at its higher power). ``check-ir-allbusy`` holds every gate of a
+busy lane, the crossbar and the pivot unit open in every cycle, each
+gated cell at its window power divided by its gate's duty where that is
+more than its data-scaled power, and solves 1.25 times the busiest power
+(Layout Sign-off Checks, section 5). These rest on typical SRAM power and
+are estimates.
+
+==========  ============================  ============================
+Rail        1,024 cycles, 356.7 mW        256 cycles, 464.1 mW
+==========  ============================  ============================
+VDD         0.46 %                        0.46 %
+VDD_TRN     1.05 %                        1.48 %
+VSS         1.08 %                        1.44 %
+==========  ============================  ============================
+
+5. Whole sign-off
+=================
+
+The whole ``make signoff`` ran from a clean clone of commit 9949e63 beside
+the locked limits, at 8 cores, with ``--record``. The flow took 12 minutes
+to GDS and the views 6 more. The sign-off command ended in SIGNOFF OPEN:
+29 checks passed, and the mutant check, listed in ``signoff/pending``, was
+open.
+
+.. code-block:: text
+
+   PASS  crossings    12 of 12 items passed, 510 s
+   PASS  slack        60 of 60 items passed, 1869 s
+   PASS  clocks       24 of 24 items passed, 2345 s
+   OPEN  mutants      1 of 2 items passed, 2495 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN link_trainer (not signed off): 29 passed; open: mutants;
+     not applicable: frozen, rebuilt, levels, record
+
+The project's checks then did not run: the runner's group list was named
+``GROUPS``, which bash keeps as its own variable and does not assign, so
+the runner ran one target named ``0``, and ``make signoff`` ended with
+exit 2 after 3,615 s. The runner was mended (commit a8520f1, which also
+carries ``break_netlist.py``'s inverter rule of section 5.1, the recorded
+figures and documents), the clone was moved to it, and the runner was
+started on the same build. 23 of its 24 checks passed
+(``check-isolation`` 1,062 s, ``check-ir-allbusy`` 823 s, ``check-clocks``
+658 s, ``check-aon-power`` 91 s, all self-tests), and ``check-views``
+failed on the slow corner:
+
+.. code-block:: text
+
+   FAIL timing/slow: ff_tap[719] hold: 0.951 ns in the chip top, 1.051 at
+     sign-off; ...
+   typ      ff_tap    setup    768    2.004     2.060   -0.064   -0.056
+   VIEWS FAIL: timing/slow (1018 s)
+
+The Liberty views give the ``ff_tap``, ``fb_tap`` and ``tx`` outputs 0.04
+to 0.100 ns less setup and hold slack in a chip top than the flat sign-off
+gives, at every corner, against a bound of -0.100 ns, which the slow view
+reaches. The views are pessimistic there, and the cause was not found in
+this release.
+
+5.1 CI
+------
+
+CI from a fresh clone of commit 9949e63 with an empty home folder failed
+two steps: the gating proofs, run with a relative work folder, stopped at
+once (mended in b69f6c2, before the run), and ``check-reset-x-selftest``
+stopped where the repair of this layout drives ``pwr_done`` through an
+inverter pair (mended in 4c7ebae). On commit a8520f1 all 28 steps passed
+in 2,058 s.
+
+5.2 Release run
+---------------
+
+``signoff run signoff/link_trainer.toml --release`` on the same build,
+from commit 7560917 with its own output folder, ended in SIGNOFF FAIL on
+the mutant check alone (25 of 30), with 30 checks passed, the record check
+among them (22 of 22 figures equal to ``runs/signoff.csv``), in 2,576 s.
+A timing run at 6.45 ns on the same layout passed 7 of 7 checks: setup
++0.853 ns, hold +0.146 ns, in 2,228 s.
