@@ -767,3 +767,12 @@ Every tap store flop, in both halves, was clocked on all 1,500 edges of
 the stretch, and the switched domain's gate gave no edge. The cells
 counted as other are spares, fill, decap and antenna cells and 18 buffers
 that feed the switched domain.
+
+On the layout of release 2.1 (run 21, commit 9949e63), in the project
+checks of that build, the check gave 2.166 mW and passed in 91 s, and its
+self-test passed in 164 s. The tap store drew 0.035 mW, the always-on
+clock tree 1.238 mW, the register port 0.700 mW and power control
+0.182 mW. All 100 gates of the tap store, both half gates among them, and
+the register port's answer-hold gate gave no edge. The status hold gate
+opened 145 times for the status handshake, and of the tap store only its
+two write bits still took every edge.

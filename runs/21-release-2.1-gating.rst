@@ -108,7 +108,9 @@ after the port reset, one edge ahead of the handshake. A gate that opens
 in reset there either uses the reset as logic or loads early, so the copy
 went back to the free-running clock with its hold mux (commit a3da520, the
 RTL freeze of release 2.1), and the port is proved equal again (pdr, 89 s).
-The whole run was started again on commit 9949e63.
+A run started on commit 44501c1 was stopped in its clock tree stage by a
+stray kill and then set aside for this change, and the whole run was
+started again on commit 9949e63.
 
 3. Power
 ========
