@@ -472,7 +472,10 @@ View                               Result
 ``.lib``                           pin; each of the 1,695 grouped ports of a
                                    chip top built from the LEF and Liberty
                                    lies within -100 to +50 ps of sign-off's
-                                   slack for that port, at every corner
+                                   slack for that port, at every corner (the
+                                   bound below -100 ps is 5 % of the clock's
+                                   latency where that is more, since release
+                                   2.1: Layout Sign-off Checks, section 8)
 ``link_trainer.v``, ``.pg.v``      1,704 signal ports and 303,742 instances in
                                    both
 ``link_trainer.{corner}.spef``     read with every driver annotated, the

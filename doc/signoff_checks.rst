@@ -473,10 +473,18 @@ The bounds of each comparison are listed below.
 ====================================  ============  ==========================================
 Comparison                            Bound         Reason
 ====================================  ============  ==========================================
-chip top against sign-off, slack of   -100 ps to    no clock reconvergence credit between the
-each port                             +50 ps        budget's reference register and the
-                                                    register behind the port, no derate inside
-                                                    the model's check arcs
+chip top against sign-off, slack of   -100 ps, or   the top counts an output's budget from
+each port                             -5 % of the   0.95 of the clock's mean register latency
+                                      clock's       and reads the model's arc without derate,
+                                      latency if    where sign-off counts it from the
+                                      more, to      reference register's arrival derated as
+                                      +50 ps        the launching register's is; the top reads
+                                                    about 5 % of (latency - clock-to-output)
+                                                    less, and never more than 5 % of the
+                                                    latency (run 21: 3.4 % of it at each
+                                                    corner); the inputs' offsets and the
+                                                    model's check arcs, without derate too,
+                                                    nearly cancel
 hand-off SDC against the project's    10 ps         one reference register for every corner,
 SDC, worst setup and hold                           the project's nearest at each corner
 hand-off SDC against sign-off, worst  30 ps         the views' extraction, the same engine

@@ -28,13 +28,26 @@ GDS_TEXT = {(8, 25): "Metal1", (10, 25): "Metal2", (30, 25): "Metal3", (50, 25):
             (67, 25): "Metal5", (126, 25): "TopMetal1", (134, 25): "TopMetal2"}
 SESSION_LIMIT = 900
 
-# The chip top may read up to 50 ps more slack than sign-off and up to
-# 100 ps less. The view has no clock reconvergence credit between the
-# register that sets a budget and the one that launches or captures, which
-# makes the outputs read pessimistic, and no derate inside its check arcs,
-# which the inputs' offsets only partly make up for.
+# The chip top may read up to 50 ps more slack than sign-off, and less by
+# up to 100 ps or by VARIATION times the clock's mean register latency at
+# the corner, whichever is more. For an output the top counts the budget
+# from (1 - VARIATION) of that latency and takes the view's clock-to-output
+# arc, which holds no derate; sign-off counts it from the reference
+# register's own arrival, derated late like the launching register's for
+# setup and early like it for hold, with no reconvergence credit on such a
+# path. The top then reads about VARIATION x (latency - clock-to-output)
+# less slack on both checks, never more than VARIATION x latency. On release
+# 2.1's layout (run 21) the outputs on clk_core read 3.4 % of that latency
+# less at each corner: 0.105 ns of 3.130 at slow, 0.066 of 1.953 at typ,
+# 0.043 of 1.282 at fast. For inputs the same offsets and the view's check
+# arcs, which hold no derate either, nearly cancel.
 OPTIMISM = 0.050
 PESSIMISM = 0.100
+
+
+def pessimism_bound(latency):
+    """Largest shortfall of slack in the chip top for a port on a clock of this latency."""
+    return max(PESSIMISM, VARIATION * latency)
 
 # A stand-alone SDC names one reference register for each clock, the one
 # nearest the mean arrival at all corners, where the project's constraints
@@ -639,6 +652,17 @@ def write_groups(path, directions):
                                   for (name, direction), patterns in groups.items()))
 
 
+def group_clocks(ports):
+    """Clock of every netlist port that a group names."""
+    clocks = {}
+    for _, direction, clock, _, patterns in GROUPS:
+        kind = "input" if direction == "in" else "output"
+        for port, port_kind in ports.items():
+            if port_kind == kind and any(fnmatch.fnmatchcase(port, glob.replace("[", "[[]")) for glob in patterns):
+                clocks[port] = clock
+    return clocks
+
+
 def group_members(ports):
     """Group of every netlist port that a group names."""
     members = {}
@@ -705,6 +729,7 @@ def check_timing(checks, views, work, pnr, timer, environment, corners, libs, te
     write_groups(work / "groups.txt", ("in", "out"))
     write_groups(work / "input_groups.txt", ("in",))
     members = group_members(ports)
+    clocks = group_clocks(ports)
     sessions = {}
     rows = []
     try:
@@ -753,11 +778,15 @@ def check_timing(checks, views, work, pnr, timer, environment, corners, libs, te
                     problems.append(f"{port} {check}: no reference slack")
                 else:
                     rows.append((corner, name, port, check, slack, signed, slack - signed))
-                    if slack - signed > OPTIMISM or slack - signed < -PESSIMISM:
-                        problems.append(f"{port} {check}: {slack:.3f} ns in the chip top, {signed:.3f} at sign-off")
+                    bound = pessimism_bound(latency[clocks[port]])
+                    if slack - signed > OPTIMISM or slack - signed < -bound:
+                        problems.append(f"{port} {check}: {slack:.3f} ns in the chip top, {signed:.3f} at sign-off"
+                                        f" (from -{bound:.3f} to +{OPTIMISM:.3f})")
             compared = len({port for port, _ in found})
             checks.result(f"timing/{corner}", problems,
-                          f"{compared} ports from {-PESSIMISM * 1000:.0f} to +{OPTIMISM * 1000:.0f} ps of sign-off's slack")
+                          f"{compared} ports from "
+                          + ", ".join(f"-{pessimism_bound(value) * 1000:.0f} ({clock})" for clock, value in latency.items())
+                          + f" to +{OPTIMISM * 1000:.0f} ps of sign-off's slack")
     finally:
         for session, _, _ in sessions.values():
             if session.poll() is None:
