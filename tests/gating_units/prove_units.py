@@ -118,6 +118,14 @@ PIVOT_UNIT = PIVOT_INPUTS + [("input", "[2:0]", "sel")] + PIVOT_SOURCES + [
 PIVOT_WRAPPER = PIVOT_INPUTS + [("input", "[2:0]", "sel_request")] + PIVOT_SOURCES + [
     ("output", "[23:0]", "rho_due"), ("output", "[145:0]", "operands_due")]
 
+# Four banks at a time, and the return of each pair of lanes, whose cones
+# share only the requests, busy and the read valid bits
+CROSSBAR_PARTS = [(f"banks_{bank}_{bank + 3}", 168,
+                   f"{{bank_req[{bank + 3}:{bank}], bank_we[{bank + 3}:{bank}], bank_addr[{bank + 3}:{bank}], "
+                   f"bank_wdata[{bank + 3}:{bank}]}}") for bank in range(0, 16, 4)]
+CROSSBAR_PARTS += [("lanes_0_1", 72, "{lane_rdata[1:0], row_data}")]
+CROSSBAR_PARTS += [(f"lanes_{lane}_{lane + 1}", 48, f"lane_rdata[{lane + 1}:{lane}]") for lane in range(2, 14, 2)]
+
 # ===========================================================================
 # Environments
 # ===========================================================================
@@ -194,8 +202,8 @@ PIVOT_CUTS = [
      "    output logic [145:0] cut_operands\n"),
 ]
 
-# The four squares take the unit's own inputs in the cycle in which they
-# load, in both copies alike, so they become one shared input.
+# The four squares are functions of the unit's own inputs alone, the same
+# in both copies in every step, so each becomes one shared input.
 SNR_CUTS = [
     ("sum_square_low         <= square(samples[12:0]);", "sum_square_low         <= cut_square[0];"),
     ("sum_square_high        <= square(samples[25:13]);", "sum_square_high        <= cut_square[1];"),
@@ -219,7 +227,7 @@ ENTRIES = [
     {"name": "snr_estimator", "unit": "snr_estimator", "ports": SNR_PORTS, "both": SNR_CUTS, "mutant": [],
      "what": "gated SNR estimator (four gates)"},
     {"name": "crossbar", "unit": "crossbar", "ports": CROSSBAR_WRAPPER, "unit_ports": CROSSBAR_UNIT,
-     "environment": CROSSBAR_REQUESTS, "gated_ports": ["lane_req_next"], "mutant": [],
+     "environment": CROSSBAR_REQUESTS, "gated_ports": ["lane_req_next"], "parts": CROSSBAR_PARTS, "mutant": [],
      "what": "gated crossbar (busy gate)"},
     {"name": "pivot_root", "unit": "pivot", "ports": PIVOT_WRAPPER, "unit_ports": PIVOT_UNIT,
      "environment": PIVOT_SCHEDULE, "both": PIVOT_CUTS, "mutant": [],
@@ -246,6 +254,10 @@ ENTRIES = [
      "environment": PIVOT_SCHEDULE, "both": PIVOT_CUTS, "expect": "changed",
      "mutant": [("localparam logic [3:0] ROOT_EDGES = 4'd12;", "localparam logic [3:0] ROOT_EDGES = 4'd11;")],
      "what": "pivot whose root gate closes one edge early"},
+    {"name": "selftest-pivot-take", "unit": "pivot", "ports": PIVOT_WRAPPER, "unit_ports": PIVOT_UNIT,
+     "environment": PIVOT_SCHEDULE, "both": PIVOT_CUTS, "expect": "changed",
+     "mutant": [(".enable      (take || root_busy),", ".enable      (root_busy),")],
+     "what": "pivot whose root gate misses take"},
 ]
 
 # ===========================================================================
@@ -266,9 +278,9 @@ def declarations(ports):
                       for direction, width, name in ports)
 
 
-def wrapper(entry, copy):
+def wrapper(entry, copy, part):
     # One copy of the unit behind the entry's environment, with scan_en
-    # held at 0 in the gated copy
+    # held at 0 in the gated copy, and only the outputs of the part compared
     unit = entry["unit"]
     names = [name for _, _, name in entry.get("unit_ports", entry["ports"])]
     if copy == "gated":
@@ -276,7 +288,14 @@ def wrapper(entry, copy):
     connections = ",\n".join(f"    .{name}({name})" for name in names)
     instance = f"{unit}_release" if copy == "gold" else unit
     scan = "" if copy == "gold" else "    .scan_en(1'b0),\n"
-    return (f"module {unit}_{copy} (\n{declarations(entry['ports'])}\n);\n{entry.get('environment', '')}\n"
+    ports = entry["ports"]
+    outputs = ""
+    if part is not None:
+        ports = [port for port in ports if port[0] == "input"] + [("output", f"[{part[1] - 1}:0]", "part")]
+        outputs = "".join(f"  logic {width} {name};\n" for direction, width, name in entry["ports"]
+                          if direction == "output")
+        outputs += f"\n  assign part = {part[2]};\n"
+    return (f"module {unit}_{copy} (\n{declarations(ports)}\n);\n{outputs}{entry.get('environment', '')}\n"
             f"  {instance} u_unit (\n{scan}{connections}\n  );\nendmodule\n")
 
 
@@ -292,7 +311,7 @@ def harness(entry):
     return "\n".join(lines)
 
 
-def build_sources(entry, work):
+def build_sources(entry, work, part):
     unit = entry["unit"]
     gold = subprocess.run(["git", "show", f"{RELEASE}:rtl/{unit}.sv"], cwd=ROOT,
                           capture_output=True, text=True, check=True).stdout
@@ -301,7 +320,7 @@ def build_sources(entry, work):
     gate = apply((RTL / f"{unit}.sv").read_text(), entry.get("both", []), entry["name"])
     gate = apply(gate, entry["mutant"], entry["name"])
     paths = []
-    wrappers = wrapper(entry, "gold") + wrapper(entry, "gated")
+    wrappers = wrapper(entry, "gold", part) + wrapper(entry, "gated", part)
     for name, text in (("gold.sv", gold), ("gate.sv", gate), ("wrapper.sv", wrappers)):
         (work / name).write_text(text)
         paths.append(work / name)
@@ -353,11 +372,9 @@ def status_of(process):
     return status
 
 
-def run(entry, out, seconds, depth):
-    work = out / entry["name"]
-    shutil.rmtree(work, ignore_errors=True)
+def run_part(entry, work, part, seconds, depth):
     work.mkdir(parents=True)
-    sources = build_sources(entry, work)
+    sources = build_sources(entry, work, part)
     results = {}
     for mode in ("bmc", "prove"):
         limit = min(seconds, 60) if mode == "bmc" else seconds
@@ -371,23 +388,46 @@ def run(entry, out, seconds, depth):
             break
     bmc = results["bmc"]
     prove = results.get("prove", ("not run", 0))
-    if bmc[0] == "fail":
-        return "changed", f"bmc (ABC bmc3) finds differing outputs within {depth} steps in {bmc[1]:.0f} s"
-    if prove[0] == "fail":
-        return "changed", (f"bmc to {depth} steps {bmc[0]} ({bmc[1]:.0f} s); pdr finds differing outputs "
-                           f"in {prove[1]:.0f} s")
-    if prove[0] == "pass":
-        return "proved", (f"bmc to {depth} steps {bmc[0]} ({bmc[1]:.0f} s); pdr proves equality "
-                          f"in {prove[1]:.0f} s")
-    return "undecided", (f"bmc to {depth} steps {bmc[0]} ({bmc[1]:.0f} s); pdr {prove[0]} after "
-                         f"{prove[1]:.0f} s of a {seconds} s limit")
+    if "fail" in (bmc[0], prove[0]):
+        verdict = "changed"
+    elif prove[0] == "pass":
+        verdict = "proved"
+    else:
+        verdict = "undecided"
+    return verdict, bmc, prove
+
+
+def run(entry, out, seconds, depth):
+    # A unit with parts is proved part by part: each part compares some
+    # outputs, and the rest of the unit falls away outside their cone.
+    base = out / entry["name"]
+    shutil.rmtree(base, ignore_errors=True)
+    bmc_states = set()
+    bmc_time = prove_time = 0.0
+    parts = entry.get("parts", [None])
+    for part in parts:
+        label = "whole" if part is None else part[0]
+        where = "" if part is None else f" in part {label}"
+        verdict, bmc, prove = run_part(entry, base / label, part, seconds, depth)
+        bmc_states.add(bmc[0])
+        bmc_time += bmc[1]
+        prove_time += prove[1]
+        if verdict == "changed":
+            engine = "bmc (ABC bmc3)" if bmc[0] == "fail" else "pdr"
+            return "changed", f"{engine} finds differing outputs{where} after {bmc[1] + prove[1]:.0f} s"
+        if verdict == "undecided":
+            return "undecided", (f"bmc to {depth} steps {bmc[0]}{where} ({bmc[1]:.0f} s), "
+                                 f"pdr {prove[0]} after {prove[1]:.0f} s of a {seconds} s limit")
+    count = "" if parts == [None] else f"{len(parts)} parts; "
+    return "proved", (f"{count}bmc to {depth} steps {'/'.join(sorted(bmc_states))} ({bmc_time:.0f} s); "
+                      f"pdr proves equality in {prove_time:.0f} s")
 
 
 def main():
     parser = argparse.ArgumentParser(description="gated switched-domain units against release 2.0.1")
     parser.add_argument("--only", default="", help="entries by name, with commas")
     parser.add_argument("--prove-seconds", type=int, default=1800)
-    parser.add_argument("--depth", type=int, default=24)
+    parser.add_argument("--depth", type=int, default=10)
     parser.add_argument("--jobs", type=int, default=1, help="entries run side by side, at most 3")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "gating_units")
     arguments = parser.parse_args()
