@@ -1069,3 +1069,65 @@ decide nothing beyond their cycles.
 The crossbar, pivot root pipeline, capture, SNR and sequencer gates have
 no unit proof. They are covered by the twelve runs, which compare every
 output in every cycle, and by the mutant check.
+
+8.3 Unit proofs of the switched-domain gates
+--------------------------------------------
+
+The gates of the sequencer, capture unit, SNR estimator, crossbar and
+pivot root pipeline are proved against release 2.0.1's units by
+``tests/gating_units/prove_units.py``. Its miters are built as in the tap
+store's proof: the cell's latch and AND with the clock free (multiclock),
+``scan_en`` held at 0, every input and reset free in every step, and every
+register starting at zero. ABC's bmc3 runs to 10 steps (five cycles) under
+a 60 s limit, and ABC's pdr then runs under a 1,800 s limit. The results
+of one run of the script with its defaults on commit 61681a9 (497 s in
+all) are listed below.
+
+====================  =====  ==========  ==================  ==========  ==============================
+Unit                  Gates  Engine      Depth or proof      Time        Result
+====================  =====  ==========  ==================  ==========  ==============================
+Sequencer, every      1      bmc3        trace at step 1     1 s         changed (``vs_addr`` after a
+port                                                                     reset)
+Sequencer, vs_addr    1      bmc3, pdr   10 steps, proof     1 s, 14 s   equal
+with vs_req
+Capture               2      bmc3, pdr   10 steps, proof     2 s, 18 s   equal
+SNR estimator         4      bmc3, pdr   10 steps, proof     13 s, 97 s  equal
+Crossbar, 11 parts    1      bmc3, pdr   10 steps, proof     29 s, 97 s  equal
+Pivot root pipeline   1      bmc3, pdr   10 steps, proof     6 s, 82 s   equal under the schedule's
+                                                                         RHO rule
+====================  =====  ==========  ==================  ==========  ==============================
+
+The one difference found is in the sequencer. After every reset, release
+2.0.1's sequencer loads ``vs_addr`` with the stream's base address (144)
+on the first edge, while the gated one keeps 0 until the first ``go``
+opens its gate. ``vs_req`` is low in both copies all that time, and
+train_control takes the address only with ``vs_req``, so no trainer port
+shows it. With ``vs_addr`` compared only while ``vs_req`` is set, the
+sequencer is proved equal.
+
+Two units are proved with part of their inputs driven as train_control
+drives them. The crossbar's ``lane_req`` is train_control's register of
+``lane_req_next``, since its gate opens a cycle ahead of a request. The
+crossbar is proved in 11 parts of four banks or two lanes. An earlier run
+of the script (bmc to 24 steps) proved it whole in one part, where pdr took
+790 s. The pivot's ``sel`` selects RHO only in the cycle after
+the thirteenth edge from a take, where the schedule broadcasts the root,
+and ``rho_out``, which no unit reads, is compared only in that cycle. The
+gated root pipeline holds its last root where release 2.0.1's loads a new
+value on every edge, so the ports cannot be equal without that rule.
+
+The SNR estimator's four squares depend on the unit's inputs alone and
+are cut out as shared inputs. The pivot's seed table and its five
+products are cut out too, and their operands are compared in the cycle in
+which a take's data pass through them, so a cut that the gate could make
+unsound shows as a difference.
+
+Seven self-tests with a faulty enable must be found changed, or the
+script fails. All seven were found changed in the run above: a sequencer
+gate without ``go`` (1 s), a capture write gate without the hunt and a
+stream gate one cycle early (2 s each), an SNR energy gate without
+``clear`` (pdr, 37 s), a crossbar ``busy`` without the fan-out request
+(14 s), a pivot gate that closes one edge early (pdr, 79 s) and one without
+``take`` (3 s). With one self-test's expected result set wrong, the script
+was seen to exit 1. Every unit was attempted and none stayed undecided.
+CI runs the script with its self-tests.

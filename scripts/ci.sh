@@ -58,6 +58,7 @@ step unit_trainer   make -C tests/unit -f trainer.mk schedule trainer
 step survivor_case  python3 tests/survivors/make_pivot_case.py --check
 step gating_lane    python3 tests/gating_lane/prove_lane.py --out build/ci_gating_lane
 step gating_always_on python3 tests/gating/prove_gating.py --out build/ci_gating
+step gating_units   python3 tests/gating_units/prove_units.py --out build/ci_gating_units
 step signoff_function signoff_step build/signoff_ci_function --only lock,design,bench,coverage,mutants,faults
 
 # ===========================================================================
