@@ -1117,8 +1117,8 @@ gated root pipeline holds its last root where release 2.0.1's loads a new
 value on every edge, so the ports cannot be equal without that rule.
 
 The SNR estimator's four squares depend on the unit's inputs alone and
-are cut out as shared inputs. The pivot's seed table and its five
-products are cut out too, and their operands are compared in the cycle in
+are cut out as shared inputs. The pivot's seed table and its six
+partial products are cut out too, and their operands are compared in the cycle in
 which a take's data pass through them, so a cut that the gate could make
 unsound shows as a difference.
 

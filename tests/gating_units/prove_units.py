@@ -32,8 +32,8 @@
 #             other cycle is replaced by ZERO. rho_out, which no unit reads,
 #             is compared in that cycle alone.
 #
-# The pivot's seed table and its five products are cut out as shared free
-# inputs. Each operand becomes an output that the miter compares in the
+# The pivot's seed table and its six partial products are cut out as shared
+# free inputs. Each operand becomes an output that the miter compares in the
 # cycle in which a take's data pass through it, so a cut that the gate could
 # make unsound shows as a difference. Products off those cycles reach no
 # compared output, since each stage loads on every open edge.
