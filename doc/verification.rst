@@ -1066,9 +1066,7 @@ and 510 resets a seed) and eight seeds of one million core cycles for the
 tap store and register port, with no mismatch. These are simulations and
 decide nothing beyond their cycles.
 
-The crossbar, pivot root pipeline, capture, SNR and sequencer gates have
-no unit proof. They are covered by the twelve runs, which compare every
-output in every cycle, and by the mutant check.
+The gates of the switched-domain units are proved in section 8.3.
 
 8.3 Unit proofs of the switched-domain gates
 --------------------------------------------
