@@ -29,8 +29,9 @@ the mutant score alone, 25 of 30 over all modules against the bar of 26
 
 Release 2.1 is the same outline, pins, pin order, pads and grid with clock
 gates on every unit that idles (Link Trainer Specification, section 6.5).
-Its layout is run 21, rebuilt by the whole sign-off of commit 1280c9e
-(record of run 21). It draws 150.9 mW in the factorization window and
+Its layout is run 21, built by the whole sign-off of commit 9949e63 and
+rebuilt with the same checksums by that of commit 643b515 (records of runs
+21 and 22). It draws 150.9 mW in the factorization window and
 2.166 mW on VDD after link-up (section 3.4). Its power and drop are
 given in section 3.4; the other figures below name the run that made them.
 
@@ -272,14 +273,15 @@ under ``clk_core`` (Link Trainer Specification, section 6.1). Port budgets
 count from the mean clock arrival at the registers (Link Trainer
 Interface, section 1), which is the insertion delay of the block's tree.
 The mean arrivals and the spread at the port registers from the whole
-sign-off of release 2.0 (run 18) are listed below (slow, typical and fast
-corner).
+sign-off of release 2.1 (run 22) are listed below (slow, typical and fast
+corner). The tap store's gates put clk_core's arrival at slow 0.366 ns
+later than in release 2.0 (2.823 ns, run 18).
 
 ============  ===========  ==========  ===========  ======================  =======================
 Clock         Port         Function    Scan shift   Mean arrival (ns)       Port register skew (ns)
 ============  ===========  ==========  ===========  ======================  =======================
-``clk_core``  north        5.80 ns     40 ns        2.823, 1.760, 1.162     0.316, 0.197, 0.119
-``clk_reg``   west         20 ns       40 ns        0.521, 0.326, 0.215     0.002, 0.003, 0.003
+``clk_core``  north        5.80 ns     40 ns        3.189, 1.988, 1.303     0.307, 0.167, 0.101
+``clk_reg``   west         20 ns       40 ns        0.483, 0.302, 0.201     0.003, 0.002, 0.002
 ============  ===========  ==========  ===========  ======================  =======================
 
 5.2 Resets

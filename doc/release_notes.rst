@@ -539,9 +539,10 @@ bench miss and the project checks, which are closed.
 Release 2.1 gates the clocks of the units that idle, at the 172 MHz grade,
 with the outline, pins, pin order, pads and grid of release 2.0.1 and the
 same value at every port in every cycle. Its RTL is frozen at commit
-a3da520, and its layout is run 21. Release 2.1 is commit a8520f1; the
-whole sign-off ran on 9949e63, which differs from it in the project-check
-runner, ``break_netlist.py``, the recorded figures and documents. A chip
+a3da520, and its layout is run 21, rebuilt with the same checksums in run
+22. Release 2.1 is commit 643b515, on which the whole sign-off of run 22
+and the release run ran. Later commits add the unit proofs of the
+switched-domain gates and documents alone. A chip
 takes 2.1 in place of 2.0.1 with new views and masks and the same pins.
 
 6.1 Changes
@@ -620,16 +621,26 @@ Timing at 6.45 ns on the same   7 of 7 pass                  setup +0.853, hold 
 layout
 CI, fresh clone of a8520f1,     28 of 28 steps pass          2,058 s
 empty home folder
+Whole ``make signoff`` from a   SIGNOFF OPEN, 29 checks      mutant row alone open; all 24
+clean checkout of 643b515       pass                         project checks pass in the
+(run 22)                                                     same run; make exit 0 after
+                                                             6,147 s; layout checksums of
+                                                             run 21
+``--release`` on the same       SIGNOFF FAIL                 the mutant check alone; 30
+layout (commit 643b515)                                      checks pass, record (22 of 22
+                                                             figures equal) among them;
+                                                             2,505 s
+CI, fresh clone of afc6b54,     29 of 29 steps pass          2,423 s, unit proofs of every
+empty home folder                                            gated unit among them
 ==============================  ===========================  ==============================
 
 6.4 Open at release
 -------------------
 
 The design is not signed off: the mutant score over all modules is 25 of
-30 against the bar of 26 (Verification document, section 7.6), the
-project's checks ran on the whole run's build from the mended runner and
-not within that run, and ``check-views`` fails on the slow corner's
-Liberty view, which reads the tap and tx outputs up to 0.100 ns tighter
-than sign-off. The crossbar, pivot root, capture, SNR and sequencer gates
-have no unit proof. The other open items of release 2.0 (section 4.3)
-stand.
+30 against the bar of 26 (Verification document, section 7.6). The other
+open items of release 2.0 (section 4.3) stand. Run 21's project checks,
+which had run beside the whole run rather than in it, ran within run 22,
+where ``check-views`` passed with its pessimism bound at 5 % of the
+clock's latency (record of run 22, section 2). The switched-domain gates
+have unit proofs since then (Verification document, section 8.3).

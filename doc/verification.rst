@@ -862,7 +862,9 @@ the function checks of the sign-off command on commit 1280c9e the runs
 catch 25 of the 30 mutants over all modules (bar 26) and 17 of the 20 in
 control logic (bar 14). Mutants 8, 17, 22 and 94 are the survivors 7, 16,
 23 and 94 of section 7.5 drawn again at the same nodes (8 in bank 10),
-and 3, 28 and 107 are new.
+and 3, 28 and 107 are new. The whole runs of commits 9949e63 and 643b515
+(runs 21 and 22), on the frozen RTL, left the same seven survivors, with
+25 of 30 over all modules and 18 of 20 in control logic.
 
 Every survivor was run through ``tests/survivors/prove_survivors.py``,
 which now holds entries for the 2.1 draw beside those of section 7.5. The

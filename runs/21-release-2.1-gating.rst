@@ -13,7 +13,7 @@ Release 2.1 gates the clocks of idle units at the 172 MHz grade, with the
 outline, pins and pin order of release 2.0.1 and the same value at every
 port in every cycle (Link Trainer Specification, section 6.5). Run 20 gave
 the baseline. This record gives the two layouts of the gated RTL and the
-whole ``make signoff`` from a clean checkout of commit 1280c9e with
+whole ``make signoff`` from a clean checkout of commit 9949e63 with
 ``--record``.
 
 Both layouts were taken from synthesis through the finish stage at six

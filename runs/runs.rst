@@ -11,7 +11,7 @@ its record in the file of the same number. WNS, TNS and hold are given as
 the flow's figure on extracted wires (global-route estimate for run 01)
 and sign-off's, both at the slow corner for setup and at the worst corner
 for hold. Overflow counts the global-route edges short of tracks. Runs 17
-to 21 are timed at 5.80 ns, the others at 6.45 ns.
+to 22 are timed at 5.80 ns, the others at 6.45 ns.
 
 ===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
 Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns         Overflow  DRC  Area, util.   Note
@@ -37,4 +37,5 @@ Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns      
 19   2026-12-25  638276d  signoff  +0.06 / +0.14   0.0 / 0.0       +0.09 / +0.09   0         0    3.23, 66%     release 2.0.1: run 18 rebuilt, mended bench
 20   2026-12-26  0a4e418  power    -               -               -               -         -    3.23, 66%     2.1 baseline, 18.778 mW after link-up
 21   2026-12-26  9949e63  signoff  +0.18 / +0.20   0.0 / 0.0       +0.14 / +0.15   0         0    3.21, 66%     release 2.1: 125 gates, 150.9 mW, recorded
+22   2026-12-26  643b515  signoff  +0.18 / +0.20   0.0 / 0.0       +0.14 / +0.15   0         0    3.21, 66%     run 21 rebuilt, all project checks pass
 ===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
