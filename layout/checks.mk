@@ -21,7 +21,7 @@ CHECK_MODES  = --mode trainer_on=constraints/trainer_on.sdc \
 # resistance and capacitance this share above and below it.
 RC_SPREAD = 0.10
 
-CHECKS = check-domains check-clocks check-topmetal2 check-ir-allbusy check-views check-masks
+CHECKS = check-domains check-clocks check-topmetal2 check-ir-allbusy check-em check-views check-masks
 
 .PHONY: checks checks-selftest $(CHECKS) $(addsuffix -selftest,$(CHECKS))
 
@@ -183,3 +183,57 @@ power-by-unit:
 # changes or removes one of its reports.
 check-worst-paths-selftest:
 	$(PYTHON) scripts/worst_paths.py --selftest tests/cases/worst_paths
+
+# ---------------------------------------------------------------------------
+# Current density of the supply grids
+# ---------------------------------------------------------------------------
+
+EM_DIR      = $(CHECK_DIR)/em
+EM_SCAN_DIR = $(EM_DIR)/scan
+EM_SOLVER   = openroad -exit -no_splash -threads 4
+EM_CASE_ARGS = --def $(FLOW_DIR)/final.def --netlist $(FINAL_V) --cells $(MODEL_FILES) \
+               --solver "$(EM_SOLVER)" $(CHECK_LEF)
+
+# Random shift data through full chains at the scan clock, dumped over 256
+# cycles of the final netlist. ATPG shift toggles about half the flops a
+# cycle, where the scan check's patterns toggle few.
+$(EM_SCAN_DIR)/stretch.vcd: $(FINAL_V) tests/signoff/scan_power_tb.sv $(CHAIN_RECORD) scripts/scan_chain_lengths.py
+	@mkdir -p $(EM_SCAN_DIR)
+	$(PYTHON) scripts/scan_chain_lengths.py $(CHAIN_RECORD) --out $(EM_SCAN_DIR)/lengths.hex
+	$(call write_list,$(EM_SCAN_DIR)/files.f,$(MODEL_FILES) $(FINAL_V) tests/signoff/scan_power_tb.sv)
+	@rm -f $@ $@.new
+	cd $(EM_SCAN_DIR) && timeout 1200 $(call simulate,$(abspath $(EM_SCAN_DIR))/files.f,scan_power_tb,$(SIM_GATE) \
+	    +lengths=$(abspath $(EM_SCAN_DIR))/lengths.hex +scan_dump=$(abspath $@).new) > shift.log 2>&1 \
+	    || { tail -20 shift.log; rm -f $(abspath $@).new; exit 1; }
+	grep -q '^SCAN STRETCH ' $(EM_SCAN_DIR)/shift.log || { tail -20 $(EM_SCAN_DIR)/shift.log; exit 1; }
+	@mv $@.new $@
+
+# Cases: the sign-off run's own window, both all-busy stretches of
+# check-ir-allbusy, random scan shift, and the always-on grid after
+# link-up at check-aon-power's stretch. The last two are solved here, side
+# by side.
+EM_CASES = --case "window=$(SIGNOFF_DIR)/ir:VDD,VDD_TRN,VSS:factorization window, trainer_on at the sign-off period" \
+           --case "busy_1024=$(ALLBUSY_DIR)/solve/stretch_1024:VDD,VDD_TRN,VSS:all busy over 1024 cycles, 1.25 times" \
+           --case "busy_256=$(ALLBUSY_DIR)/solve/stretch_256:VDD,VDD_TRN,VSS:all busy over 256 cycles, 1.25 times" \
+           --case "scan_shift=$(EM_SCAN_DIR)/solve:VDD,VDD_TRN,VSS:random scan shift at 40 ns" \
+           --case "trainer_off=$(EM_DIR)/trainer_off:VDD,VSS:after link-up, isolation on, VDD_TRN off"
+
+check-em: $(EM_SCAN_DIR)/stretch.vcd
+	@rm -rf $(EM_SCAN_DIR)/solve $(EM_DIR)/trainer_off
+	$(PYTHON) scripts/em_cases.py scan $(EM_CASE_ARGS) --vcd $(EM_SCAN_DIR)/stretch.vcd --log $(EM_SCAN_DIR)/shift.log \
+	    --spef $(AON_SPEF) --cell-lib $(AON_CELL_LIB) --sram-lib $(AON_SRAM_LIB) --timer "$(AON_TIMER)" \
+	    --work $(EM_SCAN_DIR)/solve > $(EM_DIR)/scan.log 2>&1 & scan=$$!; \
+	$(PYTHON) scripts/em_cases.py trainer_off $(EM_CASE_ARGS) --instances $(AON_DIR)/power/instances.tsv \
+	    --work $(EM_DIR)/trainer_off > $(EM_DIR)/trainer_off.log 2>&1 & off=$$!; \
+	wait $$scan; scan_status=$$?; wait $$off; off_status=$$?; \
+	cat $(EM_DIR)/scan.log $(EM_DIR)/trainer_off.log; [ $$scan_status -eq 0 ] && [ $$off_status -eq 0 ]
+	$(PYTHON) scripts/check_em.py --def $(FLOW_DIR)/final.def $(CHECK_LEF) --report $(SIGNOFF_REPORT) $(EM_CASES) \
+	    > $(EM_DIR)/report.txt; status=$$?; cat $(EM_DIR)/report.txt; exit $$status
+
+# A good case on the always-on grid at a uniform load, then a halved
+# limit, doubled currents, one raised current, an unparsed line, a segment
+# off the grid, a net without segments, a missing net, a doubled power and
+# a missing limit
+check-em-selftest:
+	$(PYTHON) scripts/check_em.py --selftest --def $(FLOW_DIR)/final.def --netlist $(FINAL_V) --cells $(MODEL_FILES) \
+	    --solver "$(EM_SOLVER)" --work $(EM_DIR)/selftest $(CHECK_LEF)

@@ -317,7 +317,8 @@ def run(arguments):
     recorded = inputs.get(def_path) or inputs.get(os.path.relpath(def_path))
     if not recorded and len(named) == 1:
         recorded = inputs[named[0]]
-    if recorded and recorded != sha256(def_path):
+    def_sha256 = sha256(def_path)
+    if recorded and recorded != def_sha256:
         raise InputError(f"{def_path} has changed since the sign-off run")
     masters, _ = layout_views.read_lef(arguments.lef)
     layout = layout_views.Layout(def_path)
@@ -410,7 +411,7 @@ def run(arguments):
     context = {"report": report, "expected": expected, "unit": unit, "clock_cells": clock_cells,
                "layout": layout, "def_path": def_path, "rows": rows, "resistances": resistances,
                "signoff_drops": signoff_drops, "corners": corners, "estimate": estimate,
-               "toggles": toggles, "opened": opened, "added": {}, "windows": windows}
+               "toggles": toggles, "opened": opened, "added": {}, "windows": windows, "def_sha256": def_sha256}
     for cycles in stretches:
         for rule in solve_case(arguments, context, cycles):
             if rule not in failed:
@@ -512,6 +513,9 @@ def solve_case(arguments, context, cycles):
         for layer, ohms in context["resistances"].items():
             handle.write(f"{layer}\t{ohms}\n")
     reports, taps = solve(arguments, context["def_path"], power_path, layers_path, work)
+    with open(os.path.join(work, "case.json"), "w") as handle:
+        json.dump({"case": name_of_case, "def_sha256": context["def_sha256"], "nets": list(SUPPLIES),
+                   "power_mw": busy_total * load_factor}, handle, indent=2)
 
     # Report
     marker = " (estimate)" if context["estimate"] else ""

@@ -88,6 +88,7 @@ step check_reset_x            make check-reset-x
 step check_reset_x_selftest   make check-reset-x-selftest
 step check_domains            make check-domains
 step check_domains_selftest   make check-domains-selftest
+step check_em_selftest        make check-em-selftest
 step worst_paths_selftest     make check-worst-paths-selftest
 
 # ===========================================================================

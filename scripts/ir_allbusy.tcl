@@ -101,6 +101,6 @@ foreach name [split $::env(NETS) ,] {
     puts "TAPS $name $taps"
 
     analyze_power_grid -net $name -vsrc $out_dir/$name.sources \
-        -voltage_file $out_dir/$name.voltage.csv
+        -voltage_file $out_dir/$name.voltage.csv -enable_em -em_outfile $out_dir/$name.current.csv
     puts "SOLVED $name"
 }

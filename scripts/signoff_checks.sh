@@ -14,10 +14,16 @@ PENDING=signoff/pending
 # group the checks run in order, since a check and its self-test share
 # their extraction, trace or views.
 CHECK_GROUPS=(
-    "check-floorplan check-floorplan-selftest check-scan check-scan-selftest check-reset-x check-reset-x-selftest check-isolation check-isolation-selftest check-aon-power check-aon-power-selftest"
+    "check-floorplan check-floorplan-selftest check-scan check-scan-selftest check-reset-x check-reset-x-selftest check-isolation check-isolation-selftest check-aon-power check-aon-power-selftest check-em check-em-selftest"
     "check-domains check-domains-selftest check-topmetal2 check-topmetal2-selftest check-ir-allbusy check-ir-allbusy-selftest check-worst-paths-selftest"
     "check-clocks check-clocks-selftest check-views check-views-selftest"
     "check-masks check-masks-selftest equivalence"
+)
+
+# A check that reads the results of a check in another group waits for it,
+# and fails without running if that check failed.
+declare -A AFTER=(
+    [check-em]="check-ir-allbusy"
 )
 
 # A check whose target stands in signoff/pending is a listed miss.
@@ -28,9 +34,24 @@ listed() {
 run_group() {
     local target start status
     for target in $1; do
+        for other in ${AFTER[$target]:-}; do
+            while [ ! -f "$LOG_DIR/$other.status" ]; do
+                sleep 10
+            done
+        done
         start=$(date +%s)
-        make --no-print-directory "$target" > "$LOG_DIR/$target.log" 2>&1
-        status=$?
+        status=0
+        for other in ${AFTER[$target]:-}; do
+            read -r other_status _ < "$LOG_DIR/$other.status"
+            if [ "$other_status" -ne 0 ]; then
+                echo "$other failed, so $target has no results to read" > "$LOG_DIR/$target.log"
+                status=1
+            fi
+        done
+        if [ "$status" -eq 0 ]; then
+            make --no-print-directory "$target" > "$LOG_DIR/$target.log" 2>&1
+            status=$?
+        fi
         echo "$status $(( $(date +%s) - start ))" > "$LOG_DIR/$target.status"
         echo "   $target: exit $status after $(( $(date +%s) - start )) s"
     done
