@@ -85,9 +85,12 @@ proc microns_to_dbu {value} {
     return [expr {round($value * $::dbu)}]
 }
 
-proc top_strap {net_name x y0 y1} {
+proc top_strap {net_name x y0 y1 {width ""}} {
+    if {$width eq ""} {
+        set width $::top_strap_width
+    }
     set wire [odb::dbSWire_create [$::block findNet $net_name] ROUTED]
-    set half [expr {$::top_strap_width / 2.0}]
+    set half [expr {$width / 2.0}]
     odb::dbSBox_create $wire $::top_layer \
         [microns_to_dbu [expr {$x - $half}]] [microns_to_dbu $y0] \
         [microns_to_dbu [expr {$x + $half}]] [microns_to_dbu $y1] STRIPE
@@ -100,17 +103,18 @@ for {set k 0} {$k < 5} {incr k} {
     lappend site_x [expr {(2 * $k + 1) / 10.0 * $die_width}]
 }
 
-set margin [expr {$top_strap_width / 2.0 + 2.0}]
 foreach x_site $site_x {
     top_strap VDD [expr {$x_site - $pad_x_offset}] $core_low $core_high
     for {set m [expr {-$straps_per_site / 2}]} {$m < $straps_per_site / 2} {incr m} {
+        set width  [expr {$m == 0 ? $pad_strap_width : $top_strap_width}]
+        set margin [expr {$width / 2.0 + 2.0}]
         set x [expr {$x_site + $m * $top_pitch}]
         if {$x > $region_left + $margin && $x < $region_right - $margin} {
-            top_strap VDD_TRN $x $region_low $region_high
+            top_strap VDD_TRN $x $region_low $region_high $width
         }
         set x [expr {$x + $pad_x_offset}]
         if {$x > $region_left + $margin && $x < $region_right - $margin} {
-            top_strap VSS $x $core_low $core_high
+            top_strap VSS $x $core_low $core_high $width
         }
     }
 }

@@ -113,6 +113,12 @@ set layer_adjustments {
 # Power grid
 # ---------------------------------------------------------------------------
 
+# Each tap's whole current enters the grid through the TopMetal1 strap
+# under its pad. At 10 um that strap spread it so little along its length
+# that the Metal5 straps beside the pads carried up to 1.42 times their
+# derated current limit with every unit at its busiest 256 cycles, so the
+# switched and ground pad straps are 30 um wide.
+#
 # The switched region's Metal5 carries its current out from the taps. At
 # the bands' pitch, against 30.24 um, the drop on VDD_TRN with every unit
 # at its busiest 256 cycles fell from 1.82 to 1.41 % on run 11's placement.
@@ -122,6 +128,7 @@ set metal4_pitch        60.0
 set band_metal5_pitch   15.12
 set region_metal5_pitch 15.12
 set top_strap_width     10.0
+set pad_strap_width     30.0
 set west_top_offset     20.0
 set west_top_spacing    20.0
 set west_top_pitch      80.0
