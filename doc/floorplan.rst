@@ -176,13 +176,15 @@ Metal5      2.0      15.12      VDD_TRN and VSS over the switched region,
                                 crossing the SRAMs' upright Metal4 supply pins
 Metal5      2.0      15.12      VDD and VSS in the bands and west column
 TopMetal1   10.0     110.88     VDD_TRN and VSS, one eighth of the site spacing
+TopMetal1   30.0     887.04     VDD_TRN and VSS, the strap through each pad
 TopMetal1   10.0     887.04     VDD, one strap per site
 TopMetal1   10.0     one pair   VSS and VDD up the west column, centres at core
                                 x 20 and 50, full core height
 ==========  =======  =========  ===============================================
 
-At 110.88 um every VDD_TRN and VSS strap keeps at least 20 um from a VDD
-pad, and the VDD straps keep 30 um from the other two rails' pads. VDD
+At 110.88 um every VDD_TRN and VSS strap, the 30 um pad straps among
+them, keeps at least 20 um from another rail's pad, and the VDD straps keep
+30 um from the other two rails' pads. VDD
 reaches the bands and the west column only on its own straps, which cross
 the switched region without vias. The VSS straps run the full core height,
 so the grounds of the two domains are joined in metal. The lower grids are
@@ -205,6 +207,15 @@ Metal3. In run 14 (commit ee62d5d) the drop with every unit at its busiest
 256 cycles is 1.43 % on the same solver (0.97 % over 1,024 cycles), and
 the global route's overflow rose from 24 to 100 gcell edges, none short of
 tracks.
+
+Each pad's whole current enters the grid through the one TopMetal1 strap
+under it, which at 10 um spread it so little along its length that the
+Metal5 straps beside the pads carried up to 1.42 times their derated
+current limit with every unit at its busiest 256 cycles (record of run
+23). The VDD_TRN and VSS straps through the pads are therefore 30 um wide,
+with TopVia1 arrays of 35 cuts, which cut the worst Metal5 item to under
+0.8 of its limit and the 256-cycle drop by a third. VDD draws under 3 mA
+and keeps 10 um pad straps.
 
 The west column draws its VDD current from the bands, because the nearest
 VDD pad lies about 400 um east of it across the switched region. The
