@@ -544,7 +544,6 @@ def judge_net(grid, limits, case, net, folder, powers, net_amps, ohms):
     counts = defaultdict(int)
     taps = [0.0] * TAPS
     sram_pin_worst = None
-    cell_pins = (0.0, None)
     with open(path, newline="") as handle:
         reader = csv.reader(handle)
         header = next(reader, None)
@@ -584,13 +583,6 @@ def judge_net(grid, limits, case, net, folder, powers, net_amps, ohms):
                     raise InputError(f"{path} line {reader.line_num}: no limit for {layer0}")
                 found = grid.wire_of(net, layer0, a, b)
                 if not found:
-                    # A resistor into a cell's own supply pin, which is the
-                    # cell's metal and not the grid's
-                    if layer0 == "Metal1":
-                        counts["cell pins"] += 1
-                        if amps > cell_pins[0]:
-                            cell_pins = (amps, ((a[0] + b[0]) / 2, (a[1] + b[1]) / 2))
-                        continue
                     raise InputError(f"{path} line {reader.line_num}: the {layer0} segment from {a} to {b} "
                                      f"lies on no shape of {net}")
                 width, kind = found
@@ -640,7 +632,7 @@ def judge_net(grid, limits, case, net, folder, powers, net_amps, ohms):
         counts["Metal1"] = rail_segments
         over.extend(rail_over)
     return {"worst": worst, "over": over, "counts": counts, "taps": taps, "pads": pads,
-            "sram": sram_pin_worst, "cell_pins": cell_pins, "balance": balance}
+            "sram": sram_pin_worst, "balance": balance}
 
 
 def case_power(folder, net):
