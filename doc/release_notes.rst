@@ -644,3 +644,116 @@ which had run beside the whole run rather than in it, ran within run 22,
 where ``check-views`` passed with its pessimism bound at 5 % of the
 clock's latency (record of run 22, section 2). The switched-domain gates
 have unit proofs since then (Verification document, section 8.3).
+
+7. Release 2.2
+==============
+
+Release 2.2 adds electromigration to the block's sign-off and widens the
+TopMetal1 strap through each VDD_TRN and VSS pad from 10 to 30 um, which
+that check called for. The RTL is release 2.1's (frozen at a3da520), and
+the outline, pins, pin order and pads are unchanged. Its layout is run
+24, the whole sign-off of commit 800467e, rebuilt with the same checksums
+by the closing whole run of run 25. Release 2.2 is commit a485a0e, on
+which that run and the release run ran; later commits hold documents and
+the removal of a branch of ``check-em`` that no longer ran. A chip takes 2.2 in place of
+2.1 with new views and masks, the same pins and pads, and the current of
+each pad (Integration Notes, section 3.5).
+
+7.1 Changes
+-----------
+
+==============================  ============================================
+Change                          Why and where
+==============================  ============================================
+``check-em`` and its self-test  every segment, via array, SRAM supply pin
+                                connection and pad of the three supply
+                                nets held to the kit's average current
+                                limits at 125 C in five cases (Layout
+                                Sign-off Checks, section 11); the self-test
+                                also in CI
+Grid solutions with currents    ``scripts/ir_allbusy.tcl`` writes each
+                                resistor's current; ``scripts/em_cases.py``
+                                solves scan shift and the always-on grid
+                                after link-up
+Random scan shift bench         ``tests/signoff/scan_power_tb.sv``, the
+                                power of shift on the final netlist
+Pad straps of VDD_TRN and VSS   ``pad_strap_width`` in ``flow/settings.tcl``
+30 um wide                      and ``flow/pdn.tcl``: Metal5 beside the
+                                pads carried up to 1.42 times its limit
+                                (record of run 23)
+Tool row ``em-solver-metal1``   the grid solver's Metal1 currents are out
+                                of balance and are replaced by the check's
+                                rail model
+==============================  ============================================
+
+7.2 Before and after
+--------------------
+
+The figures of release 2.1 (runs 21 to 23) and of release 2.2 (run 24)
+are listed below at 5.80 ns. Ratios are of current to the limit at 125 C.
+
+==================================  ====================  ====================
+Figure                              Release 2.1           Release 2.2
+==================================  ====================  ====================
+Worst supply item, all busy over    1.416 (Metal5, VSS)   0.867 (Metal1 rail,
+256 cycles                                                VDD_TRN)
+Worst Metal5, 256 / 1,024 cycles    1.416 / 1.153         0.819 / 0.606
+Worst Metal1 rail, 256 cycles       1.144                 0.867
+Worst item in the window            0.472                 0.458
+Window drop VDD / VDD_TRN / VSS     0.37 / 0.50 / 0.48 %  0.37 / 0.34 / 0.32 %
+All-busy drop, 1,024 cycles         0.46 / 1.05 / 1.08 %  0.46 / 0.65 / 0.66 %
+All-busy drop, 256 cycles           0.46 / 1.48 / 1.44 %  0.46 / 0.93 / 0.93 %
+Setup, slow / hold, fast            +0.203 / +0.146 ns    +0.228 / +0.145 ns
+Power in the window                 150.9 mW              151.5 mW
+VDD power after link-up             2.166 mW              2.181 mW
+Cell area (sign-off)                2.172 mm2             2.194 mm2
+Design area final, utilization      3,211,694 um2, 65.9%  3,233,594 um2, 66.4%
+Placed at freeze                    3,020,099 um2, 62%    the same placement
+TopMetal1 tracks of the global      78,762                73,829
+route
+==================================  ====================  ====================
+
+The wider straps take 6 % of TopMetal1's tracks. Placement and the clock
+tree's repair are those of run 22, and the repair after global routing
+then inserted 2,807 buffers (840 in run 22) and sized 12,369 cells up
+(8,774), which raised the cell area by 1.0 % and the window's power by
+0.4 %, with setup 25 ps better and hold 1 ps worse, both above their aim
+of +0.10 ns. The all-busy and window power rest on typical SRAM power and
+are estimates.
+
+7.3 Sign-off
+------------
+
+==============================  ===========================  ==============================
+Run                             Verdict                      Notes
+==============================  ===========================  ==============================
+``check-em`` on release 2.1's   FAIL                         Metal5 beside the pads up to
+layout (run 23)                                              1.416, a Metal1 rail 1.144;
+                                                             pad straps widened
+Whole ``make signoff`` from a   SIGNOFF OPEN, 29 checks      mutant row alone open; 25 of
+clean checkout of 800467e       pass                         26 project checks pass,
+(run 24)                                                     ``check-em`` among them;
+                                                             ``check-ir-allbusy-selftest``
+                                                             fails, its burst case too weak
+                                                             for the new grid; make exit 2
+                                                             after 6,258 s
+Whole ``make signoff`` from a   SIGNOFF OPEN, 29 checks      mutant row alone open; all 26
+clean checkout of a485a0e       pass                         project checks pass; make exit
+(run 25)                                                     0 after 5,873 s; layout
+                                                             checksums of run 24
+``--release`` on the same       RELEASE_VERDICT              RELEASE_NOTES
+layout (commit a485a0e)
+CI, fresh clone of CI_COMMIT,   CI_VERDICT                   CI_NOTES
+empty home folder
+==============================  ===========================  ==============================
+
+7.4 Open at release
+-------------------
+
+The design is not signed off: the mutant score over all modules is 25 of
+30 against the bar of 26 (Verification document, section 7.6). The grid
+solver's Metal1 currents break Kirchhoff's current law and are replaced
+by the check's own rail model (tool row ``em-solver-metal1``). The
+all-busy currents rest on typical SRAM power and are estimates. Timing at
+6.45 ns was not repeated on this layout. The other open items of release
+2.0 (section 4.3) stand.

@@ -12,8 +12,9 @@ Layout Sign-off Checks
 The link trainer is signed off by the installed sign-off command, which
 covers timing, the power grid, static drop, DRC and LVS. Four checks of the
 project cover the targets of the requirements that the command does not
-measure, a fifth reads the hand-off views back, and a sixth compares the
-masks with those of the layout that a metal-only ECO starts from. They read the final
+measure, a fifth reads the hand-off views back, a sixth compares the
+masks with those of the layout that a metal-only ECO starts from, and a
+seventh holds the supply grids to the kit's current limits. They read the final
 layout (``build/flow/final.def``, ``final.odb`` and ``final.gds``), the
 constraints of the three modes, for the drop with all lanes and banks busy
 the report of a whole sign-off run and a traced run of the workload, and
@@ -35,6 +36,9 @@ check-topmetal2     final GDS and DEF                         no TopMetal2 shape
 check-ir-allbusy    sign-off report and power per instance,   static drop at 1.25 times the busiest power
                     final DEF, the workload's trace           over 1,024 and over 256 cycles, at most 2% on
                                                               VDD and VDD_TRN in each, VSS reported
+check-em            grid currents of the sign-off window,     every supply segment, via array, SRAM pin
+                    of both all-busy cases, of scan shift     connection and pad within the kit's average
+                    and after link-up, final DEF and LEF      current limit at 125 C (section 11)
 check-views         ``build/views``, final DEF, sign-off      every view present and read with no warning,
                     report and timing of the same run,        pins and labels as in the DEF, the slack of
                     ``design.json``                           every grouped port as at sign-off (section 8)
@@ -42,7 +46,7 @@ check-masks         final GDS and the base GDS                no layer below Met
                     (``build/flow/base.gds``)                 masks listed (section 9)
 ==================  ========================================  ==============================================
 
-``make checks`` runs all six and ``make checks-selftest`` their
+``make checks`` runs all seven and ``make checks-selftest`` their
 self-tests. A check that cannot read an input, finds a section missing or
 runs out of time fails. A seventh, ``check-aon-power`` in
 ``signoff/checks.mk``, holds the always-on power after link-up on the
@@ -304,7 +308,7 @@ check-topmetal2-selftest     four pairs of TopMetal2 lines, of which one     exa
                                                                              GDS
 check-ir-allbusy-selftest    ``tests/cases/check_ir_allbusy`` on the final   VDD_TRN in both cases, VDD_TRN
                              layout: lanes 30 times busier than in the       over 256 cycles alone, the taps
-                             window for 1,024 cycles, lanes 10 times         and both VDD_TRN drops, and the
+                             window for 1,024 cycles, lanes 20 times         and both VDD_TRN drops, and the
                              busier for 256 cycles alone, one tap a rail,    input for each of the other five
                              the power table without lane 5, an unreadable
                              trace, a missing trace, a 1 s time limit, the
@@ -316,6 +320,10 @@ check-views-selftest         a copy of the views with ``rx_smp_data[0]``     fil
                              the slow Liberty, a false path to a missing     sdc/trainer_on, upf
                              pin in the ``trainer_on`` SDC, a UPF port
                              named through ``u_trainer`` and no fast SPEF
+check-em-selftest            the always-on grid of the final layout at a     the halved limit, the doubled
+                             uniform load, with a halved limit, doubled      currents and each of seven
+                             currents and seven doctored inputs (section     inputs (section 11.5)
+                             11.5)
 check-masks-selftest         the final GDS against a KLayout copy with one   the moved cell (Activ, GatPoly
                              ``sg13g2_inv_1`` moved by one site (0.48 um),   and Cont at least), the missing
                              a missing file, its first 64 kB and a wrong     file, the truncated file and
@@ -807,3 +815,255 @@ clock tree 1.238 mW, the register port 0.700 mW and power control
 the register port's answer-hold gate gave no edge. The status hold gate
 opened 145 times for the status handshake, and of the tap store only its
 two write bits still took every edge.
+
+11. Current density of the supply grids
+=======================================
+
+The sign-off command solves the static drop of each rail but does not
+judge current density. ``check-em`` holds every segment, via array, SRAM
+supply pin connection and pad of VDD, VDD_TRN and VSS to the kit's
+average current limits, in five cases, and lists the current of each of
+the 15 pads for the chip. It is a target of ``layout/checks.mk`` and runs
+among the project checks of ``make signoff`` after the sign-off command.
+Its self-test is ``check-em-selftest``, which also runs in CI.
+
+11.1 Limits
+-----------
+
+The technology LEF gives ``DCCURRENTDENSITY AVERAGE`` for every routing
+and cut layer. The kit's layout rules (SG13G2 Layout Rules) give no
+current limit. The kit's process specification gives the same figures
+with their units and conditions (SG13G2 Process Specification, section
+2.15, Maximum Current Densities): they hold for 11 years at 105 C, in mA
+per um of width on the metals and in mA per via on the cuts. The
+specification's slow corner is 125 C, and the kit gives no derating to
+it, so the check takes the stricter reading and derates every limit to
+125 C at the same lifetime by Black's law, with a current exponent of 2
+and an activation energy of 0.9 eV, the upper end of the figures usually
+taken for aluminium lines (the higher the energy, the larger the
+derating). The factor is
+
+::
+
+    exp(-0.9 eV / (2 k) * (1 / 378.15 K - 1 / 398.15 K)) = 0.500
+
+The process specification allows 0.36 mA on Metal1 and 0.6 mA on Metal2
+to Metal5 for lines narrower than 0.36 and 0.3 um. The grid has no line
+that narrow (its rails are 0.44 um wide), and the check applies the per
+width figure at every width, which is the stricter one below those widths.
+The limits are listed below.
+
+==========  =================  ==================  ==================
+Layer       Kit, 105 C         Judged, 125 C       Grid's items
+==========  =================  ==================  ==================
+Metal1      1 mA/um            0.500 mA/um         rails, 0.44 um
+Metal2      2 mA/um            0.999 mA/um         none
+Metal3      2 mA/um            0.999 mA/um         none
+Metal4      2 mA/um            0.999 mA/um         straps, 2 um; SRAM
+                                                   supply pins, 2.81 um
+Metal5      2 mA/um            0.999 mA/um         straps, 2 um
+TopMetal1   15 mA/um           7.496 mA/um         straps, 10 and
+                                                   30 um; pads
+TopMetal2   16 mA/um           7.996 mA/um         none (chip's)
+Via1        0.4 mA a via       0.200 mA a via      arrays of 5
+Via2        0.4 mA a via       0.200 mA a via      arrays of 5
+Via3        0.4 mA a via       0.200 mA a via      arrays of 5
+Via4        0.4 mA a via       0.200 mA a via      arrays of 6 to 24
+TopVia1     1.4 mA a via       0.700 mA a via      arrays of 7 to 35
+TopVia2     10 mA a via        4.997 mA a via      the chip's, onto
+                                                   the pads
+==========  =================  ==================  ==================
+
+The kit gives no RMS or peak limit for signal or clock nets, whose current
+reverses at every edge, so they are not judged. Only the three supply
+nets are.
+
+11.2 Cases
+----------
+
+Each case is a grid solution that writes the current of every resistor
+of each rail (``NET.current.csv``), with the voltage of every instance's
+supply terminal and the power of every instance that it was solved at.
+
+===========  =====================================  ======================================
+Case         Power                                  Solution
+===========  =====================================  ======================================
+window       the factorization window at 5.80 ns,   the sign-off command's own IR run
+             trainer_on (sign-off power)            (``build/signoff/link_trainer/ir``)
+busy_1024    all busy over 1,024 cycles, every      ``check-ir-allbusy``
+             gate of a busy unit open, 1.25 times   (``build/checks/ir_allbusy/solve``)
+busy_256     the same over 256 cycles               ``check-ir-allbusy``
+scan_shift   random scan shift at 40 ns             ``scripts/em_cases.py scan``
+trainer_off  after link-up, VDD_TRN off, isolation  ``scripts/em_cases.py trainer_off``
+             on, the always-on cells only           (VDD and VSS)
+===========  =====================================  ======================================
+
+For scan shift, ``tests/signoff/scan_power_tb.sv`` shifts pseudo-random
+data into all 16 chains of the final netlist at 40 ns with scan_en and
+test_mode high, fills every chain, checks that no scan output is unknown,
+and dumps the next 256 cycles. ATPG shift toggles about half of the flops
+in a cycle, where the scan check's own patterns toggle few, so the bench
+does not reuse them. OpenROAD's timer gives each instance's power over the
+dump from the typical Liberty and the sign-off run's typical parasitics
+(``scripts/aon_power.tcl``), and the grid is solved at that power. After
+link-up the power of every always-on instance is that of
+``check-aon-power``'s stretch, and every switched cell draws none. Both
+solutions run side by side with ``scripts/ir_allbusy.tcl``, fed at the 15
+pads as in ``check-ir-allbusy``, and each folder records the layout's
+checksum, which must be that of the final DEF. The window's solution must
+come from the sign-off run of the same DEF.
+
+11.3 Judgement
+--------------
+
+A resistor between two nodes of one layer is a segment. Its width is the
+width across it of the widest shape of the net that holds both of its
+ends (a strap, a rail, a pad or an SRAM supply pin), and its limit is
+that width times the layer's limit. A resistor between two layers is a
+via array. It is matched to the nearest array of the net on that cut
+layer within 2 um of both of its nodes, and its limit is the array's cuts
+times the layer's limit a via. A Via4 array on an SRAM supply pin is an
+SRAM pin connection. Every segment and array is judged, and a segment
+that lies on no shape of its net, or a via resistor that meets no array,
+fails the check.
+
+The solver's currents are first tested for balance: at each node the
+largest current can exceed the sum of the others only by what the node
+takes from cells, SRAMs or a source, so over a layer that excess can add
+up to no more than the rail's current. Every layer from Metal2 up passes
+this test in every case. The solver's Metal1 resistors do not: on the
+sign-off window their excess adds up to 2,575 mA on VDD_TRN, which draws
+124 mA. The solver's Metal1 currents are therefore not used, the check
+fails if any other layer breaks the test by more than 2%, and the fault
+is listed in ``signoff/pending`` as a tool row (``em-solver-metal1``).
+
+The check judges the Metal1 rails by a rail model of its own in their
+place. Each cell draws its power divided by 1.2 V from the rail of its
+own net at its supply edge, at its centre. Between two Via1 arrays a rail
+is a uniform line held at both ends: each cell's current divides between
+the ends in inverse ratio of its distance, and the difference of the end
+voltages, taken from the solver's voltage of the nearest terminal within
+5 um of each array, adds a current through the rail. Beyond the last
+array of a rail every cell's current flows to it. The rail current is
+taken at each array and beside each cell. The model's currents into the
+Via1 arrays of VDD_TRN add up to within 3% of the solver's Via1 currents
+in the 256-cycle case of run 22, while array by array they differ by 47%
+at the median: the solver puts up to 0.47 mA into single arrays under the
+pads, where its own terminal voltages give the rail a through current of
+about 0.07 mA. Via1 arrays are judged by the solver's currents, which
+are the larger.
+
+A pad is judged by the TopVia2 cuts that it can hold (5 x 10 in a
+10 x 20 um pad, from the LEF's cut size, spacing and enclosure) at the
+judged limit a cut. The current of a pad is the sum of the currents that
+leave its TopMetal1 nodes, and each rail's five pads must add up to its
+power at 1.2 V within 2%.
+
+11.4 Report and failures
+------------------------
+
+The report (``build/checks/em/report.txt``) lists the limits, then for
+each case and rail the number of items, the worst current and ratio of
+every layer and cut layer with its place and shape, the worst SRAM pin
+connection, the pads' current and the rail's drop, and every item above
+80% of its limit. A table of the worst ratio by case, rail and layer and
+one of the current of each pad in every case, with the TopVia2 cuts that
+it needs at the judged limit, close it.
+
+The check fails on an item above its limit (``CASE/NET/LAYER`` or
+``CASE/NET/padN``), and on a missing case folder, current file, voltage
+file, power table, layer limit or report section, a line that it cannot
+read, a net without segments or without an item on Metal1, Metal4,
+Metal5, TopMetal1, Via1, Via4 or TopVia1, a layer that is out of balance,
+pads that do not add up to the rail's power, a rail with cells and no
+Via1 array, a layout other than the case's, and a failed solution or
+power run. ``signoff_checks.sh`` starts it after ``check-aon-power`` and
+once ``check-ir-allbusy`` has ended, and fails it without a run if that
+check failed.
+
+11.5 Self-test
+--------------
+
+The self-test solves the always-on grid of the final layout with every
+always-on cell drawing the same power, first at 10 mW and then at the
+power that puts its worst item at 70% of the limit, which the grid's
+linearity gives from the first solution. That good case must pass, and
+each case below must fail with its message.
+
+================  ====================================================  ================================
+Case              Input                                                 Message
+================  ====================================================  ================================
+halved_limit      the good case with its worst layer's limit halved     ``FAIL good/VDD/LAYER``
+currents_doubled  every current, the power table and the solver's       ``FAIL good/VDD/LAYER``
+                  power doubled
+current_raised    one Metal5 current raised to 25 mA                    the currents of VDD on Metal5
+                                                                        take ...
+line_unparsed     one line with semicolons                              is not understood
+segment_off_grid  one Metal5 segment moved 7 um off its strap           lies on no shape
+no_segments       a current file with its header alone                  holds no segment
+net_missing       no current file                                       is missing
+power_doubled     the solver's power doubled, the currents kept         where its power
+limit_missing     a copy of the technology LEF without Via4's limit     gives no average current limit
+================  ====================================================  ================================
+
+11.6 Results
+------------
+
+On release 2.1's layout (run 22) the check failed on Metal5 beside the
+pads over 1,024 and 256 cycles and on a Metal1 rail over 256 cycles, at up
+to 1.42 times the limit (record of run 23). The pad straps are 30 um wide
+since then. In the whole sign-off of release 2.2 (run 24, commit 800467e)
+the check passed in 502 s and its self-test in 297 s, and in the closing
+whole run on the same layout (run 25, commit a485a0e) in 509 and 260 s
+with the same figures. The worst ratio of every rail and case is listed
+below (Via2 and Via3 equal Via1).
+
+===========  =======  ======  ======  ======  ======  =========  ======  ======  =======
+Case         Rail     Power   Drop    Metal1  Metal4  Metal5     Top-    Via1    Via4
+                      (mW)    (%)                                Metal1
+===========  =======  ======  ======  ======  ======  =========  ======  ======  =======
+window       VDD      2.29    0.370   0.370   0.092   0.076      0.009   0.051   0.035
+window       VDD_TRN  149.0   0.344   0.458   0.123   0.249      0.060   0.119   0.067
+window       VSS      151.0   0.317   0.414   0.166   0.263      0.063   0.099   0.075
+busy_1024    VDD_TRN  356.0   0.653   0.695   0.272   0.606      0.145   0.227   0.188
+busy_1024    VSS      359.0   0.664   0.545   0.280   0.585      0.151   0.225   0.201
+busy_256     VDD_TRN  464.0   0.933   0.867   0.308   0.770      0.195   0.273   0.223
+busy_256     VSS      467.0   0.925   0.861   0.335   0.819      0.199   0.286   0.236
+scan_shift   VDD      6.80    0.223   0.099   0.048   0.088      0.009   0.047   0.023
+scan_shift   VDD_TRN  56.8    0.103   0.101   0.047   0.098      0.022   0.035   0.025
+scan_shift   VSS      63.6    0.122   0.096   0.066   0.108      0.026   0.040   0.033
+trainer_off  VDD      2.18    0.359   0.370   0.089   0.074      0.009   0.049   0.033
+trainer_off  VSS      2.18    0.166   0.268   0.080   0.080      0.008   0.033   0.023
+===========  =======  ======  ======  ======  ======  =========  ======  ======  =======
+
+VDD in the all-busy cases is the window's VDD at 1.25 times (0.462 on
+Metal1). TopVia1 stays at or under 0.033 everywhere, with 35 cuts under
+the pad straps. The worst SRAM supply pin connection is 0.335, on a VSS
+pin of bank 3's macro over 256 cycles. No pad needs more than 19 of the 50
+TopVia2 cuts that it holds at the judged limit.
+
+Forty-seven items stand above 80 %, all in the 256-cycle case: 44 Metal1
+rail points of VDD_TRN and one of VSS (0.805 to 0.867) and two Metal5
+points of VSS beside its pad at x 3,144.64 (0.818 and 0.819). The worst
+are listed below.
+
+.. code-block:: text
+
+   busy_256 VDD_TRN Metal1  0.1906 mA  0.867 at (630.00, 929.88)   rail, 0.44 um wide
+   busy_256 VSS     Metal1  0.1892 mA  0.861 at (899.76, 933.66)   rail, 0.44 um wide
+   busy_256 VSS     Metal5  1.6380 mA  0.819 at (3125.18, 621.44)  wire, 2.00 um wide
+   busy_256 VDD_TRN Metal5  1.5390 mA  0.770 at (1347.00, 568.52)  wire, 2.00 um wide
+
+Scan shift draws 63.6 mW in all, against 467 mW over 256 cycles and
+359 mW over 1,024, and its static drop is 0.223 % on VDD, 0.103 % on
+VDD_TRN and 0.122 % on VSS. On VDD_TRN and VSS it stays below both
+all-busy cases on every layer and cut layer. On VDD it draws 6.8 mW,
+against 2.9 mW in the all-busy cases, since the tap store's flops shift
+too, and its TopVia1 item (0.012) and the currents of VDD pads 2 to 5
+(0.9 to 1.3 mA) are above theirs, while every other VDD item is below
+them. After link-up the always-on grid carries
+2.18 mW at a worst ratio of 0.370 on a Metal1 rail of the north band.
+
+The solver's Metal1 resistors were out of balance in every case and rail
+(on the window, 2,268 mA of excess at the nodes of VDD_TRN against
+124 mA drawn), and every other layer balanced.

@@ -11,7 +11,7 @@ its record in the file of the same number. WNS, TNS and hold are given as
 the flow's figure on extracted wires (global-route estimate for run 01)
 and sign-off's, both at the slow corner for setup and at the worst corner
 for hold. Overflow counts the global-route edges short of tracks. Runs 17
-to 22 are timed at 5.80 ns, the others at 6.45 ns.
+to 25 are timed at 5.80 ns, the others at 6.45 ns.
 
 ===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
 Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns         Overflow  DRC  Area, util.   Note
@@ -38,4 +38,7 @@ Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns      
 20   2026-12-26  0a4e418  power    -               -               -               -         -    3.23, 66%     2.1 baseline, 18.778 mW after link-up
 21   2026-12-26  9949e63  signoff  +0.18 / +0.20   0.0 / 0.0       +0.14 / +0.15   0         0    3.21, 66%     release 2.1: 125 gates, 150.9 mW, recorded
 22   2026-12-26  643b515  signoff  +0.18 / +0.20   0.0 / 0.0       +0.14 / +0.15   0         0    3.21, 66%     run 21 rebuilt, all project checks pass
+23   2026-12-26  800467e  finish   +0.21 / -       0.0 / -         +0.14 / -       0         0    3.23, 66%     EM on run 22: Metal5 1.42; pad straps 30 um
+24   2026-12-26  800467e  signoff  +0.21 / +0.23   0.0 / 0.0       +0.14 / +0.14   0         0    3.23, 66%     release 2.2, check-em passes, 25 of 26 checks
+25   2026-12-26  a485a0e  signoff  +0.21 / +0.23   0.0 / 0.0       +0.14 / +0.14   0         0    3.23, 66%     run 24 rebuilt, all 26 project checks pass
 ===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
