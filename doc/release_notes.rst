@@ -741,10 +741,12 @@ Whole ``make signoff`` from a   SIGNOFF OPEN, 29 checks      mutant row alone op
 clean checkout of a485a0e       pass                         project checks pass; make exit
 (run 25)                                                     0 after 5,873 s; layout
                                                              checksums of run 24
-``--release`` on the same       RELEASE_VERDICT              RELEASE_NOTES
-layout (commit a485a0e)
-CI, fresh clone of CI_COMMIT,   CI_VERDICT                   CI_NOTES
-empty home folder
+``--release`` on the same       SIGNOFF FAIL                 the mutant check alone; 30
+layout (commit a485a0e)                                      checks pass, record (22 of 22
+                                                             figures equal) among them;
+                                                             2,210 s
+CI, fresh clone of f2fd0b3,     30 of 30 steps pass          2,351 s, ``check-em-selftest``
+empty home folder                                            among them (253 s)
 ==============================  ===========================  ==============================
 
 7.4 Open at release

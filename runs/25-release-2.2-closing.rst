@@ -47,4 +47,23 @@ rail of VDD_TRN over 256 cycles). The mutant row is the only one open,
 2. Release and CI
 =================
 
-RELEASE_SECTION
+``signoff run signoff/link_trainer.toml --release`` ran on the same build
+and commit with its own output folder and ended in SIGNOFF FAIL on the
+mutant check alone, with 30 checks passed, the record check among them
+(22 of 22 figures equal to ``runs/signoff.csv``), in 2,210 s.
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL link_trainer (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, levels
+
+CI (``bash .ci/run``) from a fresh clone of commit f2fd0b3, which differs
+from a485a0e in documents and in a branch of ``check-em`` that no longer
+ran, with an empty home folder, passed its 30 steps in 2,351 s, the
+self-test of ``check-em`` among them (253 s).
+
+3. Not checked
+==============
+
+Timing at 6.45 ns was not run on release 2.2's layout. The all-busy
+power rests on typical SRAM power and is an estimate.
