@@ -920,9 +920,10 @@ A resistor between two nodes of one layer is a segment. Its width is the
 width across it of the widest shape of the net that holds both of its
 ends (a strap, a rail, a pad or an SRAM supply pin), and its limit is
 that width times the layer's limit. A resistor between two layers is a
-via array. It is matched to the nearest array of the net on that cut
-layer within 2 um of both of its nodes, and its limit is the array's cuts
-times the layer's limit a via. A Via4 array on an SRAM supply pin is an
+via array. It is matched to the array of the net on that cut layer whose
+centre is nearest to it, among those within 2 um of the box that its two
+nodes span, and its limit is the array's cuts times the layer's limit a
+via. A Via4 array on an SRAM supply pin is an
 SRAM pin connection. Every segment and array is judged, and a segment
 that lies on no shape of its net, or a via resistor that meets no array,
 fails the check.
