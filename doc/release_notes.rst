@@ -745,6 +745,8 @@ clean checkout of a485a0e       pass                         project checks pass
 layout (commit a485a0e)                                      checks pass, record (22 of 22
                                                              figures equal) among them;
                                                              2,210 s
+Timing at 6.45 ns on the same   7 of 7 pass                  setup +0.878, hold +0.145 ns,
+layout (a485a0e)                                             1,236 s
 CI, fresh clone of f2fd0b3,     30 of 30 steps pass          2,351 s, ``check-em-selftest``
 empty home folder                                            among them (253 s)
 ==============================  ===========================  ==============================
@@ -756,6 +758,5 @@ The design is not signed off: the mutant score over all modules is 25 of
 30 against the bar of 26 (Verification document, section 7.6). The grid
 solver's Metal1 currents break Kirchhoff's current law and are replaced
 by the check's own rail model (tool row ``em-solver-metal1``). The
-all-busy currents rest on typical SRAM power and are estimates. Timing at
-6.45 ns was not repeated on this layout. The other open items of release
-2.0 (section 4.3) stand.
+all-busy currents rest on typical SRAM power and are estimates. The other
+open items of release 2.0 (section 4.3) stand.

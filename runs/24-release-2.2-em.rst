@@ -124,8 +124,8 @@ the 125 C reading, of the 50 that a pad holds.
 4. Not checked
 ==============
 
-Timing at 6.45 ns was not run on this layout; run 21's figures at 6.45 ns
-are release 2.1's. The all-busy power rests on typical SRAM power and is
+Timing at 6.45 ns was not run in this run; it was run on run 25's build
+of the same layout (record of run 25). The all-busy power rests on typical SRAM power and is
 an estimate. The solver's Metal1 currents are not used (tool row
 ``em-solver-metal1``), and the Metal1 rails are judged by the check's own
 model.

@@ -62,8 +62,12 @@ from a485a0e in documents and in a branch of ``check-em`` that no longer
 ran, with an empty home folder, passed its 30 steps in 2,351 s, the
 self-test of ``check-em`` among them (253 s).
 
+A timing run at 6.45 ns on the same build (``-D core_period=6.45 --only
+slack,clocks,electrical,constrained,exceptions,corners,parasitics``)
+passed 7 of 7 checks: setup +0.878 ns, hold +0.145 ns, in 1,236 s
+(release 2.1: +0.853 and +0.146 ns).
+
 3. Not checked
 ==============
 
-Timing at 6.45 ns was not run on release 2.2's layout. The all-busy
-power rests on typical SRAM power and is an estimate.
+The all-busy power rests on typical SRAM power and is an estimate.
