@@ -98,6 +98,7 @@ module link_trainer_tb;
   localparam int     FIRST_JUDGED_CORE = 8;
   localparam int     FIRST_JUDGED_REG  = 3;
   localparam int     FB_WRITE_DELAY    = 4;
+  localparam int     CORE_RESET_POINTS = 48;
   localparam real    REG_SAMPLE_NS     = 0.5;
   localparam real    REG_RELEASE_NS    = 1.0;
   localparam real    REG_DRIVE_NS      = 2.0;
@@ -189,6 +190,7 @@ module link_trainer_tb;
   longint  core_cycle   = 0;
   realtime core_edge_ns = 0.0;
   longint  reg_cycle    = 0;
+  realtime reg_edge_ns  = 0.0;
   bit      monitors_armed = 1'b0;
 
   // cases
@@ -235,6 +237,7 @@ module link_trainer_tb;
   int          start_latency      = -1;
   longint      pass_cycle1        = -1;
   int          passes_started     = 0;
+  int          start_stages       = -1;
   int          captures_done      = 0;
   int          streams_done       = 0;
   int          carried_streams    = 0;
@@ -293,6 +296,7 @@ module link_trainer_tb;
   bit     force_first_period  = 1'b0;
   int     capture_state       = 0;
   int     capture_count       = 0;
+  int     sample_hold         = 0;
 
   // partner stream source
   logic [7:0]  partner_bytes [STREAM_BYTES];
@@ -301,6 +305,7 @@ module link_trainer_tb;
   bit          partner_good      = 1'b0;
   bit          partner_busy      = 1'b0;
   int          partner_index     = 0;
+  int          partner_length    = STREAM_BYTES;
   int          partner_gap_percent = 0;
   bit          partner_garbage   = 1'b0;
   bit          partner_spoiled   = 1'b0;
@@ -310,6 +315,11 @@ module link_trainer_tb;
   longint      partner_schedule  = -1;
   int          partner_schedule_case = NOMINAL;
   longint      partner_tap_bytes = 0;
+  int          partner_pause [STREAM_BYTES] = '{default: 0};
+  int          partner_wait      = 0;
+  bit          partner_stale     = 1'b0;
+  longint      partner_last_cycle     = -1000;
+  longint      partner_previous_cycle = -1000;
 
   // register port
   bit     reg_in_use        = 1'b0;
@@ -626,6 +636,7 @@ module link_trainer_tb;
     forever begin
       @(posedge clk_reg);
       reg_cycle++;
+      reg_edge_ns = $realtime;
       reg_req_at_edge = reg_req;
       reg_we_at_edge = reg_we;
       if (rst_reg_n) reg_edges_since_release++;
@@ -691,6 +702,14 @@ module link_trainer_tb;
     end
     stream_abort_at = -1;
     taps_window_start = -1;
+
+    // A partner stream with a byte in cycles -16 to -1 is framed to its end
+    // and counts for no pass (Link Trainer Specification, section 2.8). A
+    // stream with no byte in those cycles, which the start drops, is not
+    // modelled.
+    if (partner_busy && partner_index > 0 &&
+        ((partner_last_cycle < core_cycle - 1) ? partner_last_cycle : partner_previous_cycle) >= core_cycle - 17)
+      partner_stale = 1'b1;
   endfunction
 
   function automatic void stream_finished();
@@ -1019,6 +1038,10 @@ module link_trainer_tb;
     data = next_random()[23:0];
     if (samples_on) begin
       valid = (sample_gap_percent == 0) || (random_below(100) >= sample_gap_percent);
+      if (sample_hold > 0) begin
+        valid = 1'b0;
+        sample_hold--;
+      end
       if (valid) begin
         position = int'(sample_count % PAIRS);
         if (position == 0) begin
@@ -1072,6 +1095,9 @@ module link_trainer_tb;
     partner_index = 0;
     partner_spoiled = 1'b0;
     partner_lost = 1'b0;
+    partner_length = STREAM_BYTES;
+    partner_wait = 0;
+    partner_stale = 1'b0;
     partner_busy = 1'b1;
   endfunction
 
@@ -1081,13 +1107,25 @@ module link_trainer_tb;
     partner_load(1'b1);
   endfunction
 
+  // The case's stream with one byte dropped, 98 bytes. The receiver takes
+  // every later byte one place early, so the taps are those it will write.
+  function automatic void partner_load_cut(int index, int missing);
+    partner_load_case(index);
+    for (int b = missing; b < STREAM_BYTES - 1; b++) partner_bytes[b] = partner_bytes[b + 1];
+    for (int t = 0; t < TAPS; t++) partner_taps[t] = {partner_bytes[2 + 2*t], partner_bytes[1 + 2*t]};
+    partner_good = 1'b0;
+    partner_length = STREAM_BYTES - 1;
+  endfunction
+
   function automatic void partner_finished();
     partner_busy = 1'b0;
     partner_end_cycle = core_cycle;
     partner_streams++;
+    partner_wait = 0;
+    for (int b = 0; b < STREAM_BYTES; b++) partner_pause[b] = 0;
     fb_settle_at = core_cycle + SETTLE;
     fb_compare = !partner_spoiled && !partner_lost;
-    if (!partner_spoiled && !partner_lost && partner_good) begin
+    if (!partner_spoiled && !partner_lost && partner_good && !partner_stale) begin
       fb_good_cycle = core_cycle;
       fb_clear_cycle = NEVER;
       exp_fb_valid = 1'b1;
@@ -1117,9 +1155,13 @@ module link_trainer_tb;
       partner_load_case(partner_schedule_case);
     end
     if (partner_busy) begin
-      if (partner_gap_percent == 0 || random_below(100) >= partner_gap_percent) begin
+      if (partner_wait > 0) begin
+        partner_wait--;
+      end else if (partner_gap_percent == 0 || random_below(100) >= partner_gap_percent) begin
         valid = 1'b1;
         data = partner_bytes[partner_index];
+        partner_previous_cycle = partner_last_cycle;
+        partner_last_cycle = core_cycle;
         if (partner_index == 0) begin
           if (pwr_iso_en === 1'b1) partner_lost = 1'b1;
           if (!partner_lost) partner_header();
@@ -1141,7 +1183,8 @@ module link_trainer_tb;
           partner_byte_recent = core_cycle;
         end
         partner_index++;
-        if (partner_index == STREAM_BYTES) partner_finished();
+        if (partner_index == partner_length) partner_finished();
+        else partner_wait = partner_pause[partner_index];
       end
     end else if (partner_garbage) begin
       valid = next_random()[0];
@@ -1687,6 +1730,70 @@ module link_trainer_tb;
   endtask
 
   // ===========================================================================
+  // Start timing
+  // ===========================================================================
+
+  // A start lands in a chosen clk_core cycle only through the clk_reg edge
+  // that takes it, so these helpers pick that edge. Edges within the margin
+  // of a clk_core edge are never used, since the simulator may order the two
+  // either way.
+  localparam real EDGE_MARGIN_NS = 0.5;
+  localparam real EDGE_STEP_NS   = 0.25;
+
+  function automatic realtime reg_edge_time(input longint port_edge);
+    return reg_edge_ns + real'(port_edge - reg_cycle) * reg_period;
+  endfunction
+
+  // first clk_core edge after time_ns, -1 near an edge
+  function automatic longint core_edge_after(input realtime time_ns);
+    real position;
+    real fraction;
+    position = (time_ns - core_edge_ns) / core_period;
+    fraction = position - $floor(position);
+    if (fraction * core_period < EDGE_MARGIN_NS || (1.0 - fraction) * core_period < EDGE_MARGIN_NS) return -1;
+    return core_cycle + longint'($floor(position)) + 1;
+  endfunction
+
+  // cycle in which a start taken by the clk_reg edge reaches the train control
+  function automatic longint start_arrival(input longint port_edge);
+    longint first;
+    first = core_edge_after(reg_edge_time(port_edge));
+    return (first < 0) ? -1 : first + start_stages;
+  endfunction
+
+  // clk_reg edge whose start reaches the train control in cycle, -1 if none
+  function automatic longint edge_reaching(input longint cycle);
+    realtime latest;
+    longint  port_edge;
+    latest = core_edge_ns + real'(cycle - start_stages - 1 - core_cycle) * core_period;
+    port_edge = reg_cycle + longint'($ceil((latest - reg_edge_ns) / reg_period));
+    return (start_arrival(port_edge) == cycle) ? port_edge : -1;
+  endfunction
+
+  // The master presents a request at the clk_reg edge after it is made, and
+  // the port takes it at the next one.
+  task automatic start_on_edge(input int index, input longint port_edge);
+    do begin
+      @(posedge clk_reg);
+      #(EDGE_STEP_NS);
+    end while (reg_cycle < port_edge - 2);
+    if (reg_cycle != port_edge - 2)
+      fail($sformatf("clk_reg edge %0d passed before its start was written", port_edge));
+    start_pass(index, 32'h1);
+  endtask
+
+  // Measures the clk_core edges from the port's edge to the start.
+  task automatic start_calibrated(input int index);
+    longint port_edge;
+    longint first;
+    port_edge = reg_cycle + 3;
+    while (core_edge_after(reg_edge_time(port_edge)) < 0) port_edge++;
+    first = core_edge_after(reg_edge_time(port_edge));
+    start_on_edge(index, port_edge);
+    start_stages = int'(pass_cycle1 - 1 - first);
+  endtask
+
+  // ===========================================================================
   // Tests
   // ===========================================================================
 
@@ -1816,6 +1923,32 @@ module link_trainer_tb;
       endcase
     end
     $display("trainer register latency %0d to %0d clk_reg cycles", trainer_latency_min, trainer_latency_max);
+
+    // AON_STATUS during rst_core_n, after a partner stream alone
+    status_in_core_reset(CORE_RESET_POINTS);
+  endtask
+
+  // The reset lands at a random phase of both clocks and of the status
+  // handshake, and holds while AON_STATUS is read.
+  task automatic status_in_core_reset(input int points);
+    logic [31:0] data;
+    for (int k = 0; k < points; k++) begin
+      random_partner_taps();
+      build_stream(8'h0F, 1'b0);
+      partner_load(1'b1);
+      send_partner_wait();
+      wait_reg(6);
+      if (k == 0) check_aon_status('0, "after a partner stream with rate 15");
+      #(random_fraction() * 12.0 * reg_period);
+      rst_core_n = 1'b0;
+      note_trainer_reset(1'b1);
+      wait_reg(11);
+      reg_read(AON_STATUS, data);
+      if (data !== 32'h0000_0004)
+        fail($sformatf("AON_STATUS reads %h in the 12th clk_reg cycle of rst_core_n, expected 00000004", data));
+      rst_core_n = 1'b1;
+      wait_core(12);
+    end
   endtask
 
   // -------------------------------------------------------------------------
@@ -2098,6 +2231,34 @@ module link_trainer_tb;
     run_pass(NOMINAL, PARTNER_AFTER, 30);
     if (ff_tap !== ff_first) fail("the second pass gave other taps");
     if (fb_tap !== fb_first) fail("fb_tap differs after the second pass");
+
+    // rst_trn_n alone, then a partner stream and no start
+    partner_after_restore(1'b0);
+  endtask
+
+  // pwr_done stays low after a restore until a pass completes, whatever the
+  // partner sends. The full sequence holds rst_trn_n for 100 cycles under
+  // isolation, the short one for its minimum length alone.
+  task automatic partner_after_restore(input bit power_sequence);
+    if (pwr_done !== 1'b1) fail("pwr_done low before the restore");
+    if (power_sequence) begin
+      set_isolation(1'b1);
+      wait_core(3);
+    end
+    rst_trn_n = 1'b0;
+    note_trainer_reset(1'b0);
+    wait_core(power_sequence ? 100 : TRN_RESET_CYCLES);
+    rst_trn_n = 1'b1;
+    if (power_sequence) begin
+      wait_core(20);
+      set_isolation(1'b0);
+    end
+    wait_core(20);
+    partner_load_case(NOMINAL);
+    send_partner_wait();
+    wait_core(PWR_DONE_DELAY + 4);
+    if (pwr_done !== 1'b0) fail("pwr_done rose after a restore on a partner stream alone");
+    check_aon_status('0, "after a restore and a partner stream");
   endtask
 
   // -------------------------------------------------------------------------
@@ -2154,6 +2315,65 @@ module link_trainer_tb;
 
     // memories hold pass data now
     run_bist(1'b0);
+
+    // a start in the last cycle of TAPS
+    start_in_last_taps_cycle();
+  endtask
+
+  task automatic start_in_last_taps_cycle();
+    longint      remaining;
+    longint      arrival;
+    longint      port_edge;
+    longint      taps_start;
+    int          hold;
+    logic [31:0] data;
+
+    // a pass whose early partner stream stops the pilot
+    start_calibrated(NOMINAL);
+    partner_schedule_case = NOMINAL;
+    partner_schedule = pass_cycle1 + 200;
+
+    // A gap late in the capture moves TAPS by whole cycles, until its last
+    // cycle is one that a clk_reg edge can reach.
+    while (capture_state != 2 || capture_count < 2 * PAIRS - 64) wait_core(1);
+    remaining = 2 * PAIRS - capture_count;
+    port_edge = -1;
+    hold = 0;
+    while (port_edge < 0 && hold < 8) begin
+      // capture end, CORRELATE two cycles on, last TAPS cycle before STREAM
+      arrival = core_cycle + hold + remaining + 2 + case_expected[NOMINAL][EXP_POST_CAPTURE] - 1 -
+                (STREAM_LENGTH - 1) - 1;
+      port_edge = edge_reaching(arrival);
+      if (port_edge < 0) hold++;
+    end
+    if (port_edge < 0) begin
+      fail("no clk_reg edge reaches the last cycle of TAPS");
+      return;
+    end
+    sample_hold = hold;
+    wait_capture();
+    taps_start = taps_window_start;
+    if (taps_start + TAPS_LENGTH - 1 != arrival)
+      fail($sformatf("TAPS starts in cycle %0d, %0d was planned", taps_start, arrival - TAPS_LENGTH + 1));
+
+    // the last taps may still be written after the start
+    fork
+      begin
+        wait_core_cycle(arrival);
+        ff_settle_at = arrival + SETTLE;
+      end
+    join_none
+    start_on_edge(NOMINAL, port_edge);
+    if (pass_cycle1 - 1 - taps_start != TAPS_LENGTH - 1)
+      fail($sformatf("the start reached the train control in TAPS cycle %0d, not %0d", pass_cycle1 - 1 - taps_start,
+                     TAPS_LENGTH - 1));
+
+    // CAPTURE of the new pass
+    wait_core(100);
+    reg_read(AON_STATUS, data);
+    if (data[A_FF_VALID] !== 1'b0)
+      fail($sformatf("AON_STATUS reads %h in CAPTURE after a start in the last cycle of TAPS, ff_valid set", data));
+    finish_pass(PARTNER_AFTER, 30, 1'b0);
   endtask
 
   // -------------------------------------------------------------------------
@@ -2227,6 +2447,133 @@ module link_trainer_tb;
     sample_gap_percent = 0;
     sample_extra_flags = 1'b0;
     run_pass(NOMINAL, PARTNER_AFTER, 5800);
+
+    // a partner stream that loses a byte, then one retrain
+    retrain_after_cut_stream();
+
+    // retrains while a partner stream arrives
+    retrain_over_partner_stream();
+  endtask
+
+  task automatic retrain_after_cut_stream();
+    longint port_edge;
+    longint arrival;
+    start_calibrated(NOMINAL);
+    finish_pass(PARTNER_NONE, 0, 1'b0);
+
+    // tap byte 41 lost on the link
+    wait_core(30);
+    partner_load_cut(NOMINAL, 41);
+    send_partner_wait();
+    wait_core(PWR_DONE_DELAY + 4);
+    if (pwr_done !== 1'b0) fail("pwr_done high after a partner stream with a byte missing");
+    check_aon_status('0, "after a partner stream with a byte missing");
+
+    // The pilot still runs, so the retrain lands where its pair 0 differs
+    // from the pair due. The monitor could not tell the restart otherwise.
+    port_edge = reg_cycle + 3;
+    forever begin
+      arrival = start_arrival(port_edge);
+      if (arrival >= 0 && (!pilot_running ||
+          pilot_pair[int'((arrival + 1 - pilot_anchor) % PAIRS)] !== pilot_pair[0])) break;
+      port_edge++;
+    end
+    start_on_edge(NOMINAL, port_edge);
+    finish_pass(PARTNER_AFTER, 30, 1'b0);
+    if (pwr_done !== 1'b1) fail("pwr_done low after a retrain and its good partner stream");
+  endtask
+
+  // Sends the built stream so that the start reaches the train control in
+  // the cycle that byte_index is due in. A stream shorter than 99 bytes stops
+  // for good, and the taps after it keep their values.
+  task automatic start_at_partner_byte(input int byte_index, input int length);
+    longint lead;
+    longint port_edge;
+    longint arrival;
+    lead = 0;
+    for (int b = 1; b <= byte_index; b++) lead += 1 + partner_pause[b];
+    port_edge = reg_cycle + 3;
+    forever begin
+      arrival = start_arrival(port_edge);
+      if (arrival >= 0 && arrival - lead > core_cycle + 1 && (!pilot_running ||
+          pilot_pair[int'((arrival + 1 - pilot_anchor) % PAIRS)] !== pilot_pair[0])) break;
+      port_edge++;
+    end
+
+    wait_core_cycle(arrival - lead - 1);
+    partner_load(1'b1);
+    if (length < STREAM_BYTES) begin
+      partner_length = length;
+      partner_good = 1'b0;
+      for (int t = 0; t < TAPS; t++) if (2 + 2*t >= length) partner_taps[t] = fb_tap[16*t +: 16];
+    end
+
+    start_on_edge(NOMINAL, port_edge);
+    if (pass_cycle1 - 1 != arrival)
+      fail($sformatf("the start reached the train control in cycle %0d, %0d was planned", pass_cycle1 - 1, arrival));
+  endtask
+
+  task automatic check_stream_counted(input logic [3:0] rate, input string what);
+    logic [31:0] data;
+    int          wrong;
+    if (pwr_done !== 1'b1) fail($sformatf("pwr_done low after %s", what));
+    reg_read(AON_STATUS, data);
+    if (data[A_FB_VALID] !== 1'b1 || data[15:12] !== rate)
+      fail($sformatf("AON_STATUS reads %h after %s, fb_valid clear or tx_rate not %0d", data, what, rate));
+    wrong = 0;
+    for (int t = 0; t < TAPS; t++) if (fb_tap[16*t +: 16] !== built_taps[t]) wrong++;
+    if (wrong != 0) fail($sformatf("%0d feedback taps differ from the stream after %s", wrong, what));
+    reg_read(STATUS, data);
+    if (data[S_STREAM_ERROR]) fail($sformatf("STATUS stream_error set after %s", what));
+  endtask
+
+  task automatic retrain_over_partner_stream();
+    logic [31:0] status;
+    logic [3:0]  rate;
+
+    // nominal taps at another rate, a header byte among the late taps
+    for (int t = 0; t < TAPS; t++) built_taps[t] = case_partner_taps[NOMINAL][t];
+    built_taps[35][7:0] = 8'hA5;
+    rate = ~exp_tx_rate;
+    build_stream({4'h0, rate}, 1'b0);
+
+    // Byte 40 is sent in cycle -16 and the next one in cycle 0, the longest
+    // pause over the start that leaves the stream arriving. A second pause
+    // of 15 cycles, one short of ending the stream, comes before the header
+    // byte in the taps.
+    partner_pause[12] = 2;
+    partner_pause[41] = 15;
+    partner_pause[71] = 15;
+    partner_pause[80] = 4;
+    start_at_partner_byte(41, STREAM_BYTES);
+    send_partner_wait();
+    wait_reg(9);
+    check_aon_status('0, "after a partner stream arriving at the start");
+    reg_read(STATUS, status);
+    if (status[S_STREAM_ERROR]) fail("STATUS stream_error set by a partner stream arriving at the start");
+
+    // the partner sends the same stream again
+    partner_load(1'b1);
+    send_partner_wait();
+    finish_pass(PARTNER_NONE, 0, 1'b0);
+    check_stream_counted(rate, "a stream arriving at the start and the same stream again");
+
+    // The stream stops for good after its bytes in cycles 0 to 3, one of
+    // them a header byte. The full stream follows after 16 cycles without a
+    // byte, the shortest pause that ends the first one.
+    random_partner_taps();
+    built_taps[21][7:0] = 8'hA5;
+    rate = rate + 4'd3;
+    build_stream({4'h0, rate}, 1'b0);
+    partner_pause[20] = 7;
+    partner_pause[33] = 12;
+    start_at_partner_byte(41, 45);
+    send_partner_wait();
+    wait_core_cycle(partner_end_cycle + 16);
+    partner_load(1'b1);
+    send_partner_wait();
+    finish_pass(PARTNER_NONE, 0, 1'b0);
+    check_stream_counted(rate, "a stream cut after the start and the full stream");
   endtask
 
   // -------------------------------------------------------------------------
@@ -2334,6 +2681,26 @@ module link_trainer_tb;
       wait_core(10);
       set_isolation(1'b0);
     end
+
+    // AON_STATUS from the first read after rst_reg_n alone
+    wait_reg(4);
+    status_after_port_reset(REG_RESET_CYCLES);
+    status_after_port_reset(7);
+  endtask
+
+  // Six reads back to back, the first in the second clk_reg cycle after
+  // the release.
+  task automatic status_after_port_reset(input int cycles);
+    if (pwr_done !== 1'b1) fail("pwr_done low before the register-port reset");
+    check_aon_status('0, "before a register-port reset");
+    #(random_fraction() * reg_period);
+    rst_reg_n = 1'b0;
+    note_register_reset();
+    #(real'(cycles) * reg_period);
+    rst_reg_n = 1'b1;
+    wait_reg(1);
+    for (int read = 1; read <= 6; read++)
+      check_aon_status('0, $sformatf("read %0d after rst_reg_n alone for %0d cycles", read, cycles));
   endtask
 
   // -------------------------------------------------------------------------
@@ -2477,6 +2844,9 @@ module link_trainer_tb;
       run_pass(index, PARTNER_AFTER, 30);
       index = (index == NOMINAL) ? SECOND : NOMINAL;
     end
+
+    // the power sequence, then a partner stream and no start
+    partner_after_restore(1'b1);
   endtask
 
   // -------------------------------------------------------------------------
@@ -2559,7 +2929,7 @@ module link_trainer_tb;
       "resets":        watchdog_ns = 1.5e6;
       "power":         watchdog_ns = 0.6e6;
       "bist":          watchdog_ns = 2.0e6;
-      "partner_sweep": watchdog_ns = 0.6e6;
+      "partner_sweep": watchdog_ns = 0.9e6;
       "isolation":     watchdog_ns = 0.8e6;
       "tap_reset":     watchdog_ns = 8.0e6;
       "failures":      watchdog_ns = 1.5e6;
