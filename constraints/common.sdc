@@ -61,7 +61,8 @@ set_false_path -hold                     -from [get_ports rst_core_n] -to $core_
 # rst_trn_n is sampled as data by its first stage.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_trn_n]  -to $trainer_reset_sync
 set_false_path -hold                     -from [get_ports rst_trn_n]  -to $trainer_reset_sync
-# rst_reg_n clears both halves of the bridge.
+# rst_reg_n clears the clk_reg half and is sampled as data by the core half's
+# first stage.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_reg_n]  -to $port_reset_sync
 set_false_path -hold                     -from [get_ports rst_reg_n]  -to $port_reset_sync
 # End of the reset port bounds.

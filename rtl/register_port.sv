@@ -113,17 +113,22 @@ module register_port (
   logic [15:0] status_hold_q;
   logic [15:0] status_q;
   logic        status_seen_q;
+  logic        status_loaded_q;
 
   // The copy keeps the free-running clock and its hold mux. A gate that
   // opened in reset would either use the port reset as logic or load the
-  // copy on the first edge after it, one edge ahead of the handshake.
+  // copy on the first edge after it, one edge ahead of the handshake. The
+  // port reset empties the copy, so the port accepts no request until the
+  // first copy after the reset has been loaded.
   always_ff @(posedge clk_reg or negedge reg_reset_n) begin
     if (!reg_reset_n) begin
-      status_q      <= 16'd0;
-      status_seen_q <= 1'b0;
+      status_q        <= 16'd0;
+      status_seen_q   <= 1'b0;
+      status_loaded_q <= 1'b0;
     end else if (status_toggle_seen != status_seen_q) begin
-      status_q      <= status_hold_q;
-      status_seen_q <= status_toggle_seen;
+      status_q        <= status_hold_q;
+      status_seen_q   <= status_toggle_seen;
+      status_loaded_q <= 1'b1;
     end
   end
 
@@ -168,7 +173,7 @@ module register_port (
   logic answered;
   logic send;
 
-  assign accept           = port_state_q == PORT_IDLE && reg_req && !reg_ack_q;
+  assign accept           = port_state_q == PORT_IDLE && reg_req && !reg_ack_q && status_loaded_q;
   assign always_on_access = reg_addr[11:8] == 4'h0;
   assign trainer_access   = reg_addr[11:8] == 4'h1;
   assign trainer_blocked  = isolation_seen | ~switched_seen;
@@ -273,10 +278,17 @@ module register_port (
   logic port_reset_n;
   logic bridge_reset_n;
 
+  // rst_reg_n is sampled on free-running clk_core for assertion as well as
+  // release, so the core half's reset clears the request word and the
+  // answer error bit just after a clk_core edge, a whole cycle before the
+  // trainer registers sample them. The clk_reg half is already in reset
+  // when it asserts, and the clk_reg half's reset clears request_q no
+  // earlier than the pin falls, so the request bit's extra stage below
+  // keeps a request toggled by that reset from being taken.
   synchronizer #(.RESET_VALUE(1'b0)) u_core_reset_sync (
     .clk      (clk_core),
-    .rst_n    (rst_reg_n),
-    .data_in  (1'b1),
+    .rst_n    (1'b1),
+    .data_in  (rst_reg_n),
     .data_out (port_reset_sync_n)
   );
 
@@ -287,6 +299,7 @@ module register_port (
   // Core half of the bridge
   // =========================================================================
 
+  logic request_sync;
   logic request_seen;
   logic status_ack_seen;
 
@@ -294,12 +307,25 @@ module register_port (
     .clk      (clk_core),
     .rst_n    (bridge_reset_n),
     .data_in  (request_q),
-    .data_out (request_seen)
+    .data_out (request_sync)
   );
 
+  // One stage after the synchronizer: a request bit that rst_reg_n's
+  // clk_reg reset changes reaches new_request no earlier than the core
+  // half's reset, even when the reset's first stage resolves a cycle late.
+  always_ff @(posedge clk_core or negedge bridge_reset_n) begin
+    if (!bridge_reset_n) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= request_sync;
+    end
+  end
+
+  // The status handshake is reset by the port reset alone, so it keeps
+  // copying the always-on state, cleared, while rst_core_n is asserted.
   synchronizer #(.RESET_VALUE(1'b0)) u_status_ack_sync (
     .clk      (clk_core),
-    .rst_n    (bridge_reset_n),
+    .rst_n    (port_reset_n),
     .data_in  (status_seen_q),
     .data_out (status_ack_seen)
   );
@@ -334,7 +360,6 @@ module register_port (
     if (!bridge_reset_n) begin
       request_taken_q     <= 1'b0;
       answer_q            <= 1'b0;
-      answer_error_hold_q <= 1'b1;
       core_busy_q         <= 1'b0;
       answer_timer_q      <= 3'd0;
       bridge_req_q        <= 1'b0;
@@ -357,7 +382,6 @@ module register_port (
         core_write_data_q <= write_data_hold_q;
         answer_timer_q    <= 3'd0;
         if (trainer_down) begin
-          answer_error_hold_q <= 1'b1;
           answer_q            <= request_seen;
         end else begin
           bridge_req_q <= 1'b1;
@@ -369,15 +393,31 @@ module register_port (
       if (core_busy_q) begin
         answer_timer_q <= answer_timer_q + 3'd1;
         if (bridge_ack) begin
-          answer_error_hold_q <= trainer_down;
           answer_q            <= request_taken_q;
           core_busy_q         <= 1'b0;
         end else if (trainer_down || answer_timer_q == ANSWER_TIMEOUT) begin
-          answer_error_hold_q <= 1'b1;
           answer_q            <= request_taken_q;
           core_busy_q         <= 1'b0;
         end
       end
+    end
+  end
+
+  // The error bit of the answer, read on clk_reg in the settle wait. It is
+  // reset by the port reset alone, whose clk_reg readers are then already
+  // in reset: an asynchronous set by rst_core_n could land inside a clk_reg
+  // edge that samples it with the read data. An answer that rst_core_n
+  // forces is refused by the port through core_ready_seen (section 2.2 of
+  // the Interface).
+  always_ff @(posedge clk_core or negedge port_reset_n) begin
+    if (!port_reset_n) begin
+      answer_error_hold_q <= 1'b1;
+    end else if (new_request && trainer_down) begin
+      answer_error_hold_q <= 1'b1;
+    end else if (core_busy_q && bridge_ack) begin
+      answer_error_hold_q <= trainer_down;
+    end else if (core_busy_q && (trainer_down || answer_timer_q == ANSWER_TIMEOUT)) begin
+      answer_error_hold_q <= 1'b1;
     end
   end
 
@@ -415,16 +455,16 @@ module register_port (
     .gated_clk   (status_hold_clk)
   );
 
-  always_ff @(posedge status_hold_clk or negedge bridge_reset_n) begin
-    if (!bridge_reset_n) begin
+  always_ff @(posedge status_hold_clk or negedge port_reset_n) begin
+    if (!port_reset_n) begin
       status_hold_q <= 16'd0;
     end else begin
       status_hold_q <= {ff_shift, tx_rate, rx_rate, stream_sent, fb_valid, ff_valid, pwr_done};
     end
   end
 
-  always_ff @(posedge clk_core or negedge bridge_reset_n) begin
-    if (!bridge_reset_n) begin
+  always_ff @(posedge clk_core or negedge port_reset_n) begin
+    if (!port_reset_n) begin
       status_toggle_q <= 1'b0;
     end else if (status_toggle_q == status_ack_seen) begin
       status_toggle_q <= ~status_toggle_q;
