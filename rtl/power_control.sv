@@ -112,14 +112,28 @@ module power_control (
 
   // ff_done waits one cycle, as the last tap does in the tap store's write
   // register, and is blocked at both steps like it. ff_valid therefore never
-  // stands over a tap that a trainer reset dropped.
+  // stands over a tap that a trainer reset dropped. A start in the cycle of
+  // ff_done drops it, since the start clears ff_valid only in its own cycle.
   logic ff_done_q;
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
       ff_done_q <= 1'b0;
     end else begin
-      ff_done_q <= write_enable & ff_done;
+      ff_done_q <= write_enable & ff_done & ~pass_start;
+    end
+  end
+
+  // A switched reset since the last start. ff_valid and stream_sent keep
+  // their values through it, so until the next start no event may complete
+  // the set, and pwr_done stays low after a restore until a pass completes.
+  logic restored_q;
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      restored_q <= 1'b1;
+    end else begin
+      restored_q <= ~write_enable | (restored_q & ~pass_start);
     end
   end
 
@@ -139,7 +153,7 @@ module power_control (
 
   // pwr_done rises on the event that completes the set, never on a flag left
   // over from before a switched reset.
-  assign completion = write_enable & (ff_done_q | fb_good | sent) & ff_next & fb_next & sent_next;
+  assign completion = write_enable & ~restored_q & (ff_done_q | fb_good | sent) & ff_next & fb_next & sent_next;
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
