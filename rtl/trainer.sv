@@ -402,6 +402,7 @@ module trainer #(
   byte_receiver u_byte_receiver (
     .clk           (clk),
     .rst_n         (rst_n),
+    .start         (start),
     .rx_byte_data  (rx_byte_data),
     .rx_byte_valid (rx_byte_valid),
     .tap_we        (fb_we),
