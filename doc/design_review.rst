@@ -267,10 +267,13 @@ G2    medium    A registered load condition on the        The request holding re
                 bridge then takes the old address.        of their own clock.                     2.0.1's unit
 G3    medium    ``pwr_iso_en`` is asynchronous, and       The power-down order raises             ``+test=power``,
                 through the clamp it reaches the bundle   ``pwr_iso_en`` only after               ``+test=iso_phase``
-                gate's enable; rising during a tap        ``pwr_done``, when no tap write is in
-                write, it changes the enable inside the   flight; the specification says so.
-                gate's window.                            Release 2.0.1's bundle had the same
-                                                          exposure at its data inputs.
+                gate's enable; rising during a tap        ``pwr_done``. A partner stream after
+                write, it changes the enable inside the   ``pwr_done`` still writes feedback
+                gate's window.                            taps, and isolation rising during such
+                                                          a write has the outcome of the
+                                                          Interface, section 4. Release 2.0.1's
+                                                          bundle had the same exposure at its
+                                                          data inputs.
 G4    medium    With no hold mux, an enable fault that    Such mutants are judged by the          Mutant row of the sign-off; lane
                 opens a gate more often loads new data    testbench, or by a unit proof of the    and tap store proofs
                 and can change a port.                    mutated unit, never by the claim.
@@ -282,3 +285,69 @@ G6    none      The power window seemed to contradict     None: the window is th
                 were unnamed.                             all-busy case is its own check, and
                                                           ``power_mw`` covers both rails.
 ====  ========  ========================================  ======================================  ==================================
+
+6. Defects of release 2.2
+=========================
+
+The defects below were found in release 2.2's RTL, each with a legal input
+at the ports whose result breaks a rule of the Link Trainer Specification
+or Interface. Release 2.3 mends each where it occurs. E5a and E5b are
+reset-domain crossings that a zero-delay simulation cannot show, so they
+are covered by the structure and the timing of the mend.
+
+====  ========  ========================================  ======================================  ==================================
+No.   Severity  Failing case                              Fix                                     Covered by
+====  ========  ========================================  ======================================  ==================================
+E1    medium    After ``rst_reg_n`` alone, the first two  The port accepts no request until the   ``+test=isolation``
+                or three AON_STATUS reads returned 0      first status copy after the reset has
+                with ``reg_ack`` and no error: the reset  been loaded (Specification, section
+                emptied the copy and the port accepted    6.2).
+                requests before the handshake refilled
+                it.
+E2    medium    In about one ``rst_core_n`` assertion in  The status handshake is reset by        ``+test=registers``
+                ten, AON_STATUS kept ``fb_valid``, the    ``rst_reg_n`` alone, so it keeps
+                rates and ``pwr_done`` for the whole      copying the cleared state while
+                reset: the reset cleared the handshake,   ``rst_core_n`` is asserted.
+                and no toggle reached ``clk_reg``.
+E3    medium    A start in TAPS offset 54, the cycle of   The start drops ``ff_done`` in its own  ``+test=bist``
+                ``ff_done``, left ``ff_valid`` set        cycle. No other always-on event is
+                through the new pass, since the event     registered ahead of its effect.
+                waited a cycle and overtook the start's
+                clear.
+E4    high      After a restore, a good partner stream    A switched reset is recorded until the  ``+test=power``, ``+test=iso_phase``
+                alone raised ``pwr_done``: ``ff_valid``   next start, and no event completes the
+                and ``stream_sent`` keep their values     set while it stands.
+                through the switched reset.
+E5a   high      ``rst_reg_n`` falling inside the cycle    The core half samples ``rst_reg_n`` on  Timing of the sign-off run: the
+                in which ``bridge_req`` is high cleared   ``clk_core`` for assertion, so the      paths from the core half's reset
+                the request word asynchronously under     request word clears just after an       synchronizer through the clear pins
+                the trainer registers, which are not in   edge, on paths that the timer checks.   of the request word to the trainer
+                that reset. A torn request could write    The request bit takes one more stage    registers are setup and hold
+                part of SCRATCH, start BIST in place of   than that reset, so a request bit       checked in every mode
+                a pass or start an unasked retrain.       changed by the ``clk_reg`` half's
+                                                          reset is never taken.
+E5b   high      ``rst_core_n`` during a trainer read set  The answer's error bit is reset by      Netlist: the bit's clear pin is
+                the answer's error bit asynchronously     ``rst_reg_n`` alone and holds still     driven by the port reset alone;
+                while ``clk_reg`` sampled it with the     after the answer. An answer that        ``+test=isolation`` and
+                read data in the last settle cycle, so a  ``rst_core_n`` forces is refused        ``+test=resets`` for the refusal
+                read could end without ``reg_err`` and    through the synchronized core ready
+                with some bits cleared.                   flag (Interface, section 2.2).
+E6    high      After a partner stream that lost a        A start returns the byte receiver to    ``+test=partner_sweep``
+                byte, the receiver took the retrain's     idle (Specification, section 2.8).
+                good header as the cut stream's check
+                byte and lost the good stream, so
+                ``pwr_done`` stayed low after the
+                retrain.
+====  ========  ========================================  ======================================  ==================================
+
+The other flops that one reset clears asynchronously and that a flop
+outside that reset reads were listed from the RTL of the always-on units,
+and each is covered as follows. The switched
+domain's writes into the always-on domain are blocked by ``rst_trn_n``'s
+second stage (R7), and under ``rst_core_n`` their readers are cleared
+together with them. The status hold now reads the always-on flags, which
+``rst_core_n`` clears at any time in the cycle, so the one copy taken on
+that edge may hold each cleared field old or new. The next copy holds
+them cleared, within the bound of the Interface, section 3.1. The SRAMs
+have no reset, so a reset in the cycle of an SRAM write may change that
+word, and no SRAM content is kept over a reset.

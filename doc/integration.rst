@@ -418,7 +418,8 @@ Output                              While ``pwr_iso_en`` is high
 ==================================  ==========================================
 
 ``pwr_done`` falls while the switched reset is asserted and stays low after
-a restore until the next pass completes. A partner stream that arrives
+a restore until a started pass completes, even when a good partner stream
+arrives first. A partner stream that arrives
 during isolation is lost (Link Trainer Interface, section 4).
 ``AON_STATUS`` shows the synchronized isolation and switched reset, and
 the controller can read it on the register port in any power state.

@@ -71,12 +71,14 @@ byte outputs
 ``tx_byte_valid``,
 ``pwr_done``
 ``ff_tap``, ``fb_tap``    ``pwr_iso_en`` high, from the second     held
-                          edge after it rose
-Feedback tap t            partner stream with no reset or          written at the fourth edge
-                          isolation                                after the cycle in which its
-                                                                   high byte is on
-                                                                   ``rx_byte_data``, and at no
-                                                                   other edge
+                          edge after it rose, and ``rst_core_n``
+                          high
+Feedback tap t            partner stream with no reset or          written at the edge that
+                          isolation                                ends cycle c + 3, c being the
+                                                                   cycle in which its high byte
+                                                                   is on ``rx_byte_data``
+                                                                   (visible from cycle c + 4),
+                                                                   and at no other edge
 ========================  =======================================  ===========================
 
 A tap write that the tap store has already registered completes at the
@@ -101,7 +103,9 @@ no earlier than that cycle. ``reg_addr`` is a word address.
 Always-on registers (addresses ``12'h000`` to ``12'h0FF``) answer in the
 ``clk_reg`` domain within three cycles of the request, in any power state.
 Trainer registers (``12'h100`` to ``12'h1FF``) cross to ``clk_core``
-through the bridge. Any other address ends with ``reg_err``.
+through the bridge. Any other address ends with ``reg_err``. Unassigned
+addresses inside the two ranges read as zero and ignore writes, without
+``reg_err``.
 
 2.2 Bridge and power state
 --------------------------
@@ -138,17 +142,28 @@ read-only registers are ignored without an error.
 Address       Name             Type  Fields
 ============  ===============  ====  ============================================
 ``12'h000``   AON_ID           RO    ``32'h4C54_0001``
-``12'h001``   AON_STATUS       RO    0 ``pwr_done``, 1 ``iso`` (synchronized
-                                     ``pwr_iso_en``), 2 ``trn_reset`` (switched
-                                     reset asserted), 3 ``ff_valid``, 4
-                                     ``fb_valid``, 5 ``stream_sent``, 11:8
-                                     ``rx_rate``, 15:12 ``tx_rate``, 19:16
-                                     ``ff_shift``
+``12'h001``   AON_STATUS       RO    0 ``pwr_done``, 1 ``iso`` (``pwr_iso_en``
+                                     after the clk_core synchronizer of the
+                                     Link Trainer Specification, section 6.4,
+                                     so 0 while ``rst_core_n`` is asserted), 2
+                                     ``trn_reset`` (switched domain in reset,
+                                     by ``rst_trn_n`` or ``rst_core_n``), 3
+                                     ``ff_valid``, 4 ``fb_valid``, 5
+                                     ``stream_sent``, 11:8 ``rx_rate``, 15:12
+                                     ``tx_rate``, 19:16 ``ff_shift``
 ============  ===============  ====  ============================================
 
 ``rx_rate`` is our selected receive rate and ``tx_rate`` the transmit rate
 received from the partner. Both are kept on VDD and cleared only by
-``rst_core_n``.
+``rst_core_n``. AON_STATUS reads a copy of the always-on ``clk_core``
+state that a handshake brings to ``clk_reg``. A read acknowledged seven
+``clk_reg`` and three ``clk_core`` cycles or more after a change of that
+state returns the change, which is eight ``clk_reg`` cycles at the clocks
+of the Link Trainer Specification, section 6.1. Each synchronizer that
+resolves a cycle late adds one cycle of its clock. The copy goes on while
+``rst_core_n`` is asserted, so from that bound after its assertion
+AON_STATUS reads every field that the reset clears as 0
+(``32'h0000_0004``).
 
 3.2 Trainer registers
 ---------------------
@@ -175,7 +190,13 @@ Address       Name             Type  Fields
 ``done`` is set at the end of every pass, failed or not, together with
 ``fail`` for a failed one, and a start clears both. ``phase`` counts the
 phases of the Link Trainer Specification, section 5.3,
-from 1 (CAPTURE) to 14 (STREAM), and is 0 when idle.
+from 1 (CAPTURE) to 14 (STREAM), and is 0 when idle. ``bist_done`` and
+``bist_fail`` are held until the next ``bist_start`` or reset, and a
+training start leaves them. ``stream_error`` is set by a partner stream
+that is not good and cleared by a start. SNR_SIGNAL and SNR_NOISE are
+written when round 0 of CORRELATE ends, and PIVOT_LATENCY is written with
+CYCLES when a pass ends. Every trainer register reads zero after
+``rst_trn_n`` or ``rst_core_n``.
 
 4. Ordering
 ===========
@@ -188,11 +209,25 @@ Case                                           Outcome
 =============================================  =================================
 Start while a pass runs                        The pass restarts from cycle 0.
                                                Taps already stored stay.
-Start while our stream is sent                 The stream in progress completes
-                                               with its old data and does not
-                                               count as sent for the new pass.
+Start in the STREAM phase (Link Trainer        The stream in progress completes
+Specification, section 5.3), before or         with its old data and does not
+during its bytes                               count as sent for the new pass.
+Start in TAPS offset 0, the cycle in which     ``rx_rate`` and ``ff_shift`` take
+``rx_rate`` and ``ff_shift`` are written       the old pass's values,
+                                               ``ff_valid`` stays clear, and the
+                                               new pass writes them again.
+Start while a partner stream arrives           The stream is framed to its end
+                                               and does not count (Link Trainer
+                                               Specification, section 2.8). A
+                                               stream counts for the new pass
+                                               only if its header is taken
+                                               after the start, which is from
+                                               cycle -1 of the new pass
+                                               (section 5.3 of the same) when
+                                               no stream arrives.
 Start and the end of a pass in one cycle       The start wins, a new pass runs.
 Start while BIST runs                          Ignored.
+``bist_start`` while BIST runs                 Ignored.
 ``bist_start`` while a pass runs               Ignored.
 Start and ``bist_start`` in one write          The start wins.
 Write to a read-only register                  Ignored, ``reg_ack`` without error.
@@ -205,9 +240,12 @@ Partner stream during isolation                Lost. The clamps hold every tap
                                                store write enable low.
 Two partner streams                            The later good stream wins. Its
                                                header clears ``fb_valid``.
-A partner stream while ``pwr_iso_en`` rises    The tap being written may take a
-                                               mix of old and new bits, and
-                                               ``fb_valid`` stays clear.
+A partner stream while ``pwr_iso_en`` rises    Feedback taps may change, and
+                                               ``fb_valid`` stays clear. The
+                                               clamp changes the bundle gate's
+                                               enable at any time in the
+                                               cycle (Link Trainer
+                                               Specification, section 6.5).
 ``rst_core_n`` after an acknowledged access    The access is not repeated.
 Trainer access during isolation or reset       ``reg_err`` (section 2.2).
 ``rst_trn_n`` during tap writes                Each tap holds its old or its new

@@ -235,6 +235,15 @@ Any stream that is not good sets ``STATUS.stream_error`` and leaves
 stay in the tap store, so the transmit DSP must use ``fb_tap`` only while
 ``fb_valid`` is set.
 
+A start returns the receiver to idle, so one retrain recovers from a
+stream that was cut or lost on the link. A stream still arriving at the
+start, with a byte on ``rx_byte_data`` in one of the 15 cycles before
+cycle -1 of the new pass (section 5.3) or in cycle -1, is instead framed
+to its end as stale. It writes taps but no rate, and it neither sets
+``fb_valid`` nor ``STATUS.stream_error``. A pause of 16 cycles without a
+byte ends a stale stream, and the receiver returns to idle. Only a stream
+whose header is taken after the start counts for the new pass.
+
 3. Number formats
 =================
 
@@ -569,7 +578,10 @@ Clock          Port           Function         Scan shift
 
 ``clk_reg`` is asynchronous to ``clk_core``. The switched domain runs on
 ``trainer_clk``, the output of an always-on clock gate on ``clk_core``
-whose enable is the synchronized isolation request.
+whose enable is the synchronized isolation request. ``clk_core`` runs
+whenever VDD is on. ``clk_reg`` may stop while no access is pending. After
+it restarts, AON_STATUS returns the always-on state within the bound of
+the Link Trainer Interface, section 3.1, counted from its first edge.
 
 6.2 Resets
 ----------
@@ -582,13 +594,15 @@ Reset            Minimum length   Clears
 ===============  ===============  ============================================
 ``rst_core_n``   8 clk_core       Always-on clk_core logic (tap store,
                                   ``pwr_done``, ``ff_valid``, ``fb_valid``,
-                                  rates, the bridge's core half) and the
-                                  switched domain.
+                                  rates, the bridge's core half except the
+                                  status handshake and the answer's error
+                                  bit) and the switched domain.
 ``rst_reg_n``    4 clk_reg        Register port and both halves of the bridge
                                   handshake. The bridge's address and data
                                   holding registers have no reset.
 ``rst_trn_n``    8 clk_core       The switched domain. Always-on state keeps
-                                  its value.
+                                  its value, ``ff_valid`` and
+                                  ``stream_sent`` among it.
 ===============  ===============  ============================================
 
 ``rst_trn_n`` is synchronized on free-running ``clk_core`` for assertion
@@ -597,11 +611,18 @@ store, the rate registers and ``pwr_done``. Its third stage, ANDed with the
 synchronized ``rst_core_n``, resets the switched domain. A trainer reset
 therefore never tears a stored tap. ``rst_core_n`` asserts asynchronously
 and releases after two ``clk_core`` edges. ``rst_reg_n`` asserts
-asynchronously in both halves of the bridge and releases in each half
-through a synchronizer on its own clock. The register port accepts no
-request until two ``clk_reg`` cycles after its release. When the core half
-leaves a reset of either kind, it takes the request bit that it then sees
-as already served, so no access is repeated.
+asynchronously in the ``clk_reg`` half. The core half samples it on
+free-running ``clk_core`` for assertion and release in two stages, so its
+reset clears the request word that the trainer registers read just after a
+``clk_core`` edge. The request bit takes three ``clk_core`` stages, one
+more than that reset, so a request bit changed by the ``clk_reg`` half's
+reset is never taken. The status handshake and the answer's error bit are
+cleared by ``rst_reg_n`` alone, so the status copy runs on while
+``rst_core_n`` is asserted. The register port accepts no request until the
+first status copy after its release has been loaded, five ``clk_reg``
+cycles after the release (six where a synchronizer resolves a cycle late).
+When the core half leaves a reset of either kind, it takes the request bit
+that it then sees as already served, so no access is repeated.
 
 6.3 Modes
 ---------
@@ -626,11 +647,17 @@ clocked while the core reset holds them.
 ``pwr_done`` rises when three conditions hold: our feed-forward taps are
 stored (``ff_valid``), the partner's stream has been stored with a good
 check byte (``fb_valid``), and our own stream's check byte has been sent
-(``stream_sent``). ``pwr_done`` falls on every start command and while the
-switched reset is asserted, and after a restore it stays low until the
-next pass completes. ``ff_valid`` and ``fb_valid`` are cleared by a start
+(``stream_sent``). It is high from the third cycle after the partner's good
+check byte is on ``rx_byte_data``, or from the second after our own check
+byte is on ``tx_byte_data`` or our taps are stored (``ff_done``, TAPS
+offset 54), whichever completes the set. ``pwr_done`` falls on every start
+command and while the switched reset is asserted. A switched reset is
+recorded until the next start, so after a restore ``pwr_done`` stays low
+until a started pass completes. A later partner header clears ``fb_valid``
+but not ``pwr_done``. ``ff_valid`` and ``fb_valid`` are cleared by a start
 command and by ``rst_core_n``, and ``fb_valid`` also by the header of every
-partner stream.
+partner stream. A start in the cycle of ``ff_done`` leaves ``ff_valid``
+clear until the new pass stores its taps.
 
 Each end sends its stream once per pass. A start therefore needs a new
 stream from the partner, and a retrain restarts both ends. A stream lost on
@@ -643,8 +670,9 @@ VDD_TRN off with ``rst_trn_n`` low. Power-up restores VDD_TRN with
 
 The pilot is sent from the start command with unbroken phase until the
 partner's stream has been stored with a good check byte, because the
-partner may still be capturing it. The correlation reference has its own
-sequence state.
+partner may still be capturing it. ``tx_pilot_valid`` is low from the fifth
+cycle after that check byte is on ``rx_byte_data``. The correlation
+reference has its own sequence state.
 
 6.5 Clock gating
 ----------------
@@ -768,12 +796,12 @@ always-on gate whose enable comes from the switched domain takes it through
 its clamp, so isolation closes it.
 
 In the power-down order of section 6.4, ``pwr_iso_en`` rises after
-``pwr_done``, when no tap write can be in flight. The clamps then hold the
-tap store's inputs low, its write bits clear on the next edge, and its
-bundle, half and tap gates stay closed while the link runs. Isolation must
-not rise during a tap write, since the bundle gate's enable would change
-inside the gate's window, as the write bundle's inputs would in release
-2.0.1.
+``pwr_done``. The clamps then hold the tap store's inputs low, its write
+bits clear on the next edge, and its bundle, half and tap gates stay closed
+while the link runs. A partner stream that arrives after ``pwr_done`` still
+writes feedback taps, and isolation that rises during such a write changes
+the bundle gate's enable at any time in the cycle. The outcome is given in
+the Link Trainer Interface, section 4.
 
 7. Units
 ========
@@ -831,4 +859,6 @@ is given in the commit that makes it.
 
 Release 2.0 froze its RTL at commit 9f7c056. Release 2.1 opened the RTL
 for clock gating alone, with the power target as the reason of every
-change, and froze it at commit a3da520.
+change, and froze it at commit a3da520. Release 2.3 changed it only for
+the defects of the Design Review, section 6, each with its failing test,
+and froze it at commit 0387181.

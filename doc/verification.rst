@@ -304,7 +304,8 @@ reads                                  Byte stream; section 6.4, Power
 A header driven in the cycle that shows our check byte, or later, does not
 clear the condition: the byte receiver's input register and header flag
 put its clear of ``fb_valid`` after the ``stream_sent`` event of that
-check byte, and ``pwr_done`` then stays high until the next start. Two
+check byte, so ``pwr_done`` rises, and a later header clears ``fb_valid``
+but not ``pwr_done`` (section 6.4). Two
 expectations that the same sections touch stay as they were: ``tx_rate``,
 which only a good stream writes (section 2.8), and the pilot's stop, which
 follows the good stream stored before the header (section 6.4). No check
@@ -437,6 +438,20 @@ R10      ``failures``: all-zero samples and the noiseless steep channel
          pivot of ``A`` above the pivot floor
 R11      ``iso_phase``: release of ``pwr_iso_en`` in four phases of
          ``clk_core``, each followed by a pass against the model
+E1       ``isolation``: six back-to-back AON_STATUS reads after ``rst_reg_n``
+         alone for 4 and 7 cycles, each accepted read with the true status
+E2       ``registers``: 48 assertions of ``rst_core_n`` at random phases of
+         both clocks, AON_STATUS ``32'h0000_0004`` from the 12th
+         ``clk_reg`` cycle of each
+E3       ``bist``: a start aimed at TAPS offset 54, ``ff_valid`` clear in
+         the new pass's CAPTURE
+E4       ``power`` (``rst_trn_n`` alone) and ``iso_phase`` (whole power
+         sequence): a good partner stream after the restore, ``pwr_done``
+         low until a started pass completes
+E6       ``partner_sweep``: a 98-byte stream, then a retrain with a good
+         stream; a retrain during a stream with an ``8'hA5`` among its
+         remaining taps and gaps up to 15 cycles, then the same stream
+         again; a stream cut after the start
 =======  ====================================================================
 
 The reset cases of the requirements and the ordering rules of the
@@ -462,6 +477,7 @@ Two partner streams                                ``partner_sweep``
 Trainer access during isolation or reset           ``isolation``, ``power``
 ``rst_trn_n`` during tap writes                    ``tap_reset``
 ``rst_reg_n`` during a bridge transfer             ``resets``
+Start while a partner stream arrives               ``partner_sweep``
 ``pwr_done`` waits for our check byte              ``partner_sweep``
 A partner header clears ``fb_valid``               ``partner_sweep`` (section 3.2)
 Pilot unbroken until the partner's stream          every run with a pass
@@ -480,19 +496,23 @@ The following are not checked by this testbench.
   declares a failure.
 * Two of every three cycles of the tap-write phase in the run set, which
   ``+test=tap_reset +seed=2`` and ``+seed=3`` (or ``+stride=1``) cover.
-* A start landing in exactly the cycle in which a pass ends. The bridge
-  latency varies with the phase of the two clocks, so the cycle cannot be
-  aimed at from the ports.
+* A start in TAPS offset 0, where the rates are written, and
+  ``bist_start`` while BIST runs (Link Trainer Interface, section 4).
+* A start landing in exactly the cycle in which a pass ends. The bench
+  can aim a start at a cycle only through a ``clk_reg`` edge that reaches
+  it, as ``bist`` does for TAPS offset 54, and no run aims at the pass's
+  last cycle.
 * Metastability and runt clock pulses. The runs release resets and
   isolation in every cycle and phase, but RTL simulation resolves them
   cleanly. The four-state run with forced switched-domain outputs is done
   on netlists.
 * Scan shift. ``scan_en`` and ``test_mode`` stay low and ``scan_out`` is
   not read.
-* Unassigned addresses inside the always-on and trainer ranges, whose
-  answer is not specified.
-* The clearing of ``stream_sent`` and ``stream_error`` other than by
-  ``rst_core_n``, which is not specified.
+* Unassigned addresses inside the always-on and trainer ranges (Link
+  Trainer Interface, section 2.1).
+* The clearing of ``stream_error`` by a start (Link Trainer Interface,
+  section 3.2) and the value of ``stream_sent`` through a switched reset
+  (Link Trainer Specification, section 6.2).
 * The lane and bank duty figures, which are taken from the model.
 * The exact cycle in which ``pwr_done`` rises and the pilot stops. The
   testbench allows up to 16 cycles after the later of the two check bytes
