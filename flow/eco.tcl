@@ -149,6 +149,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Over the capture SRAMs only Metal5 and TopMetal1 pass, between the grid's
+# straps, and the hold buffers of their inputs crowd in there. On release
+# 2.3's layout the detailed router left more nets than tracks over three of
+# them in every further call, so the new wires are kept off them.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match {*g_capture*} [$inst getName]]} {
+        set box [$inst getBBox]
+        set area [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+        foreach layer {Metal5 TopMetal1} {
+            set_global_routing_region_adjustment $area -layer $layer -adjustment 0.5
+        }
+    }
+}
 global_route -start_incremental
 set routed_cells [cell_states]
 
@@ -224,6 +239,20 @@ if {$changed} {
         }
     }
     detailed_route -output_drc [stage_file eco_drc rpt]
+
+    # The router stops once its count of violations no longer falls. A
+    # further call goes on from the wires that it left.
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set markers 0
+        if {[file exists [stage_file eco_drc rpt]]} {
+            set markers [regexp -all -line {^\s*violation type} [exec cat [stage_file eco_drc rpt]]]
+        }
+        if {$markers == 0} {
+            break
+        }
+        puts "eco route: $markers violations left, routing again"
+        detailed_route -output_drc [stage_file eco_drc rpt]
+    }
 
     filler_placement $fill_cells
     connect_supplies
