@@ -279,9 +279,8 @@ module register_port (
   logic bridge_reset_n;
 
   // rst_reg_n is sampled on free-running clk_core for assertion as well as
-  // release, so the core half's reset clears the request word and the
-  // answer error bit just after a clk_core edge, a whole cycle before the
-  // trainer registers sample them. The clk_reg half is already in reset
+  // release, so the core half's reset asserts at a clk_core edge and can
+  // clear bridge_req synchronously. The clk_reg half is already in reset
   // when it asserts, and the clk_reg half's reset clears request_q no
   // earlier than the pin falls, so the request bit's extra stage below
   // keeps a request toggled by that reset from being taken.
@@ -362,13 +361,7 @@ module register_port (
       answer_q            <= 1'b0;
       core_busy_q         <= 1'b0;
       answer_timer_q      <= 3'd0;
-      bridge_req_q        <= 1'b0;
-      core_write_q        <= 1'b0;
-      core_address_q      <= 8'd0;
-      core_write_data_q   <= 32'd0;
     end else begin
-      bridge_req_q <= 1'b0;
-
       if (!core_ready_q) begin
         request_taken_q <= request_seen;
         answer_q        <= request_seen;
@@ -376,16 +369,12 @@ module register_port (
 
       // Take the request, or refuse it at once while the trainer is down
       if (new_request) begin
-        request_taken_q   <= request_seen;
-        core_write_q      <= write_hold_q;
-        core_address_q    <= address_hold_q;
-        core_write_data_q <= write_data_hold_q;
-        answer_timer_q    <= 3'd0;
+        request_taken_q <= request_seen;
+        answer_timer_q  <= 3'd0;
         if (trainer_down) begin
-          answer_q            <= request_seen;
+          answer_q <= request_seen;
         end else begin
-          bridge_req_q <= 1'b1;
-          core_busy_q  <= 1'b1;
+          core_busy_q <= 1'b1;
         end
       end
 
@@ -399,6 +388,28 @@ module register_port (
           answer_q            <= request_taken_q;
           core_busy_q         <= 1'b0;
         end
+      end
+    end
+  end
+
+  // The request word, read by the trainer registers, which rst_reg_n does
+  // not reset. The port reset clears bridge_req at a clk_core edge, on a
+  // timed path, and the address and data under it are cleared by
+  // rst_core_n alone, whose reset the trainer registers share. The timer
+  // follows no path from a clear pin through a flop, so an asynchronous
+  // clear here could tear a request at the next edge.
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      bridge_req_q      <= 1'b0;
+      core_write_q      <= 1'b0;
+      core_address_q    <= 8'd0;
+      core_write_data_q <= 32'd0;
+    end else begin
+      bridge_req_q <= port_reset_n & new_request & ~trainer_down;
+      if (new_request) begin
+        core_write_q      <= write_hold_q;
+        core_address_q    <= address_hold_q;
+        core_write_data_q <= write_data_hold_q;
       end
     end
   end
