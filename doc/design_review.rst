@@ -318,14 +318,16 @@ E4    high      After a restore, a good partner stream    A switched reset is re
                 alone raised ``pwr_done``: ``ff_valid``   next start, and no event completes the
                 and ``stream_sent`` keep their values     set while it stands.
                 through the switched reset.
-E5a   high      ``rst_reg_n`` falling inside the cycle    The core half samples ``rst_reg_n`` on  Timing of the sign-off run: the
-                in which ``bridge_req`` is high cleared   ``clk_core`` for assertion, so the      paths from the core half's reset
-                the request word asynchronously under     request word clears just after an       synchronizer through the clear pins
-                the trainer registers, which are not in   edge, on paths that the timer checks.   of the request word to the trainer
-                that reset. A torn request could write    The request bit takes one more stage    registers are setup and hold
-                part of SCRATCH, start BIST in place of   than that reset, so a request bit       checked in every mode
-                a pass or start an unasked retrain.       changed by the ``clk_reg`` half's
-                                                          reset is never taken.
+E5a   high      ``rst_reg_n`` falling inside the cycle    The core half samples ``rst_reg_n`` on  Setup and hold of the sign-off run
+                in which ``bridge_req`` is high cleared   ``clk_core`` for assertion and clears   on the path from the core half's
+                the request word asynchronously under     ``bridge_req`` synchronously, on a      reset to ``bridge_req``; the record
+                the trainer registers, which are not in   path that the timer checks. The         of run 26 shows that no clear pin
+                that reset. A torn request could write    address and data under it are cleared   of that reset reaches a trainer
+                part of SCRATCH, start BIST in place of   by ``rst_core_n`` alone. The request    register
+                a pass or start an unasked retrain.       bit takes one more stage than that
+                                                          reset, so a request bit changed by the
+                                                          ``clk_reg`` half's reset is never
+                                                          taken.
 E5b   high      ``rst_core_n`` during a trainer read set  The answer's error bit is reset by      Netlist: the bit's clear pin is
                 the answer's error bit asynchronously     ``rst_reg_n`` alone and holds still     driven by the port reset alone;
                 while ``clk_reg`` sampled it with the     after the answer. An answer that        ``+test=isolation`` and

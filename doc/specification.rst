@@ -612,11 +612,12 @@ synchronized ``rst_core_n``, resets the switched domain. A trainer reset
 therefore never tears a stored tap. ``rst_core_n`` asserts asynchronously
 and releases after two ``clk_core`` edges. ``rst_reg_n`` asserts
 asynchronously in the ``clk_reg`` half. The core half samples it on
-free-running ``clk_core`` for assertion and release in two stages, so its
-reset clears the request word that the trainer registers read just after a
-``clk_core`` edge. The request bit takes three ``clk_core`` stages, one
-more than that reset, so a request bit changed by the ``clk_reg`` half's
-reset is never taken. The status handshake and the answer's error bit are
+free-running ``clk_core`` for assertion and release in two stages, and
+that reset clears ``bridge_req`` synchronously. The address and data under
+it, which the trainer registers read, are cleared by ``rst_core_n`` alone.
+The request bit takes three ``clk_core`` stages, one more than the core
+half's reset, so a request bit changed by the ``clk_reg`` half's reset is
+never taken. The status handshake and the answer's error bit are
 cleared by ``rst_reg_n`` alone, so the status copy runs on while
 ``rst_core_n`` is asserted. The register port accepts no request until the
 first status copy after its release has been loaded, five ``clk_reg``
@@ -861,4 +862,4 @@ Release 2.0 froze its RTL at commit 9f7c056. Release 2.1 opened the RTL
 for clock gating alone, with the power target as the reason of every
 change, and froze it at commit a3da520. Release 2.3 changed it only for
 the defects of the Design Review, section 6, each with its failing test,
-and froze it at commit 0387181.
+and froze it at commit 2233e6a.
