@@ -1065,6 +1065,15 @@ Register port       the cell's latch and AND,    equal: bounded check to 10 step
                     clocks free (multiclock)     ABC pdr, whole
 ==================  ===========================  ==========================================  ===========
 
+From release 2.3 the register port's gold is release 2.0.1's port with
+release 2.3's mends applied (``tests/gating/register_port.patch``, the
+mends of the Design Review, section 6, and nothing else), so that the proof
+still shows that the gates alone change nothing. On the 2.3 RTL the
+register port was proved equal in 2 s (bounded) and 70 s (pdr), and the
+tap store in 209 s and 196 s. The script refuses a patch that does not
+apply, and without the patch, or with it missing the synchronous clear of
+``bridge_req``, it finds the units different (2 s and 12 s).
+
 The lane's enables come only from flops on the lane's own clock and never
 change while the clock is high, which is what the register model of its
 gate takes. In the latch model the lane's reachability proof ran 16

@@ -3,11 +3,12 @@
 # ---------------------------------------------------------------------------
 #
 # Builds cosim_tb.sv with release 2.0.1's tap store and register port (taken
-# from git and renamed) beside the work tree's gated ones, and runs it for
-# each seed. Any difference at an output, or too few writes and answers to
-# mean anything, fails the run. --mutant write-block builds the tap store without
-# the write-enable in its north half gate, and --mutant status the register
-# port whose status hold gate misses its first load. Both must fail.
+# from git, patched as prove_gating.py patches them, and renamed) beside the
+# work tree's gated ones, and runs it for each seed. Any difference at an
+# output, or too few writes and answers to mean anything, fails the run.
+# --mutant write-block builds the tap store without the write-enable in its
+# north half gate, and --mutant status the register port whose status hold
+# gate misses its first load. Both must fail.
 #
 # Usage: python3 tests/gating/cosim.py [--seeds 1,2] [--cycles N]
 #   [--mutant write-block|status] [--out DIR]
@@ -18,9 +19,11 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from prove_gating import release_text
+
 ROOT = Path(__file__).resolve().parent.parent.parent
 RTL = ROOT / "rtl"
-RELEASE = "3137646"
 MUTANTS = {
     "write-block": ("tap_store.sv", ".enable      (((ff_we | ff_we_q) & write_enable) | reset_open),",
                     ".enable      ((ff_we | ff_we_q) | reset_open),"),
@@ -30,8 +33,7 @@ MUTANTS = {
 
 
 def release_copy(name, out):
-    text = subprocess.run(["git", "show", f"{RELEASE}:rtl/{name}.sv"], cwd=ROOT,
-                          capture_output=True, text=True, check=True).stdout
+    text = release_text(f"{name}.sv")
     path = out / f"{name}_release.sv"
     path.write_text(re.sub(rf"\bmodule\s+{name}\b", f"module {name}_release", text, count=1))
     return path

@@ -17,6 +17,12 @@
 # ABC's pdr under a time limit (a pass is a proof for every depth). A run
 # that gives neither answer is undecided, never a pass.
 #
+# The register port's gold is release 2.0.1's with register_port.patch
+# beside this script applied. The patch carries the later changes to the
+# port reset, the request stage, the request word, the answer error bit and
+# the status handshake, so the proof still shows that the clock gates alone
+# change nothing.
+#
 # The tap store is proved in twelve parts of eight tap words each. A part
 # compares only its own words, so the other taps fall outside its cone, and
 # the twelve proofs together cover every output.
@@ -36,7 +42,8 @@ import sys
 import time
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent.parent
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parent.parent
 RTL = ROOT / "rtl"
 CELLS = ROOT / "tests" / "unit" / "cell_models.sv"
 RELEASE = "3137646"
@@ -70,7 +77,7 @@ ENTRIES = [
      "what": "gated tap store against release 2.0.1's"},
     {"name": "register_port", "unit": "register_port", "ports": PORT_PORTS, "clocks": ["clk_reg", "clk_core"],
      "files": ["register_port.sv"], "shared": ["synchronizer.sv"], "mutant": [],
-     "what": "gated register port against release 2.0.1's"},
+     "what": "gated register port against release 2.0.1's, patched"},
     {"name": "selftest-write-block", "unit": "tap_store", "ports": TAP_PORTS, "clocks": ["clk"],
      "files": ["tap_store.sv"], "shared": [], "parts": TAP_PARTS[:6], "expect": "changed",
      "mutant": [(".enable      (((ff_we | ff_we_q) & write_enable) | reset_open),", ".enable      ((ff_we | ff_we_q) | reset_open),")],
@@ -91,6 +98,45 @@ def apply(text, edits, what):
         if text.count(old) != 1:
             raise SystemExit(f"{what}: the text to edit is found {text.count(old)} times: {old[:60]!r}")
         text = text.replace(old, new)
+    return text
+
+
+def patched(text, patch):
+    # Unified diff of one file, applied with exact context
+    old = text.splitlines(keepends=True)
+    new = []
+    cursor = 0
+    lines = patch.read_text().splitlines(keepends=True)
+    index = 0
+    while index < len(lines):
+        hunk = re.match(r"@@ -(\d+)(?:,\d+)? \+\d+(?:,\d+)? @@", lines[index])
+        index += 1
+        if not hunk:
+            continue
+        start = int(hunk.group(1)) - 1
+        if start < cursor:
+            raise SystemExit(f"{patch.name}: hunks out of order")
+        new += old[cursor:start]
+        cursor = start
+        while index < len(lines) and lines[index][:1] in (" ", "-", "+"):
+            tag, line = lines[index][0], lines[index][1:]
+            if tag != "+":
+                if cursor >= len(old) or old[cursor] != line:
+                    raise SystemExit(f"{patch.name} does not apply at line {cursor + 1}")
+                cursor += 1
+            if tag != "-":
+                new.append(line)
+            index += 1
+    return "".join(new + old[cursor:])
+
+
+def release_text(name):
+    # A unit of release 2.0.1, with its patch where one stands beside this script
+    text = subprocess.run(["git", "show", f"{RELEASE}:rtl/{name}"], cwd=ROOT,
+                          capture_output=True, text=True, check=True).stdout
+    patch = HERE / (Path(name).stem + ".patch")
+    if patch.is_file():
+        text = patched(text, patch)
     return text
 
 
@@ -135,8 +181,7 @@ def harness(entry):
 
 def build_sources(entry, work, part):
     unit = entry["unit"]
-    gold = subprocess.run(["git", "show", f"{RELEASE}:rtl/{entry['files'][0]}"], cwd=ROOT,
-                          capture_output=True, text=True, check=True).stdout
+    gold = release_text(entry["files"][0])
     gold = re.sub(rf"\bmodule\s+{unit}\b", f"module {unit}_release", gold, count=1)
     gate = apply((RTL / entry["files"][0]).read_text(), entry["mutant"], entry["name"])
     paths = []

@@ -680,6 +680,19 @@ module always_on_tb;
     idle(12);
     if (pwr_done) fail("pwr_done came back after the restore");
     checked_access(1'b0, 12'h001, 32'd0, 0, 32'h0000_0038);
+    // The flags stand from before the restore, so any one event would
+    // complete the set. None may before the next start.
+    trainer_event(4'b0010);
+    idle(2);
+    if (pwr_done) fail("pwr_done raised by a good stream before the first start after the restore");
+    trainer_event(4'b0001);
+    idle(2);
+    if (pwr_done) fail("pwr_done raised by the stream sent before the first start after the restore");
+    trainer_event(4'b0100);
+    idle(2);
+    if (pwr_done) fail("pwr_done raised by ff_done before the first start after the restore");
+    idle(10);
+    checked_access(1'b0, 12'h001, 32'd0, 0, 32'h0000_0038);
     trainer_event(4'b1000);
     idle(12);
     checked_access(1'b0, 12'h001, 32'd0, 0, 32'h0000_0000);
@@ -721,6 +734,51 @@ module always_on_tb;
     idle(12);
     checked_access(1'b0, 12'h001, 32'd0, 0, 32'h000A_3500);
     $display("partner headers done, %0d errors", errors);
+
+    // Start and ff_done in one cycle
+    trainer_event(4'b1100);
+    idle(12);
+    checked_access(1'b0, 12'h001, 32'd0, 0, 32'h000A_3500);
+    trainer_event(4'b0100);
+    idle(12);
+    checked_access(1'b0, 12'h001, 32'd0, 0, 32'h000A_3508);
+    trainer_event(4'b1000);
+    idle(12);
+    checked_access(1'b0, 12'h001, 32'd0, 0, 32'h000A_3500);
+    $display("start with ff_done done, %0d errors", errors);
+
+    // First status read after a port reset
+    for (int round = 0; round < 10; round++) begin
+      port_resetting = 1'b1;
+      rst_reg_n = 1'b0;
+      repeat (4) @(posedge clk_reg);
+      #(0.3ns + 2.1ns * round);
+      rst_reg_n = 1'b1;
+      checked_access(1'b0, 12'h001, 32'd0, 0, 32'h000A_3500);
+      port_resetting = 1'b0;
+      idle(2);
+    end
+    $display("status after the port reset done, %0d errors", errors);
+
+    // Status copy under a core reset, read seven clk_reg cycles after it
+    for (int round = 0; round < 16; round++) begin
+      @(posedge trainer_clk);
+      #1ns;
+      rate_request = 1'b1;
+      @(posedge trainer_clk);
+      #1ns;
+      rate_request = 1'b0;
+      trainer_event(4'b0010);
+      idle(12);
+      checked_access(1'b0, 12'h001, 32'd0, 0, 32'h000A_3510);
+      #(0.2ns + 7.3ns * round);
+      rst_core_n = 1'b0;
+      idle(7);
+      checked_access(1'b0, 12'h001, 32'd0, 0, 32'h0000_0004);
+      rst_core_n = 1'b1;
+      idle(6);
+    end
+    $display("status under the core reset done, %0d errors", errors);
 
     // An acknowledged trainer access is never repeated after the core half
     // leaves a core or a port reset, whatever cycle the reset starts in

@@ -6,6 +6,7 @@ module byte_receiver_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        start = 1'b0;
   logic [7:0]  rx_byte_data = '0;
   logic        rx_byte_valid = 1'b0;
   logic        tap_we;
@@ -100,14 +101,37 @@ module byte_receiver_tb;
   // Port driver
   // =========================================================================
 
-  // Reference receiver: the same rules applied to the bytes sent.
+  // Reference receiver: the same rules applied to the bytes sent. A stream
+  // that a start finds arriving is stale: it writes taps and no end event.
+  // A start, and the end of a stale stream, see the stream as gone once
+  // 16 cycles have passed without a byte, which is 17 cycles or more
+  // after the cycle of its last byte.
+  localparam int GONE = 17;
+
+  // A start with a byte comes in the next cycle, where the receiver takes
+  // the byte. A start ahead of a byte comes in the byte's own cycle, where
+  // the receiver has no byte.
+  typedef enum {NO_START, START_WITH, START_AHEAD} start_t;
+
   bit         receiving = 1'b0;
+  bit         stale = 1'b0;
   int         position = 0;
+  int         last_byte = -GONE;
   logic [7:0] running_check;
   logic [7:0] low_byte;
   logic [7:0] rate_byte;
 
-  task automatic send_byte(logic [7:0] value, int gap_percent);
+  // A start in a cycle without a byte
+  function automatic void start_without_byte();
+    if (receiving && cycle - last_byte >= GONE) begin
+      receiving = 1'b0;
+      stale = 1'b0;
+    end else if (receiving) begin
+      stale = 1'b1;
+    end
+  endfunction
+
+  task automatic send_byte(logic [7:0] value, int gap_percent, start_t start_mode = NO_START);
     while ($urandom_range(0, 99) < gap_percent) begin
       rx_byte_valid = 1'b0;
       rx_byte_data = 8'($urandom());
@@ -115,8 +139,18 @@ module byte_receiver_tb;
     end
     rx_byte_valid = 1'b1;
     rx_byte_data = value;
+    if (start_mode == START_AHEAD) begin
+      start = 1'b1;
+      start_without_byte();
+    end
+    if (receiving && stale && cycle - last_byte >= GONE) begin
+      receiving = 1'b0;
+      stale = 1'b0;
+    end
+    last_byte = cycle;
     if (!receiving) begin
       receiving = (value == 8'hA5);
+      stale = 1'b0;
       position = 0;
       running_check = 8'hA5;
       if (receiving) begin
@@ -131,20 +165,61 @@ module byte_receiver_tb;
       end
       if (position == 96) rate_byte = value;
       if (position == 97) begin
-        expected.push_back('{due: cycle + 2, is_tap: 1'b0, is_header: 1'b0,
-                             is_good: (value == running_check) && (rate_byte[7:4] == 4'h0),
-                             index: '0, data: '0, rate: rate_byte[3:0]});
+        if (!stale && start_mode != START_WITH) begin
+          expected.push_back('{due: cycle + 2, is_tap: 1'b0, is_header: 1'b0,
+                               is_good: (value == running_check) && (rate_byte[7:4] == 4'h0),
+                               index: '0, data: '0, rate: rate_byte[3:0]});
+        end
         receiving = 1'b0;
+        stale = 1'b0;
+      end else if (start_mode == START_WITH) begin
+        stale = 1'b1;
       end
       running_check ^= value;
       position++;
     end
     next_cycle();
     rx_byte_valid = 1'b0;
+    start = 1'b0;
+    if (start_mode == START_WITH) begin
+      start = 1'b1;
+      next_cycle();
+      start = 1'b0;
+    end
   endtask
 
-  // fault 0: none, 1: check byte, 2: rate high nibble, 3: tap byte after the check
-  task automatic send_stream(int fault, int gap_percent, int junk);
+  task automatic pause(int cycles);
+    rx_byte_valid = 1'b0;
+    repeat (cycles) next_cycle();
+  endtask
+
+  task automatic idle_start();
+    rx_byte_valid = 1'b0;
+    next_cycle();
+    start = 1'b1;
+    start_without_byte();
+    next_cycle();
+    start = 1'b0;
+  endtask
+
+  // Stream bytes after the header, a quarter of them 8'hA5, the first with
+  // the start given
+  task automatic send_stream_bytes(int count, int gap_percent, start_t start_mode = NO_START);
+    for (int b = 0; b < count; b++) begin
+      send_byte(($urandom_range(0, 3) == 0) ? 8'hA5 : 8'($urandom()), gap_percent,
+                b == 0 ? start_mode : NO_START);
+    end
+  endtask
+
+  // The header and the first bytes of a stream that is never finished
+  task automatic send_cut_stream(int length, int gap_percent);
+    send_byte(8'hA5, gap_percent);
+    send_stream_bytes(length, gap_percent);
+  endtask
+
+  // fault 0: none, 1: check byte, 2: rate high nibble, 3: tap byte after the check.
+  // The header comes with the start given.
+  task automatic send_stream(int fault, int gap_percent, int junk, start_t start_mode = NO_START);
     logic [7:0] stream_bytes [99];
     logic [7:0] stream_check;
     for (int j = 0; j < junk; j++) begin
@@ -160,7 +235,7 @@ module byte_receiver_tb;
     stream_bytes[98] = (fault == 1) ? ~stream_check : stream_check;
     if (fault == 3) stream_bytes[10] ^= 8'h01;
     for (int b = 0; b < 99; b++) begin
-      send_byte(stream_bytes[b], gap_percent);
+      send_byte(stream_bytes[b], gap_percent, b == 0 ? start_mode : NO_START);
     end
   endtask
 
@@ -188,9 +263,58 @@ module byte_receiver_tb;
     send_stream(0, 10, 2);
     repeat (4) next_cycle();
 
+    // Starts
+    // Each round but two starts over a stream that was cut, then sends a
+    // good stream, which must end good. At the start the cut stream is gone
+    // (16 cycles without a byte) or still arriving, which makes it stale,
+    // and a stale stream ends at its check byte or after 16 cycles without
+    // a byte. The pauses put the start or the next byte on the last cycle
+    // of either side of that limit.
+    for (int round = 0; round < 32; round++) begin
+      int gap;
+      int length;
+      gap = $urandom_range(0, 20);
+      length = $urandom_range(0, 96);
+      case (round % 8)
+        0: begin
+          send_cut_stream(length, gap);
+          pause(GONE - 2);
+          idle_start();
+        end
+        1: begin
+          send_cut_stream(length, gap);
+          pause(GONE - 2);
+          send_byte(8'hA5, 0, START_AHEAD);
+          send_stream_bytes(97 - length, gap);
+        end
+        2: begin
+          send_cut_stream(length, gap);
+          idle_start();
+          pause(GONE - 3);
+        end
+        3: begin
+          send_cut_stream(length, gap);
+          send_stream_bytes(98 - length, gap, START_WITH);
+        end
+        4: begin
+          send_cut_stream(97, gap);
+          send_byte(running_check, gap, START_WITH);
+        end
+        5: idle_start();
+        6: ;
+        default: begin
+          send_cut_stream(length, gap);
+          pause(GONE - 1);
+        end
+      endcase
+      send_stream(0, 0, 0, (round % 8 == 6) ? START_WITH : (round % 8 == 7) ? START_AHEAD : NO_START);
+      repeat (4) next_cycle();
+      check(fb_valid, $sformatf("fb_valid clear after the good stream of start round %0d", round));
+    end
+
     check(expected.size() == 0, "writes missing at the end");
-    check(good_count + error_count == 36, $sformatf("%0d streams ended", good_count + error_count));
-    check(header_count == 36, $sformatf("%0d headers", header_count));
+    check(good_count + error_count == 36 + 32, $sformatf("%0d streams ended", good_count + error_count));
+    check(header_count == 36 + 24 * 2 + 8, $sformatf("%0d headers", header_count));
     if (errors == 0) begin
       $display("PASS byte_receiver %0d taps, %0d good, %0d bad", taps_written, good_count, error_count);
     end else begin
