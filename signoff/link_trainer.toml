@@ -99,8 +99,8 @@ reason = "outside pin: asynchronous assertion, release after two clk_core edges"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_reg_n"]
-to     = ["u_always_on.u_register_port.u_core_reset_sync.meta_q", "u_always_on.u_register_port.u_core_reset_sync.sync_q", "u_always_on.u_register_port.u_reset_sync.meta_q", "u_always_on.u_register_port.u_reset_sync.sync_q"]
-reason = "outside pin: asserts both bridge halves at once, each released on its own clock"
+to     = ["u_always_on.u_register_port.u_core_reset_sync.meta_q", "u_always_on.u_register_port.u_reset_sync.meta_q", "u_always_on.u_register_port.u_reset_sync.sync_q"]
+reason = "outside pin: asserts the clk_reg half at once and is released on clk_reg; the core half samples it as data on free-running clk_core for assertion and release"
 
 [[crossing]]
 scheme = "reset"
