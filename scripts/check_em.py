@@ -922,8 +922,18 @@ def selftest(arguments):
             out.append(",".join(fields) + "\n")
         return out
 
-    # Every current and the power twice the good case's, as at twice the load
+    # Every current, drop and power twice the good case's, as at twice the
+    # load. The rail model takes the through-current of a Metal1 rail from
+    # its terminal voltages, so the drops double too.
     twice = doctored("currents_doubled", doubled)
+    voltage_path = os.path.join(twice, "VDD.voltage.csv")
+    with open(voltage_path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    column = rows[0].index("Voltage")
+    for row in rows[1:]:
+        row[column] = f"{SUPPLY_V - 2 * (SUPPLY_V - float(row[column])):.6f}"
+    with open(voltage_path, "w", newline="") as handle:
+        csv.writer(handle, lineterminator="\n").writerows(rows)
     with open(os.path.join(twice, "power.tsv")) as handle:
         table = [line.rstrip("\n").split("\t") for line in handle]
     with open(os.path.join(twice, "power.tsv"), "w") as handle:
