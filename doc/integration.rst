@@ -40,9 +40,17 @@ stays within the kit's current limit at 125 C (section 3.5). Outline,
 pins, pin order and pads are unchanged. Its layout is run 24, the whole
 sign-off of commit 800467e, rebuilt with the same checksums by that of
 commit a485a0e (records of runs 23 to 25). It draws 151.5 mW
-in the window and 2.181 mW on VDD after link-up. Its power, drop and the
-current of each pad are given in sections 3.4 and 3.5; the other figures
-below name the run that made them.
+in the window and 2.181 mW on VDD after link-up.
+
+Release 2.3 is release 2.2's outline, pins, pin order, pads and grid with
+six mends of the RTL (Link Trainer Design Review, section 6). Its layout
+is run 27, the whole sign-off of commit 663d971. It draws 151.9 mW in the
+window and 2.364 mW on VDD after link-up. Every trainer register access
+takes one more ``clk_core`` cycle than in 2.2, and the register port
+takes its first access five ``clk_reg`` cycles after ``rst_reg_n`` is
+released, against two. Its power, drop and the current of each pad are
+given in sections 3.4 and 3.5; the other figures below name the run that
+made them.
 
 1. Outline and pins
 ===================
@@ -212,27 +220,27 @@ VSS        298.6          1.54 %, 18.5 mV        0.46 %, 5.5 mV
 =========  =============  =====================  ==========================
 
 
-3.4 Power budget of releases 2.1 and 2.2
-----------------------------------------
+3.4 Power budget of releases 2.1 to 2.3
+---------------------------------------
 
-The chip's power budget should take the figures below for release 2.2 at
+The chip's power budget should take the figures below for release 2.3 at
 5.80 ns, at the typical corner with the activity of the workload run, from
-the whole sign-off of run 24. Those of release 2.1 (run 21) and 2.0.1 at
+run 27's layout. Those of releases 2.2 (run 24), 2.1 (run 21) and 2.0.1 at
 the same period are given beside them.
 
-==================================  ==============  ==============  ==============  ====================================
-Case                                2.0.1 (mW)      2.1 (mW)        2.2 (mW)        Source
-==================================  ==============  ==============  ==============  ====================================
-Factorization window, both rails    204.9           150.9           151.5           sign-off power, ``power_mw``
-Window, VDD / VDD_TRN               19.5 / 185.5    2.3 / 148.6     2.3 / 149.0     ``make power-by-unit`` (2.2: the
-                                                                                    sign-off IR run)
-VDD after link-up (VDD_TRN off,     18.778          2.166           2.181           ``check-aon-power``
+==================================  ============  ============  ============  ============  ====================================
+Case                                2.0.1 (mW)    2.1 (mW)      2.2 (mW)      2.3 (mW)      Source
+==================================  ============  ============  ============  ============  ====================================
+Factorization window, both rails    204.9         150.9         151.5         151.9         sign-off power, ``power_mw``
+Window, VDD / VDD_TRN               19.5 / 185.5  2.3 / 148.6   2.3 / 149.0   2.45 / 149.0  ``make power-by-unit`` (2.2 and 2.3:
+                                                                                            the sign-off IR run)
+VDD after link-up (VDD_TRN off,     18.778        2.166         2.181         2.364         ``check-aon-power``
 isolation on, both clocks running)
-All busy, 1.25 times, 1,024 cycles  452             357             359             ``check-ir-allbusy``, every gate of a
-                                                                                    busy unit held open
-All busy, 1.25 times, 256 cycles    582             464             467             ``check-ir-allbusy``
-Random scan shift at 40 ns          -               -               63.6            ``check-em``
-==================================  ==============  ==============  ==============  ====================================
+All busy, 1.25 times, 1,024 cycles  452           357           359           359           ``check-ir-allbusy``, every gate of a
+                                                                                            busy unit held open
+All busy, 1.25 times, 256 cycles    582           464           467           467           ``check-ir-allbusy``
+Random scan shift at 40 ns          -             -             63.6          63.1          ``check-em``
+==================================  ============  ============  ============  ============  ====================================
 
 The window's power by kind is clock 32.9, sequential 72.3, combinational
 20.5 and macro 25.1 mW, against 41.3, 112.4, 26.1 and 25.1 mW in release
@@ -261,34 +269,34 @@ VSS        0.48 / 0.32 %     1.08 / 0.66 %          1.44 / 0.93 %          0.12 
 3.5 Current per pad and current density
 ---------------------------------------
 
-The current of each pad in release 2.2 is listed below in mA, from
-``check-em`` in the whole sign-off of run 24 (Layout Sign-off Checks,
-section 11). It is the sum of the currents that leave the pad's TopMetal1
-nodes in each grid solution: the sign-off window, the two all-busy cases
-at 1.25 times their power, random scan shift at 40 ns and the always-on
-grid after link-up (VDD_TRN off). The all-busy and window currents rest
-on typical SRAM power and are estimates. The chip's TopMetal2 and its
-TopVia2 cuts onto each pad must carry the largest of them.
+The current of each pad in release 2.3 is listed below in mA, from
+``check-em`` on run 27's layout (Layout Sign-off Checks, section 11). It
+is the sum of the currents that leave the pad's TopMetal1 nodes in each
+grid solution: the sign-off window, the two all-busy cases at 1.25 times
+their power, random scan shift at 40 ns and the always-on grid after
+link-up (VDD_TRN off). The all-busy and window currents rest on typical
+SRAM power and are estimates. The chip's TopMetal2 and its TopVia2 cuts
+onto each pad must carry the largest of them.
 
 ==========  =========  ======  =========  ========  ==========  =============
 Pad         x (um)     Window  All busy,  All busy  Scan shift  After link-up
                                1,024      256
 ==========  =========  ======  =========  ========  ==========  =============
-VDD 0       403.52     1.134   1.423      1.423     1.143       1.093
-VDD 1       1,290.56   0.439   0.551      0.551     1.307       0.411
-VDD 2       2,177.60   0.264   0.331      0.331     1.294       0.246
-VDD 3       3,064.64   0.056   0.071      0.071     1.024       0.053
-VDD 4       3,951.68   0.013   0.018      0.018     0.896       0.014
-VDD_TRN 0   443.52     18.682  33.524     40.178    7.629       off
-VDD_TRN 1   1,330.56   26.846  62.437     80.793    10.391      off
-VDD_TRN 2   2,217.60   28.515  65.245     91.236    10.571      off
-VDD_TRN 3   3,104.64   26.032  66.886     91.820    10.008      off
-VDD_TRN 4   3,991.68   24.236  68.559     82.401    8.718       off
-VSS 0       483.52     20.901  37.420     44.819    9.317       1.116
-VSS 1       1,370.56   27.198  62.887     81.365    11.664      0.402
-VSS 2       2,257.60   28.839  65.701     92.016    11.862      0.229
-VSS 3       3,144.64   25.850  66.990     91.185    10.926      0.056
-VSS 4       4,031.68   23.421  66.052     79.466    9.211       0.014
+VDD 0       403.52     1.194   1.498      1.498     1.128       1.159
+VDD 1       1,290.56   0.394   0.494      0.494     1.255       0.370
+VDD 2       2,177.60   0.349   0.437      0.437     1.230       0.335
+VDD 3       3,064.64   0.090   0.113      0.113     0.992       0.088
+VDD 4       3,951.68   0.018   0.025      0.025     0.875       0.019
+VDD_TRN 0   443.52     18.496  33.172     39.630    7.536       off
+VDD_TRN 1   1,330.56   26.871  63.071     80.760    10.373      off
+VDD_TRN 2   2,217.60   27.898  66.435     93.228    10.576      off
+VDD_TRN 3   3,104.64   27.407  65.451     90.265    9.995       off
+VDD_TRN 4   3,991.68   23.783  68.523     82.558    8.659       off
+VSS 0       483.52     20.824  37.227     44.400    9.221       1.173
+VSS 1       1,370.56   27.202  63.640     81.469    11.588      0.383
+VSS 2       2,257.60   28.133  66.474     93.404    11.750      0.312
+VSS 3       3,144.64   27.347  65.741     89.927    10.893      0.081
+VSS 4       4,031.68   23.005  66.125     79.825    9.165       0.021
 ==========  =========  ======  =========  ========  ==========  =============
 
 The TopVia2 cuts that each pad needs for its largest current are given
@@ -301,18 +309,18 @@ block's reading of that limit at 125 C (Layout Sign-off Checks, section
 Rail       Largest      Cuts at 10 mA       Cuts at 5.0 mA
            (mA)         (105 C)             (125 C)
 =========  ===========  ==================  ==================
-VDD        1.42         1 at every pad      1 at every pad
-VDD_TRN    91.82        5, 9, 10, 10, 9     9, 17, 19, 19, 17
-VSS        92.02        5, 9, 10, 10, 8     9, 17, 19, 19, 16
+VDD        1.50         1 at every pad      1 at every pad
+VDD_TRN    93.23        4, 9, 10, 10, 9     8, 17, 19, 19, 17
+VSS        93.40        5, 9, 10, 9, 8      9, 17, 19, 18, 16
 =========  ===========  ==================  ==================
 
 Inside the block every supply item stays within the limit at 125 C in
-every case. The worst ratios of current to limit are 0.867 on a Metal1
-rail of VDD_TRN and 0.819 on a Metal5 strap of VSS beside pad 3, both
-with every unit at its busiest 256 cycles, 0.458 in the window and 0.370
-after link-up. The VDD_TRN and VSS TopMetal1 straps through the pads are
-30 um wide in release 2.2 (Floorplan, section 5), so the pads and their
-positions are unchanged and the chip sees no other change.
+every case. The worst ratios of current to limit are 0.860 on a Metal5
+strap of VSS beside pad 2 and 0.849 on a Metal1 rail of VSS, both with
+every unit at its busiest 256 cycles, 0.369 in the window and 0.246 after
+link-up. The VDD_TRN and VSS TopMetal1 straps through the pads are 30 um
+wide from release 2.2 (Floorplan, section 5), and the pads and their
+positions are release 2.1's.
 
 4. TopMetal2 over the block
 ===========================

@@ -224,7 +224,12 @@ Start while a partner stream arrives           The stream is framed to its end
                                                after the start, which is from
                                                cycle -1 of the new pass
                                                (section 5.3 of the same) when
-                                               no stream arrives.
+                                               no stream arrives. A pause of 16
+                                               cycles ends the framing, and an
+                                               ``8'hA5`` among the stream's
+                                               later bytes then starts a
+                                               stream that takes the next 98
+                                               bytes.
 Start and the end of a pass in one cycle       The start wins, a new pass runs.
 Start while BIST runs                          Ignored.
 ``bist_start`` while BIST runs                 Ignored.

@@ -995,8 +995,8 @@ each case below must fail with its message.
 Case              Input                                                 Message
 ================  ====================================================  ================================
 halved_limit      the good case with its worst layer's limit halved     ``FAIL good/VDD/LAYER``
-currents_doubled  every current, the power table and the solver's       ``FAIL good/VDD/LAYER``
-                  power doubled
+currents_doubled  every current and drop, the power table and the       ``FAIL good/VDD/LAYER``
+                  solver's power doubled
 current_raised    one Metal5 current raised to 25 mA                    the currents of VDD on Metal5
                                                                         take ...
 line_unparsed     one line with semicolons                              is not understood
@@ -1068,3 +1068,11 @@ them. After link-up the always-on grid carries
 The solver's Metal1 resistors were out of balance in every case and rail
 (on the window, 2,268 mA of excess at the nodes of VDD_TRN against
 124 mA drawn), and every other layer balanced.
+
+On release 2.3's layout (the build of run 27) the check passed with the
+worst item at 0.860, a Metal5 strap of VSS beside its pad at x 2,257.60
+over 256 cycles, then 0.849 and 0.825 on Metal1 rails of VSS and VDD_TRN
+in the same case. The worst ratios of the other cases are 0.369 in the
+window, 0.707 over 1,024 cycles, 0.108 in scan shift (63.1 mW) and 0.246
+after link-up (2.36 mW), and no pad needs more than 19 TopVia2 cuts. The
+self-test's case ``currents_doubled`` fails there on Metal1 at 1.400.

@@ -5,17 +5,17 @@ link_trainer,bench_factor_lane_duty,0.337
 link_trainer,bench_factor_start_ns,68129.7
 link_trainer,bench_pivot_latency,22
 link_trainer,bench_post_capture_cycles,18191
-link_trainer,bench_train_cycles,19443
-link_trainer,cell_area_um2,2.19434e+06
+link_trainer,bench_train_cycles,19442
+link_trainer,cell_area_um2,2.17105e+06
 link_trainer,core_area_um2,4.87314e+06
 link_trainer,die_area_um2,4.99599e+06
-link_trainer,excepted_endpoints,30300
+link_trainer,excepted_endpoints,30292
 link_trainer,exceptions,27
-link_trainer,hold_slack_ns,0.144935
+link_trainer,hold_slack_ns,0.143015
 link_trainer,max_delays_ns,21.8
 link_trainer,period_ns,5.8
-link_trainer,power_mw,151.524
-link_trainer,setup_slack_ns,0.228049
-link_trainer,synth_cells,106383
-link_trainer,timed_endpoints,142380
-link_trainer,wire_length_um,9.05954e+06
+link_trainer,power_mw,151.893
+link_trainer,setup_slack_ns,0.13749
+link_trainer,synth_cells,106599
+link_trainer,timed_endpoints,142374
+link_trainer,wire_length_um,9.23749e+06
