@@ -760,3 +760,125 @@ solver's Metal1 currents break Kirchhoff's current law and are replaced
 by the check's own rail model (tool row ``em-solver-metal1``). The
 all-busy currents rest on typical SRAM power and are estimates. The other
 open items of release 2.0 (section 4.3) stand.
+
+8. Release 2.3
+==============
+
+Release 2.3 mends six defects of release 2.2's RTL, each a legal input at
+the ports whose result broke a rule of the Link Trainer Specification or
+Interface, or a reset-domain crossing (Design Review, section 6). Each
+change was made with its failing test as the reason (Link Trainer
+Specification, section 9), and the RTL is frozen at commit 2233e6a. The
+outline, pins, pin order, pads and grid are release 2.2's, and the layout
+is new: run 27, the whole sign-off of commit 663d971. A chip takes 2.3 in
+place of 2.2 with new views and masks, the same pins and pads, one more
+``clk_core`` cycle in every trainer register access and the port's first
+access five ``clk_reg`` cycles after ``rst_reg_n`` is released, against
+two.
+
+8.1 Changes
+-----------
+
+==============================  ============================================
+Change                          Why and where
+==============================  ============================================
+Status copy after resets (E1,   the port accepts no request until the first
+E2)                             status copy after its reset is loaded; the
+                                status handshake is reset by ``rst_reg_n``
+                                alone (``register_port.sv``)
+Bridge reset crossings (E5a,    the core half samples ``rst_reg_n`` on
+E5b)                            ``clk_core`` and clears ``bridge_req``
+                                synchronously; the address and data are
+                                cleared by ``rst_core_n`` alone; the request
+                                bit takes three stages; the answer's error
+                                bit is reset by ``rst_reg_n`` alone
+``ff_valid`` after a late       a start drops ``ff_done`` in its cycle
+start (E3)                      (``power_control.sv``)
+``pwr_done`` after a restore    a switched reset is recorded until the next
+(E4)                            start and blocks the completion
+Byte receiver after a retrain   a start returns the receiver to idle, and a
+(E6)                            stream still arriving is framed to its end
+                                as stale; the rate byte keeps five flops and
+                                the tap index none, so the switched domain
+                                holds 12,996 flops in its 13 chains of 1,000
+Eco route over the capture      the eco stage's incremental route halves
+SRAMs                           Metal5 and TopMetal1 capacity over the four
+                                capture SRAMs and routes again while
+                                violations are left (record of run 26)
+Tests                           seven top-level tests that fail on release
+                                2.2's RTL, unit bench checks, and the
+                                register port's gating proof against
+                                release 2.0.1's port with the same mends
+Documents                       the gaps and false statements of the
+                                Specification, Interface, Reference Model
+                                and Design Review closed
+==============================  ============================================
+
+8.2 Before and after
+--------------------
+
+The figures of release 2.2 (run 24) and of release 2.3 (run 27) are
+listed below at 5.80 ns.
+
+==================================  ====================  ====================
+Figure                              Release 2.2           Release 2.3
+==================================  ====================  ====================
+Setup, slow / hold, fast            +0.228 / +0.145 ns    +0.137 / +0.143 ns
+Setup / hold at 6.45 ns             +0.878 / +0.145 ns    +0.787 / +0.143 ns
+Power in the window                 151.5 mW              151.9 mW
+VDD power after link-up             2.181 mW              2.364 mW
+Cell area (sign-off)                2.194 mm2             2.171 mm2
+Synthesized cells                   106,383               106,620
+Switched flops (13 chains)          13,000                12,996
+Window drop VDD / VDD_TRN / VSS     0.37 / 0.34 / 0.32 %  0.37 / 0.30 / 0.30 %
+All-busy drop, 256 cycles           0.46 / 0.93 / 0.93 %  0.47 / 0.95 / 0.92 %
+Worst supply item, 256 cycles       0.867 (Metal1 rail)   0.860 (Metal5, VSS)
+Training pass                       19,443 cycles         19,442 cycles
+Trainer register access             bridge + 0            bridge + 1 clk_core
+                                                          cycle
+First access after ``rst_reg_n``    2 clk_reg cycles      5 clk_reg cycles
+==================================  ====================  ====================
+
+The worst setup path is an input path, ``rx_smp_valid`` to the capture's
+``done`` flop, and sets the slack at both clocks. The all-busy and window
+power rest on typical SRAM power and are estimates.
+
+8.3 Sign-off
+------------
+
+==============================  ===========================  ==============================
+Run                             Verdict                      Notes
+==============================  ===========================  ==============================
+Whole ``make signoff`` from a   stopped in the eco stage     309 router violations over the
+clean checkout of 0387181                                    capture SRAMs; eco route mended
+(run 26)                                                     (record of run 26)
+Whole ``make signoff`` from a   SIGNOFF FAIL on              a stale reset crossing of the
+clean checkout of 2233e6a       ``crossings`` alone, 28      configuration; make stopped
+(run 26b)                       checks pass, mutants open    after 5,170 s; project checks
+                                                             then run by hand on its build:
+                                                             25 of 26 pass, ``check-em``'s
+                                                             self-test fails (mended in
+                                                             d8b1bb4)
+Whole ``make signoff`` from a   SIGNOFF OPEN, 29 checks      mutant row alone open;
+clean checkout of 663d971       pass                         its project checks were still
+                                                             running at release and are not
+                                                             recorded
+(run 27)
+Timing at 6.45 ns on run 26b's  7 of 7 pass                  setup +0.787, hold +0.143 ns
+build (same layout)
+CI, fresh clone of d8b1bb4,     30 of 30 steps pass          3,778 s, ``check-em``'s
+empty home folder                                            self-test among them (378 s)
+==============================  ===========================  ==============================
+
+8.4 Open at release
+-------------------
+
+The design is not signed off: the mutant score over all modules is 25 of
+30 against the bar of 26 (Verification document, section 7.6). The grid
+solver's Metal1 currents are replaced by the check's own rail model (tool
+row ``em-solver-metal1``). Only the port reset's paths were read with the
+timer's clear arcs enabled. A stale partner stream that pauses for 16
+cycles ends its framing, and a byte ``8'hA5`` after the pause can then
+open a stream over the next one. No release run (``--release``) was made
+on 2.3. The all-busy currents rest on typical SRAM power and are
+estimates. The other open items of release 2.0 (section 4.3) stand.

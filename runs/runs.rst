@@ -11,7 +11,7 @@ its record in the file of the same number. WNS, TNS and hold are given as
 the flow's figure on extracted wires (global-route estimate for run 01)
 and sign-off's, both at the slow corner for setup and at the worst corner
 for hold. Overflow counts the global-route edges short of tracks. Runs 17
-to 25 are timed at 5.80 ns, the others at 6.45 ns.
+to 27 are timed at 5.80 ns, the others at 6.45 ns.
 
 ===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
 Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns         Overflow  DRC  Area, util.   Note
@@ -41,4 +41,7 @@ Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns      
 23   2026-12-26  800467e  finish   +0.21 / -       0.0 / -         +0.14 / -       0         0    3.23, 66%     EM on run 22: Metal5 1.42; pad straps 30 um
 24   2026-12-26  800467e  signoff  +0.21 / +0.23   0.0 / 0.0       +0.14 / +0.14   0         0    3.23, 66%     release 2.2, check-em passes, 25 of 26 checks
 25   2026-12-26  a485a0e  signoff  +0.21 / +0.23   0.0 / 0.0       +0.14 / +0.14   0         0    3.23, 66%     run 24 rebuilt, all 26 project checks pass
+26   2026-12-27  0387181  eco      -               -               -               -         309  -             release 2.3 mends: eco route over capture SRAMs
+26b  2026-12-27  2233e6a  signoff  +0.18 / +0.14   0.0 / 0.0       +0.14 / +0.14   0         0    3.21, 66%     2.3 layout; crossings entry stale, checks 25/26
+27   2026-12-27  663d971  signoff  +0.18 / +0.14   0.0 / 0.0       +0.14 / +0.14   0         0    3.21, 66%     release 2.3, run 26b's checksums, recorded
 ===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
