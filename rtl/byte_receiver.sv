@@ -6,6 +6,7 @@ module byte_receiver (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
+  input  logic        late,
   input  logic [7:0]  rx_byte_data,
   input  logic        rx_byte_valid,
   output logic        tap_we,
@@ -43,41 +44,28 @@ module byte_receiver (
   // Stream
   // =========================================================================
 
-  // count numbers the bytes after the header. A start returns the receiver
-  // to idle, so one retrain recovers from a stream that was cut or lost. A
-  // stream still arriving at the start is framed to its end as stale
-  // instead, since a byte 8'hA5 among its taps would otherwise open a
-  // stream over the bytes of the next one. Sixteen cycles without a byte
-  // end a stream at a start and a stale stream.
-  localparam logic [3:0] QUIET_LIMIT = 4'd15;
-
+  // count numbers the bytes after the header. A stream still arriving at
+  // a start, paused or not, is framed to its end as stale, since a byte
+  // 8'hA5 among its later taps would otherwise open a stream over the bytes
+  // of the next one. The partner's stream of the retrain cannot come before
+  // cycle 1,024 of the new pass: it follows the partner's capture of two
+  // periods of our pilot, which starts in cycle 1. late rises from the
+  // cycle that takes the byte of cycle 1,024 and ends a stale stream cut
+  // on the link, so one retrain recovers from it.
   logic       receiving;
   logic       stale;
-  logic [3:0] quiet;
   logic [6:0] count;
   logic [7:0] check;
   logic [7:0] low_byte;
   logic [3:0] rate_low;
   logic       rate_legal;
-  logic       live;
   logic       in_stream;
   logic       tap_byte;
   logic       stream_good;
 
-  assign live        = byte_valid | (quiet != QUIET_LIMIT);
-  assign in_stream   = receiving & ~(start & ~live);
+  assign in_stream   = receiving & ~(stale & late);
   assign tap_byte    = in_stream & (count < RATE_BYTE);
   assign stream_good = (check == byte_data) & rate_legal;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      quiet <= QUIET_LIMIT;
-    end else if (byte_valid) begin
-      quiet <= '0;
-    end else if (quiet != QUIET_LIMIT) begin
-      quiet <= quiet + 4'd1;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,9 +76,6 @@ module byte_receiver (
       low_byte  <= '0;
       rate_low   <= '0;
       rate_legal <= 1'b0;
-    end else if (receiving && !live && (start || stale)) begin
-      receiving <= 1'b0;
-      stale     <= 1'b0;
     end else if (byte_valid) begin
       if (!in_stream) begin
         receiving <= (byte_data == HEADER);
@@ -110,6 +95,9 @@ module byte_receiver (
         rate_low   <= byte_data[3:0];
         rate_legal <= byte_data[7:4] == 4'h0;
       end
+    end else if (receiving && !in_stream) begin
+      receiving <= 1'b0;
+      stale     <= 1'b0;
     end else if (start && receiving) begin
       stale <= 1'b1;
     end

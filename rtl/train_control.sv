@@ -19,6 +19,7 @@ module train_control #(
   output logic [7:0]             pivot_latency,
   output logic                   ff_done,
   output logic                   stream_sent,
+  output logic                   pass_late,
 
   // Lane commands
   output logic [LANES-1:0]       lane_wake,
@@ -1147,6 +1148,10 @@ module train_control #(
   assign pilot_start = start;
   assign capture_arm = start;
   assign busy = (phase != PHASE_IDLE);
+
+  // High from cycle 1,025 of the pass on, the cycle in which the byte
+  // receiver takes the byte that was on its port in cycle 1,024
+  assign pass_late = (cycle_count[31:11] != '0) || (cycle_count[10] && (cycle_count[9:0] != '0));
 
   // The phase shown is the schedule's, delayed to the issue cycle
   always_ff @(posedge clk or negedge rst_n) begin

@@ -147,6 +147,7 @@ module trainer #(
 
   // Status and memory test
   logic                   start;
+  logic                   pass_late;
   logic                   bist_start;
   logic                   busy;
   logic                   done;
@@ -194,6 +195,7 @@ module trainer #(
     .pivot_latency     (pivot_latency),
     .ff_done           (ff_done),
     .stream_sent       (stream_sent),
+    .pass_late         (pass_late),
     .lane_wake         (lane_wake),
     .lane_op           (lane_op),
     .lane_first        (lane_first),
@@ -403,6 +405,7 @@ module trainer #(
     .clk           (clk),
     .rst_n         (rst_n),
     .start         (start),
+    .late          (pass_late),
     .rx_byte_data  (rx_byte_data),
     .rx_byte_valid (rx_byte_valid),
     .tap_we        (fb_we),

@@ -320,6 +320,7 @@ module link_trainer_tb;
   bit          partner_stale     = 1'b0;
   longint      partner_last_cycle     = -1000;
   longint      partner_previous_cycle = -1000;
+  longint      partner_header_cycle   = -1000;
 
   // register port
   bit     reg_in_use        = 1'b0;
@@ -703,12 +704,11 @@ module link_trainer_tb;
     stream_abort_at = -1;
     taps_window_start = -1;
 
-    // A partner stream with a byte in cycles -16 to -1 is framed to its end
-    // and counts for no pass (Link Trainer Specification, section 2.8). A
-    // stream with no byte in those cycles, which the start drops, is not
-    // modelled.
-    if (partner_busy && partner_index > 0 &&
-        ((partner_last_cycle < core_cycle - 1) ? partner_last_cycle : partner_previous_cycle) >= core_cycle - 17)
+    // A partner stream whose header was on rx_byte_data before cycle -1 and
+    // whose check byte was not is framed to its end and counts for no pass
+    // (Link Trainer Specification, section 2.8), however long it pauses. A
+    // stream cut on the link that ends before cycle 1,024 needs no model.
+    if (partner_busy && partner_index > 0 && partner_header_cycle < core_cycle - 2)
       partner_stale = 1'b1;
   endfunction
 
@@ -1163,6 +1163,7 @@ module link_trainer_tb;
         partner_previous_cycle = partner_last_cycle;
         partner_last_cycle = core_cycle;
         if (partner_index == 0) begin
+          partner_header_cycle = core_cycle;
           if (pwr_iso_en === 1'b1) partner_lost = 1'b1;
           if (!partner_lost) partner_header();
           fb_previous_valid = (fb_settle_at >= 0);
@@ -2453,6 +2454,10 @@ module link_trainer_tb;
 
     // retrains while a partner stream arrives
     retrain_over_partner_stream();
+
+    // retrains while a partner stream arrives and pauses
+    retrain_over_paused_stream(0);
+    retrain_over_paused_stream(1);
   endtask
 
   task automatic retrain_after_cut_stream();
@@ -2484,14 +2489,16 @@ module link_trainer_tb;
   endtask
 
   // Sends the built stream so that the start reaches the train control in
-  // the cycle that byte_index is due in. A stream shorter than 99 bytes stops
+  // the cycle that byte_index is due in, or header_lead cycles after the
+  // header where that is not negative. A stream shorter than 99 bytes stops
   // for good, and the taps after it keep their values.
-  task automatic start_at_partner_byte(input int byte_index, input int length);
+  task automatic start_at_partner_byte(input int byte_index, input int length, input int header_lead = -1);
     longint lead;
     longint port_edge;
     longint arrival;
     lead = 0;
     for (int b = 1; b <= byte_index; b++) lead += 1 + partner_pause[b];
+    if (header_lead >= 0) lead = header_lead;
     port_edge = reg_cycle + 3;
     forever begin
       arrival = start_arrival(port_edge);
@@ -2559,8 +2566,8 @@ module link_trainer_tb;
     check_stream_counted(rate, "a stream arriving at the start and the same stream again");
 
     // The stream stops for good after its bytes in cycles 0 to 3, one of
-    // them a header byte. The full stream follows after 16 cycles without a
-    // byte, the shortest pause that ends the first one.
+    // them a header byte. The full stream follows from cycle 1,024, the
+    // first cycle in which the partner's stream of a retrain can come.
     random_partner_taps();
     built_taps[21][7:0] = 8'hA5;
     rate = rate + 4'd3;
@@ -2569,11 +2576,66 @@ module link_trainer_tb;
     partner_pause[33] = 12;
     start_at_partner_byte(41, 45);
     send_partner_wait();
-    wait_core_cycle(partner_end_cycle + 16);
+    wait_core_cycle(pass_cycle1 + 1022);
+    partner_load(1'b1);
+    send_partner_wait();
+    if (partner_header_cycle != pass_cycle1 + 1023)
+      fail($sformatf("the full stream's header came in cycle %0d, 1024 was planned", partner_header_cycle - pass_cycle1 + 1));
+    finish_pass(PARTNER_NONE, 0, 1'b0);
+    check_stream_counted(rate, "a stream cut after the start and the full stream");
+  endtask
+
+  // A partner stream of an earlier pass arriving at a retrain's start with
+  // a long pause, after the start (case 0) or around it (case 1). Byte 80,
+  // the high byte of tap 39, is the only 8'hA5 from the pause on. The
+  // partner's good stream of the retrain follows 2,000 to 10,000 cycles
+  // after the start, and it must count (Link Trainer Specification,
+  // sections 2.8 and 6.4).
+  task automatic retrain_over_paused_stream(input int which);
+    logic [3:0] rate;
+    int         first_late;
+    int         pause;
+    int         lead;
+    longint     arrival;
+    first_late = (which == 0) ? 71 : 41;
+    forever begin
+      random_partner_taps();
+      built_taps[39][15:8] = 8'hA5;
+      for (int t = (first_late - 1) / 2; t < TAPS; t++) begin
+        if (t != 39 && built_taps[t][15:8] == 8'hA5) built_taps[t][15:8] = 8'h5A;
+        if (2 * t + 1 >= first_late && built_taps[t][7:0] == 8'hA5) built_taps[t][7:0] = 8'h5A;
+      end
+      build_stream({4'h0, 4'(1 + random_below(15))}, 1'b0);
+      if (built_bytes[98] != 8'hA5 && built_bytes[97] != 8'hA5) break;
+    end
+    if (which == 0) begin
+      // header in cycle H, start in H+22 to H+41, bytes 71 on after a
+      // pause of 17 to 55 cycles
+      pause = 17 + random_below(39);
+      lead = 22 + random_below(20);
+      partner_pause[71] = pause;
+    end else begin
+      // bytes 0 to 40 back to back, the start 34 to 51 cycles after byte 40
+      // inside a pause of 80 to 119 cycles
+      pause = 80 + random_below(40);
+      lead = 40 + 34 + random_below(18);
+      partner_pause[41] = pause;
+    end
+    start_at_partner_byte(0, STREAM_BYTES, lead);
+    arrival = pass_cycle1 - 1;
+    send_partner_wait();
+    $display("paused stream %0d: header in cycle %0d, pause of %0d cycles before byte %0d, last byte in cycle %0d",
+             which, partner_header_cycle - arrival, pause, first_late, partner_end_cycle - arrival);
+
+    // the partner's good stream of the retrain
+    wait_core_cycle(arrival + 2000 + random_below(8001));
+    random_partner_taps();
+    rate = 4'(1 + random_below(15));
+    build_stream({4'h0, rate}, 1'b0);
     partner_load(1'b1);
     send_partner_wait();
     finish_pass(PARTNER_NONE, 0, 1'b0);
-    check_stream_counted(rate, "a stream cut after the start and the full stream");
+    check_stream_counted(rate, $sformatf("a retrain over a partner stream paused %0d cycles (case %0d)", pause, which));
   endtask
 
   // -------------------------------------------------------------------------
@@ -2929,7 +2991,7 @@ module link_trainer_tb;
       "resets":        watchdog_ns = 1.5e6;
       "power":         watchdog_ns = 0.6e6;
       "bist":          watchdog_ns = 2.0e6;
-      "partner_sweep": watchdog_ns = 0.9e6;
+      "partner_sweep": watchdog_ns = 1.3e6;
       "isolation":     watchdog_ns = 0.8e6;
       "tap_reset":     watchdog_ns = 8.0e6;
       "failures":      watchdog_ns = 1.5e6;

@@ -7,6 +7,7 @@ module byte_receiver_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        start = 1'b0;
+  logic        late = 1'b1;
   logic [7:0]  rx_byte_data = '0;
   logic        rx_byte_valid = 1'b0;
   logic        tap_we;
@@ -25,9 +26,16 @@ module byte_receiver_tb;
   int errors = 0;
   int cycle = 0;
 
+  // late stands for the train control's pass count: high from LATE_AFTER
+  // cycles after the last start's cycle on, and in the start's own cycle
+  // as the previous count left it.
+  localparam int LATE_AFTER = 300;
+  int late_cycle = 0;
+
   task automatic next_cycle();
     @(negedge clk);
     cycle++;
+    late = (cycle >= late_cycle);
   endtask
 
   task automatic check(bit condition, string message);
@@ -101,12 +109,11 @@ module byte_receiver_tb;
   // Port driver
   // =========================================================================
 
-  // Reference receiver: the same rules applied to the bytes sent. A stream
-  // that a start finds arriving is stale: it writes taps and no end event.
-  // A start, and the end of a stale stream, see the stream as gone once
-  // 16 cycles have passed without a byte, which is 17 cycles or more
-  // after the cycle of its last byte.
-  localparam int GONE = 17;
+  // Reference receiver: the same rules applied to the bytes sent. The
+  // receiver takes a byte in the cycle after it is on the port. A stream
+  // that a start finds arriving is stale: it writes taps and no end event,
+  // and it ends at its check byte or in the first cycle with late high,
+  // whatever its pauses.
 
   // A start with a byte comes in the next cycle, where the receiver takes
   // the byte. A start ahead of a byte comes in the byte's own cycle, where
@@ -116,19 +123,34 @@ module byte_receiver_tb;
   bit         receiving = 1'b0;
   bit         stale = 1'b0;
   int         position = 0;
-  int         last_byte = -GONE;
+  int         stale_since = 0;
   logic [7:0] running_check;
   logic [7:0] low_byte;
   logic [7:0] rate_byte;
+  int         headers_due = 0;
+  int         ends_due = 0;
+
+  // A stale stream has ended by the receiver's cycle taken if late has
+  // been high in a cycle from the one after its start up to it.
+  function automatic void end_stale(int taken);
+    if (receiving && stale && taken >= late_cycle && taken > stale_since) begin
+      receiving = 1'b0;
+      stale = 1'b0;
+    end
+  endfunction
+
+  function automatic void note_start(int taken);
+    late_cycle = taken + LATE_AFTER;
+  endfunction
 
   // A start in a cycle without a byte
   function automatic void start_without_byte();
-    if (receiving && cycle - last_byte >= GONE) begin
-      receiving = 1'b0;
-      stale = 1'b0;
-    end else if (receiving) begin
+    end_stale(cycle);
+    if (receiving && !stale) begin
       stale = 1'b1;
+      stale_since = cycle;
     end
+    note_start(cycle);
   endfunction
 
   task automatic send_byte(logic [7:0] value, int gap_percent, start_t start_mode = NO_START);
@@ -143,17 +165,14 @@ module byte_receiver_tb;
       start = 1'b1;
       start_without_byte();
     end
-    if (receiving && stale && cycle - last_byte >= GONE) begin
-      receiving = 1'b0;
-      stale = 1'b0;
-    end
-    last_byte = cycle;
+    end_stale(cycle + 1);
     if (!receiving) begin
       receiving = (value == 8'hA5);
       stale = 1'b0;
       position = 0;
       running_check = 8'hA5;
       if (receiving) begin
+        headers_due++;
         expected.push_back('{due: cycle + 2, is_tap: 1'b0, is_header: 1'b1, is_good: 1'b0,
                              index: '0, data: '0, rate: '0});
       end
@@ -166,14 +185,16 @@ module byte_receiver_tb;
       if (position == 96) rate_byte = value;
       if (position == 97) begin
         if (!stale && start_mode != START_WITH) begin
+          ends_due++;
           expected.push_back('{due: cycle + 2, is_tap: 1'b0, is_header: 1'b0,
                                is_good: (value == running_check) && (rate_byte[7:4] == 4'h0),
                                index: '0, data: '0, rate: rate_byte[3:0]});
         end
         receiving = 1'b0;
         stale = 1'b0;
-      end else if (start_mode == START_WITH) begin
+      end else if (start_mode == START_WITH && !stale) begin
         stale = 1'b1;
+        stale_since = cycle + 1;
       end
       running_check ^= value;
       position++;
@@ -183,6 +204,7 @@ module byte_receiver_tb;
     start = 1'b0;
     if (start_mode == START_WITH) begin
       start = 1'b1;
+      note_start(cycle);
       next_cycle();
       start = 1'b0;
     end
@@ -264,33 +286,35 @@ module byte_receiver_tb;
     repeat (4) next_cycle();
 
     // Starts
-    // Each round but two starts over a stream that was cut, then sends a
-    // good stream, which must end good. At the start the cut stream is gone
-    // (16 cycles without a byte) or still arriving, which makes it stale,
-    // and a stale stream ends at its check byte or after 16 cycles without
-    // a byte. The pauses put the start or the next byte on the last cycle
-    // of either side of that limit.
-    for (int round = 0; round < 32; round++) begin
+    // Each round but two starts over a stream that was cut or pauses, then
+    // sends a good stream, which must end good. The start finds the stream
+    // arriving, however long its pause, which makes it stale, and a stale
+    // stream ends at its check byte or where late rises. The pauses put the
+    // next header on the first cycle with late high, or the rest of a
+    // paused stream just before it.
+    for (int round = 0; round < 40; round++) begin
       int gap;
       int length;
+      int wait_cycles;
       gap = $urandom_range(0, 20);
       length = $urandom_range(0, 96);
-      case (round % 8)
+      case (round % 10)
         0: begin
           send_cut_stream(length, gap);
-          pause(GONE - 2);
+          pause($urandom_range(0, 400));
           idle_start();
+          pause(late_cycle - cycle - 1);
         end
         1: begin
           send_cut_stream(length, gap);
-          pause(GONE - 2);
+          pause($urandom_range(0, 40));
           send_byte(8'hA5, 0, START_AHEAD);
           send_stream_bytes(97 - length, gap);
         end
         2: begin
           send_cut_stream(length, gap);
           idle_start();
-          pause(GONE - 3);
+          pause($urandom_range(0, 3) == 0 ? late_cycle - cycle - 1 : $urandom_range(late_cycle - cycle - 1, 600));
         end
         3: begin
           send_cut_stream(length, gap);
@@ -302,19 +326,40 @@ module byte_receiver_tb;
         end
         5: idle_start();
         6: ;
+        7: begin
+          // a pause over the start and a pause after it, the last byte
+          // taken in the cycle before late rises
+          length = $urandom_range(1, 90);
+          send_cut_stream(length, 0);
+          pause($urandom_range(17, 120));
+          idle_start();
+          wait_cycles = late_cycle - cycle - 1 - (98 - length);
+          pause($urandom_range(0, 3) == 0 ? wait_cycles : $urandom_range(17, wait_cycles));
+          send_stream_bytes(98 - length, 0);
+        end
+        8: begin
+          // a start with a byte, then a long pause in the stream
+          length = $urandom_range(1, 60);
+          send_cut_stream(length, gap);
+          send_stream_bytes(1, 0, START_WITH);
+          pause($urandom_range(17, 150));
+          send_stream_bytes(97 - length, 0);
+        end
         default: begin
           send_cut_stream(length, gap);
-          pause(GONE - 1);
+          pause(30);
+          idle_start();
+          pause(late_cycle - cycle);
         end
       endcase
-      send_stream(0, 0, 0, (round % 8 == 6) ? START_WITH : (round % 8 == 7) ? START_AHEAD : NO_START);
+      send_stream(0, 0, 0, (round % 10 == 6) ? START_WITH : (round % 10 == 9) ? START_AHEAD : NO_START);
       repeat (4) next_cycle();
       check(fb_valid, $sformatf("fb_valid clear after the good stream of start round %0d", round));
     end
 
     check(expected.size() == 0, "writes missing at the end");
-    check(good_count + error_count == 36 + 32, $sformatf("%0d streams ended", good_count + error_count));
-    check(header_count == 36 + 24 * 2 + 8, $sformatf("%0d headers", header_count));
+    check(good_count + error_count == ends_due, $sformatf("%0d streams ended, %0d due", good_count + error_count, ends_due));
+    check(header_count == headers_due, $sformatf("%0d headers, %0d due", header_count, headers_due));
     if (errors == 0) begin
       $display("PASS byte_receiver %0d taps, %0d good, %0d bad", taps_written, good_count, error_count);
     end else begin

@@ -23,6 +23,7 @@ module train_control_tb #(
   logic [7:0]             pivot_latency;
   logic                   ff_done;
   logic                   stream_sent;
+  logic                   pass_late;
   logic [LANES-1:0]       lane_wake;
   logic [LANES-1:0][2:0]  lane_op;
   logic [LANES-1:0]       lane_first;
@@ -81,6 +82,14 @@ module train_control_tb #(
     end
     if (rst_n && (lane_req !== lane_req_early)) begin
       $fatal(1, "lane requests %h after early copy %h", lane_req, lane_req_early);
+    end
+  end
+
+  // pass_late is low from cycle 1 of the pass to cycle 1,024 and high from
+  // cycle 1,025, the start being cycle 0
+  always_ff @(posedge clk) begin
+    if (rst_n && cycle >= 32'd1 && cycle < 32'd5000 && pass_late !== (cycle >= 32'd1025)) begin
+      $fatal(1, "pass_late %b in cycle %0d of the pass", pass_late, cycle);
     end
   end
 
