@@ -334,11 +334,11 @@ E5b   high      ``rst_core_n`` during a trainer read set  The answer's error bit
                 read data in the last settle cycle, so a  ``rst_core_n`` forces is refused        ``+test=resets`` for the refusal
                 read could end without ``reg_err`` and    through the synchronized core ready
                 with some bits cleared.                   flag (Interface, section 2.2).
-E6    high      After a partner stream that lost a        A start returns the byte receiver to    ``+test=partner_sweep``
-                byte, the receiver took the retrain's     idle (Specification, section 2.8).
-                good header as the cut stream's check
-                byte and lost the good stream, so
-                ``pwr_done`` stayed low after the
+E6    high      After a partner stream that lost a        A stream in progress at a start is      ``+test=partner_sweep``
+                byte, the receiver took the retrain's     framed as stale to its check byte, or
+                good header as the cut stream's check     to cycle 1,024 of the new pass if it
+                byte and lost the good stream, so         was cut, whatever its pauses
+                ``pwr_done`` stayed low after the         (Specification, section 2.8).
                 retrain.
 ====  ========  ========================================  ======================================  ==================================
 

@@ -218,18 +218,18 @@ Start in TAPS offset 0, the cycle in which     ``rx_rate`` and ``ff_shift`` take
                                                new pass writes them again.
 Start while a partner stream arrives           The stream is framed to its end
                                                and does not count (Link Trainer
-                                               Specification, section 2.8). A
-                                               stream counts for the new pass
-                                               only if its header is taken
-                                               after the start, which is from
-                                               cycle -1 of the new pass
-                                               (section 5.3 of the same) when
-                                               no stream arrives. A pause of 16
-                                               cycles ends the framing, and an
-                                               ``8'hA5`` among the stream's
-                                               later bytes then starts a
-                                               stream that takes the next 98
-                                               bytes.
+                                               Specification, section 2.8),
+                                               whatever its pauses. A stream
+                                               counts for the new pass only if
+                                               its header is taken after the
+                                               start, which is from cycle -1 of
+                                               the new pass (section 5.3 of the
+                                               same) when no stream arrives. A
+                                               stream cut on the link ends its
+                                               framing at the latest before the
+                                               byte of cycle 1,024, and the
+                                               partner's stream of the retrain
+                                               cannot come before cycle 1,025.
 Start and the end of a pass in one cycle       The start wins, a new pass runs.
 Start while BIST runs                          Ignored.
 ``bist_start`` while BIST runs                 Ignored.

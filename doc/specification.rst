@@ -235,14 +235,19 @@ Any stream that is not good sets ``STATUS.stream_error`` and leaves
 stay in the tap store, so the transmit DSP must use ``fb_tap`` only while
 ``fb_valid`` is set.
 
-A start returns the receiver to idle, so one retrain recovers from a
-stream that was cut or lost on the link. A stream still arriving at the
-start, with a byte on ``rx_byte_data`` in one of the 15 cycles before
-cycle -1 of the new pass (section 5.3) or in cycle -1, is instead framed
-to its end as stale. It writes taps but no rate, and it neither sets
-``fb_valid`` nor ``STATUS.stream_error``. A pause of 16 cycles without a
-byte ends a stale stream, and the receiver returns to idle. Only a stream
-whose header is taken after the start counts for the new pass.
+One retrain recovers from a stream that was cut or lost on the link. A
+stream in progress at the start, whose header was on ``rx_byte_data``
+before cycle -1 of the new pass (section 5.3) and whose check byte was not,
+is framed to its end as stale, whatever the pauses between its bytes. It writes taps but no rate,
+and it neither sets ``fb_valid`` nor ``STATUS.stream_error``. Each end sends
+one stream per pass, and a retrain restarts both ends (section 6.4), so the
+partner's stream of the retrain carries taps from the partner's capture of
+two periods of our pilot of the retrain. That pilot starts in cycle 1 and
+its two periods end in cycle 1,024, so no byte of the partner's stream of
+the retrain is on ``rx_byte_data`` before cycle 1,025. A stale stream
+therefore ends at its check byte or, if it was cut on the link, before the
+byte of cycle 1,024, and the receiver is idle from that byte on. Only a
+stream whose header is taken after the start counts for the new pass.
 
 3. Number formats
 =================
@@ -862,4 +867,7 @@ Release 2.0 froze its RTL at commit 9f7c056. Release 2.1 opened the RTL
 for clock gating alone, with the power target as the reason of every
 change, and froze it at commit a3da520. Release 2.3 changed it only for
 the defects of the Design Review, section 6, each with its failing test,
-and froze it at commit 2233e6a.
+and froze it at commit 2233e6a. Release 2.4 changed the byte receiver and
+the train control's pass count that it reads, for a partner stream that
+pauses at a start (section 2.8), with its failing test, and froze the RTL
+at commit a0746ad.
