@@ -101,7 +101,9 @@ error). In the cycle after ``reg_ack`` the requester either lowers
 no earlier than that cycle. ``reg_addr`` is a word address.
 
 Always-on registers (addresses ``12'h000`` to ``12'h0FF``) answer in the
-``clk_reg`` domain within three cycles of the request, in any power state.
+``clk_reg`` domain within three cycles of the later of the request and the
+cycle from which the port accepts requests after ``rst_reg_n`` (Link Trainer
+Specification, section 6.2), in any power state.
 Trainer registers (``12'h100`` to ``12'h1FF``) cross to ``clk_core``
 through the bridge. Any other address ends with ``reg_err``. Unassigned
 addresses inside the two ranges read as zero and ignore writes, without
