@@ -156,7 +156,9 @@ Run                      Content
 ``test=partner_sweep``   Two bad partner streams, then good streams back to back
                          through a whole pass with byte gaps and idle bytes,
                          sample gaps and extra flags. Then a pass whose partner
-                         answers 5,800 cycles after our check byte.
+                         answers 5,800 cycles after our check byte, and
+                         retrains over partner streams that were cut or that
+                         arrive and pause at the start (section 5, E6).
 ``test=isolation``       ``pwr_iso_en`` and, separately, ``rst_trn_n`` asserted
                          in every half ``clk_core`` cycle of a trainer read or
                          write, then a pass, then isolation with a read in
@@ -451,7 +453,15 @@ E4       ``power`` (``rst_trn_n`` alone) and ``iso_phase`` (whole power
 E6       ``partner_sweep``: a 98-byte stream, then a retrain with a good
          stream; a retrain during a stream with an ``8'hA5`` among its
          remaining taps and gaps up to 15 cycles, then the same stream
-         again; a stream cut after the start
+         again; a stream cut after the start, then the full stream with
+         its header in cycle 1,024, the first cycle in which the partner's
+         stream of a retrain can come (Specification, section 2.8); a
+         stream of an earlier pass with the start 22 to 41 cycles after
+         its header and a pause of 17 to 55 cycles after byte 70, and one
+         with the start 34 to 51 cycles into a pause of 80 to 119 cycles
+         after byte 40, byte 80 the only ``8'hA5`` from the pause on,
+         each followed by the partner's good stream of the retrain 2,000 to
+         10,000 cycles after the start, which must count
 =======  ====================================================================
 
 The reset cases of the requirements and the ordering rules of the
@@ -513,6 +523,10 @@ The following are not checked by this testbench.
 * The clearing of ``stream_error`` by a start (Link Trainer Interface,
   section 3.2) and the value of ``stream_sent`` through a switched reset
   (Link Trainer Specification, section 6.2).
+* A stale partner stream whose bytes still arrive from cycle 1,024 of the
+  new pass on, where the Link Trainer Specification, section 2.8, ends its
+  framing. No bench sends such bytes, and the top-level bench sends no
+  stream of a retrain before cycle 1,024.
 * The lane and bank duty figures, which are taken from the model.
 * The exact cycle in which ``pwr_done`` rises and the pilot stops. The
   testbench allows up to 16 cycles after the later of the two check bytes
