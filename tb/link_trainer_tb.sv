@@ -2636,6 +2636,13 @@ module link_trainer_tb;
     send_partner_wait();
     finish_pass(PARTNER_NONE, 0, 1'b0);
     check_stream_counted(rate, $sformatf("a retrain over a partner stream paused %0d cycles (case %0d)", pause, which));
+
+    // idle bytes other than 8'hA5 are discarded and leave fb_valid set
+    partner_garbage = 1'b1;
+    wait_core(40 + random_below(40));
+    partner_garbage = 1'b0;
+    wait_reg(9);
+    check_stream_counted(rate, $sformatf("idle bytes after the retrain's stream (case %0d)", which));
   endtask
 
   // -------------------------------------------------------------------------
