@@ -448,7 +448,20 @@ and the wires extracted once more. When the
 repair changes nothing, the routed design is saved as it stands and nothing
 is routed again, so that the final DEF is the route stage's.
 
-The stage's record ``build/flow/eco.rpt`` gives the cells added, resized,
+Where the rows beside an SRAM's pins are full, legalization can put the
+hold buffers of those pins beyond the next SRAM, and their long wires then
+take the pins over their slew limit. While any pin is over its slew or
+load limit on the extracted wires, or setup or hold fails, a further pass
+(at most four) mends the design and routes and extracts its changes in the
+same way. It gives the net of each such pin a stronger driver until the
+pin is clear of the slew margin of ``flow/settings.tcl``: a buffer or
+inverter grows one drive strength a round, and any other cell gets a
+``sg13g2_buf_4`` beside it that drives the net. It repairs setup and hold
+only where they fail, since a repair of the whole
+design would buffer the reset nets anew and pad every endpoint that meets
+hold narrowly, and move hundreds of cells beside the SRAMs again.
+
+The stage's record ``build/flow/eco.rpt`` gives the passes, the cells added, resized,
 removed and moved, the nets routed again, the router DRC and antenna
 counts, and the worst setup and hold slack at each corner before and after
 the repair, followed by the name of every changed cell.

@@ -134,6 +134,87 @@ proc restore_decaps {places} {
     return $dropped
 }
 
+# Pins over their slew or load limit, from the timer's report, each with
+# the kind and the limit
+proc limit_violators {} {
+    set file [stage_file eco_limits rpt]
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set pins {}
+    set kind ""
+    foreach line [split [exec cat $file] "\n"] {
+        if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+            continue
+        }
+        if {[regexp {^(\S+)\s+(\S+)\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name limit]} {
+            lappend pins [list $name $kind $limit]
+        }
+    }
+    return $pins
+}
+
+# The net of each pin over its limit gets a stronger driver until the pin
+# is clear of the flow's slew margin: a buffer or inverter grows one drive
+# strength a round, and any other cell gets a buffer beside it that drives
+# the net. Returns the number of cells changed or added.
+proc strengthen_limit_drivers {} {
+    set block [ord::get_db_block]
+    set watched [dict create]
+    set changes 0
+    for {set round 0} {$round < 6} {incr round} {
+        foreach entry [limit_violators] {
+            lassign $entry name kind limit
+            dict set watched $name [list $kind $limit]
+        }
+        set grown 0
+        dict for {name entry} $watched {
+            lassign $entry kind limit
+            set pin [sta::find_pin $name]
+            set over [expr {[get_property $pin slew_max] > $limit * (1.0 - $::slew_margin / 100.0)}]
+            if {$kind eq "capacitance"} {
+                set over [expr {[lsearch -index 0 [limit_violators] $name] >= 0}]
+            }
+            if {!$over} {
+                continue
+            }
+            if {[get_property $pin direction] eq "output"} {
+                set driver $pin
+            } else {
+                set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+            }
+            if {$driver eq ""} {
+                continue
+            }
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            set inst [$block findInst [get_full_name $cell]]
+            if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size]} {
+                set next [dict get {1 2 2 4 4 8 8 16 16 {}} $size]
+                if {$next ne "" && [replace_cell [get_full_name $cell] ${family}_$next]} {
+                    incr grown
+                }
+            } else {
+                set iterm [$inst findITerm [get_property $driver lib_pin_name]]
+                set net [$iterm getNet]
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] \
+                    "limit_[$net getId]_buf"]
+                set feed [odb::dbNet_create $block "limit_[$net getId]_net"]
+                $iterm disconnect
+                $iterm connect $feed
+                [$buffer findITerm A] connect $feed
+                [$buffer findITerm X] connect $net
+                $buffer setLocation {*}[$inst getLocation]
+                $buffer setPlacementStatus PLACED
+                incr grown
+            }
+        }
+        incr changes $grown
+        if {$grown == 0} {
+            break
+        }
+    }
+    return $changes
+}
+
 # ---------------------------------------------------------------------------
 # Timing on extracted wires
 # ---------------------------------------------------------------------------
@@ -164,29 +245,58 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
-global_route -start_incremental
 set routed_cells [cell_states]
 
-# The wires are extracted here, so hold takes the margin of the clock tree
-# stage. The larger margin of the route stage covers the change from global
-# routes to extracted wires, which is already in these figures. Pins are not
-# swapped and gates not cloned, so that the logic keeps its form.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$::env(REPAIR_DESIGN_ARGS)
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning
-
-set changed [expr {[cell_states] ne $routed_cells}]
-
-# ---------------------------------------------------------------------------
-# Placement and routing of the changes
-# ---------------------------------------------------------------------------
-
+# A pass repairs, places the changes and routes them, then extracts the
+# wires again. Where the rows beside an SRAM's pins are full, legalization
+# can put the hold buffers of those pins far from them, beyond another
+# SRAM, and the long wires then take the pins over their slew limit. A
+# further pass mends the extracted design while any pin is over its slew or
+# load limit or setup or hold fails, at most four more times.
+set changed 0
 set rerouted 0
 set decaps_dropped 0
-set decaps [decap_places]
-if {$changed} {
+set eco_passes 0
+while 1 {
+    incr eco_passes
+    global_route -start_incremental
+    set pass_cells [cell_states]
+
+    # The wires are extracted here, so hold takes the margin of the clock
+    # tree stage. The larger margin of the route stage covers the change
+    # from global routes to extracted wires, which is already in these
+    # figures. Pins are not swapped and gates not cloned, so that the logic
+    # keeps its form. A further pass only strengthens the drivers of the
+    # nets over their limits, and repairs setup or hold only where they
+    # fail: a repair of the whole design would buffer the reset nets anew
+    # and pad every endpoint that meets hold narrowly, and move hundreds
+    # of cells beside the SRAMs again.
+    if {$eco_passes == 1} {
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$::env(REPAIR_DESIGN_ARGS)
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
+        repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning
+    } else {
+        puts "eco pass $eco_passes: [strengthen_limit_drivers] drivers strengthened or added"
+        if {[sta::worst_slack -max] < 0} {
+            repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
+        }
+        if {[sta::worst_slack -min] < 0} {
+            repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning
+        }
+    }
+
+    if {[cell_states] eq $pass_cells} {
+        break
+    }
+    set changed 1
+
+    # -----------------------------------------------------------------------
+    # Placement and routing of the changes
+    # -----------------------------------------------------------------------
+
+    set decaps [decap_places]
     remove_fillers
-    legalize_changed_cells $routed_cells
+    legalize_changed_cells $pass_cells
 
     # A cell that was added, resized or moved loses the wires of all its
     # nets, and a cell that was only joined anew those of the nets on the
@@ -196,8 +306,8 @@ if {$changed} {
     dict for {name state} [cell_states] {
         lassign $state master location orient group pins
         set old_pins {}
-        if {[dict exists $routed_cells $name]} {
-            set old_state [dict get $routed_cells $name]
+        if {[dict exists $pass_cells $name]} {
+            set old_state [dict get $pass_cells $name]
             if {$old_state eq $state} {
                 continue
             }
@@ -229,8 +339,8 @@ if {$changed} {
     global_route -end_incremental -congestion_report_file [stage_file eco_congestion rpt]
 
     repair_antennas $antenna_cell -ratio_margin 30
-    legalize_changed_cells $routed_cells
-    set decaps_dropped [restore_decaps $decaps]
+    legalize_changed_cells $pass_cells
+    incr decaps_dropped [restore_decaps $decaps]
 
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] eq "NULL"
@@ -259,6 +369,15 @@ if {$changed} {
     check_placement -verbose
 
     read_extracted_parasitics eco
+
+    set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    puts [format "eco pass %d: %d pins over their slew or load limit, setup %+.3f ns, hold %+.3f ns on extracted wires" \
+        $eco_passes $over $setup $hold]
+    if {($over == 0 && $setup >= 0 && $hold >= 0) || $eco_passes >= 5} {
+        break
+    }
 }
 
 # ---------------------------------------------------------------------------
@@ -314,6 +433,7 @@ dict for {name state} $routed_cells {
 
 set report [open [stage_file eco rpt] w]
 puts $report [format "%-28s %s" "design changed" [expr {$changed ? "yes" : "no"}]]
+puts $report [format "%-28s %d" "repair passes" $eco_passes]
 puts $report [format "%-28s %d" "cells added" [llength $added]]
 puts $report [format "%-28s %d" "cells resized" [llength $resized]]
 puts $report [format "%-28s %d" "cells removed" [llength $removed]]
