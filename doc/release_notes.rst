@@ -882,3 +882,119 @@ cycles ends its framing, and a byte ``8'hA5`` after the pause can then
 open a stream over the next one. No release run (``--release``) was made
 on 2.3. The all-busy currents rest on typical SRAM power and are
 estimates. The other open items of release 2.0 (section 4.3) stand.
+
+9. Release 2.4
+==============
+
+Release 2.4 mends the byte receiver for a partner stream that pauses at a
+start, a legal input at the ports whose result broke the Link Trainer
+Specification, section 2.8: a retrain lost the partner's good stream of
+the retrain when a stream of the earlier pass, arriving at the start,
+paused for 16 cycles or more after the start or around it. The change was
+made with its failing test as the reason (Link Trainer Specification,
+section 9), and the RTL is frozen at commit a0746ad. The outline, pins,
+pin order, pads and grid are release 2.3's, and the layout is new: run
+30, the whole sign-off of commit 110eed9. A chip takes 2.4 in place of
+2.3 with new views and masks and the same pins, pads and register timing.
+
+9.1 Changes
+-----------
+
+==============================  ============================================
+Change                          Why and where
+==============================  ============================================
+Partner stream in progress at   framed as stale to its check byte whatever
+a start                         its pauses; a stream cut on the link ends
+                                before the byte of cycle 1,024 of the new
+                                pass, the partner's stream of the retrain
+                                coming from cycle 1,025 at the earliest
+                                (``byte_receiver.sv``, ``train_control.sv``:
+                                ``pass_late`` from the pass count); the
+                                4-bit pause counter goes, so the switched
+                                domain holds 12,992 flops
+Eco stage                       further passes on the extracted wires give
+                                the nets over their slew or load limit a
+                                stronger driver, and repair setup and hold
+                                where they fail (Floorplan, section on the
+                                eco stage; records of runs 28 to 30)
+Tests                           two retrains over a paused partner stream
+                                that fail on release 2.3's RTL, idle bytes
+                                after the retrain's good stream, E6's cut
+                                stream with its full stream in cycle 1,024;
+                                the byte receiver's and train control's
+                                unit benches follow the rule
+Documents                       Specification 2.8 and 9, Interface 2.1 and
+                                4, Design Review E6, Verification, Floorplan
+==============================  ============================================
+
+9.2 Before and after
+--------------------
+
+The figures of release 2.3 (run 27) and of release 2.4 (run 30) are
+listed below at 5.80 ns.
+
+==================================  ====================  ====================
+Figure                              Release 2.3           Release 2.4
+==================================  ====================  ====================
+Setup, slow / hold, fast            +0.137 / +0.143 ns    +0.194 / +0.135 ns
+Setup / hold at 6.45 ns             +0.787 / +0.143 ns    +0.844 / +0.135 ns
+Power in the window                 151.9 mW              152.2 mW
+VDD power after link-up             2.364 mW              2.274 mW
+Cell area (sign-off)                2.171 mm2             2.182 mm2
+Synthesized cells (sign-off)        106,599               106,489
+Switched flops (13 chains)          12,996                12,992
+Window drop VDD / VDD_TRN / VSS     0.37 / 0.30 / 0.30 %  0.33 / 0.32 / 0.31 %
+All-busy drop, 256 cycles           0.47 / 0.95 / 0.92 %  0.41 / 0.94 / 0.92 %
+Worst supply item, 256 cycles       0.860 (Metal5, VSS)   1.063 (Metal1, VDD_TRN)
+Training pass                       19,442 cycles         19,442 cycles
+Eco stage passes                    1                     3
+==================================  ====================  ====================
+
+The worst setup path is now inside the crossbar (``read_delay[51]`` to
+``returned[238]``), and the worst hold path the BIST address of capture2
+into its SRAM. The all-busy and window power rest on typical SRAM power
+and are estimates.
+
+9.3 Sign-off
+------------
+
+==============================  ===========================  ==============================
+Run                             Verdict                      Notes
+==============================  ===========================  ==============================
+Whole ``make signoff`` from a   SIGNOFF FAIL on              twelve capture SRAM pins over
+clean checkout of 1e517c5       ``electrical`` alone, 28     their slew limit, hold buffers
+(run 28)                        checks pass, mutants open    legalized beyond capture1;
+                                                             make stopped after 5,549 s
+Whole ``make signoff`` from a   stopped in metal_eco         run 28's layout inputs, stopped
+clean checkout of 7776e3a                                    when run 28 failed
+(run 29)
+Whole ``make signoff`` from a   SIGNOFF OPEN, 29 checks      mutant row alone open;
+clean checkout of 110eed9       pass                         25 of 26 project checks pass,
+                                                             ``check-em`` fails at 1.063;
+(run 30)                                                     make exit 2 after 10,558 s
+Timing at 6.45 ns on run 30's   7 of 7 pass                  setup +0.844, hold +0.135 ns
+build
+``--release`` on the same       SIGNOFF FAIL                 the mutant check alone; 30
+layout (commit ed19b39)                                      checks pass, record (22 of 22
+                                                             figures equal) among them;
+                                                             about 4,740 s
+CI, fresh clone of 110eed9,     30 of 30 steps pass          4,145 s, beside run 30
+empty home folder
+==============================  ===========================  ==============================
+
+9.4 Open at release
+-------------------
+
+The design is not signed off: the mutant score over all modules is 25 of
+30 against the bar of 26 (Verification document, section 7.6), and
+``check-em`` fails on one Metal1 rail of VDD_TRN at 1.063 of its limit
+with every unit at its busiest 256 cycles, an estimate on typical SRAM
+power (Layout Sign-off Checks, section 11; Integration Notes, section
+3.5). The rail failed on this layout's placement; release 2.3's layout
+carried 0.825 on its worst VDD_TRN rail in the same case. The grid
+solver's Metal1 currents are replaced by the check's own rail model (tool
+row ``em-solver-metal1``). Only the port reset's paths were read with the
+timer's clear arcs enabled, on release 2.3's layout. A stale partner
+stream whose bytes still arrive from cycle 1,024 of the new pass is taken
+by an idle receiver, and no bench sends one. The other open items of
+release 2.0 (section 4.3) stand.

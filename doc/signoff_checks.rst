@@ -1076,3 +1076,14 @@ in the same case. The worst ratios of the other cases are 0.369 in the
 window, 0.707 over 1,024 cycles, 0.108 in scan shift (63.1 mW) and 0.246
 after link-up (2.36 mW), and no pad needs more than 19 TopVia2 cuts. The
 self-test's case ``currents_doubled`` fails there on Metal1 at 1.400.
+
+On release 2.4's layout (run 30) the check failed on one Metal1 rail of
+VDD_TRN at y 650.16 um, 0.44 um wide, over 256 cycles: it carries
+0.234 mA, 1.063 of its limit of 0.220 mA, on its three segments from x
+2,122.32 to 2,128.08 um, and 0.223 mA (1.015) on the three to their left
+from x 2,114.40 um. Then come
+0.920 on a Metal1 rail of VDD_TRN over 1,024 cycles and 0.896 on a Metal5
+strap of VSS over 256 cycles. The worst ratios of the other cases are
+0.470 in the window, 0.122 in scan shift (63.6 mW) and 0.241 after
+link-up (2.27 mW), and no pad needs more than 19 TopVia2 cuts. The
+all-busy currents rest on typical SRAM power and are estimates.

@@ -900,6 +900,15 @@ and 3, 28 and 107 are new. The whole runs of commits 9949e63 and 643b515
 (runs 21 and 22), on the frozen RTL, left the same seven survivors, with
 25 of 30 over all modules and 18 of 20 in control logic.
 
+The draws on releases 2.3 and 2.4 number 8 and 28 as 7 and 29 and leave
+the same seven survivors. On release 2.4's RTL the first draw (CI of
+commit 040f8be) also left mutant 13, the byte receiver's header event
+with ``byte_data == HEADER`` stuck at 1, which lets every byte taken while
+idle clear ``fb_valid``. From commit f665f1b the partner sweep sends idle
+bytes after the retrain's good stream and reads AON_STATUS again, which
+catches it, and the whole run of commit 110eed9 (run 30) caught 25 of 30
+over all modules and 18 of 20 in control logic.
+
 Every survivor was run through ``tests/survivors/prove_survivors.py``,
 which now holds entries for the 2.1 draw beside those of section 7.5. The
 2.0.1 entries take their RTL from release 2.0.1 (commit 3137646), so they

@@ -11,7 +11,7 @@ its record in the file of the same number. WNS, TNS and hold are given as
 the flow's figure on extracted wires (global-route estimate for run 01)
 and sign-off's, both at the slow corner for setup and at the worst corner
 for hold. Overflow counts the global-route edges short of tracks. Runs 17
-to 27 are timed at 5.80 ns, the others at 6.45 ns.
+to 30 are timed at 5.80 ns, the others at 6.45 ns.
 
 ===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
 Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns         Overflow  DRC  Area, util.   Note
@@ -44,4 +44,7 @@ Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns      
 26   2026-12-27  0387181  eco      -               -               -               -         309  -             release 2.3 mends: eco route over capture SRAMs
 26b  2026-12-27  2233e6a  signoff  +0.18 / +0.14   0.0 / 0.0       +0.14 / +0.14   0         0    3.21, 66%     2.3 layout; crossings entry stale, checks 25/26
 27   2026-12-27  663d971  signoff  +0.18 / +0.14   0.0 / 0.0       +0.14 / +0.14   0         0    3.21, 66%     release 2.3, run 26b's checksums, recorded
+28   2026-12-27  1e517c5  signoff  +0.05 / +0.19   0.0 / 0.0       +0.13 / +0.13   0         0    3.22, 66%     2.4 RTL; 12 capture SRAM pins over slew
+29   2026-12-27  7776e3a  eco      -               -               -               -         -    -             run 28's inputs, stopped when 28 failed
+30   2026-12-27  110eed9  signoff  +0.05 / +0.19   0.0 / 0.0       +0.13 / +0.13   0         0    3.22, 66%     release 2.4: eco passes; check-em 1.063
 ===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
