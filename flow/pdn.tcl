@@ -49,7 +49,7 @@ add_pdn_connect -grid always_on -layers {Metal5 TopMetal1}
 define_pdn_grid -name switched -voltage_domains TRN
 add_pdn_stripe -grid switched -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid switched -layer Metal4 -width $strap_width -pitch $metal4_pitch -offset 20.0
-add_pdn_stripe -grid switched -layer Metal5 -width $strap_width -pitch $region_metal5_pitch -offset 8.0
+add_pdn_stripe -grid switched -layer Metal5 -width $region_metal5_width -pitch $region_metal5_pitch -offset 8.0
 add_pdn_connect -grid switched -layers {Metal1 Metal4}
 add_pdn_connect -grid switched -layers {Metal4 Metal5}
 

@@ -122,11 +122,21 @@ set layer_adjustments {
 # The switched region's Metal5 carries its current out from the taps. At
 # the bands' pitch, against 30.24 um, the drop on VDD_TRN with every unit
 # at its busiest 256 cycles fell from 1.82 to 1.41 % on run 11's placement.
+#
+# Near the taps the Metal1 rails carry a share of that current along the
+# row, between Via1 arrays that feed them through stacks of 12 ohm. With
+# 2 um straps one VDD_TRN rail carried 1.063 times its derated current
+# limit with every unit at its busiest 256 cycles (run 30). On run 30's
+# placement and power, the switched region's Metal5 at 3 um cut that rail
+# to 0.936 and the drop from 0.94 to 0.80 %; 4 um cut it to 0.857 but
+# took 40 % of Metal5's routing resource and overflowed the global route,
+# and a denser Metal4 raised it (1.259 at 30 um).
 set rail_width          0.44
 set strap_width         2.0
 set metal4_pitch        60.0
 set band_metal5_pitch   15.12
 set region_metal5_pitch 15.12
+set region_metal5_width 3.0
 set top_strap_width     10.0
 set pad_strap_width     30.0
 set west_top_offset     20.0
