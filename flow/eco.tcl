@@ -381,6 +381,58 @@ while 1 {
 }
 
 # ---------------------------------------------------------------------------
+# Violations left on nets that no pass touched
+# ---------------------------------------------------------------------------
+
+# The route stage can hand on a violation that the router did not clear,
+# on a net that no repair touches, and then no later call goes back to
+# it. The nets named in the violations left lose their wires and are
+# routed anew, global route first, at most three times.
+proc violation_nets {file} {
+    set names {}
+    foreach line [split [exec cat $file] "\n"] {
+        if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+            foreach source [split [string trim $sources] " "] {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    lappend names $name
+                }
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
+set cleared 0
+for {set round 0} {$round < 3} {incr round} {
+    detailed_route -check_only -output_drc [stage_file eco_drc rpt]
+    set names [violation_nets [stage_file eco_drc rpt]]
+    if {[llength $names] == 0} {
+        break
+    }
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: the violation names net $name, which the design does not hold"
+        }
+        if {[$net isSpecial]} {
+            error "eco: a violation is left on the supply net $name"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file [stage_file eco_congestion rpt]
+    puts "eco route: [llength $names] nets with violations left routed anew: [join $names { }]"
+    detailed_route -output_drc [stage_file eco_drc rpt]
+    incr cleared [llength $names]
+}
+if {$cleared > 0} {
+    read_extracted_parasitics eco
+}
+
+# ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
 
@@ -440,6 +492,7 @@ puts $report [format "%-28s %d" "cells removed" [llength $removed]]
 puts $report [format "%-28s %d" "cells moved" $moved]
 puts $report [format "%-28s %d" "cells changing domain" $regrouped]
 puts $report [format "%-28s %d" "nets routed again" $rerouted]
+puts $report [format "%-28s %d" "nets routed anew for violations" $cleared]
 puts $report [format "%-28s %d of %d" "decoupling cells removed" $decaps_dropped [llength $decaps]]
 puts $report [format "%-28s %d" "router DRC violations" $drc_count]
 puts $report [format "%-28s %d" "antenna violations" $antenna_count]
