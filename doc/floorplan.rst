@@ -172,7 +172,7 @@ Layer       Width    Pitch      Use
 ==========  =======  =========  ===============================================
 Metal1      0.44     3.78       rails along the rows, each domain its own
 Metal4      2.0      60         straps in both domains, cut at the SRAMs
-Metal5      2.0      15.12      VDD_TRN and VSS over the switched region,
+Metal5      3.0      15.12      VDD_TRN and VSS over the switched region,
                                 crossing the SRAMs' upright Metal4 supply pins
 Metal5      2.0      15.12      VDD and VSS in the bands and west column
 TopMetal1   10.0     110.88     VDD_TRN and VSS, one eighth of the site spacing
@@ -216,6 +216,39 @@ current limit with every unit at its busiest 256 cycles (record of run
 with TopVia1 arrays of 35 cuts, which cut the worst Metal5 item to under
 0.8 of its limit and the 256-cycle drop by a third. VDD draws under 3 mA
 and keeps 10 um pad straps.
+
+Near the taps the Metal1 rails carry a share of the current along the
+rows, beside the Metal5 straps, between Via1 arrays that join them to
+Metal4 through stacks of about 12 ohm (three arrays of five cuts at 20
+ohm a cut). With the switched region's Metal5 at 2 um, one VDD_TRN rail
+near the middle tap carried 1.063 times its derated current limit with
+every unit at its busiest 256 cycles (``check-em``, record of run 30).
+The grid was drawn anew on run 30's placement and solved at run 30's
+power in that case:
+
+======================================  ==============  ==============
+Switched grid                           Worst VDD_TRN   Drop VDD_TRN
+                                        rail
+======================================  ==============  ==============
+Run 30: Metal5 2 um, Metal4 2 um        1.063           0.942 %
+Metal5 3 um                             0.936           0.802 %
+Metal5 4 um                             0.857           0.734 %
+Metal4 1 um at 30 um                    1.259           1.042 %
+Metal4 2 um at 30 um, Metal5 3 um       1.087           0.767 %
+Metal4 3 um, Metal5 3 um                0.906           0.759 %
+Metal4 4 um, Metal5 3 um                0.869           0.737 %
+======================================  ==============  ==============
+
+A denser Metal4 raises the rails' current, since each rail then spans a
+shorter length between arrays that differ in voltage. Straps of 4 um
+took 40 % of Metal5's routing resource, and the global route overflowed
+on 7,346 gcell edges; wider Metal4 straps widen every via stack in the
+crowded Metal2 and Metal3. The switched region's Metal5 straps are
+therefore 3 um wide (``region_metal5_width`` in ``flow/settings.tcl``), and
+the bands and the always-on grid keep 2 um. On run 31's layout with
+this grid (release 2.4.1) the worst supply item is 0.747, a VDD_TRN rail
+in the 256-cycle case, and the drop in that case 0.83 % on VDD_TRN
+(record of run 31).
 
 The west column draws its VDD current from the bands, because the nearest
 VDD pad lies about 400 um east of it across the switched region. The
@@ -461,8 +494,16 @@ only where they fail, since a repair of the whole
 design would buffer the reset nets anew and pad every endpoint that meets
 hold narrowly, and move hundreds of cells beside the SRAMs again.
 
+The route stage can hand on a router violation on a net that no pass
+touches, which every later detailed route then keeps. After the passes,
+the nets named in the violations left lose their wires and are routed
+anew, incremental global route first, at most three times, and the wires
+are extracted again. A violation that names a supply net stops the stage
+with an error, since its wires are not the router's to take off.
+
 The stage's record ``build/flow/eco.rpt`` gives the passes, the cells added, resized,
-removed and moved, the nets routed again, the router DRC and antenna
+removed and moved, the nets routed again and those routed anew for
+violations, the router DRC and antenna
 counts, and the worst setup and hold slack at each corner before and after
 the repair, followed by the name of every changed cell.
 

@@ -57,8 +57,17 @@ register timing with the byte receiver's rule for a partner stream in
 progress at a start (Link Trainer Specification, section 2.8). Its layout
 is run 30, the whole sign-off of commit 110eed9. It draws 152.2 mW in the
 window and 2.274 mW on VDD after link-up. A chip takes it in place of 2.3
-with new views and masks and no other change; the figures of sections 3.4
-and 3.5 are those of release 2.4 where a column or sentence names it.
+with new views and masks and no other change.
+
+Release 2.4.1 is release 2.4 with the switched region's Metal5 straps
+3 um wide (Floorplan, section 5), since release 2.4's layout carried one
+Metal1 rail of VDD_TRN over its current limit with every unit at its
+busiest. Its layout is run 31, the whole sign-off of commit c8456b9. It
+draws 153.0 mW in the window and 2.285 mW on VDD after link-up, and every
+supply item stays within its limit at 125 C (worst 0.747). A chip takes
+it in place of 2.4 with new views and masks and no other change; the
+figures of sections 3.4 and 3.5 are those of release 2.4.1 where a column
+or sentence names it.
 
 1. Outline and pins
 ===================
@@ -228,30 +237,32 @@ VSS        298.6          1.54 %, 18.5 mV        0.46 %, 5.5 mV
 =========  =============  =====================  ==========================
 
 
-3.4 Power budget of releases 2.1 to 2.4
----------------------------------------
+3.4 Power budget of releases 2.1 to 2.4.1
+-----------------------------------------
 
-The chip's power budget should take the figures below for release 2.4 at
-5.80 ns, at the typical corner with the activity of the workload run, from
-run 30's layout. Those of releases 2.3 (run 27), 2.2 (run 24), 2.1 (run
-21) and 2.0.1 at the same period are given beside them.
+The chip's power budget should take the figures below for release 2.4.1
+at 5.80 ns, at the typical corner with the activity of the workload run,
+from run 31's layout. Those of releases 2.4 (run 30), 2.3 (run 27), 2.2
+(run 24), 2.1 (run 21) and 2.0.1 at the same period are given beside
+them.
 
-==================================  ============  ============  ============  ============  ============  ====================================
-Case                                2.0.1 (mW)    2.1 (mW)      2.2 (mW)      2.3 (mW)      2.4 (mW)      Source
-==================================  ============  ============  ============  ============  ============  ====================================
-Factorization window, both rails    204.9         150.9         151.5         151.9         152.2         sign-off power, ``power_mw``
-Window, VDD / VDD_TRN               19.5 / 185.5  2.3 / 148.6   2.3 / 149.0   2.45 / 149.0  2.37 / 150.0  ``make power-by-unit`` (2.2 to 2.4:
-                                                                                                          the sign-off IR run)
-VDD after link-up (VDD_TRN off,     18.778        2.166         2.181         2.364         2.274         ``check-aon-power``
+==================================  ============  ============  ============  ============  ============  ============  ====================================
+Case                                2.0.1 (mW)    2.1 (mW)      2.2 (mW)      2.3 (mW)      2.4 (mW)      2.4.1 (mW)    Source
+==================================  ============  ============  ============  ============  ============  ============  ====================================
+Factorization window, both rails    204.9         150.9         151.5         151.9         152.2         153.0         sign-off power, ``power_mw``
+Window, VDD / VDD_TRN               19.5 / 185.5  2.3 / 148.6   2.3 / 149.0   2.45 / 149.0  2.37 / 150.0  2.38 / 151.0  ``make power-by-unit`` (2.2 to 2.4.1:
+                                                                                                                        the sign-off IR run)
+VDD after link-up (VDD_TRN off,     18.778        2.166         2.181         2.364         2.274         2.285         ``check-aon-power``
 isolation on, both clocks running)
-All busy, 1.25 times, 1,024 cycles  452           357           359           359           360           ``check-ir-allbusy``, every gate of a
-                                                                                                          busy unit held open
-All busy, 1.25 times, 256 cycles    582           464           467           467           468           ``check-ir-allbusy``
-Random scan shift at 40 ns          -             -             63.6          63.1          63.6          ``check-em``
-==================================  ============  ============  ============  ============  ============  ====================================
+All busy, 1.25 times, 1,024 cycles  452           357           359           359           360           362           ``check-ir-allbusy``, every gate of a
+                                                                                                                        busy unit held open
+All busy, 1.25 times, 256 cycles    582           464           467           467           468           471           ``check-ir-allbusy``
+Random scan shift at 40 ns          -             -             63.6          63.1          63.6          64.3          ``check-em``
+==================================  ============  ============  ============  ============  ============  ============  ====================================
 
-The window's power by kind in release 2.4 is clock 33.2, sequential 72.2,
-combinational 21.5 and macro 25.1 mW, against 41.3, 112.4, 26.1 and
+The window's power by kind in release 2.4.1 is clock 33.4, sequential
+72.3, combinational 22.1 and macro 25.1 mW (release 2.4: 33.2, 72.2, 21.5
+and 25.1), against 41.3, 112.4, 26.1 and
 25.1 mW in release 2.0.1. After link-up the always-on clock tree above the tap store's gates
 draws 1.3 mW, the register port's free-running handshake and request
 registers 0.7 mW and power control 0.2 mW; the tap store's 1,536 flops take
@@ -277,8 +288,8 @@ VSS        0.48 / 0.32 %     1.08 / 0.66 %          1.44 / 0.93 %          0.12 
 3.5 Current per pad and current density
 ---------------------------------------
 
-The current of each pad in release 2.4 is listed below in mA, from
-``check-em`` on run 30's layout (Layout Sign-off Checks, section 11). It
+The current of each pad in release 2.4.1 is listed below in mA, from
+``check-em`` on run 31's layout (Layout Sign-off Checks, section 11). It
 is the sum of the currents that leave the pad's TopMetal1 nodes in each
 grid solution: the sign-off window, the two all-busy cases at 1.25 times
 their power, random scan shift at 40 ns and the always-on grid after
@@ -290,21 +301,21 @@ onto each pad must carry the largest of them.
 Pad         x (um)     Window  All busy,  All busy  Scan shift  After link-up
                                1,024      256
 ==========  =========  ======  =========  ========  ==========  =============
-VDD 0       403.52     1.120   1.406      1.406     1.163       1.084
-VDD 1       1,290.56   0.474   0.594      0.594     1.331       0.448
-VDD 2       2,177.60   0.311   0.390      0.390     1.281       0.297
-VDD 3       3,064.64   0.056   0.071      0.071     1.023       0.054
-VDD 4       3,951.68   0.011   0.016      0.016     0.926       0.012
-VDD_TRN 0   443.52     18.689  33.066     39.731    7.578       off
-VDD_TRN 1   1,330.56   27.405  62.414     80.773    10.296      off
-VDD_TRN 2   2,217.60   28.894  64.715     90.919    10.580      off
-VDD_TRN 3   3,104.64   26.646  68.561     93.854    10.227      off
-VDD_TRN 4   3,991.68   23.128  68.969     82.500    8.637       off
-VSS 0       483.52     20.938  36.940     44.317    9.290       1.121
-VSS 1       1,370.56   27.927  63.288     81.824    11.607      0.438
-VSS 2       2,257.60   29.022  64.718     91.147    11.821      0.259
-VSS 3       3,144.64   26.415  68.640     93.092    11.141      0.061
-VSS 4       4,031.68   22.446  66.615     79.852    9.180       0.015
+VDD 0       403.52     1.115   1.399      1.399     1.139       1.077
+VDD 1       1,290.56   0.478   0.599      0.599     1.336       0.453
+VDD 2       2,177.60   0.317   0.397      0.397     1.279       0.303
+VDD 3       3,064.64   0.060   0.077      0.077     1.029       0.058
+VDD 4       3,951.68   0.013   0.017      0.017     0.923       0.013
+VDD_TRN 0   443.52     19.205  34.313     41.530    7.770       off
+VDD_TRN 1   1,330.56   27.058  61.678     79.829    10.215      off
+VDD_TRN 2   2,217.60   28.814  64.775     90.635    10.635      off
+VDD_TRN 3   3,104.64   26.863  69.113     94.491    10.397      off
+VDD_TRN 4   3,991.68   23.499  69.590     83.671    8.849       off
+VSS 0       483.52     21.257  37.822     45.627    9.431       1.102
+VSS 1       1,370.56   27.763  62.899     81.315    11.576      0.453
+VSS 2       2,257.60   29.044  64.868     91.156    11.889      0.264
+VSS 3       3,144.64   26.582  69.100     93.650    11.294      0.068
+VSS 4       4,031.68   22.761  67.257     80.912    9.377       0.019
 ==========  =========  ======  =========  ========  ==========  =============
 
 The TopVia2 cuts that each pad needs for its largest current are given
@@ -317,21 +328,21 @@ block's reading of that limit at 125 C (Layout Sign-off Checks, section
 Rail       Largest      Cuts at 10 mA       Cuts at 5.0 mA
            (mA)         (105 C)             (125 C)
 =========  ===========  ==================  ==================
-VDD        1.41         1 at every pad      1 at every pad
-VDD_TRN    93.85        4, 9, 10, 10, 9     8, 17, 19, 19, 17
-VSS        93.09        5, 9, 10, 10, 8     9, 17, 19, 19, 16
+VDD        1.40         1 at every pad      1 at every pad
+VDD_TRN    94.49        5, 8, 10, 10, 9     9, 16, 19, 19, 17
+VSS        93.65        5, 9, 10, 10, 9     10, 17, 19, 19, 17
 =========  ===========  ==================  ==================
 
-Inside the block every supply item of release 2.4 stays within the limit
-at 125 C in every case but one: with every unit at its busiest 256 cycles
-(an estimate), a Metal1 rail of VDD_TRN at (2,128, 650) um carries
-0.234 mA, 1.063 of its limit, so ``check-em`` fails and the block does
-not meet its current-density sign-off there. The other worst ratios are
-0.896 on a Metal5 strap of VSS in the same case, 0.920 on a Metal1 rail
-of VDD_TRN over 1,024 cycles, 0.470 in the window and 0.241 after
-link-up. The VDD_TRN and VSS TopMetal1 straps through the pads are 30 um
-wide from release 2.2 (Floorplan, section 5), and the pads and their
-positions are release 2.1's.
+Inside the block every supply item of release 2.4.1 stays within the
+limit at 125 C in every case. The worst is a Metal1 rail of VDD_TRN at
+(2,069, 552) um at 0.747 of its limit with every unit at its busiest 256
+cycles (an estimate), then a Metal5 strap of VSS beside its pad at 0.714
+in the same case, 0.663 over 1,024 cycles, 0.394 in the window and 0.236
+after link-up. Release 2.4's layout carried 1.063 on a Metal1 rail of
+VDD_TRN in the 256-cycle case; the switched region's Metal5 straps are
+3 um wide from release 2.4.1, the VDD_TRN and VSS TopMetal1 straps
+through the pads 30 um wide from release 2.2 (Floorplan, section 5), and
+the pads and their positions are release 2.1's.
 
 4. TopMetal2 over the block
 ===========================

@@ -861,7 +861,9 @@ Metal2      2 mA/um            0.999 mA/um         none
 Metal3      2 mA/um            0.999 mA/um         none
 Metal4      2 mA/um            0.999 mA/um         straps, 2 um; SRAM
                                                    supply pins, 2.81 um
-Metal5      2 mA/um            0.999 mA/um         straps, 2 um
+Metal5      2 mA/um            0.999 mA/um         straps, 2 um, and
+                                                   3 um over the
+                                                   switched region
 TopMetal1   15 mA/um           7.496 mA/um         straps, 10 and
                                                    30 um; pads
 TopMetal2   16 mA/um           7.996 mA/um         none (chip's)
@@ -953,6 +955,20 @@ at the median: the solver puts up to 0.47 mA into single arrays under the
 pads, where its own terminal voltages give the rail a through current of
 about 0.07 mA. Via1 arrays are judged by the solver's currents, which
 are the larger.
+
+The terminal voltages that give the through current are themselves the
+solver's Metal1 solution. On run 30's 256-cycle solution they step along
+the worst VDD_TRN rail (y 650.16 um) from 8.27 mV of drop at x 2,128 um
+to 5.21 mV at x 2,131 um, beside the Via1 array at x 2,130 um, which 3 um
+of a continuous rail cannot hold; the currents of the Metal5 straps above
+and below that rail give about 1.4 mV between its arrays at x 2,070 and
+2,130 um, where the terminals give 3.07 mV. The through current of such
+a rail is therefore larger than the upper layers' currents would give,
+and the model keeps the larger reading. It also follows the terminals'
+steps where the arrays stand closer: on run 30's placement, Metal4
+straps at half the pitch raised the worst rail from 1.063 to 1.259
+(Floorplan, section 5). This is listed as a weakness of the model, not
+as a fault of a tool, since the check uses those voltages as they are.
 
 A pad is judged by the TopVia2 cuts that it can hold (5 x 10 in a
 10 x 20 um pad, from the LEF's cut size, spacing and enclosure) at the
@@ -1087,3 +1103,41 @@ strap of VSS over 256 cycles. The worst ratios of the other cases are
 0.470 in the window, 0.122 in scan shift (63.6 mW) and 0.241 after
 link-up (2.27 mW), and no pad needs more than 19 TopVia2 cuts. The
 all-busy currents rest on typical SRAM power and are estimates.
+
+On release 2.4.1's layout (run 31, the switched region's Metal5 straps
+3 um wide) the check passed, with no item above 80 % of its limit. The
+worst ratios by case and rail are listed below (Via2 and Via3 equal
+Via1).
+
+===========  =======  ======  ======  ======  ======  =========  ======  ======  =======
+Case         Rail     Power   Drop    Metal1  Metal4  Metal5     Top-    Via1    Via4
+                      (mW)    (%)                                Metal1
+===========  =======  ======  ======  ======  ======  =========  ======  ======  =======
+window       VDD      2.38    0.332   0.198   0.083   0.075      0.009   0.049   0.038
+window       VDD_TRN  151.0   0.295   0.371   0.127   0.197      0.060   0.092   0.054
+window       VSS      153.0   0.285   0.394   0.159   0.209      0.063   0.086   0.058
+busy_1024    VDD_TRN  359.0   0.643   0.663   0.221   0.470      0.146   0.221   0.122
+busy_1024    VSS      362.0   0.586   0.556   0.268   0.514      0.154   0.208   0.137
+busy_256     VDD_TRN  468.0   0.833   0.747   0.266   0.595      0.196   0.287   0.166
+busy_256     VSS      471.0   0.797   0.680   0.314   0.714      0.205   0.277   0.170
+scan_shift   VDD      6.85    0.216   0.094   0.039   0.089      0.009   0.040   0.024
+scan_shift   VDD_TRN  57.4    0.098   0.102   0.049   0.076      0.022   0.032   0.020
+scan_shift   VSS      64.3    0.116   0.078   0.064   0.087      0.026   0.034   0.024
+trainer_off  VDD      2.28    0.323   0.197   0.081   0.072      0.009   0.047   0.037
+trainer_off  VSS      2.28    0.143   0.236   0.080   0.081      0.007   0.033   0.024
+===========  =======  ======  ======  ======  ======  =========  ======  ======  =======
+
+.. code-block:: text
+
+   busy_256 VDD_TRN Metal1  0.1643 mA  0.747 at (2068.80, 551.88)  rail, 0.44 um wide
+   busy_256 VSS     Metal5  2.1420 mA  0.714 at (3125.18, 621.44)  wire, 3.00 um wide
+   busy_256 VSS     Metal1  0.1495 mA  0.680 at (1620.00, 933.66)  rail, 0.44 um wide
+   check-em: PASS in 128 s
+
+VDD in the all-busy cases is the window's VDD at 1.25 times (0.248 on
+Metal1). The worst SRAM supply pin connection is 0.314, on a VSS pin near
+x 488 um over 256 cycles, and no pad needs more than 19 TopVia2 cuts.
+The check ran in 681 s within make (128 s for its judgement) and its
+self-test passed in 329 s: the good case passed and all nine doctored
+cases were rejected, ``currents_doubled`` on Metal1 at 1.124 and on
+Metal5 at 1.403.

@@ -906,8 +906,9 @@ commit 040f8be) also left mutant 13, the byte receiver's header event
 with ``byte_data == HEADER`` stuck at 1, which lets every byte taken while
 idle clear ``fb_valid``. From commit f665f1b the partner sweep sends idle
 bytes after the retrain's good stream and reads AON_STATUS again, which
-catches it, and the whole run of commit 110eed9 (run 30) caught 25 of 30
-over all modules and 18 of 20 in control logic.
+catches it, and the whole runs of commits 110eed9 (run 30, release 2.4)
+and c8456b9 (run 31, release 2.4.1, the same RTL and draw) caught 25 of
+30 over all modules and 18 of 20 in control logic.
 
 Every survivor was run through ``tests/survivors/prove_survivors.py``,
 which now holds entries for the 2.1 draw beside those of section 7.5. The
