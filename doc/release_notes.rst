@@ -998,3 +998,100 @@ timer's clear arcs enabled, on release 2.3's layout. A stale partner
 stream whose bytes still arrive from cycle 1,024 of the new pass is taken
 by an idle receiver, and no bench sends one. The other open items of
 release 2.0 (section 4.3) stand.
+
+10. Release 2.4.1
+=================
+
+Release 2.4.1 is release 2.4's RTL (frozen at commit a0746ad) on a new
+layout whose supply grid keeps every item within the kit's current limit
+at 125 C. Release 2.4's layout failed ``check-em`` on one Metal1 rail of
+VDD_TRN at 1.063 of its limit with every unit at its busiest 256 cycles.
+The outline, pins, pin order, pads, TopMetal1 straps and register timing
+are release 2.4's, and the layout is run 31, the whole sign-off of commit
+c8456b9. A chip takes 2.4.1 in place of 2.4 with new views and masks.
+
+10.1 Changes
+------------
+
+==============================  ============================================
+Change                          Why and where
+==============================  ============================================
+Switched region's Metal5        3 um wide in place of 2 um at the same
+straps                          pitch (``region_metal5_width`` in
+                                ``flow/settings.tcl``): they take a larger
+                                share of the current along the rows near
+                                the taps, so the Metal1 rails take less;
+                                chosen from nine grids drawn on run 30's
+                                placement (Floorplan, section 5; record of
+                                run 31, section 3)
+Eco stage                       the nets named in the router violations
+                                left after its passes lose their wires and
+                                are routed anew, at most three times
+                                (Floorplan, section on the eco stage)
+Documents                       Floorplan 5, Layout Sign-off Checks 11,
+                                Integration Notes 3.4 and 3.5
+==============================  ============================================
+
+10.2 Before and after
+---------------------
+
+The figures of release 2.4 (run 30) and of release 2.4.1 (run 31) are
+listed below at 5.80 ns.
+
+==================================  ========================  ========================
+Figure                              Release 2.4               Release 2.4.1
+==================================  ========================  ========================
+Setup, slow / hold, fast            +0.194 / +0.135 ns        +0.134 / +0.129 ns
+Setup / hold at 6.45 ns             +0.844 / +0.135 ns        +0.784 / +0.129 ns
+Power in the window                 152.2 mW                  153.0 mW
+VDD power after link-up             2.274 mW                  2.285 mW
+Cell area (sign-off)                2.182 mm2                 2.182 mm2
+Window drop VDD / VDD_TRN / VSS     0.33 / 0.32 / 0.31 %      0.33 / 0.30 / 0.29 %
+All-busy drop, 256 cycles           0.41 / 0.94 / 0.92 %      0.42 / 0.83 / 0.80 %
+Worst supply item, 256 cycles       1.063 (Metal1, VDD_TRN)   0.747 (Metal1, VDD_TRN)
+Worst Metal5 item, 256 cycles       0.896 (VSS)               0.714 (VSS)
+Wire length (sign-off)              9.32 m                    9.43 m
+Eco stage passes                    3                         3, one net routed anew
+Training pass                       19,442 cycles             19,442 cycles
+==================================  ========================  ========================
+
+The synthesized netlist is release 2.4's (the same SHA-256). The worst
+setup path now runs from lane 13's result into the train control's
+vector-store data (``result[22]`` to ``vs_wdata[22]``), and the worst hold
+path into bank 7's SRAM data input. The all-busy and window power rest on
+typical SRAM power and are estimates.
+
+10.3 Sign-off
+-------------
+
+==============================  ===========================  ==============================
+Run                             Verdict                      Notes
+==============================  ===========================  ==============================
+Whole ``make signoff`` from a   SIGNOFF OPEN, 29 checks      mutant row alone open;
+clean checkout of c8456b9       pass                         26 of 26 project checks pass,
+(run 31)                                                     ``check-em`` worst 0.747;
+                                                             make exit 0 after 7,497 s
+Timing at 6.45 ns on run 31's   7 of 7 pass                  setup +0.784, hold +0.129 ns
+build
+``--release`` on the same       SIGNOFF FAIL                 the mutant check alone; 30
+layout (commit d31252e)                                      checks pass, record (22 of 22
+                                                             figures equal) among them;
+                                                             about 3,600 s, beside the
+                                                             project checks
+CI, fresh clone of c8456b9,     30 of 30 steps pass          3,132 s, beside run 31
+empty home folder
+==============================  ===========================  ==============================
+
+10.4 Open at release
+--------------------
+
+The design is not signed off: the mutant score over all modules is 25 of
+30 against the bar of 26 (Verification document, section 7.6). The grid
+solver's Metal1 currents are replaced by the check's own rail model (tool
+row ``em-solver-metal1``), whose current through a rail follows the
+solver's terminal voltages, the larger reading where they step (Layout
+Sign-off Checks, section 11.3). Only the port reset's paths were read
+with the timer's clear arcs enabled, on release 2.3's layout. A stale
+partner stream whose bytes still arrive from cycle 1,024 of the new pass
+is taken by an idle receiver, and no bench sends one. The other open
+items of release 2.0 (section 4.3) stand.

@@ -11,7 +11,7 @@ its record in the file of the same number. WNS, TNS and hold are given as
 the flow's figure on extracted wires (global-route estimate for run 01)
 and sign-off's, both at the slow corner for setup and at the worst corner
 for hold. Overflow counts the global-route edges short of tracks. Runs 17
-to 30 are timed at 5.80 ns, the others at 6.45 ns.
+to 31 are timed at 5.80 ns, the others at 6.45 ns.
 
 ===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
 Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns         Overflow  DRC  Area, util.   Note
@@ -47,4 +47,5 @@ Run  Date        Commit   Stage    WNS ns          TNS ns          Hold ns      
 28   2026-12-27  1e517c5  signoff  +0.05 / +0.19   0.0 / 0.0       +0.13 / +0.13   0         0    3.22, 66%     2.4 RTL; 12 capture SRAM pins over slew
 29   2026-12-27  7776e3a  eco      -               -               -               -         -    -             run 28's inputs, stopped when 28 failed
 30   2026-12-27  110eed9  signoff  +0.05 / +0.19   0.0 / 0.0       +0.13 / +0.13   0         0    3.22, 66%     release 2.4: eco passes; check-em 1.063
+31   2026-12-27  c8456b9  signoff  +0.07 / +0.13   0.0 / 0.0       +0.13 / +0.13   0         0    3.22, 66%     release 2.4.1: switched Metal5 3 um; check-em 0.747
 ===  ==========  =======  =======  ==============  ==============  ==============  ========  ===  ============  ==========================================
